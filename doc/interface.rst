@@ -54,7 +54,7 @@ All ports are registered inside the block. Widths are in bits.
      - in
      - 1 each
      - static
-     - Both 0 in functional mode, both 1 in shift mode
+     - Both 0 in functional mode, both 1 in shift mode. Both resets are held high in shift mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16 each
@@ -140,8 +140,9 @@ A ray is accepted on a rising ``core_clk`` edge where ``append_valid`` and
 ``append_valid``. While descriptors hit in the cache, one ray is accepted in
 every cycle. ``append_ready`` is 0 while the core is in reset, while a flush
 runs, after a mem reset or an AXI4 error response (until the next core reset),
-and while a descriptor miss, an empty chunk allocator or a list at its maximum
-count holds the pipeline.
+and while a descriptor miss, an empty chunk allocator, a list at its maximum
+count, a full descriptor write buffer or a lack of room for closed chunks
+that wait to be written holds the pipeline.
 
 Drain port
 ~~~~~~~~~~
@@ -239,8 +240,8 @@ Chunk allocation
 ~~~~~~~~~~~~~~~~
 
 After a core reset the allocator hands out fresh chunks in order from
-``POOL_BASE``. A chunk whose rays have all been drained is freed. Freed
-pointers are used again before fresh ones. When more pointers are free than
+``POOL_BASE``. A chunk is freed once its four beats have been read back.
+Freed pointers are used again before fresh ones. When more pointers are free than
 the block holds on chip (256), it writes them to the free ring, eight to a
 beat, and reads them back when it runs short and the fresh chunks are used
 up. A ring beat is read back only after its write has been acknowledged.
@@ -473,7 +474,7 @@ clock of its domain. Both clocks must run during either reset.
      - Minimum length
      - What it does
    * - ``core_rst_n`` alone
-     - 8 ``core_clk`` cycles
+     - 9 ``core_clk`` cycles
      - Every list, slot, descriptor, pointer and counter on chip is lost. ``append_ready``, ``drain_valid``, ``irq`` and every AXI4-Lite ``ready`` and ``valid`` output fall at once. ``cfg_clk_out`` stops low. The AXI4 side issues no new transfer, completes the W beats of a burst whose AW was sent, and discards the responses of transfers issued before the reset. Software must zero the descriptor table afterwards
    * - ``mem_rst_n`` alone
      - 10 ``mem_clk`` cycles
@@ -484,5 +485,7 @@ clock of its domain. Both clocks must run during either reset.
 
 After ``core_rst_n`` rises, ``append_ready`` rises within 16 ``core_clk``
 cycles, provided the AXI4 side is out of reset, and ``cfg_clk_out`` restarts
-within 8 cycles. The AXI4-Lite port accepts a transfer on the first
+within 8 cycles. ``cfg_clk_out`` restarts while the core and cfg domains
+are still in reset, and the AXI4-Lite ``ready`` and ``valid`` outputs stay 0
+on those first edges. The port accepts a transfer on the first
 ``cfg_clk_out`` edge at which its ``ready`` outputs are 1.

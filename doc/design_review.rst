@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was worked through with concrete cases before design work, and
+again after the bank lines changed the append side. Each row below is a
+failing case that was shown against the plan, with its fix and the test or
+run that covers it. A cover marked planned does not exist or does not pass
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - An opening append reads a way word, a stream ends on the same list
+       two cycles later and writes the new head, and the append then writes
+       back the whole word with the old head. Drained chunks drain again.
+     - serious
+     - Every descriptor update is a field operation on the newest copy,
+       merged in the write buffer. Stream ends join the A2 correction.
+     - ``desc_thrash``, ``model/murphi/pipeline.m`` (planned)
+   * - 2
+     - An opening append to a list at 65,535 chunks holds at A3 with the
+       count it read. A stream lowers the count, but the held append never
+       sees it, so the block deadlocks, or the count wraps to 0.
+     - serious
+     - A held append re-reads its count from the newest copy in every cycle.
+     - ``drain_stall``, ``model/murphi/pipeline.m`` (planned)
+   * - 3
+     - A slot with rotation 1 holds rays a to d in banks 1, 2, 3, 0. The
+       chunk is written in bank order with no rotation in its header, so the
+       list drains d, a, b, c.
+     - serious
+     - The chunk writer undoes the rotation, so memory holds rays in append
+       order and the mask marks beats 0 to f-1.
+     - ``slot_thrash`` (planned)
+   * - 4
+     - The first append to an unused node takes the zero tail of an all-zero
+       descriptor as its chunk address. Every new list writes the pool base
+       and the lists cross.
+     - serious
+     - A fill that returns an all-zero descriptor takes a fresh address for
+       head and tail before the miss hold releases.
+     - ``smoke`` (planned)
+   * - 5
+     - A dirty write-back waits behind chunk writes while a miss on the same
+       node reads memory at once and gets the old tail, so a chunk is written
+       twice and the list is cut. A ring refill can overtake its spill the
+       same way.
+     - serious
+     - A write-back stays in the victim table until its B response, and a
+       miss on that node takes the table's copy. A refill reads only
+       acknowledged ring beats.
+     - ``desc_thrash``, ``free_ring``, ``model/murphi/messages.m`` (planned)
+   * - 6
+     - A list reaches the threshold while the tracker is full of larger
+       lists, then its appends stop. It gets no further count write and
+       waits for a flush while every stream is idle.
+     - serious
+     - A sweep of the count array on idle read cycles refills the tracker,
+       all 1,024 lists in about 256 cycles.
+     - ``workload``, end phase (planned)
+   * - 7
+     - A core reset clears the core write pointer of a crossing in one edge.
+       The mem side keeps its read pointer, reads stale entries and issues
+       stale bursts whose responses retire new writes. A mem reset is the
+       mirror case.
+     - serious
+     - Each reset has a synchronizer in both domains. Both halves of every
+       crossing are cleared and hold valid and ready low until both domains
+       are out of reset. The mem side counts requests in flight by ID,
+       discards their responses and issues only whole bursts.
+     - ``core_reset``, ``mem_reset``, ``resets``,
+       ``model/murphi/messages.m`` (planned)
+   * - 8
+     - The divider has a synchronous reset, so ``cfg_clk`` stops in reset and
+       the cfg flops never see a reset edge. The registers and ``irq`` are
+       unknown after reset.
+     - serious
+     - The divider is reset by the core reset synchronizer and restarts four
+       core cycles before the core and cfg domains release, both on one cfg
+       edge. ``cfg_clk_out`` stops during a core reset.
+     - Four-state reset simulation, ``csr`` (planned)
+   * - 9
+     - Each drained beat costs a write and a read on two single-port
+       read-buffer macros. When two beats arrive in one cycle the egress
+       reads nothing, and the cycle is lost for good.
+     - serious
+     - Beats are stored and read in pairs, one in each macro, alternating
+       pair writes and pair reads, with a bypass while the ring is empty.
+       Crossing entries are beat pairs.
+     - ``workload``, ``drain_stall`` (planned)
+   * - 10
+     - The slot update runs from the slot registers back to themselves, so a
+       clock offset cancels. It is estimated at 950 ps to 1.1 ns at SS
+       against 1,076 ps.
+     - serious
+     - The victim is chosen a cycle ahead and registered, the A0 node
+       register is replicated four times, and the loop may use SLVT. It must
+       close at zero skew.
+     - Placed timing at SS (planned)
+   * - 11
+     - A chunk read returns DECERR with zero data. The stream follows
+       successor 0 into another list and frees a linked address. A SLVERR on
+       B lets a stream read an unwritten chunk.
+     - moderate
+     - An error response uses no data, frees no address, sets a sticky
+       status bit and ``irq``, and stops the block as after a mem reset.
+     - ``axi_error`` (planned)
+   * - 12
+     - With a threshold of 2 chunks, one-chunk streams load the way port to
+       0.5 + 0.75 = 1.25.
+     - moderate
+     - The threshold is at least 4 chunks, and a flush ignores it. The load
+       stays at 0.75 or below.
+     - ``workload`` at the reset threshold (planned)
+   * - 13
+     - The ways and count arrays in one column take 235.2 um of a 244.5 um
+       core height and block M1 to M4 over most of it.
+     - moderate
+     - The ways form one column and the count arrays and 256x32 a second,
+       with gaps of at least 10 um.
+     - Floorplan check, congestion map (planned)
+   * - 14
+     - Appends to 40 lists in turn close 40 chunks in 40 cycles, while
+       memory takes 3.6 core cycles a chunk. A flop chunk queue for the burst
+       would need about 28,000 flops.
+     - serious
+     - Bank lines. A closed or evicted chunk parks in its line and only its
+       record is queued. ``NUM_SLOTS`` below 64 leaves lines for parking. The
+       descriptor write buffer holds the tail writes of a burst of openings.
+     - ``workload`` (planned)
+   * - 15
+     - Four streams pin all ways of a set while clusters append what they
+       drain. A miss in the set cannot evict, so appends hold and the
+       streams wait for them, and both ports deadlock.
+     - serious
+     - Streams pin at most three ways of a set.
+     - ``desc_thrash``, ``model/murphi/pipeline.m`` (planned)
+   * - 16
+     - The core reset's synchronizer in the mem domain asserts
+       asynchronously and hits live mem logic mid-update, which corrupts the
+       counts of requests in flight.
+     - serious
+     - A reset's synchronizer in the other, live domain synchronizes
+       assertion too. A crossing half is cleared only after the live side
+       stops using it.
+     - ``resets``, ``model/murphi/messages.m`` (planned)
+   * - 17
+     - ``cfg_clk`` restarts before the reset releases, and the registered
+       AXI4-Lite ready still holds its value from before the reset, so a
+       write is accepted on the first edge while the port is in reset.
+     - serious
+     - The ready and valid outputs of each port are gated low by the reset
+       after their registers. The divider stops synchronously, only while its
+       output is low.
+     - ``core_reset``, ``resets``, four-state reset simulation (planned)
+   * - 18
+     - A list's count falls only when its stream ends. A list at 65,535
+       chunks holds every append until a stream has read all of them, about
+       262,000 cycles.
+     - serious
+     - Each chunk lowers the count by one when its four beats are in. Only
+       the head is written at the end.
+     - ``drain_stall`` (planned)
