@@ -1,0 +1,521 @@
+// Append pipeline A0 to A4 with its holds, joining the append-side units.
+module append_pipeline
+  import quire_pkg::*;
+#(
+  parameter int NUM_SLOTS = 48,
+  parameter int BUFFER_DEPTH = 48
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        append_valid,
+  output logic                        append_ready,
+  input  logic [NODE_W-1:0]           append_node,
+  input  logic [RAY_W-1:0]            append_ray,
+  input  logic [ADDR_W-1:20]          cfg_desc_base,
+  input  logic [ADDR_W-1:35]          cfg_pool_hi,
+  input  logic                        alloc_ready_ge2,
+  input  logic [PTR_W-1:0]            alloc_ptr,
+  output logic                        alloc_pop,
+  output logic                        cnt_event_valid,
+  output logic [SET_W-1:0]            cnt_event_set,
+  output logic [1:0]                  cnt_event_way,
+  output logic [CNT_W-1:0]            cnt_event_count,
+  output logic                        way_evict_valid,
+  output logic [SET_W-1:0]            way_evict_set,
+  output logic [1:0]                  way_evict_way,
+  input  logic                        sweep_req,
+  input  logic [SET_W-1:0]            sweep_set,
+  output logic                        sweep_ack,
+  output logic                        sweep_valid,
+  output logic [SET_W-1:0]            sweep_result_set,
+  output logic [WAYS-1:0]             sweep_way_valid,
+  output logic [WAYS-1:0][CNT_W-1:0]  sweep_count,
+  input  logic                        pin_req,
+  input  logic [SET_W-1:0]            pin_set,
+  input  logic [1:0]                  pin_way,
+  output logic                        pin_done,
+  output logic                        pin_ok,
+  output logic [NODE_W-1:0]           pin_node,
+  output logic [PTR_W-1:0]            pin_head,
+  output logic [CNT_W-1:0]            pin_count,
+  input  logic                        cnt_dec_valid,
+  input  logic [SET_W-1:0]            cnt_dec_set,
+  input  logic [1:0]                  cnt_dec_way,
+  output logic                        cnt_dec_ready,
+  input  logic                        end_valid,
+  input  logic [SET_W-1:0]            end_set,
+  input  logic [1:0]                  end_way,
+  input  logic [PTR_W-1:0]            end_head,
+  output logic                        end_ready,
+  input  logic                        ptr_query_valid,
+  input  logic [PTR_W-1:0]            ptr_query,
+  output logic [1:0]                  ptr_state,
+  input  logic                        append_hold,
+  input  logic                        close_all_req,
+  output logic                        close_all_done,
+  input  logic                        touch_valid,
+  input  logic [NODE_W-1:0]           touch_node,
+  output logic                        touch_ready,
+  output logic                        write_idle,
+  input  logic                        fatal_stop,
+  output logic                        chunk_wreq_valid,
+  input  logic                        chunk_wreq_ready,
+  output logic [1:0]                  chunk_wreq_id,
+  output logic [ADDR_W-1:0]           chunk_wreq_addr,
+  output logic                        chunk_wreq_len,
+  output logic                        chunk_wdat_valid,
+  input  logic                        chunk_wdat_ready,
+  output logic [2*BEAT_W-1:0]         chunk_wdat_data,
+  output logic [2*BEAT_W/8-1:0]       chunk_wdat_strb,
+  output logic                        chunk_wdat_two,
+  output logic                        chunk_wdat_last,
+  input  logic                        chunk_bresp_valid,
+  output logic                        desc_wreq_valid,
+  input  logic                        desc_wreq_ready,
+  output logic [1:0]                  desc_wreq_id,
+  output logic [ADDR_W-1:0]           desc_wreq_addr,
+  output logic                        desc_wreq_len,
+  output logic                        desc_wdat_valid,
+  input  logic                        desc_wdat_ready,
+  output logic [2*BEAT_W-1:0]         desc_wdat_data,
+  output logic [2*BEAT_W/8-1:0]       desc_wdat_strb,
+  output logic                        desc_wdat_two,
+  output logic                        desc_wdat_last,
+  input  logic                        desc_bresp_valid,
+  output logic                        desc_rreq_valid,
+  input  logic                        desc_rreq_ready,
+  output logic [1:0]                  desc_rreq_id,
+  output logic [ADDR_W-1:0]           desc_rreq_addr,
+  output logic                        desc_rreq_len,
+  input  logic                        desc_rdat_valid,
+  input  logic [BEAT_W-1:0]           desc_rdat_data,
+  output logic                        ev_append,
+  output logic                        ev_miss,
+  output logic                        ev_chunk_write
+);
+
+  // HOLDS
+  // Both holds are small functions of registered flags.
+  logic miss_wait;
+  logic count_at_max;
+  logic buffer_room;
+  logic pool_empty;
+  logic hold_front;
+  logic advance;
+
+  logic              a1_valid_q;
+  logic              a1_touch_q;
+  logic [NODE_W-1:0] a1_node_q;
+  logic [RAY_W-1:0]  a1_ray_q;
+
+  typedef struct packed {
+    logic              valid;
+    logic              touch;
+    logic              open;
+    logic [NODE_W-1:0] node;
+    logic [LINE_W-1:0] line;
+    logic [1:0]        bank;
+    logic              park_valid;
+    logic [LINE_W-1:0] park_line;
+    logic [1:0]        park_fill;
+    logic [1:0]        park_rotation;
+  } stage_t;
+
+  typedef struct packed {
+    logic              valid;
+    logic [LINE_W-1:0] line;
+    logic [1:0]        bank;
+    logic              park_valid;
+    logic [LINE_W-1:0] park_line;
+    logic [1:0]        park_fill;
+    logic [1:0]        park_rotation;
+  } bank_stage_t;
+
+  stage_t           a2_q;
+  stage_t           a3_q;
+  bank_stage_t      a4_q;
+  logic [RAY_W-1:0] a2_ray_q;
+  logic [RAY_W-1:0] a3_ray_q;
+  logic [RAY_W-1:0] a4_ray_q;
+  logic [PTR_W-1:0] a4_successor_q;
+
+  assign hold_front = miss_wait
+                    | (a3_q.valid & a3_q.open & (~alloc_ready_ge2 | count_at_max | ~buffer_room));
+  assign advance = ~hold_front & ~pool_empty;
+
+  // A0
+  logic              ingress_valid;
+  logic [NODE_W-1:0] ingress_node;
+  logic [RAY_W-1:0]  ingress_ray;
+  logic              ingress_take;
+  logic              touch_take;
+
+  append_ingress u_ingress (
+    .clk          (clk),
+    .rst          (rst),
+    .append_valid (append_valid),
+    .append_ready (append_ready),
+    .append_node  (append_node),
+    .append_ray   (append_ray),
+    .append_hold  (append_hold),
+    .fatal_stop   (fatal_stop),
+    .out_valid    (ingress_valid),
+    .out_node     (ingress_node),
+    .out_ray      (ingress_ray),
+    .out_take     (ingress_take),
+    .ev_append    (ev_append)
+  );
+
+  // A touch enters only when no accepted append waits ahead of it.
+  assign ingress_take = advance & ingress_valid;
+  assign touch_ready = advance & ~ingress_valid;
+  assign touch_take = touch_ready & touch_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a1_valid_q <= 1'b0;
+      a1_touch_q <= 1'b0;
+    end else if (advance) begin
+      a1_valid_q <= ingress_valid | touch_valid;
+      a1_touch_q <= ~ingress_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ingress_take | touch_take) begin
+      a1_node_q <= ingress_valid ? ingress_node : touch_node;
+      a1_ray_q <= ingress_ray;
+    end
+  end
+
+  // A1
+  logic              slot_update;
+  logic              slot_open;
+  logic [1:0]        slot_position;
+  logic [1:0]        slot_rotation;
+  logic [LINE_W-1:0] slot_line;
+  logic              slot_park_valid;
+  logic [LINE_W-1:0] slot_park_line;
+  logic [1:0]        slot_park_fill;
+  logic [1:0]        slot_park_rotation;
+  logic              close_enable;
+  logic              close_park_valid;
+  logic [LINE_W-1:0] close_park_line;
+  logic [1:0]        close_park_fill;
+  logic [1:0]        close_park_rotation;
+  logic              slots_empty;
+  logic              a1_read;
+  logic              a3_commit;
+  logic [PTR_W-1:0]  a3_tail;
+  logic [1:0]        a3_way;
+  logic [LINE_W-1:0] fetch_line;
+  logic [PTR_W-1:0]  fetch_chunk;
+  logic [NODE_W-1:0] fetch_node;
+  logic              release_valid;
+  logic [LINE_W-1:0] release_line;
+  logic              ptr_pending;
+  logic              pipeline_empty;
+
+  assign slot_update = a1_valid_q & ~a1_touch_q & advance;
+  assign a1_read = slot_open | (a1_valid_q & a1_touch_q & advance);
+
+  slot_table #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_slot_table (
+    .clk                  (clk),
+    .rst                  (rst),
+    .a1_load              (ingress_take | touch_take),
+    .a1_load_node         (ingress_valid ? ingress_node : touch_node),
+    .update               (slot_update),
+    .a1_open              (slot_open),
+    .a1_position          (slot_position),
+    .a1_rotation          (slot_rotation),
+    .a1_line              (slot_line),
+    .a1_park_valid        (slot_park_valid),
+    .a1_park_line         (slot_park_line),
+    .a1_park_fill         (slot_park_fill),
+    .a1_park_rotation     (slot_park_rotation),
+    .close_enable         (close_enable),
+    .close_park_valid     (close_park_valid),
+    .close_park_line      (close_park_line),
+    .close_park_fill      (close_park_fill),
+    .close_park_rotation  (close_park_rotation),
+    .slots_empty          (slots_empty),
+    .line_write           (a3_commit),
+    .line_write_line      (a3_q.line),
+    .line_write_chunk     (a3_tail),
+    .line_write_node      (a3_q.node),
+    .fetch_line           (fetch_line),
+    .fetch_chunk          (fetch_chunk),
+    .fetch_node           (fetch_node),
+    .release_valid        (release_valid),
+    .release_line         (release_line),
+    .pool_empty           (pool_empty),
+    .ptr_query_valid      (ptr_query_valid),
+    .ptr_query            (ptr_query),
+    .ptr_pending          (ptr_pending),
+    .ptr_state            (ptr_state)
+  );
+
+  // STAGE REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a2_q.valid <= 1'b0;
+      a2_q.park_valid <= 1'b0;
+      a3_q.valid <= 1'b0;
+      a3_q.park_valid <= 1'b0;
+      a4_q.valid <= 1'b0;
+      a4_q.park_valid <= 1'b0;
+    end else begin
+      if (advance) begin
+        a2_q.valid <= a1_valid_q;
+        a2_q.park_valid <= slot_park_valid;
+        a3_q.valid <= a2_q.valid;
+        a3_q.park_valid <= a2_q.park_valid;
+      end
+      if (~pool_empty) begin
+        a4_q.valid <= advance & a3_q.valid & ~a3_q.touch;
+        a4_q.park_valid <= advance & a3_q.park_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      a2_q.touch <= a1_touch_q;
+      a2_q.open <= slot_open;
+      a2_q.node <= a1_node_q;
+      a2_q.line <= slot_line;
+      a2_q.bank <= slot_position + slot_rotation;
+      a2_q.park_line <= slot_park_line;
+      a2_q.park_fill <= slot_park_fill;
+      a2_q.park_rotation <= slot_park_rotation;
+      a2_ray_q <= a1_ray_q;
+      a3_q.touch <= a2_q.touch;
+      a3_q.open <= a2_q.open;
+      a3_q.node <= a2_q.node;
+      a3_q.line <= a2_q.line;
+      a3_q.bank <= a2_q.bank;
+      a3_q.park_line <= a2_q.park_line;
+      a3_q.park_fill <= a2_q.park_fill;
+      a3_q.park_rotation <= a2_q.park_rotation;
+      a3_ray_q <= a2_ray_q;
+    end
+    if (advance & ~pool_empty) begin
+      a4_q.line <= a3_q.line;
+      a4_q.bank <= a3_q.bank;
+      a4_q.park_line <= a3_q.park_line;
+      a4_q.park_fill <= a3_q.park_fill;
+      a4_q.park_rotation <= a3_q.park_rotation;
+      a4_ray_q <= a3_ray_q;
+      a4_successor_q <= alloc_ptr;
+    end
+  end
+
+  // A2 AND A3 DESCRIPTORS
+  // An opening append takes C = tail and S = the allocator head, and the tail becomes S.
+  logic             fill_pop;
+  logic             count_install_valid;
+  logic [SET_W-1:0] count_install_set;
+  logic [1:0]       count_install_way;
+  logic [CNT_W-1:0] count_install_count;
+  logic             count_read;
+  logic [SET_W-1:0] count_read_set;
+  logic [WAYS-1:0][CNT_W-1:0] count_read_counts;
+  logic             cache_idle;
+
+  assign a3_commit = advance & a3_q.valid & a3_q.open;
+  assign alloc_pop = a3_commit | fill_pop;
+
+  descriptor_cache #(
+    .BUFFER_DEPTH (BUFFER_DEPTH)
+  ) u_descriptor_cache (
+    .clk                 (clk),
+    .rst                 (rst),
+    .cfg_desc_base       (cfg_desc_base),
+    .a1_read             (a1_read),
+    .a1_touch            (a1_touch_q),
+    .a1_node             (a1_node_q),
+    .advance             (advance),
+    .miss_wait           (miss_wait),
+    .a3_way              (a3_way),
+    .a3_tail             (a3_tail),
+    .a3_commit           (a3_commit),
+    .a3_new_tail         (alloc_ptr),
+    .buffer_room         (buffer_room),
+    .alloc_ready_ge2     (alloc_ready_ge2),
+    .alloc_ptr           (alloc_ptr),
+    .fill_pop            (fill_pop),
+    .count_install_valid (count_install_valid),
+    .count_install_set   (count_install_set),
+    .count_install_way   (count_install_way),
+    .count_install_count (count_install_count),
+    .count_read          (count_read),
+    .count_read_set      (count_read_set),
+    .count_read_counts   (count_read_counts),
+    .count_dec_idle      (cnt_dec_ready),
+    .way_evict_valid     (way_evict_valid),
+    .way_evict_set       (way_evict_set),
+    .way_evict_way       (way_evict_way),
+    .sweep_ack           (sweep_ack),
+    .sweep_set           (sweep_set),
+    .sweep_way_valid     (sweep_way_valid),
+    .pin_req             (pin_req),
+    .pin_set             (pin_set),
+    .pin_way             (pin_way),
+    .pin_done            (pin_done),
+    .pin_ok              (pin_ok),
+    .pin_node            (pin_node),
+    .pin_head            (pin_head),
+    .pin_count           (pin_count),
+    .end_valid           (end_valid),
+    .end_set             (end_set),
+    .end_way             (end_way),
+    .end_head            (end_head),
+    .end_ready           (end_ready),
+    .wreq_valid          (desc_wreq_valid),
+    .wreq_ready          (desc_wreq_ready),
+    .wreq_id             (desc_wreq_id),
+    .wreq_addr           (desc_wreq_addr),
+    .wreq_len            (desc_wreq_len),
+    .wdat_valid          (desc_wdat_valid),
+    .wdat_ready          (desc_wdat_ready),
+    .wdat_data           (desc_wdat_data),
+    .wdat_strb           (desc_wdat_strb),
+    .wdat_two            (desc_wdat_two),
+    .wdat_last           (desc_wdat_last),
+    .bresp_valid         (desc_bresp_valid),
+    .rreq_valid          (desc_rreq_valid),
+    .rreq_ready          (desc_rreq_ready),
+    .rreq_id             (desc_rreq_id),
+    .rreq_addr           (desc_rreq_addr),
+    .rreq_len            (desc_rreq_len),
+    .rdat_valid          (desc_rdat_valid),
+    .rdat_data           (desc_rdat_data),
+    .cache_idle          (cache_idle),
+    .ev_miss             (ev_miss)
+  );
+
+  count_array u_count_array (
+    .clk              (clk),
+    .rst              (rst),
+    .open_read        (slot_open),
+    .open_set         (a1_node_q[SET_W-1:0]),
+    .advance          (advance),
+    .a3_way           (a3_way),
+    .at_max           (count_at_max),
+    .inc_valid        (a3_commit),
+    .install_valid    (count_install_valid),
+    .install_set      (count_install_set),
+    .install_way      (count_install_way),
+    .install_count    (count_install_count),
+    .cache_read       (count_read),
+    .cache_set        (count_read_set),
+    .cache_counts     (count_read_counts),
+    .cnt_dec_valid    (cnt_dec_valid),
+    .cnt_dec_set      (cnt_dec_set),
+    .cnt_dec_way      (cnt_dec_way),
+    .cnt_dec_ready    (cnt_dec_ready),
+    .sweep_req        (sweep_req),
+    .sweep_set        (sweep_set),
+    .sweep_ack        (sweep_ack),
+    .sweep_valid      (sweep_valid),
+    .sweep_result_set (sweep_result_set),
+    .sweep_count      (sweep_count),
+    .cnt_event_valid  (cnt_event_valid),
+    .cnt_event_set    (cnt_event_set),
+    .cnt_event_way    (cnt_event_way),
+    .cnt_event_count  (cnt_event_count)
+  );
+
+  // A4
+  logic                         bank_write;
+  logic [3:0]                   bank_busy;
+  logic [3:0]                   bank_read;
+  logic [LINE_W-1:0]            bank_line;
+  logic [3:0][BEAT_W-1:0]       bank_data;
+  logic                         park_valid;
+  logic [LINE_W-1:0]            park_line;
+  logic [1:0]                   park_fill;
+  logic [1:0]                   park_rotation;
+  logic                         writer_idle;
+
+  assign bank_write = a4_q.valid & ~pool_empty;
+
+  always_comb begin
+    bank_busy = '0;
+    bank_busy[a4_q.bank] = bank_write;
+  end
+
+  slot_banks u_slot_banks (
+    .clk             (clk),
+    .write_valid     (bank_write),
+    .write_bank      (a4_q.bank),
+    .write_line      (a4_q.line),
+    .write_ray       (a4_ray_q),
+    .write_successor (a4_successor_q),
+    .read_valid      (bank_read),
+    .read_line       (bank_line),
+    .read_data       (bank_data)
+  );
+
+  // A closing or evicted line parks after the last ray of its slot is written.
+  assign park_valid = (a4_q.park_valid & ~pool_empty) | close_park_valid;
+  assign park_line = close_park_valid ? close_park_line : a4_q.park_line;
+  assign park_fill = close_park_valid ? close_park_fill : a4_q.park_fill;
+  assign park_rotation = close_park_valid ? close_park_rotation : a4_q.park_rotation;
+
+  chunk_writer u_chunk_writer (
+    .clk             (clk),
+    .rst             (rst),
+    .cfg_pool_hi     (cfg_pool_hi),
+    .park_valid      (park_valid),
+    .park_line       (park_line),
+    .park_fill       (park_fill),
+    .park_rotation   (park_rotation),
+    .fetch_line      (fetch_line),
+    .fetch_chunk     (fetch_chunk),
+    .fetch_node      (fetch_node),
+    .release_valid   (release_valid),
+    .release_line    (release_line),
+    .bank_busy       (bank_busy),
+    .bank_read       (bank_read),
+    .bank_line       (bank_line),
+    .bank_data       (bank_data),
+    .wreq_valid      (chunk_wreq_valid),
+    .wreq_ready      (chunk_wreq_ready),
+    .wreq_id         (chunk_wreq_id),
+    .wreq_addr       (chunk_wreq_addr),
+    .wreq_len        (chunk_wreq_len),
+    .wdat_valid      (chunk_wdat_valid),
+    .wdat_ready      (chunk_wdat_ready),
+    .wdat_data       (chunk_wdat_data),
+    .wdat_strb       (chunk_wdat_strb),
+    .wdat_two        (chunk_wdat_two),
+    .wdat_last       (chunk_wdat_last),
+    .bresp_valid     (chunk_bresp_valid),
+    .ptr_query_valid (ptr_query_valid),
+    .ptr_query       (ptr_query),
+    .ptr_pending     (ptr_pending),
+    .writer_idle     (writer_idle),
+    .ev_chunk_write  (ev_chunk_write)
+  );
+
+  // FLUSH
+  // Open slots are parked one a cycle once no append is left in the pipeline.
+  assign pipeline_empty = ~ingress_valid & ~a1_valid_q & ~a2_q.valid & ~a3_q.valid
+                        & ~a4_q.valid & ~a4_q.park_valid;
+  assign close_enable = close_all_req & pipeline_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_all_done <= 1'b0;
+      write_idle <= 1'b0;
+    end else begin
+      close_all_done <= close_all_req & pipeline_empty & slots_empty & ~close_park_valid;
+      write_idle <= writer_idle & cache_idle & pipeline_empty & ~park_valid
+                  & ~a2_q.park_valid & ~a3_q.park_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,398 @@
+// AXI4 master on the mem clock.
+module axi_master (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         core_rst_in_mem,
+  input  logic         test_enable,
+
+  // CROSSING
+  input  logic         wcmd_valid,
+  output logic         wcmd_ready,
+  input  logic [1:0]   wcmd_id,
+  input  logic [39:0]  wcmd_addr,
+  input  logic [7:0]   wcmd_len,
+
+  input  logic         wbeat_valid,
+  output logic         wbeat_ready,
+  input  logic [255:0] wbeat_data,
+  input  logic [31:0]  wbeat_strb,
+  input  logic         wbeat_last,
+
+  output logic         bresp_valid,
+  output logic [1:0]   bresp_id,
+  output logic         bresp_error,
+
+  input  logic         rcmd_valid,
+  output logic         rcmd_ready,
+  input  logic [1:0]   rcmd_id,
+  input  logic [39:0]  rcmd_addr,
+  input  logic [7:0]   rcmd_len,
+
+  output logic         rbeat_valid,
+  output logic [1:0]   rbeat_id,
+  output logic [255:0] rbeat_data,
+  output logic         rbeat_last,
+  output logic         rbeat_error,
+
+  // AXI4
+  output logic [1:0]   m_axi_awid,
+  output logic [39:0]  m_axi_awaddr,
+  output logic [7:0]   m_axi_awlen,
+  output logic         m_axi_awvalid,
+  input  logic         m_axi_awready,
+  output logic [255:0] m_axi_wdata,
+  output logic [31:0]  m_axi_wstrb,
+  output logic         m_axi_wlast,
+  output logic         m_axi_wvalid,
+  input  logic         m_axi_wready,
+  input  logic [1:0]   m_axi_bid,
+  input  logic [1:0]   m_axi_bresp,
+  input  logic         m_axi_bvalid,
+  output logic         m_axi_bready,
+  output logic [1:0]   m_axi_arid,
+  output logic [39:0]  m_axi_araddr,
+  output logic [7:0]   m_axi_arlen,
+  output logic         m_axi_arvalid,
+  input  logic         m_axi_arready,
+  input  logic [1:0]   m_axi_rid,
+  input  logic [255:0] m_axi_rdata,
+  input  logic [1:0]   m_axi_rresp,
+  input  logic         m_axi_rlast,
+  input  logic         m_axi_rvalid,
+  output logic         m_axi_rready
+);
+
+  // OUTPUT REGISTERS
+  logic aw_valid_q;
+  logic [1:0] aw_id_q;
+  logic [39:0] aw_addr_q;
+  logic [7:0] aw_len_q;
+  logic w_valid_q;
+  logic [255:0] w_data_q;
+  logic [31:0] w_strb_q;
+  logic w_last_q;
+  logic ar_valid_q;
+  logic [1:0] ar_id_q;
+  logic [39:0] ar_addr_q;
+  logic [7:0] ar_len_q;
+  logic ready_q;
+
+  // IN-FLIGHT LIMIT
+  // At most 32 reads and 32 writes are outstanding, the number the AXI4
+  // slave must accept.
+  localparam logic [5:0] MAX_OUTSTANDING = 6'd32;
+
+  // DRAIN AFTER A CORE RESET
+  // Transfers issued before a core reset complete on AXI4 and their responses
+  // are dropped. Nothing new is issued until every count is back to zero.
+  logic draining;
+  logic stop;
+  logic counts_zero;
+  logic [5:0] write_count;
+  logic [5:0] read_count;
+
+  assign stop = rst | core_rst_in_mem | draining;
+
+  assign counts_zero = (write_count == 6'd0) & (read_count == 6'd0);
+
+  always_ff @(posedge clk)
+    if (rst)
+      draining <= 1'b0;
+    else if (core_rst_in_mem)
+      draining <= 1'b1;
+    else if (counts_zero)
+      draining <= 1'b0;
+
+  // BURST REGISTERS
+  // Two registers of up to four beats each, filled and emptied in turn. A
+  // burst's AW is loaded only once all of its beats are in, so a reset on the
+  // core side can never leave a burst cut short on AXI4.
+  logic header_select;
+  logic beat_select;
+  logic aw_select;
+  logic w_select;
+  logic [1:0] header_valid;
+  logic [1:0] header_id [2];
+  logic [39:0] header_addr [2];
+  logic [1:0][7:0] header_len;
+  logic [1:0][2:0] beats_in;
+  logic [1:0] got_last;
+  logic [1:0] aw_done;
+  logic [1:0] beats_out [2];
+  logic [255:0] slot_data [2][4];
+  logic [31:0] slot_strb [2][4];
+
+  logic header_take;
+  logic beat_take;
+  logic aw_load;
+  logic w_load;
+  logic w_load_last;
+
+  assign wcmd_ready = ~stop & ~header_valid[header_select];
+  assign wbeat_ready = ~stop & ~got_last[beat_select];
+  assign header_take = wcmd_valid & wcmd_ready;
+  assign beat_take = wbeat_valid & wbeat_ready;
+
+  assign aw_load = ~stop & header_valid[aw_select] & got_last[aw_select] & ~aw_done[aw_select]
+                 & (write_count != MAX_OUTSTANDING) & (~aw_valid_q | m_axi_awready);
+  // the first beat may load with its AW, so bursts follow each other without a gap
+  assign w_load = (aw_done[w_select] | (aw_load & (aw_select == w_select))) & (~w_valid_q | m_axi_wready);
+  assign w_load_last = {1'b0, beats_out[w_select]} + 3'd1 == beats_in[w_select];
+
+  for (genvar r = 0; r < 2; r++) begin : g_burst
+    logic free_now;
+
+    // a burst register empties when its last beat moves to the W register,
+    // and one that has not sent its AW is dropped when the core side resets
+    assign free_now = (w_load & w_load_last & (w_select == 1'(r))) | (stop & ~aw_done[r]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        header_valid[r] <= 1'b0;
+        beats_in[r] <= 3'd0;
+        got_last[r] <= 1'b0;
+        aw_done[r] <= 1'b0;
+        beats_out[r] <= 2'd0;
+      end else if (free_now) begin
+        header_valid[r] <= 1'b0;
+        beats_in[r] <= 3'd0;
+        got_last[r] <= 1'b0;
+        aw_done[r] <= 1'b0;
+        beats_out[r] <= 2'd0;
+      end else begin
+        if (header_take & (header_select == 1'(r)))
+          header_valid[r] <= 1'b1;
+        if (beat_take & (beat_select == 1'(r))) begin
+          beats_in[r] <= beats_in[r] + 3'd1;
+          got_last[r] <= wbeat_last;
+        end
+        if (aw_load & (aw_select == 1'(r)))
+          aw_done[r] <= 1'b1;
+        if (w_load & (w_select == 1'(r)))
+          beats_out[r] <= beats_out[r] + 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk)
+      if (header_take & (header_select == 1'(r))) begin
+        header_id[r] <= wcmd_id;
+        header_addr[r] <= wcmd_addr;
+        header_len[r] <= wcmd_len;
+      end
+
+    // one clock gate for each beat slot
+    for (genvar k = 0; k < 4; k++) begin : g_slot
+      logic slot_clk;
+      logic [255:0] data_q;
+      logic [31:0] strb_q;
+
+      cg_cell u_gate (
+        .clk         (clk),
+        .enable      (beat_take & (beat_select == 1'(r)) & (beats_in[r] == 3'(k))),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        data_q <= wbeat_data;
+        strb_q <= wbeat_strb;
+      end
+
+      assign slot_data[r][k] = data_q;
+      assign slot_strb[r][k] = strb_q;
+    end
+  end
+
+  // SELECTORS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_select <= 1'b0;
+      beat_select <= 1'b0;
+      aw_select <= 1'b0;
+      w_select <= 1'b0;
+    end else begin
+      if (stop) begin
+        header_select <= aw_select;
+        beat_select <= aw_select;
+      end else begin
+        if (header_take)
+          header_select <= ~header_select;
+        if (beat_take & wbeat_last)
+          beat_select <= ~beat_select;
+      end
+      if (aw_load)
+        aw_select <= ~aw_select;
+      if (w_load & w_load_last)
+        w_select <= ~w_select;
+    end
+  end
+
+  // AW AND W
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_valid_q <= 1'b0;
+      w_valid_q <= 1'b0;
+    end else begin
+      if (aw_load)
+        aw_valid_q <= 1'b1;
+      else if (m_axi_awready)
+        aw_valid_q <= 1'b0;
+      if (w_load)
+        w_valid_q <= 1'b1;
+      else if (m_axi_wready)
+        w_valid_q <= 1'b0;
+    end
+  end
+
+  // The address and data registers load through clock gates, so the ready
+  // inputs drive a gate enable and not the hold multiplexers of every bit.
+  logic aw_clk;
+  logic w_clk;
+
+  cg_cell u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_load),
+    .test_enable (test_enable),
+    .gated_clk   (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_id_q <= header_id[aw_select];
+    aw_addr_q <= header_addr[aw_select];
+    aw_len_q <= header_len[aw_select];
+  end
+
+  cg_cell u_w_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .test_enable (test_enable),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    w_data_q <= slot_data[w_select][beats_out[w_select]];
+    w_strb_q <= slot_strb[w_select][beats_out[w_select]];
+    w_last_q <= w_load_last;
+  end
+
+  // AR
+  logic ar_load;
+
+  assign rcmd_ready = ~stop & (read_count != MAX_OUTSTANDING) & (~ar_valid_q | m_axi_arready);
+  assign ar_load = rcmd_valid & rcmd_ready;
+
+  always_ff @(posedge clk)
+    if (rst)
+      ar_valid_q <= 1'b0;
+    else if (ar_load)
+      ar_valid_q <= 1'b1;
+    else if (m_axi_arready)
+      ar_valid_q <= 1'b0;
+
+  logic ar_clk;
+
+  cg_cell u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_load),
+    .test_enable (test_enable),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_id_q <= rcmd_id;
+    ar_addr_q <= rcmd_addr;
+    ar_len_q <= rcmd_len;
+  end
+
+  // RESPONSE REGISTERS
+  logic b_valid_q;
+  logic [1:0] b_id_q;
+  logic b_error_q;
+  logic r_valid_q;
+  logic [1:0] r_id_q;
+  logic [255:0] r_data_q;
+  logic r_last_q;
+  logic r_error_q;
+
+  always_ff @(posedge clk)
+    if (rst)
+      ready_q <= 1'b0;
+    else
+      ready_q <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      b_valid_q <= 1'b0;
+      r_valid_q <= 1'b0;
+    end else begin
+      b_valid_q <= m_axi_bvalid & m_axi_bready;
+      r_valid_q <= m_axi_rvalid & m_axi_rready;
+    end
+
+  // EXOKAY cannot answer a normal access, so any response but OKAY counts as
+  // an error along with SLVERR and DECERR
+  always_ff @(posedge clk) begin
+    b_id_q <= m_axi_bid;
+    b_error_q <= |m_axi_bresp;
+    r_id_q <= m_axi_rid;
+    r_data_q <= m_axi_rdata;
+    r_last_q <= m_axi_rlast;
+    r_error_q <= |m_axi_rresp;
+  end
+
+  assign bresp_valid = b_valid_q & ~stop;
+  assign bresp_id = b_id_q;
+  assign bresp_error = b_error_q;
+  assign rbeat_valid = r_valid_q & ~stop;
+  assign rbeat_id = r_id_q;
+  assign rbeat_data = r_data_q;
+  assign rbeat_last = r_last_q;
+  assign rbeat_error = r_error_q;
+
+  // IN-FLIGHT COUNTS
+  // A transfer counts from the cycle its address enters the output register
+  // until its response, so the drain also covers an address still waiting
+  // for its ready.
+  logic write_issue;
+  logic write_retire;
+  logic read_issue;
+  logic read_retire;
+
+  assign write_issue = aw_load;
+  assign write_retire = b_valid_q;
+  assign read_issue = ar_load;
+  assign read_retire = r_valid_q & r_last_q;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      write_count <= 6'd0;
+      read_count <= 6'd0;
+    end else begin
+      write_count <= write_count + 6'(write_issue) - 6'(write_retire);
+      read_count <= read_count + 6'(read_issue) - 6'(read_retire);
+    end
+
+  // PORTS
+  assign m_axi_awid = aw_id_q;
+  assign m_axi_awaddr = aw_addr_q;
+  assign m_axi_awlen = aw_len_q;
+  assign m_axi_awvalid = aw_valid_q & ~rst;
+  assign m_axi_wdata = w_data_q;
+  assign m_axi_wstrb = w_strb_q;
+  assign m_axi_wlast = w_last_q;
+  assign m_axi_wvalid = w_valid_q & ~rst;
+  assign m_axi_bready = ready_q & ~rst;
+  assign m_axi_arid = ar_id_q;
+  assign m_axi_araddr = ar_addr_q;
+  assign m_axi_arlen = ar_len_q;
+  assign m_axi_arvalid = ar_valid_q & ~rst;
+  assign m_axi_rready = ready_q & ~rst;
+
+  // CHECKS
+  assert property (@(posedge clk) rst | ~write_retire | (write_count != 6'd0));
+  assert property (@(posedge clk) rst | ~read_retire | (read_count != 6'd0));
+  assert property (@(posedge clk) rst | ~b_valid_q | (b_id_q != 2'd3));
+  assert property (@(posedge clk) rst | ~r_valid_q | (r_id_q != 2'd3));
+  assert property (@(posedge clk) rst | ~aw_load | ({1'b0, header_len[aw_select][1:0]} + 3'd1 == beats_in[aw_select]));
+
+endmodule

@@ -1,0 +1,361 @@
+// Free chunk pointers from the prefetch, the FIFO macro, the fresh pool and the free ring.
+module chunk_allocator
+  import quire_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [PTR_W-1:0]      cfg_pool_base,
+  input  logic [PTR_W-1:0]      cfg_pool_chunks,
+  input  logic [ADDR_W-1:12]    cfg_ring_base,
+  input  logic [4:0]            cfg_ring_log2,
+
+  // APPEND SIDE
+  output logic                  alloc_ready_ge2,
+  output logic [PTR_W-1:0]      alloc_ptr,
+  input  logic                  alloc_pop,
+
+  // FREED POINTERS
+  input  logic                  free_valid,
+  output logic                  free_ready,
+  input  logic [PTR_W-1:0]      free_ptr,
+
+  // RING SPILL
+  output logic                  wreq_valid,
+  input  logic                  wreq_ready,
+  output logic [1:0]            wreq_id,
+  output logic [ADDR_W-1:0]     wreq_addr,
+  output logic                  wreq_len,
+  output logic                  wdat_valid,
+  input  logic                  wdat_ready,
+  output logic [2*BEAT_W-1:0]   wdat_data,
+  output logic [2*BEAT_W/8-1:0] wdat_strb,
+  output logic                  wdat_two,
+  output logic                  wdat_last,
+  input  logic                  b_ring_valid,
+
+  // RING REFILL
+  output logic                  rreq_valid,
+  input  logic                  rreq_ready,
+  output logic [1:0]            rreq_id,
+  output logic [ADDR_W-1:0]     rreq_addr,
+  output logic                  rreq_len,
+  input  logic                  rd_ring_valid,
+  input  logic [BEAT_W-1:0]     rd_ring_data,
+
+  // STATUS
+  output logic [24:0]           ring_fill,
+  output logic                  starved,
+  output logic                  spill_idle
+);
+
+  localparam int PREFETCH = 4;
+  localparam logic [8:0] FIFO_HIGH = 9'd240;   // freed pointers go to the spill beat from here
+  localparam logic [8:0] FIFO_LOW = 9'd32;     // refill and spill return start below this
+
+  // PREFETCH
+  logic [PTR_W-1:0] prefetch [PREFETCH];
+  logic [2:0]       prefetch_count;
+  logic             read_inflight;
+
+  // FIFO MACRO
+  logic [7:0]       fifo_head;
+  logic [7:0]       fifo_tail;
+  logic [8:0]       fifo_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]      macro_rdata;   // bits above the pointer are written as 0
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // FRESH POOL
+  logic [PTR_W-1:0] fresh_ptr;
+  logic [PTR_W-1:0] fresh_left;
+  logic [PTR_W-1:0] base_seen;
+  logic [PTR_W-1:0] chunks_seen;
+  logic             handed_out;
+
+  // SPILL AND REFILL BEATS
+  logic [PTR_W-1:0] spill_entry [8];
+  logic [3:0]       spill_count;
+  logic             spill_cmd_sent;
+  logic             spill_dat_sent;
+  logic [5:0]       spill_outstanding;
+  logic [PTR_W-1:0] refill_entry [8];
+  logic [3:0]       refill_count;
+  logic             refill_busy;
+
+  // RING INDICES
+  logic [24:0]      ring_write;   // entries spilled
+  logic [24:0]      ring_acked;   // entries whose spill is acknowledged
+  logic [24:0]      ring_read;    // entries read back
+
+  // SCHEDULE
+  logic             spill_full;
+  logic             fifo_read;
+  logic             refill_write;
+  logic             return_write;
+  logic             free_bypass;
+  logic             free_to_fifo;
+  logic             free_to_spill;
+  logic             fifo_write;
+  logic [PTR_W-1:0] write_ptr;
+  logic             fresh_push;
+  logic             prefetch_push;
+  logic [PTR_W-1:0] push_ptr;
+  logic [2:0]       prefetch_next;
+  logic             restart;
+
+  assign spill_full = spill_count == 4'd8;
+
+  // One macro operation a cycle: a prefetch read first, then a refill entry, then a returned spill entry, then a freed pointer.
+  assign fifo_read = fifo_count != 9'd0 && ({1'b0, prefetch_count} + {3'd0, read_inflight}) < 4'(PREFETCH);
+  assign refill_write = !fifo_read && refill_count != 4'd0;
+  assign return_write = !fifo_read && !refill_write && spill_count != 4'd0 && !spill_full
+                        && fifo_count < FIFO_LOW;
+  assign free_bypass = fifo_count == 9'd0 && !read_inflight && refill_count == 4'd0
+                       && prefetch_count < 3'(PREFETCH);
+  assign free_to_fifo = !free_bypass && !fifo_read && !refill_write && !return_write
+                        && fifo_count < FIFO_HIGH;
+  assign free_to_spill = !free_bypass && !free_to_fifo && fifo_count >= FIFO_HIGH && !spill_full;
+  assign free_ready = free_bypass || free_to_fifo || free_to_spill;
+  assign fifo_write = refill_write || return_write || (free_valid && free_to_fifo);
+
+  always_comb begin
+    if (refill_write) begin
+      write_ptr = refill_entry[refill_count[2:0] - 3'd1];
+    end else if (return_write) begin
+      write_ptr = spill_entry[spill_count[2:0] - 3'd1];
+    end else begin
+      write_ptr = free_ptr;
+    end
+  end
+
+  sram_256x32 fifo_macro (
+    .clk   (clk),
+    .ce    (fifo_read || fifo_write),
+    .we    (fifo_write),
+    .addr  (fifo_write ? fifo_tail : fifo_head),
+    .wdata ({{(32-PTR_W){1'b0}}, write_ptr}),
+    .rdata (macro_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+      read_inflight <= 1'b0;
+    end else begin
+      if (fifo_read) begin
+        fifo_head <= fifo_head + 8'd1;
+      end
+      if (fifo_write) begin
+        fifo_tail <= fifo_tail + 8'd1;
+      end
+      fifo_count <= fifo_count + {8'd0, fifo_write} - {8'd0, fifo_read};
+      read_inflight <= fifo_read;
+    end
+  end
+
+  // PREFETCH FILL
+  // Freed pointers go before fresh ones, so fresh chunks are taken only while nothing else is on chip.
+  assign fresh_push = free_bypass && !free_valid && !return_write && fresh_left != '0;
+  assign prefetch_push = read_inflight || (free_bypass && free_valid) || fresh_push;
+
+  always_comb begin
+    if (read_inflight) begin
+      push_ptr = macro_rdata[PTR_W-1:0];
+    end else if (free_valid) begin
+      push_ptr = free_ptr;
+    end else begin
+      push_ptr = fresh_ptr;
+    end
+  end
+
+  assign prefetch_next = prefetch_count - {2'b00, alloc_pop} + {2'b00, prefetch_push};
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      prefetch_count <= '0;
+      alloc_ready_ge2 <= 1'b0;
+    end else begin
+      prefetch_count <= prefetch_next;
+      alloc_ready_ge2 <= prefetch_next >= 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PREFETCH; i++) begin
+      if (alloc_pop) begin
+        if (prefetch_push && 3'(i) == prefetch_count - 3'd1) begin
+          prefetch[i] <= push_ptr;
+        end else if (i < PREFETCH - 1) begin
+          prefetch[i] <= prefetch[i+1];
+        end
+      end else if (prefetch_push && 3'(i) == prefetch_count) begin
+        prefetch[i] <= push_ptr;
+      end
+    end
+  end
+
+  assign alloc_ptr = prefetch[0];
+
+  // FRESH POOL
+  // The pool registers are followed until the first pointer leaves, because software sets them after reset.
+  assign restart = !handed_out && (cfg_pool_base != base_seen || cfg_pool_chunks != chunks_seen);
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      fresh_ptr <= cfg_pool_base;
+      fresh_left <= cfg_pool_chunks;
+      base_seen <= cfg_pool_base;
+      chunks_seen <= cfg_pool_chunks;
+      handed_out <= 1'b0;
+    end else begin
+      if (fresh_push) begin
+        fresh_ptr <= fresh_ptr + 1'b1;
+        fresh_left <= fresh_left - 1'b1;
+      end
+      if (alloc_pop) begin
+        handed_out <= 1'b1;
+      end
+    end
+  end
+
+  // SPILL BEAT
+  logic spill_cmd_take;
+  logic spill_dat_take;
+  logic spill_done;
+  logic [23:0] ring_mask;
+  logic [ADDR_W-1:0] spill_addr;
+  logic [ADDR_W-1:0] refill_addr;
+
+  assign ring_mask = ~(24'hFFFFFF << cfg_ring_log2);
+  assign spill_addr = {cfg_ring_base, 12'h000} + {14'd0, ring_write[23:0] & ring_mask, 2'b00};
+  assign refill_addr = {cfg_ring_base, 12'h000} + {14'd0, ring_read[23:0] & ring_mask, 2'b00};
+
+  assign wreq_valid = spill_full && !spill_cmd_sent;
+  assign wdat_valid = spill_full && !spill_dat_sent;
+  assign spill_cmd_take = wreq_valid && wreq_ready;
+  assign spill_dat_take = wdat_valid && wdat_ready;
+  assign spill_done = spill_full && (spill_cmd_sent || spill_cmd_take) && (spill_dat_sent || spill_dat_take);
+
+  assign wreq_id = ID_RING;
+  assign wreq_addr = spill_addr;
+  assign wreq_len = 1'b0;
+  assign wdat_strb = {{(BEAT_W/8){1'b0}}, {(BEAT_W/8){1'b1}}};
+  assign wdat_two = 1'b0;
+  assign wdat_last = 1'b1;
+
+  always_comb begin
+    wdat_data = '0;
+    for (int i = 0; i < 8; i++) begin
+      wdat_data[32*i +: PTR_W] = spill_entry[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      spill_count <= '0;
+      spill_cmd_sent <= 1'b0;
+      spill_dat_sent <= 1'b0;
+    end else if (spill_done) begin
+      spill_count <= '0;
+      spill_cmd_sent <= 1'b0;
+      spill_dat_sent <= 1'b0;
+    end else begin
+      if (spill_cmd_take) begin
+        spill_cmd_sent <= 1'b1;
+      end
+      if (spill_dat_take) begin
+        spill_dat_sent <= 1'b1;
+      end
+      if (free_valid && free_to_spill) begin
+        spill_count <= spill_count + 4'd1;
+      end else if (return_write) begin
+        spill_count <= spill_count - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_valid && free_to_spill) begin
+      spill_entry[spill_count[2:0]] <= free_ptr;
+    end
+  end
+
+  // RING REFILL
+  logic refill_take;
+
+  assign rreq_valid = !refill_busy && refill_count == 4'd0 && fresh_left == '0
+                      && ring_acked != ring_read && fifo_count < FIFO_LOW;
+  assign refill_take = rreq_valid && rreq_ready;
+  assign rreq_id = ID_RING;
+  assign rreq_addr = refill_addr;
+  assign rreq_len = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      refill_busy <= 1'b0;
+      refill_count <= '0;
+    end else begin
+      if (refill_take) begin
+        refill_busy <= 1'b1;
+      end else if (rd_ring_valid) begin
+        refill_busy <= 1'b0;
+      end
+      if (rd_ring_valid) begin
+        refill_count <= 4'd8;
+      end else if (refill_write) begin
+        refill_count <= refill_count - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_ring_valid) begin
+      for (int i = 0; i < 8; i++) begin
+        refill_entry[i] <= rd_ring_data[32*i +: PTR_W];
+      end
+    end
+  end
+
+  // RING INDICES
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      ring_write <= '0;
+      ring_acked <= '0;
+      ring_read <= '0;
+      spill_outstanding <= '0;
+    end else begin
+      if (spill_done) begin
+        ring_write <= ring_write + 25'd8;
+      end
+      if (b_ring_valid) begin
+        ring_acked <= ring_acked + 25'd8;
+      end
+      if (refill_take) begin
+        ring_read <= ring_read + 25'd8;
+      end
+      spill_outstanding <= spill_outstanding + {5'd0, spill_done} - {5'd0, b_ring_valid};
+    end
+  end
+
+  // STATUS
+  assign ring_fill = ring_write - ring_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      starved <= 1'b0;
+      spill_idle <= 1'b1;
+    end else begin
+      starved <= prefetch_next == 3'd0 && fifo_count == 9'd0 && fresh_left == '0
+                 && refill_count == 4'd0 && !read_inflight;
+      spill_idle <= spill_outstanding == 6'd0 && !spill_full;
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) !alloc_pop || prefetch_count != 3'd0);
+  assert property (@(posedge clk) disable iff (rst) !(fifo_write && fifo_count == 9'd256));
+  assert property (@(posedge clk) disable iff (rst) !(read_inflight && prefetch_count - {2'b00, alloc_pop} == 3'(PREFETCH)));
+
+endmodule

@@ -1,0 +1,115 @@
+// Clock roots, cfg clock divider and reset synchronizers.
+module clock_reset (
+  input  logic core_clk,
+  input  logic mem_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  input  logic core_rst_n,
+  input  logic mem_rst_n,
+
+  output logic core_root_clk,
+  output logic mem_root_clk,
+  output logic cfg_root_clk,
+  output logic cfg_clk_out,
+
+  output logic core_rst,
+  output logic mem_rst,
+  output logic core_rst_in_mem,
+  output logic mem_rst_in_core
+);
+
+  // CLOCK ROOTS
+  clk_mux u_core_mux (
+    .clk0    (core_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (core_root_clk)
+  );
+
+  clk_mux u_mem_mux (
+    .clk0    (mem_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (mem_root_clk)
+  );
+
+  // CORE RESET
+  logic core_sync_rst;
+
+  reset_sync u_core_sync (
+    .clk   (core_root_clk),
+    .rst_n (core_rst_n),
+    .rst   (core_sync_rst)
+  );
+
+  // CFG DIVIDER
+  // The divider stops low while the synchronizer holds reset and restarts
+  // with it, four core cycles before core_rst falls. core_rst then falls on
+  // a rising cfg edge, so the cfg flops see two edges in reset and leave it
+  // on the same edge as the core.
+  logic cfg_divide;
+  logic [2:0] release_count;
+  logic release_hold;
+
+  always_ff @(posedge core_root_clk)
+    if (core_sync_rst)
+      cfg_divide <= 1'b0;
+    else
+      cfg_divide <= ~cfg_divide;
+
+  always_ff @(posedge core_root_clk)
+    if (core_sync_rst) begin
+      release_count <= 3'd0;
+      release_hold <= 1'b1;
+    end else begin
+      if (release_count != 3'd4)
+        release_count <= release_count + 3'd1;
+      release_hold <= release_count != 3'd4;
+    end
+
+  // assertion passes straight from the synchronizer, release waits for the hold
+  assign core_rst = core_sync_rst | release_hold;
+
+  clk_buf u_cfg_buf (
+    .clk_in  (cfg_divide),
+    .clk_out (cfg_clk_out)
+  );
+
+  clk_mux u_cfg_mux (
+    .clk0    (cfg_clk_out),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (cfg_root_clk)
+  );
+
+  // MEM RESET
+  reset_sync u_mem_sync (
+    .clk   (mem_root_clk),
+    .rst_n (mem_rst_n),
+    .rst   (mem_rst)
+  );
+
+  // RESETS IN THE OTHER DOMAIN
+  // The pins pass through plain synchronizers, so both edges are synchronous
+  // in the other domain.
+  logic core_rst_n_in_mem;
+  logic mem_rst_n_in_core;
+
+  sync_2ff u_core_to_mem (
+    .clk   (mem_root_clk),
+    .clear (1'b0),
+    .d     (core_rst_n),
+    .q     (core_rst_n_in_mem)
+  );
+
+  sync_2ff u_mem_to_core (
+    .clk   (core_root_clk),
+    .clear (1'b0),
+    .d     (mem_rst_n),
+    .q     (mem_rst_n_in_core)
+  );
+
+  assign core_rst_in_mem = ~core_rst_n_in_mem;
+  assign mem_rst_in_core = ~mem_rst_n_in_core;
+
+endmodule

@@ -1,0 +1,289 @@
+// Chunk counts of the cached descriptors with read-modify-write and forwarding.
+module count_array
+  import quire_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        open_read,
+  input  logic [SET_W-1:0]            open_set,
+  input  logic                        advance,
+  input  logic [1:0]                  a3_way,
+  output logic                        at_max,
+  input  logic                        inc_valid,
+  input  logic                        install_valid,
+  input  logic [SET_W-1:0]            install_set,
+  input  logic [1:0]                  install_way,
+  input  logic [CNT_W-1:0]            install_count,
+  input  logic                        cache_read,
+  input  logic [SET_W-1:0]            cache_set,
+  output logic [WAYS-1:0][CNT_W-1:0]  cache_counts,
+  input  logic                        cnt_dec_valid,
+  input  logic [SET_W-1:0]            cnt_dec_set,
+  input  logic [1:0]                  cnt_dec_way,
+  output logic                        cnt_dec_ready,
+  input  logic                        sweep_req,
+  input  logic [SET_W-1:0]            sweep_set,
+  output logic                        sweep_ack,
+  output logic                        sweep_valid,
+  output logic [SET_W-1:0]            sweep_result_set,
+  output logic [WAYS-1:0][CNT_W-1:0]  sweep_count,
+  output logic                        cnt_event_valid,
+  output logic [SET_W-1:0]            cnt_event_set,
+  output logic [1:0]                  cnt_event_way,
+  output logic [CNT_W-1:0]            cnt_event_count
+);
+
+  typedef logic [WAYS-1:0][CNT_W-1:0] count_word_t;
+
+  // Replace one count of a word when a write to the same set lands.
+  function automatic count_word_t forward(input count_word_t word, input logic [SET_W-1:0] set,
+                                          input logic write, input logic [SET_W-1:0] write_set,
+                                          input logic [1:0] write_way, input logic [CNT_W-1:0] write_count);
+    count_word_t result;
+    result = word;
+    if (write & (write_set == set)) begin
+      result[write_way] = write_count;
+    end
+    return result;
+  endfunction
+
+  // READ PORT
+  typedef enum logic [1:0] {DEC_IDLE, DEC_READ, DEC_DATA, DEC_WRITE} dec_state_t;
+
+  dec_state_t       dec_state_q;
+  logic [SET_W-1:0] dec_set_q;
+  logic [1:0]       dec_way_q;
+  logic [CNT_W-1:0] dec_count_q;
+  logic             dec_read;
+  logic             sweep_read;
+  logic             read_enable;
+  logic [SET_W-1:0] read_set;
+
+  assign dec_read = (dec_state_q == DEC_READ) & ~open_read & ~cache_read;
+  assign sweep_read = sweep_req & ~open_read & ~cache_read & ~dec_read;
+  assign sweep_ack = sweep_read;
+  assign read_enable = open_read | cache_read | dec_read | sweep_read;
+
+  always_comb begin
+    if (open_read) begin
+      read_set = open_set;
+    end else if (cache_read) begin
+      read_set = cache_set;
+    end else if (dec_read) begin
+      read_set = dec_set_q;
+    end else begin
+      read_set = sweep_set;
+    end
+  end
+
+  // WRITE PORT
+  // The append increment never waits, the fill install runs only while appends are held,
+  // and a decrement takes the port when both are idle.
+  logic             write_valid;
+  logic [SET_W-1:0] write_set;
+  logic [1:0]       write_way;
+  logic [CNT_W-1:0] write_count;
+  logic             dec_write;
+
+  logic             a3_valid_q;
+  logic [SET_W-1:0] a3_set_q;
+  count_word_t      a3_word_q;
+
+  assign dec_write = (dec_state_q == DEC_WRITE) & ~inc_valid & ~install_valid;
+
+  always_comb begin
+    write_valid = inc_valid | install_valid | dec_write;
+    if (inc_valid) begin
+      write_set = a3_set_q;
+      write_way = a3_way;
+      write_count = a3_word_q[a3_way] + 1'b1;
+    end else if (install_valid) begin
+      write_set = install_set;
+      write_way = install_way;
+      write_count = install_count;
+    end else begin
+      write_set = dec_set_q;
+      write_way = dec_way_q;
+      write_count = dec_count_q - 1'b1;
+    end
+  end
+
+  // MACROS
+  logic                      read_bank_q;
+  logic [SET_W-1:0]          read_set_q;
+  logic [1:0][WAYS*CNT_W-1:0] bank_data;
+  count_word_t               read_raw;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [WAYS*CNT_W-1:0] write_mask;
+
+    always_comb begin
+      write_mask = '0;
+      write_mask[write_way*CNT_W +: CNT_W] = '1;
+    end
+
+    regfile_128x64 u_regfile (
+      .clk   (clk),
+      .ren   (read_enable & (read_set[0] == 1'(b))),
+      .raddr (read_set[SET_W-1:1]),
+      .rdata (bank_data[b]),
+      .wen   (write_valid & (write_set[0] == 1'(b))),
+      .waddr (write_set[SET_W-1:1]),
+      .wdata ({WAYS{write_count}}),
+      .wmask (write_mask)
+    );
+  end
+
+  assign read_raw = bank_data[read_bank_q];
+
+  // FORWARDING
+  // A read returns the word before a write to its address in the same cycle, so the read data
+  // takes the write of the read cycle (the event register) and then the write of this cycle.
+  // In an install cycle the only reader is the eviction, which needs the count it replaces, so
+  // the install itself is not forwarded.
+  count_word_t read_word;
+
+  assign read_word = forward(forward(read_raw, read_set_q, cnt_event_valid, cnt_event_set,
+                                     cnt_event_way, cnt_event_count),
+                             read_set_q, write_valid & ~install_valid, write_set, write_way, write_count);
+  assign cache_counts = read_word;
+
+  logic read_open_q;
+  logic read_dec_q;
+  logic read_sweep_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_open_q <= 1'b0;
+      read_dec_q <= 1'b0;
+      read_sweep_q <= 1'b0;
+      cnt_event_valid <= 1'b0;
+    end else begin
+      read_open_q <= open_read;
+      read_dec_q <= dec_read;
+      read_sweep_q <= sweep_read;
+      cnt_event_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank_q <= read_set[0];
+    read_set_q <= read_set;
+    cnt_event_set <= write_set;
+    cnt_event_way <= write_way;
+    cnt_event_count <= write_count;
+  end
+
+  // A2 AND A3 COUNTS
+  // The counts of an opening append follow every write until it leaves A3.
+  logic             a2_valid_q;
+  logic [SET_W-1:0] a2_set_q;
+  count_word_t      a2_word_q;
+  count_word_t      a2_word;
+  count_word_t      a3_word;
+  logic [WAYS-1:0]  a3_max_q;
+
+  assign a2_word = read_open_q ? read_word
+                 : forward(a2_word_q, a2_set_q, write_valid, write_set, write_way, write_count);
+
+  always_comb begin
+    if (advance) begin
+      a3_word = a2_word;
+    end else begin
+      a3_word = forward(a3_word_q, a3_set_q, write_valid, write_set, write_way, write_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a2_valid_q <= 1'b0;
+      a3_valid_q <= 1'b0;
+      a3_max_q <= '0;
+    end else begin
+      if (advance) begin
+        a2_valid_q <= open_read;
+        a3_valid_q <= a2_valid_q;
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        a3_max_q[w] <= a3_word[w] == COUNT_MAX;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      a2_set_q <= open_set;
+      a3_set_q <= a2_set_q;
+    end
+    a2_word_q <= a2_word;
+    a3_word_q <= a3_word;
+  end
+
+  assign at_max = a3_valid_q & a3_max_q[a3_way];
+
+  // DECREMENTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_state_q <= DEC_IDLE;
+      cnt_dec_ready <= 1'b0;
+    end else begin
+      case (dec_state_q)
+        DEC_IDLE: begin
+          if (cnt_dec_valid & cnt_dec_ready) begin
+            dec_state_q <= DEC_READ;
+          end
+        end
+        DEC_READ: begin
+          if (dec_read) begin
+            dec_state_q <= DEC_DATA;
+          end
+        end
+        DEC_DATA: begin
+          dec_state_q <= DEC_WRITE;
+        end
+        default: begin
+          if (dec_write) begin
+            dec_state_q <= DEC_IDLE;
+          end
+        end
+      endcase
+      cnt_dec_ready <= ((dec_state_q == DEC_IDLE) & ~(cnt_dec_valid & cnt_dec_ready)) | dec_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cnt_dec_valid & cnt_dec_ready) begin
+      dec_set_q <= cnt_dec_set;
+      dec_way_q <= cnt_dec_way;
+    end
+    if (dec_state_q == DEC_DATA) begin
+      dec_count_q <= read_word[dec_way_q];
+    end else if (write_valid & (write_set == dec_set_q) & (write_way == dec_way_q)) begin
+      dec_count_q <= write_count;
+    end
+  end
+
+  // SWEEP RESULT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_valid <= 1'b0;
+    end else begin
+      sweep_valid <= read_sweep_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_sweep_q) begin
+      sweep_result_set <= read_set_q;
+      sweep_count <= read_word;
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) rst | ~(read_dec_q) | (dec_state_q == DEC_DATA));
+  assert property (@(posedge clk) rst | (!(inc_valid & install_valid)));
+  assert property (@(posedge clk) rst | ~(inc_valid) | (~at_max));
+  assert property (@(posedge clk) rst | (!(open_read & cache_read)));
+  assert property (@(posedge clk) rst | ~(install_valid) | (~read_open_q & ~read_dec_q & ~read_sweep_q));
+
+endmodule

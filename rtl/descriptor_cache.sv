@@ -1,0 +1,890 @@
+// Four-way descriptor cache with field-merging write buffer, victim table and pins.
+module descriptor_cache
+  import quire_pkg::*;
+#(
+  parameter int BUFFER_DEPTH = 48,
+  parameter int VICTIM_DEPTH = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic [ADDR_W-1:20]          cfg_desc_base,
+  input  logic                        a1_read,
+  input  logic                        a1_touch,
+  input  logic [NODE_W-1:0]           a1_node,
+  input  logic                        advance,
+  output logic                        miss_wait,
+  output logic [1:0]                  a3_way,
+  output logic [PTR_W-1:0]            a3_tail,
+  input  logic                        a3_commit,
+  input  logic [PTR_W-1:0]            a3_new_tail,
+  output logic                        buffer_room,
+  input  logic                        alloc_ready_ge2,
+  input  logic [PTR_W-1:0]            alloc_ptr,
+  output logic                        fill_pop,
+  output logic                        count_install_valid,
+  output logic [SET_W-1:0]            count_install_set,
+  output logic [1:0]                  count_install_way,
+  output logic [CNT_W-1:0]            count_install_count,
+  output logic                        count_read,
+  output logic [SET_W-1:0]            count_read_set,
+  input  logic [WAYS-1:0][CNT_W-1:0]  count_read_counts,
+  input  logic                        count_dec_idle,
+  output logic                        way_evict_valid,
+  output logic [SET_W-1:0]            way_evict_set,
+  output logic [1:0]                  way_evict_way,
+  input  logic                        sweep_ack,
+  input  logic [SET_W-1:0]            sweep_set,
+  output logic [WAYS-1:0]             sweep_way_valid,
+  input  logic                        pin_req,
+  input  logic [SET_W-1:0]            pin_set,
+  input  logic [1:0]                  pin_way,
+  output logic                        pin_done,
+  output logic                        pin_ok,
+  output logic [NODE_W-1:0]           pin_node,
+  output logic [PTR_W-1:0]            pin_head,
+  output logic [CNT_W-1:0]            pin_count,
+  input  logic                        end_valid,
+  input  logic [SET_W-1:0]            end_set,
+  input  logic [1:0]                  end_way,
+  input  logic [PTR_W-1:0]            end_head,
+  output logic                        end_ready,
+  output logic                        wreq_valid,
+  input  logic                        wreq_ready,
+  output logic [1:0]                  wreq_id,
+  output logic [ADDR_W-1:0]           wreq_addr,
+  output logic                        wreq_len,
+  output logic                        wdat_valid,
+  input  logic                        wdat_ready,
+  output logic [2*BEAT_W-1:0]         wdat_data,
+  output logic [2*BEAT_W/8-1:0]       wdat_strb,
+  output logic                        wdat_two,
+  output logic                        wdat_last,
+  input  logic                        bresp_valid,
+  output logic                        rreq_valid,
+  input  logic                        rreq_ready,
+  output logic [1:0]                  rreq_id,
+  output logic [ADDR_W-1:0]           rreq_addr,
+  output logic                        rreq_len,
+  input  logic                        rdat_valid,
+  input  logic [BEAT_W-1:0]           rdat_data,
+  output logic                        cache_idle,
+  output logic                        ev_miss
+);
+
+  localparam int SETS = 1 << SET_W;
+  localparam int BUFFER_W = $clog2(BUFFER_DEPTH);
+  localparam int VICTIM_W = $clog2(VICTIM_DEPTH);
+
+  typedef struct packed {
+    logic [TAG_W-1:0] tag;
+    logic [PTR_W-1:0] head;
+    logic [PTR_W-1:0] tail;
+  } way_word_t;
+
+  // Two descriptors share one 32-byte beat.
+  function automatic logic [ADDR_W-1:0] descriptor_address(input logic [ADDR_W-1:20] base,
+                                                           input logic [NODE_W-1:1] node_pair);
+    return {base, node_pair, 5'b0};
+  endfunction
+
+  // STATE FLOPS
+  logic [WAYS-1:0] valid_q [SETS];
+  logic [WAYS-1:0] dirty_q [SETS];
+  logic [WAYS-1:0] pinned_q [SETS];
+  logic [2:0]      plru_q [SETS];
+
+  // WAY MACROS
+  logic [WAYS-1:0]       way_ce;
+  logic [WAYS-1:0]       way_we;
+  logic [SET_W-1:0]      way_addr;
+  way_word_t             way_wdata;
+  way_word_t [WAYS-1:0]  way_rdata;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    sram_256x64 u_sram (
+      .clk   (clk),
+      .ce    (way_ce[w]),
+      .we    (way_we[w]),
+      .addr  (way_addr),
+      .wdata (way_wdata),
+      .rdata (way_rdata[w])
+    );
+  end
+
+  // WRITE BUFFER STATE
+  logic [BUFFER_DEPTH-1:0] buffer_valid_q;
+  logic [SET_W-1:0]        buffer_set_q [BUFFER_DEPTH];
+  logic [1:0]              buffer_way_q [BUFFER_DEPTH];
+  logic [TAG_W-1:0]        buffer_tag_q [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] buffer_head_valid_q;
+  logic [PTR_W-1:0]        buffer_head_q [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] buffer_tail_valid_q;
+  logic [PTR_W-1:0]        buffer_tail_q [BUFFER_DEPTH];
+
+  // Entry of the buffer that holds a set and way, if any.
+  function automatic logic [BUFFER_DEPTH-1:0] buffer_match(
+      input logic [BUFFER_DEPTH-1:0] entry_valid, input logic [SET_W-1:0] entry_set [BUFFER_DEPTH],
+      input logic [1:0] entry_way [BUFFER_DEPTH], input logic [SET_W-1:0] set, input logic [1:0] way);
+    logic [BUFFER_DEPTH-1:0] result;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      result[e] = entry_valid[e] & (entry_set[e] == set) & (entry_way[e] == way);
+    end
+    return result;
+  endfunction
+
+  // Newest copy of a way word read from the macro.
+  function automatic way_word_t buffer_overlay(
+      input way_word_t word, input logic [BUFFER_DEPTH-1:0] select,
+      input logic [BUFFER_DEPTH-1:0] head_valid, input logic [PTR_W-1:0] head [BUFFER_DEPTH],
+      input logic [BUFFER_DEPTH-1:0] tail_valid, input logic [PTR_W-1:0] tail [BUFFER_DEPTH]);
+    way_word_t result;
+    result = word;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      if (select[e] & head_valid[e]) begin
+        result.head = head[e];
+      end
+      if (select[e] & tail_valid[e]) begin
+        result.tail = tail[e];
+      end
+    end
+    return result;
+  endfunction
+
+  // MISS STATE
+  typedef enum logic [2:0] {MISS_IDLE, MISS_LOOKUP, MISS_READ, MISS_WAIT, MISS_VICTIM,
+                            MISS_INSTALL} miss_state_t;
+
+  miss_state_t      miss_state_q;
+  logic [PTR_W-1:0] fill_head_q;
+  logic [PTR_W-1:0] fill_tail_q;
+  logic [CNT_W-1:0] fill_count_q;
+  logic             fill_known_q;   // descriptor was valid
+  logic [1:0]       victim_way_q;
+  logic             victim_evict_q;
+
+  // A2 AND A3 REGISTERS
+  logic                          a2_valid_q;
+  logic                          a2_touch_q;
+  logic [NODE_W-1:0]             a2_node_q;
+  logic                          a2_fresh_q;
+  logic [WAYS-1:0][TAG_W-1:0]    a2_tag_q;
+  logic [WAYS-1:0][PTR_W-1:0]    a2_head_q;
+  logic [WAYS-1:0][PTR_W-1:0]    a2_tail_q;
+  logic [PTR_W-1:0]              a3_head_q;
+  logic                          a3_valid_q;
+  logic                          a3_touch_q;
+  logic [NODE_W-1:0]             a3_node_q;
+  logic [SET_W-1:0]              a2_set;
+  logic [SET_W-1:0]              a3_set;
+
+  assign a2_set = a2_node_q[SET_W-1:0];
+  assign a3_set = a3_node_q[SET_W-1:0];
+
+  // INSTALL
+  logic      install;
+  way_word_t install_word;
+
+  assign install = miss_state_q == MISS_INSTALL;
+  assign install_word = '{tag: a3_node_q[NODE_W-1:SET_W], head: fill_head_q, tail: fill_tail_q};
+
+  // A2 TAG COMPARE
+  // Way outputs are corrected by the buffer, by stream ends, by the commit of the append in A3
+  // and by an install, and kept in the A2 registers so a held append keeps the newest copy.
+  logic                       end_accept;
+  logic [WAYS-1:0][TAG_W-1:0] a2_tag;
+  logic [WAYS-1:0][PTR_W-1:0] a2_head;
+  logic [WAYS-1:0][PTR_W-1:0] a2_tail;
+  logic [WAYS-1:0]            a2_way_valid;
+  logic [WAYS-1:0]            a2_hit;
+  logic                       a2_any_hit;
+  logic [1:0]                 a2_hit_way;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic [BUFFER_DEPTH-1:0] select;
+      select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a2_set, 2'(w));
+      a2_tag[w] = a2_fresh_q ? way_rdata[w].tag : a2_tag_q[w];
+      a2_head[w] = a2_fresh_q ? way_rdata[w].head : a2_head_q[w];
+      a2_tail[w] = a2_fresh_q ? way_rdata[w].tail : a2_tail_q[w];
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        if (select[e] & buffer_head_valid_q[e]) begin
+          a2_head[w] = buffer_head_q[e];
+        end
+        if (select[e] & buffer_tail_valid_q[e]) begin
+          a2_tail[w] = buffer_tail_q[e];
+        end
+      end
+      if (end_accept & (end_set == a2_set) & (end_way == 2'(w))) begin
+        a2_head[w] = end_head;
+      end
+      if (a3_commit & (a3_set == a2_set) & (a3_way == 2'(w))) begin
+        a2_tail[w] = a3_new_tail;
+      end
+      a2_way_valid[w] = valid_q[a2_set][w];
+      if (install & (a3_set == a2_set) & (victim_way_q == 2'(w))) begin
+        a2_tag[w] = install_word.tag;
+        a2_head[w] = install_word.head;
+        a2_tail[w] = install_word.tail;
+        a2_way_valid[w] = 1'b1;
+      end
+      a2_hit[w] = a2_way_valid[w] & (a2_tag[w] == a2_node_q[NODE_W-1:SET_W]);
+    end
+  end
+
+  assign a2_any_hit = |a2_hit;
+
+  always_comb begin
+    a2_hit_way = 2'd0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (a2_hit[w]) begin
+        a2_hit_way = 2'(w);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a2_valid_q <= 1'b0;
+      a2_fresh_q <= 1'b0;
+      a3_valid_q <= 1'b0;
+    end else begin
+      a2_fresh_q <= 1'b0;
+      if (advance) begin
+        a2_valid_q <= a1_read;
+        a2_fresh_q <= a1_read;
+        a3_valid_q <= a2_valid_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a2_tag_q <= a2_tag;
+    a2_head_q <= a2_head;
+    a2_tail_q <= a2_tail;
+    if (advance) begin
+      a2_touch_q <= a1_touch;
+      a2_node_q <= a1_node;
+      a3_touch_q <= a2_touch_q;
+      a3_node_q <= a2_node_q;
+      a3_way <= a2_hit_way;
+      a3_head_q <= a2_head[a2_hit_way];
+      a3_tail <= a2_tail[a2_hit_way];
+    end else if (install) begin
+      a3_way <= victim_way_q;
+      a3_head_q <= install_word.head;
+      a3_tail <= install_word.tail;
+    end else if (end_accept & (end_set == a3_set) & (end_way == a3_way)) begin
+      a3_head_q <= end_head;
+    end
+  end
+
+  // VICTIM TABLE
+  logic [VICTIM_DEPTH-1:0] victim_valid_q;
+  logic [VICTIM_DEPTH-1:0] victim_live_q;   // may still serve a miss
+  logic [NODE_W-1:0]       victim_node_q [VICTIM_DEPTH];
+  logic [PTR_W-1:0]        victim_head_q [VICTIM_DEPTH];
+  logic [PTR_W-1:0]        victim_tail_q [VICTIM_DEPTH];
+  logic [CNT_W-1:0]        victim_count_q [VICTIM_DEPTH];
+  logic [VICTIM_W-1:0]     victim_push_q;
+  logic [VICTIM_W-1:0]     victim_send_q;
+  logic [VICTIM_W-1:0]     victim_retire_q;
+  logic [VICTIM_W:0]       victim_used_q;
+  logic [VICTIM_W:0]       victim_unsent_q;
+  logic                    victim_room_q;
+  logic                    victim_data_q;   // command sent, data next
+  logic [VICTIM_DEPTH-1:0] victim_lookup;
+  logic                    victim_found;
+  logic [PTR_W-1:0]        found_head;
+  logic [PTR_W-1:0]        found_tail;
+  logic [CNT_W-1:0]        found_count;
+  logic                    victim_push;
+  logic                    victim_retire;
+  logic                    victim_sent;
+
+  always_comb begin
+    found_head = '0;
+    found_tail = '0;
+    found_count = '0;
+    for (int v = 0; v < VICTIM_DEPTH; v++) begin
+      victim_lookup[v] = victim_valid_q[v] & victim_live_q[v] & (victim_node_q[v] == a3_node_q);
+      found_head |= victim_head_q[v] & {PTR_W{victim_lookup[v]}};
+      found_tail |= victim_tail_q[v] & {PTR_W{victim_lookup[v]}};
+      found_count |= victim_count_q[v] & {CNT_W{victim_lookup[v]}};
+    end
+  end
+
+  assign victim_found = |victim_lookup;
+
+  // MISS VICTIM WAY
+  // Invalid ways first, then the pseudo-LRU way, then any way that no stream holds.
+  logic [WAYS-1:0] set_valid;
+  logic [WAYS-1:0] set_pinned;
+  logic [2:0]      set_plru;
+  logic [1:0]      lru_way;
+  logic [1:0]      choose_way;
+  logic            choose_dirty;
+  logic            victim_go;
+
+  assign set_valid = valid_q[a3_set];
+  assign set_pinned = pinned_q[a3_set];
+  assign set_plru = plru_q[a3_set];
+  assign lru_way = set_plru[0] ? {1'b1, set_plru[2]} : {1'b0, set_plru[1]};
+
+  always_comb begin
+    choose_way = lru_way;
+    if (set_pinned[lru_way]) begin
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (~set_pinned[w]) begin
+          choose_way = 2'(w);
+        end
+      end
+    end
+    if (~&set_valid) begin
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (~set_valid[w]) begin
+          choose_way = 2'(w);
+        end
+      end
+    end
+  end
+
+  assign choose_dirty = set_valid[choose_way] & dirty_q[a3_set][choose_way];
+  assign victim_go = (miss_state_q == MISS_VICTIM) & ~(a3_touch_q & ~fill_known_q)
+                   & (~choose_dirty | victim_room_q) & (fill_known_q | alloc_ready_ge2);
+  assign fill_pop = victim_go & ~fill_known_q;
+
+  // EVICTED WORD
+  logic [BUFFER_DEPTH-1:0] evict_select;
+  way_word_t               evict_word;
+
+  assign evict_select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a3_set, victim_way_q);
+  assign evict_word = buffer_overlay(way_rdata[victim_way_q], evict_select, buffer_head_valid_q,
+                                     buffer_head_q, buffer_tail_valid_q, buffer_tail_q);
+  assign victim_push = install & victim_evict_q;
+
+  // MISS SEQUENCE
+  // Only the head, tail, count and valid fields of the fill are used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BEAT_W/2-1:0] fill_half;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign fill_half = a3_node_q[0] ? rdat_data[BEAT_W-1:BEAT_W/2] : rdat_data[BEAT_W/2-1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_state_q <= MISS_IDLE;
+      miss_wait <= 1'b0;
+      ev_miss <= 1'b0;
+    end else begin
+      ev_miss <= 1'b0;
+      case (miss_state_q)
+        MISS_IDLE: begin
+          if (advance & a2_valid_q & ~a2_any_hit) begin
+            miss_state_q <= MISS_LOOKUP;
+            miss_wait <= 1'b1;
+            ev_miss <= 1'b1;
+          end
+        end
+        MISS_LOOKUP: begin
+          miss_state_q <= victim_found ? MISS_VICTIM : MISS_READ;
+        end
+        MISS_READ: begin
+          if (rreq_ready) begin
+            miss_state_q <= MISS_WAIT;
+          end
+        end
+        MISS_WAIT: begin
+          if (rdat_valid) begin
+            miss_state_q <= MISS_VICTIM;
+          end
+        end
+        MISS_VICTIM: begin
+          if (a3_touch_q & ~fill_known_q) begin
+            miss_state_q <= MISS_IDLE;
+            miss_wait <= 1'b0;
+          end else if (victim_go) begin
+            miss_state_q <= MISS_INSTALL;
+          end
+        end
+        default: begin
+          miss_state_q <= MISS_IDLE;
+          miss_wait <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((miss_state_q == MISS_LOOKUP) & victim_found) begin
+      fill_head_q <= found_head;
+      fill_tail_q <= found_tail;
+      fill_count_q <= found_count;
+      fill_known_q <= 1'b1;
+    end else if ((miss_state_q == MISS_WAIT) & rdat_valid) begin
+      fill_head_q <= fill_half[PTR_W-1:0];
+      fill_tail_q <= fill_half[32 +: PTR_W];
+      fill_count_q <= fill_half[64 +: CNT_W];
+      fill_known_q <= fill_half[96];
+    end else if (fill_pop) begin
+      // Never-used list: head and tail take one fresh chunk.
+      fill_head_q <= alloc_ptr;
+      fill_tail_q <= alloc_ptr;
+      fill_count_q <= '0;
+    end
+    if (victim_go) begin
+      victim_way_q <= choose_way;
+      victim_evict_q <= choose_dirty;
+    end
+  end
+
+  assign rreq_valid = miss_state_q == MISS_READ;
+  assign rreq_id = ID_DESC;
+  assign rreq_addr = descriptor_address(cfg_desc_base, a3_node_q[NODE_W-1:1]);
+  assign rreq_len = 1'b0;
+
+  assign count_install_valid = install;
+  assign count_install_set = a3_set;
+  assign count_install_way = victim_way_q;
+  assign count_install_count = fill_count_q;
+
+  // PINS
+  typedef enum logic [1:0] {PIN_IDLE, PIN_DATA, PIN_DONE} pin_state_t;
+
+  pin_state_t       pin_state_q;
+  logic [SET_W-1:0] pin_set_q;
+  logic [1:0]       pin_way_q;
+  logic             pin_grant;
+  logic             pin_allowed;
+  logic [2:0]       pinned_in_set;
+
+  always_comb begin
+    pinned_in_set = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      pinned_in_set += 3'(pinned_q[pin_set][w]);
+    end
+  end
+
+  // Streams hold at most three ways of a set, so a miss always finds a way to evict.
+  assign pin_allowed = valid_q[pin_set][pin_way] & ~pinned_q[pin_set][pin_way] & (pinned_in_set < 3'd3);
+
+  // WAY PORT
+  // The A1 read of an opening append always wins. The miss sequence runs only while appends
+  // are held, and pins come before the buffer drain.
+  logic                    miss_read;
+  logic                    drain_read;
+  logic                    drain_write;
+  logic                    drain_grant_free;
+  logic [BUFFER_W-1:0]     drain_index;
+  way_word_t               drain_word;
+
+  assign miss_read = victim_go;
+  assign drain_grant_free = ~a1_read & ~miss_read & ~install;
+  assign pin_grant = (pin_state_q == PIN_IDLE) & pin_req & drain_grant_free;
+
+  always_comb begin
+    way_ce = '0;
+    way_we = '0;
+    way_addr = a1_node[SET_W-1:0];
+    way_wdata = install_word;
+    if (a1_read) begin
+      way_ce = '1;
+    end else if (miss_read) begin
+      way_ce[choose_way] = 1'b1;
+      way_addr = a3_set;
+    end else if (install) begin
+      way_ce[victim_way_q] = 1'b1;
+      way_we[victim_way_q] = 1'b1;
+      way_addr = a3_set;
+    end else if (pin_grant) begin
+      way_ce[pin_way] = 1'b1;
+      way_addr = pin_set;
+    end else if (drain_read | drain_write) begin
+      way_ce[buffer_way_q[drain_index]] = 1'b1;
+      way_we[buffer_way_q[drain_index]] = drain_write;
+      way_addr = buffer_set_q[drain_index];
+      way_wdata = drain_word;
+    end
+  end
+
+  assign count_read = miss_read | pin_grant;
+  assign count_read_set = miss_read ? a3_set : pin_set;
+
+  logic [BUFFER_DEPTH-1:0] pin_select;
+  logic [PTR_W-1:0]        pin_newest_head;
+
+  assign pin_select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, pin_set_q, pin_way_q);
+
+  always_comb begin
+    pin_newest_head = way_rdata[pin_way_q].head;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      if (pin_select[e] & buffer_head_valid_q[e]) begin
+        pin_newest_head = buffer_head_q[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_state_q <= PIN_IDLE;
+      pin_done <= 1'b0;
+    end else begin
+      pin_done <= 1'b0;
+      case (pin_state_q)
+        PIN_IDLE: begin
+          if (pin_grant) begin
+            pin_state_q <= PIN_DATA;
+          end
+        end
+        PIN_DATA: begin
+          pin_state_q <= PIN_DONE;
+          pin_done <= 1'b1;
+        end
+        default: begin
+          pin_state_q <= PIN_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_grant) begin
+      pin_set_q <= pin_set;
+      pin_way_q <= pin_way;
+      pin_ok <= pin_allowed;
+    end
+    if (pin_state_q == PIN_DATA) begin
+      pin_node <= {way_rdata[pin_way_q].tag, pin_set_q};
+      pin_head <= pin_newest_head;
+      pin_count <= count_read_counts[pin_way_q];
+    end
+  end
+
+  // BUFFER DRAIN
+  // An entry with one field is read first and written back merged, and the fields of the entry
+  // win over the word read. Only a commit knows the tag, so a head-only entry keeps the tag read.
+  typedef enum logic [1:0] {DRAIN_IDLE, DRAIN_DATA, DRAIN_WORD} drain_state_t;
+
+  drain_state_t        drain_state_q;
+  logic [BUFFER_W-1:0] drain_index_q;
+  way_word_t           drain_read_q;
+  logic [BUFFER_W-1:0] first_valid;
+  logic                drain_full;
+
+  always_comb begin
+    first_valid = '0;
+    for (int e = BUFFER_DEPTH - 1; e >= 0; e--) begin
+      if (buffer_valid_q[e]) begin
+        first_valid = BUFFER_W'(e);
+      end
+    end
+  end
+
+  assign drain_index = (drain_state_q == DRAIN_IDLE) ? first_valid : drain_index_q;
+  assign drain_full = buffer_head_valid_q[drain_index] & buffer_tail_valid_q[drain_index];
+  assign drain_read = (drain_state_q == DRAIN_IDLE) & buffer_valid_q[drain_index] & ~drain_full
+                    & drain_grant_free & ~pin_grant;
+  assign drain_write = (((drain_state_q == DRAIN_IDLE) & buffer_valid_q[drain_index] & drain_full)
+                        | ((drain_state_q == DRAIN_WORD) & buffer_valid_q[drain_index]))
+                     & drain_grant_free & ~pin_grant;
+
+  always_comb begin
+    drain_word = (drain_state_q == DRAIN_WORD) ? drain_read_q : way_rdata[0];
+    if (buffer_head_valid_q[drain_index]) begin
+      drain_word.head = buffer_head_q[drain_index];
+    end
+    if (buffer_tail_valid_q[drain_index]) begin
+      drain_word.tag = buffer_tag_q[drain_index];
+      drain_word.tail = buffer_tail_q[drain_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_state_q <= DRAIN_IDLE;
+    end else begin
+      case (drain_state_q)
+        DRAIN_IDLE: begin
+          if (drain_read) begin
+            drain_state_q <= DRAIN_DATA;
+          end
+        end
+        DRAIN_DATA: begin
+          drain_state_q <= buffer_valid_q[drain_index_q] ? DRAIN_WORD : DRAIN_IDLE;
+        end
+        default: begin
+          if (drain_write | ~buffer_valid_q[drain_index_q]) begin
+            drain_state_q <= DRAIN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_read) begin
+      drain_index_q <= drain_index;
+    end
+    if (drain_state_q == DRAIN_DATA) begin
+      drain_read_q <= way_rdata[buffer_way_q[drain_index_q]];
+    end
+  end
+
+  // BUFFER UPDATE
+  logic [BUFFER_DEPTH-1:0] commit_select;
+  logic [BUFFER_DEPTH-1:0] end_select;
+  logic [BUFFER_DEPTH-1:0] free_first;
+  logic [BUFFER_DEPTH-1:0] free_second;
+  logic [BUFFER_DEPTH-1:0] buffer_valid_next;
+  logic [BUFFER_DEPTH-1:0] commit_entry;
+  logic [BUFFER_DEPTH-1:0] end_entry;
+  logic                    same_key;
+
+  assign end_accept = end_valid & end_ready;
+  assign commit_select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a3_set, a3_way);
+  assign end_select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, end_set, end_way);
+  assign same_key = (a3_set == end_set) & (a3_way == end_way);
+
+  always_comb begin
+    free_first = '0;
+    free_second = '0;
+    for (int e = BUFFER_DEPTH - 1; e >= 0; e--) begin
+      if (~buffer_valid_q[e]) begin
+        free_second = free_first;
+        free_first = '0;
+        free_first[e] = 1'b1;
+      end
+    end
+  end
+
+  // A commit or an end that finds no entry takes a free one. Both find the same new entry
+  // when they name one set and way.
+  always_comb begin
+    commit_entry = '0;
+    end_entry = '0;
+    if (a3_commit) begin
+      commit_entry = (|commit_select) ? commit_select : free_first;
+    end
+    if (end_accept) begin
+      if (|end_select) begin
+        end_entry = end_select;
+      end else if (a3_commit & same_key) begin
+        end_entry = commit_entry;
+      end else if (a3_commit & ~|commit_select) begin
+        end_entry = free_second;
+      end else begin
+        end_entry = free_first;
+      end
+    end
+  end
+
+  always_comb begin
+    buffer_valid_next = buffer_valid_q;
+    if (drain_write) begin
+      buffer_valid_next[drain_index] = 1'b0;
+    end
+    if (install) begin
+      buffer_valid_next &= ~evict_select;
+    end
+    buffer_valid_next |= commit_entry | end_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid_q <= '0;
+      buffer_room <= 1'b1;
+    end else begin
+      buffer_valid_q <= buffer_valid_next;
+      buffer_room <= $countones(~buffer_valid_next) >= 2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      if ((commit_entry[e] | end_entry[e]) & ~buffer_valid_q[e]) begin
+        buffer_set_q[e] <= commit_entry[e] ? a3_set : end_set;
+        buffer_way_q[e] <= commit_entry[e] ? a3_way : end_way;
+        buffer_head_valid_q[e] <= 1'b0;
+        buffer_tail_valid_q[e] <= 1'b0;
+      end else if (drain_write & (drain_index == BUFFER_W'(e))) begin
+        // A field merged in the cycle of the write stays for the next drain.
+        buffer_head_valid_q[e] <= 1'b0;
+        buffer_tail_valid_q[e] <= 1'b0;
+      end
+      // The A3 copy of the head follows every stream end, so a commit writes a whole word and
+      // the drain needs no read. An end in the same cycle still wins.
+      if (commit_entry[e]) begin
+        buffer_tag_q[e] <= a3_node_q[NODE_W-1:SET_W];
+        buffer_head_q[e] <= a3_head_q;
+        buffer_head_valid_q[e] <= 1'b1;
+        buffer_tail_q[e] <= a3_new_tail;
+        buffer_tail_valid_q[e] <= 1'b1;
+      end
+      if (end_entry[e]) begin
+        buffer_head_q[e] <= end_head;
+        buffer_head_valid_q[e] <= 1'b1;
+      end
+    end
+  end
+
+  // WAY FLAGS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < SETS; s++) begin
+        valid_q[s] <= '0;
+        dirty_q[s] <= '0;
+        pinned_q[s] <= '0;
+        plru_q[s] <= '0;
+      end
+    end else begin
+      if (advance & a2_valid_q & a2_any_hit) begin
+        plru_q[a2_set] <= touch_plru(plru_q[a2_set], a2_hit_way);
+      end
+      if (install) begin
+        valid_q[a3_set][victim_way_q] <= 1'b1;
+        dirty_q[a3_set][victim_way_q] <= ~fill_known_q;
+        plru_q[a3_set] <= touch_plru(plru_q[a3_set], victim_way_q);
+      end
+      if (a3_commit) begin
+        dirty_q[a3_set][a3_way] <= 1'b1;
+      end
+      if (pin_grant & pin_allowed) begin
+        pinned_q[pin_set][pin_way] <= 1'b1;
+      end
+      if (end_accept) begin
+        dirty_q[end_set][end_way] <= 1'b1;
+        pinned_q[end_set][end_way] <= 1'b0;
+      end
+    end
+  end
+
+  function automatic logic [2:0] touch_plru(input logic [2:0] bits, input logic [1:0] way);
+    logic [2:0] result;
+    result = bits;
+    result[0] = ~way[1];
+    if (way[1]) begin
+      result[2] = ~way[0];
+    end else begin
+      result[1] = ~way[0];
+    end
+    return result;
+  endfunction
+
+  // EVENTS TO THE TRACKER
+  logic [SET_W-1:0] sweep_set_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      way_evict_valid <= 1'b0;
+    end else begin
+      way_evict_valid <= install;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    way_evict_set <= a3_set;
+    way_evict_way <= victim_way_q;
+    if (sweep_ack) begin
+      sweep_set_q <= sweep_set;
+    end
+    sweep_way_valid <= valid_q[sweep_set_q];
+  end
+
+  // STREAM ENDS
+  // An end waits for the decrement in flight, so no decrement follows the unpin.
+  logic end_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_ready_q <= 1'b0;
+    end else begin
+      end_ready_q <= $countones(~buffer_valid_next) >= 2;
+    end
+  end
+
+  assign end_ready = end_ready_q & count_dec_idle;
+
+  // VICTIM TABLE UPDATE
+  assign victim_retire = bresp_valid;
+  assign victim_sent = victim_data_q & wdat_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_valid_q <= '0;
+      victim_live_q <= '0;
+      victim_push_q <= '0;
+      victim_send_q <= '0;
+      victim_retire_q <= '0;
+      victim_used_q <= '0;
+      victim_unsent_q <= '0;
+      victim_room_q <= 1'b1;
+      victim_data_q <= 1'b0;
+    end else begin
+      if (victim_push) begin
+        victim_valid_q[victim_push_q] <= 1'b1;
+        victim_live_q[victim_push_q] <= 1'b1;
+        victim_push_q <= victim_push_q + 1'b1;
+      end
+      if ((miss_state_q == MISS_LOOKUP) & victim_found) begin
+        victim_live_q <= victim_live_q & ~victim_lookup;
+      end
+      if (victim_retire) begin
+        victim_valid_q[victim_retire_q] <= 1'b0;
+        victim_retire_q <= victim_retire_q + 1'b1;
+      end
+      if (wreq_valid & wreq_ready) begin
+        victim_data_q <= 1'b1;
+      end else if (victim_sent) begin
+        victim_data_q <= 1'b0;
+        victim_send_q <= victim_send_q + 1'b1;
+      end
+      victim_used_q <= victim_used_q + (VICTIM_W + 1)'(victim_push) - (VICTIM_W + 1)'(victim_retire);
+      victim_unsent_q <= victim_unsent_q + (VICTIM_W + 1)'(victim_push) - (VICTIM_W + 1)'(victim_sent);
+      victim_room_q <= (victim_used_q + (VICTIM_W + 1)'(victim_push)) < (VICTIM_W + 1)'(VICTIM_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (victim_push) begin
+      victim_node_q[victim_push_q] <= {evict_word.tag, a3_set};
+      victim_head_q[victim_push_q] <= evict_word.head;
+      victim_tail_q[victim_push_q] <= evict_word.tail;
+      victim_count_q[victim_push_q] <= count_read_counts[victim_way_q];
+    end
+  end
+
+  // WRITE-BACK REQUEST
+  logic [NODE_W-1:0]   send_node;
+  logic [BEAT_W/2-1:0] send_descriptor;
+
+  assign send_node = victim_node_q[victim_send_q];
+  assign send_descriptor = {31'b0, 1'b1, 16'b0, victim_count_q[victim_send_q], 4'b0,
+                            victim_tail_q[victim_send_q], 4'b0, victim_head_q[victim_send_q]};
+
+  assign wreq_valid = (victim_unsent_q != '0) & ~victim_data_q;
+  assign wreq_id = ID_DESC;
+  assign wreq_addr = descriptor_address(cfg_desc_base, send_node[NODE_W-1:1]);
+  assign wreq_len = 1'b0;
+  assign wdat_valid = victim_data_q;
+  assign wdat_data = {{BEAT_W{1'b0}}, send_node[0] ? {send_descriptor, {(BEAT_W/2){1'b0}}}
+                                                    : {{(BEAT_W/2){1'b0}}, send_descriptor}};
+  assign wdat_strb = {{(BEAT_W/8){1'b0}}, send_node[0] ? {{(BEAT_W/16){1'b1}}, {(BEAT_W/16){1'b0}}}
+                                                       : {{(BEAT_W/16){1'b0}}, {(BEAT_W/16){1'b1}}}};
+  assign wdat_two = 1'b0;
+  assign wdat_last = 1'b1;
+
+  // IDLE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cache_idle <= 1'b1;
+    end else begin
+      cache_idle <= (buffer_valid_next == '0) & (victim_used_q == '0) & ~victim_push;
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) rst | ~(a1_read) | (~miss_wait));
+  assert property (@(posedge clk) rst | ~(a3_commit) | (a3_valid_q & ~miss_wait));
+  assert property (@(posedge clk) rst | ~(install) | (~set_pinned[victim_way_q]));
+  assert property (@(posedge clk) rst | ~((a3_commit | end_accept)) | ($countones(buffer_valid_q) < BUFFER_DEPTH));
+
+endmodule

@@ -1,0 +1,82 @@
+// Drain port register with a skid buffer behind it.
+module drain_egress
+  import quire_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              fatal_stop,
+  input  logic              in_valid,
+  output logic              in_ready,
+  input  logic [NODE_W-1:0] in_node,
+  input  logic [RAY_W-1:0]  in_ray,
+  output logic              drain_valid,
+  input  logic              drain_ready,
+  output logic [NODE_W-1:0] drain_node,
+  output logic [RAY_W-1:0]  drain_ray,
+  output logic              egress_empty,
+  output logic              ev_drain
+);
+
+  logic              port_valid;
+  logic [NODE_W-1:0] port_node;
+  logic [RAY_W-1:0]  port_ray;
+  logic              skid_valid;
+  logic [NODE_W-1:0] skid_node;
+  logic [RAY_W-1:0]  skid_ray;
+  logic              accept;
+  logic              taken;
+
+  // HANDSHAKES
+  assign in_ready = !skid_valid;
+  assign accept = in_valid && !skid_valid;
+  assign drain_valid = port_valid && !rst && !fatal_stop;
+  assign taken = drain_valid && drain_ready;
+
+  // PORT AND SKID REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!port_valid || taken) begin
+      if (skid_valid) begin
+        port_valid <= 1'b1;
+        skid_valid <= 1'b0;
+      end else begin
+        port_valid <= accept;
+      end
+    end else if (accept) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_valid || taken) begin
+      if (skid_valid) begin
+        port_node <= skid_node;
+        port_ray <= skid_ray;
+      end else if (accept) begin
+        port_node <= in_node;
+        port_ray <= in_ray;
+      end
+    end
+    if (accept && port_valid && !taken) begin
+      skid_node <= in_node;
+      skid_ray <= in_ray;
+    end
+  end
+
+  assign drain_node = port_node;
+  assign drain_ray = port_ray;
+
+  // STATUS
+  assign egress_empty = !port_valid && !skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_drain <= 1'b0;
+    end else begin
+      ev_drain <= taken;
+    end
+  end
+
+endmodule

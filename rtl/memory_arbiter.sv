@@ -1,0 +1,337 @@
+// Orders the units' memory requests onto the crossing and routes responses by ID.
+module memory_arbiter
+  import quire_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  fatal_stop,
+
+  // WRITE SOURCES
+  input  logic                  chunk_wreq_valid,
+  output logic                  chunk_wreq_ready,
+  input  logic [1:0]            chunk_wreq_id,
+  input  logic [ADDR_W-1:0]     chunk_wreq_addr,
+  input  logic                  chunk_wreq_len,
+  input  logic                  chunk_wdat_valid,
+  output logic                  chunk_wdat_ready,
+  input  logic [2*BEAT_W-1:0]   chunk_wdat_data,
+  input  logic [2*BEAT_W/8-1:0] chunk_wdat_strb,
+  input  logic                  chunk_wdat_two,
+  input  logic                  chunk_wdat_last,
+  input  logic                  desc_wreq_valid,
+  output logic                  desc_wreq_ready,
+  input  logic [1:0]            desc_wreq_id,
+  input  logic [ADDR_W-1:0]     desc_wreq_addr,
+  input  logic                  desc_wreq_len,
+  input  logic                  desc_wdat_valid,
+  output logic                  desc_wdat_ready,
+  input  logic [2*BEAT_W-1:0]   desc_wdat_data,
+  input  logic [2*BEAT_W/8-1:0] desc_wdat_strb,
+  input  logic                  desc_wdat_two,
+  input  logic                  desc_wdat_last,
+  input  logic                  ring_wreq_valid,
+  output logic                  ring_wreq_ready,
+  input  logic [1:0]            ring_wreq_id,
+  input  logic [ADDR_W-1:0]     ring_wreq_addr,
+  input  logic                  ring_wreq_len,
+  input  logic                  ring_wdat_valid,
+  output logic                  ring_wdat_ready,
+  input  logic [2*BEAT_W-1:0]   ring_wdat_data,
+  input  logic [2*BEAT_W/8-1:0] ring_wdat_strb,
+  input  logic                  ring_wdat_two,
+  input  logic                  ring_wdat_last,
+
+  // READ SOURCES
+  input  logic                  desc_rreq_valid,
+  output logic                  desc_rreq_ready,
+  input  logic [1:0]            desc_rreq_id,
+  input  logic [ADDR_W-1:0]     desc_rreq_addr,
+  input  logic                  desc_rreq_len,
+  input  logic                  ring_rreq_valid,
+  output logic                  ring_rreq_ready,
+  input  logic [1:0]            ring_rreq_id,
+  input  logic [ADDR_W-1:0]     ring_rreq_addr,
+  input  logic                  ring_rreq_len,
+  input  logic                  chunk_rreq_valid,
+  output logic                  chunk_rreq_ready,
+  input  logic [1:0]            chunk_rreq_id,
+  input  logic [ADDR_W-1:0]     chunk_rreq_addr,
+  input  logic                  chunk_rreq_len,
+
+  // CROSSING
+  output logic                  wcmd_valid,
+  input  logic                  wcmd_ready,
+  output logic [1:0]            wcmd_id,
+  output logic [ADDR_W-1:0]     wcmd_addr,
+  output logic [7:0]            wcmd_len,
+  output logic                  wdat_valid,
+  input  logic                  wdat_ready,
+  output logic [2*BEAT_W-1:0]   wdat_data,
+  output logic [2*BEAT_W/8-1:0] wdat_strb,
+  output logic                  wdat_two,
+  output logic                  wdat_last,
+  input  logic                  bresp_valid,
+  output logic                  bresp_ready,
+  input  logic [1:0]            bresp_id,
+  input  logic                  bresp_error,
+  output logic                  rcmd_valid,
+  input  logic                  rcmd_ready,
+  output logic [1:0]            rcmd_id,
+  output logic [ADDR_W-1:0]     rcmd_addr,
+  output logic [7:0]            rcmd_len,
+  input  logic                  rdat_valid,
+  output logic                  rdat_ready,
+  input  logic [1:0]            rdat_id,
+  input  logic [2*BEAT_W-1:0]   rdat_data,
+  input  logic                  rdat_two,
+  input  logic                  rdat_last,
+  input  logic                  rdat_error,
+
+  // RESPONSES
+  output logic                  b_chunk_valid,
+  output logic                  b_desc_valid,
+  output logic                  b_ring_valid,
+  output logic                  rd_chunk_valid,
+  output logic                  rd_chunk_last,
+  output logic                  rd_desc_valid,
+  output logic                  rd_ring_valid,
+  output logic [2*BEAT_W-1:0]   rd_data
+);
+
+  // Write sources in priority order: descriptor, ring, chunk.
+  localparam logic [1:0] SOURCE_DESC = 2'd0;
+  localparam logic [1:0] SOURCE_RING = 2'd1;
+  localparam logic [1:0] SOURCE_CHUNK = 2'd2;
+
+  logic halted;
+
+  // STOP
+  // Any error response stops the arbiter at once, so no later response is used before fatal_stop arrives.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      halted <= 1'b0;
+    end else if (fatal_stop || (rdat_valid && rdat_error) || (bresp_valid && bresp_error)) begin
+      halted <= 1'b1;
+    end
+  end
+
+  // WRITE COMMANDS
+  logic [1:0] owner [4];   // source of each burst whose data is not yet sent
+  logic [1:0] owner_head;
+  logic [1:0] owner_tail;
+  logic [2:0] owner_count;
+  logic       wcmd_load;
+  logic       wcmd_take;
+  logic [1:0] wcmd_source;
+  logic       wdat_load;
+  logic       wdat_take;
+  logic [1:0] data_source;
+  logic       data_pending;
+  logic       data_avail;
+  logic       data_last;
+
+  assign wcmd_load = (!wcmd_valid || wcmd_ready) && owner_count != 3'd4 && !halted;
+  assign wcmd_take = wcmd_load && (desc_wreq_valid || ring_wreq_valid || chunk_wreq_valid);
+
+  always_comb begin
+    if (desc_wreq_valid) begin
+      wcmd_source = SOURCE_DESC;
+    end else if (ring_wreq_valid) begin
+      wcmd_source = SOURCE_RING;
+    end else begin
+      wcmd_source = SOURCE_CHUNK;
+    end
+  end
+
+  assign desc_wreq_ready = wcmd_load;
+  assign ring_wreq_ready = wcmd_load && !desc_wreq_valid;
+  assign chunk_wreq_ready = wcmd_load && !desc_wreq_valid && !ring_wreq_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wcmd_valid <= 1'b0;
+    end else if (wcmd_load) begin
+      wcmd_valid <= wcmd_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wcmd_take) begin
+      case (wcmd_source)
+        SOURCE_DESC: begin
+          wcmd_id <= desc_wreq_id;
+          wcmd_addr <= desc_wreq_addr;
+          wcmd_len <= desc_wreq_len ? 8'd3 : 8'd0;
+        end
+        SOURCE_RING: begin
+          wcmd_id <= ring_wreq_id;
+          wcmd_addr <= ring_wreq_addr;
+          wcmd_len <= ring_wreq_len ? 8'd3 : 8'd0;
+        end
+        default: begin
+          wcmd_id <= chunk_wreq_id;
+          wcmd_addr <= chunk_wreq_addr;
+          wcmd_len <= chunk_wreq_len ? 8'd3 : 8'd0;
+        end
+      endcase
+    end
+  end
+
+  // BURST OWNERS
+  assign data_pending = owner_count != 3'd0;
+  assign data_source = owner[owner_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owner_head <= '0;
+      owner_tail <= '0;
+      owner_count <= '0;
+    end else begin
+      if (wcmd_take) begin
+        owner_tail <= owner_tail + 2'd1;
+      end
+      if (wdat_take && data_last) begin
+        owner_head <= owner_head + 2'd1;
+      end
+      owner_count <= owner_count + {2'b00, wcmd_take} - {2'b00, wdat_take && data_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wcmd_take) begin
+      owner[owner_tail] <= wcmd_source;
+    end
+  end
+
+  // WRITE DATA
+  always_comb begin
+    case (data_source)
+      SOURCE_DESC: begin
+        data_avail = desc_wdat_valid;
+        data_last = desc_wdat_last;
+      end
+      SOURCE_RING: begin
+        data_avail = ring_wdat_valid;
+        data_last = ring_wdat_last;
+      end
+      default: begin
+        data_avail = chunk_wdat_valid;
+        data_last = chunk_wdat_last;
+      end
+    endcase
+  end
+
+  assign wdat_load = (!wdat_valid || wdat_ready) && data_pending;
+  assign wdat_take = wdat_load && data_avail;
+  assign desc_wdat_ready = wdat_load && data_source == SOURCE_DESC;
+  assign ring_wdat_ready = wdat_load && data_source == SOURCE_RING;
+  assign chunk_wdat_ready = wdat_load && data_source == SOURCE_CHUNK;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wdat_valid <= 1'b0;
+    end else if (!wdat_valid || wdat_ready) begin
+      wdat_valid <= wdat_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wdat_take) begin
+      case (data_source)
+        SOURCE_DESC: begin
+          wdat_data <= desc_wdat_data;
+          wdat_strb <= desc_wdat_strb;
+          wdat_two <= desc_wdat_two;
+          wdat_last <= desc_wdat_last;
+        end
+        SOURCE_RING: begin
+          wdat_data <= ring_wdat_data;
+          wdat_strb <= ring_wdat_strb;
+          wdat_two <= ring_wdat_two;
+          wdat_last <= ring_wdat_last;
+        end
+        default: begin
+          wdat_data <= chunk_wdat_data;
+          wdat_strb <= chunk_wdat_strb;
+          wdat_two <= chunk_wdat_two;
+          wdat_last <= chunk_wdat_last;
+        end
+      endcase
+    end
+  end
+
+  // READ COMMANDS
+  logic rcmd_load;
+  logic rcmd_take;
+
+  assign rcmd_load = (!rcmd_valid || rcmd_ready) && !halted;
+  assign rcmd_take = rcmd_load && (desc_rreq_valid || ring_rreq_valid || chunk_rreq_valid);
+  assign desc_rreq_ready = rcmd_load;
+  assign ring_rreq_ready = rcmd_load && !desc_rreq_valid;
+  assign chunk_rreq_ready = rcmd_load && !desc_rreq_valid && !ring_rreq_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rcmd_valid <= 1'b0;
+    end else if (rcmd_load) begin
+      rcmd_valid <= rcmd_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rcmd_take) begin
+      if (desc_rreq_valid) begin
+        rcmd_id <= desc_rreq_id;
+        rcmd_addr <= desc_rreq_addr;
+        rcmd_len <= desc_rreq_len ? 8'd3 : 8'd0;
+      end else if (ring_rreq_valid) begin
+        rcmd_id <= ring_rreq_id;
+        rcmd_addr <= ring_rreq_addr;
+        rcmd_len <= ring_rreq_len ? 8'd3 : 8'd0;
+      end else begin
+        rcmd_id <= chunk_rreq_id;
+        rcmd_addr <= chunk_rreq_addr;
+        rcmd_len <= chunk_rreq_len ? 8'd3 : 8'd0;
+      end
+    end
+  end
+
+  // RESPONSES
+  logic b_good;
+  logic r_good;
+
+  assign bresp_ready = !rst;
+  assign rdat_ready = !rst;
+  assign b_good = bresp_valid && !bresp_error && !halted;
+  assign r_good = rdat_valid && !rdat_error && !halted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_chunk_valid <= 1'b0;
+      b_desc_valid <= 1'b0;
+      b_ring_valid <= 1'b0;
+      rd_chunk_valid <= 1'b0;
+      rd_desc_valid <= 1'b0;
+      rd_ring_valid <= 1'b0;
+    end else begin
+      b_chunk_valid <= b_good && bresp_id == ID_CHUNK;
+      b_desc_valid <= b_good && bresp_id == ID_DESC;
+      b_ring_valid <= b_good && bresp_id == ID_RING;
+      rd_chunk_valid <= r_good && rdat_id == ID_CHUNK;
+      rd_desc_valid <= r_good && rdat_id == ID_DESC;
+      rd_ring_valid <= r_good && rdat_id == ID_RING;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rdat_valid) begin
+      rd_data <= rdat_data;
+      rd_chunk_last <= rdat_last;
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) !(rdat_valid && !rdat_error && rdat_id == ID_CHUNK) || rdat_two);
+  assert property (@(posedge clk) disable iff (rst) !(rdat_valid && !rdat_error && rdat_id != ID_CHUNK) || rdat_last);
+
+endmodule

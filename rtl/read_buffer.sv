@@ -1,0 +1,206 @@
+// Chunk read buffer, a ring of beat pairs in two macros ahead of a four-beat egress FIFO.
+module read_buffer
+  import quire_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                rd_chunk_valid,
+  input  logic [2*BEAT_W-1:0] rd_chunk_data,
+  output logic                out_valid,
+  input  logic                out_ready,
+  output logic [NODE_W-1:0]   out_node,
+  output logic [RAY_W-1:0]    out_ray,
+  output logic                slot_release,
+  output logic                buffer_empty
+);
+
+  localparam int FIFO_DEPTH = 4;
+
+  // RING STATE
+  logic [5:0] write_index;
+  logic [5:0] read_index;
+  logic [6:0] ring_count;
+  logic       read_pending;
+
+  // EGRESS FIFO
+  logic [NODE_W-1:0] fifo_node [FIFO_DEPTH];
+  logic [RAY_W-1:0]  fifo_ray [FIFO_DEPTH];
+  logic [1:0]        fifo_head;
+  logic [1:0]        fifo_tail;
+  logic [2:0]        fifo_count;
+
+  // PAIR STAGE
+  logic              second_pair;   // next pushed pair holds beats 2 and 3
+  logic [1:0]        upper_mask;
+  logic [NODE_W-1:0] chunk_node;
+
+  logic                pop;
+  logic [2:0]          space_after_pop;
+  logic                staged_valid;   // a pair held back one cycle, older than the arriving one
+  logic [2*BEAT_W-1:0] staged_data;
+  logic                oldest_valid;
+  logic [2*BEAT_W-1:0] oldest_data;
+  logic                bypass;
+  logic                ring_write;
+  logic                ring_read;
+  logic                read_wanted;
+  logic                push_valid;
+  logic [RAY_W-1:0]    even_ray;
+  logic [RAY_W-1:0]    odd_ray;
+  logic [3:0]          pair_mask;
+  logic [NODE_W-1:0]   pair_node;
+  // The successor field and the zero header bits come back from the macros unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BEAT_W-1:0]   even_rdata;
+  logic [BEAT_W-1:0]   odd_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                macro_ce;
+  logic [5:0]          macro_addr;
+  logic [1:0]          push_mask;
+  logic [NODE_W-1:0]   push_node;
+  logic [1:0]          push_beats;
+
+  assign pop = out_valid && out_ready;
+  assign space_after_pop = fifo_count - {2'b00, pop};
+
+  // SCHEDULE
+  // Reads go first so the FIFO never runs dry while the ring holds data. An arriving pair then waits in the
+  // staging register, and it must be written in the next cycle if another pair arrives behind it.
+  assign oldest_valid = staged_valid || rd_chunk_valid;
+  assign oldest_data = staged_valid ? staged_data : rd_chunk_data;
+  assign bypass = oldest_valid && ring_count == 7'd0 && !read_pending && space_after_pop <= 3'd2;
+  assign read_wanted = ring_count != 7'd0 && (space_after_pop + (push_valid ? 3'd2 : 3'd0)) <= 3'd2;
+  assign ring_read = read_wanted && !(staged_valid && rd_chunk_valid);
+  assign ring_write = oldest_valid && !bypass && !ring_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_valid <= 1'b0;
+    end else if (rd_chunk_valid) begin
+      staged_valid <= !(!staged_valid && (bypass || ring_write));
+    end else if (bypass || ring_write) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_chunk_valid && (staged_valid || !(bypass || ring_write))) begin
+      staged_data <= rd_chunk_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_index <= '0;
+      read_index <= '0;
+      ring_count <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      if (ring_write) begin
+        write_index <= write_index + 6'd1;
+      end
+      if (ring_read) begin
+        read_index <= read_index + 6'd1;
+      end
+      ring_count <= ring_count + {6'd0, ring_write} - {6'd0, ring_read};
+      read_pending <= ring_read;
+    end
+  end
+
+  // MACROS
+  assign macro_ce = ring_write || ring_read;
+  assign macro_addr = ring_write ? write_index : read_index;
+
+  sram_64x256 even_bank (
+    .clk   (clk),
+    .ce    (macro_ce),
+    .we    (ring_write),
+    .addr  (macro_addr),
+    .wdata (oldest_data[BEAT_W-1:0]),
+    .rdata (even_rdata)
+  );
+
+  sram_64x256 odd_bank (
+    .clk   (clk),
+    .ce    (macro_ce),
+    .we    (ring_write),
+    .addr  (macro_addr),
+    .wdata (oldest_data[2*BEAT_W-1:BEAT_W]),
+    .rdata (odd_rdata)
+  );
+
+  // PAIR TO BEATS
+  assign push_valid = read_pending || bypass;
+  assign even_ray = read_pending ? even_rdata[RAY_W-1:0] : oldest_data[RAY_W-1:0];
+  assign odd_ray = read_pending ? odd_rdata[RAY_W-1:0] : oldest_data[BEAT_W+RAY_W-1:BEAT_W];
+  assign pair_mask = read_pending ? even_rdata[255:252] : oldest_data[255:252];
+  assign pair_node = read_pending ? odd_rdata[239:224] : oldest_data[BEAT_W+239:BEAT_W+224];
+  assign push_mask = second_pair ? upper_mask : pair_mask[1:0];
+  assign push_node = second_pair ? chunk_node : pair_node;
+  assign push_beats = {1'b0, push_mask[0]} + {1'b0, push_mask[1]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_pair <= 1'b0;
+      slot_release <= 1'b0;
+    end else begin
+      if (push_valid) begin
+        second_pair <= !second_pair;
+      end
+      slot_release <= push_valid && second_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid && !second_pair) begin
+      upper_mask <= pair_mask[3:2];
+      chunk_node <= pair_node;
+    end
+  end
+
+  // FIFO
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (pop) begin
+        fifo_head <= fifo_head + 2'd1;
+      end
+      if (push_valid) begin
+        fifo_tail <= fifo_tail + push_beats;
+      end
+      fifo_count <= fifo_count - {2'b00, pop} + (push_valid ? {1'b0, push_beats} : 3'd0);
+    end
+  end
+
+  // A beat without a ray is skipped, so the odd beat moves up when the even one is empty.
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      if (push_mask[0]) begin
+        fifo_node[fifo_tail] <= push_node;
+        fifo_ray[fifo_tail] <= even_ray;
+        if (push_mask[1]) begin
+          fifo_node[fifo_tail + 2'd1] <= push_node;
+          fifo_ray[fifo_tail + 2'd1] <= odd_ray;
+        end
+      end else if (push_mask[1]) begin
+        fifo_node[fifo_tail] <= push_node;
+        fifo_ray[fifo_tail] <= odd_ray;
+      end
+    end
+  end
+
+  assign out_valid = fifo_count != 3'd0;
+  assign out_node = fifo_node[fifo_head];
+  assign out_ray = fifo_ray[fifo_head];
+
+  // STATUS
+  assign buffer_empty = ring_count == 7'd0 && !read_pending && !staged_valid && fifo_count == 3'd0;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) !(ring_write && ring_count == 7'd64));
+  assert property (@(posedge clk) disable iff (rst) !(push_valid && (fifo_count - {2'b00, pop} + {1'b0, push_beats}) > 3'd4));
+
+endmodule

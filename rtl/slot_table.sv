@@ -1,0 +1,488 @@
+// Open-slot table with node match, victim choice, line table and free-line pool.
+module slot_table
+  import quire_pkg::*;
+#(
+  parameter int NUM_SLOTS = 48
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              a1_load,
+  input  logic [NODE_W-1:0] a1_load_node,
+  input  logic              update,
+  output logic              a1_open,
+  output logic [1:0]        a1_position,
+  output logic [1:0]        a1_rotation,
+  output logic [LINE_W-1:0] a1_line,
+  output logic              a1_park_valid,
+  output logic [LINE_W-1:0] a1_park_line,
+  output logic [1:0]        a1_park_fill,
+  output logic [1:0]        a1_park_rotation,
+  input  logic              close_enable,
+  output logic              close_park_valid,
+  output logic [LINE_W-1:0] close_park_line,
+  output logic [1:0]        close_park_fill,
+  output logic [1:0]        close_park_rotation,
+  output logic              slots_empty,
+  input  logic              line_write,
+  input  logic [LINE_W-1:0] line_write_line,
+  input  logic [PTR_W-1:0]  line_write_chunk,
+  input  logic [NODE_W-1:0] line_write_node,
+  input  logic [LINE_W-1:0] fetch_line,
+  output logic [PTR_W-1:0]  fetch_chunk,
+  output logic [NODE_W-1:0] fetch_node,
+  input  logic              release_valid,
+  input  logic [LINE_W-1:0] release_line,
+  output logic              pool_empty,
+  input  logic              ptr_query_valid,
+  input  logic [PTR_W-1:0]  ptr_query,
+  input  logic              ptr_pending,
+  output logic [1:0]        ptr_state
+);
+
+  localparam int COPY_SIZE = (NUM_SLOTS + 3) / 4;
+  localparam int TREE_LEAVES = 64;
+
+  localparam logic [1:0] LINE_FREE = 2'd0;
+  localparam logic [1:0] LINE_OPEN = 2'd1;
+  localparam logic [1:0] LINE_PARKED = 2'd2;
+
+  // SLOT REGISTERS
+  logic [NODE_W-1:0] node_copy_q [4];   // A1 node register, one copy per quarter
+  logic [NUM_SLOTS-1:0] slot_valid_q;
+  logic [NODE_W-1:0] slot_node_q [NUM_SLOTS];
+  logic [1:0]        slot_fill_q [NUM_SLOTS];   // rays held, 1 to 3
+  logic [1:0]        slot_rot_q [NUM_SLOTS];
+  logic [LINE_W-1:0] slot_line_q [NUM_SLOTS];
+  logic [NUM_SLOTS-1:0] victim_q;       // one-hot
+  logic [TREE_LEAVES-1:1] plru_q;
+
+  // NODE REGISTER COPIES
+  always_ff @(posedge clk) begin
+    if (a1_load) begin
+      for (int k = 0; k < 4; k++) begin
+        node_copy_q[k] <= a1_load_node;
+      end
+    end
+  end
+
+  // MATCH
+  logic [NUM_SLOTS-1:0] match;
+  logic hit;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      match[s] = slot_valid_q[s] & (slot_node_q[s] == node_copy_q[s / COPY_SIZE]);
+    end
+  end
+
+  assign hit = |match;
+  assign a1_open = update & ~hit;
+
+  // HIT FIELDS
+  logic [1:0]        hit_fill;
+  logic [1:0]        hit_rot;
+  logic [LINE_W-1:0] hit_line;
+
+  always_comb begin
+    hit_fill = '0;
+    hit_rot = '0;
+    hit_line = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      hit_fill |= slot_fill_q[s] & {2{match[s]}};
+      hit_rot |= slot_rot_q[s] & {2{match[s]}};
+      hit_line |= slot_line_q[s] & {LINE_W{match[s]}};
+    end
+  end
+
+  // VICTIM FIELDS
+  logic              victim_valid;
+  logic [1:0]        victim_fill;
+  logic [1:0]        victim_rot;
+  logic [LINE_W-1:0] victim_line;
+  logic [1:0]        open_rot;
+
+  always_comb begin
+    victim_valid = 1'b0;
+    victim_fill = '0;
+    victim_rot = '0;
+    victim_line = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      victim_valid |= slot_valid_q[s] & victim_q[s];
+      victim_fill |= slot_fill_q[s] & {2{victim_q[s]}};
+      victim_rot |= slot_rot_q[s] & {2{victim_q[s]}};
+      victim_line |= slot_line_q[s] & {LINE_W{victim_q[s]}};
+    end
+  end
+
+  // A free entry takes its rotation from a count of openings, so lists that open together
+  // write their rays to different banks and the chunk writer finds free banks.
+  logic [1:0] open_count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_count_q <= '0;
+    end else if (a1_open) begin
+      open_count_q <= open_count_q + 2'd1;
+    end
+  end
+
+  assign open_rot = victim_valid ? victim_rot + victim_fill : open_count_q;
+
+  // FREE LINE POOL
+  logic [LINE_W-1:0] pool_q [LINES];
+  logic [LINE_W-1:0] pool_read_q;
+  logic [LINE_W-1:0] pool_write_q;
+  logic [LINE_W:0]   pool_count_q;
+  logic [LINE_W-1:0] pool_head;
+  logic [LINE_W:0]   pool_count_next;
+
+  // Both results are formed before the late opening picks one.
+  logic [LINE_W:0] pool_count_kept;
+  logic [LINE_W:0] pool_count_taken;
+
+  assign pool_head = pool_q[pool_read_q];
+  assign pool_count_kept = pool_count_q + (LINE_W + 1)'(release_valid);
+  assign pool_count_taken = pool_count_kept - 1'b1;
+  assign pool_count_next = a1_open ? pool_count_taken : pool_count_kept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < LINES; l++) begin
+        pool_q[l] <= LINE_W'(l);
+      end
+      pool_read_q <= '0;
+      pool_write_q <= '0;
+      pool_count_q <= (LINE_W + 1)'(LINES);
+      pool_empty <= 1'b0;
+    end else begin
+      if (release_valid) begin
+        pool_q[pool_write_q] <= release_line;
+        pool_write_q <= pool_write_q + 1'b1;
+      end
+      if (a1_open) begin
+        pool_read_q <= pool_read_q + 1'b1;
+      end
+      pool_count_q <= pool_count_next;
+      pool_empty <= (pool_count_kept == '0) | (a1_open & (pool_count_taken == '0));
+    end
+  end
+
+  // A1 RESULTS
+  logic a1_close;
+
+  assign a1_close = update & hit & (hit_fill == 2'd3);
+  assign a1_position = hit ? hit_fill : 2'd0;
+  assign a1_rotation = hit ? hit_rot : open_rot;
+  assign a1_line = hit ? hit_line : pool_head;
+  assign a1_park_valid = a1_close | (a1_open & victim_valid);
+  assign a1_park_line = a1_close ? hit_line : victim_line;
+  assign a1_park_fill = a1_close ? 2'd3 : victim_fill - 2'd1;
+  assign a1_park_rotation = a1_close ? hit_rot : victim_rot;
+
+  // CLOSE ALL
+  logic [NUM_SLOTS-1:0] close_select;
+
+  always_comb begin
+    close_select = '0;
+    for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
+      if (slot_valid_q[s]) begin
+        close_select = '0;
+        close_select[s] = close_enable;
+      end
+    end
+  end
+
+  always_comb begin
+    close_park_line = '0;
+    close_park_fill = '0;
+    close_park_rotation = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      close_park_line |= slot_line_q[s] & {LINE_W{close_select[s]}};
+      close_park_fill |= (slot_fill_q[s] - 2'd1) & {2{close_select[s]}};
+      close_park_rotation |= slot_rot_q[s] & {2{close_select[s]}};
+    end
+  end
+
+  assign close_park_valid = |close_select;
+
+  // SLOT UPDATE
+  logic [NUM_SLOTS-1:0] open_select;
+  logic [NUM_SLOTS-1:0] touched;
+  logic [NUM_SLOTS-1:0] slot_valid_next;
+
+  assign open_select = victim_q & {NUM_SLOTS{a1_open}};
+  assign touched = (match & {NUM_SLOTS{update}}) | open_select;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      slot_valid_next[s] = slot_valid_q[s];
+      if (update & match[s] & (slot_fill_q[s] == 2'd3)) begin
+        slot_valid_next[s] = 1'b0;
+      end
+      if (open_select[s]) begin
+        slot_valid_next[s] = 1'b1;
+      end
+      if (close_select[s]) begin
+        slot_valid_next[s] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid_q <= '0;
+      slots_empty <= 1'b1;
+    end else begin
+      slot_valid_q <= slot_valid_next;
+      slots_empty <= ~|slot_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (update & match[s]) begin
+        slot_fill_q[s] <= slot_fill_q[s] + 2'd1;
+      end else if (open_select[s]) begin
+        slot_fill_q[s] <= 2'd1;
+      end
+      if (open_select[s]) begin
+        slot_node_q[s] <= node_copy_q[s / COPY_SIZE];
+        slot_rot_q[s] <= open_rot;
+        slot_line_q[s] <= pool_head;
+      end
+    end
+  end
+
+  // PSEUDO-LRU TREE
+  // Leaves at and above NUM_SLOTS never exist, so a node whose right half holds no slot
+  // keeps pointing left.
+  logic [2*TREE_LEAVES-1:1] touched_below;
+  logic [TREE_LEAVES-1:1]   plru_fixed;
+  logic [LINE_W-1:0]        subtree_victim [2*TREE_LEAVES-1:1];
+
+  always_comb begin
+    for (int n = 1; n < TREE_LEAVES; n++) begin
+      int depth;
+      int span;
+      int low;
+      depth = $clog2(n + 1) - 1;
+      span = TREE_LEAVES >> depth;
+      low = (n - (1 << depth)) * span;
+      plru_fixed[n] = (low + span / 2) >= NUM_SLOTS;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < TREE_LEAVES; l++) begin
+      touched_below[TREE_LEAVES + l] = (l < NUM_SLOTS) ? touched[l % NUM_SLOTS] : 1'b0;
+      subtree_victim[TREE_LEAVES + l] = LINE_W'(l);
+    end
+    for (int n = TREE_LEAVES - 1; n >= 1; n--) begin
+      touched_below[n] = touched_below[2 * n] | touched_below[2 * n + 1];
+      subtree_victim[n] = plru_q[n] ? subtree_victim[2 * n + 1] : subtree_victim[2 * n];
+    end
+  end
+
+  // A touch turns the root away from its half and leaves the other half as it was.
+  localparam int HALF = TREE_LEAVES / 2;
+
+  logic hit_left;
+  logic hit_right;
+  logic victim_left;
+
+  assign hit_left = |match[HALF-1:0];
+  assign hit_right = |match[NUM_SLOTS-1:HALF];
+  assign victim_left = |victim_q[HALF-1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plru_q <= '0;
+    end else begin
+      for (int n = 1; n < TREE_LEAVES; n++) begin
+        if (plru_fixed[n]) begin
+          plru_q[n] <= 1'b0;
+        end else if (touched_below[2 * n]) begin
+          plru_q[n] <= 1'b1;
+        end else if (touched_below[2 * n + 1]) begin
+          plru_q[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // VICTIM REGISTER
+  // Free entries come first. Every candidate is found from the registers, and the hit and the
+  // opening only select among them: the first free entry is lost only when it opens now.
+  logic [NUM_SLOTS-1:0] first_free;
+  logic [NUM_SLOTS-1:0] second_free;
+  logic [NUM_SLOTS-1:0] root_onehot;
+  logic [NUM_SLOTS-1:0] left_onehot;
+  logic [NUM_SLOTS-1:0] right_onehot;
+  logic                 first_exists;
+  logic                 first_opens;
+  logic                 second_exists;
+
+  always_comb begin
+    first_free = '0;
+    second_free = '0;
+    for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
+      if (~slot_valid_q[s]) begin
+        second_free = first_free;
+        first_free = '0;
+        first_free[s] = 1'b1;
+      end
+    end
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      root_onehot[s] = subtree_victim[1] == LINE_W'(s);
+      left_onehot[s] = subtree_victim[2] == LINE_W'(s);
+      right_onehot[s] = subtree_victim[3] == LINE_W'(s);
+    end
+  end
+
+  assign first_exists = |first_free;
+  assign first_opens = |(first_free & victim_q);
+  assign second_exists = |second_free;
+
+  // Each case of the next victim is formed from registers. The two half hits pick one late.
+  logic [NUM_SLOTS-1:0] idle_victim;
+  logic [NUM_SLOTS-1:0] open_victim;
+  logic [NUM_SLOTS-1:0] left_hit_victim;
+  logic [NUM_SLOTS-1:0] right_hit_victim;
+
+  always_comb begin
+    idle_victim = first_exists ? first_free : root_onehot;
+    left_hit_victim = first_exists ? first_free : right_onehot;
+    right_hit_victim = first_exists ? first_free : left_onehot;
+    if (first_exists & ~first_opens) begin
+      open_victim = first_free;
+    end else if (second_exists) begin
+      open_victim = second_free;
+    end else if (victim_left) begin
+      open_victim = right_onehot;
+    end else begin
+      open_victim = left_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_q <= NUM_SLOTS'(1);
+    end else if (~update) begin
+      victim_q <= idle_victim;
+    end else if (hit_left) begin
+      victim_q <= left_hit_victim;
+    end else if (hit_right) begin
+      victim_q <= right_hit_victim;
+    end else begin
+      victim_q <= open_victim;
+    end
+  end
+
+  // LINE TABLE
+  logic [1:0]        line_state_q [LINES];
+  logic [LINES-1:0]  line_known_q;      // chunk address written
+  logic [PTR_W-1:0]  line_chunk_q [LINES];
+  logic [NODE_W-1:0] line_node_q [LINES];
+
+  // Openings and parks from A1 reach the line table a cycle later, to keep the match out of
+  // these paths. Until then a parked line still reads as open, which only ends a walk early.
+  logic              open_event_q;
+  logic [LINE_W-1:0] open_line_q;
+  logic              park_event_q;
+  logic [LINE_W-1:0] park_line_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_event_q <= 1'b0;
+      park_event_q <= 1'b0;
+    end else begin
+      open_event_q <= a1_open;
+      park_event_q <= a1_park_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    open_line_q <= pool_head;
+    park_line_q <= a1_park_line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < LINES; l++) begin
+        line_state_q[l] <= LINE_FREE;
+      end
+      line_known_q <= '0;
+    end else begin
+      for (int l = 0; l < LINES; l++) begin
+        if (open_event_q & (open_line_q == LINE_W'(l))) begin
+          line_state_q[l] <= LINE_OPEN;
+          line_known_q[l] <= 1'b0;
+        end
+        if ((park_event_q & (park_line_q == LINE_W'(l)))
+            | (close_park_valid & (close_park_line == LINE_W'(l)))) begin
+          line_state_q[l] <= LINE_PARKED;
+        end
+        if (release_valid & (release_line == LINE_W'(l))) begin
+          line_state_q[l] <= LINE_FREE;
+        end
+        if (line_write & (line_write_line == LINE_W'(l))) begin
+          line_known_q[l] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_write) begin
+      line_chunk_q[line_write_line] <= line_write_chunk;
+      line_node_q[line_write_line] <= line_write_node;
+    end
+  end
+
+  assign fetch_chunk = line_chunk_q[fetch_line];
+  assign fetch_node = line_node_q[fetch_line];
+
+  // CHUNK POINTER QUERY
+  logic query_open;
+  logic query_parked;
+  logic query_open_q;
+  logic query_busy_q;
+
+  always_comb begin
+    query_open = 1'b0;
+    query_parked = 1'b0;
+    for (int l = 0; l < LINES; l++) begin
+      if (line_known_q[l] & (line_chunk_q[l] == ptr_query)) begin
+        query_open |= line_state_q[l] == LINE_OPEN;
+        query_parked |= line_state_q[l] == LINE_PARKED;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      query_open_q <= 1'b0;
+      query_busy_q <= 1'b0;
+    end else begin
+      query_open_q <= ptr_query_valid & query_open;
+      query_busy_q <= ptr_query_valid & query_parked;
+    end
+  end
+
+  // Both flags are registered here and in the chunk writer.
+  always_comb begin
+    if (query_open_q) begin
+      ptr_state = PTR_OPEN;
+    end else if (query_busy_q | ptr_pending) begin
+      ptr_state = PTR_BUSY;
+    end else begin
+      ptr_state = PTR_WRITTEN;
+    end
+  end
+
+  // CHECKS
+  // A line parks only after the append that opened it has written its chunk address.
+  assert property (@(posedge clk) rst | ~(a1_park_valid) | (line_known_q[a1_park_line]));
+  assert property (@(posedge clk) rst | ~(a1_open) | (~pool_empty));
+
+endmodule
