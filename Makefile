@@ -1,0 +1,54 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD_DIR ?= $(CURDIR)/build
+DESIGN_DIR = $(BUILD_DIR)/quire_rlm
+
+# The platform sets its own list of cells not to use, so the flow's list goes on make's command line.
+# DFFHQx4 has no scan twin; the SDFH and ICG cells stay usable once the scan swap has placed them.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	QUIRE_ROOT=$(CURDIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	WORK_HOME=$(DESIGN_DIR) \
+	RESULTS_DIR=$(DESIGN_DIR)/results \
+	LOG_DIR=$(DESIGN_DIR)/logs \
+	REPORTS_DIR=$(DESIGN_DIR)/reports \
+	OBJECTS_DIR=$(DESIGN_DIR)/objects
+
+.PHONY: synth floorplan place ci-flow check-floorplan-selftest clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# Through global placement only; the later placement steps stay with the full flow.
+place: floorplan
+	$(ORFS) $(DESIGN_DIR)/results/3_3_place_gp.odb
+
+# Fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or
+# any other miss of the floorplan targets.
+PLACED = $(DESIGN_DIR)/results/3_3_place_gp.odb
+CHECK_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(PLACED)
+
+ci-flow: place
+	for mode in func shift; do \
+	  $(CHECK_ENV) QUIRE_SDC=constraints/$$mode.sdc openroad -no_init -no_splash -exit flow/check_constraints.tcl \
+	    > $(DESIGN_DIR)/logs/ci_$$mode.log 2>&1 || exit 1; \
+	  grep -q '^CHECK done' $(DESIGN_DIR)/logs/ci_$$mode.log || exit 1; \
+	  if grep -E 'WARNING STA-[0-9]+\] .*not found|^Warning: There (is|are) ' $(DESIGN_DIR)/logs/ci_$$mode.log; then exit 1; fi; \
+	done
+	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The floorplan check must fail when an append pin is moved to the east edge.
+check-floorplan-selftest:
+	$(CHECK_ENV) QUIRE_SELFTEST=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(DESIGN_DIR)
+
+-include mk/*.mk

@@ -1,0 +1,57 @@
+export DESIGN_NAME = quire_rlm
+export DESIGN_NICKNAME = quire_rlm
+export PLATFORM = asap7
+
+FLOW_DIR := $(QUIRE_ROOT)/flow
+
+# SOURCES
+export VERILOG_FILES ?= $(sort $(wildcard $(QUIRE_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(QUIRE_ROOT)/constraints/func.sdc
+
+# MACROS
+MACRO_MASTERS = fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner; every OpenROAD step loads both corners so repair sees setup and hold.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# Adders go through ABC's delay script instead of the stock FAx1 and HAxp5 map, whose carry chains are slow
+# at 1.111 ns. LVT comes first, so flops and clock buffers are LVT, and SLVT serves only where it is needed.
+# FSM recoding is off: it renames the hand-written state registers, and on this RTL its extraction did not
+# finish in eight minutes.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc -nofsm
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 10 10
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TARGET_UTILIZATION = 0.53
+export TARGET_ASPECT = 1.3
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+# Timing-driven placement stays off while the netlist is over its planned size: its first repair pass on the
+# 240,000-cell trial netlist had not finished after 44 minutes. Timing is reported after placement instead.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
