@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was worked through with concrete cases before design work, and
-again after the bank lines changed the append side. Each row below is a
+again after the bank lines changed the append side. Rows 19 to 21 come
+from the Murphi models. Each row below is a
 failing case that was shown against the plan, with its fix and the test or
 run that covers it. A cover marked planned does not exist or does not pass
 yet.
@@ -74,7 +75,8 @@ yet.
      - Each reset has a synchronizer in both domains. Both halves of every
        crossing are cleared and hold valid and ready low until both domains
        are out of reset. The mem side counts requests in flight by ID,
-       discards their responses and issues only whole bursts.
+       discards their responses and issues only whole bursts. As built the
+       mem side counts reads and writes, not IDs.
      - ``core_reset``, ``mem_reset``, ``resets``,
        ``model/murphi/messages.m`` (planned)
    * - 8
@@ -168,3 +170,35 @@ yet.
      - Each chunk lowers the count by one when its four beats are in. Only
        the head is written at the end.
      - ``drain_stall`` (planned)
+   * - 19
+     - The line-pool hold stops A4 too, so lines riding with closing or
+       evicting appends in A2 to A4 cannot reach the chunk queue. If the pool
+       empties while the queue and writer are empty, the hold never
+       releases. At ``NUM_SLOTS`` of 64 an opening that must evict needs the
+       line that only its own eviction returns.
+     - serious
+     - Open. ``NUM_SLOTS`` elaborates from 33 to 63 and is free of the
+       deadlock only up to 59 by a hand count, against the required 40 to
+       64. Counting the riding lines in the hold is not built.
+     - ``model/murphi/pipeline.m`` probe at one slot and two lines. No test
+       at full size (planned)
+   * - 20
+     - Software zeroes the descriptor table after a core reset while old
+       write-backs are still on AXI4. One lands over the zeroes, and a later
+       fill returns pointers that the fresh pool hands out again.
+     - serious
+     - The mem side issues nothing new until every old transfer has its
+       response. Software waits a bound from the memory system before
+       zeroing. A status that shows the end of the discard is open.
+     - ``model/murphi/messages.m`` (planted fault seen to fail),
+       ``core_reset`` (planned)
+   * - 21
+     - A slot is evicted two cycles after it opens, while its opening
+       append is still in A3. The parked line takes C and S from the slot
+       entry, which does not hold them yet, and the chunk goes to a wrong
+       address.
+     - serious
+     - C is taken from the line table, written at A3, and S from the first
+       ray's bank word, written at A4.
+     - ``model/murphi/pipeline.m`` chunk-chain check, ``slot_thrash``
+       (planned)

@@ -149,7 +149,9 @@ inside the block on the clock of its domain.
 The lengths are derived in the Quire-RLM specification, section "Resets".
 The effects of each reset alone are given in the interface specification.
 A mem reset alone stops the block until the next core reset. After a core
-reset, software must zero the descriptor table before the first append.
+reset, software must zero the descriptor table before the first append, and
+only after the transfers from before the reset have completed, as the
+interface specification states.
 
 Scan and modes
 --------------

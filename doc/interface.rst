@@ -182,7 +182,13 @@ The block owns three regions of external memory, set by registers.
 
 Software must zero the descriptor table before the first append after a
 core reset, must not overlap the regions, and must make the ring at least as
-large as the pool.
+large as the pool. It may zero the table only after every AXI4 transfer that
+the block issued before the reset has completed, because an old descriptor
+write-back could otherwise land over the zeroes. The block shows no status
+for this (open). Until one is added, software waits after ``core_rst_n``
+falls for the memory system's worst-case time to complete 32 outstanding
+reads and 32 outstanding writes of this port, a bound that the memory
+system must supply.
 
 Chunk
 ~~~~~
@@ -209,7 +215,8 @@ address. Bits [223:0] of beat k hold the k-th ray appended to the chunk.
      - other bits above 223
      - 0
 
-Beats of a chunk with fewer than four rays that hold no ray are written as 0.
+In a chunk with fewer than four rays, the ray bits of the beats that hold
+no ray are 0. Beat 1 carries the node ID in every chunk.
 
 Descriptor
 ~~~~~~~~~~
@@ -230,7 +237,8 @@ Descriptor
    * - others
      - 0
 
-An all-zero descriptor is a list that was never used. Descriptors are read
+A descriptor whose valid bit is 0 is a list that was never used, whatever
+its other bits hold. Descriptors are read
 and written as one beat at the 32-byte aligned address
 ``DESC_BASE`` + 32 x (node / 2). The descriptor of an even node is in bytes
 0 to 15 of the beat, that of an odd node in bytes 16 to 31. A write-back
@@ -241,10 +249,13 @@ Chunk allocation
 
 After a core reset the allocator hands out fresh chunks in order from
 ``POOL_BASE``. A chunk is freed once its four beats have been read back.
-Freed pointers are used again before fresh ones. When more pointers are free than
-the block holds on chip (256), it writes them to the free ring, eight to a
-beat, and reads them back when it runs short and the fresh chunks are used
-up. A ring beat is read back only after its write has been acknowledged.
+Freed pointers are used again before fresh ones. Once 240 freed pointers
+are held on chip, further ones are written to the free ring, eight to a
+beat, and read back one beat at a time when fewer than 32 are held and the
+fresh chunks are used up. A ring beat is read back only after its write has
+been acknowledged. ``POOL_BASE`` and ``POOL_CHUNKS`` take effect when
+written after a core reset, up to the first pointer handed out, and are then
+ignored until the next core reset.
 
 AXI4 traffic
 ------------
@@ -295,9 +306,11 @@ outstanding reads and 32 outstanding writes. No chunk is written twice while
 it is in a list, and a chunk is read only after its write response has
 returned.
 
-A response of SLVERR or DECERR on R or B is never used as data and frees no
-pointer. It sets ``STATUS.RD_ERROR`` or ``STATUS.WR_ERROR`` and the
-matching interrupt, and the block stops as after a mem reset.
+Any response other than OKAY on R or B, EXOKAY included, is an error. It
+is never used as data and frees no pointer. It sets ``STATUS.RD_ERROR`` or
+``STATUS.WR_ERROR`` and the matching interrupt, and the block stops as
+after a mem reset. Transfers already queued toward the AXI4 port may still
+be issued after the error, and their responses are accepted and ignored.
 
 Registers
 ---------
@@ -475,10 +488,10 @@ clock of its domain. Both clocks must run during either reset.
      - What it does
    * - ``core_rst_n`` alone
      - 9 ``core_clk`` cycles
-     - Every list, slot, descriptor, pointer and counter on chip is lost. ``append_ready``, ``drain_valid``, ``irq`` and every AXI4-Lite ``ready`` and ``valid`` output fall at once. ``cfg_clk_out`` stops low. The AXI4 side issues no new transfer, completes the W beats of a burst whose AW was sent, and discards the responses of transfers issued before the reset. Software must zero the descriptor table afterwards
+     - Every list, slot, descriptor, pointer and counter on chip is lost. ``append_ready``, ``drain_valid``, ``irq`` and every AXI4-Lite ``ready`` and ``valid`` output fall at once. ``cfg_clk_out`` stops low. An AW or AR already presented stays valid until accepted, the W beats of a burst whose AW was sent are completed, and responses are accepted and discarded. No new AW or AR is issued until every transfer from before the reset has its B or last R beat. Software must zero the descriptor table afterwards, with the wait given under Memory layout
    * - ``mem_rst_n`` alone
      - 10 ``mem_clk`` cycles
-     - Every AXI4 transfer in flight is lost and every AXI4 ``valid`` and ``ready`` output falls at once. The core side stops: ``append_ready`` and ``drain_valid`` stay 0 and ``STATUS.MEM_RESET`` is set until the next core reset
+     - Every AXI4 transfer in flight is lost and every AXI4 ``valid`` and ``ready`` output falls at once. The core side stops: ``append_ready`` and ``drain_valid`` stay 0 and ``STATUS.MEM_RESET`` is set until the next core reset. A mem reset that is already asserted when the core domain leaves reset counts as part of a joint reset and does not stop the block
    * - Both
      - Each its own length
      - The block starts empty

@@ -217,7 +217,7 @@ Each check was seen to fail on a copy of the model with one fault planted.
 Rules for the specification
 ---------------------------
 
-The models need the following rules, which the specification should state.
+The models need the following rules, which the specification now states.
 
 - After a core reset, software may zero the descriptor table only once the
   AXI4 side has completed or discarded every transfer issued before the
