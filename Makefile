@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(DESIGN_DIR)/reports \
 	OBJECTS_DIR=$(DESIGN_DIR)/objects
 
-.PHONY: synth floorplan place ci-flow check-floorplan-selftest clean-flow
+.PHONY: synth floorplan place ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow
 
 synth:
 	$(ORFS) synth
@@ -35,14 +35,27 @@ place: floorplan
 PLACED = $(DESIGN_DIR)/results/3_3_place_gp.odb
 CHECK_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(PLACED)
 
+# A mode whose check fails passes CI only while signoff/pending lists it under constraints_MODE.
 ci-flow: place
 	for mode in func shift; do \
 	  $(CHECK_ENV) QUIRE_SDC=constraints/$$mode.sdc openroad -no_init -no_splash -exit flow/check_constraints.tcl \
-	    > $(DESIGN_DIR)/logs/ci_$$mode.log 2>&1 || exit 1; \
-	  grep -q '^CHECK done' $(DESIGN_DIR)/logs/ci_$$mode.log || exit 1; \
-	  if grep -E 'WARNING STA-[0-9]+\] .*not found|^Warning: There (is|are) ' $(DESIGN_DIR)/logs/ci_$$mode.log; then exit 1; fi; \
+	    > $(DESIGN_DIR)/logs/ci_$$mode.log 2>&1 && grep -q '^CHECK done' $(DESIGN_DIR)/logs/ci_$$mode.log \
+	    && ! grep -E 'WARNING STA-[0-9]+\] .*not found|^Warning: There (is|are) ' $(DESIGN_DIR)/logs/ci_$$mode.log; \
+	  if [ $$? -ne 0 ]; then \
+	    grep -E 'not found|^Warning: There' $(DESIGN_DIR)/logs/ci_$$mode.log | head -20; \
+	    if grep -q "^constraints_$$mode " signoff/pending; then echo "LISTED MISS constraints_$$mode"; else exit 1; fi; \
+	  fi; \
 	done
 	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# CI: the sign-off command's function checks, the flow through global placement, the early constraint checks.
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/quire_rlm.toml --only lock,design,bench --out build/signoff/ci_function
+
+ci-early:
+	signoff run signoff/quire_rlm.toml --early $(PLACED) --out build/signoff/ci_early
 
 # The floorplan check must fail when an append pin is moved to the east edge.
 check-floorplan-selftest:

@@ -25,8 +25,8 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [get_ports {append_ready drain_*}]
-set_load 10 [get_ports {m_axi_* s_axil_* irq scan_out* cfg_clk_out}]
+# The specification's 5 fF on the west ports holds only in functional mode; every port takes 10 fF in shift.
+set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 

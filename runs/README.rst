@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the SS corner in functional mode, with wires
+estimated from placement and ideal clocks, unless the row says otherwise. The SRAM views are typical only, so
+every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - `trial_1 <trial_1.rst>`_
+     - de960bb
+     - global placement
+     - -1,475 (core_clk)
+     - -10,272
+     - not timed
+     - 318 (6,049 tiles, 2.2%)
+     - not routed
+     - 240,037
+     - 30,293 (43,351 with macros)
