@@ -75,7 +75,20 @@
     "inc": [],
     "data": [],
     "seconds": null,
-    "plusargs": [],
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=slot_thrash",
+      "+test=desc_thrash",
+      "+test=free_ring",
+      "+test=drain_stall",
+      "+test=flush",
+      "+test=axi_error",
+      "+test=core_reset",
+      "+test=mem_reset",
+      "+test=resets",
+      "+test=csr"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,318 @@
+`timescale 1ns/1ps
+module axi_memory (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [1:0]   awid,
+  input  logic [39:0]  awaddr,
+  input  logic [7:0]   awlen,
+  input  logic         awvalid,
+  output logic         awready,
+  input  logic [255:0] wdata,
+  input  logic [31:0]  wstrb,
+  input  logic         wlast,
+  input  logic         wvalid,
+  output logic         wready,
+  output logic [1:0]   bid,
+  output logic [1:0]   bresp,
+  output logic         bvalid,
+  input  logic         bready,
+  input  logic [1:0]   arid,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic         arvalid,
+  output logic         arready,
+  output logic [1:0]   rid,
+  output logic [255:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast,
+  output logic         rvalid,
+  input  logic         rready
+);
+  import quire_tb_pkg::*;
+
+  typedef struct {
+    logic [1:0]   id;
+    logic [39:0]  addr;
+    int           len;
+    longint       due;
+    logic [255:0] data [4];
+    logic [31:0]  strb [4];
+  } transfer_t;
+
+  logic [255:0] memory [longint unsigned];   // 32-byte beats, absent reads 0
+
+  transfer_t aw_queue [$];
+  logic [255:0] w_data [$];
+  logic [31:0]  w_strb [$];
+  transfer_t write_queue [int][$];
+  transfer_t read_queue [int][$];
+  longint last_write_due [3];
+  longint last_read_due [3];
+  int reads_open;
+  int writes_open;
+  longint cycle;
+
+  bit           r_busy;
+  transfer_t    r_current;
+  int           r_beat;
+  logic [1:0]   r_code;
+  int           r_count [3];
+  int           b_count [3];
+
+  // BACKDOOR
+  function automatic void clear_range(logic [39:0] low, logic [39:0] high);
+    longint unsigned index;
+    if (memory.first(index))
+      do begin
+        if ({index, 5'b0} >= low && {index, 5'b0} < high)
+          memory.delete(index);
+      end while (memory.next(index));
+  endfunction
+
+  function automatic logic [255:0] peek(logic [39:0] address);
+    longint unsigned index = address[39:5];
+    return memory.exists(index) ? memory[index] : '0;
+  endfunction
+
+  function automatic bit idle();
+    return aw_queue.size() == 0 && w_data.size() == 0 && reads_open == 0 && writes_open == 0
+           && !r_busy && !bvalid;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return limit <= 0 ? 0 : int'($urandom % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return percent >= 100 || random_below(100) < percent;
+  endfunction
+
+  function automatic void commit(transfer_t t);
+    for (int k = 0; k <= t.len; k++) begin
+      longint unsigned index = t.addr[39:5] + k;
+      logic [255:0] word = memory.exists(index) ? memory[index] : '0;
+      for (int b = 0; b < 32; b++)
+        if (t.strb[k][b])
+          word[8 * b +: 8] = t.data[k][8 * b +: 8];
+      memory[index] = word;
+    end
+  endfunction
+
+  // Picks an ID whose oldest transfer is due, at random across IDs.
+  function automatic int pick(ref transfer_t queues [int][$]);
+    int ready [$];
+    for (int i = 0; i < 3; i++)
+      if (queues[i].size() > 0 && queues[i][0].due <= cycle)
+        ready.push_back(i);
+    if (ready.size() == 0)
+      return -1;
+    return reorder_ids ? ready[random_below(ready.size())] : ready[0];
+  endfunction
+
+  // Outputs change at the falling edge, half a cycle away from the edge that samples them.
+  logic         next_awready;
+  logic         next_wready;
+  logic         next_arready;
+  logic         next_bvalid;
+  logic [1:0]   next_bid;
+  logic [1:0]   next_bresp;
+  logic         next_rvalid;
+  logic [1:0]   next_rid;
+  logic [255:0] next_rdata;
+  logic [1:0]   next_rresp;
+  logic         next_rlast;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_queue.delete();
+      w_data.delete();
+      w_strb.delete();
+      for (int i = 0; i < 3; i++) begin
+        write_queue[i] = {};
+        read_queue[i] = {};
+        last_write_due[i] = 0;
+        last_read_due[i] = 0;
+      end
+      reads_open = 0;
+      writes_open = 0;
+      r_busy = 0;
+      next_awready = 0;
+      next_wready = 0;
+      next_arready = 0;
+      next_bvalid = 0;
+      next_bid = 0;
+      next_bresp = 0;
+      next_rvalid = 0;
+      next_rid = 0;
+      next_rdata = 0;
+      next_rresp = 0;
+      next_rlast = 0;
+      awready = 0;
+      wready = 0;
+      arready = 0;
+      bvalid = 0;
+      rvalid = 0;
+      bid = 0;
+      bresp = 0;
+      rid = 0;
+      rdata = 0;
+      rresp = 0;
+      rlast = 0;
+    end else begin
+      next_awready = awready;
+      next_wready = wready;
+      next_arready = arready;
+      next_bvalid = bvalid;
+      next_bid = bid;
+      next_bresp = bresp;
+      next_rvalid = rvalid;
+      next_rid = rid;
+      next_rdata = rdata;
+      next_rresp = rresp;
+      next_rlast = rlast;
+      cycle++;
+
+      // WRITE ADDRESS AND DATA
+      if (awvalid && awready) begin
+        transfer_t t;
+        t.id = awid;
+        t.addr = awaddr;
+        t.len = int'(awlen);
+        aw_queue.push_back(t);
+        writes_open++;
+      end
+      if (wvalid && wready) begin
+        w_data.push_back(wdata);
+        w_strb.push_back(wstrb);
+      end
+      while (aw_queue.size() > 0 && w_data.size() > aw_queue[0].len) begin
+        transfer_t t;
+        int id;
+        t = aw_queue.pop_front();
+        id = int'(t.id);
+        for (int k = 0; k <= t.len && k < 4; k++) begin
+          t.data[k] = w_data.pop_front();
+          t.strb[k] = w_strb.pop_front();
+        end
+        t.due = cycle + write_latency + random_below(latency_jitter + 1);
+        if (id < 3) begin
+          if (t.due < last_write_due[id])
+            t.due = last_write_due[id];
+          last_write_due[id] = t.due;
+          write_queue[id].push_back(t);
+        end
+      end
+
+      // WRITE RESPONSE
+      // Data lands when B is sent, so a read answered earlier sees the old contents.
+      if (bvalid && bready) begin
+        next_bvalid = 0;
+        writes_open--;
+        if (bresp != 0 && error_time < 0)
+          error_time = $realtime;
+      end
+      if (!bvalid || bready) begin
+        int id;
+        id = pick(write_queue);
+        if (id >= 0) begin
+          transfer_t t;
+          logic [1:0] code;
+          t = write_queue[id].pop_front();
+          code = 2'b00;
+          if (b_error_id == id) begin
+            if (b_error_after == 0) begin
+              code = b_error_resp;
+              b_error_id = -1;
+            end else
+              b_error_after--;
+          end
+          if (code == 2'b00)
+            commit(t);
+          next_bvalid = 1;
+          next_bid = t.id;
+          next_bresp = code;
+        end
+      end
+
+      // READ ADDRESS
+      if (arvalid && arready) begin
+        transfer_t t;
+        int id;
+        id = int'(arid);
+        t.id = arid;
+        t.addr = araddr;
+        t.len = int'(arlen);
+        t.due = cycle + read_latency + random_below(latency_jitter + 1);
+        if (id < 3) begin
+          if (t.due < last_read_due[id])
+            t.due = last_read_due[id];
+          last_read_due[id] = t.due;
+          read_queue[id].push_back(t);
+          reads_open++;
+        end
+      end
+
+      // READ DATA
+      if (rvalid && rready) begin
+        next_rvalid = 0;
+        if (rresp != 0 && error_time < 0)
+          error_time = $realtime;
+        if (rlast) begin
+          r_busy = 0;
+          reads_open--;
+        end else
+          r_beat++;
+      end
+      if (!rvalid || rready) begin
+        if (!r_busy) begin
+          int id;
+          id = pick(read_queue);
+          if (id >= 0) begin
+            r_current = read_queue[id].pop_front();
+            r_busy = 1;
+            r_beat = 0;
+            r_code = 2'b00;
+            if (r_error_id == id) begin
+              if (r_error_after == 0) begin
+                r_code = r_error_resp;
+                r_error_id = -1;
+              end else
+                r_error_after--;
+            end
+          end
+        end
+        if (r_busy && (r_beat == 0 || chance(100 - r_gap_percent))) begin
+          next_rvalid = 1;
+          next_rid = r_current.id;
+          next_rlast = r_beat == r_current.len;
+          next_rresp = r_code;
+          if (r_code == 2'b00)
+            next_rdata = peek(r_current.addr + 40'(32 * r_beat));
+          else
+            next_rdata = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        end
+      end
+
+      // READY
+      next_awready = writes_open < max_writes && chance(ready_percent);
+      next_wready = chance(ready_percent);
+      next_arready = reads_open < max_reads && chance(ready_percent);
+    end
+  end
+
+  always @(negedge clk)
+    if (rst_n) begin
+      awready = next_awready;
+      wready = next_wready;
+      arready = next_arready;
+      bvalid = next_bvalid;
+      bid = next_bid;
+      bresp = next_bresp;
+      rvalid = next_rvalid;
+      rid = next_rid;
+      rdata = next_rdata;
+      rresp = next_rresp;
+      rlast = next_rlast;
+    end
+
+endmodule

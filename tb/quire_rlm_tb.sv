@@ -1,0 +1,1426 @@
+`timescale 1ns/1ps
+module quire_rlm_tb;
+  import quire_tb_pkg::*;
+  import quire_ref_pkg::*;
+
+  // REGISTER OFFSETS
+  localparam logic [11:0] REG_ID              = 12'h000;
+  localparam logic [11:0] REG_CONTROL         = 12'h004;
+  localparam logic [11:0] REG_STATUS          = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE      = 12'h00C;
+  localparam logic [11:0] REG_IRQ_STATUS      = 12'h010;
+  localparam logic [11:0] REG_DRAIN_THRESHOLD = 12'h014;
+  localparam logic [11:0] REG_DESC_BASE_LO    = 12'h018;
+  localparam logic [11:0] REG_DESC_BASE_HI    = 12'h01C;
+  localparam logic [11:0] REG_POOL_HI         = 12'h020;
+  localparam logic [11:0] REG_POOL_BASE       = 12'h024;
+  localparam logic [11:0] REG_POOL_CHUNKS     = 12'h028;
+  localparam logic [11:0] REG_RING_BASE_LO    = 12'h02C;
+  localparam logic [11:0] REG_RING_BASE_HI    = 12'h030;
+  localparam logic [11:0] REG_RING_LOG2       = 12'h034;
+  localparam logic [11:0] REG_RING_FILL       = 12'h038;
+  localparam logic [11:0] REG_FLUSH_NODES     = 12'h03C;
+  localparam logic [11:0] REG_APPENDS         = 12'h040;
+  localparam logic [11:0] REG_DRAINS          = 12'h044;
+  localparam logic [11:0] REG_MISSES          = 12'h048;
+  localparam logic [11:0] REG_CHUNK_WRITES    = 12'h04C;
+  localparam logic [11:0] REG_CHUNK_READS     = 12'h050;
+
+  localparam int CORE_RESET_CYCLES = 9;
+  localparam int MEM_RESET_CYCLES  = 10;
+
+  // CLOCKS
+  real  core_period = 1.111;
+  real  core_high;
+  logic core_clk = 0;
+  logic mem_clk = 0;
+  logic scan_clk = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.111;
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    #0.2;
+    forever begin
+      core_clk = 1;
+      #(core_high);
+      core_clk = 0;
+      #(core_period - core_high);
+    end
+  end
+
+  initial begin
+    #0.3717;
+    forever begin
+      mem_clk = 1;
+      #0.5;
+      mem_clk = 0;
+      #0.5;
+    end
+  end
+
+  // DUT
+  logic         cfg_clk_out;
+  logic         core_rst_n = 1;
+  logic         mem_rst_n = 1;
+  logic [15:0]  scan_out;
+  logic         append_valid = 0;
+  logic         append_ready;
+  logic [15:0]  append_node = 0;
+  logic [223:0] append_ray = 0;
+  logic         drain_valid;
+  logic         drain_ready = 0;
+  logic [15:0]  drain_node;
+  logic [223:0] drain_ray;
+  logic [1:0]   awid;
+  logic [39:0]  awaddr;
+  logic [7:0]   awlen;
+  logic         awvalid;
+  logic         awready;
+  logic [255:0] wdata;
+  logic [31:0]  wstrb;
+  logic         wlast;
+  logic         wvalid;
+  logic         wready;
+  logic [1:0]   bid;
+  logic [1:0]   bresp;
+  logic         bvalid;
+  logic         bready;
+  logic [1:0]   arid;
+  logic [39:0]  araddr;
+  logic [7:0]   arlen;
+  logic         arvalid;
+  logic         arready;
+  logic [1:0]   rid;
+  logic [255:0] rdata;
+  logic [1:0]   rresp;
+  logic         rlast;
+  logic         rvalid;
+  logic         rready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic         irq;
+
+  quire_rlm dut (
+    .core_clk       (core_clk),
+    .mem_clk        (mem_clk),
+    .scan_clk       (scan_clk),
+    .cfg_clk_out    (cfg_clk_out),
+    .core_rst_n     (core_rst_n),
+    .mem_rst_n      (mem_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0),
+    .scan_out       (scan_out),
+    .append_valid   (append_valid),
+    .append_ready   (append_ready),
+    .append_node    (append_node),
+    .append_ray     (append_ray),
+    .drain_valid    (drain_valid),
+    .drain_ready    (drain_ready),
+    .drain_node     (drain_node),
+    .drain_ray      (drain_ray),
+    .m_axi_awid     (awid),
+    .m_axi_awaddr   (awaddr),
+    .m_axi_awlen    (awlen),
+    .m_axi_awvalid  (awvalid),
+    .m_axi_awready  (awready),
+    .m_axi_wdata    (wdata),
+    .m_axi_wstrb    (wstrb),
+    .m_axi_wlast    (wlast),
+    .m_axi_wvalid   (wvalid),
+    .m_axi_wready   (wready),
+    .m_axi_bid      (bid),
+    .m_axi_bresp    (bresp),
+    .m_axi_bvalid   (bvalid),
+    .m_axi_bready   (bready),
+    .m_axi_arid     (arid),
+    .m_axi_araddr   (araddr),
+    .m_axi_arlen    (arlen),
+    .m_axi_arvalid  (arvalid),
+    .m_axi_arready  (arready),
+    .m_axi_rid      (rid),
+    .m_axi_rdata    (rdata),
+    .m_axi_rresp    (rresp),
+    .m_axi_rlast    (rlast),
+    .m_axi_rvalid   (rvalid),
+    .m_axi_rready   (rready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .irq            (irq)
+  );
+
+  // SAMPLED OUTPUTS
+  // Every output of the block is registered, so its value at the falling edge is the one that the next rising
+  // edge sees. Sampling there keeps the bench independent of how the simulator orders the block's clock tree.
+  logic [1:0]   awid_s;
+  logic [39:0]  awaddr_s;
+  logic [7:0]   awlen_s;
+  logic         awvalid_s;
+  logic [255:0] wdata_s;
+  logic [31:0]  wstrb_s;
+  logic         wlast_s;
+  logic         wvalid_s;
+  logic         bready_s;
+  logic [1:0]   arid_s;
+  logic [39:0]  araddr_s;
+  logic [7:0]   arlen_s;
+  logic         arvalid_s;
+  logic         rready_s;
+  logic         append_ready_s;
+  logic         drain_valid_s;
+  logic [15:0]  drain_node_s;
+  logic [223:0] drain_ray_s;
+
+  always @(negedge mem_clk) begin
+    awid_s = awid;
+    awaddr_s = awaddr;
+    awlen_s = awlen;
+    awvalid_s = awvalid;
+    wdata_s = wdata;
+    wstrb_s = wstrb;
+    wlast_s = wlast;
+    wvalid_s = wvalid;
+    bready_s = bready;
+    arid_s = arid;
+    araddr_s = araddr;
+    arlen_s = arlen;
+    arvalid_s = arvalid;
+    rready_s = rready;
+  end
+
+  axi_memory memory (
+    .clk     (mem_clk),
+    .rst_n   (mem_rst_n),
+    .awid    (awid_s),
+    .awaddr  (awaddr_s),
+    .awlen   (awlen_s),
+    .awvalid (awvalid_s),
+    .awready (awready),
+    .wdata   (wdata_s),
+    .wstrb   (wstrb_s),
+    .wlast   (wlast_s),
+    .wvalid  (wvalid_s),
+    .wready  (wready),
+    .bid     (bid),
+    .bresp   (bresp),
+    .bvalid  (bvalid),
+    .bready  (bready_s),
+    .arid    (arid_s),
+    .araddr  (araddr_s),
+    .arlen   (arlen_s),
+    .arvalid (arvalid_s),
+    .arready (arready),
+    .rid     (rid),
+    .rdata   (rdata),
+    .rresp   (rresp),
+    .rlast   (rlast),
+    .rvalid  (rvalid),
+    .rready  (rready_s)
+  );
+
+  axi_checker monitor (
+    .clk        (mem_clk),
+    .mem_rst_n  (mem_rst_n),
+    .core_rst_n (core_rst_n),
+    .awid       (awid_s),
+    .awaddr     (awaddr_s),
+    .awlen      (awlen_s),
+    .awvalid    (awvalid_s),
+    .awready    (awready),
+    .wdata      (wdata_s),
+    .wstrb      (wstrb_s),
+    .wlast      (wlast_s),
+    .wvalid     (wvalid_s),
+    .wready     (wready),
+    .bid        (bid),
+    .bresp      (bresp),
+    .bvalid     (bvalid),
+    .bready     (bready_s),
+    .arid       (arid_s),
+    .araddr     (araddr_s),
+    .arlen      (arlen_s),
+    .arvalid    (arvalid_s),
+    .arready    (arready),
+    .rid        (rid),
+    .rresp      (rresp),
+    .rlast      (rlast),
+    .rvalid     (rvalid),
+    .rready     (rready_s)
+  );
+
+  axil_master csr (
+    .core_clk   (core_clk),
+    .cfg_clk    (cfg_clk_out),
+    .core_rst_n (core_rst_n),
+    .awaddr     (s_axil_awaddr),
+    .awvalid    (s_axil_awvalid),
+    .awready    (s_axil_awready),
+    .wdata      (s_axil_wdata),
+    .wstrb      (s_axil_wstrb),
+    .wvalid     (s_axil_wvalid),
+    .wready     (s_axil_wready),
+    .bresp      (s_axil_bresp),
+    .bvalid     (s_axil_bvalid),
+    .bready     (s_axil_bready),
+    .araddr     (s_axil_araddr),
+    .arvalid    (s_axil_arvalid),
+    .arready    (s_axil_arready),
+    .rdata      (s_axil_rdata),
+    .rresp      (s_axil_rresp),
+    .rvalid     (s_axil_rvalid),
+    .rready     (s_axil_rready)
+  );
+
+  // BENCH STATE
+  typedef struct {
+    logic [15:0] node;
+    ray_t        ray;
+  } item_t;
+
+  quire_ref     model = new();
+  item_t        pending [$];
+  int unsigned  serial;
+  longint       core_cycle;
+  string        test_name;
+
+  bit           append_enable = 1;
+  int           append_gap_percent = 0;
+  int           drain_ready_percent = 100;
+  bit           drain_hold = 0;
+  bit           took;
+
+  longint       appends_since_reset;
+  longint       drains_since_reset;
+  bit           nodes_since_reset [int];
+  longint       last_append_cycle;
+  longint       last_drain_cycle;
+  real          last_append_time = -1.0;
+
+  bit           flush_guard;      // no append may be accepted while set
+  bit           reset_settled;    // the initial reset has acted on the outputs
+
+  // Generator: keeps the pending queue topped up from a node list.
+  logic [15:0]  stream_nodes [$];
+  int           stream_mode;      // 0 rounds in random order, 1 random, 2 random runs of run_length
+  int           stream_run_length = 4;
+  longint       stream_left;      // rays still to generate
+  int           stream_index;
+  int           stream_run_left;
+  logic [15:0]  stream_run_node;
+  logic [15:0]  stream_round [$];
+
+  function automatic int random_below(int limit);
+    return limit <= 0 ? 0 : int'($urandom % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return percent >= 100 || random_below(100) < percent;
+  endfunction
+
+  function automatic void push_ray(logic [15:0] node);
+    item_t item;
+    serial++;
+    item.node = node;
+    item.ray = make_ray(node, serial);
+    pending.push_back(item);
+  endfunction
+
+  function automatic void push_rays(logic [15:0] node, int count);
+    for (int i = 0; i < count; i++)
+      push_ray(node);
+  endfunction
+
+  function automatic logic [15:0] next_stream_node();
+    case (stream_mode)
+      0: begin
+        if (stream_round.size() == 0) begin
+          stream_round = stream_nodes;
+          stream_round.shuffle();
+        end
+        return stream_round.pop_front();
+      end
+      1: return stream_nodes[random_below(stream_nodes.size())];
+      default: begin
+        if (stream_run_left == 0) begin
+          stream_run_node = stream_nodes[random_below(stream_nodes.size())];
+          stream_run_left = 1 + random_below(stream_run_length * 2);
+        end
+        stream_run_left--;
+        return stream_run_node;
+      end
+    endcase
+  endfunction
+
+  function automatic void start_stream(logic [15:0] nodes [$], int mode, longint count);
+    stream_nodes = nodes;
+    stream_mode = mode;
+    stream_left = count;
+    stream_round.delete();
+    stream_run_left = 0;
+  endfunction
+
+  // APPEND AND DRAIN MONITOR
+  logic         drain_held;
+  logic [239:0] drain_payload;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+
+    if (append_valid && append_ready_s) begin
+      if (pending.size() == 0)
+        bench_fail("append accepted with nothing offered");
+      else begin
+        model.append(append_node, append_ray);
+        void'(pending.pop_front());
+      end
+      took = 1;
+      appends_since_reset++;
+      nodes_since_reset[int'(append_node)] = 1;
+      last_append_cycle = core_cycle;
+      last_append_time = $realtime;
+      if (flush_guard)
+        bench_fail("append accepted while a flush runs");
+    end
+
+    if (drain_valid_s && drain_ready) begin
+      string fault;
+      fault = model.drain(drain_node_s, drain_ray_s);
+      if (fault != "")
+        bench_fail(fault);
+      drains_since_reset++;
+      last_drain_cycle = core_cycle;
+    end
+
+    if (reset_settled && core_rst_n && !fatal_seen && drain_held && (!drain_valid_s || {drain_node_s, drain_ray_s} != drain_payload))
+      bench_fail($sformatf("drain port changed before drain_ready (node %0d)", drain_payload[239:224]));
+    drain_held = core_rst_n && drain_valid_s && !drain_ready;
+    drain_payload = {drain_node_s, drain_ray_s};
+
+    if (stream_left != 0)
+      while (pending.size() < 8 && stream_left != 0) begin
+        push_ray(next_stream_node());
+        if (stream_left > 0)
+          stream_left--;
+      end
+  end
+
+  // Inputs change at the falling edge. append_ready must not follow append_valid.
+  always @(negedge core_clk) begin
+    logic ready_before;
+    logic reset_before;
+    append_ready_s = append_ready;
+    drain_valid_s = drain_valid;
+    drain_node_s = drain_node;
+    drain_ray_s = drain_ray;
+    ready_before = append_ready;
+    reset_before = core_rst_n;
+    if (!append_valid || took || pending.size() == 0 || !append_enable) begin
+      if (pending.size() > 0 && append_enable && chance(100 - append_gap_percent)) begin
+        append_valid = 1;
+        append_node = pending[0].node;
+        append_ray = pending[0].ray;
+      end else
+        append_valid = 0;
+    end else begin
+      append_node = pending[0].node;
+      append_ray = pending[0].ray;
+    end
+    took = 0;
+    drain_ready = !drain_hold && chance(drain_ready_percent);
+    #0.05;
+    if (reset_settled && reset_before && core_rst_n && append_ready !== ready_before)
+      bench_fail("append_ready changed between clock edges");
+  end
+
+  // RESET BEHAVIOUR OF THE OUTPUTS
+  function automatic void check_core_reset_outputs(string when);
+    if (append_ready !== 1'b0 || drain_valid !== 1'b0 || irq !== 1'b0)
+      bench_fail($sformatf("%s: append_ready %b drain_valid %b irq %b, expected 0", when, append_ready, drain_valid, irq));
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0
+        || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+      bench_fail($sformatf("%s: an AXI4-Lite ready or valid is not 0", when));
+    if (cfg_clk_out !== 1'b0)
+      bench_fail($sformatf("%s: cfg_clk_out is not held low", when));
+  endfunction
+
+  function automatic void check_mem_reset_outputs(string when);
+    if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0 || bready !== 1'b0 || rready !== 1'b0)
+      bench_fail($sformatf("%s: AXI4 awvalid %b wvalid %b arvalid %b bready %b rready %b, expected 0",
+                           when, awvalid, wvalid, arvalid, bready, rready));
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    model.discard_all();
+    appends_since_reset = 0;
+    drains_since_reset = 0;
+    nodes_since_reset.delete();
+    if (reset_settled) begin
+      #0.01;
+      check_core_reset_outputs("core reset asserted");
+    end
+  end
+
+  always @(posedge core_clk)
+    if (!core_rst_n && reset_settled)
+      check_core_reset_outputs("in core reset");
+
+  always @(negedge mem_rst_n) begin
+    if (core_rst_n)
+      fatal_seen = 1;
+    if (reset_settled) begin
+      #0.01;
+      check_mem_reset_outputs("mem reset asserted");
+    end
+  end
+
+  always @(posedge mem_clk)
+    if (!mem_rst_n && reset_settled)
+      check_mem_reset_outputs("in mem reset");
+
+  // A mem reset that overlaps a core reset is part of a reset of both.
+  bit core_reset_seen_in_mem_reset;
+
+  always @(posedge core_rst_n)
+    if (mem_rst_n)
+      fatal_seen = 0;
+
+  always @(negedge core_rst_n)
+    if (!mem_rst_n)
+      core_reset_seen_in_mem_reset = 1;
+
+  always @(negedge mem_rst_n)
+    core_reset_seen_in_mem_reset = !core_rst_n;
+
+  always @(posedge mem_rst_n)
+    if (core_reset_seen_in_mem_reset) begin
+      fatal_seen = 0;
+      if (core_rst_n)
+        check_ready_rise("mem_rst_n", 20);
+    end
+
+  always @(posedge mem_clk)
+    if (error_time >= 0 && core_rst_n)
+      fatal_seen = 1;
+
+  // After core_rst_n rises: cfg_clk_out within 8 cycles, append_ready within 16.
+  // When mem_rst_n of the same reset rises later, append_ready is timed from it (with 4 cycles for its synchronizer).
+  task automatic check_ready_rise(string edge_name, int limit);
+    int cycles = 0;
+    while (core_rst_n && mem_rst_n && cycles < limit && !append_ready_s) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (core_rst_n && mem_rst_n && !fatal_seen && !append_ready_s && !flush_guard)
+      bench_fail($sformatf("append_ready did not rise within %0d core_clk cycles of %s rising", limit, edge_name));
+  endtask
+
+  always @(posedge core_rst_n) begin
+    int cycles;
+    cycles = 0;
+    while (core_rst_n && cycles < 8 && !cfg_clk_out) begin
+      @(posedge core_clk or posedge cfg_clk_out);
+      if (core_clk)
+        cycles++;
+    end
+    if (core_rst_n && !cfg_clk_out && cycles >= 8)
+      bench_fail("cfg_clk_out did not restart within 8 core_clk cycles of core_rst_n rising");
+  end
+
+  always @(posedge core_rst_n)
+    if (mem_rst_n)
+      check_ready_rise("core_rst_n", 16);
+
+  // WAITS
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_appended(int limit, string what);
+    longint start = core_cycle;
+    while (pending.size() > 0 || stream_left != 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit)
+        bench_fail($sformatf("%s: %0d rays still not accepted after %0d cycles", what, pending.size(), limit));
+    end
+  endtask
+
+  task automatic wait_drained(int limit, string what);
+    longint start = core_cycle;
+    while (model.outstanding > 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit)
+        bench_fail($sformatf("%s: %0d rays not drained after %0d cycles:%s", what, model.outstanding, limit,
+                             model.leftovers(6)));
+    end
+  endtask
+
+  task automatic wait_memory_idle(int limit, string what);
+    int cycles = 0;
+    while (!memory.idle()) begin
+      @(posedge mem_clk);
+      if (++cycles > limit)
+        bench_fail($sformatf("%s: memory still busy after %0d mem cycles", what, limit));
+    end
+  endtask
+
+  // Quiet means no drain for the given number of cycles.
+  task automatic wait_quiet(int quiet, int limit, string what);
+    longint start = core_cycle;
+    while (core_cycle - last_drain_cycle < quiet || core_cycle - last_append_cycle < quiet) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit)
+        bench_fail($sformatf("%s: drain never went quiet", what));
+    end
+  endtask
+
+  // RESETS
+  task automatic random_phase(real period);
+    #(real'(random_below(1000)) / 1000.0 * period);
+  endtask
+
+  task automatic core_reset(real hold_ns);
+    random_phase(core_period);
+    core_rst_n = 0;
+    pending.delete();
+    stream_left = 0;
+    #(hold_ns);
+    core_rst_n = 1;
+  endtask
+
+  task automatic mem_reset(real hold_ns);
+    random_phase(1.0);
+    mem_rst_n = 0;
+    #(hold_ns);
+    mem_rst_n = 1;
+  endtask
+
+  // Both resets at their minimum length, overlapping from a random offset.
+  task automatic both_resets();
+    real core_hold = CORE_RESET_CYCLES * core_period + 0.01;
+    real mem_hold = MEM_RESET_CYCLES * 1.0 + 0.01;
+    fork
+      begin
+        #(real'(random_below(4000)) / 1000.0);
+        core_reset(core_hold);
+      end
+      begin
+        #(real'(random_below(4000)) / 1000.0);
+        mem_reset(mem_hold);
+      end
+    join
+  endtask
+
+  // CONFIGURATION
+  function automatic void memory_map_defaults();
+    desc_base = 40'h0;
+    pool_hi = 5'h0;
+    pool_base = 28'h0002000;
+    pool_chunks = 28'h0010000;
+    ring_base = 40'h00_0100_0000;
+    ring_log2 = 16;
+  endfunction
+
+  function automatic void memory_map_standard();
+    desc_base = 40'h83_4560_0000;
+    pool_hi = 5'h13;
+    pool_base = 28'h0123400;
+    pool_chunks = 28'h0010000;
+    ring_base = 40'h5a_0123_4000;
+    ring_log2 = 16;
+  endfunction
+
+  task automatic configure(int flush_nodes, int threshold, logic [3:0] irq_enable);
+    csr.write(REG_DESC_BASE_LO, {desc_base[31:20], 20'h0});
+    csr.write(REG_DESC_BASE_HI, {24'h0, desc_base[39:32]});
+    csr.write(REG_POOL_HI, {27'h0, pool_hi});
+    csr.write(REG_POOL_BASE, {4'h0, pool_base});
+    csr.write(REG_POOL_CHUNKS, {4'h0, pool_chunks});
+    csr.write(REG_RING_BASE_LO, {ring_base[31:12], 12'h0});
+    csr.write(REG_RING_BASE_HI, {24'h0, ring_base[39:32]});
+    csr.write(REG_RING_LOG2, ring_log2);
+    csr.write(REG_FLUSH_NODES, flush_nodes);
+    csr.write(REG_DRAIN_THRESHOLD, threshold);
+    csr.write(REG_IRQ_ENABLE, {28'h0, irq_enable});
+  endtask
+
+  task automatic zero_descriptors();
+    memory.clear_range(desc_base, desc_base + 40'h10_0000);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    csr.read(address, value);
+    if (value !== expected)
+      bench_fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // Starts a run: both resets, a clean table, the given map.
+  task automatic start_block(int flush_nodes, int threshold);
+    both_resets();
+    wait_core(4);
+    reset_settled = 1;
+    configure(flush_nodes, threshold, 4'hf);
+    wait_memory_idle(5000, "start");
+    zero_descriptors();
+    drain_hold = 0;
+  endtask
+
+  // FLUSH
+  task automatic flush_and_check(int limit, string what, bit repeat_write = 1);
+    logic [31:0] value;
+    longint start;
+    real guard_time;
+    csr.write(REG_CONTROL, 32'h1);
+    guard_time = csr.write_time + 2.0 * core_period + 0.1;
+    if (last_append_time > guard_time)
+      bench_fail($sformatf("%s: append accepted %0.3f ns after the FLUSH write", what, last_append_time - csr.write_time));
+    flush_guard = 1;
+    if (!irq) begin
+      csr.read(REG_STATUS, value);
+      if (!irq && !value[0])
+        bench_fail($sformatf("%s: STATUS.FLUSH_BUSY is 0 while the flush runs", what));
+      csr.read(REG_CONTROL, value);
+      if (!irq && !value[0])
+        bench_fail($sformatf("%s: CONTROL.FLUSH reads 0 while the flush runs", what));
+      if (repeat_write && !irq)
+        csr.write(REG_CONTROL, 32'h1);
+    end
+    start = core_cycle;
+    while (!irq) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit)
+        bench_fail($sformatf("%s: flush did not end within %0d cycles, %0d rays left:%s", what, limit,
+                             model.outstanding, model.leftovers(6)));
+    end
+    if (model.outstanding != 0)
+      bench_fail($sformatf("%s: flush ended with %0d rays not drained:%s", what, model.outstanding, model.leftovers(6)));
+    if (monitor.writes_open() != 0)
+      bench_fail($sformatf("%s: flush ended with %0d writes not acknowledged", what, monitor.writes_open()));
+    flush_guard = 0;
+    csr.read(REG_STATUS, value);
+    if (value[0])
+      bench_fail($sformatf("%s: STATUS.FLUSH_BUSY still 1 after the flush-done interrupt", what));
+    expect_register(REG_CONTROL, 32'h0, what);
+    csr.read(REG_IRQ_STATUS, value);
+    if (!value[0])
+      bench_fail($sformatf("%s: IRQ_STATUS bit 0 not set after a flush", what));
+    csr.write(REG_IRQ_STATUS, 32'h1);
+    wait_core(4);
+    if (irq)
+      bench_fail($sformatf("%s: irq still 1 after IRQ_STATUS was cleared", what));
+    csr.read(REG_STATUS, value);
+    if (value[0])
+      bench_fail($sformatf("%s: a second flush started from a FLUSH write made during the first", what));
+  endtask
+
+  // END OF RUN
+  task automatic end_checks(string what);
+    logic [31:0] value;
+    wait_memory_idle(5000, what);
+    if (model.outstanding != 0)
+      bench_fail($sformatf("%s: %0d rays never drained:%s", what, model.outstanding, model.leftovers(6)));
+    if (monitor.chunks_in_memory() != 0)
+      bench_fail($sformatf("%s: %0d chunks written and never read", what, monitor.chunks_in_memory()));
+    expect_register(REG_APPENDS, 32'(appends_since_reset), {what, " APPENDS"});
+    expect_register(REG_DRAINS, 32'(drains_since_reset), {what, " DRAINS"});
+    expect_register(REG_CHUNK_WRITES, 32'(monitor.chunk_writes), {what, " CHUNK_WRITES"});
+    expect_register(REG_CHUNK_READS, 32'(monitor.chunk_reads), {what, " CHUNK_READS"});
+    csr.read(REG_MISSES, value);
+    if (value < nodes_since_reset.num())
+      bench_fail($sformatf("%s: MISSES %0d below the %0d lists used since reset", what, value, nodes_since_reset.num()));
+    expect_register(REG_STATUS, 32'h0, {what, " STATUS"});
+  endtask
+
+  task automatic pass();
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("appended %0d rays, drained %0d, chunk writes %0d, chunk reads %0d",
+             model.appended, model.drained, monitor.chunk_writes, monitor.chunk_reads);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic void node_range(ref logic [15:0] nodes [$], input int count, input int step, input int first);
+    nodes.delete();
+    for (int i = 0; i < count; i++)
+      nodes.push_back(16'(first + step * i));
+  endfunction
+
+  // RUNS
+  function automatic int ceil_chunks(int rays);
+    return (rays + 3) / 4;
+  endfunction
+
+  task automatic wait_list_drained(logic [15:0] node, int limit, string what);
+    longint start = core_cycle;
+    while (model.queued(node) > 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit)
+        bench_fail($sformatf("%s: node %0d still holds %0d rays after %0d cycles", what, node, model.queued(node), limit));
+    end
+  endtask
+
+  // smoke: a zeroed table and many first appends
+  task automatic run_smoke();
+    logic [15:0] order [$];
+    read_latency = 24;
+    write_latency = 16;
+    latency_jitter = 8;
+    ready_percent = 80;
+    memory_map_standard();
+    start_block(1024, 4);
+    drain_ready_percent = 90;
+
+    push_rays(16'd1000, 16);
+    push_rays(16'd1001, 16);
+    for (int i = 0; i < 128; i++) begin
+      int count = 1 + random_below(6);
+      repeat (count) order.push_back(16'(7 * i + 3));
+    end
+    order.shuffle();
+    foreach (order[i])
+      push_ray(order[i]);
+    wait_appended(40000, "smoke appends");
+    wait_list_drained(16'd1000, 4000, "smoke full list");
+    wait_list_drained(16'd1001, 4000, "smoke full list");
+    flush_and_check(40000, "smoke flush");
+    end_checks("smoke");
+  endtask
+
+  // workload: 40 hot lists at one ray per cycle, drain held ready
+  task automatic run_workload();
+    logic [15:0] nodes [$];
+    longint appends_start;
+    longint drains_start;
+    longint cycle_start;
+    longint window = 20000;
+    real append_rate;
+    real drain_rate;
+    read_latency = 100;
+    write_latency = 100;
+    memory_map_standard();
+    start_block(1024, 4);
+    drain_ready_percent = 100;
+
+    node_range(nodes, 40, 23, 7);
+    start_stream(nodes, 0, -1);
+    while (nodes_since_reset.num() < 40 || model.drained == 0) begin
+      @(posedge core_clk);
+      if (core_cycle > 60000)
+        bench_fail("workload: lists never started to drain");
+    end
+    wait_core(3000);
+
+    appends_start = appends_since_reset;
+    drains_start = drains_since_reset;
+    cycle_start = core_cycle;
+    wait_core(int'(window));
+    append_rate = real'(appends_since_reset - appends_start) / real'(core_cycle - cycle_start);
+    drain_rate = real'(drains_since_reset - drains_start) / real'(core_cycle - cycle_start);
+    $display("FIGURE append_rays_per_cycle %0.4f", append_rate);
+    $display("FIGURE drain_rays_per_cycle %0.4f", drain_rate);
+    $display("workload window: %0d cycles from cycle %0d", core_cycle - cycle_start, cycle_start);
+    if (append_rate < 0.99)
+      bench_fail($sformatf("workload: %0.4f appends per cycle with every descriptor cached, expected one per cycle", append_rate));
+
+    stream_left = 0;
+    wait_appended(1000, "workload tail");
+    flush_and_check(40000, "workload flush");
+    end_checks("workload");
+  endtask
+
+  // slot_thrash: far more active lists than open slots
+  task automatic run_slot_thrash();
+    logic [15:0] nodes [$];
+    read_latency = 24;
+    write_latency = 16;
+    latency_jitter = 16;
+    ready_percent = 85;
+    memory_map_standard();
+    start_block(1024, 4);
+    drain_ready_percent = 70;
+    append_gap_percent = 10;
+
+    node_range(nodes, 100, 10, 1);
+    start_stream(nodes, 1, 3200);
+    wait_appended(60000, "slot_thrash appends");
+    flush_and_check(40000, "slot_thrash flush");
+    end_checks("slot_thrash");
+  endtask
+
+  // desc_thrash: six lists per cache set, write responses slower than reads
+  task automatic run_desc_thrash();
+    logic [15:0] nodes [$];
+    int sets [4] = '{3, 77, 141, 200};
+    read_latency = 16;
+    write_latency = 160;
+    latency_jitter = 24;
+    ready_percent = 90;
+    memory_map_standard();
+    start_block(1536, 4);
+    drain_ready_percent = 100;
+
+    foreach (sets[s])
+      for (int k = 0; k < 6; k++)
+        nodes.push_back(16'(sets[s] + 256 * k));
+    stream_run_length = 4;
+    start_stream(nodes, 2, 2000);
+    wait_appended(60000, "desc_thrash appends");
+
+    // One hot list keeps opening slots while its streams end.
+    nodes.delete();
+    nodes.push_back(16'(3 + 256 * 5));
+    nodes.push_back(16'(77 + 256 * 4));
+    start_stream(nodes, 1, 600);
+    wait_appended(20000, "desc_thrash hot appends");
+    flush_and_check(60000, "desc_thrash flush");
+    end_checks("desc_thrash");
+  endtask
+
+  // free_ring: a pool of 512 chunks and a ring of 512 entries
+  task automatic starve(string what);
+    logic [31:0] value;
+    longint start = core_cycle;
+    drain_hold = 1;
+    while (core_cycle - last_append_cycle < 600) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 40000)
+        bench_fail($sformatf("%s: appends never stopped with the drain held", what));
+    end
+    csr.read(REG_STATUS, value);
+    if (!value[4])
+      bench_fail($sformatf("%s: appends stopped with the pool used up but STATUS.STARVED is 0 (STATUS %h)", what, value));
+    drain_hold = 0;
+  endtask
+
+  task automatic run_free_ring();
+    logic [15:0] nodes [$];
+    logic [31:0] value;
+    read_latency = 24;
+    write_latency = 24;
+    latency_jitter = 8;
+    memory_map_standard();
+    pool_chunks = 28'd512;
+    ring_log2 = 9;
+    start_block(1024, 4);
+
+    node_range(nodes, 24, 41, 5);
+    start_stream(nodes, 0, -1);
+    starve("free_ring first");
+    wait_core(3000);
+    starve("free_ring second");
+    wait_core(2000);
+    stream_left = 0;
+    wait_appended(20000, "free_ring tail");
+    flush_and_check(40000, "free_ring flush");
+    wait_memory_idle(5000, "free_ring");
+    if (monitor.ring_writes == 0 || monitor.ring_reads == 0)
+      bench_fail($sformatf("free_ring: ring not exercised (%0d beats written, %0d read)", monitor.ring_writes, monitor.ring_reads));
+    csr.read(REG_RING_FILL, value);
+    if (value != 8 * (monitor.ring_writes - monitor.ring_reads))
+      bench_fail($sformatf("free_ring: RING_FILL %0d, but %0d beats were spilled and %0d read back",
+                           value, monitor.ring_writes, monitor.ring_reads));
+    $display("free_ring: %0d ring beats spilled, %0d read back, RING_FILL %0d", monitor.ring_writes, monitor.ring_reads, value);
+    end_checks("free_ring");
+  endtask
+
+  // drain_stall: drain_ready low, then released
+  task automatic run_drain_stall();
+    logic [15:0] nodes [$];
+    read_latency = 60;
+    write_latency = 40;
+    memory_map_standard();
+    start_block(1024, 4);
+
+    node_range(nodes, 40, 19, 11);
+    start_stream(nodes, 0, -1);
+    drain_hold = 1;
+    wait_core(3000);
+    drain_hold = 0;
+    drain_ready_percent = 40;
+    wait_core(2500);
+    drain_ready_percent = 100;
+    wait_core(1500);
+    stream_left = 0;
+    wait_appended(2000, "drain_stall tail");
+    flush_and_check(40000, "drain_stall flush");
+    end_checks("drain_stall");
+  endtask
+
+  // flush: during traffic, then lists that must drain without one
+  task automatic threshold_drain(int threshold, int first_node);
+    logic [15:0] order [$];
+    int counts [24];
+    longint drained_before = model.drained;
+    for (int i = 0; i < 24; i++) begin
+      counts[i] = 12 + random_below(30);
+      repeat (counts[i]) order.push_back(16'(first_node + 37 * i));
+    end
+    order.shuffle();
+    foreach (order[i])
+      push_ray(order[i]);
+    wait_appended(20000, "threshold appends");
+    wait_quiet(3000, 40000, "threshold drain");
+    for (int i = 0; i < 24; i++) begin
+      logic [15:0] node = 16'(first_node + 37 * i);
+      if (ceil_chunks(model.queued(node)) >= threshold)
+        bench_fail($sformatf("threshold %0d: node %0d holds %0d rays (%0d chunks) and was not drained without a flush",
+                             threshold, node, model.queued(node), ceil_chunks(model.queued(node))));
+    end
+    if (model.drained == drained_before)
+      bench_fail($sformatf("threshold %0d: no list drained", threshold));
+  endtask
+
+  task automatic run_flush();
+    logic [15:0] nodes [$];
+    read_latency = 32;
+    write_latency = 24;
+    latency_jitter = 8;
+    memory_map_standard();
+    start_block(1024, 4);
+    drain_ready_percent = 80;
+
+    node_range(nodes, 60, 13, 2);
+    start_stream(nodes, 1, -1);
+    wait_core(1500);
+    flush_and_check(40000, "flush in traffic");
+    wait_core(1000);
+    if (core_cycle - last_append_cycle > 100)
+      bench_fail("flush: appends did not resume after the flush");
+    stream_left = 0;
+    wait_appended(1000, "flush tail");
+    flush_and_check(40000, "flush after traffic", 0);
+
+    drain_ready_percent = 100;
+    threshold_drain(4, 800);
+    flush_and_check(40000, "flush after threshold 4", 0);
+    csr.write(REG_DRAIN_THRESHOLD, 6);
+    threshold_drain(6, 801);
+    flush_and_check(40000, "flush after threshold 6", 0);
+    end_checks("flush");
+  endtask
+
+  // axi_error: error responses on R and B
+  task automatic run_axi_error();
+    logic [15:0] nodes [$];
+    logic [31:0] value;
+    longint start;
+    bit  on_read [5]    = '{1, 1, 0, 0, 0};
+    int  error_id [5]   = '{0, 1, 0, 1, 0};
+    logic [1:0] code [5] = '{2'b10, 2'b11, 2'b11, 2'b10, 2'b01};
+    int  after [5]      = '{6, 12, 6, 2, 4};
+    read_latency = 24;
+    write_latency = 24;
+    latency_jitter = 8;
+    memory_map_standard();
+    start_block(1536, 4);
+    foreach (code[c])
+      for (int k = 0; k < 6; k++)
+        nodes.push_back(16'(40 + 60 * c + 256 * k));
+
+    for (int c = 0; c < 5; c++) begin
+      string what = $sformatf("axi_error %s %s on ID %0d", on_read[c] ? "R" : "B",
+                              code[c] == 2'b10 ? "SLVERR" : code[c] == 2'b11 ? "DECERR" : "EXOKAY", error_id[c]);
+      int status_bit = on_read[c] ? 2 : 3;
+      real fired;
+      error_time = -1.0;
+      stream_run_length = 3;
+      start_stream(nodes, 2, -1);
+      wait_core(300);
+      if (on_read[c]) begin
+        r_error_resp = code[c];
+        r_error_after = after[c];
+        r_error_id = error_id[c];
+      end else begin
+        b_error_resp = code[c];
+        b_error_after = after[c];
+        b_error_id = error_id[c];
+      end
+      start = core_cycle;
+      while (error_time < 0) begin
+        @(posedge core_clk);
+        if (core_cycle - start > 30000)
+          bench_fail({what, ": no response of that ID to inject the error on"});
+      end
+      fired = error_time;
+      wait_core(200);
+      repeat (1000) begin
+        @(posedge core_clk);
+        if (append_ready || drain_valid)
+          bench_fail($sformatf("%s: block did not stop (append_ready %b drain_valid %b)", what, append_ready, drain_valid));
+      end
+      csr.read(REG_STATUS, value);
+      if (!value[status_bit] || value[1])
+        bench_fail($sformatf("%s: STATUS %h", what, value));
+      csr.read(REG_IRQ_STATUS, value);
+      if (value[3:1] != (4'b1 << status_bit) >> 1)
+        bench_fail($sformatf("%s: IRQ_STATUS %h", what, value));
+      if (!irq)
+        bench_fail({what, ": irq not raised"});
+      csr.write(REG_IRQ_STATUS, 32'(1) << status_bit);
+      wait_core(4);
+      if (irq)
+        bench_fail({what, ": irq still 1 after the W1C"});
+      csr.read(REG_STATUS, value);
+      if (!value[status_bit])
+        bench_fail({what, ": error status bit not sticky"});
+
+      stream_left = 0;
+      r_error_id = -1;
+      b_error_id = -1;
+      error_time = -1.0;
+      fork
+        core_reset(CORE_RESET_CYCLES * core_period + 0.01);
+        wait_memory_idle(10000, what);
+      join
+      wait_core(20);
+      expect_register(REG_STATUS, 32'h0, {what, " after core reset"});
+      configure(1536, 4, 4'hf);
+      zero_descriptors();
+    end
+
+    start_stream(nodes, 2, 1200);
+    wait_appended(30000, "axi_error recovery");
+    flush_and_check(40000, "axi_error flush");
+    end_checks("axi_error");
+  endtask
+
+  // core_reset: alone in mid-traffic, then an append and a CSR read at once
+  task automatic run_core_reset();
+    logic [15:0] nodes [$];
+    logic [31:0] value;
+    int edges;
+    real asserted;
+    read_latency = 40;
+    write_latency = 30;
+    latency_jitter = 8;
+    memory_map_standard();
+    start_block(1024, 4);
+    node_range(nodes, 40, 23, 9);
+
+    for (int round = 0; round < 2; round++) begin
+      drain_ready_percent = 90;
+      start_stream(nodes, 1, -1);
+      wait_core(1500 + random_below(1000));
+
+      random_phase(core_period);
+      core_rst_n = 0;
+      asserted = $realtime;
+      stream_left = 0;
+      pending.delete();
+      wait_memory_idle(5000, "core_reset in reset");
+      if (monitor.last_new_request > asserted + 4.0)
+        bench_fail($sformatf("core_reset: new AXI4 request %0.1f ns into the core reset",
+                             monitor.last_new_request - asserted));
+      memory_map_defaults();
+      zero_descriptors();
+      push_rays(16'd5, 16);
+      push_rays(16'd9, 16);
+      fork
+        csr.read_at_restart(REG_POOL_BASE, value, edges);
+        begin
+          random_phase(core_period);
+          core_rst_n = 1;
+        end
+      join
+      if (value != 32'h0002000)
+        bench_fail($sformatf("core_reset: first read after reset gave POOL_BASE %h, expected the reset value 2000", value));
+      $display("core_reset: first CSR read accepted on cfg edge %0d after release", edges);
+      wait_drained(5000, "core_reset first lists");
+      end_checks("core_reset after reset");
+      memory_map_standard();
+      configure(1024, 4, 4'hf);
+      zero_descriptors();
+    end
+
+    start_stream(nodes, 1, 1500);
+    wait_appended(20000, "core_reset final appends");
+    flush_and_check(40000, "core_reset flush");
+    end_checks("core_reset");
+  endtask
+
+  // mem_reset: alone in mid-traffic
+  task automatic run_mem_reset();
+    logic [15:0] nodes [$];
+    logic [31:0] value;
+    read_latency = 40;
+    write_latency = 30;
+    memory_map_standard();
+    start_block(1024, 4);
+    node_range(nodes, 40, 23, 9);
+    drain_ready_percent = 90;
+    start_stream(nodes, 1, -1);
+    wait_core(2000 + random_below(500));
+
+    mem_reset(MEM_RESET_CYCLES * 1.0 + 0.01);
+    csr.read(REG_STATUS, value);
+    if (!value[1])
+      bench_fail($sformatf("mem_reset: STATUS.MEM_RESET not set in the first read after the reset (STATUS %h)", value));
+    repeat (2000) begin
+      @(posedge core_clk);
+      if (append_ready || drain_valid)
+        bench_fail($sformatf("mem_reset: core side did not stop (append_ready %b drain_valid %b)", append_ready, drain_valid));
+      if (awvalid || arvalid || wvalid)
+        bench_fail("mem_reset: AXI4 request after the mem reset");
+    end
+    csr.read(REG_IRQ_STATUS, value);
+    if (value[3:0] != 4'b0010)
+      bench_fail($sformatf("mem_reset: IRQ_STATUS %h, expected 2", value));
+    if (!irq)
+      bench_fail("mem_reset: irq not raised");
+    csr.write(REG_IRQ_STATUS, 32'h2);
+    wait_core(4);
+    if (irq)
+      bench_fail("mem_reset: irq still 1 after the W1C");
+    expect_register(REG_STATUS, 32'h2, "mem_reset sticky");
+
+    stream_left = 0;
+    core_reset(CORE_RESET_CYCLES * core_period + 0.01);
+    wait_core(20);
+    expect_register(REG_STATUS, 32'h0, "mem_reset after core reset");
+    configure(1024, 4, 4'hf);
+    wait_memory_idle(5000, "mem_reset recovery");
+    zero_descriptors();
+    start_stream(nodes, 1, 1500);
+    wait_appended(20000, "mem_reset recovery appends");
+    flush_and_check(40000, "mem_reset flush");
+    end_checks("mem_reset");
+  endtask
+
+  // resets: minimum lengths, at each cycle offset after a transfer
+  task automatic run_resets();
+    logic [15:0] nodes [$];
+    localparam int OFFSETS = 5;
+    read_latency = 20;
+    write_latency = 12;
+    memory_map_defaults();
+    start_block(32'h10000, 4);
+    node_range(nodes, 4, 3, 20);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int event_kind = 0; event_kind < 2; event_kind++)
+        for (int offset = 0; offset < OFFSETS; offset++) begin
+          string what = $sformatf("resets %s reset, %0d %s cycles after %s", kind == 0 ? "core" : kind == 1 ? "mem" : "both",
+                                  offset, kind == 1 ? "mem" : "core", event_kind == 0 ? "an R beat" : "an AW");
+          int waited = 0;
+          start_stream(nodes, 0, -1);
+          wait_core(60 + random_below(120));
+          do begin
+            @(posedge mem_clk);
+            if (++waited > 20000)
+              bench_fail({what, ": no transfer seen"});
+          end while (!(event_kind == 0 ? rvalid && rready : awvalid && awready));
+          if (kind == 1)
+            repeat (offset) @(posedge mem_clk);
+          else
+            repeat (offset) @(posedge core_clk);
+          case (kind)
+            0: core_reset(CORE_RESET_CYCLES * core_period + 0.01);
+            1: begin
+              mem_reset(MEM_RESET_CYCLES * 1.0 + 0.01);
+              wait_core(40);
+              if (append_ready || drain_valid)
+                bench_fail({what, ": core side still running after the mem reset"});
+              core_reset(CORE_RESET_CYCLES * core_period + 0.01);
+            end
+            default: both_resets();
+          endcase
+          wait_memory_idle(5000, what);
+          zero_descriptors();
+          push_rays(nodes[offset % 4], 16);
+          push_rays(16'(100 + offset), 16);
+          wait_appended(3000, what);
+          wait_drained(5000, what);
+          end_checks(what);
+        end
+  endtask
+
+  // csr: reset values, read and write, W1C and irq
+  task automatic check_reset_values(string what);
+    expect_register(REG_ID, 32'h524C4D01, what);
+    expect_register(REG_CONTROL, 32'h0, what);
+    expect_register(REG_STATUS, 32'h0, what);
+    expect_register(REG_IRQ_ENABLE, 32'h0, what);
+    expect_register(REG_IRQ_STATUS, 32'h0, what);
+    expect_register(REG_DRAIN_THRESHOLD, 32'h4, what);
+    expect_register(REG_DESC_BASE_LO, 32'h0, what);
+    expect_register(REG_DESC_BASE_HI, 32'h0, what);
+    expect_register(REG_POOL_HI, 32'h0, what);
+    expect_register(REG_POOL_BASE, 32'h0002000, what);
+    expect_register(REG_POOL_CHUNKS, 32'h0010000, what);
+    expect_register(REG_RING_BASE_LO, 32'h01000000, what);
+    expect_register(REG_RING_BASE_HI, 32'h0, what);
+    expect_register(REG_RING_LOG2, 32'd16, what);
+    expect_register(REG_RING_FILL, 32'h0, what);
+    expect_register(REG_FLUSH_NODES, 32'h10000, what);
+    expect_register(REG_APPENDS, 32'h0, what);
+    expect_register(REG_DRAINS, 32'h0, what);
+    expect_register(REG_MISSES, 32'h0, what);
+    expect_register(REG_CHUNK_WRITES, 32'h0, what);
+    expect_register(REG_CHUNK_READS, 32'h0, what);
+  endtask
+
+  task automatic run_csr();
+    logic [31:0] value;
+    int edges;
+    logic [11:0] rw_address [10] = '{REG_IRQ_ENABLE, REG_DRAIN_THRESHOLD, REG_DESC_BASE_LO, REG_DESC_BASE_HI, REG_POOL_HI,
+                                      REG_POOL_BASE, REG_POOL_CHUNKS, REG_RING_BASE_LO, REG_RING_BASE_HI, REG_FLUSH_NODES};
+    logic [31:0] rw_mask [10]    = '{32'hf, 32'hffff, 32'hfff0_0000, 32'hff, 32'h1f,
+                                      32'h0fff_ffff, 32'h0fff_ffff, 32'hffff_f000, 32'hff, 32'h1_ffff};
+    logic [31:0] rw_reset [10]   = '{32'h0, 32'h4, 32'h0, 32'h0, 32'h0,
+                                      32'h0002000, 32'h0010000, 32'h0100_0000, 32'h0, 32'h10000};
+    logic [11:0] ro_address [8]  = '{REG_ID, REG_STATUS, REG_RING_FILL, REG_APPENDS, REG_DRAINS, REG_MISSES,
+                                      REG_CHUNK_WRITES, REG_CHUNK_READS};
+    logic [11:0] unmapped [5]    = '{12'h054, 12'h058, 12'h100, 12'h7fc, 12'hffc};
+    memory_map_defaults();
+
+    // first cfg edge after reset
+    fork
+      both_resets();
+      begin
+        #0.1;
+        csr.read_at_restart(REG_ID, value, edges);
+      end
+    join
+    reset_settled = 1;
+    if (value != 32'h524C4D01)
+      bench_fail($sformatf("csr: first read after reset gave ID %h", value));
+    $display("csr: first read accepted on cfg edge %0d after release", edges);
+    check_reset_values("csr reset value");
+
+    // read and write
+    foreach (rw_address[i]) begin
+      logic [31:0] pattern = $urandom;
+      csr.write(rw_address[i], 32'hffff_ffff);
+      expect_register(rw_address[i], rw_mask[i], "csr all ones");
+      csr.write(rw_address[i], pattern, 4'(random_below(16)));
+      expect_register(rw_address[i], pattern & rw_mask[i], "csr pattern, any strobes");
+      csr.write(rw_address[i], 32'h0);
+      expect_register(rw_address[i], 32'h0, "csr zero");
+      csr.write(rw_address[i], rw_reset[i]);
+    end
+    for (int log2 = 8; log2 <= 24; log2 += 8) begin
+      csr.write(REG_RING_LOG2, log2);
+      expect_register(REG_RING_LOG2, log2, "csr RING_LOG2");
+    end
+    csr.write(REG_RING_LOG2, 16);
+    csr.write(REG_CONTROL, 32'h0);
+    expect_register(REG_CONTROL, 32'h0, "csr CONTROL after 0");
+    foreach (ro_address[i])
+      csr.write(ro_address[i], 32'hffff_ffff);
+    foreach (unmapped[i]) begin
+      csr.write(unmapped[i], 32'hffff_ffff);
+      expect_register(unmapped[i], 32'h0, "csr unmapped");
+    end
+    check_reset_values("csr after read-only and unmapped writes");
+
+    // flush done, W1C and irq
+    csr.write(REG_FLUSH_NODES, 32'd8);
+    csr.write(REG_CONTROL, 32'h1);
+    do
+      csr.read(REG_STATUS, value);
+    while (value[0] && core_cycle < 100000);
+    expect_register(REG_IRQ_STATUS, 32'h1, "csr flush done");
+    if (irq)
+      bench_fail("csr: irq raised with IRQ_ENABLE 0");
+    csr.write(REG_IRQ_ENABLE, 32'he);
+    wait_core(4);
+    if (irq)
+      bench_fail("csr: irq raised with its bit not enabled");
+    csr.write(REG_IRQ_ENABLE, 32'h1);
+    wait_core(4);
+    if (!irq)
+      bench_fail("csr: irq not raised with bit 0 enabled and set");
+    csr.write(REG_IRQ_STATUS, 32'he);
+    wait_core(4);
+    if (!irq)
+      bench_fail("csr: W1C of other bits cleared bit 0");
+    expect_register(REG_IRQ_STATUS, 32'h1, "csr W1C of other bits");
+    csr.write(REG_IRQ_STATUS, 32'h1);
+    wait_core(4);
+    if (irq)
+      bench_fail("csr: irq still 1 after W1C");
+    expect_register(REG_IRQ_STATUS, 32'h0, "csr after W1C");
+
+    // counters
+    memory_map_standard();
+    read_latency = 24;
+    write_latency = 16;
+    configure(1024, 4, 4'hf);
+    wait_memory_idle(5000, "csr");
+    zero_descriptors();
+    push_rays(16'd12, 16);
+    push_rays(16'd13, 5);
+    wait_list_drained(16'd12, 5000, "csr counters");
+    wait_core(200);
+    expect_register(REG_APPENDS, 32'd21, "csr APPENDS");
+    expect_register(REG_CHUNK_WRITES, 32'(monitor.chunk_writes), "csr CHUNK_WRITES");
+    flush_and_check(20000, "csr flush");
+    end_checks("csr");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit = 400000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    wait (core_cycle >= limit);
+    bench_fail($sformatf("watchdog: run %s exceeded %0d core cycles", test_name, limit));
+  end
+
+  initial begin
+    int seed = 1;
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    memory_map_defaults();
+    case (test_name)
+      "smoke":       run_smoke();
+      "workload":    run_workload();
+      "slot_thrash": run_slot_thrash();
+      "desc_thrash": run_desc_thrash();
+      "free_ring":   run_free_ring();
+      "drain_stall": run_drain_stall();
+      "flush":       run_flush();
+      "axi_error":   run_axi_error();
+      "core_reset":  run_core_reset();
+      "mem_reset":   run_mem_reset();
+      "resets":      run_resets();
+      "csr":         run_csr();
+      default:       bench_fail({"unknown run ", test_name});
+    endcase
+    pass();
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+package quire_tb_pkg;
+
+  // REPORTING
+  // The simulator stops at the first $error, so the verdict line is printed first.
+  function automatic void bench_fail(string message);
+    $display("[%0t] CHECK FAILED: %s", $realtime, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+  endfunction
+
+  // MEMORY MAP AS PROGRAMMED
+  logic [39:0] desc_base   = 40'h0;
+  logic [4:0]  pool_hi     = 5'h0;
+  logic [27:0] pool_base   = 28'h0002000;
+  logic [27:0] pool_chunks = 28'h0010000;
+  logic [39:0] ring_base   = 40'h0001000000;
+  int          ring_log2   = 16;
+
+  function automatic bit in_pool(logic [27:0] pointer);
+    return pointer >= pool_base && {1'b0, pointer} < {1'b0, pool_base} + {1'b0, pool_chunks};
+  endfunction
+
+  function automatic logic [39:0] chunk_address(logic [27:0] pointer);
+    return {pool_hi, pointer, 7'b0};
+  endfunction
+
+  // MEMORY MODEL SETTINGS
+  int read_latency   = 100;   // mem cycles from AR to the first R beat
+  int write_latency  = 20;    // mem cycles from the last W beat to B
+  int latency_jitter = 0;     // extra random cycles per transfer
+  int ready_percent  = 100;   // AWREADY, WREADY, ARREADY
+  int r_gap_percent  = 0;     // idle cycles between R beats
+  int max_reads      = 32;
+  int max_writes     = 32;
+  bit reorder_ids    = 1;     // pick among ready IDs at random
+
+  // ERROR INJECTION
+  // The response after the given number of further responses of that ID gets the code. Negative is off.
+  int       r_error_id    = -1;
+  int       r_error_after = 0;
+  logic [1:0] r_error_resp = 2'b10;
+  int       b_error_id    = -1;
+  int       b_error_after = 0;
+  logic [1:0] b_error_resp = 2'b10;
+  real      error_time    = -1.0; // ns of the first error response handshake
+
+  // BLOCK STATE AS THE BENCH SEES IT
+  bit fatal_seen = 0;   // a mem reset or an error response since the last core reset
+
+endpackage
