@@ -11,6 +11,7 @@ module clock_reset (
   output logic mem_root_clk,
   output logic cfg_root_clk,
   output logic cfg_clk_out,
+  output logic cfg_phase,
 
   output logic core_rst,
   output logic mem_rst,
@@ -44,31 +45,39 @@ module clock_reset (
 
   // CFG DIVIDER
   // The divider stops low while the synchronizer holds reset and restarts
-  // with it, four core cycles before core_rst falls. core_rst then falls on
-  // a rising cfg edge, so the cfg flops see two edges in reset and leave it
-  // on the same edge as the core.
+  // with it. core_rst falls three core cycles later, on a core edge at which
+  // cfg_clk falls, so the core and cfg flops both see the release first on
+  // the next rising cfg edge, four core cycles after the restart.
   logic cfg_divide;
-  logic [2:0] release_count;
+  logic [1:0] release_count;
   logic release_hold;
 
-  always_ff @(posedge core_root_clk)
-    if (core_sync_rst)
-      cfg_divide <= 1'b0;
-    else
-      cfg_divide <= ~cfg_divide;
+  // The divide flop clears asynchronously with the synchronizer, so
+  // cfg_clk_out falls as soon as core_rst_n does. QN feeds D, so it toggles.
+  DFFASRHQNx1_ASAP7_75t_R u_cfg_divide (
+    .CLK    (core_root_clk),
+    .D      (cfg_divide),
+    .RESETN (1'b1),
+    .SETN   (~core_sync_rst),
+    .QN     (cfg_divide)
+  );
 
   always_ff @(posedge core_root_clk)
     if (core_sync_rst) begin
-      release_count <= 3'd0;
+      release_count <= 2'd0;
       release_hold <= 1'b1;
     end else begin
-      if (release_count != 3'd4)
-        release_count <= release_count + 3'd1;
-      release_hold <= release_count != 3'd4;
+      if (release_count != 2'd3)
+        release_count <= release_count + 2'd1;
+      release_hold <= release_count != 2'd3;
     end
 
   // assertion passes straight from the synchronizer, release waits for the hold
   assign core_rst = core_sync_rst | release_hold;
+
+  // Core flops that feed cfg flops load only while this is high, so they
+  // change on falling cfg edges and are stable at every rising one.
+  assign cfg_phase = cfg_divide;
 
   clk_buf u_cfg_buf (
     .clk_in  (cfg_divide),

@@ -2,6 +2,7 @@
 module csr_block (
   input  logic         clk,
   input  logic         cfg_clk,
+  input  logic         cfg_phase,
   input  logic         rst,
 
   // AXI4-LITE
@@ -132,6 +133,7 @@ module csr_block (
   logic [3:0] irq_clear;
   logic flush_toggle;
   logic flush_active;
+  logic flush_active_view;    // core copy, loaded on falling cfg edges
 
   always_ff @(posedge cfg_clk)
     if (rst) begin
@@ -153,7 +155,7 @@ module csr_block (
       if (write_now) begin
         case (aw_addr_q)
           ADDR_CONTROL:
-            if (w_data_q[0] & ~flush_active)
+            if (w_data_q[0] & ~flush_active_view)
               flush_toggle <= ~flush_toggle;
           ADDR_IRQ_ENABLE: irq_enable <= w_data_q[3:0];
           ADDR_IRQ_STATUS: irq_clear <= w_data_q[3:0];
@@ -207,6 +209,7 @@ module csr_block (
   logic rd_error_sticky;
   logic wr_error_sticky;
   logic [3:0] irq_status;
+  logic irq_view;             // core copy, loaded on falling cfg edges
   logic [3:0] irq_events;
 
   assign irq_events = {wr_error, rd_error, mem_reset_seen, flush_done};
@@ -255,6 +258,7 @@ module csr_block (
   logic rvalid_q;
   logic [31:0] rdata_q;
   logic [31:0] read_word;
+  logic [31:0] read_word_view;
   logic ar_fire;
   logic read_now;
 
@@ -288,6 +292,22 @@ module csr_block (
     endcase
   end
 
+  // CORE VALUES SEEN BY CFG FLOPS (CORE)
+  // Loaded on falling cfg edges only. A core flop that changed on a rising cfg
+  // edge would race the cfg flops in zero-delay simulation.
+  always_ff @(posedge clk)
+    if (rst) begin
+      irq_view <= 1'b0;
+      flush_active_view <= 1'b0;
+    end else if (cfg_phase) begin
+      irq_view <= |(irq_status & irq_enable);
+      flush_active_view <= flush_active;
+    end
+
+  always_ff @(posedge clk)
+    if (cfg_phase)
+      read_word_view <= read_word;
+
   always_ff @(posedge cfg_clk)
     if (rst) begin
       ar_have <= 1'b0;
@@ -303,7 +323,7 @@ module csr_block (
     if (ar_fire)
       ar_addr_q <= s_axil_araddr;
     if (read_now)
-      rdata_q <= read_word;
+      rdata_q <= read_word_view;
   end
 
   // IRQ (CFG)
@@ -313,7 +333,7 @@ module csr_block (
     if (rst)
       irq_q <= 1'b0;
     else
-      irq_q <= |(irq_status & irq_enable);
+      irq_q <= irq_view;
 
   // PORTS
   assign s_axil_awready = awready_q & ~rst;

@@ -86,6 +86,7 @@ module quire_rlm
   logic clk;
   logic mem_root_clk;
   logic cfg_root_clk;
+  logic cfg_phase;
   logic rst;
   logic mem_rst;
   logic core_rst_in_mem;
@@ -102,6 +103,7 @@ module quire_rlm
     .mem_root_clk    (mem_root_clk),
     .cfg_root_clk    (cfg_root_clk),
     .cfg_clk_out     (cfg_clk_out),
+    .cfg_phase       (cfg_phase),
     .core_rst        (rst),
     .mem_rst         (mem_rst),
     .core_rst_in_mem (core_rst_in_mem),
@@ -135,6 +137,7 @@ module quire_rlm
   csr_block u_csr_block (
     .clk                 (clk),
     .cfg_clk             (cfg_root_clk),
+    .cfg_phase           (cfg_phase),
     .rst                 (rst),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
