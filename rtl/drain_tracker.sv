@@ -265,6 +265,11 @@ module drain_tracker
     end
   end
 
+  // INSERTS
+  logic               event_insert;
+  logic               candidate_insert;
+  logic [ENTRIES-1:0] insert_onehot;
+
   // OFFER TREE
   logic [4:0]       offer_index;
   logic [4:0]       level1_index [8];
@@ -349,13 +354,15 @@ module drain_tracker
     end
   end
 
-  // The tree is a few cycles old, so the winner is checked against the entry as it is now.
+  // The tree is a few cycles old, so the winner is checked against the entry as it is now. An entry that
+  // takes a new list in this cycle is not offered, or a stream would take the old list and own the new one.
   always_ff @(posedge clk) begin
     if (rst) begin
       offer_valid <= 1'b0;
     end else begin
       offer_valid <= level3_eligible && entry_valid[level3_index] && !entry_owned[level3_index]
-                     && !(take && offer_index == level3_index);
+                     && !(take && offer_index == level3_index)
+                     && !((event_insert || candidate_insert) && insert_onehot[level3_index]);
     end
   end
 
@@ -373,9 +380,6 @@ module drain_tracker
   logic [ENTRIES-1:0] free_entry;
   logic [ENTRIES-1:0] free_onehot;
   logic               victim_usable;
-  logic               event_insert;
-  logic               candidate_insert;
-  logic [ENTRIES-1:0] insert_onehot;
   logic [ENTRIES-1:0] victim_onehot;
   logic [SET_W-1:0]   insert_set;
   logic [1:0]         insert_way;
@@ -384,9 +388,9 @@ module drain_tracker
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      event_hit[i] = entry_valid[i] && entry_set[i] == event_set && entry_way[i] == event_way;
-      evict_hit[i] = entry_valid[i] && entry_set[i] == evict_set && entry_way[i] == evict_way;
-      release_hit[i] = entry_valid[i] && entry_set[i] == release_set && entry_way[i] == release_way;
+      event_hit[i] = event_valid && entry_valid[i] && entry_set[i] == event_set && entry_way[i] == event_way;
+      evict_hit[i] = evict_valid && entry_valid[i] && entry_set[i] == evict_set && entry_way[i] == evict_way;
+      release_hit[i] = release_valid && entry_valid[i] && entry_set[i] == release_set && entry_way[i] == release_way;
       candidate_hit[i] = entry_valid[i] && entry_set[i] == candidate_set && entry_way[i] == candidate_way;
       free_entry[i] = !entry_valid[i];
     end

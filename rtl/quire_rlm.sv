@@ -251,6 +251,12 @@ module quire_rlm
   logic desc_wdat_last;
   logic desc_rreq_valid;
   logic desc_rreq_ready;
+  logic cache_rreq_valid;
+  logic cache_rreq_ready;
+  logic [ADDR_W-1:0] cache_rreq_addr;
+  logic table_rreq_valid;
+  logic table_rreq_ready;
+  logic [ADDR_W-1:0] table_rreq_addr;
   logic [1:0] desc_rreq_id;
   logic [ADDR_W-1:0] desc_rreq_addr;
   logic desc_rreq_len;
@@ -365,10 +371,10 @@ module quire_rlm
     .desc_wdat_two      (desc_wdat_two),
     .desc_wdat_last     (desc_wdat_last),
     .desc_bresp_valid   (b_desc_valid),
-    .desc_rreq_valid    (desc_rreq_valid),
-    .desc_rreq_ready    (desc_rreq_ready),
+    .desc_rreq_valid    (cache_rreq_valid),
+    .desc_rreq_ready    (cache_rreq_ready),
     .desc_rreq_id       (desc_rreq_id),
-    .desc_rreq_addr     (desc_rreq_addr),
+    .desc_rreq_addr     (cache_rreq_addr),
     .desc_rreq_len      (desc_rreq_len),
     .desc_rdat_valid    (rd_desc_valid),
     .desc_rdat_data     (rd_data[BEAT_W-1:0]),
@@ -524,6 +530,12 @@ module quire_rlm
     .touch_node      (touch_node),
     .touch_ready     (touch_ready),
     .write_idle      (write_idle),
+    .cfg_desc_base   (cfg_desc_base),
+    .table_rreq_valid (table_rreq_valid),
+    .table_rreq_ready (table_rreq_ready),
+    .table_rreq_addr (table_rreq_addr),
+    .table_rdat_valid (rd_desc_valid),
+    .table_rdat_data (rd_data[BEAT_W-1:0]),
     .streams_idle    (streams_idle),
     .buffer_empty    (buffer_empty),
     .egress_empty    (egress_empty),
@@ -533,6 +545,16 @@ module quire_rlm
     .flush_busy      (flush_busy),
     .flush_done      (flush_done)
   );
+
+  // DESCRIPTOR READS
+  // The flush reads the table only while appends are held and the cache is quiet, so the cache's fills and
+  // the table reads never share the port, and every answer in that phase belongs to the flush.
+  assign desc_rreq_valid = cache_rreq_valid | table_rreq_valid;
+  assign desc_rreq_addr = cache_rreq_valid ? cache_rreq_addr : table_rreq_addr;
+  assign cache_rreq_ready = desc_rreq_ready;
+  assign table_rreq_ready = desc_rreq_ready & ~cache_rreq_valid;
+
+  assert property (@(posedge clk) rst | ~(cache_rreq_valid & table_rreq_valid));
 
   chunk_allocator u_chunk_allocator (
     .clk             (clk),

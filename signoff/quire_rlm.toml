@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/quire_rlm/results/1_synth.v"
+synth = "build/quire_rlm/results/1_2_yosys.v"
 odb = "build/quire_rlm/results/6_final.odb"
 gds = "build/quire_rlm/results/6_final.gds"
 
