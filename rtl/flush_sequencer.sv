@@ -88,6 +88,7 @@ module flush_sequencer
   // at most a touch that hits.
   logic [7:0]   read_index;     // beats requested in this round
   logic [7:0]   reply_index;    // beats answered or padded in this round
+  logic [7:0]   answer_count;   // beats answered in this round
   logic         reads_done;
   logic [255:0] has_chunks;     // node round_base + i at bit i once the round is read
   logic [7:0]   touch_index;
@@ -107,7 +108,7 @@ module flush_sequencer
 
   // Beats past the limit are never read, and their bits are shifted in as zero once every read is answered.
   assign reply_pad = state == SCAN && reply_index[7] == 1'b0 && (reads_done || read_beyond)
-                     && reply_index == read_index;
+                     && answer_count == read_index;
   assign reply_take = state == SCAN && table_rdat_valid;
   assign lower_listed = table_rdat_data[96] && table_rdat_data[64 +: CNT_W] != '0;
   assign upper_listed = table_rdat_data[128 + 96] && table_rdat_data[128 + 64 +: CNT_W] != '0;
@@ -117,8 +118,12 @@ module flush_sequencer
     if (state != SCAN) begin
       read_index <= '0;
       reply_index <= '0;
+      answer_count <= '0;
       reads_done <= 1'b0;
     end else begin
+      if (reply_take) begin
+        answer_count <= answer_count + 8'd1;
+      end
       if (table_rreq_valid && table_rreq_ready) begin
         read_index <= read_index + 8'd1;
         reads_done <= read_index == 8'd127;

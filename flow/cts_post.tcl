@@ -1,0 +1,82 @@
+# A leaf net drives register clock pins, and its drivers lead back to the given root net.
+proc quire_leaf_of {net root_name} {
+  set drives_registers 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[$term getInst] getMaster] ne "" && [[[$term getInst] getMaster] isSequential]} {
+      set drives_registers 1
+    }
+  }
+  if {!$drives_registers} {
+    return 0
+  }
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] eq $root_name} {
+      return 1
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      return 0
+    }
+    set net ""
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
+      }
+    }
+    if {$net eq ""} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# SRAM CLOCK PINS
+# Each macro joins the leaf net of its own domain's tree whose driver stands closest to its clock pin.
+set block [ord::get_db_block]
+foreach entry $::quire_sram_clocks {
+  lassign $entry inst root_name
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best_net ""
+  set best_distance 1e12
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf_* [$buffer getName]]} {
+      continue
+    }
+    set out_net ""
+    foreach term [$buffer getITerms] {
+      if {[$term isOutputSignal]} {
+        set out_net [$term getNet]
+      }
+    }
+    if {$out_net eq "" || ![quire_leaf_of $out_net $root_name]} {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net $out_net
+    }
+  }
+  if {$best_net eq ""} {
+    error "no leaf clock net found for [$inst getName] on $root_name"
+  }
+  $clock_pin connect $best_net
+  puts [format "CTS hook: %s on %s, %.1f um from its driver" [$inst getName] [$best_net getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# TIMING AFTER THE TREE
+# Port budgets follow the tree, so the constraints are read again with propagated clocks before repair.
+set ::clock_tree_built 1
+read_sdc $::env(QUIRE_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,18 @@
+# CLOCK WIRES
+# Clock nets are routed on M5 and above, whose resistance is far below the platform's default estimate.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would put the 13 macros on a tree of their own, clocked well ahead of the registers that
+# talk to them. Their clock pins leave the tree here and join the register tree in cts_post.tcl.
+set ::quire_sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set clock_net [$clock_pin getNet]
+  lappend ::quire_sram_clocks [list $inst [$clock_net getName]]
+  $clock_pin disconnect
+}
+puts "CTS hook: [llength $::quire_sram_clocks] SRAM clock pins taken off the tree"
