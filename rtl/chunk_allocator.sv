@@ -347,7 +347,8 @@ module chunk_allocator
       starved <= 1'b0;
       spill_idle <= 1'b1;
     end else begin
-      starved <= prefetch_next == 3'd0 && fifo_count == 9'd0 && fresh_left == '0
+      // An opening needs two pointers, so one left in the prefetch already stops appends
+      starved <= prefetch_next < 3'd2 && fifo_count == 9'd0 && fresh_left == '0
                  && refill_count == 4'd0 && !read_inflight;
       spill_idle <= spill_outstanding == 6'd0 && !spill_full;
     end

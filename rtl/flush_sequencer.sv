@@ -82,7 +82,7 @@ module flush_sequencer
   end
 
   // TABLE SCAN
-  // A round reads the 128 beats that hold its 256 descriptors back to back, and keeps one bit for each list
+  // A round reads the 128 beats that hold its 256 descriptors, and keeps one bit for each list
   // with chunks. It starts only from a quiet cache with every write acknowledged, so memory holds the newest
   // copy of every list outside the cache. Descriptors of the cache's own lists may read stale, which costs
   // at most a touch that hits.
@@ -101,9 +101,11 @@ module flush_sequencer
   logic         lower_listed;
   logic         upper_in_range;
 
+  // Single beats reach the core one to a crossing entry, and AXI4 answers them faster than the core side
+  // empties the eight-entry read crossing, so no more than six are outstanding.
   assign read_node = round_base + {8'd0, read_index, 1'b0};
   assign read_beyond = read_node >= node_limit;
-  assign table_rreq_valid = state == SCAN && !reads_done && !read_beyond;
+  assign table_rreq_valid = state == SCAN && !reads_done && !read_beyond && read_index - answer_count < 8'd6;
   assign table_rreq_addr = {cfg_desc_base, round_base[15:8], read_index[6:0], 5'b0};
 
   // Beats past the limit are never read, and their bits are shifted in as zero once every read is answered.
