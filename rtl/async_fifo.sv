@@ -1,4 +1,4 @@
-// Asynchronous FIFO with Gray pointers and a registered head entry.
+// Asynchronous FIFO with Gray pointers, read straight from its storage.
 module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_LOG2 = 3
@@ -31,30 +31,23 @@ module async_fifo #(
   logic [PTR_W-1:0] write_gray_in_read;
 
   // WRITE SIDE
-  logic full;
   logic push;
   logic [PTR_W-1:0] write_bin_next;
-  logic [PTR_W-1:0] write_gray_next;
   logic [PTR_W-1:0] full_pattern;
 
-  assign push = wr_valid & ~full;
-  assign write_bin_next = write_bin + PTR_W'(push);
-  assign write_gray_next = (write_bin_next >> 1) ^ write_bin_next;
   assign full_pattern = {~read_gray_in_write[PTR_W-1:PTR_W-2], read_gray_in_write[PTR_W-3:0]};
+  assign wr_ready = write_gray != full_pattern;
+  assign push = wr_valid & wr_ready;
+  assign write_bin_next = write_bin + 1'b1;
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_clk)
     if (wr_clear) begin
       write_bin <= '0;
       write_gray <= '0;
-      full <= 1'b0;
-    end else begin
+    end else if (push) begin
       write_bin <= write_bin_next;
-      write_gray <= write_gray_next;
-      full <= write_gray_next == full_pattern;
+      write_gray <= (write_bin_next >> 1) ^ write_bin_next;
     end
-  end
-
-  assign wr_ready = ~full;
 
   // STORAGE
   // Each entry has its own clock gate, opened for the cycle that writes it,
@@ -84,44 +77,31 @@ module async_fifo #(
   );
 
   // READ SIDE
-  // An entry leaves the storage when it is copied into the head register,
-  // so its slot is free while the head waits for rd_ready.
-  logic available;
-  logic load;
+  // The oldest entry is read in place. Its slot stays out of the writer's
+  // reach until the read pointer has passed it and crossed back.
+  logic pop;
   logic [PTR_W-1:0] read_bin_next;
 
-  assign available = read_gray != write_gray_in_read;
-  assign load = available & (~rd_valid | rd_ready);
+  assign rd_valid = read_gray != write_gray_in_read;
+  assign pop = rd_valid & rd_ready;
   assign read_bin_next = read_bin + 1'b1;
 
-  always_ff @(posedge rd_clk) begin
+  // The read multiplexer is an AND-OR over the entries with a one-hot
+  // select, which maps to fewer cells than a tree of 2:1 selects.
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < DEPTH; i++)
+      rd_data = rd_data | (storage[i] & {WIDTH{read_bin[DEPTH_LOG2-1:0] == DEPTH_LOG2'(i)}});
+  end
+
+  always_ff @(posedge rd_clk)
     if (rd_clear) begin
       read_bin <= '0;
       read_gray <= '0;
-      rd_valid <= 1'b0;
-    end else begin
-      if (load) begin
-        read_bin <= read_bin_next;
-        read_gray <= (read_bin_next >> 1) ^ read_bin_next;
-      end
-      if (load)
-        rd_valid <= 1'b1;
-      else if (rd_ready)
-        rd_valid <= 1'b0;
+    end else if (pop) begin
+      read_bin <= read_bin_next;
+      read_gray <= (read_bin_next >> 1) ^ read_bin_next;
     end
-  end
-
-  logic head_clk;
-
-  cg_cell u_head_gate (
-    .clk         (rd_clk),
-    .enable      (load),
-    .test_enable (test_enable),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk)
-    rd_data <= storage[read_bin[DEPTH_LOG2-1:0]];
 
   sync_2ff #(.WIDTH(PTR_W)) u_write_sync (
     .clk   (rd_clk),

@@ -1,8 +1,8 @@
 // Clock crossing between the core and the AXI4 side.
 module mem_crossing #(
-  parameter int COMMAND_DEPTH_LOG2 = 3,
+  parameter int COMMAND_DEPTH_LOG2 = 2,
   parameter int WRITE_DEPTH_LOG2 = 2,
-  parameter int RESPONSE_DEPTH_LOG2 = 4,
+  parameter int RESPONSE_DEPTH_LOG2 = 3,
   parameter int READ_DEPTH_LOG2 = 3
 ) (
   input  logic         test_enable,
@@ -85,7 +85,9 @@ module mem_crossing #(
   localparam int COMMAND_W = 50;
   localparam int WRITE_W = 578;
   localparam int RESPONSE_W = 3;
-  localparam int READ_W = 517;
+  localparam int READ_W = 260;
+  localparam int READ_SLOTS = 1 << READ_DEPTH_LOG2;
+  localparam int READ_PTR_W = READ_DEPTH_LOG2 + 1;
 
   // RESET CONTROL
   // Each half stops at once when either reset is seen. The half whose own
@@ -214,64 +216,155 @@ module mem_crossing #(
   assign rcmd_ready = rcmd_space & ~core_stop;
   assign mem_rcmd_valid = mem_rcmd_present & ~mem_stop;
 
-  // READ DATA PAIRS
-  // A beat that is not the last of its burst waits in the held register for
-  // its partner. Only ID 0 has bursts longer than one beat, so a beat of
-  // another ID that arrives meanwhile is a last beat and crosses alone.
-  logic held_valid;
-  logic [1:0] held_id;
-  logic [255:0] held_data;
-  logic held_error;
+  // READ DATA
+  // Beats cross one per slot, as they come from AXI4. The core side reads
+  // two neighbouring slots at once and forms the pairs.
+  logic [READ_PTR_W-1:0] beat_write_bin;
+  logic [READ_PTR_W-1:0] beat_write_gray;
+  logic [READ_PTR_W-1:0] beat_write_gray_in_core;
+  logic [READ_PTR_W-1:0] beat_write_bin_in_core;
+  logic [READ_PTR_W-1:0] beat_read_bin;
+  logic [READ_PTR_W-1:0] beat_write_next;
   logic rbeat_in;
-  logic rbeat_pairs;
-  logic rbeat_alone;
-  logic rdat_space;
-  logic rdat_push;
-  logic [READ_W-1:0] rdat_entry;
-  logic rdat_present;
 
   assign rbeat_in = mem_rbeat_valid & ~mem_stop;
-  assign rbeat_pairs = rbeat_in & held_valid & (mem_rbeat_id == held_id);
-  assign rbeat_alone = rbeat_in & mem_rbeat_last & ~rbeat_pairs;
-  assign rdat_push = rbeat_pairs | rbeat_alone;
+  assign beat_write_next = beat_write_bin + 1'b1;
 
   always_ff @(posedge mem_clk)
-    if (mem_clear)
-      held_valid <= 1'b0;
-    else if (rbeat_pairs)
-      held_valid <= 1'b0;
-    else if (rbeat_in & ~mem_rbeat_last)
-      held_valid <= 1'b1;
-
-  always_ff @(posedge mem_clk)
-    if (rbeat_in & ~mem_rbeat_last & ~rbeat_pairs) begin
-      held_id <= mem_rbeat_id;
-      held_data <= mem_rbeat_data;
-      held_error <= mem_rbeat_error;
+    if (mem_clear) begin
+      beat_write_bin <= '0;
+      beat_write_gray <= '0;
+    end else if (rbeat_in) begin
+      beat_write_bin <= beat_write_next;
+      beat_write_gray <= (beat_write_next >> 1) ^ beat_write_next;
     end
 
-  always_comb begin
-    if (rbeat_pairs)
-      rdat_entry = {mem_rbeat_id, mem_rbeat_last, 1'b1, held_error | mem_rbeat_error, mem_rbeat_data, held_data};
-    else
-      rdat_entry = {mem_rbeat_id, 1'b1, 1'b0, mem_rbeat_error, 256'd0, mem_rbeat_data};
+  logic [READ_W-1:0] beat_slot [READ_SLOTS];
+
+  for (genvar i = 0; i < READ_SLOTS; i++) begin : g_beat_slot
+    logic slot_clk;
+    logic [READ_W-1:0] slot_q;
+
+    cg_cell u_gate (
+      .clk         (mem_clk),
+      .enable      (rbeat_in & (beat_write_bin[READ_DEPTH_LOG2-1:0] == READ_DEPTH_LOG2'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      slot_q <= {mem_rbeat_id, mem_rbeat_last, mem_rbeat_error, mem_rbeat_data};
+
+    assign beat_slot[i] = slot_q;
   end
 
-  async_fifo #(.WIDTH(READ_W), .DEPTH_LOG2(READ_DEPTH_LOG2)) u_rdat_fifo (
-    .test_enable (test_enable),
-    .wr_clk      (mem_clk),
-    .wr_clear    (mem_clear),
-    .wr_valid    (rdat_push),
-    .wr_ready    (rdat_space),
-    .wr_data     (rdat_entry),
-    .rd_clk      (clk),
-    .rd_clear    (core_clear),
-    .rd_valid    (rdat_present),
-    .rd_ready    (rdat_ready & ~core_stop),
-    .rd_data     ({rdat_id, rdat_last, rdat_two, rdat_error, rdat_data})
+  sync_2ff #(.WIDTH(READ_PTR_W)) u_beat_sync (
+    .clk   (clk),
+    .clear (core_clear),
+    .d     (beat_write_gray),
+    .q     (beat_write_gray_in_core)
   );
 
-  assign rdat_valid = rdat_present & ~core_stop;
+  for (genvar i = 0; i < READ_PTR_W; i++) begin : g_gray_to_bin
+    assign beat_write_bin_in_core[i] = ^beat_write_gray_in_core[READ_PTR_W-1:i];
+  end
+
+  // PAIRS ON THE CORE SIDE
+  // Only ID 0 has bursts longer than one beat, and its beats come in order,
+  // so an ID 0 beat seen with no beat parked is the first of a pair. A first
+  // beat whose partner is not yet in the next slot is parked, which frees
+  // its slot and lets single beats of other IDs pass it.
+  logic [READ_PTR_W-1:0] beats_waiting;
+  logic have_one;
+  logic have_two;
+  logic [READ_SLOTS-1:0] first_select;
+  logic [READ_SLOTS-1:0] second_select;
+  logic [READ_SLOTS-1:0] upper_select;
+  logic [3:0] first_flags;
+  logic [3:0] second_flags;
+  logic first_chunk;
+  logic second_chunk;
+  logic parked_valid;
+  logic [255:0] parked_data;
+  logic parked_error;
+  logic pair_parked;
+  logic pair_direct;
+  logic single;
+  logic park;
+  logic read_take;
+
+  assign beats_waiting = beat_write_bin_in_core - beat_read_bin;
+  assign have_one = beats_waiting != '0;
+  assign have_two = beats_waiting[READ_PTR_W-1:1] != '0;
+
+  for (genvar i = 0; i < READ_SLOTS; i++) begin : g_select
+    assign first_select[i] = beat_read_bin[READ_DEPTH_LOG2-1:0] == READ_DEPTH_LOG2'(i);
+    assign second_select[i] = first_select[(i + READ_SLOTS - 1) % READ_SLOTS];
+  end
+
+  // The slot multiplexers are AND-OR trees over one-hot selects, which map
+  // to fewer cells than trees of 2:1 selects.
+  always_comb begin
+    first_flags = '0;
+    second_flags = '0;
+    for (int i = 0; i < READ_SLOTS; i++) begin
+      first_flags = first_flags | (beat_slot[i][READ_W-1:256] & {4{first_select[i]}});
+      second_flags = second_flags | (beat_slot[i][READ_W-1:256] & {4{second_select[i]}});
+    end
+  end
+
+  assign first_chunk = first_flags[3:2] == 2'd0;
+  assign second_chunk = second_flags[3:2] == 2'd0;
+
+  assign pair_parked = parked_valid & have_one & first_chunk;
+  assign pair_direct = ~parked_valid & have_two & first_chunk & second_chunk;
+  assign single = have_one & ~first_chunk;
+  assign park = ~parked_valid & have_one & first_chunk & ~(have_two & second_chunk);
+  assign read_take = rdat_ready & ~core_stop;
+  assign upper_select = pair_parked ? first_select : second_select;
+
+  always_comb begin
+    rdat_data[255:0] = parked_data & {256{pair_parked}};
+    rdat_data[511:256] = '0;
+    for (int i = 0; i < READ_SLOTS; i++) begin
+      rdat_data[255:0] = rdat_data[255:0] | (beat_slot[i][255:0] & {256{first_select[i] & ~pair_parked}});
+      rdat_data[511:256] = rdat_data[511:256] | (beat_slot[i][255:0] & {256{upper_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (core_clear) begin
+      beat_read_bin <= '0;
+      parked_valid <= 1'b0;
+    end else if (read_take) begin
+      beat_read_bin <= beat_read_bin + READ_PTR_W'(have_one) + READ_PTR_W'(pair_direct);
+      if (park)
+        parked_valid <= 1'b1;
+      else if (pair_parked)
+        parked_valid <= 1'b0;
+    end
+
+  // a parked beat is taken from the lower half, which shows the first beat
+  // whenever a park is possible
+  logic parked_clk;
+
+  cg_cell u_parked_gate (
+    .clk         (clk),
+    .enable      (read_take & park),
+    .test_enable (test_enable),
+    .gated_clk   (parked_clk)
+  );
+
+  always_ff @(posedge parked_clk) begin
+    parked_data <= rdat_data[255:0];
+    parked_error <= first_flags[0];
+  end
+
+  assign rdat_valid = (pair_parked | pair_direct | single) & ~core_stop;
+  assign rdat_id = first_flags[3:2];
+  assign rdat_two = pair_parked | pair_direct;
+  assign rdat_last = pair_direct ? second_flags[1] : first_flags[1];
+  assign rdat_error = first_flags[0] | (pair_parked & parked_error) | (pair_direct & second_flags[0]);
 
   // CORE STATUS PULSES
   // A mem reset that is already on when the core leaves reset is part of a
@@ -293,10 +386,8 @@ module mem_crossing #(
   end
 
   // CHECKS
-  // The AXI4 side accepts every response, so the response FIFOs must never
+  // The AXI4 side accepts every response, so the response FIFO must never
   // be full when one arrives.
   assert property (@(posedge mem_clk) mem_stop | ~mem_bresp_valid | bresp_space);
-  assert property (@(posedge mem_clk) mem_stop | ~rdat_push | rdat_space);
-  assert property (@(posedge mem_clk) mem_stop | ~rbeat_in | ~held_valid | (mem_rbeat_id == held_id) | mem_rbeat_last);
 
 endmodule
