@@ -103,128 +103,90 @@ module axi_master (
     else if (counts_zero)
       draining <= 1'b0;
 
-  // BURST REGISTERS
-  // Two registers of up to four beats each, filled and emptied in turn. A
-  // burst's AW is loaded only once all of its beats are in, so a reset on the
-  // core side can never leave a burst cut short on AXI4.
-  logic header_select;
-  logic beat_select;
-  logic aw_select;
-  logic w_select;
-  logic [1:0] header_valid;
-  logic [1:0] header_id [2];
-  logic [39:0] header_addr [2];
-  logic [1:0][7:0] header_len;
-  logic [1:0][2:0] beats_in;
-  logic [1:0] got_last;
-  logic [1:0] aw_done;
-  logic [1:0] beats_out [2];
-  logic [255:0] slot_data [2][4];
-  logic [31:0] slot_strb [2][4];
+  // BEAT RING
+  // Four beat slots, filled from the crossing and emptied into the W
+  // register. A burst's AW is loaded only once its last beat is in the ring,
+  // so a reset on the core side can never leave a burst cut short on AXI4.
+  logic [1:0] fill_index;
+  logic [1:0] send_index;
+  logic [2:0] beat_count;
+  logic [2:0] bursts_complete;   // last beat in, AW not loaded
+  logic [2:0] bursts_open;       // AW loaded, last beat not yet in W
+  logic [255:0] slot_data [4];
+  logic [31:0] slot_strb [4];
+  logic [3:0] slot_last;
 
-  logic header_take;
   logic beat_take;
   logic aw_load;
   logic w_load;
   logic w_load_last;
+  logic ring_drop;
 
-  assign wcmd_ready = ~stop & ~header_valid[header_select];
-  assign wbeat_ready = ~stop & ~got_last[beat_select];
-  assign header_take = wcmd_valid & wcmd_ready;
+  assign aw_load = ~stop & wcmd_valid & (bursts_complete != 3'd0)
+                 & (write_count != MAX_OUTSTANDING) & (~aw_valid_q | m_axi_awready);
+  assign wcmd_ready = aw_load;
+
+  // The first beat may load with its AW, so bursts follow each other
+  // without a gap.
+  assign w_load = (beat_count != 3'd0) & ((bursts_open != 3'd0) | aw_load) & (~w_valid_q | m_axi_wready);
+  assign w_load_last = slot_last[send_index];
+
+  // A slot is refilled in the cycle it empties. Without that, a full ring
+  // would leave a gap on W after every four-beat burst.
+  assign wbeat_ready = ~stop & ((beat_count != 3'd4) | w_load);
   assign beat_take = wbeat_valid & wbeat_ready;
 
-  assign aw_load = ~stop & header_valid[aw_select] & got_last[aw_select] & ~aw_done[aw_select]
-                 & (write_count != MAX_OUTSTANDING) & (~aw_valid_q | m_axi_awready);
-  // the first beat may load with its AW, so bursts follow each other without a gap
-  assign w_load = (aw_done[w_select] | (aw_load & (aw_select == w_select))) & (~w_valid_q | m_axi_wready);
-  assign w_load_last = {1'b0, beats_out[w_select]} + 3'd1 == beats_in[w_select];
+  // After a core reset, bursts whose AW has gone finish on W, and the beats
+  // behind them are dropped.
+  assign ring_drop = stop & (bursts_open == 3'd0);
 
-  for (genvar r = 0; r < 2; r++) begin : g_burst
-    logic free_now;
-
-    // a burst register empties when its last beat moves to the W register,
-    // and one that has not sent its AW is dropped when the core side resets
-    assign free_now = (w_load & w_load_last & (w_select == 1'(r))) | (stop & ~aw_done[r]);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        header_valid[r] <= 1'b0;
-        beats_in[r] <= 3'd0;
-        got_last[r] <= 1'b0;
-        aw_done[r] <= 1'b0;
-        beats_out[r] <= 2'd0;
-      end else if (free_now) begin
-        header_valid[r] <= 1'b0;
-        beats_in[r] <= 3'd0;
-        got_last[r] <= 1'b0;
-        aw_done[r] <= 1'b0;
-        beats_out[r] <= 2'd0;
-      end else begin
-        if (header_take & (header_select == 1'(r)))
-          header_valid[r] <= 1'b1;
-        if (beat_take & (beat_select == 1'(r))) begin
-          beats_in[r] <= beats_in[r] + 3'd1;
-          got_last[r] <= wbeat_last;
-        end
-        if (aw_load & (aw_select == 1'(r)))
-          aw_done[r] <= 1'b1;
-        if (w_load & (w_select == 1'(r)))
-          beats_out[r] <= beats_out[r] + 2'd1;
-      end
-    end
-
-    always_ff @(posedge clk)
-      if (header_take & (header_select == 1'(r))) begin
-        header_id[r] <= wcmd_id;
-        header_addr[r] <= wcmd_addr;
-        header_len[r] <= wcmd_len;
-      end
-
-    // one clock gate for each beat slot
-    for (genvar k = 0; k < 4; k++) begin : g_slot
-      logic slot_clk;
-      logic [255:0] data_q;
-      logic [31:0] strb_q;
-
-      cg_cell u_gate (
-        .clk         (clk),
-        .enable      (beat_take & (beat_select == 1'(r)) & (beats_in[r] == 3'(k))),
-        .test_enable (test_enable),
-        .gated_clk   (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        data_q <= wbeat_data;
-        strb_q <= wbeat_strb;
-      end
-
-      assign slot_data[r][k] = data_q;
-      assign slot_strb[r][k] = strb_q;
+  always_ff @(posedge clk) begin
+    if (rst | ring_drop) begin
+      fill_index <= send_index;
+      beat_count <= 3'd0;
+      bursts_complete <= 3'd0;
+    end else begin
+      if (beat_take)
+        fill_index <= fill_index + 2'd1;
+      beat_count <= beat_count + 3'(beat_take) - 3'(w_load);
+      bursts_complete <= bursts_complete + 3'(beat_take & wbeat_last) - 3'(aw_load);
     end
   end
 
-  // SELECTORS
   always_ff @(posedge clk) begin
     if (rst) begin
-      header_select <= 1'b0;
-      beat_select <= 1'b0;
-      aw_select <= 1'b0;
-      w_select <= 1'b0;
+      send_index <= 2'd0;
+      bursts_open <= 3'd0;
     end else begin
-      if (stop) begin
-        header_select <= aw_select;
-        beat_select <= aw_select;
-      end else begin
-        if (header_take)
-          header_select <= ~header_select;
-        if (beat_take & wbeat_last)
-          beat_select <= ~beat_select;
-      end
-      if (aw_load)
-        aw_select <= ~aw_select;
-      if (w_load & w_load_last)
-        w_select <= ~w_select;
+      if (w_load)
+        send_index <= send_index + 2'd1;
+      bursts_open <= bursts_open + 3'(aw_load) - 3'(w_load & w_load_last);
     end
+  end
+
+  // one clock gate for each beat slot
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic slot_clk;
+    logic [255:0] data_q;
+    logic [31:0] strb_q;
+    logic last_q;
+
+    cg_cell u_gate (
+      .clk         (clk),
+      .enable      (beat_take & (fill_index == 2'(k))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= wbeat_data;
+      strb_q <= wbeat_strb;
+      last_q <= wbeat_last;
+    end
+
+    assign slot_data[k] = data_q;
+    assign slot_strb[k] = strb_q;
+    assign slot_last[k] = last_q;
   end
 
   // AW AND W
@@ -257,9 +219,9 @@ module axi_master (
   );
 
   always_ff @(posedge aw_clk) begin
-    aw_id_q <= header_id[aw_select];
-    aw_addr_q <= header_addr[aw_select];
-    aw_len_q <= header_len[aw_select];
+    aw_id_q <= wcmd_id;
+    aw_addr_q <= wcmd_addr;
+    aw_len_q <= wcmd_len;
   end
 
   cg_cell u_w_gate (
@@ -269,9 +231,23 @@ module axi_master (
     .gated_clk   (w_clk)
   );
 
+  // AND-OR over a one-hot slot select, which maps to fewer cells than 2:1
+  // selects
+  logic [255:0] send_data;
+  logic [31:0] send_strb;
+
+  always_comb begin
+    send_data = '0;
+    send_strb = '0;
+    for (int k = 0; k < 4; k++) begin
+      send_data = send_data | (slot_data[k] & {256{send_index == 2'(k)}});
+      send_strb = send_strb | (slot_strb[k] & {32{send_index == 2'(k)}});
+    end
+  end
+
   always_ff @(posedge w_clk) begin
-    w_data_q <= slot_data[w_select][beats_out[w_select]];
-    w_strb_q <= slot_strb[w_select][beats_out[w_select]];
+    w_data_q <= send_data;
+    w_strb_q <= send_strb;
     w_last_q <= w_load_last;
   end
 
@@ -393,6 +369,5 @@ module axi_master (
   assert property (@(posedge clk) rst | ~read_retire | (read_count != 6'd0));
   assert property (@(posedge clk) rst | ~b_valid_q | (b_id_q != 2'd3));
   assert property (@(posedge clk) rst | ~r_valid_q | (r_id_q != 2'd3));
-  assert property (@(posedge clk) rst | ~aw_load | ({1'b0, header_len[aw_select][1:0]} + 3'd1 == beats_in[aw_select]));
 
 endmodule
