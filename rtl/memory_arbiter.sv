@@ -116,66 +116,46 @@ module memory_arbiter
   end
 
   // WRITE COMMANDS
+  // Commands and data go straight into the crossing, whose entries are the
+  // registers at this end of the east paths.
   logic [1:0] owner [4];   // source of each burst whose data is not yet sent
   logic [1:0] owner_head;
   logic [1:0] owner_tail;
   logic [2:0] owner_count;
-  logic       wcmd_load;
+  logic       wcmd_open;
   logic       wcmd_take;
   logic [1:0] wcmd_source;
-  logic       wdat_load;
   logic       wdat_take;
   logic [1:0] data_source;
   logic       data_pending;
   logic       data_avail;
-  logic       data_last;
 
-  assign wcmd_load = (!wcmd_valid || wcmd_ready) && owner_count != 3'd4 && !halted;
-  assign wcmd_take = wcmd_load && (desc_wreq_valid || ring_wreq_valid || chunk_wreq_valid);
+  assign wcmd_open = wcmd_ready && owner_count != 3'd4 && !halted;
+  assign wcmd_valid = (desc_wreq_valid || ring_wreq_valid || chunk_wreq_valid) && owner_count != 3'd4 && !halted;
+  assign wcmd_take = wcmd_valid && wcmd_ready;
 
   always_comb begin
     if (desc_wreq_valid) begin
       wcmd_source = SOURCE_DESC;
+      wcmd_id = desc_wreq_id;
+      wcmd_addr = desc_wreq_addr;
+      wcmd_len = desc_wreq_len ? 8'd3 : 8'd0;
     end else if (ring_wreq_valid) begin
       wcmd_source = SOURCE_RING;
+      wcmd_id = ring_wreq_id;
+      wcmd_addr = ring_wreq_addr;
+      wcmd_len = ring_wreq_len ? 8'd3 : 8'd0;
     end else begin
       wcmd_source = SOURCE_CHUNK;
+      wcmd_id = chunk_wreq_id;
+      wcmd_addr = chunk_wreq_addr;
+      wcmd_len = chunk_wreq_len ? 8'd3 : 8'd0;
     end
   end
 
-  assign desc_wreq_ready = wcmd_load;
-  assign ring_wreq_ready = wcmd_load && !desc_wreq_valid;
-  assign chunk_wreq_ready = wcmd_load && !desc_wreq_valid && !ring_wreq_valid;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wcmd_valid <= 1'b0;
-    end else if (wcmd_load) begin
-      wcmd_valid <= wcmd_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wcmd_take) begin
-      case (wcmd_source)
-        SOURCE_DESC: begin
-          wcmd_id <= desc_wreq_id;
-          wcmd_addr <= desc_wreq_addr;
-          wcmd_len <= desc_wreq_len ? 8'd3 : 8'd0;
-        end
-        SOURCE_RING: begin
-          wcmd_id <= ring_wreq_id;
-          wcmd_addr <= ring_wreq_addr;
-          wcmd_len <= ring_wreq_len ? 8'd3 : 8'd0;
-        end
-        default: begin
-          wcmd_id <= chunk_wreq_id;
-          wcmd_addr <= chunk_wreq_addr;
-          wcmd_len <= chunk_wreq_len ? 8'd3 : 8'd0;
-        end
-      endcase
-    end
-  end
+  assign desc_wreq_ready = wcmd_open;
+  assign ring_wreq_ready = wcmd_open && !desc_wreq_valid;
+  assign chunk_wreq_ready = wcmd_open && !desc_wreq_valid && !ring_wreq_valid;
 
   // BURST OWNERS
   assign data_pending = owner_count != 3'd0;
@@ -190,10 +170,10 @@ module memory_arbiter
       if (wcmd_take) begin
         owner_tail <= owner_tail + 2'd1;
       end
-      if (wdat_take && data_last) begin
+      if (wdat_take && wdat_last) begin
         owner_head <= owner_head + 2'd1;
       end
-      owner_count <= owner_count + {2'b00, wcmd_take} - {2'b00, wdat_take && data_last};
+      owner_count <= owner_count + {2'b00, wcmd_take} - {2'b00, wdat_take && wdat_last};
     end
   end
 
@@ -208,95 +188,62 @@ module memory_arbiter
     case (data_source)
       SOURCE_DESC: begin
         data_avail = desc_wdat_valid;
-        data_last = desc_wdat_last;
+        wdat_data = desc_wdat_data;
+        wdat_strb = desc_wdat_strb;
+        wdat_two = desc_wdat_two;
+        wdat_last = desc_wdat_last;
       end
       SOURCE_RING: begin
         data_avail = ring_wdat_valid;
-        data_last = ring_wdat_last;
+        wdat_data = ring_wdat_data;
+        wdat_strb = ring_wdat_strb;
+        wdat_two = ring_wdat_two;
+        wdat_last = ring_wdat_last;
       end
       default: begin
         data_avail = chunk_wdat_valid;
-        data_last = chunk_wdat_last;
+        wdat_data = chunk_wdat_data;
+        wdat_strb = chunk_wdat_strb;
+        wdat_two = chunk_wdat_two;
+        wdat_last = chunk_wdat_last;
       end
     endcase
   end
 
-  assign wdat_load = (!wdat_valid || wdat_ready) && data_pending;
-  assign wdat_take = wdat_load && data_avail;
-  assign desc_wdat_ready = wdat_load && data_source == SOURCE_DESC;
-  assign ring_wdat_ready = wdat_load && data_source == SOURCE_RING;
-  assign chunk_wdat_ready = wdat_load && data_source == SOURCE_CHUNK;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wdat_valid <= 1'b0;
-    end else if (!wdat_valid || wdat_ready) begin
-      wdat_valid <= wdat_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wdat_take) begin
-      case (data_source)
-        SOURCE_DESC: begin
-          wdat_data <= desc_wdat_data;
-          wdat_strb <= desc_wdat_strb;
-          wdat_two <= desc_wdat_two;
-          wdat_last <= desc_wdat_last;
-        end
-        SOURCE_RING: begin
-          wdat_data <= ring_wdat_data;
-          wdat_strb <= ring_wdat_strb;
-          wdat_two <= ring_wdat_two;
-          wdat_last <= ring_wdat_last;
-        end
-        default: begin
-          wdat_data <= chunk_wdat_data;
-          wdat_strb <= chunk_wdat_strb;
-          wdat_two <= chunk_wdat_two;
-          wdat_last <= chunk_wdat_last;
-        end
-      endcase
-    end
-  end
+  assign wdat_valid = data_pending && data_avail;
+  assign wdat_take = wdat_valid && wdat_ready;
+  assign desc_wdat_ready = wdat_ready && data_pending && data_source == SOURCE_DESC;
+  assign ring_wdat_ready = wdat_ready && data_pending && data_source == SOURCE_RING;
+  assign chunk_wdat_ready = wdat_ready && data_pending && data_source == SOURCE_CHUNK;
 
   // READ COMMANDS
-  logic rcmd_load;
-  logic rcmd_take;
+  logic rcmd_open;
 
-  assign rcmd_load = (!rcmd_valid || rcmd_ready) && !halted;
-  assign rcmd_take = rcmd_load && (desc_rreq_valid || ring_rreq_valid || chunk_rreq_valid);
-  assign desc_rreq_ready = rcmd_load;
-  assign ring_rreq_ready = rcmd_load && !desc_rreq_valid;
-  assign chunk_rreq_ready = rcmd_load && !desc_rreq_valid && !ring_rreq_valid;
+  assign rcmd_open = rcmd_ready && !halted;
+  assign rcmd_valid = (desc_rreq_valid || ring_rreq_valid || chunk_rreq_valid) && !halted;
+  assign desc_rreq_ready = rcmd_open;
+  assign ring_rreq_ready = rcmd_open && !desc_rreq_valid;
+  assign chunk_rreq_ready = rcmd_open && !desc_rreq_valid && !ring_rreq_valid;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rcmd_valid <= 1'b0;
-    end else if (rcmd_load) begin
-      rcmd_valid <= rcmd_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rcmd_take) begin
-      if (desc_rreq_valid) begin
-        rcmd_id <= desc_rreq_id;
-        rcmd_addr <= desc_rreq_addr;
-        rcmd_len <= desc_rreq_len ? 8'd3 : 8'd0;
-      end else if (ring_rreq_valid) begin
-        rcmd_id <= ring_rreq_id;
-        rcmd_addr <= ring_rreq_addr;
-        rcmd_len <= ring_rreq_len ? 8'd3 : 8'd0;
-      end else begin
-        rcmd_id <= chunk_rreq_id;
-        rcmd_addr <= chunk_rreq_addr;
-        rcmd_len <= chunk_rreq_len ? 8'd3 : 8'd0;
-      end
+  always_comb begin
+    if (desc_rreq_valid) begin
+      rcmd_id = desc_rreq_id;
+      rcmd_addr = desc_rreq_addr;
+      rcmd_len = desc_rreq_len ? 8'd3 : 8'd0;
+    end else if (ring_rreq_valid) begin
+      rcmd_id = ring_rreq_id;
+      rcmd_addr = ring_rreq_addr;
+      rcmd_len = ring_rreq_len ? 8'd3 : 8'd0;
+    end else begin
+      rcmd_id = chunk_rreq_id;
+      rcmd_addr = chunk_rreq_addr;
+      rcmd_len = chunk_rreq_len ? 8'd3 : 8'd0;
     end
   end
 
   // RESPONSES
+  // Responses are routed in the cycle they leave the crossing. The crossing
+  // reads them from its own storage, which serves as their register.
   logic b_good;
   logic r_good;
 
@@ -305,33 +252,17 @@ module memory_arbiter
   assign b_good = bresp_valid && !bresp_error && !halted;
   assign r_good = rdat_valid && !rdat_error && !halted;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      b_chunk_valid <= 1'b0;
-      b_desc_valid <= 1'b0;
-      b_ring_valid <= 1'b0;
-      rd_chunk_valid <= 1'b0;
-      rd_desc_valid <= 1'b0;
-      rd_ring_valid <= 1'b0;
-    end else begin
-      b_chunk_valid <= b_good && bresp_id == ID_CHUNK;
-      b_desc_valid <= b_good && bresp_id == ID_DESC;
-      b_ring_valid <= b_good && bresp_id == ID_RING;
-      rd_chunk_valid <= r_good && rdat_id == ID_CHUNK;
-      rd_desc_valid <= r_good && rdat_id == ID_DESC;
-      rd_ring_valid <= r_good && rdat_id == ID_RING;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rdat_valid) begin
-      rd_data <= rdat_data;
-      rd_chunk_last <= rdat_last;
-    end
-  end
+  assign b_chunk_valid = b_good && bresp_id == ID_CHUNK;
+  assign b_desc_valid = b_good && bresp_id == ID_DESC;
+  assign b_ring_valid = b_good && bresp_id == ID_RING;
+  assign rd_chunk_valid = r_good && rdat_id == ID_CHUNK;
+  assign rd_desc_valid = r_good && rdat_id == ID_DESC;
+  assign rd_ring_valid = r_good && rdat_id == ID_RING;
+  assign rd_chunk_last = rdat_last;
+  assign rd_data = rdat_data;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !(rdat_valid && !rdat_error && rdat_id == ID_CHUNK) || rdat_two);
-  assert property (@(posedge clk) disable iff (rst) !(rdat_valid && !rdat_error && rdat_id != ID_CHUNK) || rdat_last);
+  assert property (@(posedge clk) rst | ~(rdat_valid & ~rdat_error & (rdat_id == ID_CHUNK)) | rdat_two);
+  assert property (@(posedge clk) rst | ~(rdat_valid & ~rdat_error & (rdat_id != ID_CHUNK)) | rdat_last);
 
 endmodule
