@@ -4,6 +4,7 @@ module chunk_allocator
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
   input  logic [PTR_W-1:0]      cfg_pool_base,
   input  logic [PTR_W-1:0]      cfg_pool_chunks,
   input  logic [ADDR_W-1:12]    cfg_ring_base,
@@ -83,9 +84,9 @@ module chunk_allocator
   logic             refill_busy;
 
   // RING INDICES
-  logic [24:0]      ring_write;   // entries spilled
-  logic [24:0]      ring_acked;   // entries whose spill is acknowledged
-  logic [24:0]      ring_read;    // entries read back
+  logic [21:0]      ring_write;   // beats spilled
+  logic [21:0]      ring_acked;   // beats whose spill is acknowledged
+  logic [21:0]      ring_read;    // beats read back
 
   // SCHEDULE
   logic             spill_full;
@@ -229,8 +230,8 @@ module chunk_allocator
   logic [ADDR_W-1:0] refill_addr;
 
   assign ring_mask = ~(24'hFFFFFF << cfg_ring_log2);
-  assign spill_addr = {cfg_ring_base, 12'h000} + {14'd0, ring_write[23:0] & ring_mask, 2'b00};
-  assign refill_addr = {cfg_ring_base, 12'h000} + {14'd0, ring_read[23:0] & ring_mask, 2'b00};
+  assign spill_addr = {cfg_ring_base, 12'h000} + {14'd0, {ring_write[20:0], 3'b000} & ring_mask, 2'b00};
+  assign refill_addr = {cfg_ring_base, 12'h000} + {14'd0, {ring_read[20:0], 3'b000} & ring_mask, 2'b00};
 
   assign wreq_valid = spill_full && !spill_cmd_sent;
   assign wdat_valid = spill_full && !spill_dat_sent;
@@ -276,10 +277,23 @@ module chunk_allocator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (free_valid && free_to_spill) begin
-      spill_entry[spill_count[2:0]] <= free_ptr;
+  // one clock gate for each spill entry and one for the refill beat
+  for (genvar i = 0; i < 8; i++) begin : g_spill
+    logic spill_clk;
+    logic [PTR_W-1:0] entry_q;
+
+    cg_cell u_gate (
+      .clk         (clk),
+      .enable      (free_valid && free_to_spill && spill_count[2:0] == 3'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (spill_clk)
+    );
+
+    always_ff @(posedge spill_clk) begin
+      entry_q <= free_ptr;
     end
+
+    assign spill_entry[i] = entry_q;
   end
 
   // RING REFILL
@@ -310,11 +324,18 @@ module chunk_allocator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_ring_valid) begin
-      for (int i = 0; i < 8; i++) begin
-        refill_entry[i] <= rd_ring_data[32*i +: PTR_W];
-      end
+  logic refill_clk;
+
+  cg_cell u_refill_gate (
+    .clk         (clk),
+    .enable      (rd_ring_valid),
+    .test_enable (test_enable),
+    .gated_clk   (refill_clk)
+  );
+
+  always_ff @(posedge refill_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      refill_entry[i] <= rd_ring_data[32*i +: PTR_W];
     end
   end
 
@@ -327,20 +348,20 @@ module chunk_allocator
       spill_outstanding <= '0;
     end else begin
       if (spill_done) begin
-        ring_write <= ring_write + 25'd8;
+        ring_write <= ring_write + 22'd1;
       end
       if (b_ring_valid) begin
-        ring_acked <= ring_acked + 25'd8;
+        ring_acked <= ring_acked + 22'd1;
       end
       if (refill_take) begin
-        ring_read <= ring_read + 25'd8;
+        ring_read <= ring_read + 22'd1;
       end
       spill_outstanding <= spill_outstanding + {5'd0, spill_done} - {5'd0, b_ring_valid};
     end
   end
 
   // STATUS
-  assign ring_fill = ring_write - ring_read;
+  assign ring_fill = {ring_write - ring_read, 3'b000};
 
   always_ff @(posedge clk) begin
     if (rst) begin

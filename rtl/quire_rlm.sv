@@ -537,6 +537,7 @@ module quire_rlm
   chunk_allocator u_chunk_allocator (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .cfg_pool_base   (cfg_pool_base),
     .cfg_pool_chunks (cfg_pool_chunks),
     .cfg_ring_base   (cfg_ring_base),
