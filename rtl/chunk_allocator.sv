@@ -119,13 +119,13 @@ module chunk_allocator
   assign free_ready = free_bypass || free_to_fifo || free_to_spill;
   assign fifo_write = refill_write || return_write || (free_valid && free_to_fifo);
 
+  // AND-OR over one-hot entry selects, which maps to fewer cells than 2:1
+  // selects
   always_comb begin
-    if (refill_write) begin
-      write_ptr = refill_entry[refill_count[2:0] - 3'd1];
-    end else if (return_write) begin
-      write_ptr = spill_entry[spill_count[2:0] - 3'd1];
-    end else begin
-      write_ptr = free_ptr;
+    write_ptr = free_ptr & {PTR_W{!refill_write && !return_write}};
+    for (int i = 0; i < 8; i++) begin
+      write_ptr = write_ptr | (refill_entry[i] & {PTR_W{refill_write && refill_count[2:0] == 3'(i + 1)}});
+      write_ptr = write_ptr | (spill_entry[i] & {PTR_W{return_write && spill_count[2:0] == 3'(i + 1)}});
     end
   end
 
@@ -375,8 +375,8 @@ module chunk_allocator
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !alloc_pop || prefetch_count != 3'd0);
-  assert property (@(posedge clk) disable iff (rst) !(fifo_write && fifo_count == 9'd256));
-  assert property (@(posedge clk) disable iff (rst) !(read_inflight && prefetch_count - {2'b00, alloc_pop} == 3'(PREFETCH)));
+  assert property (@(posedge clk) rst | ~alloc_pop | (prefetch_count != 3'd0));
+  assert property (@(posedge clk) rst | ~(fifo_write & (fifo_count == 9'd256)));
+  assert property (@(posedge clk) rst | ~(read_inflight & (prefetch_count - {2'b00, alloc_pop} == 3'(PREFETCH))));
 
 endmodule
