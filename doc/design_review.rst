@@ -202,3 +202,39 @@ yet.
        ray's bank word, written at A4.
      - ``model/murphi/pipeline.m`` chunk-chain check, ``slot_thrash``
        (planned)
+   * - 22
+     - The read crossing is cut to four pair entries read in place. A chunk
+       pair, a descriptor fill, a pair, a ring refill and a pair complete one
+       mem cycle apart. The fifth entry overwrites the first 4.0 ns after it
+       was written, while the core side acts on a pointer up to 4.44 ns
+       after its write, so a chunk beat is lost.
+     - serious
+     - Read beats cross singly into eight slots, and the core side pairs two
+       neighbouring slots or parks a first beat whose partner is not next.
+       A slot is rewritten no earlier than 8.0 ns after its write.
+     - ``desc_thrash``, ``resets`` (planned)
+   * - 23
+     - The two burst registers become one ring of four beats. Its slot is
+       refilled only on the edge after the W register takes the beat, so
+       the next burst's last beat lands one cycle after the previous burst
+       leaves W, and W idles one mem cycle in five, 80% against the 90% load.
+     - serious
+     - The ring accepts a beat in the cycle a slot empties.
+     - ``workload`` (planned)
+   * - 24
+     - A core reset arrives while a burst whose AW was sent is on W and the
+       first beats of the next burst wait behind it in the ring. Clearing the
+       ring at once cuts the sent burst. Keeping it whole keeps the unsent
+       beats, which the next burst after the reset would follow.
+     - serious
+     - After a core reset the ring sends W beats only for bursts whose AW
+       was sent and drops the rest once none remains.
+     - ``core_reset``, ``resets`` (planned)
+   * - 25
+     - The arbiter passes responses without a register. A unit that took
+       read data one cycle after its valid would read the next beat.
+     - minor
+     - Every unit takes ``rd_data`` in the cycle of its valid. This was
+       read in the read buffer, descriptor cache and allocator sources, not
+       tested apart.
+     - ``smoke``, ``free_ring`` (planned)
