@@ -342,7 +342,7 @@ only while no list holds rays and no flush runs.
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 ``FLUSH_BUSY``, bit 1 ``MEM_RESET`` (a mem reset was seen), bit 2 ``RD_ERROR``, bit 3 ``WR_ERROR``, bit 4 ``STARVED`` (the allocator has no pointer). Bits 1 to 3 are cleared only by a core reset
+     - Bit 0 ``FLUSH_BUSY``, bit 1 ``MEM_RESET`` (a mem reset was seen), bit 2 ``RD_ERROR``, bit 3 ``WR_ERROR``, bit 4 ``STARVED`` (the allocator has fewer than the two pointers an opening needs, and none can come). Bits 1 to 3 are cleared only by a core reset
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW

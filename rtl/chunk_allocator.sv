@@ -363,13 +363,16 @@ module chunk_allocator
   // STATUS
   assign ring_fill = {ring_write - ring_read, 3'b000};
 
+  // An opening needs two pointers, so one pointer left with none to come
+  // already holds every opening and counts as starved.
   always_ff @(posedge clk) begin
     if (rst) begin
       starved <= 1'b0;
       spill_idle <= 1'b1;
     end else begin
-      starved <= prefetch_next == 3'd0 && fifo_count == 9'd0 && fresh_left == '0
-                 && refill_count == 4'd0 && !read_inflight;
+      starved <= prefetch_next < 3'd2 && fifo_count == 9'd0 && fresh_left == '0
+                 && refill_count == 4'd0 && !read_inflight && !refill_busy
+                 && ring_write == ring_read && spill_count == 4'd0;
       spill_idle <= spill_outstanding == 6'd0 && !spill_full;
     end
   end
