@@ -15,7 +15,9 @@ module async_fifo #(
   input  logic             rd_clear,
   output logic             rd_valid,
   input  logic             rd_ready,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+  output logic [DEPTH_LOG2-1:0]        rd_index,
+  output logic [(1 << DEPTH_LOG2)-1:0][WIDTH-1:0] rd_entries
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -67,6 +69,7 @@ module async_fifo #(
       entry_data <= wr_data;
 
     assign storage[i] = entry_data;
+    assign rd_entries[i] = entry_data;
   end
 
   sync_2ff #(.WIDTH(PTR_W)) u_read_sync (
@@ -85,6 +88,7 @@ module async_fifo #(
   assign rd_valid = read_gray != write_gray_in_read;
   assign pop = rd_valid & rd_ready;
   assign read_bin_next = read_bin + 1'b1;
+  assign rd_index = read_bin[DEPTH_LOG2-1:0];
 
   // The read multiplexer is an AND-OR over the entries with a one-hot
   // select, which maps to fewer cells than a tree of 2:1 selects.

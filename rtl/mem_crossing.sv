@@ -127,7 +127,9 @@ module mem_crossing #(
     .rd_clear    (mem_clear),
     .rd_valid    (mem_wcmd_present),
     .rd_ready    (mem_wcmd_ready & ~mem_stop),
-    .rd_data     ({mem_wcmd_id, mem_wcmd_addr, mem_wcmd_len})
+    .rd_data     ({mem_wcmd_id, mem_wcmd_addr, mem_wcmd_len}),
+    .rd_index    (),
+    .rd_entries  ()
   );
 
   assign wcmd_ready = wcmd_space & ~core_stop;
@@ -145,6 +147,8 @@ module mem_crossing #(
   logic mem_second_beat;
   logic mem_beat_taken;
   logic mem_pair_done;
+  logic [WRITE_DEPTH_LOG2-1:0] mem_pair_index;
+  logic [(1 << WRITE_DEPTH_LOG2)-1:0][WRITE_W-1:0] mem_pair_entries;
 
   async_fifo #(.WIDTH(WRITE_W), .DEPTH_LOG2(WRITE_DEPTH_LOG2)) u_wdat_fifo (
     .test_enable (test_enable),
@@ -157,7 +161,9 @@ module mem_crossing #(
     .rd_clear    (mem_clear),
     .rd_valid    (mem_pair_present),
     .rd_ready    (mem_pair_done),
-    .rd_data     ({mem_pair_last, mem_pair_two, mem_pair_strb, mem_pair_data})
+    .rd_data     ({mem_pair_last, mem_pair_two, mem_pair_strb, mem_pair_data}),
+    .rd_index    (mem_pair_index),
+    .rd_entries  (mem_pair_entries)
   );
 
   assign wdat_ready = wdat_space & ~core_stop;
@@ -165,8 +171,20 @@ module mem_crossing #(
   assign mem_wbeat_valid = mem_pair_present & ~mem_stop;
   assign mem_beat_taken = mem_wbeat_valid & mem_wbeat_ready;
   assign mem_pair_done = mem_beat_taken & (mem_second_beat | ~mem_pair_two);
-  assign mem_wbeat_data = mem_second_beat ? mem_pair_data[511:256] : mem_pair_data[255:0];
-  assign mem_wbeat_strb = mem_second_beat ? mem_pair_strb[63:32] : mem_pair_strb[31:0];
+  // The beat is chosen from all eight halves in one AND-OR, which saves the
+  // 2:1 select behind the pair multiplexer.
+  always_comb begin
+    mem_wbeat_data = '0;
+    mem_wbeat_strb = '0;
+    for (int i = 0; i < (1 << WRITE_DEPTH_LOG2); i++) begin
+      mem_wbeat_data = mem_wbeat_data
+                     | (mem_pair_entries[i][255:0] & {256{mem_pair_index == WRITE_DEPTH_LOG2'(i) & ~mem_second_beat}})
+                     | (mem_pair_entries[i][511:256] & {256{mem_pair_index == WRITE_DEPTH_LOG2'(i) & mem_second_beat}});
+      mem_wbeat_strb = mem_wbeat_strb
+                     | (mem_pair_entries[i][543:512] & {32{mem_pair_index == WRITE_DEPTH_LOG2'(i) & ~mem_second_beat}})
+                     | (mem_pair_entries[i][575:544] & {32{mem_pair_index == WRITE_DEPTH_LOG2'(i) & mem_second_beat}});
+    end
+  end
   assign mem_wbeat_last = mem_pair_last & (mem_second_beat | ~mem_pair_two);
 
   always_ff @(posedge mem_clk)
@@ -190,7 +208,9 @@ module mem_crossing #(
     .rd_clear    (core_clear),
     .rd_valid    (bresp_present),
     .rd_ready    (bresp_ready & ~core_stop),
-    .rd_data     ({bresp_id, bresp_error})
+    .rd_data     ({bresp_id, bresp_error}),
+    .rd_index    (),
+    .rd_entries  ()
   );
 
   assign bresp_valid = bresp_present & ~core_stop;
@@ -210,7 +230,9 @@ module mem_crossing #(
     .rd_clear    (mem_clear),
     .rd_valid    (mem_rcmd_present),
     .rd_ready    (mem_rcmd_ready & ~mem_stop),
-    .rd_data     ({mem_rcmd_id, mem_rcmd_addr, mem_rcmd_len})
+    .rd_data     ({mem_rcmd_id, mem_rcmd_addr, mem_rcmd_len}),
+    .rd_index    (),
+    .rd_entries  ()
   );
 
   assign rcmd_ready = rcmd_space & ~core_stop;
