@@ -301,7 +301,6 @@ module mem_crossing #(
   logic have_two;
   logic [READ_SLOTS-1:0] first_select;
   logic [READ_SLOTS-1:0] second_select;
-  logic [READ_SLOTS-1:0] upper_select;
   logic [3:0] first_flags;
   logic [3:0] second_flags;
   logic first_chunk;
@@ -343,16 +342,33 @@ module mem_crossing #(
   assign single = have_one & ~first_chunk;
   assign park = ~parked_valid & have_one & first_chunk & ~(have_two & second_chunk);
   assign read_take = rdat_ready & ~core_stop;
-  assign upper_select = pair_parked ? first_select : second_select;
+
+  // Neighbouring slots lie in different banks (even and odd slot numbers),
+  // so each half of the pair picks from two bank outputs.
+  logic [READ_DEPTH_LOG2-2:0] even_row;
+  logic [READ_DEPTH_LOG2-2:0] odd_row;
+  logic [255:0] even_data;
+  logic [255:0] odd_data;
+  logic first_odd;
+
+  assign first_odd = beat_read_bin[0];
+  assign odd_row = beat_read_bin[READ_DEPTH_LOG2-1:1];
+  assign even_row = odd_row + (READ_DEPTH_LOG2-1)'(first_odd);
 
   always_comb begin
-    rdat_data[255:0] = parked_data & {256{pair_parked}};
-    rdat_data[511:256] = '0;
-    for (int i = 0; i < READ_SLOTS; i++) begin
-      rdat_data[255:0] = rdat_data[255:0] | (beat_slot[i][255:0] & {256{first_select[i] & ~pair_parked}});
-      rdat_data[511:256] = rdat_data[511:256] | (beat_slot[i][255:0] & {256{upper_select[i]}});
+    even_data = '0;
+    odd_data = '0;
+    for (int j = 0; j < READ_SLOTS / 2; j++) begin
+      even_data = even_data | (beat_slot[2 * j][255:0] & {256{even_row == (READ_DEPTH_LOG2-1)'(j)}});
+      odd_data = odd_data | (beat_slot[2 * j + 1][255:0] & {256{odd_row == (READ_DEPTH_LOG2-1)'(j)}});
     end
   end
+
+  assign rdat_data[255:0] = (parked_data & {256{pair_parked}})
+                          | (even_data & {256{~pair_parked & ~first_odd}})
+                          | (odd_data & {256{~pair_parked & first_odd}});
+  assign rdat_data[511:256] = (even_data & {256{pair_parked ^ first_odd}})
+                            | (odd_data & {256{~(pair_parked ^ first_odd)}});
 
   always_ff @(posedge clk)
     if (core_clear) begin
