@@ -342,7 +342,7 @@ only while no list holds rays and no flush runs.
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 ``FLUSH_BUSY``, bit 1 ``MEM_RESET`` (a mem reset was seen), bit 2 ``RD_ERROR``, bit 3 ``WR_ERROR``, bit 4 ``STARVED`` (the allocator holds fewer than the two pointers that a slot opening may need, so appends that open slots wait). Bits 1 to 3 are cleared only by a core reset
+     - Bit 0 ``FLUSH_BUSY``, bit 1 ``MEM_RESET`` (a mem reset was seen), bit 2 ``RD_ERROR``, bit 3 ``WR_ERROR``, bit 4 ``STARVED`` (the allocator has fewer than the two pointers an opening needs, and none can come). Bits 1 to 3 are cleared only by a core reset
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -437,10 +437,8 @@ only while no list holds rays and no flush runs.
 Flush
 ~~~~~
 
-Writing 1 to ``CONTROL.FLUSH`` starts a flush. Appends can still be
-accepted on the first four ``core_clk`` edges after the ``cfg_clk_out``
-edge at which the write's AW and W are both accepted. From the next edge
-``append_ready`` is 0 until the flush ends. The flush closes
+Writing 1 to ``CONTROL.FLUSH`` starts a flush. ``append_ready`` falls
+within two core cycles and stays 0 until the flush ends. The flush closes
 every open slot, drains every list held in the cache, then reads the
 descriptors of nodes 0 to ``FLUSH_NODES`` - 1 from memory and drains each
 list with chunks. It ends when every ray appended before it has left on
