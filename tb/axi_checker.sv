@@ -52,7 +52,15 @@ module axi_checker (
   request_t w_owner [$];          // AWs whose W bursts are not yet matched
   logic [255:0] w_beats [$];      // beats of the current burst
   burst_t w_bursts [$];           // bursts that ended, waiting for their AW
-  int epoch;
+
+  // A request belongs to the epoch in which its valid rose. core_rst_n falls at any time, so the fall is
+  // applied at the first mem edge after it, once the requests presented before it have been taken in.
+  int          epoch;
+  bit          fall_pending;
+  real         fall_time;
+  real         previous_edge;     // ns of the mem edge at which the sampled outputs were launched
+  memory_map_t running_map;       // map in force before a pending fall
+  memory_map_t epoch_map [int];   // map of each ended epoch
 
   longint chunk_writes;
   longint chunk_reads;
@@ -64,6 +72,9 @@ module axi_checker (
   int     settle;                 // mem cycles since both resets released
 
   logic         aw_held;
+  logic         aw_new;
+  bit           core_reset_at_edge;   // core_rst_n was low at the previous mem edge
+  logic         ar_new;
   logic [44:0]  aw_payload;
   logic         w_held;
   logic [288:0] w_payload;
@@ -97,6 +108,32 @@ module axi_checker (
     return n;
   endfunction
 
+  // Transfers presented before the last core reset that have no B or last R beat yet
+  function automatic int earlier_open();
+    int n = 0;
+    for (int i = 0; i < 3; i++) begin
+      foreach (write_order[i][k])
+        n += write_order[i][k].epoch != epoch;
+      foreach (read_order[i][k])
+        n += read_order[i][k].epoch != epoch;
+    end
+    return n;
+  endfunction
+
+  // The bench may load the next map as soon as core_rst_n falls, before the fall is applied here.
+  function automatic memory_map_t map_of(int request_epoch);
+    if (request_epoch != epoch)
+      return epoch_map[request_epoch];
+    return fall_pending ? running_map : current_map();
+  endfunction
+
+  function automatic void end_epoch();
+    epoch_map[epoch] = running_map;
+    epoch++;
+    fall_pending = 0;
+    forget_state();
+  endfunction
+
   function automatic void forget_state();
     chunk_state.delete();
     ring_state.delete();
@@ -109,19 +146,23 @@ module axi_checker (
   endfunction
 
   // REGIONS
-  function automatic bit in_descriptors(logic [39:0] address);
-    return address >= desc_base && address < desc_base + 40'h10_0000;
+  function automatic bit in_descriptors(memory_map_t map, logic [39:0] address);
+    return address >= map.desc_base && address < map.desc_base + 40'h10_0000;
   endfunction
 
-  function automatic bit in_ring(logic [39:0] address);
-    return address >= ring_base && address < ring_base + (40'd4 << ring_log2);
+  function automatic bit in_ring(memory_map_t map, logic [39:0] address);
+    return address >= map.ring_base && address < map.ring_base + (40'd4 << map.ring_log2);
   endfunction
 
-  function automatic bit chunk_pointer_ok(logic [39:0] address);
-    return address[39:35] == pool_hi && address[6:0] == 0 && in_pool(address[34:7]);
+  function automatic bit chunk_pointer_ok(memory_map_t map, logic [39:0] address);
+    return address[39:35] == map.pool_hi && address[6:0] == 0 && in_pool(map, address[34:7]);
   endfunction
 
-  function automatic void check_request(string channel, logic [1:0] id, logic [39:0] address, logic [7:0] length);
+  function automatic void check_request(string channel, request_t request);
+    memory_map_t map = map_of(request.epoch);
+    logic [1:0] id = request.id;
+    logic [39:0] address = request.addr;
+    logic [7:0] length = 8'(request.len);
     if (id == 2'd3)
       bench_fail($sformatf("%s with ID 3 at %h", channel, address));
     if (length != 0 && length != 3)
@@ -135,25 +176,25 @@ module axi_checker (
     if ({1'b0, address[11:0]} + 13'(32 * (int'(length) + 1)) > 13'h1000)
       bench_fail($sformatf("%s at %h len %0d crosses a 4 KB boundary", channel, address, length));
     case (id)
-      2'd0: if (!chunk_pointer_ok(address))
+      2'd0: if (!chunk_pointer_ok(map, address))
               bench_fail($sformatf("%s chunk address %h outside the fresh pool", channel, address));
-      2'd1: if (!in_descriptors(address))
+      2'd1: if (!in_descriptors(map, address))
               bench_fail($sformatf("%s descriptor address %h outside the table", channel, address));
-      2'd2: if (!in_ring(address))
+      2'd2: if (!in_ring(map, address))
               bench_fail($sformatf("%s ring address %h outside the ring", channel, address));
       default: ;
     endcase
   endfunction
 
   // CONTENTS OF A COMPLETE WRITE
-  function automatic void check_descriptor(logic [127:0] descriptor, logic [39:0] address, int half);
+  function automatic void check_descriptor(memory_map_t map, logic [127:0] descriptor, logic [39:0] address, int half);
     string where = $sformatf("descriptor write at %h half %0d", address, half);
     if (descriptor[31:28] != 0 || descriptor[63:60] != 0 || descriptor[95:80] != 0 || descriptor[127:97] != 0)
       bench_fail($sformatf("%s has reserved bits set: %h", where, descriptor));
     if (descriptor[96]) begin
-      if (!in_pool(descriptor[27:0]))
+      if (!in_pool(map, descriptor[27:0]))
         bench_fail($sformatf("%s head %h outside the pool", where, descriptor[27:0]));
-      if (!in_pool(descriptor[59:32]))
+      if (!in_pool(map, descriptor[59:32]))
         bench_fail($sformatf("%s tail %h outside the pool", where, descriptor[59:32]));
     end
   endfunction
@@ -161,6 +202,7 @@ module axi_checker (
   function automatic void check_burst(request_t request, burst_t burst);
     string where = $sformatf("write ID %0d at %h", request.id, request.addr);
     logic [255:0] w_beats [4] = burst.data;
+    memory_map_t map = map_of(request.epoch);
     if (burst.beats != request.len + 1) begin
       bench_fail($sformatf("%s has %0d W beats for len %0d", where, burst.beats, request.len));
       return;
@@ -173,7 +215,7 @@ module axi_checker (
         if (mask != 4'b0001 && mask != 4'b0011 && mask != 4'b0111 && mask != 4'b1111)
           bench_fail($sformatf("%s valid mask %b", where, mask));
         rays = mask[3] ? 4 : mask[2] ? 3 : mask[1] ? 2 : 1;
-        if (!in_pool(w_beats[0][251:224]))
+        if (!in_pool(map, w_beats[0][251:224]))
           bench_fail($sformatf("%s successor %h outside the pool", where, w_beats[0][251:224]));
         if (w_beats[1][255:240] != 0 || w_beats[2][255:224] != 0 || w_beats[3][255:224] != 0)
           bench_fail($sformatf("%s has reserved header bits set", where));
@@ -191,7 +233,7 @@ module axi_checker (
       end
       2'd1: ;
       2'd2: for (int e = 0; e < 8; e++)
-              if (!in_pool(w_beats[0][32 * e +: 28]))
+              if (!in_pool(map, w_beats[0][32 * e +: 28]))
                 bench_fail($sformatf("%s entry %0d pointer %h outside the pool", where, e, w_beats[0][32 * e +: 28]));
       default: ;
     endcase
@@ -201,13 +243,25 @@ module axi_checker (
     string where = $sformatf("write ID %0d at %h", request.id, request.addr);
     if (request.id == 2'd1) begin
       if (strobe == 32'h0000_ffff)
-        check_descriptor(data[127:0], request.addr, 0);
+        check_descriptor(map_of(request.epoch), data[127:0], request.addr, 0);
       else if (strobe == 32'hffff_0000)
-        check_descriptor(data[255:128], request.addr, 1);
+        check_descriptor(map_of(request.epoch), data[255:128], request.addr, 1);
       else
         bench_fail($sformatf("%s strobes %h are not one descriptor", where, strobe));
     end else if (strobe != 32'hffff_ffff)
       bench_fail($sformatf("%s strobes %h are not all set", where, strobe));
+  endfunction
+
+  // A request launched after the fall belongs to the new epoch. None may come while the core is in reset or
+  // while a transfer from before the reset has no response.
+  function automatic void check_after_reset(string channel, request_t request);
+    int open = earlier_open();
+    if (core_reset_at_edge)
+      bench_fail($sformatf("%s %h presented %0.3f ns after core_rst_n fell, while the core is in reset",
+                           channel, request.addr, previous_edge - fall_time));
+    else if (open != 0)
+      bench_fail($sformatf("%s %h presented while %0d transfers from before the core reset are open",
+                           channel, request.addr, open));
   endfunction
 
   // W beats are matched to AWs in order. A burst may end before its AW is seen.
@@ -235,8 +289,12 @@ module axi_checker (
       awvalid_last <= 0;
       arvalid_last <= 0;
       settle <= 0;
+      if (fall_pending && fall_time < $realtime)
+        end_epoch();
     end else begin
       settle <= core_rst_n ? settle + 1 : 0;
+      aw_new = awvalid && !aw_held;
+      ar_new = arvalid && !ar_held;
 
       // STABLE UNTIL READY
       if (aw_held && (!awvalid || {awid, awaddr, awlen[2:0]} != aw_payload))
@@ -261,12 +319,15 @@ module axi_checker (
         bench_fail($sformatf("response refused: rvalid %b rready %b bvalid %b bready %b", rvalid, rready, bvalid, bready));
 
       // WRITE REQUESTS
-      if (awvalid && awready) begin
+      // Requests are taken in when their valid rises, so each is checked against the lists of its own epoch.
+      if (aw_new) begin
         new_write.id = awid;
         new_write.addr = awaddr;
         new_write.len = int'(awlen);
         new_write.epoch = epoch;
-        check_request("AW", awid, awaddr, awlen);
+        check_request("AW", new_write);
+        if (!fall_pending)
+          check_after_reset("AW", new_write);
         if (awid < 3)
           write_order[int'(awid)].push_back(new_write);
         w_owner.push_back(new_write);
@@ -328,12 +389,14 @@ module axi_checker (
       end
 
       // READ REQUESTS
-      if (arvalid && arready) begin
+      if (ar_new) begin
         new_read.id = arid;
         new_read.addr = araddr;
         new_read.len = int'(arlen);
         new_read.epoch = epoch;
-        check_request("AR", arid, araddr, arlen);
+        check_request("AR", new_read);
+        if (!fall_pending)
+          check_after_reset("AR", new_read);
         if (arid < 3)
           read_order[int'(arid)].push_back(new_read);
         if (arid == 2'd0) begin
@@ -372,13 +435,23 @@ module axi_checker (
           end
         end
       end
+
+      // EPOCH
+      // A fall at this very edge is applied at the next one, after the requests launched here.
+      if (fall_pending && fall_time < $realtime)
+        end_epoch();
     end
+    if (core_rst_n && !fall_pending)
+      running_map = current_map();
+    core_reset_at_edge = !core_rst_n;
+    previous_edge = $realtime;
   end
 
-  // A core reset discards every list, so tracking starts again.
+  // CORE RESET
+  // Every list is lost, so tracking starts again. Transfers presented before the fall still complete.
   always @(negedge core_rst_n) begin
-    epoch++;
-    forget_state();
+    fall_pending = 1;
+    fall_time = $realtime;
   end
 
 endmodule

@@ -16,8 +16,28 @@ package quire_tb_pkg;
   logic [39:0] ring_base   = 40'h0001000000;
   int          ring_log2   = 16;
 
-  function automatic bit in_pool(logic [27:0] pointer);
-    return pointer >= pool_base && {1'b0, pointer} < {1'b0, pool_base} + {1'b0, pool_chunks};
+  typedef struct {
+    logic [39:0] desc_base;
+    logic [4:0]  pool_hi;
+    logic [27:0] pool_base;
+    logic [27:0] pool_chunks;
+    logic [39:0] ring_base;
+    int          ring_log2;
+  } memory_map_t;
+
+  function automatic memory_map_t current_map();
+    memory_map_t map;
+    map.desc_base = desc_base;
+    map.pool_hi = pool_hi;
+    map.pool_base = pool_base;
+    map.pool_chunks = pool_chunks;
+    map.ring_base = ring_base;
+    map.ring_log2 = ring_log2;
+    return map;
+  endfunction
+
+  function automatic bit in_pool(memory_map_t map, logic [27:0] pointer);
+    return pointer >= map.pool_base && {1'b0, pointer} < {1'b0, map.pool_base} + {1'b0, map.pool_chunks};
   endfunction
 
   function automatic logic [39:0] chunk_address(logic [27:0] pointer);
