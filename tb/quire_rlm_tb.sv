@@ -391,13 +391,15 @@ module quire_rlm_tb;
   endfunction
 
   // APPEND AND DRAIN MONITOR
+  // The ports are sampled half a cycle early, and core_rst_n can fall in between. The block takes nothing at an
+  // edge where it is in reset, so a handshake counts only with core_rst_n high.
   logic         drain_held;
   logic [239:0] drain_payload;
 
   always @(posedge core_clk) begin
     core_cycle++;
 
-    if (append_valid && append_ready_s) begin
+    if (core_rst_n && append_valid && append_ready_s) begin
       if (pending.size() == 0)
         bench_fail("append accepted with nothing offered");
       else begin
@@ -413,7 +415,7 @@ module quire_rlm_tb;
         bench_fail("append accepted while a flush runs");
     end
 
-    if (drain_valid_s && drain_ready) begin
+    if (core_rst_n && drain_valid_s && drain_ready) begin
       string fault;
       fault = model.drain(drain_node_s, drain_ray_s);
       if (fault != "")
@@ -585,9 +587,10 @@ module quire_rlm_tb;
     end
   endtask
 
+  // An address waiting on the port is a transfer that the memory has not seen yet.
   task automatic wait_memory_idle(int limit, string what);
     int cycles = 0;
-    while (!memory.idle()) begin
+    while (!memory.idle() || awvalid_s || arvalid_s) begin
       @(posedge mem_clk);
       if (++cycles > limit)
         bench_fail($sformatf("%s: memory still busy after %0d mem cycles", what, limit));
@@ -1138,6 +1141,7 @@ module quire_rlm_tb;
       asserted = $realtime;
       stream_left = 0;
       pending.delete();
+      #(CORE_RESET_CYCLES * core_period + 0.01);
       wait_memory_idle(5000, "core_reset in reset");
       if (monitor.last_new_request > asserted + 4.0)
         bench_fail($sformatf("core_reset: new AXI4 request %0.1f ns into the core reset",
