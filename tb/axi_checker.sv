@@ -69,7 +69,7 @@ module axi_checker (
   longint ring_writes;
   longint ring_reads;
   real    last_new_request;       // ns of the last AW or AR that rose
-  int     settle;                 // mem cycles since both resets released
+  int     settle;                 // mem cycles since the mem reset released
 
   logic         aw_held;
   logic         aw_new;
@@ -292,7 +292,7 @@ module axi_checker (
       if (fall_pending && fall_time < $realtime)
         end_epoch();
     end else begin
-      settle <= core_rst_n ? settle + 1 : 0;
+      settle <= settle + 1;
       aw_new = awvalid && !aw_held;
       ar_new = arvalid && !ar_held;
 
@@ -315,7 +315,8 @@ module axi_checker (
       arvalid_last <= arvalid;
 
       // RESPONSES ARE TAKEN AT ONCE
-      if (settle > 64 && !fatal_seen && ((rvalid && !rready) || (bvalid && !bready)))
+      // This holds through a core reset and after an error too, when responses are taken and discarded.
+      if (settle > 64 && ((rvalid && !rready) || (bvalid && !bready)))
         bench_fail($sformatf("response refused: rvalid %b rready %b bvalid %b bready %b", rvalid, rready, bvalid, bready));
 
       // WRITE REQUESTS

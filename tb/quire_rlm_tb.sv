@@ -1102,10 +1102,8 @@ module quire_rlm_tb;
       r_error_id = -1;
       b_error_id = -1;
       error_time = -1.0;
-      fork
-        core_reset(CORE_RESET_CYCLES * core_period + 0.01);
-        wait_memory_idle(10000, what);
-      join
+      core_reset(CORE_RESET_CYCLES * core_period + 0.01);
+      wait_memory_idle(10000, what);
       wait_core(20);
       expect_register(REG_STATUS, 32'h0, {what, " after core reset"});
       configure(1536, 4, 4'hf);
