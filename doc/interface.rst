@@ -488,7 +488,7 @@ clock of its domain. Both clocks must run during either reset.
      - What it does
    * - ``core_rst_n`` alone
      - 9 ``core_clk`` cycles
-     - Every list, slot, descriptor, pointer and counter on chip is lost. ``append_ready``, ``drain_valid``, ``irq`` and every AXI4-Lite ``ready`` and ``valid`` output fall at once. ``cfg_clk_out`` stops low. An AW or AR already presented stays valid until accepted, the W beats of a burst whose AW was sent are completed, and responses are accepted and discarded. No new AW or AR is issued until every transfer from before the reset has its B or last R beat. Software must zero the descriptor table afterwards, with the wait given under Memory layout
+     - Every list, slot, descriptor, pointer and counter on chip is lost. ``append_ready``, ``drain_valid``, ``irq`` and every AXI4-Lite ``ready`` and ``valid`` output fall at once. ``cfg_clk_out`` stops low. The mem side sees the reset through a two-stage synchronizer, so a new AW or AR can still be presented on the first two ``mem_clk`` edges after ``core_rst_n`` falls. An AW or AR already presented stays valid until accepted, the W beats of a burst whose AW was sent are completed, and responses are accepted and discarded. No new AW or AR is issued until every transfer from before the reset has its B or last R beat. Software must zero the descriptor table afterwards, with the wait given under Memory layout
    * - ``mem_rst_n`` alone
      - 10 ``mem_clk`` cycles
      - Every AXI4 transfer in flight is lost and every AXI4 ``valid`` and ``ready`` output falls at once. The core side stops: ``append_ready`` and ``drain_valid`` stay 0 and ``STATUS.MEM_RESET`` is set until the next core reset. A mem reset that is already asserted when the core domain leaves reset counts as part of a joint reset and does not stop the block
