@@ -3,7 +3,8 @@ module append_pipeline
   import quire_pkg::*;
 #(
   parameter int NUM_SLOTS = 48,
-  parameter int BUFFER_DEPTH = 48
+  parameter int BUFFER_DEPTH = 8,
+  localparam int SLOT_W = $clog2(NUM_SLOTS)
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -112,6 +113,8 @@ module append_pipeline
     logic              valid;
     logic              touch;
     logic              open;
+    logic [SLOT_W-1:0] slot;
+    logic              lost;       // the slot took another list before the commit
     logic [NODE_W-1:0] node;
     logic [LINE_W-1:0] line;
     logic [1:0]        bank;
@@ -191,6 +194,12 @@ module append_pipeline
   // A1
   logic              slot_update;
   logic              slot_open;
+  logic              slot_new;
+  logic              slot_known;
+  logic [1:0]        slot_known_way;
+  logic [SLOT_W-1:0] slot_index;
+  logic [WAYS-1:0]   a1_mask;
+  logic              a2_lost;
   logic [1:0]        slot_position;
   logic [1:0]        slot_rotation;
   logic [LINE_W-1:0] slot_line;
@@ -216,8 +225,11 @@ module append_pipeline
   logic              ptr_pending;
   logic              pipeline_empty;
 
+  // An opening on a list whose way is recorded reads that way only.
   assign slot_update = a1_valid_q & ~a1_touch_q & advance;
   assign a1_read = slot_open | (a1_valid_q & a1_touch_q & advance);
+  assign a1_mask = slot_known ? WAYS'(1) << slot_known_way : '1;
+  assign a2_lost = slot_new & a2_q.valid & a2_q.open & (a2_q.slot == slot_index);
 
   slot_table #(
     .NUM_SLOTS (NUM_SLOTS)
@@ -228,6 +240,13 @@ module append_pipeline
     .a1_load_node         (ingress_valid ? ingress_node : touch_node),
     .update               (slot_update),
     .a1_open              (slot_open),
+    .a1_new               (slot_new),
+    .a1_known             (slot_known),
+    .a1_known_way         (slot_known_way),
+    .a1_slot              (slot_index),
+    .learn_valid          (a3_commit & ~a3_q.lost),
+    .learn_slot           (a3_q.slot),
+    .learn_way            (a3_way),
     .a1_position          (slot_position),
     .a1_rotation          (slot_rotation),
     .a1_line              (slot_line),
@@ -284,6 +303,8 @@ module append_pipeline
     if (advance) begin
       a2_q.touch <= a1_touch_q;
       a2_q.open <= slot_open;
+      a2_q.slot <= slot_index;
+      a2_q.lost <= 1'b0;
       a2_q.node <= a1_node_q;
       a2_q.line <= slot_line;
       a2_q.bank <= slot_position + slot_rotation;
@@ -293,6 +314,8 @@ module append_pipeline
       a2_ray_q <= a1_ray_q;
       a3_q.touch <= a2_q.touch;
       a3_q.open <= a2_q.open;
+      a3_q.slot <= a2_q.slot;
+      a3_q.lost <= a2_q.lost | a2_lost;
       a3_q.node <= a2_q.node;
       a3_q.line <= a2_q.line;
       a3_q.bank <= a2_q.bank;
@@ -335,6 +358,7 @@ module append_pipeline
     .cfg_desc_base       (cfg_desc_base),
     .a1_read             (a1_read),
     .a1_touch            (a1_touch_q),
+    .a1_mask             (a1_mask),
     .a1_node             (a1_node_q),
     .advance             (advance),
     .miss_wait           (miss_wait),

@@ -2,7 +2,7 @@
 module descriptor_cache
   import quire_pkg::*;
 #(
-  parameter int BUFFER_DEPTH = 48,
+  parameter int BUFFER_DEPTH = 8,
   parameter int VICTIM_DEPTH = 4
 ) (
   input  logic                        clk,
@@ -10,6 +10,7 @@ module descriptor_cache
   input  logic [ADDR_W-1:20]          cfg_desc_base,
   input  logic                        a1_read,
   input  logic                        a1_touch,
+  input  logic [WAYS-1:0]             a1_mask,
   input  logic [NODE_W-1:0]           a1_node,
   input  logic                        advance,
   output logic                        miss_wait,
@@ -91,22 +92,23 @@ module descriptor_cache
   logic [WAYS-1:0] valid_q [SETS];
   logic [WAYS-1:0] dirty_q [SETS];
   logic [WAYS-1:0] pinned_q [SETS];
-  logic [2:0]      plru_q [SETS];
+  logic [1:0]      replace_q;      // next way to replace, shared by all sets
 
   // WAY MACROS
-  logic [WAYS-1:0]       way_ce;
-  logic [WAYS-1:0]       way_we;
-  logic [SET_W-1:0]      way_addr;
-  way_word_t             way_wdata;
-  way_word_t [WAYS-1:0]  way_rdata;
+  // Each way has its own address, so a way that an opening does not read can drain the buffer.
+  logic [WAYS-1:0]                  way_ce;
+  logic [WAYS-1:0]                  way_we;
+  logic [WAYS-1:0][SET_W-1:0]       way_addr;
+  way_word_t [WAYS-1:0]             way_wdata;
+  way_word_t [WAYS-1:0]             way_rdata;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     sram_256x64 u_sram (
       .clk   (clk),
       .ce    (way_ce[w]),
       .we    (way_we[w]),
-      .addr  (way_addr),
-      .wdata (way_wdata),
+      .addr  (way_addr[w]),
+      .wdata (way_wdata[w]),
       .rdata (way_rdata[w])
     );
   end
@@ -167,6 +169,8 @@ module descriptor_cache
   logic                          a2_touch_q;
   logic [NODE_W-1:0]             a2_node_q;
   logic                          a2_fresh_q;
+  logic [WAYS-1:0]               a2_mask_q;   // ways read at A1
+  logic [WAYS-1:0]               a2_mask;
   logic [WAYS-1:0][TAG_W-1:0]    a2_tag_q;
   logic [WAYS-1:0][PTR_W-1:0]    a2_head_q;
   logic [WAYS-1:0][PTR_W-1:0]    a2_tail_q;
@@ -200,6 +204,7 @@ module descriptor_cache
   logic [1:0]                 a2_hit_way;
 
   always_comb begin
+    a2_mask = a2_mask_q;
     for (int w = 0; w < WAYS; w++) begin
       logic [BUFFER_DEPTH-1:0] select;
       select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a2_set, 2'(w));
@@ -226,8 +231,9 @@ module descriptor_cache
         a2_head[w] = install_word.head;
         a2_tail[w] = install_word.tail;
         a2_way_valid[w] = 1'b1;
+        a2_mask[w] = 1'b1;
       end
-      a2_hit[w] = a2_way_valid[w] & (a2_tag[w] == a2_node_q[NODE_W-1:SET_W]);
+      a2_hit[w] = a2_mask[w] & a2_way_valid[w] & (a2_tag[w] == a2_node_q[NODE_W-1:SET_W]);
     end
   end
 
@@ -261,7 +267,9 @@ module descriptor_cache
     a2_tag_q <= a2_tag;
     a2_head_q <= a2_head;
     a2_tail_q <= a2_tail;
+    a2_mask_q <= a2_mask;
     if (advance) begin
+      a2_mask_q <= a1_mask;
       a2_touch_q <= a1_touch;
       a2_node_q <= a1_node;
       a3_touch_q <= a2_touch_q;
@@ -316,33 +324,29 @@ module descriptor_cache
   assign victim_found = |victim_lookup;
 
   // MISS VICTIM WAY
-  // Invalid ways first, then the pseudo-LRU way, then any way that no stream holds.
+  // Ways are searched from a counter that moves on every install, invalid ways first and then
+  // any way that no stream holds. Lists that fill empty sets then spread over the four ways,
+  // which the per-way buffer drain relies on.
   logic [WAYS-1:0] set_valid;
   logic [WAYS-1:0] set_pinned;
-  logic [2:0]      set_plru;
-  logic [1:0]      lru_way;
   logic [1:0]      choose_way;
   logic            choose_dirty;
   logic            victim_go;
 
   assign set_valid = valid_q[a3_set];
   assign set_pinned = pinned_q[a3_set];
-  assign set_plru = plru_q[a3_set];
-  assign lru_way = set_plru[0] ? {1'b1, set_plru[2]} : {1'b0, set_plru[1]};
 
   always_comb begin
-    choose_way = lru_way;
-    if (set_pinned[lru_way]) begin
-      for (int w = WAYS - 1; w >= 0; w--) begin
-        if (~set_pinned[w]) begin
-          choose_way = 2'(w);
-        end
+    choose_way = replace_q;
+    for (int k = WAYS - 1; k >= 0; k--) begin
+      if (~set_pinned[2'(replace_q + 2'(k))]) begin
+        choose_way = replace_q + 2'(k);
       end
     end
     if (~&set_valid) begin
-      for (int w = WAYS - 1; w >= 0; w--) begin
-        if (~set_valid[w]) begin
-          choose_way = 2'(w);
+      for (int k = WAYS - 1; k >= 0; k--) begin
+        if (~set_valid[2'(replace_q + 2'(k))]) begin
+          choose_way = replace_q + 2'(k);
         end
       end
     end
@@ -467,42 +471,63 @@ module descriptor_cache
   // Streams hold at most three ways of a set, so a miss always finds a way to evict.
   assign pin_allowed = valid_q[pin_set][pin_way] & ~pinned_q[pin_set][pin_way] & (pinned_in_set < 3'd3);
 
-  // WAY PORT
-  // The A1 read of an opening append always wins. The miss sequence runs only while appends
-  // are held, and pins come before the buffer drain.
-  logic                    miss_read;
-  logic                    drain_read;
-  logic                    drain_write;
-  logic                    drain_grant_free;
-  logic [BUFFER_W-1:0]     drain_index;
-  way_word_t               drain_word;
+  // WAY PORTS
+  // The A1 read of an opening append always wins its ways. The miss sequence runs only while
+  // appends are held, and pins and the merging drain wait for a cycle with no A1 read. A whole
+  // word drains into its own way in any cycle in which nothing else uses that way.
+  logic                          miss_read;
+  logic                          drain_read;
+  logic                          drain_write;
+  logic                          drain_grant_free;
+  logic [BUFFER_W-1:0]           drain_index;
+  way_word_t                     drain_word;
+  logic [WAYS-1:0]               way_taken;
+  logic [WAYS-1:0]               whole_ready;
+  logic [WAYS-1:0]               whole_write;
+  logic [WAYS-1:0][BUFFER_W-1:0] whole_index;
 
   assign miss_read = victim_go;
   assign drain_grant_free = ~a1_read & ~miss_read & ~install;
   assign pin_grant = (pin_state_q == PIN_IDLE) & pin_req & drain_grant_free;
 
   always_comb begin
-    way_ce = '0;
-    way_we = '0;
-    way_addr = a1_node[SET_W-1:0];
-    way_wdata = install_word;
-    if (a1_read) begin
-      way_ce = '1;
-    end else if (miss_read) begin
-      way_ce[choose_way] = 1'b1;
-      way_addr = a3_set;
-    end else if (install) begin
-      way_ce[victim_way_q] = 1'b1;
-      way_we[victim_way_q] = 1'b1;
-      way_addr = a3_set;
-    end else if (pin_grant) begin
-      way_ce[pin_way] = 1'b1;
-      way_addr = pin_set;
-    end else if (drain_read | drain_write) begin
-      way_ce[buffer_way_q[drain_index]] = 1'b1;
-      way_we[buffer_way_q[drain_index]] = drain_write;
-      way_addr = buffer_set_q[drain_index];
-      way_wdata = drain_word;
+    for (int w = 0; w < WAYS; w++) begin
+      way_ce[w] = 1'b0;
+      way_we[w] = 1'b0;
+      way_addr[w] = a1_node[SET_W-1:0];
+      way_wdata[w] = install_word;
+      way_taken[w] = 1'b1;
+      if (a1_read) begin
+        way_ce[w] = a1_mask[w];
+        way_taken[w] = a1_mask[w];
+      end else if (miss_read) begin
+        way_ce[w] = choose_way == 2'(w);
+        way_addr[w] = a3_set;
+        way_taken[w] = choose_way == 2'(w);
+      end else if (install) begin
+        way_ce[w] = victim_way_q == 2'(w);
+        way_we[w] = victim_way_q == 2'(w);
+        way_addr[w] = a3_set;
+        way_taken[w] = victim_way_q == 2'(w);
+      end else if (pin_grant) begin
+        way_ce[w] = pin_way == 2'(w);
+        way_addr[w] = pin_set;
+        way_taken[w] = pin_way == 2'(w);
+      end else begin
+        way_ce[w] = (drain_read | drain_write) & (buffer_way_q[drain_index] == 2'(w));
+        way_we[w] = drain_write & (buffer_way_q[drain_index] == 2'(w));
+        way_addr[w] = buffer_set_q[drain_index];
+        way_wdata[w] = drain_word;
+        way_taken[w] = way_ce[w];
+      end
+      whole_write[w] = whole_ready[w] & ~way_taken[w];
+      if (whole_write[w]) begin
+        way_ce[w] = 1'b1;
+        way_we[w] = 1'b1;
+        way_addr[w] = buffer_set_q[whole_index[w]];
+        way_wdata[w] = '{tag: buffer_tag_q[whole_index[w]], head: buffer_head_q[whole_index[w]],
+                         tail: buffer_tail_q[whole_index[w]]};
+      end
     end
   end
 
@@ -562,29 +587,45 @@ module descriptor_cache
   // BUFFER DRAIN
   // An entry with one field is read first and written back merged, and the fields of the entry
   // win over the word read. Only a commit knows the tag, so a head-only entry keeps the tag read.
+  // A whole word needs no read and drains through its own way.
   typedef enum logic [1:0] {DRAIN_IDLE, DRAIN_DATA, DRAIN_WORD} drain_state_t;
 
-  drain_state_t        drain_state_q;
-  logic [BUFFER_W-1:0] drain_index_q;
-  way_word_t           drain_read_q;
-  logic [BUFFER_W-1:0] first_valid;
-  logic                drain_full;
+  drain_state_t            drain_state_q;
+  logic [BUFFER_W-1:0]     drain_index_q;
+  way_word_t               drain_read_q;
+  logic [BUFFER_W-1:0]     first_partial;
+  logic                    any_partial;
+  logic [BUFFER_DEPTH-1:0] entry_whole;
 
   always_comb begin
-    first_valid = '0;
+    first_partial = '0;
+    any_partial = 1'b0;
     for (int e = BUFFER_DEPTH - 1; e >= 0; e--) begin
-      if (buffer_valid_q[e]) begin
-        first_valid = BUFFER_W'(e);
+      entry_whole[e] = buffer_valid_q[e] & buffer_head_valid_q[e] & buffer_tail_valid_q[e]
+                     & ~((drain_state_q != DRAIN_IDLE) & (drain_index_q == BUFFER_W'(e)));
+      if (buffer_valid_q[e] & ~(buffer_head_valid_q[e] & buffer_tail_valid_q[e])) begin
+        first_partial = BUFFER_W'(e);
+        any_partial = 1'b1;
       end
     end
   end
 
-  assign drain_index = (drain_state_q == DRAIN_IDLE) ? first_valid : drain_index_q;
-  assign drain_full = buffer_head_valid_q[drain_index] & buffer_tail_valid_q[drain_index];
-  assign drain_read = (drain_state_q == DRAIN_IDLE) & buffer_valid_q[drain_index] & ~drain_full
-                    & drain_grant_free & ~pin_grant;
-  assign drain_write = (((drain_state_q == DRAIN_IDLE) & buffer_valid_q[drain_index] & drain_full)
-                        | ((drain_state_q == DRAIN_WORD) & buffer_valid_q[drain_index]))
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      whole_ready[w] = 1'b0;
+      whole_index[w] = '0;
+      for (int e = BUFFER_DEPTH - 1; e >= 0; e--) begin
+        if (entry_whole[e] & (buffer_way_q[e] == 2'(w))) begin
+          whole_ready[w] = 1'b1;
+          whole_index[w] = BUFFER_W'(e);
+        end
+      end
+    end
+  end
+
+  assign drain_index = (drain_state_q == DRAIN_IDLE) ? first_partial : drain_index_q;
+  assign drain_read = (drain_state_q == DRAIN_IDLE) & any_partial & drain_grant_free & ~pin_grant;
+  assign drain_write = (drain_state_q == DRAIN_WORD) & buffer_valid_q[drain_index]
                      & drain_grant_free & ~pin_grant;
 
   always_comb begin
@@ -682,6 +723,11 @@ module descriptor_cache
     if (drain_write) begin
       buffer_valid_next[drain_index] = 1'b0;
     end
+    for (int w = 0; w < WAYS; w++) begin
+      if (whole_write[w]) begin
+        buffer_valid_next[whole_index[w]] = 1'b0;
+      end
+    end
     if (install) begin
       buffer_valid_next &= ~evict_select;
     end
@@ -698,6 +744,17 @@ module descriptor_cache
     end
   end
 
+  logic [BUFFER_DEPTH-1:0] whole_drained;
+
+  always_comb begin
+    whole_drained = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (whole_write[w]) begin
+        whole_drained[whole_index[w]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
       if ((commit_entry[e] | end_entry[e]) & ~buffer_valid_q[e]) begin
@@ -705,7 +762,7 @@ module descriptor_cache
         buffer_way_q[e] <= commit_entry[e] ? a3_way : end_way;
         buffer_head_valid_q[e] <= 1'b0;
         buffer_tail_valid_q[e] <= 1'b0;
-      end else if (drain_write & (drain_index == BUFFER_W'(e))) begin
+      end else if ((drain_write & (drain_index == BUFFER_W'(e))) | whole_drained[e]) begin
         // A field merged in the cycle of the write stays for the next drain.
         buffer_head_valid_q[e] <= 1'b0;
         buffer_tail_valid_q[e] <= 1'b0;
@@ -733,16 +790,13 @@ module descriptor_cache
         valid_q[s] <= '0;
         dirty_q[s] <= '0;
         pinned_q[s] <= '0;
-        plru_q[s] <= '0;
       end
+      replace_q <= '0;
     end else begin
-      if (advance & a2_valid_q & a2_any_hit) begin
-        plru_q[a2_set] <= touch_plru(plru_q[a2_set], a2_hit_way);
-      end
       if (install) begin
         valid_q[a3_set][victim_way_q] <= 1'b1;
         dirty_q[a3_set][victim_way_q] <= ~fill_known_q;
-        plru_q[a3_set] <= touch_plru(plru_q[a3_set], victim_way_q);
+        replace_q <= replace_q + 2'd1;
       end
       if (a3_commit) begin
         dirty_q[a3_set][a3_way] <= 1'b1;
@@ -756,18 +810,6 @@ module descriptor_cache
       end
     end
   end
-
-  function automatic logic [2:0] touch_plru(input logic [2:0] bits, input logic [1:0] way);
-    logic [2:0] result;
-    result = bits;
-    result[0] = ~way[1];
-    if (way[1]) begin
-      result[2] = ~way[0];
-    end else begin
-      result[1] = ~way[0];
-    end
-    return result;
-  endfunction
 
   // EVENTS TO THE TRACKER
   logic [SET_W-1:0] sweep_set_q;

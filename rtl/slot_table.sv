@@ -2,7 +2,8 @@
 module slot_table
   import quire_pkg::*;
 #(
-  parameter int NUM_SLOTS = 48
+  parameter int NUM_SLOTS = 48,
+  localparam int SLOT_W = $clog2(NUM_SLOTS)
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -10,6 +11,13 @@ module slot_table
   input  logic [NODE_W-1:0] a1_load_node,
   input  logic              update,
   output logic              a1_open,
+  output logic              a1_new,
+  output logic              a1_known,
+  output logic [1:0]        a1_known_way,
+  output logic [SLOT_W-1:0] a1_slot,
+  input  logic              learn_valid,
+  input  logic [SLOT_W-1:0] learn_slot,
+  input  logic [1:0]        learn_way,
   output logic [1:0]        a1_position,
   output logic [1:0]        a1_rotation,
   output logic [LINE_W-1:0] a1_line,
@@ -48,7 +56,10 @@ module slot_table
 
   // SLOT REGISTERS
   logic [NODE_W-1:0] node_copy_q [4];   // A1 node register, one copy per quarter
-  logic [NUM_SLOTS-1:0] slot_valid_q;
+  logic [NUM_SLOTS-1:0] slot_valid_q;  // holds a list
+  logic [NUM_SLOTS-1:0] slot_open_q;   // holds a line
+  logic [NUM_SLOTS-1:0] slot_known_q;  // way of the list recorded
+  logic [1:0]        slot_way_q [NUM_SLOTS];
   logic [NODE_W-1:0] slot_node_q [NUM_SLOTS];
   logic [1:0]        slot_fill_q [NUM_SLOTS];   // rays held, 1 to 3
   logic [1:0]        slot_rot_q [NUM_SLOTS];
@@ -75,27 +86,53 @@ module slot_table
     end
   end
 
+  // A closed entry keeps its list, so a match on it opens the next chunk in the same entry.
+  logic open_hit;
+  logic reopen;
+  logic miss_open;
+
   assign hit = |match;
-  assign a1_open = update & ~hit;
+  assign open_hit = |(match & slot_open_q);
+  assign a1_open = update & ~open_hit;
+  assign reopen = update & hit & ~open_hit;
+  assign miss_open = update & ~hit;
 
   // HIT FIELDS
   logic [1:0]        hit_fill;
   logic [1:0]        hit_rot;
   logic [LINE_W-1:0] hit_line;
+  logic              hit_known;
+  logic [1:0]        hit_way;
+  logic [SLOT_W-1:0] hit_index;
+  logic [SLOT_W-1:0] victim_index;
 
   always_comb begin
     hit_fill = '0;
     hit_rot = '0;
     hit_line = '0;
+    hit_known = 1'b0;
+    hit_way = '0;
+    hit_index = '0;
+    victim_index = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       hit_fill |= slot_fill_q[s] & {2{match[s]}};
       hit_rot |= slot_rot_q[s] & {2{match[s]}};
       hit_line |= slot_line_q[s] & {LINE_W{match[s]}};
+      hit_known |= slot_known_q[s] & match[s];
+      hit_way |= slot_way_q[s] & {2{match[s]}};
+      hit_index |= SLOT_W'(s) & {SLOT_W{match[s]}};
+      victim_index |= SLOT_W'(s) & {SLOT_W{victim_q[s]}};
     end
   end
 
+  assign a1_new = miss_open;
+  assign a1_known = reopen & hit_known;
+  assign a1_known_way = hit_way;
+  assign a1_slot = hit ? hit_index : victim_index;
+
   // VICTIM FIELDS
   logic              victim_valid;
+  logic              victim_open;
   logic [1:0]        victim_fill;
   logic [1:0]        victim_rot;
   logic [LINE_W-1:0] victim_line;
@@ -103,11 +140,13 @@ module slot_table
 
   always_comb begin
     victim_valid = 1'b0;
+    victim_open = 1'b0;
     victim_fill = '0;
     victim_rot = '0;
     victim_line = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       victim_valid |= slot_valid_q[s] & victim_q[s];
+      victim_open |= slot_open_q[s] & victim_q[s];
       victim_fill |= slot_fill_q[s] & {2{victim_q[s]}};
       victim_rot |= slot_rot_q[s] & {2{victim_q[s]}};
       victim_line |= slot_line_q[s] & {LINE_W{victim_q[s]}};
@@ -170,11 +209,12 @@ module slot_table
   // A1 RESULTS
   logic a1_close;
 
-  assign a1_close = update & hit & (hit_fill == 2'd3);
-  assign a1_position = hit ? hit_fill : 2'd0;
+  // A closed entry ended on four rays, so its rotation carries over unchanged.
+  assign a1_close = update & open_hit & (hit_fill == 2'd3);
+  assign a1_position = open_hit ? hit_fill : 2'd0;
   assign a1_rotation = hit ? hit_rot : open_rot;
-  assign a1_line = hit ? hit_line : pool_head;
-  assign a1_park_valid = a1_close | (a1_open & victim_valid);
+  assign a1_line = open_hit ? hit_line : pool_head;
+  assign a1_park_valid = a1_close | (miss_open & victim_open);
   assign a1_park_line = a1_close ? hit_line : victim_line;
   assign a1_park_fill = a1_close ? 2'd3 : victim_fill - 2'd1;
   assign a1_park_rotation = a1_close ? hit_rot : victim_rot;
@@ -203,22 +243,24 @@ module slot_table
     end
   end
 
-  assign close_park_valid = |close_select;
+  assign close_park_valid = |(close_select & slot_open_q);
 
   // SLOT UPDATE
   logic [NUM_SLOTS-1:0] open_select;
   logic [NUM_SLOTS-1:0] touched;
   logic [NUM_SLOTS-1:0] slot_valid_next;
 
-  assign open_select = victim_q & {NUM_SLOTS{a1_open}};
+  logic [NUM_SLOTS-1:0] reopen_select;
+  logic [NUM_SLOTS-1:0] fill_select;
+
+  assign open_select = victim_q & {NUM_SLOTS{miss_open}};
+  assign reopen_select = match & {NUM_SLOTS{reopen}};
+  assign fill_select = match & slot_open_q & {NUM_SLOTS{update}};
   assign touched = (match & {NUM_SLOTS{update}}) | open_select;
 
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       slot_valid_next[s] = slot_valid_q[s];
-      if (update & match[s] & (slot_fill_q[s] == 2'd3)) begin
-        slot_valid_next[s] = 1'b0;
-      end
       if (open_select[s]) begin
         slot_valid_next[s] = 1'b1;
       end
@@ -231,24 +273,49 @@ module slot_table
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid_q <= '0;
+      slot_open_q <= '0;
+      slot_known_q <= '0;
       slots_empty <= 1'b1;
     end else begin
       slot_valid_q <= slot_valid_next;
       slots_empty <= ~|slot_valid_q;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (fill_select[s] & (slot_fill_q[s] == 2'd3)) begin
+          slot_open_q[s] <= 1'b0;
+        end
+        if (open_select[s] | reopen_select[s]) begin
+          slot_open_q[s] <= 1'b1;
+        end
+        if (close_select[s]) begin
+          slot_open_q[s] <= 1'b0;
+        end
+        // A learned way is kept until the entry takes another list.
+        if (learn_valid & (learn_slot == SLOT_W'(s))) begin
+          slot_known_q[s] <= 1'b1;
+        end
+        if (open_select[s]) begin
+          slot_known_q[s] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      if (update & match[s]) begin
+      if (fill_select[s]) begin
         slot_fill_q[s] <= slot_fill_q[s] + 2'd1;
-      end else if (open_select[s]) begin
+      end else if (open_select[s] | reopen_select[s]) begin
         slot_fill_q[s] <= 2'd1;
       end
       if (open_select[s]) begin
         slot_node_q[s] <= node_copy_q[s / COPY_SIZE];
         slot_rot_q[s] <= open_rot;
+      end
+      if (open_select[s] | reopen_select[s]) begin
         slot_line_q[s] <= pool_head;
+      end
+      if (learn_valid & (learn_slot == SLOT_W'(s))) begin
+        slot_way_q[s] <= learn_way;
       end
     end
   end
