@@ -90,7 +90,6 @@ module descriptor_cache
 
   // STATE FLOPS
   logic [WAYS-1:0] valid_q [SETS];
-  logic [WAYS-1:0] dirty_q [SETS];
   logic [WAYS-1:0] pinned_q [SETS];
   logic [1:0]      replace_q;      // next way to replace, shared by all sets
 
@@ -352,8 +351,13 @@ module descriptor_cache
     end
   end
 
-  assign choose_dirty = set_valid[choose_way] & dirty_q[a3_set][choose_way];
-  assign victim_go = (miss_state_q == MISS_VICTIM) & ~(a3_touch_q & ~fill_known_q)
+  // Every valid way is written back. A way stays clean only when a flush touch installs an
+  // empty list, so such a touch installs nothing.
+  logic touch_skip;
+
+  assign touch_skip = a3_touch_q & (~fill_known_q | (fill_count_q == '0));
+  assign choose_dirty = set_valid[choose_way];
+  assign victim_go = (miss_state_q == MISS_VICTIM) & ~touch_skip
                    & (~choose_dirty | victim_room_q) & (fill_known_q | alloc_ready_ge2);
   assign fill_pop = victim_go & ~fill_known_q;
 
@@ -403,7 +407,7 @@ module descriptor_cache
           end
         end
         MISS_VICTIM: begin
-          if (a3_touch_q & ~fill_known_q) begin
+          if (touch_skip) begin
             miss_state_q <= MISS_IDLE;
             miss_wait <= 1'b0;
           end else if (victim_go) begin
@@ -788,24 +792,18 @@ module descriptor_cache
     if (rst) begin
       for (int s = 0; s < SETS; s++) begin
         valid_q[s] <= '0;
-        dirty_q[s] <= '0;
         pinned_q[s] <= '0;
       end
       replace_q <= '0;
     end else begin
       if (install) begin
         valid_q[a3_set][victim_way_q] <= 1'b1;
-        dirty_q[a3_set][victim_way_q] <= ~fill_known_q;
         replace_q <= replace_q + 2'd1;
-      end
-      if (a3_commit) begin
-        dirty_q[a3_set][a3_way] <= 1'b1;
       end
       if (pin_grant & pin_allowed) begin
         pinned_q[pin_set][pin_way] <= 1'b1;
       end
       if (end_accept) begin
-        dirty_q[end_set][end_way] <= 1'b1;
         pinned_q[end_set][end_way] <= 1'b0;
       end
     end
