@@ -3,7 +3,8 @@ module descriptor_cache
   import quire_pkg::*;
 #(
   parameter int BUFFER_DEPTH = 8,
-  parameter int VICTIM_DEPTH = 4
+  parameter int VICTIM_DEPTH = 4,
+  parameter int PIN_DEPTH = STREAMS
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -90,7 +91,9 @@ module descriptor_cache
 
   // STATE FLOPS
   logic [WAYS-1:0] valid_q [SETS];
-  logic [WAYS-1:0] pinned_q [SETS];
+  logic [PIN_DEPTH-1:0] pin_valid_q;   // one pin per stream at most
+  logic [SET_W-1:0]     pin_entry_set_q [PIN_DEPTH];
+  logic [1:0]           pin_entry_way_q [PIN_DEPTH];
   logic [1:0]      replace_q;      // next way to replace, shared by all sets
 
   // WAY MACROS
@@ -333,7 +336,14 @@ module descriptor_cache
   logic            victim_go;
 
   assign set_valid = valid_q[a3_set];
-  assign set_pinned = pinned_q[a3_set];
+  always_comb begin
+    set_pinned = '0;
+    for (int e = 0; e < PIN_DEPTH; e++) begin
+      if (pin_valid_q[e] & (pin_entry_set_q[e] == a3_set)) begin
+        set_pinned[pin_entry_way_q[e]] = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     choose_way = replace_q;
@@ -463,17 +473,27 @@ module descriptor_cache
   logic [1:0]       pin_way_q;
   logic             pin_grant;
   logic             pin_allowed;
-  logic [2:0]       pinned_in_set;
+  logic [WAYS-1:0]  pin_set_ways;
+  logic [PIN_DEPTH-1:0] pin_free;
+  logic [PIN_DEPTH-1:0] pin_clear;
 
   always_comb begin
-    pinned_in_set = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      pinned_in_set += 3'(pinned_q[pin_set][w]);
+    pin_set_ways = '0;
+    pin_free = '0;
+    for (int e = PIN_DEPTH - 1; e >= 0; e--) begin
+      if (pin_valid_q[e] & (pin_entry_set_q[e] == pin_set)) begin
+        pin_set_ways[pin_entry_way_q[e]] = 1'b1;
+      end
+      if (~pin_valid_q[e]) begin
+        pin_free = '0;
+        pin_free[e] = 1'b1;
+      end
     end
   end
 
   // Streams hold at most three ways of a set, so a miss always finds a way to evict.
-  assign pin_allowed = valid_q[pin_set][pin_way] & ~pinned_q[pin_set][pin_way] & (pinned_in_set < 3'd3);
+  assign pin_allowed = valid_q[pin_set][pin_way] & ~pin_set_ways[pin_way]
+                     & ~&(pin_set_ways | (WAYS'(1) << pin_way)) & (|pin_free);
 
   // WAY PORTS
   // The A1 read of an opening append always wins its ways. The miss sequence runs only while
@@ -792,7 +812,6 @@ module descriptor_cache
     if (rst) begin
       for (int s = 0; s < SETS; s++) begin
         valid_q[s] <= '0;
-        pinned_q[s] <= '0;
       end
       replace_q <= '0;
     end else begin
@@ -800,11 +819,29 @@ module descriptor_cache
         valid_q[a3_set][victim_way_q] <= 1'b1;
         replace_q <= replace_q + 2'd1;
       end
-      if (pin_grant & pin_allowed) begin
-        pinned_q[pin_set][pin_way] <= 1'b1;
-      end
-      if (end_accept) begin
-        pinned_q[end_set][end_way] <= 1'b0;
+    end
+  end
+
+  // PIN TABLE
+  always_comb begin
+    for (int e = 0; e < PIN_DEPTH; e++) begin
+      pin_clear[e] = end_accept & (pin_entry_set_q[e] == end_set) & (pin_entry_way_q[e] == end_way);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_valid_q <= '0;
+    end else begin
+      pin_valid_q <= (pin_valid_q & ~pin_clear) | (pin_free & {PIN_DEPTH{pin_grant & pin_allowed}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < PIN_DEPTH; e++) begin
+      if (pin_free[e] & pin_grant & pin_allowed) begin
+        pin_entry_set_q[e] <= pin_set;
+        pin_entry_way_q[e] <= pin_way;
       end
     end
   end
