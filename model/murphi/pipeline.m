@@ -4,7 +4,7 @@ const
   WAYS: 2;
   PINS: 1;             -- ways a stream may pin, WAYS - 1
   SLOTS: 1;
-  LINES: 2;
+  LINES: 2;            -- 3 to reach an eviction during an opening (lost flag), bound 12
   RAYS: 2;             -- rays that close a chunk
   MAXCOUNT: 2;
   PTRS: 3;             -- pointers 1..PTRS, handed out in turn
@@ -39,6 +39,10 @@ type
     count: Count;
     evicted: boolean;    -- an evicted slot rides to the chunk queue
     evicted_line: Line;
+    slot: Slot;          -- entry of an opening
+    lost: boolean;       -- the entry took another list before the commit
+    known: boolean;      -- the opening reads the recorded way only
+    kway: Way;
   end;
 
   Parked: record
@@ -61,7 +65,11 @@ type
 var
   a: array[0..4] of Stage;
 
-  slot: array[Slot] of record valid: boolean; node: Node; fill: Fill; line: Line; end;
+  slot: array[Slot] of record
+    valid: boolean; node: Node; fill: Fill; line: Line;
+    open: boolean;       -- holds a line, else closed and kept for its list
+    known: boolean; kway: Way;
+  end;
   recent: Slot;                                     -- pseudo-LRU of two slots
 
   line_free: array[Line] of boolean;
@@ -214,6 +222,10 @@ begin
   if !isundefined(a[i].count) then a[j].count := a[i].count; endif;
   if !isundefined(a[i].evicted) then a[j].evicted := a[i].evicted; endif;
   if !isundefined(a[i].evicted_line) then a[j].evicted_line := a[i].evicted_line; endif;
+  if !isundefined(a[i].slot) then a[j].slot := a[i].slot; endif;
+  if !isundefined(a[i].lost) then a[j].lost := a[i].lost; endif;
+  if !isundefined(a[i].known) then a[j].known := a[i].known; endif;
+  if !isundefined(a[i].kway) then a[j].kway := a[i].kway; endif;
   clear_stage(i);
 end;
 
@@ -246,7 +258,8 @@ procedure cycle(in: Input; got_fill: boolean; pointer_ok: boolean; write: boolea
 var
   hold_all: boolean;
   hold_front: boolean;
-  port_busy: boolean;
+  port_busy: boolean;          -- an A1 read, fill or pin: no read-merge-write drain
+  way_busy: array[Way] of boolean;
   w: Way;
   v: Way;
   s: Slot;
@@ -268,6 +281,7 @@ begin
     endif;
   endif;
   port_busy := false;
+  for k: Way do way_busy[k] := false; endfor;
 
   -- STREAMS
   if action = 1 & !stream[which].active & pins() < PINS then
@@ -281,6 +295,7 @@ begin
         stream[which].left := newest_count(k);
         way[k].pinned := true;
         port_busy := true;
+        way_busy[k] := true;
       endif;
     endfor;
   elsif action = 2 & stream[which].active & stream[which].left > 0 then
@@ -354,6 +369,7 @@ begin
     filling := false;
     undefine fill_node;
     port_busy := true;
+    way_busy[v] := true;
     -- the held append and the ones behind read their set again
     if a[3].valid & a[3].node = n then
       a[3].hit := true;
@@ -396,16 +412,28 @@ begin
         buffer[w].delta := buffer[w].delta + 1;
         truth[n].tail := p;
         truth[n].count := truth[n].count + 1;
+        if !a[3].lost then
+          assert slot[a[3].slot].valid & slot[a[3].slot].node = n "commit records a way in an entry of another list";
+          slot[a[3].slot].known := true;
+          slot[a[3].slot].kway := w;
+        endif;
       endif;
       move_stage(3, 4);
       undefine a[4].hit; undefine a[4].way; undefine a[4].head; undefine a[4].tail; undefine a[4].count;
+      undefine a[4].slot; undefine a[4].lost; undefine a[4].known; undefine a[4].kway;
 
       -- A2 tag compare, corrected by every pending field operation
       if a[2].valid & a[2].open then
         n := a[2].node;
-        a[2].hit := cached(n);
+        if a[2].known then
+          w := a[2].kway;
+          a[2].hit := way[w].valid & way[w].node = n;
+          assert a[2].hit | !cached(n) "recorded way misses a list that is cached";
+        else
+          a[2].hit := cached(n);
+          if a[2].hit then w := lookup(n); endif;
+        endif;
         if a[2].hit then
-          w := lookup(n);
           a[2].way := w;
           a[2].head := newest_head(w);
           a[2].tail := newest_tail(w);
@@ -420,25 +448,48 @@ begin
       -- A1 slot match and update
       if a[1].valid then
         n := a[1].node;
+        a[1].evicted := false;
+        a[1].known := false;
         if exists k: Slot do slot[k].valid & slot[k].node = n endexists then
           for k: Slot do
             if slot[k].valid & slot[k].node = n then s := k; endif;
           endfor;
-          a[1].open := false;
-          a[1].evicted := false;
+          a[1].open := !slot[s].open;
+          if !slot[s].open then
+            -- closed entry of this list opens its next chunk
+            a[1].known := slot[s].known;
+            if slot[s].known then a[1].kway := slot[s].kway; endif;
+          endif;
         else
           s := recent;
           for k: Slot do if !slot[k].valid then s := k; endif; endfor;
-          a[1].evicted := slot[s].valid;
-          if slot[s].valid then a[1].evicted_line := slot[s].line; endif;
+          a[1].evicted := slot[s].valid & slot[s].open;
+          if a[1].evicted then a[1].evicted_line := slot[s].line; endif;
+          -- an opening of the old list still in A2 or A3 must not record its way here
+          for i: 2..3 do
+            if a[i].valid & a[i].open & a[i].slot = s then a[i].lost := true; endif;
+          endfor;
           slot[s].valid := true;
           slot[s].node := n;
+          slot[s].open := false;
+          slot[s].known := false;
+          undefine slot[s].kway;
+          a[1].open := true;
+        endif;
+        if a[1].open then
+          slot[s].open := true;
           slot[s].fill := 0;
           slot[s].line := take_line();
           line_node[slot[s].line] := n;
           undefine line_chunk[slot[s].line];
           undefine line_next[slot[s].line];
-          a[1].open := true;
+          a[1].slot := s;
+          a[1].lost := false;
+          if a[1].known then
+            way_busy[a[1].kway] := true;
+          else
+            for k: Way do way_busy[k] := true; endfor;
+          endif;
           port_busy := true;
         endif;
         a[1].line := slot[s].line;
@@ -447,8 +498,9 @@ begin
         recent := (s + 1) % SLOTS;
         a[1].closes := slot[s].fill = RAYS;
         if a[1].closes then
-          undefine slot[s];
-          slot[s].valid := false;
+          slot[s].open := false;
+          undefine slot[s].line;
+          undefine slot[s].fill;
         endif;
       endif;
       move_stage(1, 2);
@@ -464,22 +516,23 @@ begin
     endif;
   endif;
 
-  -- WRITE BUFFER DRAINS ON A FREE PORT CYCLE
-  if !port_busy then
-    for k: Way do
-      if buffer[k].busy & !port_busy then
-        drain_buffer(k);
-        port_busy := true;
-      endif;
-    endfor;
-  endif;
+  -- WRITE BUFFER DRAINS
+  -- An entry with a tail drains into its own way when that way is free. An entry without
+  -- one needs a read-merge-write, which waits for a cycle with no A1 read, fill or pin.
+  for k: Way do
+    if buffer[k].busy & !way_busy[k] & (buffer[k].set_tail | !port_busy) then
+      if !buffer[k].set_tail then port_busy := true; endif;
+      drain_buffer(k);
+      way_busy[k] := true;
+    endif;
+  endfor;
 end;
 
 startstate
 begin
   for i: 0..4 do clear_stage(i); endfor;
   undefine slot;
-  for k: Slot do slot[k].valid := false; endfor;
+  for k: Slot do slot[k].valid := false; slot[k].open := false; slot[k].known := false; endfor;
   recent := 0;
   for l: Line do line_free[l] := true; endfor;
   undefine line_rays; undefine line_fill; undefine line_node; undefine line_chunk; undefine line_next;
