@@ -3,7 +3,8 @@ Design review
 
 The plan was worked through with concrete cases before design work, and
 again after the bank lines changed the append side. Rows 19 to 21 come
-from the Murphi models. Each row below is a
+from the Murphi models. Rows 22 to 26 come from the cut of the append
+side's cell count, which kept closed slot entries with their lists. Each row below is a
 failing case that was shown against the plan, with its fix and the test or
 run that covers it. A cover marked planned does not exist or does not pass
 yet.
@@ -202,3 +203,69 @@ yet.
        ray's bank word, written at A4.
      - ``model/murphi/pipeline.m`` chunk-chain check, ``slot_thrash``
        (planned)
+   * - 22
+     - The write buffer is cut from 48 to 8 entries. Forty hot lists
+       appended in turn open 40 chunks in 40 cycles. Each opening reads all
+       four ways at A1 and puts a whole word in the buffer at A3, so the
+       way port is busy in every cycle of the burst, and nothing drains.
+       After seven commits one entry is free, the next A3 opening holds A0
+       to A3, and the rate falls (0.83 rays per cycle with 8 entries in a
+       development simulation that was not kept).
+     - serious
+     - A closed slot entry keeps its list and records its way at the
+       opening's commit. The next opening reads that way only. Each way has
+       its own address, and a whole word drains into its way whenever that
+       way is not used, so during the burst only one way in four is busy.
+       The replacement counter spreads lists that fill empty sets over the
+       four ways.
+     - ``workload`` printed ``FIGURE append_rays_per_cycle 1.0000`` with 8
+       entries. The run still fails at its flush, as on main
+   * - 23
+     - List L reopens slot 5 at A1 in cycle t. In cycle t + 1 an opening
+       of list M misses the slots and takes slot 5 as its victim, while L's
+       opening is in A2. In cycle t + 2 L commits at A3 and records its way
+       2 in slot 5, which now holds M. M's next opening reads only way 2,
+       and if M is cached in way 0 the compare misses, so M is filled a
+       second time into another way. Two copies of M then take separate
+       tail updates, and chunks are lost.
+     - serious
+     - The eviction marks an opening of the old list in A2 or A3 lost, and
+       a lost commit records nothing. An entry that takes a new list starts
+       with no way recorded.
+     - ``model/murphi/pipeline.m`` check that a commit records a way only
+       in an entry of its own list (seen to fail with the flag removed, at
+       3 lines), ``slot_thrash``, ``desc_thrash`` (planned)
+   * - 24
+     - A list's recorded way is not cleared when a miss evicts it. L is
+       recorded in way 1 and evicted by M, then an opening of L reads way 1
+       and finds M.
+     - moderate
+     - No change. A list leaves its way only by eviction and comes back
+       only through a miss of an opening in its own entry, which records
+       the new way at its commit. A stale recorded way therefore always
+       holds another tag, the compare misses, and the miss is right
+       because L is not in the set.
+     - ``model/murphi/pipeline.m`` check that a read of the recorded way
+       never misses a cached list (seen to fail with a wrong way recorded)
+   * - 25
+     - The per-way dirty flags are dropped and every valid way is written
+       back. A flush touch installs each node whose descriptor is valid, and
+       the touches of the next round evict them, so a flush of 1,536 nodes
+       writes back every empty list it touched, four at a time through the
+       victim table.
+     - moderate
+     - A flush touch that finds a count of 0 installs nothing, as for a
+       never-used list. Every other install is followed by a tail or head
+       write, so a valid way is always dirty in practice.
+     - ``flush``, ``smoke`` (planned, both fail at the flush on main)
+   * - 26
+     - Pins move from 1,024 flags to a table. With 16 entries, 16 streams
+       pin lists and the table is full. Every other free stream is refused
+       its pin, drops the offered list from the tracker and idles, so half
+       the streams stand still until a pinned list ends.
+     - moderate
+     - The table has 32 entries, one per stream, and a stream holds at most
+       one pin, so it never fills. The three-pin limit per set counts the
+       entries that match the set.
+     - ``desc_thrash``, ``drain_stall`` (planned, both fail at the flush on
+       main)
