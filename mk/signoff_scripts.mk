@@ -1,0 +1,72 @@
+# OWN SIGN-OFF SCRIPTS
+# Outside CI. Each check has a selftest target that passes only when the check fails on its bad input.
+
+RESULTS = $(DESIGN_DIR)/results
+SCRIPTS_OUT = $(BUILD_DIR)/scripts
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+VVP = vvp -n
+
+# $(1) a variable of the flow, as the flow sets it for this design
+flow_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-figures clock-figures-selftest cts signoff
+
+# CELL MODELS
+CELL_MODELS = $(SCRIPTS_OUT)/cell_models.v
+MACRO_MODELS = $(wildcard models/fake*.v)
+
+$(CELL_MODELS): scripts/liberty_models.py flow/config.mk
+	mkdir -p $(SCRIPTS_OUT)
+	python3 scripts/liberty_models.py $@ $(foreach lib,$(call flow_value,SLOW_LIB_FILES),$(if $(findstring /asap7sc7p5t_,$(lib)),$(lib)))
+
+# SCAN SHIFT
+# The chain lengths that the stitch printed must equal the lengths seen at scan_out.
+SCAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
+SCAN_STITCH_LOG ?= $(DESIGN_DIR)/logs/3_3_place_gp.log
+SCAN_EDIT ?=
+SCAN_OUT ?= $(SCRIPTS_OUT)/scan
+
+scan-sim: $(CELL_MODELS)
+	mkdir -p $(SCAN_OUT)
+	QUIRE_ODB=$(SCAN_ODB) QUIRE_NETLIST=$(SCAN_OUT)/netlist.v $(OPENROAD) scripts/write_netlist.tcl > $(SCAN_OUT)/netlist.log
+	$(if $(SCAN_EDIT),sed -i -f $(SCAN_EDIT) $(SCAN_OUT)/netlist.v)
+	iverilog -g2012 -o $(SCAN_OUT)/scan.vvp -s scan_shift_tb scripts/scan_shift_tb.sv $(SCAN_OUT)/netlist.v \
+	  $(CELL_MODELS) $(MACRO_MODELS)
+	$(VVP) $(SCAN_OUT)/scan.vvp +scan_flops=$$(grep -c -E '^ *SDFH' $(SCAN_OUT)/netlist.v) | tee $(SCAN_OUT)/scan.log
+	sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' $(SCAN_STITCH_LOG) > $(SCAN_OUT)/stitched.txt
+	sed -n 's/^PASS chain \([0-9]*\): length \([0-9]*\),.*/\1 \2/p' $(SCAN_OUT)/scan.log > $(SCAN_OUT)/measured.txt
+	diff $(SCAN_OUT)/stitched.txt $(SCAN_OUT)/measured.txt
+	grep -q '^PASS scan shift' $(SCAN_OUT)/scan.log
+
+# The first SI pin of the netlist is cut loose, so its chain never shows a known bit.
+scan-sim-selftest:
+	! $(MAKE) --no-print-directory scan-sim SCAN_EDIT=tests/cases/scan_cut_chain.sed SCAN_OUT=$(SCRIPTS_OUT)/scan_cut
+	grep -q '^FAIL chain [0-9]*: scan_out\[[0-9]*\] still unknown' $(SCRIPTS_OUT)/scan_cut/scan.log
+	@echo "PASS scan-sim-selftest: a cut chain fails"
+
+# RESET
+RESET_NETLIST ?= $(RESULTS)/1_2_yosys.v
+RESET_OUT ?= $(SCRIPTS_OUT)/reset
+
+reset-sim: $(CELL_MODELS)
+	mkdir -p $(RESET_OUT)
+	iverilog -g2012 -o $(RESET_OUT)/reset.vvp -s reset_tb scripts/reset_tb.sv $(RESET_NETLIST) $(CELL_MODELS) \
+	  $(MACRO_MODELS)
+	$(VVP) $(RESET_OUT)/reset.vvp | tee $(RESET_OUT)/reset.log
+	grep -q '^PASS reset' $(RESET_OUT)/reset.log
+
+# A copy of the RTL without the reset of s_axil_bvalid's register goes through the flow's synthesis.
+RESET_BAD = $(SCRIPTS_OUT)/reset_bad
+
+reset-sim-selftest:
+	rm -rf $(RESET_BAD)
+	mkdir -p $(RESET_BAD)/rtl
+	cp rtl/*.sv $(RESET_BAD)/rtl/
+	sed -f tests/cases/reset_bvalid_unreset.sed rtl/csr_block.sv > $(RESET_BAD)/rtl/csr_block.sv
+	! cmp -s rtl/csr_block.sv $(RESET_BAD)/rtl/csr_block.sv
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(RESET_BAD)/build \
+	  VERILOG_FILES="$(sort $(addprefix $(RESET_BAD)/,$(wildcard rtl/*.sv)))"
+	! $(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(RESET_BAD)/build/quire_rlm/results/1_2_yosys.v \
+	  RESET_OUT=$(RESET_BAD)/sim
+	grep -q '^FAIL s_axil_bvalid' $(RESET_BAD)/sim/reset.log
+	@echo "PASS reset-sim-selftest: an unreset s_axil_bvalid register fails"

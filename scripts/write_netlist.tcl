@@ -1,0 +1,2 @@
+read_db $::env(QUIRE_ODB)
+write_verilog $::env(QUIRE_NETLIST)
