@@ -9,7 +9,8 @@ VVP = vvp -n
 # $(1) a variable of the flow, as the flow sets it for this design
 flow_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-figures clock-figures-selftest cts signoff
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-figures clock-figures-selftest cts signoff \
+	scripts-selftest
 
 # CELL MODELS
 CELL_MODELS = $(SCRIPTS_OUT)/cell_models.v
@@ -20,7 +21,8 @@ $(CELL_MODELS): scripts/liberty_models.py flow/config.mk
 	python3 scripts/liberty_models.py $@ $(foreach lib,$(call flow_value,SLOW_LIB_FILES),$(if $(findstring /asap7sc7p5t_,$(lib)),$(lib)))
 
 # SCAN SHIFT
-# The chain lengths that the stitch printed must equal the lengths seen at scan_out.
+# The chain lengths that the stitch printed must equal the lengths seen at scan_out. A chain that is still
+# unknown at the end after more edges than the longest stitched chain has fails.
 SCAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
 SCAN_STITCH_LOG ?= $(DESIGN_DIR)/logs/3_3_place_gp.log
 SCAN_EDIT ?=
@@ -32,8 +34,9 @@ scan-sim: $(CELL_MODELS)
 	$(if $(SCAN_EDIT),sed -i -f $(SCAN_EDIT) $(SCAN_OUT)/netlist.v)
 	iverilog -g2012 -o $(SCAN_OUT)/scan.vvp -s scan_shift_tb scripts/scan_shift_tb.sv $(SCAN_OUT)/netlist.v \
 	  $(CELL_MODELS) $(MACRO_MODELS)
-	$(VVP) $(SCAN_OUT)/scan.vvp +scan_flops=$$(grep -c -E '^ *SDFH' $(SCAN_OUT)/netlist.v) | tee $(SCAN_OUT)/scan.log
 	sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' $(SCAN_STITCH_LOG) > $(SCAN_OUT)/stitched.txt
+	$(VVP) $(SCAN_OUT)/scan.vvp +scan_flops=$$(grep -c -E '^ *SDFH' $(SCAN_OUT)/netlist.v) \
+	  +max_length=$$(sort -n -k 2 $(SCAN_OUT)/stitched.txt | tail -n 1 | cut -d ' ' -f 2) | tee $(SCAN_OUT)/scan.log
 	sed -n 's/^PASS chain \([0-9]*\): length \([0-9]*\),.*/\1 \2/p' $(SCAN_OUT)/scan.log > $(SCAN_OUT)/measured.txt
 	diff $(SCAN_OUT)/stitched.txt $(SCAN_OUT)/measured.txt
 	grep -q '^PASS scan shift' $(SCAN_OUT)/scan.log
@@ -70,3 +73,50 @@ reset-sim-selftest:
 	  RESET_OUT=$(RESET_BAD)/sim
 	grep -q '^FAIL s_axil_bvalid' $(RESET_BAD)/sim/reset.log
 	@echo "PASS reset-sim-selftest: an unreset s_axil_bvalid register fails"
+
+# CLOCK TREE
+cts: place
+	$(ORFS) cts
+
+# Each corner is measured in a session of its own.
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_EDIT ?=
+CLOCK_OUT ?= $(SCRIPTS_OUT)/clock
+CLOCK_ENV = QUIRE_ODB=$(CLOCK_ODB) QUIRE_SDC=$(CLOCK_SDC) QUIRE_EDIT=$(CLOCK_EDIT) \
+	QUIRE_SET_RC=$(call flow_value,SET_RC_TCL)
+
+clock-figures:
+	mkdir -p $(CLOCK_OUT)
+	$(CLOCK_ENV) QUIRE_CORNER=slow QUIRE_LIBS="$(call flow_value,SLOW_LIB_FILES)" \
+	  $(OPENROAD) scripts/clock_figures.tcl > $(CLOCK_OUT)/slow.log 2>&1; \
+	slow=$$?; \
+	$(CLOCK_ENV) QUIRE_CORNER=fast QUIRE_LIBS="$(call flow_value,FAST_LIB_FILES)" \
+	  $(OPENROAD) scripts/clock_figures.tcl > $(CLOCK_OUT)/fast.log 2>&1; \
+	fast=$$?; \
+	for corner in slow fast; do \
+	  grep -E '^(PASS|FAIL) |figures missed' $(CLOCK_OUT)/$$corner.log || tail -n 20 $(CLOCK_OUT)/$$corner.log; \
+	done; \
+	test $$slow -eq 0 && test $$fast -eq 0
+
+# Every cell swapped to SLVT must fail the SLVT share.
+clock-figures-selftest:
+	! $(MAKE) --no-print-directory clock-figures CLOCK_EDIT=tests/cases/clock_slvt_swap.tcl \
+	  CLOCK_OUT=$(SCRIPTS_OUT)/clock_slvt
+	grep -q '^FAIL SLVT cell share' $(SCRIPTS_OUT)/clock_slvt/slow.log
+	@echo "PASS clock-figures-selftest: an all-SLVT netlist fails"
+
+# FULL SIGN-OFF
+# From an empty build folder to GDS, then the sign-off command and the own checks on the final database. Each
+# check runs even when an earlier one fails, and the target fails if any of them did.
+signoff: clean-flow
+	rm -rf $(SCRIPTS_OUT)
+	$(ORFS) finish
+	status=0; \
+	signoff run signoff/quire_rlm.toml --out $(BUILD_DIR)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+scripts-selftest: scan-sim-selftest reset-sim-selftest clock-figures-selftest

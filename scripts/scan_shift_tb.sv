@@ -23,6 +23,7 @@ module scan_shift_tb;
   );
 
   int scan_flops;
+  int max_length;                 // longest chain expected
   int seed = 1;
   logic [CHAINS-1:0] applied [];
   int length [CHAINS];
@@ -44,20 +45,22 @@ module scan_shift_tb;
     int cycle;
     int total;
     int failures;
+    logic [CHAINS-1:0] sent;
 
-    if (!$value$plusargs("scan_flops=%d", scan_flops) || scan_flops < CHAINS) begin
-      $display("FAIL scan shift: +scan_flops=N not given");
+    if (!$value$plusargs("scan_flops=%d", scan_flops) || !$value$plusargs("max_length=%d", max_length)
+        || max_length < 1) begin
+      $display("FAIL scan shift: +scan_flops=N and +max_length=N not given");
       $finish;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    applied = new[scan_flops + 2];
+    applied = new[2 * max_length + 32];
 
     // SHIFT
     // Each chain is known at its end exactly when the first bit shifted in reaches it, which gives its length.
     // Every later bit must then come out that many edges after it went in, inverted once per flop.
     cycle = 0;
-    while (cycle <= scan_flops && (!all_known() || cycle < 2 * longest() + 16)) begin
+    while (all_known() ? cycle < 2 * longest() + 16 : cycle <= max_length) begin
       scan_in = $urandom;
       cycle++;
       applied[cycle] = scan_in;
@@ -66,8 +69,10 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (length[chain] == 0 && !$isunknown(scan_out[chain]))
           length[chain] = cycle;
-        if (length[chain] > 0
-            && scan_out[chain] !== (applied[cycle - length[chain] + 1][chain] ^ length[chain][0])) begin
+        if (length[chain] == 0)
+          continue;
+        sent = applied[cycle - length[chain] + 1];
+        if (scan_out[chain] !== (sent[chain] ^ (length[chain] % 2 == 1))) begin
           if (errors[chain] < 5)
             $display("chain %0d: edge %0d reads %b", chain, cycle, scan_out[chain]);
           errors[chain]++;
