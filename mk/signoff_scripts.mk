@@ -16,9 +16,18 @@ flow_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 CELL_MODELS = $(SCRIPTS_OUT)/cell_models.v
 MACRO_MODELS = $(wildcard models/fake*.v)
 
+CELL_LIBRARIES = $(foreach lib,$(call flow_value,SLOW_LIB_FILES),$(if $(findstring /asap7sc7p5t_,$(lib)),$(lib)))
+
 $(CELL_MODELS): scripts/liberty_models.py flow/config.mk
 	mkdir -p $(SCRIPTS_OUT)
-	python3 scripts/liberty_models.py $@ $(foreach lib,$(call flow_value,SLOW_LIB_FILES),$(if $(findstring /asap7sc7p5t_,$(lib)),$(lib)))
+	python3 scripts/liberty_models.py $@ $(CELL_LIBRARIES)
+
+# Only buffers, inverters, the clock mux gate, clock gates and flops work in the shift models.
+SHIFT_MODELS = $(SCRIPTS_OUT)/shift_models.v
+
+$(SHIFT_MODELS): scripts/liberty_models.py flow/config.mk
+	mkdir -p $(SCRIPTS_OUT)
+	python3 scripts/liberty_models.py --keep '^(BUF|INV|CKINV|HB|AO22x|TIE)' $@ $(CELL_LIBRARIES)
 
 # SCAN SHIFT
 # The chain lengths that the stitch printed must equal the lengths seen at scan_out. A chain that is still
@@ -28,12 +37,12 @@ SCAN_STITCH_LOG ?= $(DESIGN_DIR)/logs/3_3_place_gp.log
 SCAN_EDIT ?=
 SCAN_OUT ?= $(SCRIPTS_OUT)/scan
 
-scan-sim: $(CELL_MODELS)
+scan-sim: $(SHIFT_MODELS)
 	mkdir -p $(SCAN_OUT)
 	QUIRE_ODB=$(SCAN_ODB) QUIRE_NETLIST=$(SCAN_OUT)/netlist.v $(OPENROAD) scripts/write_netlist.tcl > $(SCAN_OUT)/netlist.log
 	$(if $(SCAN_EDIT),sed -i -f $(SCAN_EDIT) $(SCAN_OUT)/netlist.v)
 	iverilog -g2012 -o $(SCAN_OUT)/scan.vvp -s scan_shift_tb scripts/scan_shift_tb.sv $(SCAN_OUT)/netlist.v \
-	  $(CELL_MODELS) $(MACRO_MODELS)
+	  $(SHIFT_MODELS) $(MACRO_MODELS)
 	sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' $(SCAN_STITCH_LOG) > $(SCAN_OUT)/stitched.txt
 	$(VVP) $(SCAN_OUT)/scan.vvp +scan_flops=$$(grep -c -E '^ *SDFH' $(SCAN_OUT)/netlist.v) \
 	  +max_length=$$(sort -n -k 2 $(SCAN_OUT)/stitched.txt | tail -n 1 | cut -d ' ' -f 2) | tee $(SCAN_OUT)/scan.log
@@ -108,15 +117,18 @@ clock-figures-selftest:
 
 # FULL SIGN-OFF
 # From an empty build folder to GDS, then the sign-off command and the own checks on the final database. Each
-# check runs even when an earlier one fails, and the target fails if any of them did.
+# check runs even when an earlier one fails, and the last line fails if any of them did. The sign-off command
+# stays on a line of its own, because make -n runs every line that holds $(MAKE).
+MISSES = $(BUILD_DIR)/signoff_misses.txt
+
 signoff: clean-flow
-	rm -rf $(SCRIPTS_OUT)
+	rm -rf $(SCRIPTS_OUT) $(MISSES)
 	$(ORFS) finish
-	status=0; \
-	signoff run signoff/quire_rlm.toml --out $(BUILD_DIR)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory reset-sim || status=1; \
-	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(RESULTS)/6_final.odb || status=1; \
-	exit $$status
+	signoff run signoff/quire_rlm.toml --out $(BUILD_DIR)/signoff/full || echo "signoff run" >> $(MISSES)
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || echo scan-sim >> $(MISSES)
+	$(MAKE) --no-print-directory reset-sim || echo reset-sim >> $(MISSES)
+	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(RESULTS)/6_final.odb || echo clock-figures >> $(MISSES)
+	if [ -s $(MISSES) ]; then echo "FAIL signoff:" $$(cat $(MISSES)); exit 1; fi
+	@echo "PASS signoff"
 
 scripts-selftest: scan-sim-selftest reset-sim-selftest clock-figures-selftest

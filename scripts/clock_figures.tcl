@@ -32,7 +32,7 @@ source $env(QUIRE_SET_RC)
 estimate_parasitics -placement
 
 # The limits are for the tree itself, so the SDC's derates are taken off.
-reset_timing_derate
+unset_timing_derate
 
 # INSERTION DELAY AND SKEW
 set insertion_limits {core_clk 350 mem_clk 350 cfg_clk 420}

@@ -66,6 +66,8 @@ module scan_shift_tb;
       applied[cycle] = scan_in;
       #5 scan_clk = 1'b1;
       #5 scan_clk = 1'b0;
+      if (cycle % 1000 == 0)
+        $display("%0d edges", cycle);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (length[chain] == 0 && !$isunknown(scan_out[chain]))
           length[chain] = cycle;
