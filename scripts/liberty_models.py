@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes zero-delay Verilog models of standard cells from their Liberty functions."""
-
 import gzip
 import re
 import sys

@@ -1,4 +1,3 @@
-# Every LVT and RVT cell that has an SLVT twin is swapped to it.
 set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
