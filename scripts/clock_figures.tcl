@@ -48,7 +48,8 @@ foreach {clock limit} $insertion_limits {
   report_clock_latency -clocks $clock -digits 1
   set report [sta::redirect_string_end]
 
-  # Flops and macros take the rising edge, so only the rise section counts.
+  # Flops and macros take the rising edge, so only the rise section counts. The latency of cfg_clk is its
+  # source latency from the core_clk pin through the divider plus its own tree.
   set section ""
   set latest ""
   set skew ""
