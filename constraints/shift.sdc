@@ -11,7 +11,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 set_case_analysis 1 [get_ports test_mode] ;# clock muxes pass scan_clk
-set_case_analysis 1 [get_ports scan_en] ;# scan flops take SI
+
+# Held at 1 on the port, scan_en would also hold the clock gates' test enables, and OpenSTA passes no edge
+# through a gate whose enable is constant. The constant goes on the scan flops' SE pins instead, which exist
+# once the flops are swapped for scan flops.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hier -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables] > 0} {
+  set_case_analysis 1 $scan_enables ;# scan flops take SI
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay
