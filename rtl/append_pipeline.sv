@@ -7,6 +7,7 @@ module append_pipeline
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_enable,
   input  logic                        append_valid,
   output logic                        append_ready,
   input  logic [NODE_W-1:0]           append_node,
@@ -468,6 +469,7 @@ module append_pipeline
   chunk_writer u_chunk_writer (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (test_enable),
     .cfg_pool_hi     (cfg_pool_hi),
     .park_valid      (park_valid),
     .park_line       (park_line),

@@ -6,6 +6,7 @@ module chunk_writer
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_enable,
   input  logic [ADDR_W-1:35]          cfg_pool_hi,
   input  logic                        park_valid,
   input  logic [LINE_W-1:0]           park_line,
@@ -47,277 +48,339 @@ module chunk_writer
     logic [1:0]        rotation;
   } park_t;
 
-  typedef struct packed {
-    logic [PTR_W-1:0]  chunk;
-    logic [NODE_W-1:0] node;
-    logic [3:0]        mask;
-  } command_t;
-
   // CHUNK QUEUE
-  // Every queued record owns a distinct bank line, so the queue never overflows.
-  park_t             queue_q [LINES];
-  logic [LINE_W-1:0] queue_read_q;
-  logic [LINE_W-1:0] queue_write_q;
-  logic [LINE_W:0]   queue_count_q;
+  // Every queued record owns a distinct bank line, so 64 rows never overflow. Pointers carry a
+  // wrap bit because all 64 rows can be full.
+  park_t [LINES-1:0] queue_row;
+  logic [LINE_W:0]   queue_read_q;
+  logic [LINE_W:0]   queue_write_q;
+  logic [LINES-1:0]  queue_head_row_q;   // one-hot copy of the read pointer
+  logic              queue_empty;
   logic              queue_pop;
+  park_t             queue_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_read_q <= '0;
       queue_write_q <= '0;
-      queue_count_q <= '0;
+      queue_head_row_q <= LINES'(1);
     end else begin
       if (park_valid) begin
         queue_write_q <= queue_write_q + 1'b1;
       end
       if (queue_pop) begin
         queue_read_q <= queue_read_q + 1'b1;
+        queue_head_row_q <= {queue_head_row_q[LINES-2:0], queue_head_row_q[LINES-1]};
       end
-      queue_count_q <= queue_count_q + (LINE_W + 1)'(park_valid) - (LINE_W + 1)'(queue_pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (park_valid) begin
-      queue_q[queue_write_q] <= '{line: park_line, fill: park_fill, rotation: park_rotation};
+  for (genvar e = 0; e < LINES; e++) begin : g_queue_row
+    logic  row_clk;
+    park_t row_q;
+
+    cg_cell u_gate (
+      .clk         (clk),
+      .enable      (park_valid & (queue_write_q[LINE_W-1:0] == LINE_W'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= '{line: park_line, fill: park_fill, rotation: park_rotation};
+    end
+
+    assign queue_row[e] = row_q;
+  end
+
+  assign queue_empty = queue_read_q == queue_write_q;
+  always_comb begin
+    queue_head = '0;
+    for (int e = 0; e < LINES; e++) begin
+      queue_head |= {$bits(park_t){queue_head_row_q[e]}} & queue_row[e];
     end
   end
 
-  // FETCH STAGE
-  logic             fetch_valid_q;
-  park_t            fetch_q;
-  logic [3:0]       fetch_need_q;    // positions not yet read
-  logic [3:0]       fetch_need_next;
-  logic             fetch_done;
-  logic             pending_room;
-  logic             command_room;
+  // LINE CONTEXTS
+  // Two parked lines are open at once, in alternate contexts, so that the next line's reads
+  // start while the current line's last pair is still in the pair register.
+  logic [1:0] context_valid_q;
+  park_t      context_q [2];
+  logic       pop_context_q;       // takes the next record from the queue
+  logic       fetch_context_q;     // oldest line not yet released
+  logic [1:0] context_done;
+  logic       release_now;
 
-  // STAGING BEATS
-  logic [3:0]              stage_valid_q;
-  logic [3:0][RAY_W-1:0]   stage_ray_q;
-  logic [PTR_W-1:0]        stage_successor_q;   // from above the first ray
-  logic [3:0]              load_pending_q;
-  logic [3:0]              load_zero_q;
-  logic [3:0][1:0]         load_bank_q;
-  logic                    pair_q;       // next pair to send
-  logic                    pair_accept;
-  logic [3:0]              stage_free;
-  logic [3:0]              issue;
-  logic [3:0]              zero_beat;
-  logic [3:0][1:0]         position_bank;
+  // PAIR REGISTER
+  // Half 0 holds the even beat of the pair in the register and half 1 the odd beat. The halves
+  // fill independently, but a half takes the next pair only once the whole pair has left.
+  logic [1:0]             half_full_q;
+  logic [1:0][RAY_W-1:0]  half_ray_q;
+  logic [PTR_W-1:0]       successor_q;
+  logic [1:0]             out_pair_q;     // context and pair in the register
+  logic [1:0]             out_pair_next;
+  logic                   pair_accept;
+  logic [1:0]             half_load;
+  logic [1:0]             half_full_next;
+
+  // BANK READS
+  // Each half reads the beat it needs after this cycle, so a half that is still full one cycle
+  // later drops the word and reads it again. This keeps one pair of staging flops at full rate.
+  logic [1:0]             read_pending_q;
+  logic [1:0][3:0]        read_select_q;  // bank of the word, none for a beat without a ray
+  logic                   read_first_q;   // beat 0 with the successor
+  logic [1:0][1:0]        target;
+  logic [1:0][1:0]        target_beat;
+  logic [1:0][1:0]        target_bank;
+  logic [1:0]             target_zero;
+  logic [1:0]             target_ready;
+  logic [1:0]             issue;
+  logic                   lead;
+  logic                   read_context;
+  logic                   pending_room;
+  logic                   command_sent_q;
 
   assign pair_accept = wdat_valid & wdat_ready;
+  assign out_pair_next = out_pair_q + 2'(pair_accept);
 
-  // A beat is free once its pair leaves, even in the cycle it leaves.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      position_bank[k] = 2'(k) + fetch_q.rotation;
-      zero_beat[k] = 2'(k) > fetch_q.fill;
-      stage_free[k] = ~load_pending_q[k] & (~stage_valid_q[k] | (pair_accept & (pair_q == 1'(k / 2))));
-      issue[k] = fetch_valid_q & fetch_need_q[k] & stage_free[k]
-               & (zero_beat[k] | ~bank_busy[position_bank[k]]);
+    for (int h = 0; h < 2; h++) begin
+      half_load[h] = read_pending_q[h] & (~half_full_q[h] | pair_accept);
+      half_full_next[h] = half_load[h] | (half_full_q[h] & ~pair_accept);
+      target[h] = out_pair_next + 2'(half_full_next[h]);
+      target_beat[h] = {target[h][0], 1'(h)};
+      target_bank[h] = target_beat[h] + context_q[target[h][1]].rotation;
+      target_zero[h] = target_beat[h] > context_q[target[h][1]].fill;
+      target_ready[h] = context_valid_q[target[h][1]] & (target_zero[h] | ~bank_busy[target_bank[h]])
+                      & (pending_room | ~target[h][0]);
     end
   end
+
+  // Both reads of a cycle share one line. The half that the next pair needs first decides it.
+  assign lead = half_full_next[0];
+  assign read_context = (target_ready[lead] & ~target_zero[lead]) ? target[lead][1] : target[~lead][1];
 
   always_comb begin
     bank_read = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (issue[k] & ~zero_beat[k]) begin
-        bank_read[position_bank[k]] = 1'b1;
+    for (int h = 0; h < 2; h++) begin
+      issue[h] = target_ready[h] & (target_zero[h] | (target[h][1] == read_context));
+      if (issue[h] & ~target_zero[h]) begin
+        bank_read[target_bank[h]] = 1'b1;
       end
     end
   end
 
-  assign bank_line = fetch_q.line;
-  assign fetch_line = fetch_q.line;
-  assign fetch_need_next = fetch_need_q & ~issue;
-  assign fetch_done = fetch_valid_q & (fetch_need_next == '0) & pending_room & command_room;
-  assign queue_pop = (queue_count_q != '0) & (~fetch_valid_q | fetch_done);
-  assign release_valid = fetch_done;
-  assign release_line = fetch_q.line;
+  assign bank_line = context_q[read_context].line;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_valid_q <= 1'b0;
-      fetch_need_q <= '0;
+      read_pending_q <= '0;
+      half_full_q <= '0;
+      out_pair_q <= '0;
     end else begin
+      read_pending_q <= issue;
+      half_full_q <= half_full_next;
+      out_pair_q <= out_pair_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      read_select_q[h] <= target_zero[h] ? 4'b0000 : 4'b0001 << target_bank[h];
+    end
+    read_first_q <= target_beat[0] == 2'd0;
+  end
+
+  // Clock gates replace the hold multiplexers of the staging flops.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic             half_clk;
+    logic [RAY_W-1:0] word;
+
+    cg_cell u_gate (
+      .clk         (clk),
+      .enable      (half_load[h]),
+      .test_enable (test_enable),
+      .gated_clk   (half_clk)
+    );
+
+    always_comb begin
+      word = '0;
+      for (int b = 0; b < 4; b++) begin
+        word |= {RAY_W{read_select_q[h][b]}} & bank_data[b][RAY_W-1:0];
+      end
+    end
+
+    always_ff @(posedge half_clk) begin
+      half_ray_q[h] <= word;
+    end
+  end
+
+  logic             successor_clk;
+  logic [PTR_W-1:0] successor_word;
+
+  cg_cell u_successor_gate (
+    .clk         (clk),
+    .enable      (half_load[0] & read_first_q),
+    .test_enable (test_enable),
+    .gated_clk   (successor_clk)
+  );
+
+  always_comb begin
+    successor_word = '0;
+    for (int b = 0; b < 4; b++) begin
+      successor_word |= {PTR_W{read_select_q[0][b]}} & bank_data[b][RAY_W +: PTR_W];
+    end
+  end
+
+  always_ff @(posedge successor_clk) begin
+    successor_q <= successor_word;
+  end
+
+  // CONTEXT UPDATE
+  // A context is free once its last pair leaves and takes the next record in the same cycle.
+  // The line returns to the pool when both halves hold its last pair.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      context_done[c] = pair_accept & (out_pair_q == {1'(c), 1'b1});
+    end
+  end
+
+  assign queue_pop = ~queue_empty & (~context_valid_q[pop_context_q] | context_done[pop_context_q]);
+  assign release_now = context_valid_q[fetch_context_q] & (out_pair_q == {fetch_context_q, 1'b1})
+                     & (half_full_q[0] | half_load[0]) & (half_full_q[1] | half_load[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      context_valid_q <= '0;
+      pop_context_q <= 1'b0;
+      fetch_context_q <= 1'b0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (queue_pop & (pop_context_q == 1'(c))) begin
+          context_valid_q[c] <= 1'b1;
+        end else if (context_done[c]) begin
+          context_valid_q[c] <= 1'b0;
+        end
+      end
       if (queue_pop) begin
-        fetch_valid_q <= 1'b1;
-        fetch_need_q <= '1;
-      end else if (fetch_done) begin
-        fetch_valid_q <= 1'b0;
-        fetch_need_q <= '0;
-      end else begin
-        fetch_need_q <= fetch_need_next;
+        pop_context_q <= ~pop_context_q;
+      end
+      if (release_now) begin
+        fetch_context_q <= ~fetch_context_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      fetch_q <= queue_q[queue_read_q];
+      context_q[pop_context_q] <= queue_head;
     end
   end
 
-  // STAGING LOAD
-  // The bank word of a read arrives one cycle after the read.
+  assign fetch_line = context_q[fetch_context_q].line;
+  assign release_valid = release_now;
+  assign release_line = fetch_line;
+
+  // WRITE COMMAND
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid_q <= '0;
-      load_pending_q <= '0;
-      pair_q <= 1'b0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (load_pending_q[k]) begin
-          stage_valid_q[k] <= 1'b1;
-        end else if (pair_accept & (pair_q == 1'(k / 2))) begin
-          stage_valid_q[k] <= 1'b0;
-        end
-      end
-      load_pending_q <= issue;
-      if (pair_accept) begin
-        pair_q <= ~pair_q;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (issue[k]) begin
-        load_zero_q[k] <= zero_beat[k];
-        load_bank_q[k] <= position_bank[k];
-      end
-      if (load_pending_q[k]) begin
-        stage_ray_q[k] <= load_zero_q[k] ? '0 : bank_data[load_bank_q[k]][RAY_W-1:0];
-      end
-    end
-    if (load_pending_q[0]) begin
-      stage_successor_q <= bank_data[load_bank_q[0]][RAY_W +: PTR_W];
-    end
-  end
-
-  // COMMAND QUEUE
-  command_t         command_q [2];
-  logic             command_write_q;
-  logic             command_send_q;
-  logic             command_data_q;
-  logic [1:0]       command_count_q;    // pushed, data not done
-  logic [1:0]       command_unsent_q;
-  logic             command_accept;
-  logic             command_finish;
-  logic [3:0]       fetch_mask;
-
-  always_comb begin
-    case (fetch_q.fill)
-      2'd0: fetch_mask = 4'b0001;
-      2'd1: fetch_mask = 4'b0011;
-      2'd2: fetch_mask = 4'b0111;
-      default: fetch_mask = 4'b1111;
-    endcase
-  end
-
-  assign command_room = command_count_q != 2'd2;
-  assign command_accept = wreq_valid & wreq_ready;
-  assign command_finish = pair_accept & pair_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      command_write_q <= 1'b0;
-      command_send_q <= 1'b0;
-      command_data_q <= 1'b0;
-      command_count_q <= '0;
-      command_unsent_q <= '0;
+      command_sent_q <= 1'b0;
       ev_chunk_write <= 1'b0;
     end else begin
-      if (fetch_done) begin
-        command_write_q <= ~command_write_q;
+      if (release_now) begin
+        command_sent_q <= 1'b0;
+      end else if (wreq_valid & wreq_ready) begin
+        command_sent_q <= 1'b1;
       end
-      if (command_accept) begin
-        command_send_q <= ~command_send_q;
-      end
-      if (command_finish) begin
-        command_data_q <= ~command_data_q;
-      end
-      command_count_q <= command_count_q + 2'(fetch_done) - 2'(command_finish);
-      command_unsent_q <= command_unsent_q + 2'(fetch_done) - 2'(command_accept);
-      ev_chunk_write <= command_accept;
+      ev_chunk_write <= wreq_valid & wreq_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_done) begin
-      command_q[command_write_q] <= '{chunk: fetch_chunk, node: fetch_node, mask: fetch_mask};
-    end
-  end
-
-  assign wreq_valid = command_unsent_q != '0;
+  assign wreq_valid = context_valid_q[fetch_context_q] & ~command_sent_q;
   assign wreq_id = ID_CHUNK;
-  assign wreq_addr = {cfg_pool_hi, command_q[command_send_q].chunk, 7'b0};
+  assign wreq_addr = {cfg_pool_hi, fetch_chunk, 7'b0};
   assign wreq_len = 1'b1;
 
   // DATA PAIRS
-  // Pair 0 holds beat 0 with successor and mask and beat 1 with the node.
-  logic sent_ahead;
+  // Pair 0 holds beat 0 with successor and mask and beat 1 with the node. While pair 0 is in
+  // the register its line is still the fetch line.
+  logic [1:0] out_fill;
+  logic [3:0] out_mask;
 
-  assign sent_ahead = (command_count_q - command_unsent_q) != '0;
-  assign wdat_valid = sent_ahead & stage_valid_q[{pair_q, 1'b0}] & stage_valid_q[{pair_q, 1'b1}];
+  assign out_fill = context_q[out_pair_q[1]].fill;
 
   always_comb begin
-    if (pair_q) begin
-      wdat_data = {{(BEAT_W - RAY_W){1'b0}}, stage_ray_q[3], {(BEAT_W - RAY_W){1'b0}}, stage_ray_q[2]};
+    for (int k = 0; k < 4; k++) begin
+      out_mask[k] = 2'(k) <= out_fill;
+    end
+  end
+
+  assign wdat_valid = (half_full_q == 2'b11) & (out_pair_q[0] | command_sent_q);
+
+  always_comb begin
+    if (out_pair_q[0]) begin
+      wdat_data = {{(BEAT_W - RAY_W){1'b0}}, half_ray_q[1], {(BEAT_W - RAY_W){1'b0}}, half_ray_q[0]};
     end else begin
-      wdat_data = {{(BEAT_W - RAY_W - NODE_W){1'b0}}, command_q[command_data_q].node, stage_ray_q[1],
-                   command_q[command_data_q].mask, stage_successor_q, stage_ray_q[0]};
+      wdat_data = {{(BEAT_W - RAY_W - NODE_W){1'b0}}, fetch_node, half_ray_q[1], out_mask, successor_q,
+                   half_ray_q[0]};
     end
   end
 
   assign wdat_strb = '1;
   assign wdat_two = 1'b1;
-  assign wdat_last = pair_q;
+  assign wdat_last = out_pair_q[0];
 
   // PENDING WRITES
-  // A chunk stays here from the release of its line until its write response. The arbiter
-  // passes only good responses, so an entry whose write failed never retires.
-  logic [PENDING_DEPTH-1:0] pending_valid_q;
-  logic [PTR_W-1:0]         pending_chunk_q [PENDING_DEPTH];
-  logic [PENDING_W-1:0]     pending_write_q;
-  logic [PENDING_W-1:0]     pending_retire_q;
-  logic [PENDING_W:0]       pending_count_q;
-  logic                     pending_retire;
-  logic                     query_match;
+  // A chunk stays here from the release of its line until its write response. Responses of ID 0
+  // return in order, so the table is a FIFO. The arbiter passes only good responses, so an entry
+  // whose write failed never retires.
+  logic [PENDING_DEPTH-1:0]            pending_valid_q;
+  logic [PENDING_DEPTH-1:0][PTR_W-1:0] pending_chunk;
+  logic [PENDING_W-1:0]                pending_write_q;
+  logic [PENDING_W-1:0]                pending_retire_q;
+  logic                                query_match;
 
-  assign pending_room = pending_count_q != (PENDING_W + 1)'(PENDING_DEPTH);
-  assign pending_retire = bresp_valid;
+  assign pending_room = ~pending_valid_q[pending_write_q];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid_q <= '0;
       pending_write_q <= '0;
       pending_retire_q <= '0;
-      pending_count_q <= '0;
     end else begin
-      if (fetch_done) begin
+      if (release_now) begin
         pending_valid_q[pending_write_q] <= 1'b1;
         pending_write_q <= pending_write_q + 1'b1;
       end
-      if (pending_retire) begin
+      if (bresp_valid) begin
         pending_valid_q[pending_retire_q] <= 1'b0;
         pending_retire_q <= pending_retire_q + 1'b1;
       end
-      pending_count_q <= pending_count_q + (PENDING_W + 1)'(fetch_done) - (PENDING_W + 1)'(pending_retire);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_done) begin
-      pending_chunk_q[pending_write_q] <= fetch_chunk;
+  for (genvar p = 0; p < PENDING_DEPTH; p++) begin : g_pending_row
+    logic             row_clk;
+    logic [PTR_W-1:0] row_q;
+
+    cg_cell u_gate (
+      .clk         (clk),
+      .enable      (release_now & (pending_write_q == PENDING_W'(p))),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= fetch_chunk;
     end
+
+    assign pending_chunk[p] = row_q;
   end
 
   always_comb begin
     query_match = 1'b0;
     for (int p = 0; p < PENDING_DEPTH; p++) begin
-      query_match |= pending_valid_q[p] & (pending_chunk_q[p] == ptr_query);
+      query_match |= pending_valid_q[p] & (pending_chunk[p] == ptr_query);
     end
   end
 
@@ -327,13 +390,13 @@ module chunk_writer
       writer_idle <= 1'b1;
     end else begin
       ptr_pending <= ptr_query_valid & query_match;
-      writer_idle <= (queue_count_q == '0) & ~park_valid & ~fetch_valid_q & (command_count_q == '0)
-                   & (pending_count_q == '0) & ~fetch_done;
+      writer_idle <= queue_empty & ~park_valid & (context_valid_q == '0) & (pending_valid_q == '0);
     end
   end
 
   // CHECKS
-  assert property (@(posedge clk) rst | ~(park_valid) | (queue_count_q < (LINE_W + 1)'(LINES)));
-  assert property (@(posedge clk) rst | ~(pending_retire) | (pending_count_q != '0));
+  assert property (@(posedge clk) rst | ~(park_valid) | (queue_write_q - queue_read_q != (LINE_W + 1)'(LINES)));
+  assert property (@(posedge clk) rst | ~(bresp_valid) | pending_valid_q[pending_retire_q]);
+  assert property (@(posedge clk) rst | ~(release_now) | pending_room);
 
 endmodule

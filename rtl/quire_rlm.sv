@@ -290,6 +290,7 @@ module quire_rlm
   ) u_append_pipeline (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (scan_en),
     .append_valid       (append_valid),
     .append_ready       (append_ready),
     .append_node        (append_node),
