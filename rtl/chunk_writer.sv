@@ -40,8 +40,6 @@ module chunk_writer
   output logic                        ev_chunk_write
 );
 
-  localparam int PENDING_W = $clog2(PENDING_DEPTH);
-
   typedef struct packed {
     logic [LINE_W-1:0] line;
     logic [1:0]        fill;       // rays minus one
@@ -49,55 +47,45 @@ module chunk_writer
   } park_t;
 
   // CHUNK QUEUE
-  // Every queued record owns a distinct bank line, so 64 rows never overflow. Pointers carry a
-  // wrap bit because all 64 rows can be full.
-  park_t [LINES-1:0] queue_row;
-  logic [LINE_W:0]   queue_read_q;
-  logic [LINE_W:0]   queue_write_q;
-  logic [LINES-1:0]  queue_head_row_q;   // one-hot copy of the read pointer
+  // Every queued record owns a distinct bank line, so 64 rows never overflow. A park shifts
+  // every row by one under a single clock gate, and the oldest record sits at the top of the
+  // filled rows, so the rows need neither a write decoder nor hold multiplexers.
+  park_t [LINES-1:0] queue_row_q;
+  logic [LINES-1:0]  queue_filled_q;     // rows 0 to count - 1
+  logic [LINES-1:0]  queue_oldest;
   logic              queue_empty;
   logic              queue_pop;
   park_t             queue_head;
+  logic              queue_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read_q <= '0;
-      queue_write_q <= '0;
-      queue_head_row_q <= LINES'(1);
-    end else begin
-      if (park_valid) begin
-        queue_write_q <= queue_write_q + 1'b1;
-      end
-      if (queue_pop) begin
-        queue_read_q <= queue_read_q + 1'b1;
-        queue_head_row_q <= {queue_head_row_q[LINES-2:0], queue_head_row_q[LINES-1]};
-      end
+      queue_filled_q <= '0;
+    end else if (park_valid & ~queue_pop) begin
+      queue_filled_q <= {queue_filled_q[LINES-2:0], 1'b1};
+    end else if (queue_pop & ~park_valid) begin
+      queue_filled_q <= {1'b0, queue_filled_q[LINES-1:1]};
     end
   end
 
-  for (genvar e = 0; e < LINES; e++) begin : g_queue_row
-    logic  row_clk;
-    park_t row_q;
+  cg_cell u_queue_gate (
+    .clk         (clk),
+    .enable      (park_valid),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
 
-    cg_cell u_gate (
-      .clk         (clk),
-      .enable      (park_valid & (queue_write_q[LINE_W-1:0] == LINE_W'(e))),
-      .test_enable (test_enable),
-      .gated_clk   (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      row_q <= '{line: park_line, fill: park_fill, rotation: park_rotation};
-    end
-
-    assign queue_row[e] = row_q;
+  always_ff @(posedge queue_clk) begin
+    queue_row_q <= {queue_row_q[LINES-2:0], park_t'{line: park_line, fill: park_fill, rotation: park_rotation}};
   end
 
-  assign queue_empty = queue_read_q == queue_write_q;
+  assign queue_empty = ~queue_filled_q[0];
+  assign queue_oldest = queue_filled_q & ~{1'b0, queue_filled_q[LINES-1:1]};
+
   always_comb begin
     queue_head = '0;
     for (int e = 0; e < LINES; e++) begin
-      queue_head |= {$bits(park_t){queue_head_row_q[e]}} & queue_row[e];
+      queue_head |= {$bits(park_t){queue_oldest[e]}} & queue_row_q[e];
     end
   end
 
@@ -332,55 +320,40 @@ module chunk_writer
 
   // PENDING WRITES
   // A chunk stays here from the release of its line until its write response. Responses of ID 0
-  // return in order, so the table is a FIFO. The arbiter passes only good responses, so an entry
-  // whose write failed never retires.
-  logic [PENDING_DEPTH-1:0]            pending_valid_q;
-  logic [PENDING_DEPTH-1:0][PTR_W-1:0] pending_chunk;
-  logic [PENDING_W-1:0]                pending_write_q;
-  logic [PENDING_W-1:0]                pending_retire_q;
+  // return in order, so the table is a FIFO, kept like the chunk queue as shifting rows. The
+  // arbiter passes only good responses, so an entry whose write failed never retires.
+  logic [PENDING_DEPTH-1:0][PTR_W-1:0] pending_chunk_q;
+  logic [PENDING_DEPTH-1:0]            pending_filled_q;   // rows 0 to count - 1
+  logic                                pending_clk;
   logic                                query_match;
 
-  assign pending_room = ~pending_valid_q[pending_write_q];
+  assign pending_room = ~pending_filled_q[PENDING_DEPTH-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_valid_q <= '0;
-      pending_write_q <= '0;
-      pending_retire_q <= '0;
-    end else begin
-      if (release_now) begin
-        pending_valid_q[pending_write_q] <= 1'b1;
-        pending_write_q <= pending_write_q + 1'b1;
-      end
-      if (bresp_valid) begin
-        pending_valid_q[pending_retire_q] <= 1'b0;
-        pending_retire_q <= pending_retire_q + 1'b1;
-      end
+      pending_filled_q <= '0;
+    end else if (release_now & ~bresp_valid) begin
+      pending_filled_q <= {pending_filled_q[PENDING_DEPTH-2:0], 1'b1};
+    end else if (bresp_valid & ~release_now) begin
+      pending_filled_q <= {1'b0, pending_filled_q[PENDING_DEPTH-1:1]};
     end
   end
 
-  for (genvar p = 0; p < PENDING_DEPTH; p++) begin : g_pending_row
-    logic             row_clk;
-    logic [PTR_W-1:0] row_q;
+  cg_cell u_pending_gate (
+    .clk         (clk),
+    .enable      (release_now),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
 
-    cg_cell u_gate (
-      .clk         (clk),
-      .enable      (release_now & (pending_write_q == PENDING_W'(p))),
-      .test_enable (test_enable),
-      .gated_clk   (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      row_q <= fetch_chunk;
-    end
-
-    assign pending_chunk[p] = row_q;
+  always_ff @(posedge pending_clk) begin
+    pending_chunk_q <= {pending_chunk_q[PENDING_DEPTH-2:0], fetch_chunk};
   end
 
   always_comb begin
     query_match = 1'b0;
     for (int p = 0; p < PENDING_DEPTH; p++) begin
-      query_match |= pending_valid_q[p] & (pending_chunk[p] == ptr_query);
+      query_match |= pending_filled_q[p] & (pending_chunk_q[p] == ptr_query);
     end
   end
 
@@ -390,13 +363,13 @@ module chunk_writer
       writer_idle <= 1'b1;
     end else begin
       ptr_pending <= ptr_query_valid & query_match;
-      writer_idle <= queue_empty & ~park_valid & (context_valid_q == '0) & (pending_valid_q == '0);
+      writer_idle <= queue_empty & ~park_valid & (context_valid_q == '0) & ~pending_filled_q[0];
     end
   end
 
   // CHECKS
-  assert property (@(posedge clk) rst | ~(park_valid) | (queue_write_q - queue_read_q != (LINE_W + 1)'(LINES)));
-  assert property (@(posedge clk) rst | ~(bresp_valid) | pending_valid_q[pending_retire_q]);
+  assert property (@(posedge clk) rst | ~(park_valid) | ~queue_filled_q[LINES-1] | queue_pop);
+  assert property (@(posedge clk) rst | ~(bresp_valid) | pending_filled_q[0]);
   assert property (@(posedge clk) rst | ~(release_now) | pending_room);
 
 endmodule
