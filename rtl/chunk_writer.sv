@@ -47,9 +47,8 @@ module chunk_writer
   } park_t;
 
   // CHUNK QUEUE
-  // Every queued record owns a distinct bank line, so 64 rows never overflow. A park shifts
-  // every row by one under a single clock gate, and the oldest record sits at the top of the
-  // filled rows, so the rows need neither a write decoder nor hold multiplexers.
+  // Every record owns a distinct bank line, so 64 rows never overflow. Rows shift on every park,
+  // and the oldest record is the top filled row.
   park_t [LINES-1:0] queue_row_q;
   logic [LINES-1:0]  queue_filled_q;     // rows 0 to count - 1
   logic [LINES-1:0]  queue_oldest;
@@ -76,7 +75,7 @@ module chunk_writer
   );
 
   always_ff @(posedge queue_clk) begin
-    queue_row_q <= {queue_row_q[LINES-2:0], park_t'{line: park_line, fill: park_fill, rotation: park_rotation}};
+    queue_row_q <= {queue_row_q[LINES-2:0], park_line, park_fill, park_rotation};
   end
 
   assign queue_empty = ~queue_filled_q[0];
@@ -90,8 +89,6 @@ module chunk_writer
   end
 
   // LINE CONTEXTS
-  // Two parked lines are open at once, in alternate contexts, so that the next line's reads
-  // start while the current line's last pair is still in the pair register.
   logic [1:0] context_valid_q;
   park_t      context_q [2];
   logic       pop_context_q;       // takes the next record from the queue
@@ -100,8 +97,6 @@ module chunk_writer
   logic       release_now;
 
   // PAIR REGISTER
-  // Half 0 holds the even beat of the pair in the register and half 1 the odd beat. The halves
-  // fill independently, but a half takes the next pair only once the whole pair has left.
   logic [1:0]             half_full_q;
   logic [1:0][RAY_W-1:0]  half_ray_q;
   logic [PTR_W-1:0]       successor_q;
@@ -179,7 +174,7 @@ module chunk_writer
     read_first_q <= target_beat[0] == 2'd0;
   end
 
-  // Clock gates replace the hold multiplexers of the staging flops.
+  // HALF LOAD
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic             half_clk;
     logic [RAY_W-1:0] word;
@@ -225,8 +220,8 @@ module chunk_writer
   end
 
   // CONTEXT UPDATE
-  // A context is free once its last pair leaves and takes the next record in the same cycle.
-  // The line returns to the pool when both halves hold its last pair.
+  // A context takes the next record in the cycle its last pair leaves. The line itself returns
+  // to the pool earlier, once both halves hold its last pair.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       context_done[c] = pair_accept & (out_pair_q == {1'(c), 1'b1});
@@ -319,9 +314,8 @@ module chunk_writer
   assign wdat_last = out_pair_q[0];
 
   // PENDING WRITES
-  // A chunk stays here from the release of its line until its write response. Responses of ID 0
-  // return in order, so the table is a FIFO, kept like the chunk queue as shifting rows. The
-  // arbiter passes only good responses, so an entry whose write failed never retires.
+  // Responses of ID 0 return in order, so the table is a FIFO of shifting rows like the queue.
+  // The arbiter passes only good responses, so an entry whose write failed never retires.
   logic [PENDING_DEPTH-1:0][PTR_W-1:0] pending_chunk_q;
   logic [PENDING_DEPTH-1:0]            pending_filled_q;   // rows 0 to count - 1
   logic                                pending_clk;
