@@ -3,7 +3,8 @@ Design review
 
 The plan was worked through with concrete cases before design work, and
 again after the bank lines changed the append side. Rows 19 to 21 come
-from the Murphi models. Each row below is a
+from the Murphi models. Rows 22 to 26 come from the cut of the append
+side's cell count, which kept closed slot entries with their lists. Each row below is a
 failing case that was shown against the plan, with its fix and the test or
 run that covers it. A cover marked planned does not exist or does not pass
 yet.
@@ -202,3 +203,105 @@ yet.
        ray's bank word, written at A4.
      - ``model/murphi/pipeline.m`` chunk-chain check, ``slot_thrash``
        (planned)
+   * - 22
+     - The read crossing is cut to four pair entries read in place. A chunk
+       pair, a descriptor fill, a pair, a ring refill and a pair complete one
+       mem cycle apart. The fifth entry overwrites the first 4.0 ns after it
+       was written, while the core side acts on a pointer up to 4.44 ns
+       after its write, so a chunk beat is lost.
+     - serious
+     - Read beats cross singly into eight slots, and the core side pairs two
+       neighbouring slots or parks a first beat whose partner is not next.
+       A slot is rewritten no earlier than 8.0 ns after its write.
+     - ``desc_thrash``, ``resets`` (planned)
+   * - 23
+     - The two burst registers become one ring of four beats. Its slot is
+       refilled only on the edge after the W register takes the beat, so
+       the next burst's last beat lands one cycle after the previous burst
+       leaves W, and W idles one mem cycle in five, 80% against the 90% load.
+     - serious
+     - The ring accepts a beat in the cycle a slot empties.
+     - ``workload`` (planned)
+   * - 24
+     - A core reset arrives while a burst whose AW was sent is on W and the
+       first beats of the next burst wait behind it in the ring. Clearing the
+       ring at once cuts the sent burst. Keeping it whole keeps the unsent
+       beats, which the next burst after the reset would follow.
+     - serious
+     - After a core reset the ring sends W beats only for bursts whose AW
+       was sent and drops the rest once none remains.
+     - ``core_reset``, ``resets`` (planned)
+   * - 25
+     - The arbiter passes responses without a register. A unit that took
+       read data one cycle after its valid would read the next beat.
+     - minor
+     - Every unit takes ``rd_data`` in the cycle of its valid. This was
+       read in the read buffer, descriptor cache and allocator sources, not
+       tested apart.
+     - ``smoke``, ``free_ring`` (planned)
+   * - 26
+     - The write buffer is cut from 48 to 8 entries. Forty hot lists
+       appended in turn open 40 chunks in 40 cycles. Each opening reads all
+       four ways at A1 and puts a whole word in the buffer at A3, so the
+       way port is busy in every cycle of the burst, and nothing drains.
+       After seven commits one entry is free, the next A3 opening holds A0
+       to A3, and the rate falls (0.83 rays per cycle with 8 entries in a
+       development simulation that was not kept).
+     - serious
+     - A closed slot entry keeps its list and records its way at the
+       opening's commit. The next opening reads that way only. Each way has
+       its own address, and a whole word drains into its way whenever that
+       way is not used, so during the burst only one way in four is busy.
+       The replacement counter spreads lists that fill empty sets over the
+       four ways.
+     - ``workload`` printed ``FIGURE append_rays_per_cycle 1.0000`` with 8
+       entries. The run still fails at its flush, as on main
+   * - 27
+     - List L reopens slot 5 at A1 in cycle t. In cycle t + 1 an opening
+       of list M misses the slots and takes slot 5 as its victim, while L's
+       opening is in A2. In cycle t + 2 L commits at A3 and records its way
+       2 in slot 5, which now holds M. M's next opening reads only way 2,
+       and if M is cached in way 0 the compare misses, so M is filled a
+       second time into another way. Two copies of M then take separate
+       tail updates, and chunks are lost.
+     - serious
+     - The eviction marks an opening of the old list in A2 or A3 lost, and
+       a lost commit records nothing. An entry that takes a new list starts
+       with no way recorded.
+     - ``model/murphi/pipeline.m`` check that a commit records a way only
+       in an entry of its own list (seen to fail with the flag removed, at
+       3 lines), ``slot_thrash``, ``desc_thrash`` (planned)
+   * - 28
+     - A list's recorded way is not cleared when a miss evicts it. L is
+       recorded in way 1 and evicted by M, then an opening of L reads way 1
+       and finds M.
+     - moderate
+     - No change. A list leaves its way only by eviction and comes back
+       only through a miss of an opening in its own entry, which records
+       the new way at its commit. A stale recorded way therefore always
+       holds another tag, the compare misses, and the miss is right
+       because L is not in the set.
+     - ``model/murphi/pipeline.m`` check that a read of the recorded way
+       never misses a cached list (seen to fail with a wrong way recorded)
+   * - 29
+     - The per-way dirty flags are dropped and every valid way is written
+       back. A flush touch installs each node whose descriptor is valid, and
+       the touches of the next round evict them, so a flush of 1,536 nodes
+       writes back every empty list it touched, four at a time through the
+       victim table.
+     - moderate
+     - A flush touch that finds a count of 0 installs nothing, as for a
+       never-used list. Every other install is followed by a tail or head
+       write, so a valid way is always dirty in practice.
+     - ``flush``, ``smoke`` (planned, both fail at the flush on main)
+   * - 30
+     - Pins move from 1,024 flags to a table. With 16 entries, 16 streams
+       pin lists and the table is full. Every other free stream is refused
+       its pin, drops the offered list from the tracker and idles, so half
+       the streams stand still until a pinned list ends.
+     - moderate
+     - The table has 32 entries, one per stream, and a stream holds at most
+       one pin, so it never fills. The three-pin limit per set counts the
+       entries that match the set.
+     - ``desc_thrash``, ``drain_stall`` (planned, both fail at the flush on
+       main)

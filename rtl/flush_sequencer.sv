@@ -82,12 +82,13 @@ module flush_sequencer
   end
 
   // TABLE SCAN
-  // A round reads the 128 beats that hold its 256 descriptors back to back, and keeps one bit for each list
+  // A round reads the 128 beats that hold its 256 descriptors, and keeps one bit for each list
   // with chunks. It starts only from a quiet cache with every write acknowledged, so memory holds the newest
   // copy of every list outside the cache. Descriptors of the cache's own lists may read stale, which costs
   // at most a touch that hits.
   logic [7:0]   read_index;     // beats requested in this round
   logic [7:0]   reply_index;    // beats answered or padded in this round
+  logic [7:0]   answer_count;   // beats answered in this round
   logic         reads_done;
   logic [255:0] has_chunks;     // node round_base + i at bit i once the round is read
   logic [7:0]   touch_index;
@@ -100,14 +101,16 @@ module flush_sequencer
   logic         lower_listed;
   logic         upper_in_range;
 
+  // Single beats reach the core one to a crossing entry, and AXI4 answers them faster than the core side
+  // empties the eight-entry read crossing, so no more than six are outstanding.
   assign read_node = round_base + {8'd0, read_index, 1'b0};
   assign read_beyond = read_node >= node_limit;
-  assign table_rreq_valid = state == SCAN && !reads_done && !read_beyond;
+  assign table_rreq_valid = state == SCAN && !reads_done && !read_beyond && read_index - answer_count < 8'd6;
   assign table_rreq_addr = {cfg_desc_base, round_base[15:8], read_index[6:0], 5'b0};
 
   // Beats past the limit are never read, and their bits are shifted in as zero once every read is answered.
   assign reply_pad = state == SCAN && reply_index[7] == 1'b0 && (reads_done || read_beyond)
-                     && reply_index == read_index;
+                     && answer_count == read_index;
   assign reply_take = state == SCAN && table_rdat_valid;
   assign lower_listed = table_rdat_data[96] && table_rdat_data[64 +: CNT_W] != '0;
   assign upper_listed = table_rdat_data[128 + 96] && table_rdat_data[128 + 64 +: CNT_W] != '0;
@@ -117,8 +120,12 @@ module flush_sequencer
     if (state != SCAN) begin
       read_index <= '0;
       reply_index <= '0;
+      answer_count <= '0;
       reads_done <= 1'b0;
     end else begin
+      if (reply_take) begin
+        answer_count <= answer_count + 8'd1;
+      end
       if (table_rreq_valid && table_rreq_ready) begin
         read_index <= read_index + 8'd1;
         reads_done <= read_index == 8'd127;
