@@ -4,6 +4,7 @@ module drain_egress
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
   input  logic              fatal_stop,
   input  logic              in_valid,
   output logic              in_ready,
@@ -49,20 +50,31 @@ module drain_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!port_valid || taken) begin
-      if (skid_valid) begin
-        port_node <= skid_node;
-        port_ray <= skid_ray;
-      end else if (accept) begin
-        port_node <= in_node;
-        port_ray <= in_ray;
-      end
-    end
-    if (accept && port_valid && !taken) begin
-      skid_node <= in_node;
-      skid_ray <= in_ray;
-    end
+  logic port_clk;
+  logic skid_clk;
+
+  cg_cell u_port_gate (
+    .clk         (clk),
+    .enable      ((!port_valid || taken) && (skid_valid || accept)),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  cg_cell u_skid_gate (
+    .clk         (clk),
+    .enable      (accept && port_valid && !taken),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_node <= skid_valid ? skid_node : in_node;
+    port_ray <= skid_valid ? skid_ray : in_ray;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_node <= in_node;
+    skid_ray <= in_ray;
   end
 
   assign drain_node = port_node;

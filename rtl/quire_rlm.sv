@@ -486,6 +486,7 @@ module quire_rlm
   read_buffer u_read_buffer (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .rd_chunk_valid (rd_chunk_valid),
     .rd_chunk_data  (rd_data),
     .out_valid      (egress_valid),
@@ -499,6 +500,7 @@ module quire_rlm
   drain_egress u_drain_egress (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (scan_en),
     .fatal_stop   (fatal_stop),
     .in_valid     (egress_valid),
     .in_ready     (egress_ready),

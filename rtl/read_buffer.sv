@@ -4,6 +4,7 @@ module read_buffer
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_enable,
   input  logic                rd_chunk_valid,
   input  logic [2*BEAT_W-1:0] rd_chunk_data,
   output logic                out_valid,
@@ -37,9 +38,17 @@ module read_buffer
   logic                pop;
   logic [2:0]          space_after_pop;
   logic                staged_valid;   // a pair held back one cycle, older than the arriving one
-  logic [2*BEAT_W-1:0] staged_data;
+  logic [RAY_W-1:0]    staged_even_ray;
+  logic [3:0]          staged_mask;
+  logic [RAY_W-1:0]    staged_odd_ray;
+  logic [NODE_W-1:0]   staged_node;
   logic                oldest_valid;
-  logic [2*BEAT_W-1:0] oldest_data;
+  logic [RAY_W-1:0]    oldest_even_ray;
+  logic [3:0]          oldest_mask;
+  logic [RAY_W-1:0]    oldest_odd_ray;
+  logic [NODE_W-1:0]   oldest_node;
+  logic [BEAT_W-1:0]   even_wdata;
+  logic [BEAT_W-1:0]   odd_wdata;
   logic                bypass;
   logic                ring_write;
   logic                ring_read;
@@ -67,7 +76,10 @@ module read_buffer
   // Reads go first so the FIFO never runs dry while the ring holds data. An arriving pair then waits in the
   // staging register, and it must be written in the next cycle if another pair arrives behind it.
   assign oldest_valid = staged_valid || rd_chunk_valid;
-  assign oldest_data = staged_valid ? staged_data : rd_chunk_data;
+  assign oldest_even_ray = staged_valid ? staged_even_ray : rd_chunk_data[RAY_W-1:0];
+  assign oldest_mask = staged_valid ? staged_mask : rd_chunk_data[255:252];
+  assign oldest_odd_ray = staged_valid ? staged_odd_ray : rd_chunk_data[BEAT_W+RAY_W-1:BEAT_W];
+  assign oldest_node = staged_valid ? staged_node : rd_chunk_data[BEAT_W+239:BEAT_W+224];
   assign bypass = oldest_valid && ring_count == 7'd0 && !read_pending && space_after_pop <= 3'd2;
   assign read_wanted = ring_count != 7'd0 && (space_after_pop + (push_valid ? 3'd2 : 3'd0)) <= 3'd2;
   assign ring_read = read_wanted && !(staged_valid && rd_chunk_valid);
@@ -83,11 +95,24 @@ module read_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_chunk_valid && (staged_valid || !(bypass || ring_write))) begin
-      staged_data <= rd_chunk_data;
-    end
+  // Only the ray, mask and node fields are staged. The successor and the spare header bits go to the
+  // macros as zeros, because nothing reads them back.
+  logic stage_clk;
+
+  cg_cell u_stage_gate (
+    .clk         (clk),
+    .enable      (rd_chunk_valid && (staged_valid || !(bypass || ring_write))),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    staged_even_ray <= rd_chunk_data[RAY_W-1:0];
+    staged_mask <= rd_chunk_data[255:252];
+    staged_odd_ray <= rd_chunk_data[BEAT_W+RAY_W-1:BEAT_W];
+    staged_node <= rd_chunk_data[BEAT_W+239:BEAT_W+224];
   end
+
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,13 +135,15 @@ module read_buffer
   // MACROS
   assign macro_ce = ring_write || ring_read;
   assign macro_addr = ring_write ? write_index : read_index;
+  assign even_wdata = {oldest_mask, 28'd0, oldest_even_ray};
+  assign odd_wdata = {16'd0, oldest_node, oldest_odd_ray};
 
   sram_64x256 even_bank (
     .clk   (clk),
     .ce    (macro_ce),
     .we    (ring_write),
     .addr  (macro_addr),
-    .wdata (oldest_data[BEAT_W-1:0]),
+    .wdata (even_wdata),
     .rdata (even_rdata)
   );
 
@@ -125,16 +152,16 @@ module read_buffer
     .ce    (macro_ce),
     .we    (ring_write),
     .addr  (macro_addr),
-    .wdata (oldest_data[2*BEAT_W-1:BEAT_W]),
+    .wdata (odd_wdata),
     .rdata (odd_rdata)
   );
 
   // PAIR TO BEATS
   assign push_valid = read_pending || bypass;
-  assign even_ray = read_pending ? even_rdata[RAY_W-1:0] : oldest_data[RAY_W-1:0];
-  assign odd_ray = read_pending ? odd_rdata[RAY_W-1:0] : oldest_data[BEAT_W+RAY_W-1:BEAT_W];
-  assign pair_mask = read_pending ? even_rdata[255:252] : oldest_data[255:252];
-  assign pair_node = read_pending ? odd_rdata[239:224] : oldest_data[BEAT_W+239:BEAT_W+224];
+  assign even_ray = read_pending ? even_rdata[RAY_W-1:0] : oldest_even_ray;
+  assign odd_ray = read_pending ? odd_rdata[RAY_W-1:0] : oldest_odd_ray;
+  assign pair_mask = read_pending ? even_rdata[255:252] : oldest_mask;
+  assign pair_node = read_pending ? odd_rdata[239:224] : oldest_node;
   assign push_mask = second_pair ? upper_mask : pair_mask[1:0];
   assign push_node = second_pair ? chunk_node : pair_node;
   assign push_beats = {1'b0, push_mask[0]} + {1'b0, push_mask[1]};
@@ -176,20 +203,34 @@ module read_buffer
   end
 
   // A beat without a ray is skipped, so the odd beat moves up when the even one is empty.
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      if (push_mask[0]) begin
-        fifo_node[fifo_tail] <= push_node;
-        fifo_ray[fifo_tail] <= even_ray;
-        if (push_mask[1]) begin
-          fifo_node[fifo_tail + 2'd1] <= push_node;
-          fifo_ray[fifo_tail + 2'd1] <= odd_ray;
-        end
-      end else if (push_mask[1]) begin
-        fifo_node[fifo_tail] <= push_node;
-        fifo_ray[fifo_tail] <= odd_ray;
-      end
+  logic [RAY_W-1:0] first_ray;
+
+  assign first_ray = push_mask[0] ? even_ray : odd_ray;
+
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
+    logic entry_clk;
+    logic write_first;
+    logic write_second;
+    logic [NODE_W-1:0] entry_node;
+    logic [RAY_W-1:0] entry_ray;
+
+    assign write_first = push_valid && push_mask != 2'b00 && fifo_tail == 2'(e);
+    assign write_second = push_valid && push_mask == 2'b11 && fifo_tail + 2'd1 == 2'(e);
+
+    cg_cell u_gate (
+      .clk         (clk),
+      .enable      (write_first || write_second),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_node <= push_node;
+      entry_ray <= write_first ? first_ray : odd_ray;
     end
+
+    assign fifo_node[e] = entry_node;
+    assign fifo_ray[e] = entry_ray;
   end
 
   assign out_valid = fifo_count != 3'd0;
