@@ -4,6 +4,7 @@ module drain_streams
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
   input  logic              fatal_stop,
   input  logic [4:0]        cfg_pool_hi,
 
@@ -97,15 +98,6 @@ module drain_streams
     return from << 1;
   endfunction
 
-  // Round-robin pick: the lowest request at or above the mask, else the lowest request.
-  function automatic logic [N-1:0] round_robin(input logic [N-1:0] request, input logic [N-1:0] mask);
-    logic [N-1:0] upper;
-    logic [N-1:0] source;
-    upper = request & mask;
-    source = upper != '0 ? upper : request;
-    return lowest(source);
-  endfunction
-
   function automatic logic [4:0] encode(input logic [N-1:0] onehot);
     logic [4:0] index;
     index = '0;
@@ -122,32 +114,21 @@ module drain_streams
   logic [SET_W-1:0] stream_set [N];
   logic [1:0]       stream_way [N];
   logic [PTR_W-1:0] stream_ptr [N];      // next chunk to read, or the new head
-  logic [CNT_W-1:0] stream_left [N];     // chunks it may still read
+  logic [CNT_W-1:0] stream_left [N];     // chunks it may still issue
+  logic [N-1:0]     stream_final;        // the chunk in flight is its last
   logic [N-1:0]     pending;             // a chunk read whose count decrement is not yet taken
 
   // SHARED REGISTERS
-  logic [4:0]       pin_stream;
   logic             drop_pending;
   logic             answer_valid;
   logic [4:0]       query_stream;
   logic [4:0]       answer_stream;
   logic [6:0]       credits;             // free chunk slots in the read buffer
-  logic [N-1:0]     query_mask;
-  logic [N-1:0]     issue_mask;
-  logic [N-1:0]     finish_mask;
-  logic [4:0]       order [N];           // stream of each chunk read in flight, oldest first
-  logic [4:0]       order_head;
-  logic [4:0]       order_tail;
-  logic [5:0]       order_count;
-  logic [4:0]       current_stream;
-  logic [PTR_W-1:0] current_ptr;
-  logic [4:0]       done_stream [N];     // chunks whose four beats are in
-  logic [PTR_W-1:0] done_ptr [N];
-  logic [4:0]       done_head;
-  logic [4:0]       done_tail;
-  logic [5:0]       done_count;
+  logic [N-1:0]     grant_mask;
+  // Stream numbers loaded from a one-hot encoder are kept out of FSM extraction, which would
+  // otherwise enumerate every pattern of the 32 select bits.
+  (* fsm_encoding = "none" *) logic [4:0] finish_stream;
   logic [4:0]       dec_stream;
-  logic [4:0]       finish_stream;
 
   // REQUEST VECTORS
   logic [N-1:0] idle_vector;
@@ -156,9 +137,6 @@ module drain_streams
   logic [N-1:0] issue_request;
   logic [N-1:0] finish_request;
   logic [N-1:0] idle_pick;
-  logic [N-1:0] query_grant;
-  logic [N-1:0] issue_grant;
-  logic [N-1:0] finish_grant;
   logic         idle_any;
   logic [N-1:0] idle_first;
 
@@ -176,8 +154,10 @@ module drain_streams
   // A list already held by a stream is still taken from the tracker, which marks it owned, but starts nothing.
   logic start;
   logic cam_hit;
+  logic pin_result_valid;
 
   assign cam_hit = cam_vector != '0;
+
   // The idle choice is a cycle old. It stays valid, because the start that could take that stream raises
   // pin_req and so blocks the next start.
   always_ff @(posedge clk) begin
@@ -193,73 +173,88 @@ module drain_streams
   end
 
   assign idle_pick = idle_first;
-  assign start = offer_valid && !cam_hit && !pin_req && !drop_pending && idle_any && !fatal_stop;
+  assign start = offer_valid && !cam_hit && !pin_req && !pin_result_valid && !drop_pending && idle_any && !fatal_stop;
   assign offer_take = offer_valid && (cam_hit || start);
 
-  // GRANTS
-  // A grant is registered and its pointer is picked in the next cycle, to keep the arbiter and the
-  // 32-way multiplexer in separate cycles.
-  logic         query_go;
-  logic         issue_go;
-  logic         finish_go;
-  logic         query_chosen_valid;
-  logic         issue_chosen_valid;
-  logic         finish_chosen_valid;
-  logic [N-1:0] query_chosen;
-  logic [N-1:0] issue_chosen;
-  logic [N-1:0] finish_chosen;
+  // SCHEDULER
+  // One round-robin grant a cycle serves pointer queries, read issues and stream ends. The grant is
+  // registered and the context is read in the next cycle through one shared multiplexer.
+  logic         issue_open;
+  logic         finish_open;
+  logic [N-1:0] request;
+  logic [N-1:0] upper;
+  logic [N-1:0] grant;
+  logic         grant_valid;
+  logic         grant_query;
+  logic         grant_issue;
+  logic         grant_finish;
+  logic         chosen_query;
+  logic         chosen_issue;
+  logic         chosen_finish;
+  logic [N-1:0] chosen;
 
-  assign query_go = !fatal_stop && query_request != '0;
-  assign issue_go = !fatal_stop && !rreq_valid && !issue_chosen_valid && credits != '0 && issue_request != '0;
-  assign finish_go = !end_valid && !finish_chosen_valid && finish_request != '0;
-  assign query_grant = query_go ? round_robin(query_request, query_mask) : '0;
-  assign issue_grant = issue_go ? round_robin(issue_request, issue_mask) : '0;
-  assign finish_grant = finish_go ? round_robin(finish_request, finish_mask) : '0;
+  assign issue_open = !fatal_stop && !rreq_valid && !chosen_issue && credits != '0;
+  assign finish_open = !end_valid && !chosen_finish;
+  assign request = (fatal_stop ? '0 : query_request)
+                   | (issue_open ? issue_request : '0)
+                   | (finish_open ? finish_request : '0);
+  assign upper = request & grant_mask;
+  assign grant = lowest(upper != '0 ? upper : request);
+  assign grant_valid = request != '0;
+  assign grant_query = (grant & query_request) != '0;
+  assign grant_issue = (grant & issue_request) != '0;
+  assign grant_finish = (grant & finish_request) != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      query_chosen_valid <= 1'b0;
-      issue_chosen_valid <= 1'b0;
-      finish_chosen_valid <= 1'b0;
+      chosen_query <= 1'b0;
+      chosen_issue <= 1'b0;
+      chosen_finish <= 1'b0;
+      grant_mask <= '1;
     end else begin
-      query_chosen_valid <= query_go;
-      issue_chosen_valid <= issue_go;
-      finish_chosen_valid <= finish_go;
+      chosen_query <= grant_query;
+      chosen_issue <= grant_issue;
+      chosen_finish <= grant_finish;
+      if (grant_valid) begin
+        grant_mask <= above(grant);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    query_chosen <= query_grant;
-    issue_chosen <= issue_grant;
-    finish_chosen <= finish_grant;
+    chosen <= grant;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      query_mask <= '1;
-      issue_mask <= '1;
-      finish_mask <= '1;
-    end else begin
-      if (query_go) begin
-        query_mask <= above(query_grant);
-      end
-      if (issue_go) begin
-        issue_mask <= above(issue_grant);
-      end
-      if (finish_go) begin
-        finish_mask <= above(finish_grant);
-      end
+  // CONTEXT READ
+  logic [PTR_W-1:0] chosen_ptr;
+  logic [SET_W-1:0] chosen_set;
+  logic [1:0]       chosen_way;
+  logic [CNT_W-1:0] chosen_left;
+  logic [4:0]       chosen_stream;
+
+  always_comb begin
+    chosen_ptr = '0;
+    chosen_set = '0;
+    chosen_way = '0;
+    chosen_left = '0;
+    for (int i = 0; i < N; i++) begin
+      chosen_ptr = chosen_ptr | (chosen[i] ? stream_ptr[i] : '0);
+      chosen_set = chosen_set | (chosen[i] ? stream_set[i] : '0);
+      chosen_way = chosen_way | (chosen[i] ? stream_way[i] : '0);
+      chosen_left = chosen_left | (chosen[i] ? stream_left[i] : '0);
     end
   end
+
+  assign chosen_stream = encode(chosen);
 
   // READ DATA
+  logic [4:0] order_head;
+  logic [4:0] head_stream;
   logic       first_pair;
   logic       last_pair;
-  logic [4:0] head_stream;
 
   assign first_pair = rd_chunk_valid && !rd_chunk_last;
   assign last_pair = rd_chunk_valid && rd_chunk_last;
-  assign head_stream = order[order_head];
 
   // END AND DROP
   logic end_fire;
@@ -268,88 +263,21 @@ module drain_streams
   assign end_fire = end_valid && end_ready;
   assign drop_go = drop_pending && !end_fire;
 
-  // STREAM STATE
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      if (rst) begin
-        state[i] <= IDLE;
-      end else begin
-        case (state[i])
-          IDLE: begin
-            if (start && idle_pick[i]) begin
-              state[i] <= PIN;
-            end
-          end
-          PIN: begin
-            if (pin_req && pin_done) begin
-              if (!pin_ok) begin
-                state[i] <= DROP;
-              end else if (pin_count < drain_min) begin
-                state[i] <= FINISH;
-              end else begin
-                state[i] <= QUERY;
-              end
-            end
-          end
-          QUERY: begin
-            if (query_grant[i]) begin
-              state[i] <= ASKED;
-            end
-          end
-          ASKED: begin
-            if (answer_valid && answer_stream == 5'(i)) begin
-              case (ptr_state)
-                PTR_WRITTEN: state[i] <= ISSUE;
-                PTR_OPEN: state[i] <= FINISH;
-                default: state[i] <= QUERY;
-              endcase
-            end
-          end
-          ISSUE: begin
-            if (issue_grant[i]) begin
-              state[i] <= WAIT;
-            end
-          end
-          WAIT: begin
-            if (first_pair && head_stream == 5'(i)) begin
-              state[i] <= stream_left[i] == 16'd1 ? FINISH : QUERY;
-            end
-          end
-          FINISH: begin
-            if (end_fire && finish_stream == 5'(i)) begin
-              state[i] <= IDLE;
-            end
-          end
-          default: begin
-            if (drop_go) begin
-              state[i] <= IDLE;
-            end
-          end
-        endcase
-      end
-    end
-  end
+  // PIN RESULT
+  // The pin result waits in a register until the pointer and count write buses are free, because the
+  // successor of an arriving chunk and the count of an issue use them too.
+  (* fsm_encoding = "none" *) logic [4:0] pin_stream;
+  logic             pin_result_ok;
+  logic [PTR_W-1:0] pin_result_head;
+  logic [CNT_W-1:0] pin_result_count;
+  logic             pin_write;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      if (start && idle_pick[i]) begin
-        stream_set[i] <= offer_set;
-        stream_way[i] <= offer_way;
-      end
-      if (state[i] == PIN && pin_req && pin_done) begin
-        stream_ptr[i] <= pin_head;
-        stream_left[i] <= pin_count;
-      end else if (state[i] == WAIT && first_pair && head_stream == 5'(i)) begin
-        stream_ptr[i] <= rd_chunk_successor;
-        stream_left[i] <= stream_left[i] - 16'd1;
-      end
-    end
-  end
+  assign pin_write = pin_result_valid && !first_pair && !chosen_issue;
 
-  // PIN
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_req <= 1'b0;
+      pin_result_valid <= 1'b0;
       drop_pending <= 1'b0;
     end else begin
       if (start) begin
@@ -357,7 +285,12 @@ module drain_streams
       end else if (pin_done) begin
         pin_req <= 1'b0;
       end
-      if (pin_req && pin_done && !pin_ok) begin
+      if (pin_req && pin_done) begin
+        pin_result_valid <= 1'b1;
+      end else if (pin_write) begin
+        pin_result_valid <= 1'b0;
+      end
+      if (pin_write && !pin_result_ok) begin
         drop_pending <= 1'b1;
       end else if (drop_go) begin
         drop_pending <= 1'b0;
@@ -371,6 +304,144 @@ module drain_streams
       pin_way <= offer_way;
       pin_stream <= encode(idle_pick);
     end
+    if (pin_req && pin_done) begin
+      pin_result_ok <= pin_ok;
+      pin_result_head <= pin_head;
+      pin_result_count <= pin_count;
+    end
+  end
+
+  // STREAM STATE
+  for (genvar i = 0; i < N; i++) begin : g_state
+    (* fsm_encoding = "none" *) stream_t row_state;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        row_state <= IDLE;
+      end else begin
+        case (row_state)
+          IDLE: begin
+            if (start && idle_pick[i]) begin
+              row_state <= PIN;
+            end
+          end
+          PIN: begin
+            if (pin_write) begin
+              if (!pin_result_ok) begin
+                row_state <= DROP;
+              end else if (pin_result_count < drain_min) begin
+                row_state <= FINISH;
+              end else begin
+                row_state <= QUERY;
+              end
+            end
+          end
+          QUERY: begin
+            if (grant[i]) begin
+              row_state <= ASKED;
+            end
+          end
+          ASKED: begin
+            if (answer_valid && answer_stream == 5'(i)) begin
+              case (ptr_state)
+                PTR_WRITTEN: row_state <= ISSUE;
+                PTR_OPEN: row_state <= FINISH;
+                default: row_state <= QUERY;
+              endcase
+            end
+          end
+          ISSUE: begin
+            if (grant[i]) begin
+              row_state <= WAIT;
+            end
+          end
+          WAIT: begin
+            if (first_pair && head_stream == 5'(i)) begin
+              row_state <= stream_final[i] ? FINISH : QUERY;
+            end
+          end
+          FINISH: begin
+            if (end_fire && finish_stream == 5'(i)) begin
+              row_state <= IDLE;
+            end
+          end
+          default: begin
+            if (drop_go) begin
+              row_state <= IDLE;
+            end
+          end
+        endcase
+      end
+    end
+
+    assign state[i] = row_state;
+  end
+
+  // CONTEXT WRITES
+  // Each field group has its own clock gate per stream and one shared write bus, so the rows need no
+  // hold or select multiplexers.
+  logic [PTR_W-1:0] ptr_bus;
+  logic [CNT_W-1:0] left_bus;
+  logic             final_bus;
+
+  assign ptr_bus = first_pair ? rd_chunk_successor : pin_result_head;
+  assign left_bus = chosen_issue ? chosen_left - 16'd1 : pin_result_count;
+  assign final_bus = chosen_issue && chosen_left == 16'd1;
+
+  for (genvar i = 0; i < N; i++) begin : g_context
+    logic list_clk;
+    logic ptr_clk;
+    logic left_clk;
+    logic pin_here;
+
+    assign pin_here = pin_write && pin_stream == 5'(i);
+
+    cg_cell u_list_gate (
+      .clk         (clk),
+      .enable      (start && idle_pick[i]),
+      .test_enable (test_enable),
+      .gated_clk   (list_clk)
+    );
+
+    cg_cell u_ptr_gate (
+      .clk         (clk),
+      .enable      (pin_here || (first_pair && head_stream == 5'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (ptr_clk)
+    );
+
+    cg_cell u_left_gate (
+      .clk         (clk),
+      .enable      (pin_here || (chosen_issue && chosen[i])),
+      .test_enable (test_enable),
+      .gated_clk   (left_clk)
+    );
+
+    logic [SET_W-1:0] row_set;
+    logic [1:0]       row_way;
+    logic [PTR_W-1:0] row_ptr;
+    logic [CNT_W-1:0] row_left;
+    logic             row_final;
+
+    always_ff @(posedge list_clk) begin
+      row_set <= offer_set;
+      row_way <= offer_way;
+    end
+
+    always_ff @(posedge ptr_clk) begin
+      row_ptr <= ptr_bus;
+    end
+
+    always_ff @(posedge left_clk) begin
+      row_left <= left_bus;
+      row_final <= final_bus;
+    end
+
+    assign stream_set[i] = row_set;
+    assign stream_way[i] = row_way;
+    assign stream_ptr[i] = row_ptr;
+    assign stream_left[i] = row_left;
+    assign stream_final[i] = row_final;
   end
 
   // POINTER QUERY
@@ -380,20 +451,15 @@ module drain_streams
       ptr_query_valid <= 1'b0;
       answer_valid <= 1'b0;
     end else begin
-      ptr_query_valid <= query_chosen_valid;
+      ptr_query_valid <= chosen_query;
       answer_valid <= ptr_query_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [PTR_W-1:0] pick;
-    pick = '0;
-    for (int i = 0; i < N; i++) begin
-      pick = pick | (query_chosen[i] ? stream_ptr[i] : '0);
-    end
-    if (query_chosen_valid) begin
-      ptr_query <= pick;
-      query_stream <= encode(query_chosen);
+    if (chosen_query) begin
+      ptr_query <= chosen_ptr;
+      query_stream <= chosen_stream;
     end
     answer_stream <= query_stream;
   end
@@ -404,7 +470,7 @@ module drain_streams
       rreq_valid <= 1'b0;
       ev_chunk_read <= 1'b0;
     end else begin
-      if (issue_chosen_valid) begin
+      if (chosen_issue) begin
         rreq_valid <= 1'b1;
       end else if (rreq_ready) begin
         rreq_valid <= 1'b0;
@@ -414,13 +480,8 @@ module drain_streams
   end
 
   always_ff @(posedge clk) begin
-    logic [PTR_W-1:0] pick;
-    pick = '0;
-    for (int i = 0; i < N; i++) begin
-      pick = pick | (issue_chosen[i] ? stream_ptr[i] : '0);
-    end
-    if (issue_chosen_valid) begin
-      rreq_addr <= {cfg_pool_hi, pick, 7'd0};
+    if (chosen_issue) begin
+      rreq_addr <= {cfg_pool_hi, chosen_ptr, 7'd0};
     end
   end
 
@@ -432,70 +493,75 @@ module drain_streams
       credits <= 7'd32;
       pending <= '0;
     end else begin
-      credits <= credits - {6'd0, issue_go} + {6'd0, slot_release};
-      pending <= (pending | issue_grant) & ~((cnt_dec_valid && cnt_dec_ready) ? (N'(1) << dec_stream) : '0);
+      credits <= credits - {6'd0, grant_issue} + {6'd0, slot_release};
+      pending <= (pending | (grant_issue ? grant : '0))
+                 & ~((cnt_dec_valid && cnt_dec_ready) ? (N'(1) << dec_stream) : '0);
     end
   end
 
-  // READ ORDER
+  // CHUNK RING
+  // One ring holds every chunk from its issue until its decrement leaves. Entries from the tail back to
+  // the read head are in flight, and entries from there back to the done head have all four beats in.
+  // Each stream has at most one entry, so 32 entries never overflow.
+  logic [4:0]       ring_stream [N];
+  logic [PTR_W-1:0] ring_ptr [N];
+  logic [4:0]       order_tail;
+  logic [5:0]       order_count;
+  logic [4:0]       done_head;
+  logic [5:0]       done_count;
+  logic             done_pop;
+  logic             dec_free;
+  logic             free_free;
+
+  assign head_stream = ring_stream[order_head];
+  assign dec_free = !cnt_dec_valid || cnt_dec_ready;
+  assign free_free = !free_valid || free_ready;
+  assign done_pop = done_count != '0 && dec_free && free_free;
+
+  for (genvar e = 0; e < N; e++) begin : g_ring
+    logic entry_clk;
+    logic [4:0] entry_stream;
+    logic [PTR_W-1:0] entry_ptr;
+
+    cg_cell u_gate (
+      .clk         (clk),
+      .enable      (chosen_issue && order_tail == 5'(e)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_stream <= chosen_stream;
+      entry_ptr <= chosen_ptr;
+    end
+
+    assign ring_stream[e] = entry_stream;
+    assign ring_ptr[e] = entry_ptr;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_head <= '0;
       order_tail <= '0;
+      order_head <= '0;
       order_count <= '0;
+      done_head <= '0;
+      done_count <= '0;
     end else begin
-      if (issue_go) begin
+      if (chosen_issue) begin
         order_tail <= order_tail + 5'd1;
       end
       if (last_pair) begin
         order_head <= order_head + 5'd1;
       end
-      order_count <= order_count + {5'd0, issue_go} - {5'd0, last_pair};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_go) begin
-      order[order_tail] <= encode(issue_grant);
-    end
-    if (first_pair) begin
-      current_stream <= head_stream;
-      current_ptr <= stream_ptr[head_stream];
-    end
-  end
-
-  // DONE CHUNKS
-  logic done_pop;
-  logic dec_free;
-  logic free_free;
-
-  assign dec_free = !cnt_dec_valid || cnt_dec_ready;
-  assign free_free = !free_valid || free_ready;
-  assign done_pop = done_count != '0 && dec_free && free_free;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      done_head <= '0;
-      done_tail <= '0;
-      done_count <= '0;
-    end else begin
-      if (last_pair) begin
-        done_tail <= done_tail + 5'd1;
-      end
       if (done_pop) begin
         done_head <= done_head + 5'd1;
       end
+      order_count <= order_count + {5'd0, chosen_issue} - {5'd0, last_pair};
       done_count <= done_count + {5'd0, last_pair} - {5'd0, done_pop};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (last_pair) begin
-      done_stream[done_tail] <= current_stream;
-      done_ptr[done_tail] <= current_ptr;
-    end
-  end
-
+  // DONE CHUNKS
   // A chunk's count decrement and its free leave together, and each may then wait for its own ready.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -518,10 +584,10 @@ module drain_streams
 
   always_ff @(posedge clk) begin
     if (done_pop) begin
-      dec_stream <= done_stream[done_head];
-      cnt_dec_set <= stream_set[done_stream[done_head]];
-      cnt_dec_way <= stream_way[done_stream[done_head]];
-      free_ptr <= done_ptr[done_head];
+      dec_stream <= ring_stream[done_head];
+      cnt_dec_set <= stream_set[ring_stream[done_head]];
+      cnt_dec_way <= stream_way[ring_stream[done_head]];
+      free_ptr <= ring_ptr[done_head];
     end
   end
 
@@ -530,7 +596,7 @@ module drain_streams
     if (rst) begin
       end_valid <= 1'b0;
     end else begin
-      if (finish_chosen_valid) begin
+      if (chosen_finish) begin
         end_valid <= 1'b1;
       end else if (end_ready) begin
         end_valid <= 1'b0;
@@ -539,26 +605,16 @@ module drain_streams
   end
 
   always_ff @(posedge clk) begin
-    logic [SET_W-1:0] pick_set;
-    logic [1:0]       pick_way;
-    logic [PTR_W-1:0] pick_head;
-    pick_set = '0;
-    pick_way = '0;
-    pick_head = '0;
-    for (int i = 0; i < N; i++) begin
-      pick_set = pick_set | (finish_chosen[i] ? stream_set[i] : '0);
-      pick_way = pick_way | (finish_chosen[i] ? stream_way[i] : '0);
-      pick_head = pick_head | (finish_chosen[i] ? stream_ptr[i] : '0);
-    end
-    if (finish_chosen_valid) begin
-      end_set <= pick_set;
-      end_way <= pick_way;
-      end_head <= pick_head;
-      finish_stream <= encode(finish_chosen);
+    if (chosen_finish) begin
+      end_set <= chosen_set;
+      end_way <= chosen_way;
+      end_head <= chosen_ptr;
+      finish_stream <= chosen_stream;
     end
   end
 
   // RELEASE
+  // A drop always belongs to the last pinned list, whose set and way are still on the pin outputs.
   always_ff @(posedge clk) begin
     if (rst) begin
       release_valid <= 1'b0;
@@ -573,8 +629,8 @@ module drain_streams
       release_way <= end_way;
       release_drop <= 1'b0;
     end else begin
-      release_set <= stream_set[pin_stream];
-      release_way <= stream_way[pin_stream];
+      release_set <= pin_set;
+      release_way <= pin_way;
       release_drop <= 1'b1;
     end
   end
@@ -586,13 +642,14 @@ module drain_streams
     end else begin
       streams_idle <= idle_vector == '1 && order_count == '0 && done_count == '0 && !cnt_dec_valid
                       && !free_valid && !rreq_valid && !end_valid && !release_valid
-                      && !issue_chosen_valid && !finish_chosen_valid;
+                      && !chosen_issue && !chosen_finish && !pin_result_valid;
     end
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !first_pair || order_count != '0);
-  assert property (@(posedge clk) disable iff (rst) !last_pair || done_count != 6'd32);
-  assert property (@(posedge clk) disable iff (rst) credits <= 7'd32);
+  assert property (@(posedge clk) rst | (!first_pair || order_count != '0));
+  assert property (@(posedge clk) rst | (!chosen_issue || order_count + done_count != 6'd32));
+  assert property (@(posedge clk) rst | (credits <= 7'd32));
+  assert property (@(posedge clk) rst | (!(pin_req && pin_done) || !pin_result_valid));
 
 endmodule

@@ -4,6 +4,7 @@ module drain_tracker
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_enable,
   input  logic [CNT_W-1:0]            cfg_drain_threshold,
   input  logic                        flush_active,
 
@@ -49,7 +50,6 @@ module drain_tracker
   logic [SET_W-1:0] entry_set [ENTRIES];
   logic [1:0]       entry_way [ENTRIES];
   logic [CNT_W-1:0] entry_count [ENTRIES];
-  logic             entry_eligible [ENTRIES];
 
   // THRESHOLD
   always_ff @(posedge clk) begin
@@ -226,136 +226,186 @@ module drain_tracker
     end
   end
 
-  // VICTIM SCAN
-  // The victim is the emptiest unowned entry of the last scan. It is checked again when used, because it may be stale.
-  logic [4:0]       scan_index;
-  logic             scan_found;
-  logic [4:0]       scan_best;
-  logic [CNT_W-1:0] scan_count;
-  logic             scan_better;
-  logic             victim_found;
-  logic [4:0]       victim_index;
+  // SCAN
+  // Four entries are read each cycle, so a round covers the table in eight cycles. Each round gives the
+  // fullest eligible entry as the next offer and the emptiest unowned entry as the insertion victim.
+  localparam int GROUPS = ENTRIES / 4;
 
-  assign scan_better = entry_valid[scan_index] && !entry_owned[scan_index]
-                       && (!scan_found || entry_count[scan_index] < scan_count);
+  logic [2:0]       scan_group;
+  logic [3:0]       lane_free;             // valid and not owned
+  logic [3:0]       lane_eligible;
+  logic [CNT_W-1:0] lane_count [4];
+  logic [2:0]       lane_group;
+  logic             lane_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scan_index <= '0;
-      scan_found <= 1'b0;
+      scan_group <= '0;
+    end else begin
+      scan_group <= scan_group + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      logic [4:0] index;
+      index = {scan_group, 2'(k)};
+      lane_free[k] <= entry_valid[index] && !entry_owned[index];
+      lane_eligible[k] <= entry_valid[index] && !entry_owned[index] && entry_count[index] >= drain_min;
+      lane_count[k] <= entry_count[index];
+    end
+    lane_group <= scan_group;
+    lane_last <= scan_group == 3'(GROUPS - 1);
+  end
+
+  // GROUP BEST
+  logic [16:0] high_a;
+  logic [16:0] high_b;
+  logic [1:0]  high_lane_a;
+  logic [1:0]  high_lane_b;
+  logic [16:0] low_a;
+  logic [16:0] low_b;
+  logic [1:0]  low_lane_a;
+  logic [1:0]  low_lane_b;
+  logic [16:0] group_high;
+  logic [4:0]  group_high_index;
+  logic [16:0] group_low;               // inverted free flag above the count, so the smallest key wins
+  logic [4:0]  group_low_index;
+  logic        group_last;
+
+  always_comb begin
+    high_a = {lane_eligible[0], lane_count[0]};
+    high_lane_a = 2'd0;
+    if ({lane_eligible[1], lane_count[1]} > high_a) begin
+      high_a = {lane_eligible[1], lane_count[1]};
+      high_lane_a = 2'd1;
+    end
+    high_b = {lane_eligible[2], lane_count[2]};
+    high_lane_b = 2'd2;
+    if ({lane_eligible[3], lane_count[3]} > high_b) begin
+      high_b = {lane_eligible[3], lane_count[3]};
+      high_lane_b = 2'd3;
+    end
+    low_a = {!lane_free[0], lane_count[0]};
+    low_lane_a = 2'd0;
+    if ({!lane_free[1], lane_count[1]} < low_a) begin
+      low_a = {!lane_free[1], lane_count[1]};
+      low_lane_a = 2'd1;
+    end
+    low_b = {!lane_free[2], lane_count[2]};
+    low_lane_b = 2'd2;
+    if ({!lane_free[3], lane_count[3]} < low_b) begin
+      low_b = {!lane_free[3], lane_count[3]};
+      low_lane_b = 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (high_b > high_a) begin
+      group_high <= high_b;
+      group_high_index <= {lane_group, high_lane_b};
+    end else begin
+      group_high <= high_a;
+      group_high_index <= {lane_group, high_lane_a};
+    end
+    if (low_b < low_a) begin
+      group_low <= low_b;
+      group_low_index <= {lane_group, low_lane_b};
+    end else begin
+      group_low <= low_a;
+      group_low_index <= {lane_group, low_lane_a};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_last <= 1'b0;
+    end else begin
+      group_last <= lane_last;
+    end
+  end
+
+  // ROUND BEST
+  logic [16:0] round_high;
+  logic [4:0]  round_high_index;
+  logic [16:0] round_low;
+  logic [4:0]  round_low_index;
+  logic        round_start;
+  logic [16:0] best_high;
+  logic [4:0]  best_high_index;
+  logic [16:0] best_low;
+  logic [4:0]  best_low_index;
+  logic        level3_eligible;
+  logic [4:0]  level3_index;
+  logic        victim_found;
+  logic [4:0]  victim_index;
+
+  always_comb begin
+    if (round_start || group_high > round_high) begin
+      best_high = group_high;
+      best_high_index = group_high_index;
+    end else begin
+      best_high = round_high;
+      best_high_index = round_high_index;
+    end
+    if (round_start || group_low < round_low) begin
+      best_low = group_low;
+      best_low_index = group_low_index;
+    end else begin
+      best_low = round_low;
+      best_low_index = round_low_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_start <= 1'b1;
+      level3_eligible <= 1'b0;
       victim_found <= 1'b0;
     end else begin
-      scan_index <= scan_index + 5'd1;
-      if (scan_index == 5'd31) begin
-        scan_found <= 1'b0;
-        victim_found <= scan_found || scan_better;
-      end else if (scan_better) begin
-        scan_found <= 1'b1;
+      round_start <= group_last;
+      if (group_last) begin
+        level3_eligible <= best_high[16];
+        victim_found <= !best_low[16];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scan_better) begin
-      scan_best <= scan_index;
-      scan_count <= entry_count[scan_index];
-    end
-    if (scan_index == 5'd31) begin
-      victim_index <= scan_better ? scan_index : scan_best;
+    round_high <= best_high;
+    round_high_index <= best_high_index;
+    round_low <= best_low;
+    round_low_index <= best_low_index;
+    if (group_last) begin
+      level3_index <= best_high_index;
+      victim_index <= best_low_index;
     end
   end
 
-  // OFFER TREE
-  logic [4:0]       offer_index;
-  logic [4:0]       level1_index [8];
-  logic [16:0]      level1_key [8];
-  logic [4:0]       level2_index [2];
-  logic [16:0]      level2_key [2];
-  logic [4:0]       level3_index;
-  logic             level3_eligible;
-  logic             take;
+  // OFFER
+  logic [4:0] offer_index;
+  logic       take;
+  logic       offer_spent;                // the round result was taken, so wait for the next round
 
   assign take = offer_take && offer_valid;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      entry_eligible[i] <= entry_valid[i] && !entry_owned[i] && entry_count[i] >= drain_min;
+    if (rst) begin
+      offer_spent <= 1'b0;
+    end else if (group_last) begin
+      offer_spent <= 1'b0;
+    end else if (take) begin
+      offer_spent <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      logic [4:0]  index_a;
-      logic [4:0]  index_b;
-      logic [16:0] key_a;
-      logic [16:0] key_b;
-      key_a = {entry_eligible[4*g], entry_count[4*g]};
-      index_a = 5'(4*g);
-      if ({entry_eligible[4*g+1], entry_count[4*g+1]} > key_a) begin
-        key_a = {entry_eligible[4*g+1], entry_count[4*g+1]};
-        index_a = 5'(4*g+1);
-      end
-      key_b = {entry_eligible[4*g+2], entry_count[4*g+2]};
-      index_b = 5'(4*g+2);
-      if ({entry_eligible[4*g+3], entry_count[4*g+3]} > key_b) begin
-        key_b = {entry_eligible[4*g+3], entry_count[4*g+3]};
-        index_b = 5'(4*g+3);
-      end
-      if (key_b > key_a) begin
-        level1_key[g] <= key_b;
-        level1_index[g] <= index_b;
-      end else begin
-        level1_key[g] <= key_a;
-        level1_index[g] <= index_a;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
-      logic [4:0]  index_a;
-      logic [4:0]  index_b;
-      logic [16:0] key_a;
-      logic [16:0] key_b;
-      key_a = level1_key[4*g];
-      index_a = level1_index[4*g];
-      if (level1_key[4*g+1] > key_a) begin
-        key_a = level1_key[4*g+1];
-        index_a = level1_index[4*g+1];
-      end
-      key_b = level1_key[4*g+2];
-      index_b = level1_index[4*g+2];
-      if (level1_key[4*g+3] > key_b) begin
-        key_b = level1_key[4*g+3];
-        index_b = level1_index[4*g+3];
-      end
-      if (key_b > key_a) begin
-        level2_key[g] <= key_b;
-        level2_index[g] <= index_b;
-      end else begin
-        level2_key[g] <= key_a;
-        level2_index[g] <= index_a;
-      end
-    end
-  end
-
-  always_comb begin
-    if (level2_key[1] > level2_key[0]) begin
-      level3_eligible = level2_key[1][16];
-      level3_index = level2_index[1];
-    end else begin
-      level3_eligible = level2_key[0][16];
-      level3_index = level2_index[0];
-    end
-  end
-
-  // The tree is a few cycles old, so the winner is checked against the entry as it is now.
+  // The round result is up to eight cycles old, so the winner is checked against the entry as it is now.
   always_ff @(posedge clk) begin
     if (rst) begin
       offer_valid <= 1'b0;
     end else begin
-      offer_valid <= level3_eligible && entry_valid[level3_index] && !entry_owned[level3_index]
-                     && !(take && offer_index == level3_index);
+      offer_valid <= level3_eligible && !offer_spent && !take
+                     && entry_valid[level3_index] && !entry_owned[level3_index];
     end
   end
 
@@ -462,19 +512,46 @@ module drain_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if ((event_insert || candidate_insert) && insert_onehot[i]) begin
-        entry_set[i] <= insert_set;
-        entry_way[i] <= insert_way;
-        entry_count[i] <= insert_count;
-      end else if (event_hit[i]) begin
-        entry_count[i] <= event_count;
-      end
+  // Each entry has a clock gate for its list and one for its count, so the rows need no hold multiplexers.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic             list_clk;
+    logic             count_clk;
+    logic             insert_here;
+    logic [SET_W-1:0] row_set;
+    logic [1:0]       row_way;
+    logic [CNT_W-1:0] row_count;
+
+    assign insert_here = (event_insert || candidate_insert) && insert_onehot[i];
+
+    cg_cell u_list_gate (
+      .clk         (clk),
+      .enable      (insert_here),
+      .test_enable (test_enable),
+      .gated_clk   (list_clk)
+    );
+
+    cg_cell u_count_gate (
+      .clk         (clk),
+      .enable      (insert_here || event_hit[i]),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge list_clk) begin
+      row_set <= insert_set;
+      row_way <= insert_way;
     end
+
+    always_ff @(posedge count_clk) begin
+      row_count <= insert_here ? insert_count : event_count;
+    end
+
+    assign entry_set[i] = row_set;
+    assign entry_way[i] = row_way;
+    assign entry_count[i] = row_count;
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !offer_take || offer_valid);
+  assert property (@(posedge clk) rst | (!offer_take || offer_valid));
 
 endmodule

@@ -405,6 +405,7 @@ module quire_rlm
   drain_tracker u_drain_tracker (
     .clk                 (clk),
     .rst                 (rst),
+    .test_enable         (scan_en),
     .cfg_drain_threshold (cfg_drain_threshold),
     .flush_active        (flush_busy),
     .cnt_event_valid     (cnt_event_valid),
@@ -437,6 +438,7 @@ module quire_rlm
   drain_streams u_drain_streams (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (scan_en),
     .fatal_stop         (fatal_stop),
     .cfg_pool_hi        (cfg_pool_hi),
     .offer_valid        (offer_valid),

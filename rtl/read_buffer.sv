@@ -241,7 +241,7 @@ module read_buffer
   assign buffer_empty = ring_count == 7'd0 && !read_pending && !staged_valid && fifo_count == 3'd0;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !(ring_write && ring_count == 7'd64));
-  assert property (@(posedge clk) disable iff (rst) !(push_valid && (fifo_count - {2'b00, pop} + {1'b0, push_beats}) > 3'd4));
+  assert property (@(posedge clk) rst | (!(ring_write && ring_count == 7'd64)));
+  assert property (@(posedge clk) rst | (!(push_valid && (fifo_count - {2'b00, pop} + {1'b0, push_beats}) > 3'd4)));
 
 endmodule
