@@ -66,6 +66,8 @@ module drain_streams
 );
 
   localparam int N = STREAMS;
+  localparam int LEFT_W = 6;
+  localparam logic [LEFT_W-1:0] LEFT_MAX = '1;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -114,7 +116,7 @@ module drain_streams
   logic [SET_W-1:0] stream_set [N];
   logic [1:0]       stream_way [N];
   logic [PTR_W-1:0] stream_ptr [N];      // next chunk to read, or the new head
-  logic [CNT_W-1:0] stream_left [N];     // chunks it may still issue
+  logic [LEFT_W-1:0] stream_left [N];    // chunks it may still issue
   logic [N-1:0]     stream_final;        // the chunk in flight is its last
   logic [N-1:0]     pending;             // a chunk read whose count decrement is not yet taken
 
@@ -229,7 +231,7 @@ module drain_streams
   logic [PTR_W-1:0] chosen_ptr;
   logic [SET_W-1:0] chosen_set;
   logic [1:0]       chosen_way;
-  logic [CNT_W-1:0] chosen_left;
+  logic [LEFT_W-1:0] chosen_left;
   logic [4:0]       chosen_stream;
 
   always_comb begin
@@ -248,8 +250,8 @@ module drain_streams
   assign chosen_stream = encode(chosen);
 
   // READ DATA
-  logic [4:0] order_head;
-  logic [4:0] head_stream;
+  logic [N-1:0] order_head;              // one-hot ring positions
+  logic [4:0]   head_stream;
   logic       first_pair;
   logic       last_pair;
 
@@ -264,12 +266,15 @@ module drain_streams
   assign drop_go = drop_pending && !end_fire;
 
   // PIN RESULT
+  // A stream reads at most LEFT_MAX chunks and then ends with its head written. The rest of the list stays
+  // in the tracker and is offered again, which keeps the per-stream count narrow.
   // The pin result waits in a register until the pointer and count write buses are free, because the
   // successor of an arriving chunk and the count of an issue use them too.
   (* fsm_encoding = "none" *) logic [4:0] pin_stream;
   logic             pin_result_ok;
   logic [PTR_W-1:0] pin_result_head;
-  logic [CNT_W-1:0] pin_result_count;
+  logic [LEFT_W-1:0] pin_result_count;
+  logic              pin_result_short;
   logic             pin_write;
 
   assign pin_write = pin_result_valid && !first_pair && !chosen_issue;
@@ -307,7 +312,8 @@ module drain_streams
     if (pin_req && pin_done) begin
       pin_result_ok <= pin_ok;
       pin_result_head <= pin_head;
-      pin_result_count <= pin_count;
+      pin_result_count <= pin_count > CNT_W'(LEFT_MAX) ? LEFT_MAX : pin_count[LEFT_W-1:0];
+      pin_result_short <= pin_count < drain_min;
     end
   end
 
@@ -329,7 +335,7 @@ module drain_streams
             if (pin_write) begin
               if (!pin_result_ok) begin
                 row_state <= DROP;
-              end else if (pin_result_count < drain_min) begin
+              end else if (pin_result_short) begin
                 row_state <= FINISH;
               end else begin
                 row_state <= QUERY;
@@ -381,12 +387,12 @@ module drain_streams
   // Each field group has its own clock gate per stream and one shared write bus, so the rows need no
   // hold or select multiplexers.
   logic [PTR_W-1:0] ptr_bus;
-  logic [CNT_W-1:0] left_bus;
+  logic [LEFT_W-1:0] left_bus;
   logic             final_bus;
 
   assign ptr_bus = first_pair ? rd_chunk_successor : pin_result_head;
-  assign left_bus = chosen_issue ? chosen_left - 16'd1 : pin_result_count;
-  assign final_bus = chosen_issue && chosen_left == 16'd1;
+  assign left_bus = chosen_issue ? chosen_left - LEFT_W'(1) : pin_result_count;
+  assign final_bus = chosen_issue && chosen_left == LEFT_W'(1);
 
   for (genvar i = 0; i < N; i++) begin : g_context
     logic list_clk;
@@ -420,7 +426,7 @@ module drain_streams
     logic [SET_W-1:0] row_set;
     logic [1:0]       row_way;
     logic [PTR_W-1:0] row_ptr;
-    logic [CNT_W-1:0] row_left;
+    logic [LEFT_W-1:0] row_left;
     logic             row_final;
 
     always_ff @(posedge list_clk) begin
@@ -505,15 +511,27 @@ module drain_streams
   // Each stream has at most one entry, so 32 entries never overflow.
   logic [4:0]       ring_stream [N];
   logic [PTR_W-1:0] ring_ptr [N];
-  logic [4:0]       order_tail;
+  logic [N-1:0]     order_tail;
   logic [5:0]       order_count;
-  logic [4:0]       done_head;
+  logic [N-1:0]     done_head;
   logic [5:0]       done_count;
+  logic [4:0]       done_stream;
+  logic [PTR_W-1:0] done_ptr;
   logic             done_pop;
   logic             dec_free;
   logic             free_free;
 
-  assign head_stream = ring_stream[order_head];
+  always_comb begin
+    head_stream = '0;
+    done_stream = '0;
+    done_ptr = '0;
+    for (int e = 0; e < N; e++) begin
+      head_stream = head_stream | (order_head[e] ? ring_stream[e] : '0);
+      done_stream = done_stream | (done_head[e] ? ring_stream[e] : '0);
+      done_ptr = done_ptr | (done_head[e] ? ring_ptr[e] : '0);
+    end
+  end
+
   assign dec_free = !cnt_dec_valid || cnt_dec_ready;
   assign free_free = !free_valid || free_ready;
   assign done_pop = done_count != '0 && dec_free && free_free;
@@ -525,7 +543,7 @@ module drain_streams
 
     cg_cell u_gate (
       .clk         (clk),
-      .enable      (chosen_issue && order_tail == 5'(e)),
+      .enable      (chosen_issue && order_tail[e]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -541,20 +559,20 @@ module drain_streams
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_tail <= '0;
-      order_head <= '0;
+      order_tail <= N'(1);
+      order_head <= N'(1);
       order_count <= '0;
-      done_head <= '0;
+      done_head <= N'(1);
       done_count <= '0;
     end else begin
       if (chosen_issue) begin
-        order_tail <= order_tail + 5'd1;
+        order_tail <= {order_tail[N-2:0], order_tail[N-1]};
       end
       if (last_pair) begin
-        order_head <= order_head + 5'd1;
+        order_head <= {order_head[N-2:0], order_head[N-1]};
       end
       if (done_pop) begin
-        done_head <= done_head + 5'd1;
+        done_head <= {done_head[N-2:0], done_head[N-1]};
       end
       order_count <= order_count + {5'd0, chosen_issue} - {5'd0, last_pair};
       done_count <= done_count + {5'd0, last_pair} - {5'd0, done_pop};
@@ -584,10 +602,10 @@ module drain_streams
 
   always_ff @(posedge clk) begin
     if (done_pop) begin
-      dec_stream <= ring_stream[done_head];
-      cnt_dec_set <= stream_set[ring_stream[done_head]];
-      cnt_dec_way <= stream_way[ring_stream[done_head]];
-      free_ptr <= ring_ptr[done_head];
+      dec_stream <= done_stream;
+      cnt_dec_set <= stream_set[done_stream];
+      cnt_dec_way <= stream_way[done_stream];
+      free_ptr <= done_ptr;
     end
   end
 

@@ -232,6 +232,7 @@ module drain_tracker
   localparam int GROUPS = ENTRIES / 4;
 
   logic [2:0]       scan_group;
+  logic [GROUPS-1:0] scan_select;          // one-hot copy of the group
   logic [3:0]       lane_free;             // valid and not owned
   logic [3:0]       lane_eligible;
   logic [CNT_W-1:0] lane_count [4];
@@ -241,18 +242,26 @@ module drain_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_group <= '0;
+      scan_select <= GROUPS'(1);
     end else begin
       scan_group <= scan_group + 3'd1;
+      scan_select <= {scan_select[GROUPS-2:0], scan_select[GROUPS-1]};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic [4:0] index;
-      index = {scan_group, 2'(k)};
-      lane_free[k] <= entry_valid[index] && !entry_owned[index];
-      lane_eligible[k] <= entry_valid[index] && !entry_owned[index] && entry_count[index] >= drain_min;
-      lane_count[k] <= entry_count[index];
+      logic             free;
+      logic [CNT_W-1:0] count;
+      free = 1'b0;
+      count = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        free = free | (scan_select[g] && entry_valid[4*g+k] && !entry_owned[4*g+k]);
+        count = count | (scan_select[g] ? entry_count[4*g+k] : '0);
+      end
+      lane_free[k] <= free;
+      lane_eligible[k] <= free && count >= drain_min;
+      lane_count[k] <= count;
     end
     lane_group <= scan_group;
     lane_last <= scan_group == 3'(GROUPS - 1);
@@ -337,8 +346,10 @@ module drain_tracker
   logic [4:0]  best_low_index;
   logic        level3_eligible;
   logic [4:0]  level3_index;
+  logic [ENTRIES-1:0] level3_select;
   logic        victim_found;
   logic [4:0]  victim_index;
+  logic [ENTRIES-1:0] victim_select;
 
   always_comb begin
     if (round_start || group_high > round_high) begin
@@ -379,6 +390,10 @@ module drain_tracker
     if (group_last) begin
       level3_index <= best_high_index;
       victim_index <= best_low_index;
+      for (int i = 0; i < ENTRIES; i++) begin
+        level3_select[i] <= best_high_index == 5'(i);
+        victim_select[i] <= best_low_index == 5'(i);
+      end
     end
   end
 
@@ -387,7 +402,22 @@ module drain_tracker
   logic       take;
   logic       offer_spent;                // the round result was taken, so wait for the next round
 
+  logic             level3_free;
+  logic [SET_W-1:0] level3_set;
+  logic [1:0]       level3_way;
+
   assign take = offer_take && offer_valid;
+
+  always_comb begin
+    level3_free = 1'b0;
+    level3_set = '0;
+    level3_way = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      level3_free = level3_free | (level3_select[i] && entry_valid[i] && !entry_owned[i]);
+      level3_set = level3_set | (level3_select[i] ? entry_set[i] : '0);
+      level3_way = level3_way | (level3_select[i] ? entry_way[i] : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -404,22 +434,20 @@ module drain_tracker
     if (rst) begin
       offer_valid <= 1'b0;
     end else begin
-      offer_valid <= level3_eligible && !offer_spent && !take
-                     && entry_valid[level3_index] && !entry_owned[level3_index];
+      offer_valid <= level3_eligible && !offer_spent && !take && level3_free;
     end
   end
 
   always_ff @(posedge clk) begin
     offer_index <= level3_index;
-    offer_set <= entry_set[level3_index];
-    offer_way <= entry_way[level3_index];
+    offer_set <= level3_set;
+    offer_way <= level3_way;
   end
 
   // UPDATE
   logic [ENTRIES-1:0] event_hit;
   logic [ENTRIES-1:0] evict_hit;
   logic [ENTRIES-1:0] release_hit;
-  logic [ENTRIES-1:0] candidate_hit;
   logic [ENTRIES-1:0] free_entry;
   logic [ENTRIES-1:0] free_onehot;
   logic               victim_usable;
@@ -432,12 +460,26 @@ module drain_tracker
   logic [CNT_W-1:0]   insert_count;
   logic [CNT_W-1:0]   insert_floor;
 
+  // Count events and sweep candidates share one lookup. A candidate waits for a cycle without an
+  // event and is otherwise dropped until the next sweep pass.
+  logic [SET_W-1:0]   lookup_set;
+  logic [1:0]         lookup_way;
+  logic [ENTRIES-1:0] lookup_hit;
+
+  assign lookup_set = event_valid ? event_set : candidate_set;
+  assign lookup_way = event_valid ? event_way : candidate_way;
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      event_hit[i] = entry_valid[i] && entry_set[i] == event_set && entry_way[i] == event_way;
+      lookup_hit[i] = entry_valid[i] && entry_set[i] == lookup_set && entry_way[i] == lookup_way;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      event_hit[i] = event_valid && lookup_hit[i];
       evict_hit[i] = entry_valid[i] && entry_set[i] == evict_set && entry_way[i] == evict_way;
       release_hit[i] = entry_valid[i] && entry_set[i] == release_set && entry_way[i] == release_way;
-      candidate_hit[i] = entry_valid[i] && entry_set[i] == candidate_set && entry_way[i] == candidate_way;
       free_entry[i] = !entry_valid[i];
     end
     free_onehot = free_entry;
@@ -455,15 +497,30 @@ module drain_tracker
   logic       take_last;
   logic [4:0] take_last_index;
 
+  logic             victim_valid_now;
+  logic             victim_owned_now;
+  logic [CNT_W-1:0] victim_count_now;
+
+  always_comb begin
+    victim_valid_now = 1'b0;
+    victim_owned_now = 1'b0;
+    victim_count_now = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      victim_valid_now = victim_valid_now | (victim_select[i] && entry_valid[i]);
+      victim_owned_now = victim_owned_now | (victim_select[i] && entry_owned[i]);
+      victim_count_now = victim_count_now | (victim_select[i] ? entry_count[i] : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     victim_target <= victim_index;
-    victim_present <= entry_valid[victim_index];
-    victim_owned <= entry_owned[victim_index];
-    insert_floor <= entry_count[victim_index];
+    victim_present <= victim_valid_now;
+    victim_owned <= victim_owned_now;
+    insert_floor <= victim_count_now;
     take_last <= take;
     take_last_index <= offer_index;
     for (int i = 0; i < ENTRIES; i++) begin
-      victim_onehot[i] <= victim_index == 5'(i);
+      victim_onehot[i] <= victim_select[i];
     end
   end
 
@@ -473,15 +530,14 @@ module drain_tracker
 
   assign event_insert = event_valid && event_hit == '0 && event_count != '0
                         && (free_entry != '0 || (victim_usable && insert_floor < event_count));
-  assign candidate_insert = candidate_valid && !event_insert && candidate_hit == '0
-                            && !(event_valid && event_set == candidate_set && event_way == candidate_way)
+  assign candidate_insert = candidate_valid && !event_valid && lookup_hit == '0
                             && !(evict_valid && evict_set == candidate_set && evict_way == candidate_way)
                             && (free_entry != '0 || (victim_usable && insert_floor < candidate_count));
 
   assign insert_onehot = free_entry != '0 ? free_onehot : victim_onehot;
-  assign insert_set = event_insert ? event_set : candidate_set;
-  assign insert_way = event_insert ? event_way : candidate_way;
-  assign insert_count = event_insert ? event_count : candidate_count;
+  assign insert_set = lookup_set;
+  assign insert_way = lookup_way;
+  assign insert_count = event_valid ? event_count : candidate_count;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -543,7 +599,7 @@ module drain_tracker
     end
 
     always_ff @(posedge count_clk) begin
-      row_count <= insert_here ? insert_count : event_count;
+      row_count <= insert_count;
     end
 
     assign entry_set[i] = row_set;

@@ -15,7 +15,7 @@ module read_buffer
   output logic                buffer_empty
 );
 
-  localparam int FIFO_DEPTH = 4;
+  localparam int PAIRS = 3;
 
   // RING STATE
   logic [5:0] write_index;
@@ -24,11 +24,17 @@ module read_buffer
   logic       read_pending;
 
   // EGRESS FIFO
-  logic [NODE_W-1:0] fifo_node [FIFO_DEPTH];
-  logic [RAY_W-1:0]  fifo_ray [FIFO_DEPTH];
-  logic [1:0]        fifo_head;
-  logic [1:0]        fifo_tail;
-  logic [2:0]        fifo_count;
+  logic [NODE_W-1:0] fifo_node [PAIRS];
+  logic [RAY_W-1:0]  fifo_even [PAIRS];
+  logic [RAY_W-1:0]  fifo_odd [PAIRS];
+  logic [1:0]        fifo_mask [PAIRS];
+  logic [PAIRS-1:0]  head_select;   // one-hot
+  logic [PAIRS-1:0]  tail_select;   // one-hot
+  logic [2:0]        fifo_count;    // beats
+  logic [1:0]        head_mask;
+  logic              pair_push;
+  logic              head_done;
+  logic [PAIRS-1:0]  fifo_busy;
 
   // PAIR STAGE
   logic              second_pair;   // next pushed pair holds beats 2 and 3
@@ -50,6 +56,9 @@ module read_buffer
   logic [BEAT_W-1:0]   even_wdata;
   logic [BEAT_W-1:0]   odd_wdata;
   logic                bypass;
+  logic                pick_macro;
+  logic                pick_staged;
+  logic                pick_arrival;
   logic                ring_write;
   logic                ring_read;
   logic                read_wanted;
@@ -80,6 +89,9 @@ module read_buffer
   assign oldest_mask = staged_valid ? staged_mask : rd_chunk_data[255:252];
   assign oldest_odd_ray = staged_valid ? staged_odd_ray : rd_chunk_data[BEAT_W+RAY_W-1:BEAT_W];
   assign oldest_node = staged_valid ? staged_node : rd_chunk_data[BEAT_W+239:BEAT_W+224];
+  assign pick_macro = read_pending;
+  assign pick_staged = !read_pending && staged_valid;
+  assign pick_arrival = !read_pending && !staged_valid;
   assign bypass = oldest_valid && ring_count == 7'd0 && !read_pending && space_after_pop <= 3'd2;
   assign read_wanted = ring_count != 7'd0 && (space_after_pop + (push_valid ? 3'd2 : 3'd0)) <= 3'd2;
   assign ring_read = read_wanted && !(staged_valid && rd_chunk_valid);
@@ -158,8 +170,14 @@ module read_buffer
 
   // PAIR TO BEATS
   assign push_valid = read_pending || bypass;
-  assign even_ray = read_pending ? even_rdata[RAY_W-1:0] : oldest_even_ray;
-  assign odd_ray = read_pending ? odd_rdata[RAY_W-1:0] : oldest_odd_ray;
+  // The pair source is picked from three one-hot selects in one level rather than through the staging
+  // multiplexer of the macro write data.
+  assign even_ray = ({RAY_W{pick_macro}} & even_rdata[RAY_W-1:0])
+                    | ({RAY_W{pick_staged}} & staged_even_ray)
+                    | ({RAY_W{pick_arrival}} & rd_chunk_data[RAY_W-1:0]);
+  assign odd_ray = ({RAY_W{pick_macro}} & odd_rdata[RAY_W-1:0])
+                   | ({RAY_W{pick_staged}} & staged_odd_ray)
+                   | ({RAY_W{pick_arrival}} & rd_chunk_data[BEAT_W+RAY_W-1:BEAT_W]);
   assign pair_mask = read_pending ? even_rdata[255:252] : oldest_mask;
   assign pair_node = read_pending ? odd_rdata[239:224] : oldest_node;
   assign push_mask = second_pair ? upper_mask : pair_mask[1:0];
@@ -186,56 +204,81 @@ module read_buffer
   end
 
   // FIFO
+  // The FIFO keeps whole pairs in three entries and skips empty beats on the way out, so no beat is
+  // steered on the way in. The schedule still counts beats, and at most two beats remain after a pop
+  // whenever a pair is pushed, so a free entry always exists.
+
+  assign pair_push = push_valid && push_mask != 2'b00;
+  assign head_done = pop && head_mask != 2'b11;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_head <= '0;
-      fifo_tail <= '0;
+      head_select <= PAIRS'(1);
+      tail_select <= PAIRS'(1);
       fifo_count <= '0;
     end else begin
-      if (pop) begin
-        fifo_head <= fifo_head + 2'd1;
+      if (head_done) begin
+        head_select <= {head_select[PAIRS-2:0], head_select[PAIRS-1]};
       end
-      if (push_valid) begin
-        fifo_tail <= fifo_tail + push_beats;
+      if (pair_push) begin
+        tail_select <= {tail_select[PAIRS-2:0], tail_select[PAIRS-1]};
       end
       fifo_count <= fifo_count - {2'b00, pop} + (push_valid ? {1'b0, push_beats} : 3'd0);
     end
   end
 
-  // A beat without a ray is skipped, so the odd beat moves up when the even one is empty.
-  logic [RAY_W-1:0] first_ray;
-
-  assign first_ray = push_mask[0] ? even_ray : odd_ray;
-
-  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
-    logic entry_clk;
-    logic write_first;
-    logic write_second;
+  for (genvar e = 0; e < PAIRS; e++) begin : g_fifo
+    logic              entry_clk;
+    logic              entry_write;
     logic [NODE_W-1:0] entry_node;
-    logic [RAY_W-1:0] entry_ray;
+    logic [RAY_W-1:0]  entry_even;
+    logic [RAY_W-1:0]  entry_odd;
+    logic [1:0]        entry_mask;        // beats not yet popped
 
-    assign write_first = push_valid && push_mask != 2'b00 && fifo_tail == 2'(e);
-    assign write_second = push_valid && push_mask == 2'b11 && fifo_tail + 2'd1 == 2'(e);
+    assign entry_write = pair_push && tail_select[e];
 
     cg_cell u_gate (
       .clk         (clk),
-      .enable      (write_first || write_second),
+      .enable      (entry_write),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       entry_node <= push_node;
-      entry_ray <= write_first ? first_ray : odd_ray;
+      entry_even <= even_ray;
+      entry_odd <= odd_ray;
+    end
+
+    always_ff @(posedge clk) begin
+      if (entry_write) begin
+        entry_mask <= push_mask;
+      end else if (pop && head_select[e]) begin
+        entry_mask <= {entry_mask[1] && entry_mask[0], 1'b0};
+      end
     end
 
     assign fifo_node[e] = entry_node;
-    assign fifo_ray[e] = entry_ray;
+    assign fifo_even[e] = entry_even;
+    assign fifo_odd[e] = entry_odd;
+    assign fifo_mask[e] = entry_mask;
+    assign fifo_busy[e] = entry_mask != 2'b00 && !(head_done && head_select[e]);
+  end
+
+  // A beat without a ray is skipped, so the odd beat leaves first when the even one is empty.
+  always_comb begin
+    head_mask = '0;
+    out_node = '0;
+    out_ray = '0;
+    for (int e = 0; e < PAIRS; e++) begin
+      head_mask = head_mask | (head_select[e] ? fifo_mask[e] : '0);
+      out_node = out_node | (head_select[e] ? fifo_node[e] : '0);
+      out_ray = out_ray | (head_select[e] && fifo_mask[e][0] ? fifo_even[e] : '0)
+                | (head_select[e] && !fifo_mask[e][0] ? fifo_odd[e] : '0);
+    end
   end
 
   assign out_valid = fifo_count != 3'd0;
-  assign out_node = fifo_node[fifo_head];
-  assign out_ray = fifo_ray[fifo_head];
 
   // STATUS
   assign buffer_empty = ring_count == 7'd0 && !read_pending && !staged_valid && fifo_count == 3'd0;
@@ -243,5 +286,7 @@ module read_buffer
   // CHECKS
   assert property (@(posedge clk) rst | (!(ring_write && ring_count == 7'd64)));
   assert property (@(posedge clk) rst | (!(push_valid && (fifo_count - {2'b00, pop} + {1'b0, push_beats}) > 3'd4)));
+
+  assert property (@(posedge clk) rst | (!(pair_push && (tail_select & fifo_busy) != '0)));
 
 endmodule
