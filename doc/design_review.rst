@@ -3,7 +3,8 @@ Design review
 
 The plan was worked through with concrete cases before design work, and
 again after the bank lines changed the append side. Rows 19 to 21 come
-from the Murphi models. Each row below is a
+from the Murphi models. Rows 22 to 27 come from the rework of the drain side
+for size. Each row below is a
 failing case that was shown against the plan, with its fix and the test or
 run that covers it. A cover marked planned does not exist or does not pass
 yet.
@@ -202,3 +203,60 @@ yet.
        ray's bank word, written at A4.
      - ``model/murphi/pipeline.m`` chunk-chain check, ``slot_thrash``
        (planned)
+   * - 22
+     - A pin result returns in the cycle in which beat 0 of another stream's
+       chunk arrives. Both need the one pointer bus of the stream rows, so
+       either the pinned stream walks from a stale pointer or the other
+       stream loses its successor.
+     - serious
+     - The pin result waits in a register for a cycle without a successor
+       or an issue count write, and no stream starts while it waits.
+     - Assertion in ``drain_streams`` that no pin result arrives while one
+       waits, ``workload``, ``drain_stall`` (planned)
+   * - 23
+     - Stream A takes the offer of entry 5. The round that ends in the next
+       cycle read entry 5 before the take and names it again, so stream B
+       would pin the same list.
+     - serious
+     - The offer is checked against the owned bit as it is in each cycle,
+       nothing is offered in the cycle after a take, and the streams'
+       compare of each offer against every active stream still holds.
+     - Assertion in ``drain_tracker`` that a take meets a valid offer,
+       ``workload`` (planned)
+   * - 24
+     - Count writes and sweep candidates share one lookup, and a candidate
+       that meets a count write is dropped. While appends and decrements
+       write counts in about half of all cycles, a list that only the sweep
+       can bring in may miss several passes.
+     - moderate
+     - None in the tracker. Once a list's appends stop, so do its count
+       writes, and the next pass inserts it, which keeps the fix of row 6.
+     - As row 6
+   * - 25
+     - A stream ends after 63 chunks of a long list. If the list had left
+       the tracker meanwhile, its remaining chunks would wait like any list
+       that is not tracked.
+     - low
+     - An owned entry is never a victim, and a normal end releases the
+       entry without dropping it, so the list is offered again in the next
+       round. Three way operations per 63 chunks stay well inside the load
+       of row 12.
+     - ``drain_stall`` (planned)
+   * - 26
+     - In-flight chunks and chunks waiting for their decrement share one
+       ring of 32 entries. If a stream could issue while its last chunk
+       waits for its decrement, 32 streams could need 64 entries.
+     - serious
+     - A stream issues no read until its decrement is taken, so each stream
+       has at most one entry.
+     - Assertion in ``drain_streams`` that the ring is never full at an
+       issue
+   * - 27
+     - A flush leaves chunks with one ray each. Three single-beat pairs sit
+       in the egress FIFO, one beat is popped and a fourth pair is pushed.
+       With two pair entries the push would overwrite a pair not yet sent.
+     - serious
+     - Three pair entries, and a pair is pushed only when at most two beats
+       remain after the pop of that cycle.
+     - Assertion in ``read_buffer`` that a push never meets a busy entry,
+       ``flush``, ``smoke`` (planned)
