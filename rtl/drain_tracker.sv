@@ -448,6 +448,7 @@ module drain_tracker
   logic [ENTRIES-1:0] event_hit;
   logic [ENTRIES-1:0] evict_hit;
   logic [ENTRIES-1:0] release_hit;
+  logic [ENTRIES-1:0] candidate_hit;
   logic [ENTRIES-1:0] free_entry;
   logic [ENTRIES-1:0] free_onehot;
   logic               victim_usable;
@@ -460,24 +461,10 @@ module drain_tracker
   logic [CNT_W-1:0]   insert_count;
   logic [CNT_W-1:0]   insert_floor;
 
-  // Count events and sweep candidates share one lookup. A candidate waits for a cycle without an
-  // event and is otherwise dropped until the next sweep pass.
-  logic [SET_W-1:0]   lookup_set;
-  logic [1:0]         lookup_way;
-  logic [ENTRIES-1:0] lookup_hit;
-
-  assign lookup_set = event_valid ? event_set : candidate_set;
-  assign lookup_way = event_valid ? event_way : candidate_way;
-
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      lookup_hit[i] = entry_valid[i] && entry_set[i] == lookup_set && entry_way[i] == lookup_way;
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      event_hit[i] = event_valid && lookup_hit[i];
+      event_hit[i] = event_valid && entry_valid[i] && entry_set[i] == event_set && entry_way[i] == event_way;
+      candidate_hit[i] = entry_valid[i] && entry_set[i] == candidate_set && entry_way[i] == candidate_way;
       evict_hit[i] = entry_valid[i] && entry_set[i] == evict_set && entry_way[i] == evict_way;
       release_hit[i] = entry_valid[i] && entry_set[i] == release_set && entry_way[i] == release_way;
       free_entry[i] = !entry_valid[i];
@@ -530,14 +517,14 @@ module drain_tracker
 
   assign event_insert = event_valid && event_hit == '0 && event_count != '0
                         && (free_entry != '0 || (victim_usable && insert_floor < event_count));
-  assign candidate_insert = candidate_valid && !event_valid && lookup_hit == '0
+  assign candidate_insert = candidate_valid && !event_insert && candidate_hit == '0 && !(event_valid && event_set == candidate_set && event_way == candidate_way)
                             && !(evict_valid && evict_set == candidate_set && evict_way == candidate_way)
                             && (free_entry != '0 || (victim_usable && insert_floor < candidate_count));
 
   assign insert_onehot = free_entry != '0 ? free_onehot : victim_onehot;
-  assign insert_set = lookup_set;
-  assign insert_way = lookup_way;
-  assign insert_count = event_valid ? event_count : candidate_count;
+  assign insert_set = event_insert ? event_set : candidate_set;
+  assign insert_way = event_insert ? event_way : candidate_way;
+  assign insert_count = event_insert ? event_count : candidate_count;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -599,7 +586,7 @@ module drain_tracker
     end
 
     always_ff @(posedge count_clk) begin
-      row_count <= insert_count;
+      row_count <= insert_here ? insert_count : event_count;
     end
 
     assign entry_set[i] = row_set;
