@@ -3,7 +3,7 @@ Design review
 
 The plan was worked through with concrete cases before design work, and
 again after the bank lines changed the append side. Rows 19 to 21 come
-from the Murphi models. Rows 22 to 27 come from the rework of the drain side
+from the Murphi models. Rows 22 to 26 come from the rework of the drain side
 for size. Each row below is a
 failing case that was shown against the plan, with its fix and the test or
 run that covers it. A cover marked planned does not exist or does not pass
@@ -224,15 +224,6 @@ yet.
      - Assertion in ``drain_tracker`` that a take meets a valid offer,
        ``workload`` (planned)
    * - 24
-     - Count writes and sweep candidates share one lookup, and a candidate
-       that meets a count write is dropped. While appends and decrements
-       write counts in about half of all cycles, a list that only the sweep
-       can bring in may miss several passes.
-     - moderate
-     - None in the tracker. Once a list's appends stop, so do its count
-       writes, and the next pass inserts it, which keeps the fix of row 6.
-     - As row 6
-   * - 25
      - A stream ends after 63 chunks of a long list. If the list had left
        the tracker meanwhile, its remaining chunks would wait like any list
        that is not tracked.
@@ -242,7 +233,7 @@ yet.
        round. Three way operations per 63 chunks stay well inside the load
        of row 12.
      - ``drain_stall`` (planned)
-   * - 26
+   * - 25
      - In-flight chunks and chunks waiting for their decrement share one
        ring of 32 entries. If a stream could issue while its last chunk
        waits for its decrement, 32 streams could need 64 entries.
@@ -251,7 +242,7 @@ yet.
        has at most one entry.
      - Assertion in ``drain_streams`` that the ring is never full at an
        issue
-   * - 27
+   * - 26
      - A flush leaves chunks with one ray each. Three single-beat pairs sit
        in the egress FIFO, one beat is popped and a fourth pair is pushed.
        With two pair entries the push would overwrite a pair not yet sent.
