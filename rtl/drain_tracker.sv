@@ -465,7 +465,7 @@ module drain_tracker
     for (int i = 0; i < ENTRIES; i++) begin
       event_hit[i] = event_valid && entry_valid[i] && entry_set[i] == event_set && entry_way[i] == event_way;
       candidate_hit[i] = entry_valid[i] && entry_set[i] == candidate_set && entry_way[i] == candidate_way;
-      evict_hit[i] = entry_valid[i] && entry_set[i] == evict_set && entry_way[i] == evict_way;
+      evict_hit[i] = evict_valid && entry_valid[i] && entry_set[i] == evict_set && entry_way[i] == evict_way;
       release_hit[i] = entry_valid[i] && entry_set[i] == release_set && entry_way[i] == release_way;
       free_entry[i] = !entry_valid[i];
     end
