@@ -397,6 +397,11 @@ module drain_tracker
     end
   end
 
+  // INSERTS
+  logic               event_insert;
+  logic               candidate_insert;
+  logic [ENTRIES-1:0] insert_onehot;
+
   // OFFER
   logic [4:0] offer_index;
   logic       take;
@@ -430,11 +435,13 @@ module drain_tracker
   end
 
   // The round result is up to eight cycles old, so the winner is checked against the entry as it is now.
+  // An entry that takes a new list in this cycle is not offered, or a stream would own the new list.
   always_ff @(posedge clk) begin
     if (rst) begin
       offer_valid <= 1'b0;
     end else begin
-      offer_valid <= level3_eligible && !offer_spent && !take && level3_free;
+      offer_valid <= level3_eligible && !offer_spent && !take && level3_free
+                     && !((event_insert || candidate_insert) && (insert_onehot & level3_select) != '0);
     end
   end
 
@@ -452,9 +459,6 @@ module drain_tracker
   logic [ENTRIES-1:0] free_entry;
   logic [ENTRIES-1:0] free_onehot;
   logic               victim_usable;
-  logic               event_insert;
-  logic               candidate_insert;
-  logic [ENTRIES-1:0] insert_onehot;
   logic [ENTRIES-1:0] victim_onehot;
   logic [SET_W-1:0]   insert_set;
   logic [1:0]         insert_way;
@@ -466,7 +470,7 @@ module drain_tracker
       event_hit[i] = event_valid && entry_valid[i] && entry_set[i] == event_set && entry_way[i] == event_way;
       candidate_hit[i] = entry_valid[i] && entry_set[i] == candidate_set && entry_way[i] == candidate_way;
       evict_hit[i] = evict_valid && entry_valid[i] && entry_set[i] == evict_set && entry_way[i] == evict_way;
-      release_hit[i] = entry_valid[i] && entry_set[i] == release_set && entry_way[i] == release_way;
+      release_hit[i] = release_valid && entry_valid[i] && entry_set[i] == release_set && entry_way[i] == release_way;
       free_entry[i] = !entry_valid[i];
     end
     free_onehot = free_entry;
