@@ -233,13 +233,14 @@ yet.
        was sent and drops the rest once none remains.
      - ``core_reset``, ``resets`` (planned)
    * - 25
-     - The arbiter passes responses without a register. A unit that took
-       read data one cycle after its valid would read the next beat.
-     - minor
-     - Every unit takes ``rd_data`` in the cycle of its valid. This was
-       read in the read buffer, descriptor cache and allocator sources, not
-       tested apart.
-     - ``smoke``, ``free_ring`` (planned)
+     - The arbiter passes responses without a register. The first placed
+       netlist then times a read beat from the crossing's mem-side storage
+       through the core-side pairing and the arbiter into the flush's bit
+       vector at 1,788 ps against the 1,000 ps crossing bound (-821 ps).
+     - serious
+     - Responses and read data are registered in the arbiter again, and
+       every unit takes ``rd_data`` in the cycle of its registered valid.
+     - placed timing of the next trial run; ``smoke``, ``desc_thrash``
    * - 26
      - The write buffer is cut from 48 to 8 entries. Forty hot lists
        appended in turn open 40 chunks in 40 cycles. Each opening reads all

@@ -335,15 +335,29 @@ module csr_block (
     else
       irq_q <= irq_view;
 
+  // PORT GATE (CFG)
+  // The outputs close as soon as the reset asserts, through the flop's asynchronous set, and open on the cfg
+  // edge at which the cfg flops leave reset. Gating with the core-clocked reset instead would put a whole core
+  // cycle in front of the 1.1 ns output budget. QN follows ~D, so it reads 1 once rst is 0.
+  logic port_open;
+
+  DFFASRHQNx1_ASAP7_75t_R u_port_gate (
+    .CLK    (cfg_clk),
+    .D      (rst),
+    .RESETN (1'b1),
+    .SETN   (~rst),
+    .QN     (port_open)
+  );
+
   // PORTS
-  assign s_axil_awready = awready_q & ~rst;
-  assign s_axil_wready = wready_q & ~rst;
-  assign s_axil_bvalid = bvalid_q & ~rst;
+  assign s_axil_awready = awready_q & port_open;
+  assign s_axil_wready = wready_q & port_open;
+  assign s_axil_bvalid = bvalid_q & port_open;
   assign s_axil_bresp = 2'b00;
-  assign s_axil_arready = arready_q & ~rst;
-  assign s_axil_rvalid = rvalid_q & ~rst;
+  assign s_axil_arready = arready_q & port_open;
+  assign s_axil_rvalid = rvalid_q & port_open;
   assign s_axil_rdata = rdata_q;
   assign s_axil_rresp = 2'b00;
-  assign irq = irq_q & ~rst;
+  assign irq = irq_q & port_open;
 
 endmodule

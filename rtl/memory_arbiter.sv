@@ -242,8 +242,8 @@ module memory_arbiter
   end
 
   // RESPONSES
-  // Responses are routed in the cycle they leave the crossing. The crossing
-  // reads them from its own storage, which serves as their register.
+  // Responses are registered here, at the east end of the paths to the read buffer, the descriptor cache, the
+  // allocator and the flush, so that no path runs from the crossing's storage across the block in one cycle.
   logic b_good;
   logic r_good;
 
@@ -252,14 +252,30 @@ module memory_arbiter
   assign b_good = bresp_valid && !bresp_error && !halted;
   assign r_good = rdat_valid && !rdat_error && !halted;
 
-  assign b_chunk_valid = b_good && bresp_id == ID_CHUNK;
-  assign b_desc_valid = b_good && bresp_id == ID_DESC;
-  assign b_ring_valid = b_good && bresp_id == ID_RING;
-  assign rd_chunk_valid = r_good && rdat_id == ID_CHUNK;
-  assign rd_desc_valid = r_good && rdat_id == ID_DESC;
-  assign rd_ring_valid = r_good && rdat_id == ID_RING;
-  assign rd_chunk_last = rdat_last;
-  assign rd_data = rdat_data;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_chunk_valid <= 1'b0;
+      b_desc_valid <= 1'b0;
+      b_ring_valid <= 1'b0;
+      rd_chunk_valid <= 1'b0;
+      rd_desc_valid <= 1'b0;
+      rd_ring_valid <= 1'b0;
+    end else begin
+      b_chunk_valid <= b_good && bresp_id == ID_CHUNK;
+      b_desc_valid <= b_good && bresp_id == ID_DESC;
+      b_ring_valid <= b_good && bresp_id == ID_RING;
+      rd_chunk_valid <= r_good && rdat_id == ID_CHUNK;
+      rd_desc_valid <= r_good && rdat_id == ID_DESC;
+      rd_ring_valid <= r_good && rdat_id == ID_RING;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_good) begin
+      rd_chunk_last <= rdat_last;
+      rd_data <= rdat_data;
+    end
+  end
 
   // CHECKS
   assert property (@(posedge clk) rst | ~(rdat_valid & ~rdat_error & (rdat_id == ID_CHUNK)) | rdat_two);
