@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(DESIGN_DIR)/reports \
 	OBJECTS_DIR=$(DESIGN_DIR)/objects
 
-.PHONY: synth floorplan place ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow
+.PHONY: synth floorplan place detail-place ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow
 
 synth:
 	$(ORFS) synth
@@ -29,6 +29,10 @@ floorplan:
 # Through global placement only; the later placement steps stay with the full flow.
 place: floorplan
 	$(ORFS) $(DESIGN_DIR)/results/3_3_place_gp.odb
+
+# Placement with repair_design and detailed placement, as the clock tree takes it.
+detail-place: place
+	$(ORFS) $(DESIGN_DIR)/results/3_place.odb
 
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or
 # any other miss of the floorplan targets.

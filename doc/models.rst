@@ -84,6 +84,11 @@ these.
   in every held cycle.
 - No free bank line holds A0 to A4.
 
+A slot entry keeps its list after its chunk closes and records the way that
+holds the list's descriptor when an opening commits, so the next opening
+reads that way only. An eviction marks an opening of the old list that is
+still in A2 or A3 lost, and a lost commit records nothing.
+
 Descriptor updates are field operations in a write buffer with one merging
 entry per way. The buffer drains on a cycle without a way read or fill. The
 A2 tag compare and copy use the newest copy, which is the way word with
@@ -105,6 +110,8 @@ enter the buffer in the cycle they happen.
      - A count hold is asserted only while the newest count is at the maximum
    * - Streams against misses
      - A fill always finds a way that no stream holds
+   * - Recorded way
+     - A commit records a way only in an entry of its own list, and a read of the recorded way never misses a cached list
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -127,7 +134,7 @@ enter the buffer in the cycle they happen.
 Runs
 ----
 
-``make model`` took 4 min 8 s on four threads.
+``make model`` took 5 min 13 s on three threads after the slot entries began to keep their lists (the figures below come from that run).
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +146,15 @@ Runs
    * - Message model without resets
      - complete
      - 33,375,321
-     - 132 s
+     - 184 s
    * - Message model with core and mem resets
      - 60 steps deep
-     - 5,820,230
-     - 26 s
+     - 6,376,333
+     - 41 s
    * - Pipeline model
      - 20 cycles deep
-     - 4,127,525
-     - 69 s
+     - 2,401,490
+     - 67 s
 
 A bounded search checks every behaviour up to that depth and nothing past
 it. The complete searches of the message model with resets and of the
@@ -268,3 +275,9 @@ Left out
 - The pointer query of the pipeline registers that carry an evicted slot
   (the message model parks a slot in one step).
 - Counts above 3 chunks, so the 65,535 limit is modelled as 2.
+- The lost opening needs three bank lines. At the two lines of ``make
+  model`` the line-pool hold blocks it, so the run does not reach it. A
+  three-line copy passed to 12 cycles (2,120,832 states, 62 s) and timed out
+  at 16 and 20 cycles.
+- The pin table, the way replacement counter and the write-back of every
+  valid way (there are no dirty flags).
