@@ -41,7 +41,10 @@ set block [ord::get_db_block]
 foreach entry $::quire_sram_clocks {
   lassign $entry inst root_name
   set clock_pin [$inst findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  # the pins sit on the macro's west edge, or its east edge when mirrored
+  set box [$inst getBBox]
+  set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best_net ""
   set best_distance 1e12
   foreach buffer [$block getInsts] {
