@@ -437,8 +437,10 @@ only while no list holds rays and no flush runs.
 Flush
 ~~~~~
 
-Writing 1 to ``CONTROL.FLUSH`` starts a flush. ``append_ready`` falls
-within two core cycles and stays 0 until the flush ends. The flush closes
+Writing 1 to ``CONTROL.FLUSH`` starts a flush. Appends can still be
+accepted on the first four ``core_clk`` edges after the ``cfg_clk_out``
+edge at which the write's AW and W are both accepted. From the next edge
+``append_ready`` is 0 until the flush ends. The flush closes
 every open slot, drains every list held in the cache, then reads the
 descriptors of nodes 0 to ``FLUSH_NODES`` - 1 from memory and drains each
 list with chunks. It ends when every ray appended before it has left on
