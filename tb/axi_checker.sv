@@ -53,11 +53,13 @@ module axi_checker (
   logic [255:0] w_beats [$];      // beats of the current burst
   burst_t w_bursts [$];           // bursts that ended, waiting for their AW
 
-  // A request belongs to the epoch in which its valid rose. core_rst_n falls at any time, so the fall is
-  // applied at the first mem edge after it, once the requests presented before it have been taken in.
+  // A request belongs to the epoch in which its valid rose. The mem side sees core_rst_n through two flops,
+  // so requests launched on the first two mem edges after the fall still belong to the old epoch. The fall is
+  // applied once those have been taken in, at the third mem edge after it.
   int          epoch;
   bit          fall_pending;
   real         fall_time;
+  int          edges_since_fall;  // mem edges after a pending fall, this one included
   real         previous_edge;     // ns of the mem edge at which the sampled outputs were launched
   memory_map_t running_map;       // map in force before a pending fall
   memory_map_t epoch_map [int];   // map of each ended epoch
@@ -252,8 +254,8 @@ module axi_checker (
       bench_fail($sformatf("%s strobes %h are not all set", where, strobe));
   endfunction
 
-  // A request launched after the fall belongs to the new epoch. None may come while the core is in reset or
-  // while a transfer from before the reset has no response.
+  // A request launched from the third mem edge after the fall belongs to the new epoch. None may come while
+  // the core is in reset or while a transfer from before the reset has no response.
   function automatic void check_after_reset(string channel, request_t request);
     int open = earlier_open();
     if (core_reset_at_edge)
@@ -438,9 +440,12 @@ module axi_checker (
       end
 
       // EPOCH
-      // A fall at this very edge is applied at the next one, after the requests launched here.
-      if (fall_pending && fall_time < $realtime)
-        end_epoch();
+      // A fall at this very edge is counted from the next one.
+      if (fall_pending && fall_time < $realtime) begin
+        edges_since_fall++;
+        if (edges_since_fall == 3)
+          end_epoch();
+      end
     end
     if (core_rst_n && !fall_pending)
       running_map = current_map();
@@ -449,10 +454,11 @@ module axi_checker (
   end
 
   // CORE RESET
-  // Every list is lost, so tracking starts again. Transfers presented before the fall still complete.
+  // Every list is lost, so tracking starts again. Transfers of the old epoch still complete.
   always @(negedge core_rst_n) begin
     fall_pending = 1;
     fall_time = $realtime;
+    edges_since_fall = 0;
   end
 
 endmodule
