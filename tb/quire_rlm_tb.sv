@@ -406,6 +406,11 @@ module quire_rlm_tb;
         model.append(append_node, append_ray);
         void'(pending.pop_front());
       end
+      if (!pool_fixed) begin
+        pool_fixed = 1;
+        fixed_base = pool_base;
+        fixed_chunks = pool_chunks;
+      end
       took = 1;
       appends_since_reset++;
       nodes_since_reset[int'(append_node)] = 1;
@@ -484,6 +489,7 @@ module quire_rlm_tb;
 
   always @(negedge core_rst_n) begin
     model.discard_all();
+    pool_fixed = 0;
     appends_since_reset = 0;
     drains_since_reset = 0;
     nodes_since_reset.delete();

@@ -16,6 +16,12 @@ package quire_tb_pkg;
   logic [39:0] ring_base   = 40'h0001000000;
   int          ring_log2   = 16;
 
+  // POOL_BASE and POOL_CHUNKS are fixed from the first pointer handed out after a core reset. The bench
+  // fixes them at the first append it sees taken.
+  bit          pool_fixed   = 0;
+  logic [27:0] fixed_base;
+  logic [27:0] fixed_chunks;
+
   typedef struct {
     logic [39:0] desc_base;
     logic [4:0]  pool_hi;
@@ -29,8 +35,8 @@ package quire_tb_pkg;
     memory_map_t map;
     map.desc_base = desc_base;
     map.pool_hi = pool_hi;
-    map.pool_base = pool_base;
-    map.pool_chunks = pool_chunks;
+    map.pool_base = pool_fixed ? fixed_base : pool_base;
+    map.pool_chunks = pool_fixed ? fixed_chunks : pool_chunks;
     map.ring_base = ring_base;
     map.ring_log2 = ring_log2;
     return map;
