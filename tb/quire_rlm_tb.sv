@@ -327,7 +327,8 @@ module quire_rlm_tb;
   longint       last_drain_cycle;
   real          last_append_time = -1.0;
 
-  bit           flush_guard;      // no append may be accepted while set
+  bit           flush_guard;      // no append may be accepted while set, after flush_guard_time
+  real          flush_guard_time;
   bit           reset_settled;    // the initial reset has acted on the outputs
 
   // Generator: keeps the pending queue topped up from a node list.
@@ -416,8 +417,9 @@ module quire_rlm_tb;
       nodes_since_reset[int'(append_node)] = 1;
       last_append_cycle = core_cycle;
       last_append_time = $realtime;
-      if (flush_guard)
-        bench_fail("append accepted while a flush runs");
+      if (flush_guard && $realtime > flush_guard_time)
+        bench_fail($sformatf("append accepted while a flush runs, %0.3f ns after the FLUSH write was taken",
+                             $realtime - csr.write_time));
     end
 
     if (core_rst_n && drain_valid_s && drain_ready) begin
@@ -710,11 +712,13 @@ module quire_rlm_tb;
     logic [31:0] value;
     longint start;
     real guard_time;
+    // Appends may still be taken on the four core edges after the cfg edge that takes the write.
     csr.write(REG_CONTROL, 32'h1);
-    guard_time = csr.write_time + 2.0 * core_period + 0.1;
+    guard_time = csr.write_time + 4.0 * core_period + 0.1;
     if (last_append_time > guard_time)
       bench_fail($sformatf("%s: append accepted %0.3f ns after the FLUSH write", what, last_append_time - csr.write_time));
     flush_guard = 1;
+    flush_guard_time = guard_time;
     if (!irq) begin
       csr.read(REG_STATUS, value);
       if (!irq && !value[0])
