@@ -956,6 +956,21 @@ module quire_rlm_tb;
     stream_left = 0;
     wait_appended(20000, "free_ring tail");
     flush_and_check(40000, "free_ring flush");
+    wait_memory_idle(5000, "free_ring spill");
+    if (monitor.ring_writes == 0)
+      bench_fail("free_ring: no ring beat spilled with the whole pool freed");
+
+    // Refill
+    // The flush frees the whole pool and spills what the FIFO cannot hold. The pool is used up, so the next
+    // appends with the drain held must read that back from the ring before the allocator starves.
+    start_stream(nodes, 0, -1);
+    starve("free_ring refill");
+    if (monitor.ring_reads == 0)
+      bench_fail($sformatf("free_ring: allocator starved with %0d ring beats spilled and none read back", monitor.ring_writes));
+    wait_core(2000);
+    stream_left = 0;
+    wait_appended(20000, "free_ring refill tail");
+    flush_and_check(40000, "free_ring refill flush");
     wait_memory_idle(5000, "free_ring");
     if (monitor.ring_writes == 0 || monitor.ring_reads == 0)
       bench_fail($sformatf("free_ring: ring not exercised (%0d beats written, %0d read)", monitor.ring_writes, monitor.ring_reads));
