@@ -60,13 +60,15 @@ module axi_memory (
   int           b_count [3];
 
   // BACKDOOR
+  // The beats are collected before any is deleted. Under Verilator, next() returns 0 once the key it starts
+  // from has been deleted, so deleting inside the walk stopped it after the first beat.
   function automatic void clear_range(logic [39:0] low, logic [39:0] high);
-    longint unsigned index;
-    if (memory.first(index))
-      do begin
-        if ({index, 5'b0} >= low && {index, 5'b0} < high)
-          memory.delete(index);
-      end while (memory.next(index));
+    longint unsigned doomed [$];
+    foreach (memory[index])
+      if ({index, 5'b0} >= low && {index, 5'b0} < high)
+        doomed.push_back(index);
+    foreach (doomed[i])
+      memory.delete(doomed[i]);
   endfunction
 
   function automatic logic [255:0] peek(logic [39:0] address);
