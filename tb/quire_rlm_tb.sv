@@ -329,6 +329,7 @@ module quire_rlm_tb;
 
   bit           flush_guard;      // no append may be accepted while set, after flush_guard_time
   real          flush_guard_time;
+  bit           flush_over;       // an append was taken after the core ended the flush
   bit           reset_settled;    // the initial reset has acted on the outputs
 
   // Generator: keeps the pending queue topped up from a node list.
@@ -401,6 +402,14 @@ module quire_rlm_tb;
     core_cycle++;
 
     if (core_rst_n && append_valid && append_ready_s) begin
+      // The core ends the flush a few cycles before irq shows it, so appends may resume first. The first one
+      // is fine only when every ray from before the flush has left and every write has its response.
+      if (flush_guard && !flush_over && $realtime > flush_guard_time) begin
+        if (model.outstanding != 0 || monitor.writes_open() != 0)
+          bench_fail($sformatf("append accepted while a flush runs, %0.3f ns after the FLUSH write, %0d rays and %0d writes open",
+                               $realtime - csr.write_time, model.outstanding, monitor.writes_open()));
+        flush_over = 1;
+      end
       if (pending.size() == 0)
         bench_fail("append accepted with nothing offered");
       else begin
@@ -417,9 +426,6 @@ module quire_rlm_tb;
       nodes_since_reset[int'(append_node)] = 1;
       last_append_cycle = core_cycle;
       last_append_time = $realtime;
-      if (flush_guard && $realtime > flush_guard_time)
-        bench_fail($sformatf("append accepted while a flush runs, %0.3f ns after the FLUSH write was taken",
-                             $realtime - csr.write_time));
     end
 
     if (core_rst_n && drain_valid_s && drain_ready) begin
@@ -719,6 +725,7 @@ module quire_rlm_tb;
       bench_fail($sformatf("%s: append accepted %0.3f ns after the FLUSH write", what, last_append_time - csr.write_time));
     flush_guard = 1;
     flush_guard_time = guard_time;
+    flush_over = 0;
     if (!irq) begin
       csr.read(REG_STATUS, value);
       if (!irq && !value[0])
@@ -736,9 +743,9 @@ module quire_rlm_tb;
         bench_fail($sformatf("%s: flush did not end within %0d cycles, %0d rays left:%s", what, limit,
                              model.outstanding, model.leftovers(6)));
     end
-    if (model.outstanding != 0)
+    if (model.outstanding != 0 && !flush_over)
       bench_fail($sformatf("%s: flush ended with %0d rays not drained:%s", what, model.outstanding, model.leftovers(6)));
-    if (monitor.writes_open() != 0)
+    if (monitor.writes_open() != 0 && !flush_over)
       bench_fail($sformatf("%s: flush ended with %0d writes not acknowledged", what, monitor.writes_open()));
     flush_guard = 0;
     csr.read(REG_STATUS, value);
