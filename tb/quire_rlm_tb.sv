@@ -932,10 +932,11 @@ module quire_rlm_tb;
     logic [31:0] value;
     longint start = core_cycle;
     drain_hold = 1;
-    while (core_cycle - last_append_cycle < 600) begin
+    while (last_append_cycle < start || core_cycle - last_append_cycle < 600) begin
       @(posedge core_clk);
       if (core_cycle - start > 40000)
-        bench_fail($sformatf("%s: appends never stopped with the drain held", what));
+        bench_fail($sformatf("%s: %s with the drain held", what,
+                             last_append_cycle < start ? "no append was taken" : "appends never stopped"));
     end
     csr.read(REG_STATUS, value);
     if (!value[4])
