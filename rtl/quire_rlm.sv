@@ -296,6 +296,7 @@ module quire_rlm
   ) u_append_pipeline (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (scan_en),
     .append_valid       (append_valid),
     .append_ready       (append_ready),
     .append_node        (append_node),
@@ -411,6 +412,7 @@ module quire_rlm
   drain_tracker u_drain_tracker (
     .clk                 (clk),
     .rst                 (rst),
+    .test_enable         (scan_en),
     .cfg_drain_threshold (cfg_drain_threshold),
     .flush_active        (flush_busy),
     .cnt_event_valid     (cnt_event_valid),
@@ -443,6 +445,7 @@ module quire_rlm
   drain_streams u_drain_streams (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (scan_en),
     .fatal_stop         (fatal_stop),
     .cfg_pool_hi        (cfg_pool_hi),
     .offer_valid        (offer_valid),
@@ -492,6 +495,7 @@ module quire_rlm
   read_buffer u_read_buffer (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .rd_chunk_valid (rd_chunk_valid),
     .rd_chunk_data  (rd_data),
     .out_valid      (egress_valid),
@@ -505,6 +509,7 @@ module quire_rlm
   drain_egress u_drain_egress (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (scan_en),
     .fatal_stop   (fatal_stop),
     .in_valid     (egress_valid),
     .in_ready     (egress_ready),
