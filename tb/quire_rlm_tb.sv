@@ -1079,7 +1079,7 @@ module quire_rlm_tb;
     write_latency = 24;
     latency_jitter = 8;
     memory_map_standard();
-    start_block(1536, 4);
+    start_block(1600, 4);
     foreach (code[c])
       for (int k = 0; k < 6; k++)
         nodes.push_back(16'(40 + 60 * c + 256 * k));
@@ -1139,7 +1139,7 @@ module quire_rlm_tb;
       wait_memory_idle(10000, what);
       wait_core(20);
       expect_register(REG_STATUS, 32'h0, {what, " after core reset"});
-      configure(1536, 4, 4'hf);
+      configure(1600, 4, 4'hf);
       zero_descriptors();
     end
 
