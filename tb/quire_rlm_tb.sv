@@ -327,7 +327,9 @@ module quire_rlm_tb;
   longint       last_drain_cycle;
   real          last_append_time = -1.0;
 
-  bit           flush_guard;      // no append may be accepted while set
+  bit           flush_guard;      // no append may be accepted while set, after flush_guard_time
+  real          flush_guard_time;
+  bit           flush_over;       // an append was taken after the core ended the flush
   bit           reset_settled;    // the initial reset has acted on the outputs
 
   // Generator: keeps the pending queue topped up from a node list.
@@ -400,19 +402,30 @@ module quire_rlm_tb;
     core_cycle++;
 
     if (core_rst_n && append_valid && append_ready_s) begin
+      // The core ends the flush a few cycles before irq shows it, so appends may resume first. The first one
+      // is fine only when every ray from before the flush has left and every write has its response.
+      if (flush_guard && !flush_over && $realtime > flush_guard_time) begin
+        if (model.outstanding != 0 || monitor.writes_open() != 0)
+          bench_fail($sformatf("append accepted while a flush runs, %0.3f ns after the FLUSH write, %0d rays and %0d writes open",
+                               $realtime - csr.write_time, model.outstanding, monitor.writes_open()));
+        flush_over = 1;
+      end
       if (pending.size() == 0)
         bench_fail("append accepted with nothing offered");
       else begin
         model.append(append_node, append_ray);
         void'(pending.pop_front());
       end
+      if (!pool_fixed) begin
+        pool_fixed = 1;
+        fixed_base = pool_base;
+        fixed_chunks = pool_chunks;
+      end
       took = 1;
       appends_since_reset++;
       nodes_since_reset[int'(append_node)] = 1;
       last_append_cycle = core_cycle;
       last_append_time = $realtime;
-      if (flush_guard)
-        bench_fail("append accepted while a flush runs");
     end
 
     if (core_rst_n && drain_valid_s && drain_ready) begin
@@ -484,6 +497,7 @@ module quire_rlm_tb;
 
   always @(negedge core_rst_n) begin
     model.discard_all();
+    pool_fixed = 0;
     appends_since_reset = 0;
     drains_since_reset = 0;
     nodes_since_reset.delete();
@@ -704,11 +718,14 @@ module quire_rlm_tb;
     logic [31:0] value;
     longint start;
     real guard_time;
+    // Appends may still be taken on the four core edges after the cfg edge that takes the write.
     csr.write(REG_CONTROL, 32'h1);
-    guard_time = csr.write_time + 2.0 * core_period + 0.1;
+    guard_time = csr.write_time + 4.0 * core_period + 0.1;
     if (last_append_time > guard_time)
       bench_fail($sformatf("%s: append accepted %0.3f ns after the FLUSH write", what, last_append_time - csr.write_time));
     flush_guard = 1;
+    flush_guard_time = guard_time;
+    flush_over = 0;
     if (!irq) begin
       csr.read(REG_STATUS, value);
       if (!irq && !value[0])
@@ -726,9 +743,9 @@ module quire_rlm_tb;
         bench_fail($sformatf("%s: flush did not end within %0d cycles, %0d rays left:%s", what, limit,
                              model.outstanding, model.leftovers(6)));
     end
-    if (model.outstanding != 0)
+    if (model.outstanding != 0 && !flush_over)
       bench_fail($sformatf("%s: flush ended with %0d rays not drained:%s", what, model.outstanding, model.leftovers(6)));
-    if (monitor.writes_open() != 0)
+    if (monitor.writes_open() != 0 && !flush_over)
       bench_fail($sformatf("%s: flush ended with %0d writes not acknowledged", what, monitor.writes_open()));
     flush_guard = 0;
     csr.read(REG_STATUS, value);
@@ -915,10 +932,11 @@ module quire_rlm_tb;
     logic [31:0] value;
     longint start = core_cycle;
     drain_hold = 1;
-    while (core_cycle - last_append_cycle < 600) begin
+    while (last_append_cycle < start || core_cycle - last_append_cycle < 600) begin
       @(posedge core_clk);
       if (core_cycle - start > 40000)
-        bench_fail($sformatf("%s: appends never stopped with the drain held", what));
+        bench_fail($sformatf("%s: %s with the drain held", what,
+                             last_append_cycle < start ? "no append was taken" : "appends never stopped"));
     end
     csr.read(REG_STATUS, value);
     if (!value[4])
@@ -946,6 +964,21 @@ module quire_rlm_tb;
     stream_left = 0;
     wait_appended(20000, "free_ring tail");
     flush_and_check(40000, "free_ring flush");
+    wait_memory_idle(5000, "free_ring spill");
+    if (monitor.ring_writes == 0)
+      bench_fail("free_ring: no ring beat spilled with the whole pool freed");
+
+    // Refill
+    // The flush frees the whole pool and spills what the FIFO cannot hold. The pool is used up, so the next
+    // appends with the drain held must read that back from the ring before the allocator starves.
+    start_stream(nodes, 0, -1);
+    starve("free_ring refill");
+    if (monitor.ring_reads == 0)
+      bench_fail($sformatf("free_ring: allocator starved with %0d ring beats spilled and none read back", monitor.ring_writes));
+    wait_core(2000);
+    stream_left = 0;
+    wait_appended(20000, "free_ring refill tail");
+    flush_and_check(40000, "free_ring refill flush");
     wait_memory_idle(5000, "free_ring");
     if (monitor.ring_writes == 0 || monitor.ring_reads == 0)
       bench_fail($sformatf("free_ring: ring not exercised (%0d beats written, %0d read)", monitor.ring_writes, monitor.ring_reads));
@@ -1046,7 +1079,7 @@ module quire_rlm_tb;
     write_latency = 24;
     latency_jitter = 8;
     memory_map_standard();
-    start_block(1536, 4);
+    start_block(1600, 4);
     foreach (code[c])
       for (int k = 0; k < 6; k++)
         nodes.push_back(16'(40 + 60 * c + 256 * k));
@@ -1106,7 +1139,7 @@ module quire_rlm_tb;
       wait_memory_idle(10000, what);
       wait_core(20);
       expect_register(REG_STATUS, 32'h0, {what, " after core reset"});
-      configure(1536, 4, 4'hf);
+      configure(1600, 4, 4'hf);
       zero_descriptors();
     end
 
