@@ -33,6 +33,11 @@ export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_HIERARCHICAL = 0
 
+# REPORTS
+# The stock metric reports after each stage run for many minutes on this netlist; the project's own timing report
+# (scripts/report_placed.tcl) is read instead.
+export SKIP_REPORT_METRICS = 1
+
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl

@@ -28,3 +28,13 @@ every slack here is an estimate.
      - not routed
      - 240,037
      - 30,293 (43,351 with macros)
+   * - `trial_2 <trial_2.rst>`_
+     - e512c12
+     - global placement
+     - -1,434 (core_clk)
+     - -3,105
+     - not timed
+     - 271 (5,581 tiles, 2.8%)
+     - not routed
+     - 134,901
+     - 18,298 (31,357 with macros)

@@ -1,4 +1,3 @@
-# Writes the outline, blockages, instances and pins of QUIRE_ODB as boxes, one a line, for layout_picture.py.
 read_db $env(QUIRE_ODB)
 set block [ord::get_db_block]
 set out [open $env(QUIRE_BOXES) w]

@@ -1,5 +1,3 @@
-"""Draws the boxes written by layout_dump.tcl as a small PNG: macros blue, flops orange, other cells green,
-blockages red, pins coloured by edge."""
 import sys
 
 import klayout.db as db
