@@ -21,6 +21,7 @@
     "rtl/flush_sequencer.sv",
     "rtl/mem_crossing.sv",
     "rtl/memory_arbiter.sv",
+    "rtl/port_gate.sv",
     "rtl/quire_rlm.sv",
     "rtl/read_buffer.sv",
     "rtl/regfile_128x64.sv",

@@ -85,6 +85,15 @@ module append_ingress
   end
 
   // Ready falls at once when the reset asserts.
-  assign append_ready = ready_q & ~rst;
+  // The port closes at once with the reset, from a flop of its own rather than through the reset tree.
+  logic port_open;
+
+  port_gate u_port_gate (
+    .clk  (clk),
+    .rst  (rst),
+    .open (port_open)
+  );
+
+  assign append_ready = ready_q & port_open;
 
 endmodule

@@ -336,17 +336,13 @@ module csr_block (
       irq_q <= irq_view;
 
   // PORT GATE (CFG)
-  // The outputs close as soon as the reset asserts, through the flop's asynchronous set, and open on the cfg
-  // edge at which the cfg flops leave reset. Gating with the core-clocked reset instead would put a whole core
-  // cycle in front of the 1.1 ns output budget. QN follows ~D, so it reads 1 once rst is 0.
+  // Gating with the core-clocked reset would put the reset tree in front of the 1.1 ns output budget.
   logic port_open;
 
-  DFFASRHQNx1_ASAP7_75t_R u_port_gate (
-    .CLK    (cfg_clk),
-    .D      (rst),
-    .RESETN (1'b1),
-    .SETN   (~rst),
-    .QN     (port_open)
+  port_gate u_port_gate (
+    .clk  (cfg_clk),
+    .rst  (rst),
+    .open (port_open)
   );
 
   // PORTS

@@ -30,7 +30,16 @@ module drain_egress
   // HANDSHAKES
   assign in_ready = !skid_valid;
   assign accept = in_valid && !skid_valid;
-  assign drain_valid = port_valid && !rst && !fatal_stop;
+  // The port closes at once with the reset, from a flop of its own rather than through the reset tree.
+  logic port_open;
+
+  port_gate u_port_gate (
+    .clk  (clk),
+    .rst  (rst),
+    .open (port_open)
+  );
+
+  assign drain_valid = port_valid && port_open && !fatal_stop;
   assign taken = drain_valid && drain_ready;
 
   // PORT AND SKID REGISTERS
