@@ -39,8 +39,8 @@ proc quire_leaf_of {net root_name} {
 # Each macro joins the leaf net of its own domain's tree whose driver stands closest to its clock pin.
 set block [ord::get_db_block]
 foreach entry $::quire_sram_clocks {
-  lassign $entry inst root_name
-  set clock_pin [$inst findITerm clk]
+  lassign $entry inst pin_name root_name
+  set clock_pin [$inst findITerm $pin_name]
   # the pins sit on the macro's west edge, or its east edge when mirrored
   set box [$inst getBBox]
   set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
@@ -68,10 +68,10 @@ foreach entry $::quire_sram_clocks {
     }
   }
   if {$best_net eq ""} {
-    error "no leaf clock net found for [$inst getName] on $root_name"
+    error "no leaf clock net found for [$inst getName]/$pin_name on $root_name"
   }
   $clock_pin connect $best_net
-  puts [format "CTS hook: %s on %s, %.1f um from its driver" [$inst getName] [$best_net getName] \
+  puts [format "CTS hook: %s/%s on %s, %.1f um from its driver" [$inst getName] $pin_name [$best_net getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 

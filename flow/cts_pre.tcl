@@ -10,9 +10,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set clock_pin [$inst findITerm clk]
-  set clock_net [$clock_pin getNet]
-  lappend ::quire_sram_clocks [list $inst [$clock_net getName]]
-  $clock_pin disconnect
+  # clk on the RAMs, rclk and wclk on the register files
+  foreach clock_pin [$inst getITerms] {
+    set pin_name [[$clock_pin getMTerm] getName]
+    if {![string match *clk $pin_name]} {
+      continue
+    }
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq "NULL"} {
+      continue
+    }
+    lappend ::quire_sram_clocks [list $inst $pin_name [$clock_net getName]]
+    $clock_pin disconnect
+  }
 }
 puts "CTS hook: [llength $::quire_sram_clocks] SRAM clock pins taken off the tree"
