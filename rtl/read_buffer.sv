@@ -250,8 +250,12 @@ module read_buffer
       entry_odd <= odd_ray;
     end
 
+    // The masks are cleared with the pointers. A mem-reset stop can hold beats in the FIFO until the core
+    // reset, and a stale mask would mark an entry busy that the reset tail then reuses.
     always_ff @(posedge clk) begin
-      if (entry_write) begin
+      if (rst) begin
+        entry_mask <= 2'b00;
+      end else if (entry_write) begin
         entry_mask <= push_mask;
       end else if (pop && head_select[e]) begin
         entry_mask <= {entry_mask[1] && entry_mask[0], 1'b0};
