@@ -129,5 +129,5 @@ set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks core_clk] ;# cro
 # set as soon as the core reset asserts. When they close matters to no transfer, since the block is entering reset,
 # so the path through the set pin to the ports keeps no bound. Their opening is timed through D, and the set pin's
 # recovery check stays.
-set port_gates [get_cells -hier -filter "ref_name =~ DFFASRHQN* && full_name =~ *u_port_gate*"]
+set port_gates [get_cells -hier -filter "ref_name =~ DFFASRHQN* && full_name =~ *u_port_close*"]
 set_false_path -through [get_pins -of_objects $port_gates -filter "lib_pin_name == SETN"] -to [get_ports {append_ready drain_valid s_axil_* irq}] ;# asynchronous close at reset, no bound

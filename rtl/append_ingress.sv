@@ -88,7 +88,7 @@ module append_ingress
   // The port closes at once with the reset, from a flop of its own rather than through the reset tree.
   logic port_open;
 
-  port_gate u_port_gate (
+  port_gate u_port_close (
     .clk  (clk),
     .rst  (rst),
     .open (port_open)

@@ -339,7 +339,7 @@ module csr_block (
   // Gating with the core-clocked reset would put the reset tree in front of the 1.1 ns output budget.
   logic port_open;
 
-  port_gate u_port_gate (
+  port_gate u_port_close (
     .clk  (cfg_clk),
     .rst  (rst),
     .open (port_open)

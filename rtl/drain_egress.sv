@@ -33,7 +33,7 @@ module drain_egress
   // The port closes at once with the reset, from a flop of its own rather than through the reset tree.
   logic port_open;
 
-  port_gate u_port_gate (
+  port_gate u_port_close (
     .clk  (clk),
     .rst  (rst),
     .open (port_open)
