@@ -56,7 +56,7 @@ ci-flow: place
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/quire_rlm.toml --only lock,design,bench --out build/signoff/ci_function
+	signoff run signoff/quire_rlm.toml --only lock,design,bench,mutants --out build/signoff/ci_function
 
 ci-early:
 	signoff run signoff/quire_rlm.toml --early $(PLACED) --out build/signoff/ci_early
