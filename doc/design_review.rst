@@ -355,3 +355,23 @@ yet.
        remain after the pop of that cycle.
      - Assertion in ``read_buffer`` that a push never meets a busy entry,
        ``flush``, ``smoke`` (planned)
+   * - 36
+     - ``append_ready``, ``drain_valid``, ``irq`` and the AXI4-Lite ready
+       and valid outputs are gated by the core reset after their registers.
+       After ``repair_design`` the reset reaches them through about 900 ps
+       of buffers, so ``append_ready`` misses its 500 ps output budget by
+       619 ps and ``s_axil_bvalid`` its 1.1 ns budget by 1,054 ps.
+     - serious
+     - Each port closes through a flop of its own, set asynchronously by
+       the reset and opened on its clock edge. The path through the set pin
+       to the ports is a false path with its reason in both constraint files.
+     - placed timing of trial 2 after ``repair_design`` (the ports are no
+       longer among the worst paths); ``csr``, ``resets``
+   * - 37
+     - A mem reset stops the drain port with beats still in the egress FIFO,
+       and a core reset follows. The FIFO's count and pointers clear, but the
+       entry masks keep the old beats, so a later push meets an entry marked
+       busy.
+     - serious
+     - The entry masks clear with the core reset.
+     - ``mem_reset`` (its assertion fired before the fix)

@@ -38,3 +38,13 @@ every slack here is an estimate.
      - not routed
      - 134,901
      - 18,298 (31,357 with macros)
+   * - `trial_2 <trial_2.rst>`_, after repair_design
+     - 4f86df0
+     - detailed placement
+     - -628 (mem_clk, scan_out[15]); -575 (core_clk)
+     - -873
+     - not timed
+     - not measured
+     - not routed
+     - 134,661 before repair, 2,378 buffers added
+     - not measured

@@ -56,12 +56,36 @@ AXI4-Lite outputs were gated by the core-clocked reset and failed their 1.1 ns o
 arbiter registers its responses again, and a cfg-clocked flop with an asynchronous set now gates those outputs; in
 trial 2 neither path is among the worst.
 
+After repair_design
+-------------------
+
+The same flow continued through ``repair_design`` and detailed placement (``make detail-place``, four threads) on
+commit 4f86df0, which adds the port gates in front of ``append_ready``, ``drain_valid`` and the AXI4-Lite outputs.
+``repair_design`` inserted 2,378 buffers on 1,049 nets and resized 517 cells.
+
+::
+
+   CLOCK core_clk worst setup slack -574.8 ps
+   CLOCK mem_clk worst setup slack -628.3 ps
+   CLOCK cfg_clk worst setup slack -291.8 ps
+   tns max -872916.75
+
+The worst core paths now end on the A2 ray register of the append pipeline (``a2_ray_q``, -575 ps), the worst
+mem_clk endpoint is ``scan_out[15]`` (-628 ps), and the worst cfg paths end on CSR configuration registers
+(-292 ps). ``scan_out[15]`` ends the chain of the cfg tree, and the constraints time every scan output against
+core_clk and mem_clk. Between cfg_clk and mem_clk there is no common period and no crossing bound, so that figure
+is not a real limit and the constraint needs a bound of its own. The mem_clk paths inside the block are at -142 ps.
+
+The clock-tree hooks ran once on an earlier placement of this RTL. The tree was built and the 13 SRAMs' clock pins
+(15 pins with the register files' read and write clocks) were hung on nearby register leaves, but the repair that
+follows in the hook had not converged after 30 minutes (worst slack -1,333 ps at ``scan_out[15]``), so that run was
+stopped and is not recorded as a stage.
+
 Cause and next step
 -------------------
 
 The worst paths of all three clocks now start at the core reset synchronizer, whose single output reaches every
 register with a synchronous reset through unbuffered nets (drain tracker, descriptor cache valid flags, CSRs).
 ``repair_design`` buffers these nets. On the earlier placement it inserted 2,595 buffers and resized 562 cells in
-about 13 minutes. A registered reset copy per unit would cut the fanout at its root. Timing after repair, the clock
-tree and routing were not run in this trial. The new clock-tree hooks (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``)
-have not run yet.
+about 13 minutes. A registered reset copy per unit would cut the fanout at its root. The clock tree was tried once (above), and
+routing was not run.
