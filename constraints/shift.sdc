@@ -69,4 +69,4 @@ set_false_path -hold -from [get_ports {core_rst_n mem_rst_n}] ;# asynchronous as
 # so the path through the set pin to the ports keeps no bound. Their opening is timed through D, and the set pin's
 # recovery check stays.
 set port_gates [get_cells -hier -filter "ref_name =~ DFFASRHQN* && full_name =~ *u_port_close*"]
-set_false_path -through [get_pins -of_objects $port_gates -filter "lib_pin_name == SETN"] -to [get_ports {append_ready drain_valid s_axil_* irq}] ;# asynchronous close at reset, no bound
+set_false_path -through [get_pins -of_objects $port_gates -filter "lib_pin_name == SETN"] -to [get_ports {append_ready drain_valid irq s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}] ;# asynchronous close at reset, no bound
