@@ -123,11 +123,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mem_clk] ;# crossing, no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks mem_clk] -to [get_clocks core_clk] ;# crossing, bounded
 set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks core_clk] ;# crossing, no hold check
-
-# PORT GATES
-# The gates in front of append_ready, drain_valid, irq and the AXI4-Lite outputs close through their asynchronous
-# set as soon as the core reset asserts. When they close matters to no transfer, since the block is entering reset,
-# so the path through the set pin to the ports keeps no bound. Their opening is timed through D, and the set pin's
-# recovery check stays.
-set port_gates [get_cells -hier -filter "ref_name =~ DFFASRHQN* && full_name =~ *u_port_close*"]
-set_false_path -through [get_pins -of_objects $port_gates -filter "lib_pin_name == SETN"] -to [get_ports {append_ready drain_valid irq s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}] ;# asynchronous close at reset, no bound

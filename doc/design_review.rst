@@ -363,8 +363,7 @@ yet.
        619 ps and ``s_axil_bvalid`` its 1.1 ns budget by 1,054 ps.
      - serious
      - Each port closes through a flop of its own, set asynchronously by
-       the reset and opened on its clock edge. The path through the set pin
-       to the ports is a false path with its reason in both constraint files.
+       the reset and opened on its clock edge.
      - placed timing of trial 2 after ``repair_design`` (the ports are no
        longer among the worst paths); ``csr``, ``resets``
    * - 37

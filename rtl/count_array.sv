@@ -41,8 +41,10 @@ module count_array
                                           input logic [1:0] write_way, input logic [CNT_W-1:0] write_count);
     count_word_t result;
     result = word;
-    if (write & (write_set == set)) begin
-      result[write_way] = write_count;
+    for (int w = 0; w < WAYS; w++) begin
+      if (write & (write_set == set) & (write_way == 2'(w))) begin
+        result[w] = write_count;
+      end
     end
     return result;
   endfunction
@@ -119,7 +121,9 @@ module count_array
 
     always_comb begin
       write_mask = '0;
-      write_mask[write_way*CNT_W +: CNT_W] = '1;
+      for (int w = 0; w < WAYS; w++) begin
+        write_mask[w*CNT_W +: CNT_W] = {CNT_W{write_way == 2'(w)}};
+      end
     end
 
     regfile_128x64 u_regfile (
