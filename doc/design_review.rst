@@ -374,3 +374,13 @@ yet.
      - serious
      - The entry masks clear with the core reset.
      - ``mem_reset`` (its assertion fired before the fix)
+   * - 38
+     - The count array wrote one count of a packed four-count word through a
+       variable way index, in its forwarding and in its write mask. Verilator
+       and Yosys read that differently: with Yosys's reading of this unit
+       alone, smoke leaves a 16-ray list undrained, so the synthesized
+       netlist would differ from the simulated RTL.
+     - serious
+     - Both loop over the four ways with constant indices.
+     - signoff's mutant check, whose run with no mutant on is Yosys's
+       reading of the RTL, now passes; ``smoke``
