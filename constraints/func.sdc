@@ -91,10 +91,12 @@ set_input_delay {*}$core_at_mean -min 0 $test_inputs
 set_input_delay {*}$mem_at_mean -max 250 [get_ports mem_rst_n]
 set_input_delay {*}$mem_at_mean -min 0 [get_ports mem_rst_n]
 
-# A chain ends on the core, cfg or mem tree, so each scan output is timed against both core_clk and mem_clk.
-# The crossing bound below covers the clock that does not apply.
+# A chain ends on the core, cfg or mem tree, so each scan output is timed against all three clocks. The
+# crossing bounds below cover the clocks that do not apply.
 set_output_delay {*}$core_at_mean -max 278 [get_ports scan_out*]
 set_output_delay {*}$core_at_mean -min 0 [get_ports scan_out*]
+set_output_delay {*}$cfg_at_mean -max 556 -add_delay [get_ports scan_out*]
+set_output_delay {*}$cfg_at_mean -min 0 -add_delay [get_ports scan_out*]
 set_output_delay {*}$mem_at_mean -max 250 -add_delay [get_ports scan_out*]
 set_output_delay {*}$mem_at_mean -min 0 -add_delay [get_ports scan_out*]
 
@@ -123,3 +125,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mem_clk] ;# crossing, no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks mem_clk] -to [get_clocks core_clk] ;# crossing, bounded
 set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks core_clk] ;# crossing, no hold check
+
+# CFG AND MEM CROSSING
+# cfg_clk is core_clk divided, so its paths to and from mem_clk take the same bound. cfg and mem share no
+# common period, and without the bound a path is timed across the 2 ps that separate two of their edges.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks mem_clk] ;# crossing, bounded
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks mem_clk] ;# crossing, no hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks mem_clk] -to [get_clocks cfg_clk] ;# crossing, bounded
+set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks cfg_clk] ;# crossing, no hold check
