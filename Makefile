@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(DESIGN_DIR)/reports \
 	OBJECTS_DIR=$(DESIGN_DIR)/objects
 
-.PHONY: synth floorplan place detail-place ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow
+.PHONY: synth floorplan place detail-place cts route finish ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow
 
 synth:
 	$(ORFS) synth
@@ -33,6 +33,16 @@ place: floorplan
 # Placement with repair_design and detailed placement, as the clock tree takes it.
 detail-place: place
 	$(ORFS) $(DESIGN_DIR)/results/3_place.odb
+
+# Clock tree, routing, and the final database with its GDS.
+cts: detail-place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or
 # any other miss of the floorplan targets.

@@ -37,7 +37,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 set_case_analysis 0 [get_ports test_mode] ;# clock muxes pass the functional clocks
-set_case_analysis 0 [get_ports scan_en] ;# scan flops take D
+if {![info exists ::quire_scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en] ;# scan flops take D
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay

@@ -7,7 +7,7 @@ FLOW_DIR := $(QUIRE_ROOT)/flow
 # SOURCES
 export VERILOG_FILES ?= $(sort $(wildcard $(QUIRE_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(QUIRE_ROOT)/constraints/func.sdc
+export SDC_FILE = $(QUIRE_ROOT)/constraints/flow.sdc
 
 # MACROS
 MACRO_MASTERS = fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
@@ -71,3 +71,6 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl

@@ -9,7 +9,7 @@ VVP = vvp -n
 # $(1) a variable of the flow, as the flow sets it for this design
 flow_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-figures clock-figures-selftest cts signoff \
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-figures clock-figures-selftest signoff \
 	scripts-selftest
 
 # CELL MODELS
@@ -84,9 +84,6 @@ reset-sim-selftest:
 	@echo "PASS reset-sim-selftest: an unreset s_axil_bvalid register fails"
 
 # CLOCK TREE
-cts: place
-	$(ORFS) cts
-
 # Each corner is measured in a session of its own.
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SDC ?= constraints/func.sdc
