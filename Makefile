@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(DESIGN_DIR)/reports \
 	OBJECTS_DIR=$(DESIGN_DIR)/objects
 
-.PHONY: synth floorplan place detail-place cts route finish ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow
+.PHONY: synth floorplan place detail-place cts route finish congestion-map ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow
 
 synth:
 	$(ORFS) synth
@@ -70,6 +70,18 @@ ci-function:
 
 ci-early:
 	signoff run signoff/quire_rlm.toml --early $(PLACED) --out build/signoff/ci_early
+
+# Congestion map of the placed design: a global route, then the route guides per gcell against its tracks.
+CONGESTION_OUT = $(BUILD_DIR)/congestion
+PYTHON_EXE ?= python3
+
+congestion-map:
+	mkdir -p $(CONGESTION_OUT)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(DESIGN_DIR)/results/3_place.odb QUIRE_OUT=$(CONGESTION_OUT) \
+	  QUIRE_THREADS=$(NUM_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  openroad -no_init -no_splash -exit scripts/congestion_dump.tcl > $(CONGESTION_OUT)/route.log 2>&1
+	grep -A 9 'Final congestion report' $(CONGESTION_OUT)/route.log
+	$(PYTHON_EXE) scripts/congestion_picture.py $(CONGESTION_OUT) doc/pictures/congestion.png 400 520
 
 # The floorplan check must fail when an append pin is moved to the east edge.
 check-floorplan-selftest:

@@ -29,21 +29,21 @@ def cells_between(edges, low, high):
 
 
 # DEMAND
-# Each guide box counts once in every gcell that it covers on its layer.
+# Each guide box on a routing layer counts once in every gcell that it covers. Guides also hold the gcells of
+# pin access, so the map reads higher than the router's own usage.
+used_layers = ["M2", "M3", "M4", "M5", "M6", "M7"]
 demand = defaultdict(int)
 for line in open(f"{folder}/route.guide"):
     fields = line.split()
-    if len(fields) != 5:
+    if len(fields) != 5 or fields[4] not in used_layers:
         continue
     x0, y0, x1, y1 = (int(value) for value in fields[:4])
-    layer = fields[4]
     for column in cells_between(xs, x0, x1):
         for row in cells_between(ys, y0, y1):
             demand[(column, row)] += 1
 
 # CAPACITY
 # Tracks across each gcell on every routing layer that the flow uses, less the flow's layer adjustment.
-used_layers = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
 
 def capacity(column, row):
