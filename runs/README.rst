@@ -48,3 +48,13 @@ every slack here is an estimate.
      - not routed
      - 134,661 before repair, 2,378 buffers added
      - not measured
+   * - `trial_3 <trial_3.rst>`_
+     - 3c01bed, 0efdea4
+     - detailed placement; global route of the placed design
+     - -551 (core_clk); -284 (mem_clk); -131 (cfg_clk)
+     - -1,284
+     - not timed
+     - 402 at global placement (6,942 tiles, 3.5%); 0 after global route
+     - not routed
+     - 132,600 after synthesis, 2,972 buffers added
+     - 17,970 (31,028 with macros) after synthesis
