@@ -346,6 +346,7 @@ module append_pipeline
   logic             count_read;
   logic [SET_W-1:0] count_read_set;
   logic [WAYS-1:0][CNT_W-1:0] count_read_counts;
+  logic                       count_dec_idle;
   logic             cache_idle;
 
   assign a3_commit = advance & a3_q.valid & a3_q.open;
@@ -378,7 +379,7 @@ module append_pipeline
     .count_read          (count_read),
     .count_read_set      (count_read_set),
     .count_read_counts   (count_read_counts),
-    .count_dec_idle      (cnt_dec_ready),
+    .count_dec_idle      (count_dec_idle),
     .way_evict_valid     (way_evict_valid),
     .way_evict_set       (way_evict_set),
     .way_evict_way       (way_evict_way),
@@ -441,6 +442,7 @@ module append_pipeline
     .cnt_dec_set      (cnt_dec_set),
     .cnt_dec_way      (cnt_dec_way),
     .cnt_dec_ready    (cnt_dec_ready),
+    .cnt_dec_idle     (count_dec_idle),
     .sweep_req        (sweep_req),
     .sweep_set        (sweep_set),
     .sweep_ack        (sweep_ack),

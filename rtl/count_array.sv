@@ -21,6 +21,7 @@ module count_array
   input  logic [SET_W-1:0]            cnt_dec_set,
   input  logic [1:0]                  cnt_dec_way,
   output logic                        cnt_dec_ready,
+  output logic                        cnt_dec_idle,
   input  logic                        sweep_req,
   input  logic [SET_W-1:0]            sweep_set,
   output logic                        sweep_ack,
@@ -50,18 +51,22 @@ module count_array
   endfunction
 
   // READ PORT
-  typedef enum logic [1:0] {DEC_IDLE, DEC_READ, DEC_DATA, DEC_WRITE} dec_state_t;
-
-  dec_state_t       dec_state_q;
+  logic             dec_wait_q;           // a decrement waits for the read port
   logic [SET_W-1:0] dec_set_q;
   logic [1:0]       dec_way_q;
-  logic [CNT_W-1:0] dec_count_q;
+  logic [1:0]       hold_valid_q;         // decrements with their count, waiting for the write port
+  logic [SET_W-1:0] hold_set_q [2];
+  logic [1:0]       hold_way_q [2];
+  logic [CNT_W-1:0] hold_count_q [2];
   logic             dec_read;
+  logic             read_dec_q;
   logic             sweep_read;
   logic             read_enable;
   logic [SET_W-1:0] read_set;
 
-  assign dec_read = (dec_state_q == DEC_READ) & ~open_read & ~cache_read;
+  // A read is started only while the data stage and the hold queue have room for it between them,
+  // because the count must be captured in the cycle after the read.
+  assign dec_read = dec_wait_q & ~open_read & ~cache_read & ~hold_valid_q[1] & ~(read_dec_q & hold_valid_q[0]);
   assign sweep_read = sweep_req & ~open_read & ~cache_read & ~dec_read;
   assign sweep_ack = sweep_read;
   assign read_enable = open_read | cache_read | dec_read | sweep_read;
@@ -91,7 +96,7 @@ module count_array
   logic [SET_W-1:0] a3_set_q;
   count_word_t      a3_word_q;
 
-  assign dec_write = (dec_state_q == DEC_WRITE) & ~inc_valid & ~install_valid;
+  assign dec_write = hold_valid_q[0] & ~inc_valid & ~install_valid;
 
   always_comb begin
     write_valid = inc_valid | install_valid | dec_write;
@@ -104,9 +109,9 @@ module count_array
       write_way = install_way;
       write_count = install_count;
     end else begin
-      write_set = dec_set_q;
-      write_way = dec_way_q;
-      write_count = dec_count_q - 1'b1;
+      write_set = hold_set_q[0];
+      write_way = hold_way_q[0];
+      write_count = hold_count_q[0] - 1'b1;
     end
   end
 
@@ -153,7 +158,6 @@ module count_array
   assign cache_counts = read_word;
 
   logic read_open_q;
-  logic read_dec_q;
   logic read_sweep_q;
 
   always_ff @(posedge clk) begin
@@ -226,44 +230,70 @@ module count_array
   assign at_max = a3_valid_q & a3_max_q[a3_way];
 
   // DECREMENTS
+  // A decrement is read in the cycle after its handshake at the earliest, takes its count in the data
+  // cycle and then waits in the hold queue. Every queued count follows the writes to its set and way.
+  logic             dec_accept;
+  logic             dec_wait_next;
+  logic [CNT_W-1:0] hold_now [2];
+  logic [CNT_W-1:0] data_count;
+  logic             shift_valid;
+  logic             keep_valid;
+
+  assign dec_accept = cnt_dec_valid & cnt_dec_ready;
+  assign dec_wait_next = dec_accept | (dec_wait_q & ~dec_read);
+  assign data_count = read_word[dec_way_q];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      if (write_valid & (write_set == hold_set_q[e]) & (write_way == hold_way_q[e])) begin
+        hold_now[e] = write_count;
+      end else begin
+        hold_now[e] = hold_count_q[e];
+      end
+    end
+  end
+
+  // Queue entries after the pop of this cycle
+  assign shift_valid = dec_write ? hold_valid_q[1] : hold_valid_q[0];
+  assign keep_valid = ~dec_write & hold_valid_q[1];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      dec_state_q <= DEC_IDLE;
+      dec_wait_q <= 1'b0;
+      hold_valid_q <= '0;
       cnt_dec_ready <= 1'b0;
+      cnt_dec_idle <= 1'b0;
     end else begin
-      case (dec_state_q)
-        DEC_IDLE: begin
-          if (cnt_dec_valid & cnt_dec_ready) begin
-            dec_state_q <= DEC_READ;
-          end
-        end
-        DEC_READ: begin
-          if (dec_read) begin
-            dec_state_q <= DEC_DATA;
-          end
-        end
-        DEC_DATA: begin
-          dec_state_q <= DEC_WRITE;
-        end
-        default: begin
-          if (dec_write) begin
-            dec_state_q <= DEC_IDLE;
-          end
-        end
-      endcase
-      cnt_dec_ready <= ((dec_state_q == DEC_IDLE) & ~(cnt_dec_valid & cnt_dec_ready)) | dec_write;
+      dec_wait_q <= dec_wait_next;
+      hold_valid_q[0] <= shift_valid | read_dec_q;
+      hold_valid_q[1] <= keep_valid | (shift_valid & read_dec_q);
+      cnt_dec_ready <= ~dec_wait_next;
+      cnt_dec_idle <= ~dec_wait_next & ~dec_read & ~shift_valid & ~read_dec_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cnt_dec_valid & cnt_dec_ready) begin
+    if (dec_accept) begin
       dec_set_q <= cnt_dec_set;
       dec_way_q <= cnt_dec_way;
     end
-    if (dec_state_q == DEC_DATA) begin
-      dec_count_q <= read_word[dec_way_q];
-    end else if (write_valid & (write_set == dec_set_q) & (write_way == dec_way_q)) begin
-      dec_count_q <= write_count;
+    if (dec_write & hold_valid_q[1]) begin
+      hold_set_q[0] <= hold_set_q[1];
+      hold_way_q[0] <= hold_way_q[1];
+      hold_count_q[0] <= hold_now[1];
+    end else if (~hold_valid_q[0] | dec_write) begin
+      hold_set_q[0] <= dec_set_q;
+      hold_way_q[0] <= dec_way_q;
+      hold_count_q[0] <= data_count;
+    end else begin
+      hold_count_q[0] <= hold_now[0];
+    end
+    if (keep_valid) begin
+      hold_count_q[1] <= hold_now[1];
+    end else if (read_dec_q) begin
+      hold_set_q[1] <= dec_set_q;
+      hold_way_q[1] <= dec_way_q;
+      hold_count_q[1] <= data_count;
     end
   end
 
@@ -284,7 +314,7 @@ module count_array
   end
 
   // CHECKS
-  assert property (@(posedge clk) rst | ~(read_dec_q) | (dec_state_q == DEC_DATA));
+  assert property (@(posedge clk) rst | ~(read_dec_q & hold_valid_q[1] & ~dec_write));
   assert property (@(posedge clk) rst | (!(inc_valid & install_valid)));
   assert property (@(posedge clk) rst | ~(inc_valid) | (~at_max));
   assert property (@(posedge clk) rst | (!(open_read & cache_read)));
