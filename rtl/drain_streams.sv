@@ -74,7 +74,6 @@ module drain_streams
     PIN,
     QUERY,
     ASKED,
-    ISSUE,
     WAIT,
     FINISH,
     DROP
@@ -117,15 +116,20 @@ module drain_streams
   logic [1:0]       stream_way [N];
   logic [PTR_W-1:0] stream_ptr [N];      // next chunk to read, or the new head
   logic [LEFT_W-1:0] stream_left [N];    // chunks it may still issue
-  logic [N-1:0]     stream_final;        // the chunk in flight is its last
-  logic [N-1:0]     pending;             // a chunk read whose count decrement is not yet taken
+  logic [N-1:0]     owed_one;            // chunks read whose decrement is not yet taken, at least one
+  logic [N-1:0]     owed_two;            // and two
 
   // SHARED REGISTERS
   logic             drop_pending;
   logic             answer_valid;
   logic [4:0]       query_stream;
   logic [4:0]       answer_stream;
+  logic [PTR_W-1:0] answer_ptr;
+  logic [LEFT_W-1:0] answer_left;
+  logic             answer_owed;
+  logic             issue;
   logic [6:0]       credits;             // free chunk slots in the read buffer
+  logic [5:0]       ring_used;
   logic [N-1:0]     grant_mask;
   // Stream numbers loaded from a one-hot encoder are kept out of FSM extraction, which would
   // otherwise enumerate every pattern of the 32 select bits.
@@ -136,8 +140,9 @@ module drain_streams
   logic [N-1:0] idle_vector;
   logic [N-1:0] cam_vector;
   logic [N-1:0] query_request;
-  logic [N-1:0] issue_request;
   logic [N-1:0] finish_request;
+  logic [N-1:0] answer_hit;
+  logic [N-1:0] state_asked;
   logic [N-1:0] idle_pick;
   logic         idle_any;
   logic [N-1:0] idle_first;
@@ -146,9 +151,10 @@ module drain_streams
     for (int i = 0; i < N; i++) begin
       idle_vector[i] = state[i] == IDLE;
       cam_vector[i] = state[i] != IDLE && stream_set[i] == offer_set && stream_way[i] == offer_way;
-      query_request[i] = state[i] == QUERY;
-      issue_request[i] = state[i] == ISSUE && !pending[i];
-      finish_request[i] = state[i] == FINISH && !pending[i];
+      query_request[i] = state[i] == QUERY && !owed_two[i];
+      finish_request[i] = state[i] == FINISH && !owed_one[i];
+      answer_hit[i] = answer_valid && answer_stream == 5'(i);
+      state_asked[i] = state[i] == ASKED;
     end
   end
 
@@ -179,43 +185,38 @@ module drain_streams
   assign offer_take = offer_valid && (cam_hit || start);
 
   // SCHEDULER
-  // One round-robin grant a cycle serves pointer queries, read issues and stream ends. The grant is
-  // registered and the context is read in the next cycle through one shared multiplexer.
-  logic         issue_open;
+  // One round-robin grant a cycle serves the pointer queries that are not made on arrival and the stream
+  // ends. The grant is registered and the context is read in the next cycle through one shared multiplexer.
+  // Queries wait while no read could follow them.
+  logic         query_open;
   logic         finish_open;
   logic [N-1:0] request;
   logic [N-1:0] upper;
   logic [N-1:0] grant;
   logic         grant_valid;
   logic         grant_query;
-  logic         grant_issue;
   logic         grant_finish;
   logic         chosen_query;
-  logic         chosen_issue;
   logic         chosen_finish;
   logic [N-1:0] chosen;
 
-  assign issue_open = !fatal_stop && !rreq_valid && !chosen_issue && credits != '0;
+  assign query_open = !fatal_stop && credits != '0 && ring_used != 6'(N);
   assign finish_open = !end_valid && !chosen_finish;
-  assign request = (fatal_stop ? '0 : query_request)
-                   | (issue_open ? issue_request : '0)
+  assign request = (query_open ? query_request : '0)
                    | (finish_open ? finish_request : '0);
   assign upper = request & grant_mask;
   assign grant = lowest(upper != '0 ? upper : request);
   assign grant_valid = request != '0;
   assign grant_query = (grant & query_request) != '0;
-  assign grant_issue = (grant & issue_request) != '0;
   assign grant_finish = (grant & finish_request) != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       chosen_query <= 1'b0;
-      chosen_issue <= 1'b0;
       chosen_finish <= 1'b0;
       grant_mask <= '1;
     end else begin
       chosen_query <= grant_query;
-      chosen_issue <= grant_issue;
       chosen_finish <= grant_finish;
       if (grant_valid) begin
         grant_mask <= above(grant);
@@ -231,19 +232,16 @@ module drain_streams
   logic [PTR_W-1:0] chosen_ptr;
   logic [SET_W-1:0] chosen_set;
   logic [1:0]       chosen_way;
-  logic [LEFT_W-1:0] chosen_left;
   logic [4:0]       chosen_stream;
 
   always_comb begin
     chosen_ptr = '0;
     chosen_set = '0;
     chosen_way = '0;
-    chosen_left = '0;
     for (int i = 0; i < N; i++) begin
       chosen_ptr = chosen_ptr | (chosen[i] ? stream_ptr[i] : '0);
       chosen_set = chosen_set | (chosen[i] ? stream_set[i] : '0);
       chosen_way = chosen_way | (chosen[i] ? stream_way[i] : '0);
-      chosen_left = chosen_left | (chosen[i] ? stream_left[i] : '0);
     end
   end
 
@@ -252,11 +250,17 @@ module drain_streams
   // READ DATA
   logic [N-1:0] order_head;              // one-hot ring positions
   logic [4:0]   head_stream;
-  logic       first_pair;
-  logic       last_pair;
+  logic         head_final;
+  logic         first_pair;
+  logic         last_pair;
+  logic         arrival_query;
 
   assign first_pair = rd_chunk_valid && !rd_chunk_last;
   assign last_pair = rd_chunk_valid && rd_chunk_last;
+
+  // The successor in beat 0 is queried at once unless the scheduler's query of the last cycle holds
+  // the port, in which case the stream asks again through the scheduler.
+  assign arrival_query = first_pair && !head_final && !chosen_query && !fatal_stop;
 
   // END AND DROP
   logic end_fire;
@@ -277,7 +281,7 @@ module drain_streams
   logic              pin_result_short;
   logic             pin_write;
 
-  assign pin_write = pin_result_valid && !first_pair && !chosen_issue;
+  assign pin_write = pin_result_valid && !first_pair && !answer_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -348,22 +352,25 @@ module drain_streams
             end
           end
           ASKED: begin
-            if (answer_valid && answer_stream == 5'(i)) begin
-              case (ptr_state)
-                PTR_WRITTEN: row_state <= ISSUE;
-                PTR_OPEN: row_state <= FINISH;
-                default: row_state <= QUERY;
-              endcase
-            end
-          end
-          ISSUE: begin
-            if (grant[i]) begin
-              row_state <= WAIT;
+            if (answer_hit[i]) begin
+              if (issue) begin
+                row_state <= WAIT;
+              end else if (ptr_state == PTR_OPEN) begin
+                row_state <= FINISH;
+              end else begin
+                row_state <= QUERY;
+              end
             end
           end
           WAIT: begin
             if (first_pair && head_stream == 5'(i)) begin
-              row_state <= stream_final[i] ? FINISH : QUERY;
+              if (head_final) begin
+                row_state <= FINISH;
+              end else if (arrival_query) begin
+                row_state <= ASKED;
+              end else begin
+                row_state <= QUERY;
+              end
             end
           end
           FINISH: begin
@@ -388,11 +395,9 @@ module drain_streams
   // hold or select multiplexers.
   logic [PTR_W-1:0] ptr_bus;
   logic [LEFT_W-1:0] left_bus;
-  logic             final_bus;
 
   assign ptr_bus = first_pair ? rd_chunk_successor : pin_result_head;
-  assign left_bus = chosen_issue ? chosen_left - LEFT_W'(1) : pin_result_count;
-  assign final_bus = chosen_issue && chosen_left == LEFT_W'(1);
+  assign left_bus = answer_valid ? answer_left - LEFT_W'(1) : pin_result_count;
 
   for (genvar i = 0; i < N; i++) begin : g_context
     logic list_clk;
@@ -418,7 +423,7 @@ module drain_streams
 
     cg_cell u_left_gate (
       .clk         (clk),
-      .enable      (pin_here || (chosen_issue && chosen[i])),
+      .enable      (pin_here || (issue && answer_hit[i])),
       .test_enable (test_enable),
       .gated_clk   (left_clk)
     );
@@ -427,7 +432,6 @@ module drain_streams
     logic [1:0]       row_way;
     logic [PTR_W-1:0] row_ptr;
     logic [LEFT_W-1:0] row_left;
-    logic             row_final;
 
     always_ff @(posedge list_clk) begin
       row_set <= offer_set;
@@ -440,24 +444,23 @@ module drain_streams
 
     always_ff @(posedge left_clk) begin
       row_left <= left_bus;
-      row_final <= final_bus;
     end
 
     assign stream_set[i] = row_set;
     assign stream_way[i] = row_way;
     assign stream_ptr[i] = row_ptr;
     assign stream_left[i] = row_left;
-    assign stream_final[i] = row_final;
   end
 
   // POINTER QUERY
-  // The state of a pointer comes back one cycle after the query is seen, so the stream number is kept two cycles.
+  // The state of a pointer comes back one cycle after the query is seen, so the stream number and the
+  // pointer are kept two cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
       ptr_query_valid <= 1'b0;
       answer_valid <= 1'b0;
     end else begin
-      ptr_query_valid <= chosen_query;
+      ptr_query_valid <= chosen_query || arrival_query;
       answer_valid <= ptr_query_valid;
     end
   end
@@ -466,17 +469,35 @@ module drain_streams
     if (chosen_query) begin
       ptr_query <= chosen_ptr;
       query_stream <= chosen_stream;
+    end else if (first_pair) begin
+      ptr_query <= rd_chunk_successor;
+      query_stream <= head_stream;
     end
     answer_stream <= query_stream;
+    answer_ptr <= ptr_query;
+  end
+
+  always_comb begin
+    answer_left = '0;
+    answer_owed = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      answer_left = answer_left | (answer_hit[i] ? stream_left[i] : '0);
+      answer_owed = answer_owed | (answer_hit[i] && owed_two[i]);
+    end
   end
 
   // READ ISSUE
+  // A written pointer is read as soon as its state returns. Without a credit, a free ring entry or a free
+  // request register the stream asks again later, which is cheaper than a second scheduler path.
+  assign issue = answer_valid && ptr_state == PTR_WRITTEN && !answer_owed && !fatal_stop && !rreq_valid
+                 && credits != '0 && ring_used != 6'(N);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rreq_valid <= 1'b0;
       ev_chunk_read <= 1'b0;
     end else begin
-      if (chosen_issue) begin
+      if (issue) begin
         rreq_valid <= 1'b1;
       end else if (rreq_ready) begin
         rreq_valid <= 1'b0;
@@ -486,31 +507,46 @@ module drain_streams
   end
 
   always_ff @(posedge clk) begin
-    if (chosen_issue) begin
-      rreq_addr <= {cfg_pool_hi, chosen_ptr, 7'd0};
+    if (issue) begin
+      rreq_addr <= {cfg_pool_hi, answer_ptr, 7'd0};
     end
   end
 
   assign rreq_id = ID_CHUNK;
   assign rreq_len = 1'b1;
 
+  // A stream may issue its next read while the decrement of its previous chunk still waits, so it owes at
+  // most two decrements and holds at most two ring entries.
+  logic dec_fire;
+
+  assign dec_fire = cnt_dec_valid && cnt_dec_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 7'd32;
-      pending <= '0;
+      owed_one <= '0;
+      owed_two <= '0;
     end else begin
-      credits <= credits - {6'd0, grant_issue} + {6'd0, slot_release};
-      pending <= (pending | (grant_issue ? grant : '0))
-                 & ~((cnt_dec_valid && cnt_dec_ready) ? (N'(1) << dec_stream) : '0);
+      credits <= credits - {6'd0, issue} + {6'd0, slot_release};
+      for (int i = 0; i < N; i++) begin
+        if (issue && answer_hit[i] && !(dec_fire && dec_stream == 5'(i))) begin
+          owed_two[i] <= owed_one[i];
+          owed_one[i] <= 1'b1;
+        end else if (!(issue && answer_hit[i]) && dec_fire && dec_stream == 5'(i)) begin
+          owed_two[i] <= 1'b0;
+          owed_one[i] <= owed_two[i];
+        end
+      end
     end
   end
 
   // CHUNK RING
   // One ring holds every chunk from its issue until its decrement leaves. Entries from the tail back to
   // the read head are in flight, and entries from there back to the done head have all four beats in.
-  // Each stream has at most one entry, so 32 entries never overflow.
+  // A read is issued only while an entry is free.
   logic [4:0]       ring_stream [N];
   logic [PTR_W-1:0] ring_ptr [N];
+  logic [N-1:0]     ring_final;
   logic [N-1:0]     order_tail;
   logic [5:0]       order_count;
   logic [N-1:0]     done_head;
@@ -523,10 +559,12 @@ module drain_streams
 
   always_comb begin
     head_stream = '0;
+    head_final = 1'b0;
     done_stream = '0;
     done_ptr = '0;
     for (int e = 0; e < N; e++) begin
       head_stream = head_stream | (order_head[e] ? ring_stream[e] : '0);
+      head_final = head_final | (order_head[e] && ring_final[e]);
       done_stream = done_stream | (done_head[e] ? ring_stream[e] : '0);
       done_ptr = done_ptr | (done_head[e] ? ring_ptr[e] : '0);
     end
@@ -534,27 +572,32 @@ module drain_streams
 
   assign dec_free = !cnt_dec_valid || cnt_dec_ready;
   assign free_free = !free_valid || free_ready;
-  assign done_pop = done_count != '0 && dec_free && free_free;
+  // No decrement is handed over while an end waits, because the end is taken only once the count array
+  // has written every decrement it holds.
+  assign done_pop = done_count != '0 && dec_free && free_free && !end_valid;
 
   for (genvar e = 0; e < N; e++) begin : g_ring
     logic entry_clk;
     logic [4:0] entry_stream;
     logic [PTR_W-1:0] entry_ptr;
+    logic entry_final;
 
     cg_cell u_gate (
       .clk         (clk),
-      .enable      (chosen_issue && order_tail[e]),
+      .enable      (issue && order_tail[e]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_stream <= chosen_stream;
-      entry_ptr <= chosen_ptr;
+      entry_stream <= answer_stream;
+      entry_ptr <= answer_ptr;
+      entry_final <= answer_left == LEFT_W'(1);
     end
 
     assign ring_stream[e] = entry_stream;
     assign ring_ptr[e] = entry_ptr;
+    assign ring_final[e] = entry_final;
   end
 
   always_ff @(posedge clk) begin
@@ -564,8 +607,9 @@ module drain_streams
       order_count <= '0;
       done_head <= N'(1);
       done_count <= '0;
+      ring_used <= '0;
     end else begin
-      if (chosen_issue) begin
+      if (issue) begin
         order_tail <= {order_tail[N-2:0], order_tail[N-1]};
       end
       if (last_pair) begin
@@ -574,8 +618,9 @@ module drain_streams
       if (done_pop) begin
         done_head <= {done_head[N-2:0], done_head[N-1]};
       end
-      order_count <= order_count + {5'd0, chosen_issue} - {5'd0, last_pair};
+      order_count <= order_count + {5'd0, issue} - {5'd0, last_pair};
       done_count <= done_count + {5'd0, last_pair} - {5'd0, done_pop};
+      ring_used <= ring_used + {5'd0, issue} - {5'd0, done_pop};
     end
   end
 
@@ -660,13 +705,15 @@ module drain_streams
     end else begin
       streams_idle <= idle_vector == '1 && order_count == '0 && done_count == '0 && !cnt_dec_valid
                       && !free_valid && !rreq_valid && !end_valid && !release_valid
-                      && !chosen_issue && !chosen_finish && !pin_result_valid;
+                      && !chosen_finish && !pin_result_valid;
     end
   end
 
   // CHECKS
   assert property (@(posedge clk) rst | (!first_pair || order_count != '0));
-  assert property (@(posedge clk) rst | (!chosen_issue || order_count + done_count != 6'd32));
+  assert property (@(posedge clk) rst | (ring_used == order_count + done_count));
+  assert property (@(posedge clk) rst | (!issue || ring_used != 6'd32));
+  assert property (@(posedge clk) rst | (!answer_valid || (answer_hit & state_asked) != '0));
   assert property (@(posedge clk) rst | (credits <= 7'd32));
   assert property (@(posedge clk) rst | (!(pin_req && pin_done) || !pin_result_valid));
 
