@@ -113,8 +113,11 @@ module chunk_allocator
                         && fifo_count < FIFO_LOW;
   assign free_bypass = fifo_count == 9'd0 && !read_inflight && refill_count == 4'd0
                        && prefetch_count < 3'(PREFETCH);
+  // A freed pointer that finds the FIFO empty behind a read in flight waits a cycle and then bypasses.
+  // Written into the FIFO it would cost a write and a read, and a steady stream of frees would then
+  // refill the prefetch only every other cycle.
   assign free_to_fifo = !free_bypass && !fifo_read && !refill_write && !return_write
-                        && fifo_count < FIFO_HIGH;
+                        && fifo_count < FIFO_HIGH && !(fifo_count == 9'd0 && read_inflight);
   assign free_to_spill = !free_bypass && !free_to_fifo && fifo_count >= FIFO_HIGH && !spill_full;
   assign free_ready = free_bypass || free_to_fifo || free_to_spill;
   assign fifo_write = refill_write || return_write || (free_valid && free_to_fifo);

@@ -118,6 +118,8 @@ module drain_streams
   logic [LEFT_W-1:0] stream_left [N];    // chunks it may still issue
   logic [N-1:0]     owed_one;            // chunks read whose decrement is not yet taken, at least one
   logic [N-1:0]     owed_two;            // and two
+  logic [N-1:0]     due_one;             // chunks with all beats in and no decrement sent, at least one
+  logic [N-1:0]     due_two;             // and two
 
   // SHARED REGISTERS
   logic             drop_pending;
@@ -134,7 +136,7 @@ module drain_streams
   // Stream numbers loaded from a one-hot encoder are kept out of FSM extraction, which would
   // otherwise enumerate every pattern of the 32 select bits.
   (* fsm_encoding = "none" *) logic [4:0] finish_stream;
-  logic [4:0]       dec_stream;
+  (* fsm_encoding = "none" *) logic [4:0] dec_stream;
 
   // REQUEST VECTORS
   logic [N-1:0] idle_vector;
@@ -516,7 +518,7 @@ module drain_streams
   assign rreq_len = 1'b1;
 
   // A stream may issue its next read while the decrement of its previous chunk still waits, so it owes at
-  // most two decrements and holds at most two ring entries.
+  // most two decrements.
   logic dec_fire;
 
   assign dec_fire = cnt_dec_valid && cnt_dec_ready;
@@ -541,7 +543,7 @@ module drain_streams
   end
 
   // CHUNK RING
-  // One ring holds every chunk from its issue until its decrement leaves. Entries from the tail back to
+  // One ring holds every chunk from its issue until its address is freed. Entries from the tail back to
   // the read head are in flight, and entries from there back to the done head have all four beats in.
   // A read is issued only while an entry is free.
   logic [4:0]       ring_stream [N];
@@ -551,30 +553,23 @@ module drain_streams
   logic [5:0]       order_count;
   logic [N-1:0]     done_head;
   logic [5:0]       done_count;
-  logic [4:0]       done_stream;
   logic [PTR_W-1:0] done_ptr;
   logic             done_pop;
-  logic             dec_free;
   logic             free_free;
 
   always_comb begin
     head_stream = '0;
     head_final = 1'b0;
-    done_stream = '0;
     done_ptr = '0;
     for (int e = 0; e < N; e++) begin
       head_stream = head_stream | (order_head[e] ? ring_stream[e] : '0);
       head_final = head_final | (order_head[e] && ring_final[e]);
-      done_stream = done_stream | (done_head[e] ? ring_stream[e] : '0);
       done_ptr = done_ptr | (done_head[e] ? ring_ptr[e] : '0);
     end
   end
 
-  assign dec_free = !cnt_dec_valid || cnt_dec_ready;
   assign free_free = !free_valid || free_ready;
-  // No decrement is handed over while an end waits, because the end is taken only once the count array
-  // has written every decrement it holds.
-  assign done_pop = done_count != '0 && dec_free && free_free && !end_valid;
+  assign done_pop = done_count != '0 && free_free;
 
   for (genvar e = 0; e < N; e++) begin : g_ring
     logic entry_clk;
@@ -624,33 +619,79 @@ module drain_streams
     end
   end
 
-  // DONE CHUNKS
-  // A chunk's count decrement and its free leave together, and each may then wait for its own ready.
+  // FREED ADDRESSES
   always_ff @(posedge clk) begin
     if (rst) begin
-      cnt_dec_valid <= 1'b0;
       free_valid <= 1'b0;
     end else begin
       if (done_pop) begin
-        cnt_dec_valid <= 1'b1;
         free_valid <= 1'b1;
-      end else begin
-        if (cnt_dec_ready) begin
-          cnt_dec_valid <= 1'b0;
-        end
-        if (free_ready) begin
-          free_valid <= 1'b0;
-        end
+      end else if (free_ready) begin
+        free_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (done_pop) begin
-      dec_stream <= done_stream;
-      cnt_dec_set <= stream_set[done_stream];
-      cnt_dec_way <= stream_way[done_stream];
       free_ptr <= done_ptr;
+    end
+  end
+
+  // DECREMENTS
+  // Each stream counts its chunks whose beats are in, and one of them is picked round-robin for each
+  // decrement, so the order of decrements across streams is free. No decrement is handed over while an
+  // end waits, because the end is taken only once the count array has written every decrement it holds.
+  logic [N-1:0] dec_upper;
+  logic [N-1:0] dec_grant;
+  logic [N-1:0] dec_mask;
+  logic         dec_send;
+  logic [SET_W-1:0] dec_set;
+  logic [1:0]   dec_way;
+
+  assign dec_upper = due_one & dec_mask;
+  assign dec_grant = lowest(dec_upper != '0 ? dec_upper : due_one);
+  assign dec_send = due_one != '0 && (!cnt_dec_valid || cnt_dec_ready) && !end_valid;
+
+  always_comb begin
+    dec_set = '0;
+    dec_way = '0;
+    for (int i = 0; i < N; i++) begin
+      dec_set = dec_set | (dec_grant[i] ? stream_set[i] : '0);
+      dec_way = dec_way | (dec_grant[i] ? stream_way[i] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnt_dec_valid <= 1'b0;
+      dec_mask <= '1;
+      due_one <= '0;
+      due_two <= '0;
+    end else begin
+      if (dec_send) begin
+        cnt_dec_valid <= 1'b1;
+        dec_mask <= above(dec_grant);
+      end else if (cnt_dec_ready) begin
+        cnt_dec_valid <= 1'b0;
+      end
+      for (int i = 0; i < N; i++) begin
+        if (last_pair && head_stream == 5'(i) && !(dec_send && dec_grant[i])) begin
+          due_two[i] <= due_one[i];
+          due_one[i] <= 1'b1;
+        end else if (!(last_pair && head_stream == 5'(i)) && dec_send && dec_grant[i]) begin
+          due_two[i] <= 1'b0;
+          due_one[i] <= due_two[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dec_send) begin
+      dec_stream <= encode(dec_grant);
+      cnt_dec_set <= dec_set;
+      cnt_dec_way <= dec_way;
     end
   end
 
@@ -703,7 +744,7 @@ module drain_streams
     if (rst) begin
       streams_idle <= 1'b1;
     end else begin
-      streams_idle <= idle_vector == '1 && order_count == '0 && done_count == '0 && !cnt_dec_valid
+      streams_idle <= idle_vector == '1 && order_count == '0 && done_count == '0 && due_one == '0 && !cnt_dec_valid
                       && !free_valid && !rreq_valid && !end_valid && !release_valid
                       && !chosen_finish && !pin_result_valid;
     end
@@ -715,6 +756,8 @@ module drain_streams
   assert property (@(posedge clk) rst | (!issue || ring_used != 6'd32));
   assert property (@(posedge clk) rst | (!answer_valid || (answer_hit & state_asked) != '0));
   assert property (@(posedge clk) rst | (credits <= 7'd32));
+  assert property (@(posedge clk) rst | ((due_one & ~owed_one) == '0 && (due_two & ~owed_two) == '0));
+  assert property (@(posedge clk) rst | (!issue || (answer_hit & owed_two) == '0));
   assert property (@(posedge clk) rst | (!(pin_req && pin_done) || !pin_result_valid));
 
 endmodule

@@ -184,15 +184,15 @@ module read_buffer
   assign push_node = second_pair ? chunk_node : pair_node;
   assign push_beats = {1'b0, push_mask[0]} + {1'b0, push_mask[1]};
 
+  // The credit returns in the cycle the second pair leaves the ring, so the streams can use it one cycle
+  // earlier. The inputs of this path are flops, and in_ready of the egress is one too.
+  assign slot_release = push_valid && second_pair;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       second_pair <= 1'b0;
-      slot_release <= 1'b0;
-    end else begin
-      if (push_valid) begin
-        second_pair <= !second_pair;
-      end
-      slot_release <= push_valid && second_pair;
+    end else if (push_valid) begin
+      second_pair <= !second_pair;
     end
   end
 
