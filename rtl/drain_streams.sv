@@ -130,6 +130,10 @@ module drain_streams
   logic [LEFT_W-1:0] answer_left;
   logic             answer_owed;
   logic             issue;
+  logic [N-1:0]     issue_hit;
+  logic             issue_answer;
+  logic             parked_issue;
+  logic             park;
   logic [6:0]       credits;             // free chunk slots in the read buffer
   logic [5:0]       ring_used;
   logic [N-1:0]     grant_mask;
@@ -283,7 +287,7 @@ module drain_streams
   logic              pin_result_short;
   logic             pin_write;
 
-  assign pin_write = pin_result_valid && !first_pair && !answer_valid;
+  assign pin_write = pin_result_valid && !first_pair && !answer_valid && !parked_issue;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -354,10 +358,10 @@ module drain_streams
             end
           end
           ASKED: begin
-            if (answer_hit[i]) begin
-              if (issue) begin
-                row_state <= WAIT;
-              end else if (ptr_state == PTR_OPEN) begin
+            if (issue_hit[i]) begin
+              row_state <= WAIT;
+            end else if (answer_hit[i] && !park) begin
+              if (ptr_state == PTR_OPEN) begin
                 row_state <= FINISH;
               end else begin
                 row_state <= QUERY;
@@ -399,7 +403,8 @@ module drain_streams
   logic [LEFT_W-1:0] left_bus;
 
   assign ptr_bus = first_pair ? rd_chunk_successor : pin_result_head;
-  assign left_bus = answer_valid ? answer_left - LEFT_W'(1) : pin_result_count;
+  assign left_bus = parked_issue ? parked_left - LEFT_W'(1)
+                    : answer_valid ? answer_left - LEFT_W'(1) : pin_result_count;
 
   for (genvar i = 0; i < N; i++) begin : g_context
     logic list_clk;
@@ -425,7 +430,7 @@ module drain_streams
 
     cg_cell u_left_gate (
       .clk         (clk),
-      .enable      (pin_here || (issue && answer_hit[i])),
+      .enable      (pin_here || issue_hit[i]),
       .test_enable (test_enable),
       .gated_clk   (left_clk)
     );
@@ -490,9 +495,51 @@ module drain_streams
 
   // READ ISSUE
   // A written pointer is read as soon as its state returns. Without a credit, a free ring entry or a free
-  // request register the stream asks again later, which is cheaper than a second scheduler path.
-  assign issue = answer_valid && ptr_state == PTR_WRITTEN && !answer_owed && !fatal_stop && !rreq_valid
-                 && credits != '0 && ring_used != 6'(N);
+  // request register it is parked, and the parked read leaves in the first cycle these are free, ahead of
+  // any answer. While the parking register is full, such a stream asks again through the scheduler.
+  logic             issue_room;
+  logic             answer_written;
+  logic             parked_valid;
+  logic [4:0]       parked_stream;
+  logic [PTR_W-1:0] parked_ptr;
+  logic [LEFT_W-1:0] parked_left;
+  logic [4:0]       issue_stream;
+  logic [PTR_W-1:0] issue_ptr;
+  logic [LEFT_W-1:0] issue_left;
+
+  assign issue_room = !fatal_stop && !rreq_valid && credits != '0 && ring_used != 6'(N);
+  assign answer_written = answer_valid && ptr_state == PTR_WRITTEN && !answer_owed;
+  assign parked_issue = parked_valid && issue_room;
+  assign issue_answer = answer_written && issue_room && !parked_valid;
+  assign park = answer_written && !issue_answer && (!parked_valid || parked_issue);
+  assign issue = parked_issue || issue_answer;
+  assign issue_stream = parked_issue ? parked_stream : answer_stream;
+  assign issue_ptr = parked_issue ? parked_ptr : answer_ptr;
+  assign issue_left = parked_issue ? parked_left : answer_left;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      issue_hit[i] = (parked_issue && parked_stream == 5'(i)) || (issue_answer && answer_hit[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_valid <= 1'b0;
+    end else if (park) begin
+      parked_valid <= 1'b1;
+    end else if (parked_issue) begin
+      parked_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park) begin
+      parked_stream <= answer_stream;
+      parked_ptr <= answer_ptr;
+      parked_left <= answer_left;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -510,7 +557,7 @@ module drain_streams
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      rreq_addr <= {cfg_pool_hi, answer_ptr, 7'd0};
+      rreq_addr <= {cfg_pool_hi, issue_ptr, 7'd0};
     end
   end
 
@@ -531,10 +578,10 @@ module drain_streams
     end else begin
       credits <= credits - {6'd0, issue} + {6'd0, slot_release};
       for (int i = 0; i < N; i++) begin
-        if (issue && answer_hit[i] && !(dec_fire && dec_stream == 5'(i))) begin
+        if (issue_hit[i] && !(dec_fire && dec_stream == 5'(i))) begin
           owed_two[i] <= owed_one[i];
           owed_one[i] <= 1'b1;
-        end else if (!(issue && answer_hit[i]) && dec_fire && dec_stream == 5'(i)) begin
+        end else if (!issue_hit[i] && dec_fire && dec_stream == 5'(i)) begin
           owed_two[i] <= 1'b0;
           owed_one[i] <= owed_two[i];
         end
@@ -585,9 +632,9 @@ module drain_streams
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_stream <= answer_stream;
-      entry_ptr <= answer_ptr;
-      entry_final <= answer_left == LEFT_W'(1);
+      entry_stream <= issue_stream;
+      entry_ptr <= issue_ptr;
+      entry_final <= issue_left == LEFT_W'(1);
     end
 
     assign ring_stream[e] = entry_stream;
@@ -746,7 +793,7 @@ module drain_streams
     end else begin
       streams_idle <= idle_vector == '1 && order_count == '0 && done_count == '0 && due_one == '0 && !cnt_dec_valid
                       && !free_valid && !rreq_valid && !end_valid && !release_valid
-                      && !chosen_finish && !pin_result_valid;
+                      && !chosen_finish && !pin_result_valid && !parked_valid;
     end
   end
 
@@ -757,7 +804,8 @@ module drain_streams
   assert property (@(posedge clk) rst | (!answer_valid || (answer_hit & state_asked) != '0));
   assert property (@(posedge clk) rst | (credits <= 7'd32));
   assert property (@(posedge clk) rst | ((due_one & ~owed_one) == '0 && (due_two & ~owed_two) == '0));
-  assert property (@(posedge clk) rst | (!issue || (answer_hit & owed_two) == '0));
+  assert property (@(posedge clk) rst | ((issue_hit & owed_two) == '0));
+  assert property (@(posedge clk) rst | ((issue_hit & ~state_asked) == '0));
   assert property (@(posedge clk) rst | (!(pin_req && pin_done) || !pin_result_valid));
 
 endmodule
