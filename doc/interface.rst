@@ -471,7 +471,7 @@ Requests that meet
    * - A flush during traffic
      - Appends stop while the flush runs. Rays accepted before it drain. Rays offered during it are accepted after it ends
    * - A count at its maximum
-     - An append that would take a list past 65,535 chunks waits. Each chunk that a stream reads lowers the count by one when its four beats are in, which releases the wait
+     - An append that would take a list past 65,535 chunks waits. Each chunk that a stream reads lowers the count by one after its four beats are in, which releases the wait
    * - Stream ends and appends on one descriptor word in the same cycle
      - Both field updates are applied to the newest copy, in either order
 
