@@ -134,6 +134,10 @@ module drain_streams
   logic             issue_answer;
   logic             parked_issue;
   logic             park;
+  logic             parked_valid;
+  logic [4:0]       parked_stream;
+  logic [PTR_W-1:0] parked_ptr;
+  logic [LEFT_W-1:0] parked_left;
   logic [6:0]       credits;             // free chunk slots in the read buffer
   logic [5:0]       ring_used;
   logic [N-1:0]     grant_mask;
@@ -499,10 +503,6 @@ module drain_streams
   // any answer. While the parking register is full, such a stream asks again through the scheduler.
   logic             issue_room;
   logic             answer_written;
-  logic             parked_valid;
-  logic [4:0]       parked_stream;
-  logic [PTR_W-1:0] parked_ptr;
-  logic [LEFT_W-1:0] parked_left;
   logic [4:0]       issue_stream;
   logic [PTR_W-1:0] issue_ptr;
   logic [LEFT_W-1:0] issue_left;
