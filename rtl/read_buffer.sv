@@ -184,8 +184,8 @@ module read_buffer
   assign push_node = second_pair ? chunk_node : pair_node;
   assign push_beats = {1'b0, push_mask[0]} + {1'b0, push_mask[1]};
 
-  // The credit returns in the cycle the second pair leaves the ring, so the streams can use it one cycle
-  // earlier. The inputs of this path are flops, and in_ready of the egress is one too.
+  // The credit returns in the cycle the second pair leaves the ring rather than one cycle later. Every
+  // input of this path is a flop, the egress in_ready included.
   assign slot_release = push_valid && second_pair;
 
   always_ff @(posedge clk) begin
