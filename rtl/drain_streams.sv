@@ -488,13 +488,24 @@ module drain_streams
     answer_ptr <= ptr_query;
   end
 
+  // The chunks left and the owed flag of the asking stream are read a cycle ahead of the answer, which
+  // keeps the 32-row multiplexer out of the issue decision. Neither changes while the stream waits for
+  // its answer, except that a decrement can clear the owed flag, and a stale flag only drops the answer.
+  logic [LEFT_W-1:0] query_left;
+  logic              query_owed;
+
   always_comb begin
-    answer_left = '0;
-    answer_owed = 1'b0;
+    query_left = '0;
+    query_owed = 1'b0;
     for (int i = 0; i < N; i++) begin
-      answer_left = answer_left | (answer_hit[i] ? stream_left[i] : '0);
-      answer_owed = answer_owed | (answer_hit[i] && owed_two[i]);
+      query_left = query_left | (query_stream == 5'(i) ? stream_left[i] : '0);
+      query_owed = query_owed | (query_stream == 5'(i) && owed_two[i]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_left <= query_left;
+    answer_owed <= query_owed;
   end
 
   // READ ISSUE
