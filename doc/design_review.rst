@@ -4,11 +4,40 @@ Design review
 The plan was worked through with concrete cases before design work, and
 again after the bank lines changed the append side. Rows 19 to 21 come
 from the Murphi models. Rows 22 to 26 come from the cut of the append
-side's cell count, which kept closed slot entries with their lists. Rows 31 to 35 come from
-the rework of the drain side for size. Each row below is a
-failing case that was shown against the plan, with its fix and the test or
-run that covers it. A cover marked planned does not exist or does not pass
-yet.
+side's cell count, which kept closed slot entries with their lists. Rows 31
+to 35 come from the rework of the drain side for size. Each row below is a
+failing case that was shown against the plan, with its fix and its cover.
+
+A cover that names a bench run means that a probe count on commit b495a60
+showed the run reaching the case, and the count is given with the run. A
+cover may also name a Murphi model check, as ``doc/models.rst`` describes
+it, or a flow run with a record in ``runs``. A case that no run reaches is
+a listed miss. A cover still marked planned has no run or record yet.
+
+Probe counts
+------------
+
+The probe modules in ``tests/cases/review_probes`` are bound into a debug
+Verilator build of the bench. They count the condition of each row from
+signals inside the RTL and print the counts when the run ends. We ran all
+twelve runs on commit b495a60 with seed 1 and a core period of 1.111 ns,
+using the ``models.sv`` that ``signoff run signoff/quire_rlm.toml --only
+bench`` writes::
+
+   tests/cases/review_probes/run_probes.sh build/probes \
+     build/signoff/bench0/bench/models.sv
+
+All twelve runs passed. A count shows only that the situation occurred in
+that run and seed, and the bench's own checks judge the outcome. Where a
+probe reads 0 in every run, the same terms with one condition relaxed
+(another slot, two busy entries instead of three, any refill) count in
+several runs, so the probe itself is live. ``make model`` passed on the
+same commit with two threads and a 900 s time-out, with no error found in
+33,375,321 states (messages, no resets), 5,284,543 (messages with resets,
+60 steps) and 2,364,124 (pipeline, 20 cycles).
+
+Cases
+-----
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +55,20 @@ yet.
      - serious
      - Every descriptor update is a field operation on the newest copy,
        merged in the write buffer. Stream ends join the A2 correction.
-     - ``desc_thrash``, ``model/murphi/pipeline.m`` (planned)
+     - ``slot_thrash`` (a stream end on the opening's way while the opening was
+       held in A3, 4 times, 2 of them in its commit cycle),
+       ``free_ring`` (once). ``desc_thrash`` reaches only an end while
+       the opening is in A2 (twice). No run ends a stream in the first
+       cycle at A3. ``pipeline.m`` no-field-lost check
    * - 2
      - An opening append to a list at 65,535 chunks holds at A3 with the
        count it read. A stream lowers the count, but the held append never
        sees it, so the block deadlocks, or the count wraps to 0.
      - serious
      - A held append re-reads its count from the newest copy in every cycle.
-     - ``drain_stall``, ``model/murphi/pipeline.m`` (planned)
+     - Not reached by any run (the largest count is 130 chunks, in
+       ``workload``), listed miss. ``pipeline.m`` count-hold check, with
+       a maximum of 2
    * - 3
      - A slot with rotation 1 holds rays a to d in banks 1, 2, 3, 0. The
        chunk is written in bank order with no rotation in its header, so the
@@ -41,7 +76,8 @@ yet.
      - serious
      - The chunk writer undoes the rotation, so memory holds rays in append
        order and the mask marks beats 0 to f-1.
-     - ``slot_thrash`` (planned)
+     - ``slot_thrash`` (1,526 chunks parked with a rotation, 45 of them four
+       rays at rotation 1)
    * - 4
      - The first append to an unused node takes the zero tail of an all-zero
        descriptor as its chunk address. Every new list writes the pool base
@@ -49,7 +85,7 @@ yet.
      - serious
      - A fill that returns an all-zero descriptor takes a fresh address for
        head and tail before the miss hold releases.
-     - ``smoke`` (planned)
+     - ``smoke`` (130 all-zero fills took a fresh pointer)
    * - 5
      - A dirty write-back waits behind chunk writes while a miss on the same
        node reads memory at once and gets the old tail, so a chunk is written
@@ -59,7 +95,10 @@ yet.
      - A write-back stays in the victim table until its B response, and a
        miss on that node takes the table's copy. A refill reads only
        acknowledged ring beats.
-     - ``desc_thrash``, ``free_ring``, ``model/murphi/messages.m`` (planned)
+     - ``desc_thrash`` (48 misses took the victim table's copy). The refill
+       case is not reached by any run (``free_ring`` refills 30 beats,
+       none behind an unacknowledged spill), listed miss. ``messages.m``
+       checks the victim copy and the refill
    * - 6
      - A list reaches the threshold while the tracker is full of larger
        lists, then its appends stop. It gets no further count write and
@@ -67,7 +106,8 @@ yet.
      - serious
      - A sweep of the count array on idle read cycles refills the tracker,
        all 1,024 lists in about 256 cycles.
-     - ``workload``, end phase (planned)
+     - ``workload`` (1,138 count writes refused by a full tracker, 17 of those
+       lists inserted later by the sweep, 9 of them before the flush)
    * - 7
      - A core reset clears the core write pointer of a crossing in one edge.
        The mem side keeps its read pointer, reads stale entries and issues
@@ -79,8 +119,10 @@ yet.
        are out of reset. The mem side counts requests in flight by ID,
        discards their responses and issues only whole bursts. As built the
        mem side counts reads and writes, not IDs.
-     - ``core_reset``, ``mem_reset``, ``resets``,
-       ``model/murphi/messages.m`` (planned)
+     - ``core_reset`` (2 core resets with transfers in flight, 9 B and 1 R
+       discarded), ``resets`` (11, with 31 B and 24 R discarded). Mem
+       resets with transfers in flight in ``mem_reset`` (1) and
+       ``resets`` (17). ``messages.m`` with resets, to 60 steps
    * - 8
      - The divider has a synchronous reset, so ``cfg_clk`` stops in reset and
        the cfg flops never see a reset edge. The registers and ``irq`` are
@@ -89,7 +131,9 @@ yet.
      - The divider is reset by the core reset synchronizer and restarts four
        core cycles before the core and cfg domains release, both on one cfg
        edge. ``cfg_clk_out`` stops during a core reset.
-     - Four-state reset simulation, ``csr`` (planned)
+     - Every run's start and ``core_reset`` (cfg edges rise inside every core
+       reset, 7 edges in 3 resets in ``core_reset``). Four-state reset
+       simulation not run and not recorded (planned)
    * - 9
      - Each drained beat costs a write and a read on two single-port
        read-buffer macros. When two beats arrive in one cycle the egress
@@ -98,7 +142,8 @@ yet.
      - Beats are stored and read in pairs, one in each macro, alternating
        pair writes and pair reads, with a bypass while the ring is empty.
        Crossing entries are beat pairs.
-     - ``workload``, ``drain_stall`` (planned)
+     - ``workload`` (2,287 pairs arrived in a cycle that wanted a ring read),
+       ``drain_stall`` (657)
    * - 10
      - The slot update runs from the slot registers back to themselves, so a
        clock offset cancels. It is estimated at 950 ps to 1.1 ns at SS
@@ -107,7 +152,7 @@ yet.
      - The victim is chosen a cycle ahead and registered, the A0 node
        register is replicated four times, and the loop may use SLVT. It must
        close at zero skew.
-     - Placed timing at SS (planned)
+     - Placed timing at SS (planned). No record in ``runs`` reports this loop
    * - 11
      - A chunk read returns DECERR with zero data. The stream follows
        successor 0 into another list and frees a linked address. A SLVERR on
@@ -115,21 +160,28 @@ yet.
      - moderate
      - An error response uses no data, frees no address, sets a sticky
        status bit and ``irq``, and stops the block as after a mem reset.
-     - ``axi_error`` (planned)
+     - ``axi_error`` (SLVERR on 4 chunk read beats, DECERR on a fill, DECERR
+       and EXOKAY on chunk writes, SLVERR on a descriptor write-back).
+       The block treats every code alike, but no run returns DECERR on a
+       chunk read or SLVERR on a chunk write
    * - 12
      - With a threshold of 2 chunks, one-chunk streams load the way port to
        0.5 + 0.75 = 1.25.
      - moderate
      - The threshold is at least 4 chunks, and a flush ignores it. The load
        stays at 0.75 or below.
-     - ``workload`` at the reset threshold (planned)
+     - ``workload`` at threshold 4 (0.54 way operations per cycle that takes an
+       append, at least one way busy in 31% of them). ``csr`` writes
+       thresholds below 4, held at 4 for 20 cycles
    * - 13
      - The ways and count arrays in one column take 235.2 um of a 244.5 um
        core height and block M1 to M4 over most of it.
      - moderate
      - The ways form one column and the count arrays and 256x32 a second,
        with gaps of at least 10 um.
-     - Floorplan check, congestion map (planned)
+     - Floorplan check (10 um between macros of one column) passed in runs
+       trial_1 and trial_2. It does not check which macros share a
+       column. Congestion map (planned)
    * - 14
      - Appends to 40 lists in turn close 40 chunks in 40 cycles, while
        memory takes 3.6 core cycles a chunk. A flop chunk queue for the burst
@@ -138,14 +190,17 @@ yet.
      - Bank lines. A closed or evicted chunk parks in its line and only its
        record is queued. ``NUM_SLOTS`` below 64 leaves lines for parking. The
        descriptor write buffer holds the tail writes of a burst of openings.
-     - ``workload`` (planned)
+     - ``workload`` (40 chunks parked in 40 cycles, up to 63 of 64 lines in use
+       and 31 records queued, at most 5 buffer entries)
    * - 15
      - Four streams pin all ways of a set while clusters append what they
        drain. A miss in the set cannot evict, so appends hold and the
        streams wait for them, and both ports deadlock.
      - serious
      - Streams pin at most three ways of a set.
-     - ``desc_thrash``, ``model/murphi/pipeline.m`` (planned)
+     - ``desc_thrash`` (15 misses with three ways of the set pinned, 17 pins
+       refused at three). ``pipeline.m`` check that a miss never finds
+       every way pinned
    * - 16
      - The core reset's synchronizer in the mem domain asserts
        asynchronously and hits live mem logic mid-update, which corrupts the
@@ -154,7 +209,9 @@ yet.
      - A reset's synchronizer in the other, live domain synchronizes
        assertion too. A crossing half is cleared only after the live side
        stops using it.
-     - ``resets``, ``model/murphi/messages.m`` (planned)
+     - ``core_reset`` (2 core resets with transfers in flight, 1 right after a
+       mem-side issue or response), ``resets`` (11 and 7).
+       ``messages.m`` with resets, to 60 steps
    * - 17
      - ``cfg_clk`` restarts before the reset releases, and the registered
        AXI4-Lite ready still holds its value from before the reset, so a
@@ -163,7 +220,10 @@ yet.
      - The ready and valid outputs of each port are gated low by the reset
        after their registers. The divider stops synchronously, only while its
        output is low.
-     - ``core_reset``, ``resets``, four-state reset simulation (planned)
+     - ``core_reset`` (4 AXI4-Lite requests offered at cfg edges in reset, held
+       off by the closed port), ``csr`` (3), ``resets`` (ready registers
+       high behind the closed port at 62 cfg edges). Four-state reset
+       simulation not run (planned)
    * - 18
      - A list's count falls only when its stream ends. A list at 65,535
        chunks holds every append until a stream has read all of them, about
@@ -171,7 +231,9 @@ yet.
      - serious
      - Each chunk lowers the count by one when its four beats are in. Only
        the head is written at the end.
-     - ``drain_stall`` (planned)
+     - Not reached by any run (the largest count is 130 chunks), listed miss.
+       The per-chunk decrement runs in every run (1,090 in
+       ``drain_stall``)
    * - 19
      - The line-pool hold stops A4 too, so lines riding with closing or
        evicting appends in A2 to A4 cannot reach the chunk queue. If the pool
@@ -182,8 +244,10 @@ yet.
      - Open. ``NUM_SLOTS`` elaborates from 33 to 63 and is free of the
        deadlock only up to 59 by a hand count, against the required 40 to
        64. Counting the riding lines in the hold is not built.
-     - ``model/murphi/pipeline.m`` probe at one slot and two lines. No test
-       at full size (planned)
+     - ``slot_thrash`` empties the pool at ``NUM_SLOTS`` of 40 (4,636 cycles
+       with no free line), and every hold releases.
+       ``model/murphi/pipeline.m`` probe at one slot and two lines. No
+       run above 40 slots
    * - 20
      - Software zeroes the descriptor table after a core reset while old
        write-backs are still on AXI4. One lands over the zeroes, and a later
@@ -192,8 +256,10 @@ yet.
      - The mem side issues nothing new until every old transfer has its
        response. Software waits a bound from the memory system before
        zeroing. A status that shows the end of the discard is open.
-     - ``model/murphi/messages.m`` (planted fault seen to fail),
-       ``core_reset`` (planned)
+     - ``model/murphi/messages.m`` (planted fault seen to fail). Not reached by
+       any run, listed miss. ``core_reset`` and ``resets`` reset with
+       writes in flight (1 and 11), but none is a descriptor write-back,
+       and the bench zeroes the table only once memory is idle
    * - 21
      - A slot is evicted two cycles after it opens, while its opening
        append is still in A3. The parked line takes C and S from the slot
@@ -202,8 +268,8 @@ yet.
      - serious
      - C is taken from the line table, written at A3, and S from the first
        ray's bank word, written at A4.
-     - ``model/murphi/pipeline.m`` chunk-chain check, ``slot_thrash``
-       (planned)
+     - Not reached by any run (0 in all twelve), listed miss. ``pipeline.m``
+       chunk-chain check at one slot
    * - 22
      - The read crossing is cut to four pair entries read in place. A chunk
        pair, a descriptor fill, a pair, a ring refill and a pair complete one
@@ -214,7 +280,8 @@ yet.
      - Read beats cross singly into eight slots, and the core side pairs two
        neighbouring slots or parks a first beat whose partner is not next.
        A slot is rewritten no earlier than 8.0 ns after its write.
-     - ``desc_thrash``, ``resets`` (planned)
+     - Not reached by any run (at most 2 beats wait in the read crossing, and
+       no single beat passes a parked one), listed miss
    * - 23
      - The two burst registers become one ring of four beats. Its slot is
        refilled only on the edge after the W register takes the beat, so
@@ -222,7 +289,8 @@ yet.
        leaves W, and W idles one mem cycle in five, 80% against the 90% load.
      - serious
      - The ring accepts a beat in the cycle a slot empties.
-     - ``workload`` (planned)
+     - ``workload`` (20,922 beats taken by a full ring in the cycle a slot
+       emptied)
    * - 24
      - A core reset arrives while a burst whose AW was sent is on W and the
        first beats of the next burst wait behind it in the ring. Clearing the
@@ -231,7 +299,9 @@ yet.
      - serious
      - After a core reset the ring sends W beats only for bursts whose AW
        was sent and drops the rest once none remains.
-     - ``core_reset``, ``resets`` (planned)
+     - ``core_reset`` (1 core reset with a sent burst on W and later beats in
+       the ring, which were dropped), ``resets`` (6 such resets, 16
+       drops)
    * - 25
      - The arbiter passes responses without a register. The first placed
        netlist then times a read beat from the crossing's mem-side storage
@@ -240,7 +310,9 @@ yet.
      - serious
      - Responses and read data are registered in the arbiter again, and
        every unit takes ``rd_data`` in the cycle of its registered valid.
-     - placed timing of the next trial run; ``smoke``, ``desc_thrash``
+     - placed timing of run trial_2 (the path is no longer among the
+       worst), ``smoke`` (512 registered table beats taken by the
+       flush), ``desc_thrash`` (776)
    * - 26
      - The write buffer is cut from 48 to 8 entries. Forty hot lists
        appended in turn open 40 chunks in 40 cycles. Each opening reads all
@@ -257,7 +329,8 @@ yet.
        The replacement counter spreads lists that fill empty sets over the
        four ways.
      - ``workload`` printed ``FIGURE append_rays_per_cycle 1.0000`` with 8
-       entries. The run still fails at its flush, as on main
+       entries, and 5,880 of its 5,920 openings read one way, with no
+       buffer hold
    * - 27
      - List L reopens slot 5 at A1 in cycle t. In cycle t + 1 an opening
        of list M misses the slots and takes slot 5 as its victim, while L's
@@ -270,9 +343,10 @@ yet.
      - The eviction marks an opening of the old list in A2 or A3 lost, and
        a lost commit records nothing. An entry that takes a new list starts
        with no way recorded.
-     - ``model/murphi/pipeline.m`` check that a commit records a way only
-       in an entry of its own list (seen to fail with the flag removed, at
-       3 lines), ``slot_thrash``, ``desc_thrash`` (planned)
+     - Not reached by any run (0 in all twelve), listed miss. ``pipeline.m``
+       check that a commit records a way only in an entry of its own
+       list (seen to fail with the flag removed, at 3 lines). ``make
+       model`` runs 2 lines, which do not reach the lost opening
    * - 28
      - A list's recorded way is not cleared when a miss evicts it. L is
        recorded in way 1 and evicted by M, then an opening of L reads way 1
@@ -283,8 +357,9 @@ yet.
        the new way at its commit. A stale recorded way therefore always
        holds another tag, the compare misses, and the miss is right
        because L is not in the set.
-     - ``model/murphi/pipeline.m`` check that a read of the recorded way
-       never misses a cached list (seen to fail with a wrong way recorded)
+     - ``model/murphi/pipeline.m`` check that a read of the recorded way never
+       misses a cached list (seen to fail with a wrong way recorded),
+       ``desc_thrash`` (106 reads of a recorded way missed)
    * - 29
      - The per-way dirty flags are dropped and every valid way is written
        back. A flush touch installs each node whose descriptor is valid, and
@@ -295,7 +370,8 @@ yet.
      - A flush touch that finds a count of 0 installs nothing, as for a
        never-used list. Every other install is followed by a tail or head
        write, so a valid way is always dirty in practice.
-     - ``flush``, ``smoke`` (planned, both fail at the flush on main)
+     - Not reached by any run (every flush touch found chunks, 21 in
+       ``desc_thrash`` and 24 in ``axi_error``), listed miss
    * - 30
      - Pins move from 1,024 flags to a table. With 16 entries, 16 streams
        pin lists and the table is full. Every other free stream is refused
@@ -305,8 +381,8 @@ yet.
      - The table has 32 entries, one per stream, and a stream holds at most
        one pin, so it never fills. The three-pin limit per set counts the
        entries that match the set.
-     - ``desc_thrash``, ``drain_stall`` (planned, both fail at the flush on
-       main)
+     - ``drain_stall`` (32 pins, more than 16 for 5,136 cycles), ``workload``
+       (32 pins). ``desc_thrash`` holds at most 12
    * - 31
      - A pin result returns in the cycle in which beat 0 of another stream's
        chunk arrives. Both need the one pointer bus of the stream rows, so
@@ -315,8 +391,9 @@ yet.
      - serious
      - The pin result waits in a register for a cycle without a successor
        or an issue count write, and no stream starts while it waits.
-     - Assertion in ``drain_streams`` that no pin result arrives while one
-       waits, ``workload``, ``drain_stall`` (planned)
+     - Assertion in ``drain_streams`` that no pin result arrives while
+       one waits, ``workload`` (55 pin results arrived with beat 0 of
+       another stream's chunk), ``drain_stall`` (27)
    * - 32
      - Stream A takes the offer of entry 5. The round that ends in the next
        cycle read entry 5 before the take and names it again, so stream B
@@ -325,8 +402,9 @@ yet.
      - The offer is checked against the owned bit as it is in each cycle,
        nothing is offered in the cycle after a take, and the streams'
        compare of each offer against every active stream still holds.
-     - Assertion in ``drain_tracker`` that a take meets a valid offer,
-       ``workload`` (planned)
+     - Assertion in ``drain_tracker`` that a take meets a valid offer. Only
+       ``free_ring`` reaches the case (twice a round that ended in the
+       cycle after a take named the taken entry). ``workload`` does not
    * - 33
      - A stream ends after 63 chunks of a long list. If the list had left
        the tracker meanwhile, its remaining chunks would wait like any list
@@ -336,7 +414,8 @@ yet.
        entry without dropping it, so the list is offered again in the next
        round. Three way operations per 63 chunks stay well inside the load
        of row 12.
-     - ``drain_stall`` (planned)
+     - ``workload`` (13 pins of lists above 63 chunks). ``drain_stall`` reaches
+       none
    * - 34
      - In-flight chunks and chunks waiting for their decrement share one
        ring of 32 entries. If a stream could issue while its last chunk
@@ -353,8 +432,9 @@ yet.
      - serious
      - Three pair entries, and a pair is pushed only when at most two beats
        remain after the pop of that cycle.
-     - Assertion in ``read_buffer`` that a push never meets a busy entry,
-       ``flush``, ``smoke`` (planned)
+     - Assertion in ``read_buffer`` that a push never meets a busy entry. Not
+       reached by any run (no push met three busy entries, ``workload``
+       pushed 1,057 times with two), listed miss
    * - 36
      - ``append_ready``, ``drain_valid``, ``irq`` and the AXI4-Lite ready
        and valid outputs are gated by the core reset after their registers.
@@ -364,8 +444,9 @@ yet.
      - serious
      - Each port closes through a flop of its own, set asynchronously by
        the reset and opened on its clock edge.
-     - placed timing of trial 2 after ``repair_design`` (the ports are no
-       longer among the worst paths); ``csr``, ``resets``
+     - placed timing of run trial_2 after ``repair_design`` (the ports are no
+       longer among the worst paths), ``csr`` (each port gate opened
+       after reset), ``resets`` (31 times each)
    * - 37
      - A mem reset stops the drain port with beats still in the egress FIFO,
        and a core reset follows. The FIFO's count and pointers clear, but the
@@ -373,7 +454,8 @@ yet.
        busy.
      - serious
      - The entry masks clear with the core reset.
-     - ``mem_reset`` (its assertion fired before the fix)
+     - ``mem_reset`` (a core reset found beats in the egress FIFO after the mem
+       reset, once). Its assertion fired before the fix
    * - 38
      - The count array wrote one count of a packed four-count word through a
        variable way index, in its forwarding and in its write mask. Verilator
@@ -382,5 +464,6 @@ yet.
        netlist would differ from the simulated RTL.
      - serious
      - Both loop over the four ways with constant indices.
-     - signoff's mutant check, whose run with no mutant on is Yosys's
-       reading of the RTL, now passes; ``smoke``
+     - signoff's mutant check, whose run with no mutant on is Yosys's reading
+       of the RTL, passed when the row was written (not rerun),
+       ``smoke`` (248 count increments and 97 installs at ways 1 to 3)
