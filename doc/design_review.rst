@@ -27,14 +27,17 @@ bench`` writes::
    tests/cases/review_probes/run_probes.sh build/probes \
      build/signoff/bench0/bench/models.sv
 
-All twelve runs passed. A count shows only that the situation occurred in
-that run and seed, and the bench's own checks judge the outcome. Where a
-probe reads 0 in every run, the same terms with one condition relaxed
-(another slot, two busy entries instead of three, any refill) count in
-several runs, so the probe itself is live. ``make model`` passed on the
-same commit with two threads and a 900 s time-out, with no error found in
-33,375,321 states (messages, no resets), 5,284,543 (messages with resets,
-60 steps) and 2,364,124 (pipeline, 20 cycles).
+All twelve runs passed. We also ran seeds 2 to 4 of every run with the
+same build (``obj/bench +verilator+seed+N +seed=N +test=NAME
++period_ns=1.111``). All 36 passed, and none reached a listed miss. A
+count shows only that the situation occurred in that run and seed, and the
+bench's own checks judge the outcome. Where a probe reads 0 in every run,
+the same terms with one condition relaxed (another slot, two busy entries
+instead of three, any refill) count in several runs, so the probe itself
+is live. ``make model`` passed on the same commit with two threads and a
+900 s time-out, with no error found in 33,375,321 states (messages, no
+resets), 5,284,543 (messages with resets, 60 steps) and 2,364,124
+(pipeline, 20 cycles).
 
 Cases
 -----
@@ -55,11 +58,12 @@ Cases
      - serious
      - Every descriptor update is a field operation on the newest copy,
        merged in the write buffer. Stream ends join the A2 correction.
-     - ``slot_thrash`` (a stream end on the opening's way while the opening was
-       held in A3, 4 times, 2 of them in its commit cycle),
+     - ``slot_thrash`` (a stream end on the opening's way while the
+       opening was held in A3, 4 times, 2 of them in its commit cycle),
        ``free_ring`` (once). ``desc_thrash`` reaches only an end while
-       the opening is in A2 (twice). No run ends a stream in the first
-       cycle at A3. ``pipeline.m`` no-field-lost check
+       the opening is in A2 (twice). An end in the first cycle at A3
+       comes only with seeds 2 to 4 (6 times, twice in ``slot_thrash``
+       seed 2). ``pipeline.m`` no-field-lost check
    * - 2
      - An opening append to a list at 65,535 chunks holds at A3 with the
        count it read. A stream lowers the count, but the held append never
