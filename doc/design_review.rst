@@ -425,10 +425,11 @@ Cases
        ring of 32 entries. If a stream could issue while its last chunk
        waits for its decrement, 32 streams could need 64 entries.
      - serious
-     - A stream issues no read until its decrement is taken, so each stream
-       has at most one entry.
+     - Decrements leave the ring. Each stream counts the decrements it
+       owes, at most two, and a read is issued only while the ring has a
+       free entry.
      - Assertion in ``drain_streams`` that the ring is never full at an
-       issue
+       issue, seen to fire with the free-entry check removed (``workload``)
    * - 35
      - A flush leaves chunks with one ray each. Three single-beat pairs sit
        in the egress FIFO, one beat is popped and a fourth pair is pushed.
