@@ -1,4 +1,9 @@
-# A leaf net drives register clock pins, and its drivers lead back to the given root net.
+# A leaf net drives register clock pins, and its drivers lead back to the given root net. The tree builder
+# names its buffers clkbuf_* and the balancing buffers delaybuf_*, both of the CTS buffer master.
+proc quire_tree_buffer {inst} {
+  return [expr {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]}]
+}
+
 proc quire_leaf_of {net root_name} {
   set drives_registers 0
   foreach term [$net getITerms] {
@@ -19,7 +24,7 @@ proc quire_leaf_of {net root_name} {
         set driver [$term getInst]
       }
     }
-    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    if {$driver eq "" || ![quire_tree_buffer $driver]} {
       return 0
     }
     set net ""
@@ -48,7 +53,7 @@ foreach entry $::quire_sram_clocks {
   set best_net ""
   set best_distance 1e12
   foreach buffer [$block getInsts] {
-    if {![string match clkbuf_* [$buffer getName]]} {
+    if {![quire_tree_buffer $buffer]} {
       continue
     }
     set out_net ""
