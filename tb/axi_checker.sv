@@ -56,22 +56,23 @@ module axi_checker (
   // A request belongs to the epoch in which its valid rose. The mem side sees core_rst_n through two flops,
   // so requests launched on the first two mem edges after the fall still belong to the old epoch. The fall is
   // applied once those have been taken in, at the third mem edge after it.
-  int          epoch;
-  bit          fall_pending;
+  int          epoch = 0;
+  bit          fall_pending = 0;
   real         fall_time;
-  int          edges_since_fall;  // mem edges after a pending fall, this one included
+  int          edges_since_fall = 0;  // mem edges after a pending fall, this one included
   real         previous_edge;     // ns of the mem edge at which the sampled outputs were launched
   memory_map_t running_map;       // map in force before a pending fall
   memory_map_t epoch_map [int];   // map of each ended epoch
 
-  longint chunk_writes;
-  longint chunk_reads;
-  longint descriptor_reads;
-  longint descriptor_writes;
-  longint ring_writes;
-  longint ring_reads;
-  real    last_new_request;       // ns of the last AW or AR that rose
-  int     settle;                 // mem cycles since the mem reset released
+  longint chunk_writes = 0;
+  longint chunk_reads = 0;
+  longint descriptor_reads = 0;
+  longint descriptor_writes = 0;
+  longint ring_writes = 0;
+  longint ring_reads = 0;
+  real    last_new_request = 0.0; // ns of the last AW or AR that rose
+  int     settle = 0;             // mem cycles since the mem reset released
+  bit     reset_seen = 0;         // mem_rst_n has been low, so the AXI4 rules apply
 
   logic         aw_held;
   logic         aw_new;
@@ -291,9 +292,10 @@ module axi_checker (
       awvalid_last <= 0;
       arvalid_last <= 0;
       settle <= 0;
+      reset_seen = 1;
       if (fall_pending && fall_time < $realtime)
         end_epoch();
-    end else begin
+    end else if (reset_seen) begin
       settle <= settle + 1;
       aw_new = awvalid && !aw_held;
       ar_new = arvalid && !ar_held;

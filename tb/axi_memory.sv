@@ -50,7 +50,8 @@ module axi_memory (
   longint last_read_due [3];
   int reads_open;
   int writes_open;
-  longint cycle;
+  longint cycle = 0;
+  bit reset_seen = 0;   // nothing is taken before the first mem reset
 
   bit           r_busy;
   transfer_t    r_current;
@@ -160,7 +161,8 @@ module axi_memory (
       rdata = 0;
       rresp = 0;
       rlast = 0;
-    end else begin
+      reset_seen = 1;
+    end else if (reset_seen) begin
       next_awready = awready;
       next_wready = wready;
       next_arready = arready;
@@ -303,7 +305,7 @@ module axi_memory (
   end
 
   always @(negedge clk)
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       awready = next_awready;
       wready = next_wready;
       arready = next_arready;

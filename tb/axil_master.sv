@@ -171,10 +171,12 @@ module axil_master (
     slave_t now;
     logic b_held = 0;
     logic r_held = 0;
+    bit reset_seen = 0;
     slave_t held;
     forever begin
       cfg_edge(now);
-      if (!core_rst_n) begin
+      if (!core_rst_n || !reset_seen) begin
+        reset_seen = reset_seen || !core_rst_n;
         b_held = 0;
         r_held = 0;
         continue;

@@ -310,35 +310,36 @@ module quire_rlm_tb;
 
   quire_ref     model = new();
   item_t        pending [$];
-  int unsigned  serial;
-  longint       core_cycle;
+  int unsigned  serial = 0;
+  longint       core_cycle = 0;
   string        test_name;
 
   bit           append_enable = 1;
   int           append_gap_percent = 0;
   int           drain_ready_percent = 100;
   bit           drain_hold = 0;
-  bit           took;
+  bit           took = 0;
 
-  longint       appends_since_reset;
-  longint       drains_since_reset;
+  longint       appends_since_reset = 0;
+  longint       drains_since_reset = 0;
   bit           nodes_since_reset [int];
-  longint       last_append_cycle;
-  longint       last_drain_cycle;
+  longint       last_append_cycle = 0;
+  longint       last_drain_cycle = 0;
   real          last_append_time = -1.0;
 
-  bit           flush_guard;      // no append may be accepted while set, after flush_guard_time
+  bit           flush_guard = 0;  // no append may be accepted while set, after flush_guard_time
   real          flush_guard_time;
-  bit           flush_over;       // an append was taken after the core ended the flush
-  bit           reset_settled;    // the initial reset has acted on the outputs
+  bit           flush_over = 0;   // an append was taken after the core ended the flush
+  bit           core_reset_seen = 0;  // the ports mean nothing before the first core reset
+  bit           reset_settled = 0;  // the initial reset has acted on the outputs
 
   // Generator: keeps the pending queue topped up from a node list.
   logic [15:0]  stream_nodes [$];
-  int           stream_mode;      // 0 rounds in random order, 1 random, 2 random runs of run_length
+  int           stream_mode = 0;  // 0 rounds in random order, 1 random, 2 random runs of run_length
   int           stream_run_length = 4;
-  longint       stream_left;      // rays still to generate
+  longint       stream_left = 0;  // rays still to generate
   int           stream_index;
-  int           stream_run_left;
+  int           stream_run_left = 0;
   logic [15:0]  stream_run_node;
   logic [15:0]  stream_round [$];
 
@@ -395,13 +396,13 @@ module quire_rlm_tb;
   // APPEND AND DRAIN MONITOR
   // The ports are sampled half a cycle early, and core_rst_n can fall in between. The block takes nothing at an
   // edge where it is in reset, so a handshake counts only with core_rst_n high.
-  logic         drain_held;
+  logic         drain_held = 0;
   logic [239:0] drain_payload;
 
   always @(posedge core_clk) begin
     core_cycle++;
 
-    if (core_rst_n && append_valid && append_ready_s) begin
+    if (core_reset_seen && core_rst_n && append_valid && append_ready_s) begin
       // The core ends the flush a few cycles before irq shows it, so appends may resume first. The first one
       // is fine only when every ray from before the flush has left and every write has its response.
       if (flush_guard && !flush_over && $realtime > flush_guard_time) begin
@@ -428,7 +429,7 @@ module quire_rlm_tb;
       last_append_time = $realtime;
     end
 
-    if (core_rst_n && drain_valid_s && drain_ready) begin
+    if (core_reset_seen && core_rst_n && drain_valid_s && drain_ready) begin
       string fault;
       fault = model.drain(drain_node_s, drain_ray_s);
       if (fault != "")
@@ -496,6 +497,7 @@ module quire_rlm_tb;
   endfunction
 
   always @(negedge core_rst_n) begin
+    core_reset_seen = 1;
     model.discard_all();
     pool_fixed = 0;
     appends_since_reset = 0;
@@ -525,7 +527,7 @@ module quire_rlm_tb;
       check_mem_reset_outputs("in mem reset");
 
   // A mem reset that overlaps a core reset is part of a reset of both.
-  bit core_reset_seen_in_mem_reset;
+  bit core_reset_seen_in_mem_reset = 0;
 
   always @(posedge core_rst_n)
     if (mem_rst_n)
