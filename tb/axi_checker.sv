@@ -66,6 +66,7 @@ module axi_checker (
 
   longint chunk_writes = 0;
   longint chunk_reads = 0;
+  longint chunk_reads_done = 0;   // chunk reads whose last beat has arrived
   longint descriptor_reads = 0;
   longint descriptor_writes = 0;
   longint ring_writes = 0;
@@ -142,6 +143,7 @@ module axi_checker (
     ring_state.delete();
     chunk_writes = 0;
     chunk_reads = 0;
+    chunk_reads_done = 0;
     descriptor_reads = 0;
     descriptor_writes = 0;
     ring_writes = 0;
@@ -433,8 +435,10 @@ module axi_checker (
         else begin
           done_read = read_order[int'(rid)].pop_front();
           if (done_read.epoch == epoch) begin
-            if (done_read.id == 2'd0 && rresp == 2'b00)
+            if (done_read.id == 2'd0 && rresp == 2'b00) begin
               chunk_state.delete(done_read.addr[34:7]);
+              chunk_reads_done++;
+            end
             if (done_read.id == 2'd2 && rresp == 2'b00)
               ring_state.delete(done_read.addr[39:5]);
           end

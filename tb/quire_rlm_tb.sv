@@ -992,13 +992,96 @@ module quire_rlm_tb;
     end_checks("free_ring");
   endtask
 
-  // drain_stall: drain_ready low, then released
+  // drain_stall: one list held at its maximum count, then drain_ready low and released on 40 lists
+  localparam longint COUNT_MAX = 65535;
+  localparam longint HELD_RAYS = 6;   // port register, skid buffer and A0 to A3
+
+  // Rays taken beyond those that fill the list to its maximum count. Valid while one list is in use and its chunks
+  // close on four rays, and a chunk leaves the count only after its last beat has arrived. The hold stops the next
+  // opening in A3, and the port takes rays until the stages behind it are full.
+  function automatic longint rays_past_max();
+    return appends_since_reset - 4 * (COUNT_MAX + monitor.chunk_reads_done);
+  endfunction
+
+  task automatic count_hold(logic [15:0] node);
+    logic [15:0] nodes [$];
+    logic [31:0] value;
+    longint start;
+    longint reads_before;
+    longint appends_before;
+    longint released;
+    nodes.push_back(node);
+    memory_map_standard();
+    pool_chunks = 28'h0020000;
+    start_block(1024, 64);
+
+    // Fill
+    // The threshold of 64 makes every stream on the list take 63 chunks. With the drain stopped it reads at most
+    // the 32 that the read buffer holds, so it is still walking the list when the drain restarts.
+    drain_hold = 1;
+    start_stream(nodes, 0, -1);
+    start = core_cycle;
+    while (appends_since_reset == 0 || core_cycle - last_append_cycle < 2000) begin
+      @(posedge core_clk);
+      if (rays_past_max() > HELD_RAYS)
+        bench_fail($sformatf("count hold: node %0d took %0d rays past its maximum count of %0d chunks",
+                             node, rays_past_max(), COUNT_MAX));
+      if (core_cycle - start > 300000)
+        bench_fail($sformatf("count hold: appends never stopped (%0d rays past the maximum)", rays_past_max()));
+    end
+    if (rays_past_max() < 1)
+      bench_fail($sformatf("count hold: appends stopped %0d rays short of the maximum count of node %0d with the drain held",
+                           1 - rays_past_max(), node));
+    csr.read(REG_STATUS, value);
+    if (value != 0)
+      bench_fail($sformatf("count hold: STATUS %h at the count hold", value));
+    $display("count hold: appends stopped after %0d rays, %0d past the maximum, %0d chunks read with the drain held",
+             appends_since_reset, rays_past_max(), monitor.chunk_reads_done);
+
+    // Release
+    // Each chunk read lowers the count as its beats arrive, so the first read after the restart must let the
+    // held opening through, long before the stream reaches its 63rd chunk.
+    reads_before = monitor.chunk_reads_done;
+    appends_before = appends_since_reset;
+    drain_hold = 0;
+    start = core_cycle;
+    while (appends_since_reset == appends_before) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 20000)
+        bench_fail($sformatf("count hold: no append taken %0d cycles after the drain restarted, %0d chunks read since",
+                             core_cycle - start, monitor.chunk_reads_done - reads_before));
+    end
+    released = monitor.chunk_reads_done - reads_before;
+    $display("count hold: released %0d cycles after the drain restarted, after %0d chunk reads",
+             core_cycle - start, released);
+    if (released > 4)
+      bench_fail($sformatf("count hold: released only after %0d further chunk reads, not by the first decrement", released));
+    repeat (3000) begin
+      @(posedge core_clk);
+      if (rays_past_max() > HELD_RAYS)
+        bench_fail($sformatf("count hold: node %0d took %0d rays past its maximum count after the release", node, rays_past_max()));
+    end
+    if (model.drained < 200)
+      bench_fail($sformatf("count hold: only %0d rays drained after the release", model.drained));
+
+    // Discard
+    // One stream drains one list a chunk per read round trip, so the rest of the list is dropped by a core reset.
+    stream_left = 0;
+    core_reset(CORE_RESET_CYCLES * core_period + 0.01);
+    wait_memory_idle(5000, "count hold reset");
+    wait_core(20);
+    memory.clear_range(chunk_address(pool_base), chunk_address(pool_base + pool_chunks));
+    memory_map_standard();
+    configure(1024, 4, 4'hf);
+    zero_descriptors();
+    end_checks("count hold");
+  endtask
+
   task automatic run_drain_stall();
     logic [15:0] nodes [$];
     read_latency = 60;
     write_latency = 40;
-    memory_map_standard();
-    start_block(1024, 4);
+    count_hold(16'h2345);
 
     node_range(nodes, 40, 19, 11);
     start_stream(nodes, 0, -1);
