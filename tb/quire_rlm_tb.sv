@@ -925,8 +925,35 @@ module quire_rlm_tb;
     nodes.push_back(16'(77 + 256 * 4));
     start_stream(nodes, 1, 600);
     wait_appended(20000, "desc_thrash hot appends");
+    pinned_set();
     flush_and_check(60000, "desc_thrash flush");
     end_checks("desc_thrash");
+  endtask
+
+  // Streams stall on four lists of set 0x10 with the drain held, and a fifth list of that set must still be
+  // appended, because streams pin at most three ways of a set. The flush that follows drains them all.
+  task automatic pinned_set();
+    logic [15:0] owned [4] = '{16'h0110, 16'h0210, 16'h0310, 16'h0410};
+    longint reads;
+    longint start;
+    drain_hold = 1;
+    for (int i = 0; i < 80; i++)
+      foreach (owned[k])
+        push_ray(owned[k]);
+    wait_appended(20000, "desc_thrash four lists of one set");
+
+    // Streams stop once the read buffer is full
+    start = core_cycle;
+    do begin
+      reads = monitor.chunk_reads;
+      wait_core(1500);
+      if (core_cycle - start > 40000)
+        bench_fail("desc_thrash: chunk reads never stopped with the drain held");
+    end while (monitor.chunk_reads != reads);
+
+    push_rays(16'h0510, 8);
+    wait_appended(4000, "desc_thrash fifth list of a set held by streams");
+    drain_hold = 0;
   endtask
 
   // free_ring: a pool of 512 chunks and a ring of 512 entries
