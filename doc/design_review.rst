@@ -33,7 +33,8 @@ yet.
        sees it, so the block deadlocks, or the count wraps to 0.
      - serious
      - A held append re-reads its count from the newest copy in every cycle.
-     - ``drain_stall``, ``model/murphi/pipeline.m`` (planned)
+     - ``drain_stall``, which holds one list at 65,535 chunks and needs the
+       first chunk read to release it; ``model/murphi/pipeline.m`` (planned)
    * - 3
      - A slot with rotation 1 holds rays a to d in banks 1, 2, 3, 0. The
        chunk is written in bank order with no rotation in its header, so the
