@@ -72,9 +72,14 @@ module axi_memory (
       memory.delete(doomed[i]);
   endfunction
 
+  // An absent beat reads 0. Under Verilator's random start a conditional that names the absent entry returned
+  // random data, so the entry is read only after the test.
   function automatic logic [255:0] peek(logic [39:0] address);
     longint unsigned index = address[39:5];
-    return memory.exists(index) ? memory[index] : '0;
+    logic [255:0] word = '0;
+    if (memory.exists(index))
+      word = memory[index];
+    return word;
   endfunction
 
   function automatic bit idle();
@@ -93,7 +98,7 @@ module axi_memory (
   function automatic void commit(transfer_t t);
     for (int k = 0; k <= t.len; k++) begin
       longint unsigned index = t.addr[39:5] + k;
-      logic [255:0] word = memory.exists(index) ? memory[index] : '0;
+      logic [255:0] word = peek({index, 5'b0});
       for (int b = 0; b < 32; b++)
         if (t.strb[k][b])
           word[8 * b +: 8] = t.data[k][8 * b +: 8];
