@@ -935,6 +935,7 @@ module quire_rlm_tb;
   task automatic pinned_set();
     logic [15:0] owned [4] = '{16'h0110, 16'h0210, 16'h0310, 16'h0410};
     longint reads;
+    longint reads_before = monitor.chunk_reads;
     longint start;
     drain_hold = 1;
     for (int i = 0; i < 80; i++)
@@ -952,7 +953,10 @@ module quire_rlm_tb;
     end while (monitor.chunk_reads != reads);
 
     push_rays(16'h0510, 8);
+    start = core_cycle;
     wait_appended(4000, "desc_thrash fifth list of a set held by streams");
+    $display("desc_thrash: fifth list of set 0x10 taken in %0d cycles, %0d chunks read since the drain was held",
+             core_cycle - start, monitor.chunk_reads - reads_before);
     drain_hold = 0;
   endtask
 
