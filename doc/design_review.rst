@@ -70,9 +70,9 @@ Cases
        sees it, so the block deadlocks, or the count wraps to 0.
      - serious
      - A held append re-reads its count from the newest copy in every cycle.
-     - Not reached by any run (the largest count is 130 chunks, in
-       ``workload``), listed miss. ``pipeline.m`` count-hold check, with
-       a maximum of 2
+     - ``drain_stall``, which holds one list at 65,535 chunks and needs a
+       chunk read of the restarted drain to release it (released after one
+       read); ``pipeline.m`` count-hold check, with a maximum of 2
    * - 3
      - A slot with rotation 1 holds rays a to d in banks 1, 2, 3, 0. The
        chunk is written in bank order with no rotation in its header, so the
@@ -137,7 +137,8 @@ Cases
        edge. ``cfg_clk_out`` stops during a core reset.
      - Every run's start and ``core_reset`` (cfg edges rise inside every core
        reset, 7 edges in 3 resets in ``core_reset``). Four-state reset
-       simulation not run and not recorded (planned)
+       simulation (``make reset-sim``) passes on the synthesized netlist of
+       commit 2466c2f: 14 control outputs known over 64 core cycles
    * - 9
      - Each drained beat costs a write and a read on two single-port
        read-buffer macros. When two beats arrive in one cycle the egress
@@ -227,7 +228,8 @@ Cases
      - ``core_reset`` (4 AXI4-Lite requests offered at cfg edges in reset, held
        off by the closed port), ``csr`` (3), ``resets`` (ready registers
        high behind the closed port at 62 cfg edges). Four-state reset
-       simulation not run (planned)
+       simulation (``make reset-sim``) passes on the synthesized netlist of
+       commit 2466c2f
    * - 18
      - A list's count falls only when its stream ends. A list at 65,535
        chunks holds every append until a stream has read all of them, about
@@ -235,9 +237,9 @@ Cases
      - serious
      - Each chunk lowers the count by one when its four beats are in. Only
        the head is written at the end.
-     - Not reached by any run (the largest count is 130 chunks), listed miss.
-       The per-chunk decrement runs in every run (1,090 in
-       ``drain_stall``)
+     - ``drain_stall`` holds one list at 65,535 chunks with the drain
+       stopped, and the hold is released after one chunk read of the
+       restarted drain, while that stream still walks the list
    * - 19
      - The line-pool hold stops A4 too, so lines riding with closing or
        evicting appends in A2 to A4 cannot reach the chunk queue. If the pool

@@ -50,7 +50,8 @@ module axi_memory (
   longint last_read_due [3];
   int reads_open;
   int writes_open;
-  longint cycle;
+  longint cycle = 0;
+  bit reset_seen = 0;   // nothing is taken before the first mem reset
 
   bit           r_busy;
   transfer_t    r_current;
@@ -71,9 +72,14 @@ module axi_memory (
       memory.delete(doomed[i]);
   endfunction
 
+  // An absent beat reads 0. Under Verilator's random start a conditional that names the absent entry returned
+  // random data, so the entry is read only after the test.
   function automatic logic [255:0] peek(logic [39:0] address);
     longint unsigned index = address[39:5];
-    return memory.exists(index) ? memory[index] : '0;
+    logic [255:0] word = '0;
+    if (memory.exists(index))
+      word = memory[index];
+    return word;
   endfunction
 
   function automatic bit idle();
@@ -92,7 +98,7 @@ module axi_memory (
   function automatic void commit(transfer_t t);
     for (int k = 0; k <= t.len; k++) begin
       longint unsigned index = t.addr[39:5] + k;
-      logic [255:0] word = memory.exists(index) ? memory[index] : '0;
+      logic [255:0] word = peek({index, 5'b0});
       for (int b = 0; b < 32; b++)
         if (t.strb[k][b])
           word[8 * b +: 8] = t.data[k][8 * b +: 8];
@@ -160,7 +166,8 @@ module axi_memory (
       rdata = 0;
       rresp = 0;
       rlast = 0;
-    end else begin
+      reset_seen = 1;
+    end else if (reset_seen) begin
       next_awready = awready;
       next_wready = wready;
       next_arready = arready;
@@ -303,7 +310,7 @@ module axi_memory (
   end
 
   always @(negedge clk)
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       awready = next_awready;
       wready = next_wready;
       arready = next_arready;

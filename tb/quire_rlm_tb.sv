@@ -310,35 +310,36 @@ module quire_rlm_tb;
 
   quire_ref     model = new();
   item_t        pending [$];
-  int unsigned  serial;
-  longint       core_cycle;
+  int unsigned  serial = 0;
+  longint       core_cycle = 0;
   string        test_name;
 
   bit           append_enable = 1;
   int           append_gap_percent = 0;
   int           drain_ready_percent = 100;
   bit           drain_hold = 0;
-  bit           took;
+  bit           took = 0;
 
-  longint       appends_since_reset;
-  longint       drains_since_reset;
+  longint       appends_since_reset = 0;
+  longint       drains_since_reset = 0;
   bit           nodes_since_reset [int];
-  longint       last_append_cycle;
-  longint       last_drain_cycle;
+  longint       last_append_cycle = 0;
+  longint       last_drain_cycle = 0;
   real          last_append_time = -1.0;
 
-  bit           flush_guard;      // no append may be accepted while set, after flush_guard_time
+  bit           flush_guard = 0;  // no append may be accepted while set, after flush_guard_time
   real          flush_guard_time;
-  bit           flush_over;       // an append was taken after the core ended the flush
-  bit           reset_settled;    // the initial reset has acted on the outputs
+  bit           flush_over = 0;   // an append was taken after the core ended the flush
+  bit           core_reset_seen = 0;  // the ports mean nothing before the first core reset
+  bit           reset_settled = 0;  // the initial reset has acted on the outputs
 
   // Generator: keeps the pending queue topped up from a node list.
   logic [15:0]  stream_nodes [$];
-  int           stream_mode;      // 0 rounds in random order, 1 random, 2 random runs of run_length
+  int           stream_mode = 0;  // 0 rounds in random order, 1 random, 2 random runs of run_length
   int           stream_run_length = 4;
-  longint       stream_left;      // rays still to generate
+  longint       stream_left = 0;  // rays still to generate
   int           stream_index;
-  int           stream_run_left;
+  int           stream_run_left = 0;
   logic [15:0]  stream_run_node;
   logic [15:0]  stream_round [$];
 
@@ -395,13 +396,13 @@ module quire_rlm_tb;
   // APPEND AND DRAIN MONITOR
   // The ports are sampled half a cycle early, and core_rst_n can fall in between. The block takes nothing at an
   // edge where it is in reset, so a handshake counts only with core_rst_n high.
-  logic         drain_held;
+  logic         drain_held = 0;
   logic [239:0] drain_payload;
 
   always @(posedge core_clk) begin
     core_cycle++;
 
-    if (core_rst_n && append_valid && append_ready_s) begin
+    if (core_reset_seen && core_rst_n && append_valid && append_ready_s) begin
       // The core ends the flush a few cycles before irq shows it, so appends may resume first. The first one
       // is fine only when every ray from before the flush has left and every write has its response.
       if (flush_guard && !flush_over && $realtime > flush_guard_time) begin
@@ -428,7 +429,7 @@ module quire_rlm_tb;
       last_append_time = $realtime;
     end
 
-    if (core_rst_n && drain_valid_s && drain_ready) begin
+    if (core_reset_seen && core_rst_n && drain_valid_s && drain_ready) begin
       string fault;
       fault = model.drain(drain_node_s, drain_ray_s);
       if (fault != "")
@@ -496,6 +497,7 @@ module quire_rlm_tb;
   endfunction
 
   always @(negedge core_rst_n) begin
+    core_reset_seen = 1;
     model.discard_all();
     pool_fixed = 0;
     appends_since_reset = 0;
@@ -525,7 +527,7 @@ module quire_rlm_tb;
       check_mem_reset_outputs("in mem reset");
 
   // A mem reset that overlaps a core reset is part of a reset of both.
-  bit core_reset_seen_in_mem_reset;
+  bit core_reset_seen_in_mem_reset = 0;
 
   always @(posedge core_rst_n)
     if (mem_rst_n)
@@ -923,8 +925,39 @@ module quire_rlm_tb;
     nodes.push_back(16'(77 + 256 * 4));
     start_stream(nodes, 1, 600);
     wait_appended(20000, "desc_thrash hot appends");
+    pinned_set();
     flush_and_check(60000, "desc_thrash flush");
     end_checks("desc_thrash");
+  endtask
+
+  // Streams stall on four lists of set 0x10 with the drain held, and a fifth list of that set must still be
+  // appended, because streams pin at most three ways of a set. The flush that follows drains them all.
+  task automatic pinned_set();
+    logic [15:0] owned [4] = '{16'h0110, 16'h0210, 16'h0310, 16'h0410};
+    longint reads;
+    longint reads_before = monitor.chunk_reads;
+    longint start;
+    drain_hold = 1;
+    for (int i = 0; i < 80; i++)
+      foreach (owned[k])
+        push_ray(owned[k]);
+    wait_appended(20000, "desc_thrash four lists of one set");
+
+    // Streams stop once the read buffer is full
+    start = core_cycle;
+    do begin
+      reads = monitor.chunk_reads;
+      wait_core(1500);
+      if (core_cycle - start > 40000)
+        bench_fail("desc_thrash: chunk reads never stopped with the drain held");
+    end while (monitor.chunk_reads != reads);
+
+    push_rays(16'h0510, 8);
+    start = core_cycle;
+    wait_appended(4000, "desc_thrash fifth list of a set held by streams");
+    $display("desc_thrash: fifth list of set 0x10 taken in %0d cycles, %0d chunks read since the drain was held",
+             core_cycle - start, monitor.chunk_reads - reads_before);
+    drain_hold = 0;
   endtask
 
   // free_ring: a pool of 512 chunks and a ring of 512 entries
@@ -990,13 +1023,96 @@ module quire_rlm_tb;
     end_checks("free_ring");
   endtask
 
-  // drain_stall: drain_ready low, then released
+  // drain_stall: one list held at its maximum count, then drain_ready low and released on 40 lists
+  localparam longint COUNT_MAX = 65535;
+  localparam longint HELD_RAYS = 6;   // port register, skid buffer and A0 to A3
+
+  // Rays taken beyond those that fill the list to its maximum count. Valid while one list is in use and its chunks
+  // close on four rays, and a chunk leaves the count only after its last beat has arrived. The hold stops the next
+  // opening in A3, and the port takes rays until the stages behind it are full.
+  function automatic longint rays_past_max();
+    return appends_since_reset - 4 * (COUNT_MAX + monitor.chunk_reads_done);
+  endfunction
+
+  task automatic count_hold(logic [15:0] node);
+    logic [15:0] nodes [$];
+    logic [31:0] value;
+    longint start;
+    longint reads_before;
+    longint appends_before;
+    longint released;
+    nodes.push_back(node);
+    memory_map_standard();
+    pool_chunks = 28'h0020000;
+    start_block(1024, 64);
+
+    // Fill
+    // The threshold of 64 makes every stream on the list take 63 chunks. With the drain stopped it reads at most
+    // the 32 that the read buffer holds, so it is still walking the list when the drain restarts.
+    drain_hold = 1;
+    start_stream(nodes, 0, -1);
+    start = core_cycle;
+    while (appends_since_reset == 0 || core_cycle - last_append_cycle < 2000) begin
+      @(posedge core_clk);
+      if (rays_past_max() > HELD_RAYS)
+        bench_fail($sformatf("count hold: node %0d took %0d rays past its maximum count of %0d chunks",
+                             node, rays_past_max(), COUNT_MAX));
+      if (core_cycle - start > 300000)
+        bench_fail($sformatf("count hold: appends never stopped (%0d rays past the maximum)", rays_past_max()));
+    end
+    if (rays_past_max() < 1)
+      bench_fail($sformatf("count hold: appends stopped %0d rays short of the maximum count of node %0d with the drain held",
+                           1 - rays_past_max(), node));
+    csr.read(REG_STATUS, value);
+    if (value != 0)
+      bench_fail($sformatf("count hold: STATUS %h at the count hold", value));
+    $display("count hold: appends stopped after %0d rays, %0d past the maximum, %0d chunks read with the drain held",
+             appends_since_reset, rays_past_max(), monitor.chunk_reads_done);
+
+    // Release
+    // Each chunk read lowers the count as its beats arrive, so the first read after the restart must let the
+    // held opening through, long before the stream reaches its 63rd chunk.
+    reads_before = monitor.chunk_reads_done;
+    appends_before = appends_since_reset;
+    drain_hold = 0;
+    start = core_cycle;
+    while (appends_since_reset == appends_before) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 20000)
+        bench_fail($sformatf("count hold: no append taken %0d cycles after the drain restarted, %0d chunks read since",
+                             core_cycle - start, monitor.chunk_reads_done - reads_before));
+    end
+    released = monitor.chunk_reads_done - reads_before;
+    $display("count hold: released %0d cycles after the drain restarted, after %0d chunk reads",
+             core_cycle - start, released);
+    if (released > 4)
+      bench_fail($sformatf("count hold: released only after %0d further chunk reads, not by the first decrement", released));
+    repeat (3000) begin
+      @(posedge core_clk);
+      if (rays_past_max() > HELD_RAYS)
+        bench_fail($sformatf("count hold: node %0d took %0d rays past its maximum count after the release", node, rays_past_max()));
+    end
+    if (model.drained < 200)
+      bench_fail($sformatf("count hold: only %0d rays drained after the release", model.drained));
+
+    // Discard
+    // One stream drains one list a chunk per read round trip, so the rest of the list is dropped by a core reset.
+    stream_left = 0;
+    core_reset(CORE_RESET_CYCLES * core_period + 0.01);
+    wait_memory_idle(5000, "count hold reset");
+    wait_core(20);
+    memory.clear_range(chunk_address(pool_base), chunk_address(pool_base + pool_chunks));
+    memory_map_standard();
+    configure(1024, 4, 4'hf);
+    zero_descriptors();
+    end_checks("count hold");
+  endtask
+
   task automatic run_drain_stall();
     logic [15:0] nodes [$];
     read_latency = 60;
     write_latency = 40;
-    memory_map_standard();
-    start_block(1024, 4);
+    count_hold(16'h2345);
 
     node_range(nodes, 40, 19, 11);
     start_stream(nodes, 0, -1);
