@@ -2,7 +2,7 @@
 module quire_rlm
   import quire_pkg::*;
 #(
-  parameter int NUM_SLOTS = 48
+  parameter int NUM_SLOTS = 40
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
