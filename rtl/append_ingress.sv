@@ -4,6 +4,7 @@ module append_ingress
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              rst_early,
   input  logic              append_valid,
   output logic              append_ready,
   input  logic [NODE_W-1:0] append_node,
@@ -89,9 +90,10 @@ module append_ingress
   logic port_open;
 
   port_gate u_port_close (
-    .clk  (clk),
-    .rst  (rst),
-    .open (port_open)
+    .clk       (clk),
+    .rst       (rst),
+    .rst_early (rst_early),
+    .open      (port_open)
   );
 
   assign append_ready = ready_q & port_open;

@@ -7,7 +7,8 @@ module append_pipeline
   localparam int SLOT_W = $clog2(NUM_SLOTS)
 ) (
   input  logic                        clk,
-  input  logic                        rst,
+  input  logic [5:0]                  unit_rst,   // pipeline, ingress, slot table, cache, counts, writer
+  input  logic                        rst_early,
   input  logic                        test_enable,
   input  logic                        append_valid,
   output logic                        append_ready,
@@ -96,6 +97,11 @@ module append_pipeline
   output logic                        ev_chunk_write
 );
 
+  // RESET COPIES
+  logic rst;
+
+  assign rst = unit_rst[0];
+
   // HOLDS
   // Both holds are small functions of registered flags.
   logic miss_wait;
@@ -156,7 +162,8 @@ module append_pipeline
 
   append_ingress u_ingress (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (unit_rst[1]),
+    .rst_early    (rst_early),
     .append_valid (append_valid),
     .append_ready (append_ready),
     .append_node  (append_node),
@@ -236,7 +243,7 @@ module append_pipeline
     .NUM_SLOTS (NUM_SLOTS)
   ) u_slot_table (
     .clk                  (clk),
-    .rst                  (rst),
+    .rst                  (unit_rst[2]),
     .a1_load              (ingress_take | touch_take),
     .a1_load_node         (ingress_valid ? ingress_node : touch_node),
     .update               (slot_update),
@@ -355,7 +362,7 @@ module append_pipeline
     .BUFFER_DEPTH (BUFFER_DEPTH)
   ) u_descriptor_cache (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (unit_rst[3]),
     .cfg_desc_base       (cfg_desc_base),
     .a1_read             (a1_read),
     .a1_touch            (a1_touch_q),
@@ -423,7 +430,7 @@ module append_pipeline
 
   count_array u_count_array (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (unit_rst[4]),
     .open_read        (slot_open),
     .open_set         (a1_node_q[SET_W-1:0]),
     .advance          (advance),
@@ -492,7 +499,7 @@ module append_pipeline
 
   chunk_writer u_chunk_writer (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (unit_rst[5]),
     .test_enable     (test_enable),
     .cfg_pool_hi     (cfg_pool_hi),
     .park_valid      (park_valid),

@@ -1,5 +1,7 @@
 // Clock roots, cfg clock divider and reset synchronizers.
-module clock_reset (
+module clock_reset #(
+  parameter int CORE_COPIES = 1
+) (
   input  logic core_clk,
   input  logic mem_clk,
   input  logic scan_clk,
@@ -13,7 +15,8 @@ module clock_reset (
   output logic cfg_clk_out,
   output logic cfg_phase,
 
-  output logic core_rst,
+  output logic [CORE_COPIES-1:0] core_rst,
+  output logic core_rst_early,
   output logic mem_rst,
   output logic core_rst_in_mem,
   output logic mem_rst_in_core
@@ -45,9 +48,9 @@ module clock_reset (
 
   // CFG DIVIDER
   // The divider stops low while the synchronizer holds reset and restarts
-  // with it. core_rst falls three core cycles later, on a core edge at which
-  // cfg_clk falls, so the core and cfg flops both see the release first on
-  // the next rising cfg edge, four core cycles after the restart.
+  // with it. The core_rst copies fall three core cycles later, on a core edge
+  // at which cfg_clk falls, so the core and cfg flops both see the release
+  // first on the next rising cfg edge, four core cycles after the restart.
   logic cfg_divide;
   logic [1:0] release_count;
   logic release_hold;
@@ -62,18 +65,32 @@ module clock_reset (
     .QN     (cfg_divide)
   );
 
+  // The hold ends one cycle early, because the copies below add a cycle.
   always_ff @(posedge core_root_clk)
     if (core_sync_rst) begin
       release_count <= 2'd0;
       release_hold <= 1'b1;
     end else begin
-      if (release_count != 2'd3)
+      if (release_count != 2'd2)
         release_count <= release_count + 2'd1;
-      release_hold <= release_count != 2'd3;
+      release_hold <= release_count != 2'd2;
     end
 
   // assertion passes straight from the synchronizer, release waits for the hold
-  assign core_rst = core_sync_rst | release_hold;
+  assign core_rst_early = core_sync_rst | release_hold;
+
+  // CORE RESET COPIES
+  // One registered copy per unit keeps the synchronizer and the hold off the
+  // long reset nets. The copies are kept apart, so synthesis does not merge
+  // them back into one flop. They assert one core edge after the pin.
+  for (genvar i = 0; i < CORE_COPIES; i++) begin : g_core_copy
+    (* keep *) logic copy_q;
+
+    (* keep *) always_ff @(posedge core_root_clk)
+      copy_q <= core_rst_early;
+
+    assign core_rst[i] = copy_q;
+  end
 
   // Core flops that feed cfg flops load only while this is high, so they
   // change on falling cfg edges and are stable at every rising one.

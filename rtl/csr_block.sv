@@ -4,6 +4,7 @@ module csr_block (
   input  logic         cfg_clk,
   input  logic         cfg_phase,
   input  logic         rst,
+  input  logic         rst_early,
 
   // AXI4-LITE
   input  logic [11:0]  s_axil_awaddr,
@@ -340,9 +341,10 @@ module csr_block (
   logic port_open;
 
   port_gate u_port_close (
-    .clk  (cfg_clk),
-    .rst  (rst),
-    .open (port_open)
+    .clk       (cfg_clk),
+    .rst       (rst),
+    .rst_early (rst_early),
+    .open      (port_open)
   );
 
   // PORTS

@@ -4,6 +4,7 @@ module drain_egress
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              rst_early,
   input  logic              test_enable,
   input  logic              fatal_stop,
   input  logic              in_valid,
@@ -34,9 +35,10 @@ module drain_egress
   logic port_open;
 
   port_gate u_port_close (
-    .clk  (clk),
-    .rst  (rst),
-    .open (port_open)
+    .clk       (clk),
+    .rst       (rst),
+    .rst_early (rst_early),
+    .open      (port_open)
   );
 
   assign drain_valid = port_valid && port_open && !fatal_stop;

@@ -2,15 +2,18 @@
 module port_gate (
   input  logic clk,
   input  logic rst,
+  input  logic rst_early,
   output logic open
 );
 
-  // SETN clears QN as soon as rst rises. QN follows ~D, so it reads 1 from the first edge with rst low.
+  // SETN takes the reset before its copy flops, so QN clears as soon as the
+  // pin falls. D takes the unit's copy, so QN reads 1 from the first edge at
+  // which the unit's flops see the release.
   DFFASRHQNx1_ASAP7_75t_R u_gate (
     .CLK    (clk),
     .D      (rst),
     .RESETN (1'b1),
-    .SETN   (~rst),
+    .SETN   (~rst_early),
     .QN     (open)
   );
 

@@ -87,12 +87,19 @@ module quire_rlm
   logic mem_root_clk;
   logic cfg_root_clk;
   logic cfg_phase;
-  logic rst;
+  logic [14:0] core_rst;
+  logic core_rst_early;
   logic mem_rst;
   logic core_rst_in_mem;
   logic mem_rst_in_core;
 
-  clock_reset u_clock_reset (
+  // One reset copy per unit:
+  // 0 CSRs, 1 drain tracker, 2 drain streams, 3 read buffer, 4 drain egress,
+  // 5 flush sequencer, 6 chunk allocator, 7 memory arbiter, 8 crossing,
+  // 9 to 14 append pipeline and its units.
+  clock_reset #(
+    .CORE_COPIES (15)
+  ) u_clock_reset (
     .core_clk        (core_clk),
     .mem_clk         (mem_clk),
     .scan_clk        (scan_clk),
@@ -104,7 +111,8 @@ module quire_rlm
     .cfg_root_clk    (cfg_root_clk),
     .cfg_clk_out     (cfg_clk_out),
     .cfg_phase       (cfg_phase),
-    .core_rst        (rst),
+    .core_rst        (core_rst),
+    .core_rst_early  (core_rst_early),
     .mem_rst         (mem_rst),
     .core_rst_in_mem (core_rst_in_mem),
     .mem_rst_in_core (mem_rst_in_core)
@@ -138,7 +146,8 @@ module quire_rlm
     .clk                 (clk),
     .cfg_clk             (cfg_root_clk),
     .cfg_phase           (cfg_phase),
-    .rst                 (rst),
+    .rst                 (core_rst[0]),
+    .rst_early           (core_rst_early),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),
@@ -295,7 +304,8 @@ module quire_rlm
     .NUM_SLOTS (NUM_SLOTS)
   ) u_append_pipeline (
     .clk                (clk),
-    .rst                (rst),
+    .unit_rst           (core_rst[14:9]),
+    .rst_early          (core_rst_early),
     .test_enable        (scan_en),
     .append_valid       (append_valid),
     .append_ready       (append_ready),
@@ -411,7 +421,7 @@ module quire_rlm
 
   drain_tracker u_drain_tracker (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (core_rst[1]),
     .test_enable         (scan_en),
     .cfg_drain_threshold (cfg_drain_threshold),
     .flush_active        (flush_busy),
@@ -444,7 +454,7 @@ module quire_rlm
 
   drain_streams u_drain_streams (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (core_rst[2]),
     .test_enable        (scan_en),
     .fatal_stop         (fatal_stop),
     .cfg_pool_hi        (cfg_pool_hi),
@@ -494,7 +504,7 @@ module quire_rlm
 
   read_buffer u_read_buffer (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (core_rst[3]),
     .test_enable    (scan_en),
     .rd_chunk_valid (rd_chunk_valid),
     .rd_chunk_data  (rd_data),
@@ -508,7 +518,8 @@ module quire_rlm
 
   drain_egress u_drain_egress (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (core_rst[4]),
+    .rst_early    (core_rst_early),
     .test_enable  (scan_en),
     .fatal_stop   (fatal_stop),
     .in_valid     (egress_valid),
@@ -525,7 +536,7 @@ module quire_rlm
 
   flush_sequencer u_flush_sequencer (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (core_rst[5]),
     .flush_start     (flush_start),
     .cfg_flush_nodes (cfg_flush_nodes),
     .append_hold     (append_hold),
@@ -559,11 +570,11 @@ module quire_rlm
   assign cache_rreq_ready = desc_rreq_ready;
   assign table_rreq_ready = desc_rreq_ready & ~cache_rreq_valid;
 
-  assert property (@(posedge clk) rst | ~(cache_rreq_valid & table_rreq_valid));
+  assert property (@(posedge clk) core_rst[0] | ~(cache_rreq_valid & table_rreq_valid));
 
   chunk_allocator u_chunk_allocator (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (core_rst[6]),
     .test_enable     (scan_en),
     .cfg_pool_base   (cfg_pool_base),
     .cfg_pool_chunks (cfg_pool_chunks),
@@ -630,7 +641,7 @@ module quire_rlm
 
   memory_arbiter u_memory_arbiter (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (core_rst[7]),
     .fatal_stop       (fatal_stop),
     .chunk_wreq_valid (chunk_wreq_valid),
     .chunk_wreq_ready (chunk_wreq_ready),
@@ -745,7 +756,7 @@ module quire_rlm
   mem_crossing u_mem_crossing (
     .test_enable     (scan_en),
     .clk             (clk),
-    .rst             (rst),
+    .rst             (core_rst[8]),
     .mem_rst_in_core (mem_rst_in_core),
     .wcmd_valid      (wcmd_valid),
     .wcmd_ready      (wcmd_ready),
