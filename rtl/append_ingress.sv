@@ -29,6 +29,7 @@ module append_ingress
   logic              port_valid_next;
   logic              skid_valid_next;
   logic              skid_load;
+  logic              skid_write;
 
   assign accept = append_valid & append_ready;
 
@@ -39,7 +40,10 @@ module append_ingress
   assign out_ray = skid_valid_q ? skid_ray_q : port_ray_q;
 
   // OCCUPANCY
+  // The skid data loads whether or not the port entry is taken, and only the
+  // valid flag waits for the take, which arrives late from the hold.
   assign skid_load = port_valid_q & ~skid_valid_q & ~out_take & accept;
+  assign skid_write = port_valid_q & ~skid_valid_q & accept;
 
   always_comb begin
     port_valid_next = port_valid_q;
@@ -79,7 +83,7 @@ module append_ingress
       port_node_q <= append_node;
       port_ray_q <= append_ray;
     end
-    if (skid_load) begin
+    if (skid_write) begin
       skid_node_q <= port_node_q;
       skid_ray_q <= port_ray_q;
     end
