@@ -232,18 +232,36 @@ module slot_table
     end
   end
 
+  // The closing slot's record is registered before it parks, so the flush
+  // request and the slot scan stay out of the chunk queue's paths.
+  logic [LINE_W-1:0] close_line;
+  logic [1:0]        close_fill;
+  logic [1:0]        close_rotation;
+
   always_comb begin
-    close_park_line = '0;
-    close_park_fill = '0;
-    close_park_rotation = '0;
+    close_line = '0;
+    close_fill = '0;
+    close_rotation = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      close_park_line |= slot_line_q[s] & {LINE_W{close_select[s]}};
-      close_park_fill |= (slot_fill_q[s] - 2'd1) & {2{close_select[s]}};
-      close_park_rotation |= slot_rot_q[s] & {2{close_select[s]}};
+      close_line |= slot_line_q[s] & {LINE_W{close_select[s]}};
+      close_fill |= (slot_fill_q[s] - 2'd1) & {2{close_select[s]}};
+      close_rotation |= slot_rot_q[s] & {2{close_select[s]}};
     end
   end
 
-  assign close_park_valid = |(close_select & slot_open_q);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_park_valid <= 1'b0;
+    end else begin
+      close_park_valid <= |(close_select & slot_open_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_park_line <= close_line;
+    close_park_fill <= close_fill;
+    close_park_rotation <= close_rotation;
+  end
 
   // SLOT UPDATE
   logic [NUM_SLOTS-1:0] open_select;
