@@ -195,9 +195,47 @@ module append_pipeline
   always_ff @(posedge clk) begin
     if (ingress_take | touch_take) begin
       a1_node_q <= ingress_valid ? ingress_node : touch_node;
-      a1_ray_q <= ingress_ray;
     end
   end
+
+  // STAGE PAYLOAD
+  // The rays and the other stage fields load through clock gates, so the
+  // hold drives four gate enables rather than the select of every bit.
+  logic a1_ray_clk;
+  logic a2_clk;
+  logic a3_clk;
+  logic a4_clk;
+
+  cg_cell u_a1_ray_gate (
+    .clk         (clk),
+    .enable      (ingress_take | touch_take),
+    .test_enable (test_enable),
+    .gated_clk   (a1_ray_clk)
+  );
+
+  cg_cell u_a2_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (a2_clk)
+  );
+
+  cg_cell u_a3_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (a3_clk)
+  );
+
+  cg_cell u_a4_gate (
+    .clk         (clk),
+    .enable      (advance & ~pool_empty),
+    .test_enable (test_enable),
+    .gated_clk   (a4_clk)
+  );
+
+  always_ff @(posedge a1_ray_clk)
+    a1_ray_q <= ingress_ray;
 
   // A1
   logic              slot_update;
@@ -269,6 +307,7 @@ module append_pipeline
     .close_park_rotation  (close_park_rotation),
     .slots_empty          (slots_empty),
     .line_write           (a3_commit),
+    .line_load            (a3_q.valid & a3_q.open),
     .line_write_line      (a3_q.line),
     .line_write_chunk     (a3_tail),
     .line_write_node      (a3_q.node),
@@ -307,40 +346,42 @@ module append_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      a2_q.touch <= a1_touch_q;
-      a2_q.open <= slot_open;
-      a2_q.slot <= slot_index;
-      a2_q.lost <= 1'b0;
-      a2_q.node <= a1_node_q;
-      a2_q.line <= slot_line;
-      a2_q.bank <= slot_position + slot_rotation;
-      a2_q.park_line <= slot_park_line;
-      a2_q.park_fill <= slot_park_fill;
-      a2_q.park_rotation <= slot_park_rotation;
-      a2_ray_q <= a1_ray_q;
-      a3_q.touch <= a2_q.touch;
-      a3_q.open <= a2_q.open;
-      a3_q.slot <= a2_q.slot;
-      a3_q.lost <= a2_q.lost | a2_lost;
-      a3_q.node <= a2_q.node;
-      a3_q.line <= a2_q.line;
-      a3_q.bank <= a2_q.bank;
-      a3_q.park_line <= a2_q.park_line;
-      a3_q.park_fill <= a2_q.park_fill;
-      a3_q.park_rotation <= a2_q.park_rotation;
-      a3_ray_q <= a2_ray_q;
-    end
-    if (advance & ~pool_empty) begin
-      a4_q.line <= a3_q.line;
-      a4_q.bank <= a3_q.bank;
-      a4_q.park_line <= a3_q.park_line;
-      a4_q.park_fill <= a3_q.park_fill;
-      a4_q.park_rotation <= a3_q.park_rotation;
-      a4_ray_q <= a3_ray_q;
-      a4_successor_q <= alloc_ptr;
-    end
+  always_ff @(posedge a2_clk) begin
+    a2_q.touch <= a1_touch_q;
+    a2_q.open <= slot_open;
+    a2_q.slot <= slot_index;
+    a2_q.lost <= 1'b0;
+    a2_q.node <= a1_node_q;
+    a2_q.line <= slot_line;
+    a2_q.bank <= slot_position + slot_rotation;
+    a2_q.park_line <= slot_park_line;
+    a2_q.park_fill <= slot_park_fill;
+    a2_q.park_rotation <= slot_park_rotation;
+    a2_ray_q <= a1_ray_q;
+  end
+
+  always_ff @(posedge a3_clk) begin
+    a3_q.touch <= a2_q.touch;
+    a3_q.open <= a2_q.open;
+    a3_q.slot <= a2_q.slot;
+    a3_q.lost <= a2_q.lost | a2_lost;
+    a3_q.node <= a2_q.node;
+    a3_q.line <= a2_q.line;
+    a3_q.bank <= a2_q.bank;
+    a3_q.park_line <= a2_q.park_line;
+    a3_q.park_fill <= a2_q.park_fill;
+    a3_q.park_rotation <= a2_q.park_rotation;
+    a3_ray_q <= a2_ray_q;
+  end
+
+  always_ff @(posedge a4_clk) begin
+    a4_q.line <= a3_q.line;
+    a4_q.bank <= a3_q.bank;
+    a4_q.park_line <= a3_q.park_line;
+    a4_q.park_fill <= a3_q.park_fill;
+    a4_q.park_rotation <= a3_q.park_rotation;
+    a4_ray_q <= a3_ray_q;
+    a4_successor_q <= alloc_ptr;
   end
 
   // A2 AND A3 DESCRIPTORS

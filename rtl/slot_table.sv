@@ -32,6 +32,7 @@ module slot_table
   output logic [1:0]        close_park_rotation,
   output logic              slots_empty,
   input  logic              line_write,
+  input  logic              line_load,
   input  logic [LINE_W-1:0] line_write_line,
   input  logic [PTR_W-1:0]  line_write_chunk,
   input  logic [NODE_W-1:0] line_write_node,
@@ -517,8 +518,11 @@ module slot_table
     end
   end
 
+  // The chunk and node of a line are loaded in every cycle in which its
+  // opening waits in A3, so the hold stays out of the row enables. The line
+  // belongs to that opening alone and reads as known only from the commit.
   always_ff @(posedge clk) begin
-    if (line_write) begin
+    if (line_load) begin
       line_chunk_q[line_write_line] <= line_write_chunk;
       line_node_q[line_write_line] <= line_write_node;
     end
