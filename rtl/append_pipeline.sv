@@ -17,6 +17,7 @@ module append_pipeline
   input  logic [ADDR_W-1:20]          cfg_desc_base,
   input  logic [ADDR_W-1:35]          cfg_pool_hi,
   input  logic                        alloc_ready_ge2,
+  input  logic                        alloc_ready_ge2_next,
   input  logic [PTR_W-1:0]            alloc_ptr,
   output logic                        alloc_pop,
   output logic                        cnt_event_valid,
@@ -103,13 +104,33 @@ module append_pipeline
   assign rst = unit_rst[0];
 
   // HOLDS
-  // Both holds are small functions of registered flags.
-  logic miss_wait;
-  logic count_at_max;
-  logic buffer_room;
-  logic pool_empty;
-  logic hold_front;
-  logic advance;
+  // Both holds are small functions of registered flags. Each group of
+  // registers that loads on advance forms its own advance from its own copy
+  // of the flags, so no single net reaches every stage register. The copies
+  // load the next values from the units that own the flags.
+  localparam int HOLD_FRONT = 0;     // ingress, A1, touches
+  localparam int HOLD_STAGES = 1;    // A2 to A4
+  localparam int HOLD_SLOTS = 2;     // slot table update
+  localparam int HOLD_CACHE = 3;     // descriptor cache
+  localparam int HOLD_COUNTS = 4;    // count array
+  localparam int HOLD_COMMIT = 5;    // allocator pop, line table, way learning
+  localparam int HOLD_COPIES = 6;
+
+  typedef struct packed {
+    logic            miss_wait;
+    logic            opening;      // opening append in A3
+    logic            alloc_ready_ge2;
+    logic            count_valid;
+    logic [WAYS-1:0] count_max;
+    logic [1:0]      way;
+    logic            buffer_room;
+    logic            pool_empty;
+  } hold_flags_t;
+
+  hold_flags_t            hold_next;
+  logic [HOLD_COPIES-1:0] advance;
+  logic [HOLD_COPIES-1:0] commit;
+  logic                   pool_empty;
 
   logic              a1_valid_q;
   logic              a1_touch_q;
@@ -117,7 +138,6 @@ module append_pipeline
   logic [RAY_W-1:0]  a1_ray_q;
 
   typedef struct packed {
-    logic              valid;
     logic              touch;
     logic              open;
     logic [SLOT_W-1:0] slot;
@@ -125,22 +145,25 @@ module append_pipeline
     logic [NODE_W-1:0] node;
     logic [LINE_W-1:0] line;
     logic [1:0]        bank;
-    logic              park_valid;
     logic [LINE_W-1:0] park_line;
     logic [1:0]        park_fill;
     logic [1:0]        park_rotation;
   } stage_t;
 
   typedef struct packed {
-    logic              valid;
     logic [LINE_W-1:0] line;
     logic [1:0]        bank;
-    logic              park_valid;
     logic [LINE_W-1:0] park_line;
     logic [1:0]        park_fill;
     logic [1:0]        park_rotation;
   } bank_stage_t;
 
+  logic             a2_valid_q;
+  logic             a3_valid_q;
+  logic             a4_valid_q;
+  logic             a2_park_valid_q;
+  logic             a3_park_valid_q;
+  logic             a4_park_valid_q;
   stage_t           a2_q;
   stage_t           a3_q;
   bank_stage_t      a4_q;
@@ -149,9 +172,24 @@ module append_pipeline
   logic [RAY_W-1:0] a4_ray_q;
   logic [PTR_W-1:0] a4_successor_q;
 
-  assign hold_front = miss_wait
-                    | (a3_q.valid & a3_q.open & (~alloc_ready_ge2 | count_at_max | ~buffer_room));
-  assign advance = ~hold_front & ~pool_empty;
+  for (genvar k = 0; k < HOLD_COPIES; k++) begin : g_hold
+    hold_flags_t flags_q;
+    logic        count_at_max;
+    logic        hold_front;
+
+    (* keep *) always_ff @(posedge clk)
+      flags_q <= hold_next;
+
+    assign count_at_max = flags_q.count_valid & flags_q.count_max[flags_q.way];
+    assign hold_front = flags_q.miss_wait
+                      | (flags_q.opening & (~flags_q.alloc_ready_ge2 | count_at_max | ~flags_q.buffer_room));
+    assign advance[k] = ~hold_front & ~flags_q.pool_empty;
+    assign commit[k] = advance[k] & flags_q.opening;
+  end
+
+  assign pool_empty = g_hold[HOLD_STAGES].flags_q.pool_empty;
+  assign hold_next.alloc_ready_ge2 = alloc_ready_ge2_next;
+  assign hold_next.opening = ~rst & (advance[HOLD_STAGES] ? a2_valid_q & a2_q.open : a3_valid_q & a3_q.open);
 
   // A0
   logic              ingress_valid;
@@ -178,15 +216,15 @@ module append_pipeline
   );
 
   // A touch enters only when no accepted append waits ahead of it.
-  assign ingress_take = advance & ingress_valid;
-  assign touch_ready = advance & ~ingress_valid;
+  assign ingress_take = advance[HOLD_FRONT] & ingress_valid;
+  assign touch_ready = advance[HOLD_FRONT] & ~ingress_valid;
   assign touch_take = touch_ready & touch_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       a1_valid_q <= 1'b0;
       a1_touch_q <= 1'b0;
-    end else if (advance) begin
+    end else if (advance[HOLD_FRONT]) begin
       a1_valid_q <= ingress_valid | touch_valid;
       a1_touch_q <= ~ingress_valid;
     end
@@ -215,21 +253,21 @@ module append_pipeline
 
   cg_cell u_a2_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance[HOLD_STAGES]),
     .test_enable (test_enable),
     .gated_clk   (a2_clk)
   );
 
   cg_cell u_a3_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance[HOLD_STAGES]),
     .test_enable (test_enable),
     .gated_clk   (a3_clk)
   );
 
   cg_cell u_a4_gate (
     .clk         (clk),
-    .enable      (advance & ~pool_empty),
+    .enable      (advance[HOLD_STAGES]),
     .test_enable (test_enable),
     .gated_clk   (a4_clk)
   );
@@ -260,7 +298,6 @@ module append_pipeline
   logic [1:0]        close_park_rotation;
   logic              slots_empty;
   logic              a1_read;
-  logic              a3_commit;
   logic [PTR_W-1:0]  a3_tail;
   logic [1:0]        a3_way;
   logic [LINE_W-1:0] fetch_line;
@@ -272,10 +309,10 @@ module append_pipeline
   logic              pipeline_empty;
 
   // An opening on a list whose way is recorded reads that way only.
-  assign slot_update = a1_valid_q & ~a1_touch_q & advance;
-  assign a1_read = slot_open | (a1_valid_q & a1_touch_q & advance);
+  assign slot_update = a1_valid_q & ~a1_touch_q & advance[HOLD_SLOTS];
+  assign a1_read = slot_open | (a1_valid_q & a1_touch_q & advance[HOLD_CACHE]);
   assign a1_mask = slot_known ? WAYS'(1) << slot_known_way : '1;
-  assign a2_lost = slot_new & a2_q.valid & a2_q.open & (a2_q.slot == slot_index);
+  assign a2_lost = slot_new & a2_valid_q & a2_q.open & (a2_q.slot == slot_index);
 
   slot_table #(
     .NUM_SLOTS (NUM_SLOTS)
@@ -290,7 +327,7 @@ module append_pipeline
     .a1_known             (slot_known),
     .a1_known_way         (slot_known_way),
     .a1_slot              (slot_index),
-    .learn_valid          (a3_commit & ~a3_q.lost),
+    .learn_valid          (commit[HOLD_COMMIT] & ~a3_q.lost),
     .learn_slot           (a3_q.slot),
     .learn_way            (a3_way),
     .a1_position          (slot_position),
@@ -306,8 +343,8 @@ module append_pipeline
     .close_park_fill      (close_park_fill),
     .close_park_rotation  (close_park_rotation),
     .slots_empty          (slots_empty),
-    .line_write           (a3_commit),
-    .line_load            (a3_q.valid & a3_q.open),
+    .line_write           (commit[HOLD_COMMIT]),
+    .line_load            (a3_valid_q & a3_q.open),
     .line_write_line      (a3_q.line),
     .line_write_chunk     (a3_tail),
     .line_write_node      (a3_q.node),
@@ -316,7 +353,7 @@ module append_pipeline
     .fetch_node           (fetch_node),
     .release_valid        (release_valid),
     .release_line         (release_line),
-    .pool_empty           (pool_empty),
+    .pool_empty_next      (hold_next.pool_empty),
     .ptr_query_valid      (ptr_query_valid),
     .ptr_query            (ptr_query),
     .ptr_pending          (ptr_pending),
@@ -326,22 +363,22 @@ module append_pipeline
   // STAGE REGISTERS
   always_ff @(posedge clk) begin
     if (rst) begin
-      a2_q.valid <= 1'b0;
-      a2_q.park_valid <= 1'b0;
-      a3_q.valid <= 1'b0;
-      a3_q.park_valid <= 1'b0;
-      a4_q.valid <= 1'b0;
-      a4_q.park_valid <= 1'b0;
+      a2_valid_q <= 1'b0;
+      a2_park_valid_q <= 1'b0;
+      a3_valid_q <= 1'b0;
+      a3_park_valid_q <= 1'b0;
+      a4_valid_q <= 1'b0;
+      a4_park_valid_q <= 1'b0;
     end else begin
-      if (advance) begin
-        a2_q.valid <= a1_valid_q;
-        a2_q.park_valid <= slot_park_valid;
-        a3_q.valid <= a2_q.valid;
-        a3_q.park_valid <= a2_q.park_valid;
+      if (advance[HOLD_STAGES]) begin
+        a2_valid_q <= a1_valid_q;
+        a2_park_valid_q <= slot_park_valid;
+        a3_valid_q <= a2_valid_q;
+        a3_park_valid_q <= a2_park_valid_q;
       end
       if (~pool_empty) begin
-        a4_q.valid <= advance & a3_q.valid & ~a3_q.touch;
-        a4_q.park_valid <= advance & a3_q.park_valid;
+        a4_valid_q <= advance[HOLD_STAGES] & a3_valid_q & ~a3_q.touch;
+        a4_park_valid_q <= advance[HOLD_STAGES] & a3_park_valid_q;
       end
     end
   end
@@ -396,8 +433,7 @@ module append_pipeline
   logic [WAYS-1:0][CNT_W-1:0] count_read_counts;
   logic             cache_idle;
 
-  assign a3_commit = advance & a3_q.valid & a3_q.open;
-  assign alloc_pop = a3_commit | fill_pop;
+  assign alloc_pop = commit[HOLD_COMMIT] | fill_pop;
 
   descriptor_cache #(
     .BUFFER_DEPTH (BUFFER_DEPTH)
@@ -409,13 +445,14 @@ module append_pipeline
     .a1_touch            (a1_touch_q),
     .a1_mask             (a1_mask),
     .a1_node             (a1_node_q),
-    .advance             (advance),
-    .miss_wait           (miss_wait),
+    .advance             (advance[HOLD_CACHE]),
+    .miss_wait_next      (hold_next.miss_wait),
     .a3_way              (a3_way),
+    .a3_way_next         (hold_next.way),
     .a3_tail             (a3_tail),
-    .a3_commit           (a3_commit),
+    .a3_commit           (commit[HOLD_CACHE]),
     .a3_new_tail         (alloc_ptr),
-    .buffer_room         (buffer_room),
+    .buffer_room_next    (hold_next.buffer_room),
     .alloc_ready_ge2     (alloc_ready_ge2),
     .alloc_ptr           (alloc_ptr),
     .fill_pop            (fill_pop),
@@ -474,10 +511,11 @@ module append_pipeline
     .rst              (unit_rst[4]),
     .open_read        (slot_open),
     .open_set         (a1_node_q[SET_W-1:0]),
-    .advance          (advance),
+    .advance          (advance[HOLD_COUNTS]),
     .a3_way           (a3_way),
-    .at_max           (count_at_max),
-    .inc_valid        (a3_commit),
+    .a3_valid_next    (hold_next.count_valid),
+    .a3_max_next      (hold_next.count_max),
+    .inc_valid        (commit[HOLD_COUNTS]),
     .install_valid    (count_install_valid),
     .install_set      (count_install_set),
     .install_way      (count_install_way),
@@ -513,7 +551,7 @@ module append_pipeline
   logic [1:0]                   park_rotation;
   logic                         writer_idle;
 
-  assign bank_write = a4_q.valid & ~pool_empty;
+  assign bank_write = a4_valid_q & ~pool_empty;
 
   always_comb begin
     bank_busy = '0;
@@ -533,7 +571,7 @@ module append_pipeline
   );
 
   // A closing or evicted line parks after the last ray of its slot is written.
-  assign park_valid = (a4_q.park_valid & ~pool_empty) | close_park_valid;
+  assign park_valid = (a4_park_valid_q & ~pool_empty) | close_park_valid;
   assign park_line = close_park_valid ? close_park_line : a4_q.park_line;
   assign park_fill = close_park_valid ? close_park_fill : a4_q.park_fill;
   assign park_rotation = close_park_valid ? close_park_rotation : a4_q.park_rotation;
@@ -577,8 +615,8 @@ module append_pipeline
 
   // FLUSH
   // Open slots are parked one a cycle once no append is left in the pipeline.
-  assign pipeline_empty = ~ingress_valid & ~a1_valid_q & ~a2_q.valid & ~a3_q.valid
-                        & ~a4_q.valid & ~a4_q.park_valid;
+  assign pipeline_empty = ~ingress_valid & ~a1_valid_q & ~a2_valid_q & ~a3_valid_q
+                        & ~a4_valid_q & ~a4_park_valid_q;
   assign close_enable = close_all_req & pipeline_empty;
 
   always_ff @(posedge clk) begin
@@ -588,7 +626,7 @@ module append_pipeline
     end else begin
       close_all_done <= close_all_req & pipeline_empty & slots_empty & ~close_park_valid;
       write_idle <= writer_idle & cache_idle & pipeline_empty & ~park_valid
-                  & ~a2_q.park_valid & ~a3_q.park_valid;
+                  & ~a2_park_valid_q & ~a3_park_valid_q;
     end
   end
 

@@ -12,6 +12,7 @@ module chunk_allocator
 
   // APPEND SIDE
   output logic                  alloc_ready_ge2,
+  output logic                  alloc_ready_ge2_next,
   output logic [PTR_W-1:0]      alloc_ptr,
   input  logic                  alloc_pop,
 
@@ -173,14 +174,16 @@ module chunk_allocator
 
   assign prefetch_next = prefetch_count - {2'b00, alloc_pop} + {2'b00, prefetch_push};
 
+  // The hold copies in the append pipeline load the next flag as well.
+  assign alloc_ready_ge2_next = !(rst || restart) && prefetch_next >= 3'd2;
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       prefetch_count <= '0;
-      alloc_ready_ge2 <= 1'b0;
     end else begin
       prefetch_count <= prefetch_next;
-      alloc_ready_ge2 <= prefetch_next >= 3'd2;
     end
+    alloc_ready_ge2 <= alloc_ready_ge2_next;
   end
 
   always_ff @(posedge clk) begin

@@ -8,7 +8,8 @@ module count_array
   input  logic [SET_W-1:0]            open_set,
   input  logic                        advance,
   input  logic [1:0]                  a3_way,
-  output logic                        at_max,
+  output logic                        a3_valid_next,
+  output logic [WAYS-1:0]             a3_max_next,
   input  logic                        inc_valid,
   input  logic                        install_valid,
   input  logic [SET_W-1:0]            install_set,
@@ -198,20 +199,22 @@ module count_array
     end
   end
 
+  // The hold copies in the pipeline load the next A3 flags.
+  always_comb begin
+    a3_valid_next = ~rst & (advance ? a2_valid_q : a3_valid_q);
+    for (int w = 0; w < WAYS; w++) begin
+      a3_max_next[w] = ~rst & (a3_word[w] == COUNT_MAX);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       a2_valid_q <= 1'b0;
-      a3_valid_q <= 1'b0;
-      a3_max_q <= '0;
-    end else begin
-      if (advance) begin
-        a2_valid_q <= open_read;
-        a3_valid_q <= a2_valid_q;
-      end
-      for (int w = 0; w < WAYS; w++) begin
-        a3_max_q[w] <= a3_word[w] == COUNT_MAX;
-      end
+    end else if (advance) begin
+      a2_valid_q <= open_read;
     end
+    a3_valid_q <= a3_valid_next;
+    a3_max_q <= a3_max_next;
   end
 
   always_ff @(posedge clk) begin
@@ -222,6 +225,8 @@ module count_array
     a2_word_q <= a2_word;
     a3_word_q <= a3_word;
   end
+
+  logic at_max;
 
   assign at_max = a3_valid_q & a3_max_q[a3_way];
 

@@ -14,12 +14,13 @@ module descriptor_cache
   input  logic [WAYS-1:0]             a1_mask,
   input  logic [NODE_W-1:0]           a1_node,
   input  logic                        advance,
-  output logic                        miss_wait,
+  output logic                        miss_wait_next,
   output logic [1:0]                  a3_way,
+  output logic [1:0]                  a3_way_next,
   output logic [PTR_W-1:0]            a3_tail,
   input  logic                        a3_commit,
   input  logic [PTR_W-1:0]            a3_new_tail,
-  output logic                        buffer_room,
+  output logic                        buffer_room_next,
   input  logic                        alloc_ready_ge2,
   input  logic [PTR_W-1:0]            alloc_ptr,
   output logic                        fill_pop,
@@ -265,22 +266,33 @@ module descriptor_cache
     end
   end
 
+  // The hold copies in the pipeline load the next way, so it is formed here
+  // once for both.
+  always_comb begin
+    if (advance) begin
+      a3_way_next = a2_hit_way;
+    end else if (install) begin
+      a3_way_next = victim_way_q;
+    end else begin
+      a3_way_next = a3_way;
+    end
+  end
+
   always_ff @(posedge clk) begin
     a2_tag_q <= a2_tag;
     a2_head_q <= a2_head;
     a2_tail_q <= a2_tail;
     a2_mask_q <= a2_mask;
+    a3_way <= a3_way_next;
     if (advance) begin
       a2_mask_q <= a1_mask;
       a2_touch_q <= a1_touch;
       a2_node_q <= a1_node;
       a3_touch_q <= a2_touch_q;
       a3_node_q <= a2_node_q;
-      a3_way <= a2_hit_way;
       a3_head_q <= a2_head[a2_hit_way];
       a3_tail <= a2_tail[a2_hit_way];
     end else if (install) begin
-      a3_way <= victim_way_q;
       a3_head_q <= install_word.head;
       a3_tail <= install_word.tail;
     end else if (end_accept & (end_set == a3_set) & (end_way == a3_way)) begin
@@ -388,18 +400,39 @@ module descriptor_cache
 
   assign fill_half = a3_node_q[0] ? rdat_data[BEAT_W-1:BEAT_W/2] : rdat_data[BEAT_W/2-1:0];
 
+  // The hold copies in the pipeline load the next miss wait.
+  logic miss_start;
+  logic miss_wait;
+
+  assign miss_start = advance & a2_valid_q & ~a2_any_hit;
+
+  always_comb begin
+    if (rst) begin
+      miss_wait_next = 1'b0;
+    end else begin
+      case (miss_state_q)
+        MISS_IDLE: miss_wait_next = miss_wait | miss_start;
+        MISS_LOOKUP, MISS_READ, MISS_WAIT: miss_wait_next = miss_wait;
+        MISS_VICTIM: miss_wait_next = miss_wait & ~touch_skip;
+        default: miss_wait_next = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    miss_wait <= miss_wait_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       miss_state_q <= MISS_IDLE;
-      miss_wait <= 1'b0;
       ev_miss <= 1'b0;
     end else begin
       ev_miss <= 1'b0;
       case (miss_state_q)
         MISS_IDLE: begin
-          if (advance & a2_valid_q & ~a2_any_hit) begin
+          if (miss_start) begin
             miss_state_q <= MISS_LOOKUP;
-            miss_wait <= 1'b1;
             ev_miss <= 1'b1;
           end
         end
@@ -419,14 +452,12 @@ module descriptor_cache
         MISS_VICTIM: begin
           if (touch_skip) begin
             miss_state_q <= MISS_IDLE;
-            miss_wait <= 1'b0;
           end else if (victim_go) begin
             miss_state_q <= MISS_INSTALL;
           end
         end
         default: begin
           miss_state_q <= MISS_IDLE;
-          miss_wait <= 1'b0;
         end
       endcase
     end
@@ -761,12 +792,12 @@ module descriptor_cache
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_valid_q <= '0;
-      buffer_room <= 1'b1;
     end else begin
       buffer_valid_q <= buffer_valid_next;
-      buffer_room <= $countones(~buffer_valid_next) >= 2;
     end
   end
+
+  assign buffer_room_next = rst | ($countones(~buffer_valid_next) >= 2);
 
   logic [BUFFER_DEPTH-1:0] whole_drained;
 

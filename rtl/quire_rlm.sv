@@ -191,6 +191,7 @@ module quire_rlm
 
   // INTERFACES BETWEEN THE APPEND AND DRAIN SIDES
   logic alloc_ready_ge2;
+  logic alloc_ready_ge2_next;
   logic [PTR_W-1:0] alloc_ptr;
   logic alloc_pop;
   logic cnt_event_valid;
@@ -314,6 +315,7 @@ module quire_rlm
     .cfg_desc_base      (cfg_desc_base),
     .cfg_pool_hi        (cfg_pool_hi),
     .alloc_ready_ge2    (alloc_ready_ge2),
+    .alloc_ready_ge2_next (alloc_ready_ge2_next),
     .alloc_ptr          (alloc_ptr),
     .alloc_pop          (alloc_pop),
     .cnt_event_valid    (cnt_event_valid),
@@ -581,6 +583,7 @@ module quire_rlm
     .cfg_ring_base   (cfg_ring_base),
     .cfg_ring_log2   (cfg_ring_log2),
     .alloc_ready_ge2 (alloc_ready_ge2),
+    .alloc_ready_ge2_next (alloc_ready_ge2_next),
     .alloc_ptr       (alloc_ptr),
     .alloc_pop       (alloc_pop),
     .free_valid      (free_valid),

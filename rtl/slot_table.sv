@@ -41,7 +41,7 @@ module slot_table
   output logic [NODE_W-1:0] fetch_node,
   input  logic              release_valid,
   input  logic [LINE_W-1:0] release_line,
-  output logic              pool_empty,
+  output logic              pool_empty_next,
   input  logic              ptr_query_valid,
   input  logic [PTR_W-1:0]  ptr_query,
   input  logic              ptr_pending,
@@ -193,7 +193,6 @@ module slot_table
       pool_read_q <= '0;
       pool_write_q <= '0;
       pool_count_q <= (LINE_W + 1)'(LINES);
-      pool_empty <= 1'b0;
     end else begin
       if (release_valid) begin
         pool_q[pool_write_q] <= release_line;
@@ -203,8 +202,16 @@ module slot_table
         pool_read_q <= pool_read_q + 1'b1;
       end
       pool_count_q <= pool_count_next;
-      pool_empty <= (pool_count_kept == '0) | (a1_open & (pool_count_taken == '0));
     end
+  end
+
+  // The hold copies in the append pipeline load the next flag as well.
+  logic pool_empty;
+
+  assign pool_empty_next = ~rst & ((pool_count_kept == '0) | (a1_open & (pool_count_taken == '0)));
+
+  always_ff @(posedge clk) begin
+    pool_empty <= pool_empty_next;
   end
 
   // A1 RESULTS
