@@ -252,10 +252,25 @@ module axi_master (
   end
 
   // AR
+  // A command taken while the address register waits for its ready goes to a
+  // skid register, so rcmd_ready comes from flops and m_axi_arready stays out
+  // of the crossing's read pointer. The skid is emptied into the address
+  // register first, so commands keep their order. A command still in the
+  // skid at a core reset has not been issued and is dropped.
+  logic ar_skid_valid_q;
+  logic [1:0] ar_skid_id_q;
+  logic [39:0] ar_skid_addr_q;
+  logic [7:0] ar_skid_len_q;
+  logic ar_take;
+  logic ar_free;
   logic ar_load;
+  logic ar_skid_load;
 
-  assign rcmd_ready = ~stop & (read_count != MAX_OUTSTANDING) & (~ar_valid_q | m_axi_arready);
-  assign ar_load = rcmd_valid & rcmd_ready;
+  assign rcmd_ready = ~stop & ~ar_skid_valid_q & (read_count != MAX_OUTSTANDING);
+  assign ar_take = rcmd_valid & rcmd_ready;
+  assign ar_free = ~ar_valid_q | m_axi_arready;
+  assign ar_load = ar_free & ~stop & (ar_skid_valid_q | ar_take);
+  assign ar_skid_load = ar_take & ~ar_free;
 
   always_ff @(posedge clk)
     if (rst)
@@ -264,6 +279,21 @@ module axi_master (
       ar_valid_q <= 1'b1;
     else if (m_axi_arready)
       ar_valid_q <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst | stop)
+      ar_skid_valid_q <= 1'b0;
+    else if (ar_skid_load)
+      ar_skid_valid_q <= 1'b1;
+    else if (ar_free)
+      ar_skid_valid_q <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (ar_skid_load) begin
+      ar_skid_id_q <= rcmd_id;
+      ar_skid_addr_q <= rcmd_addr;
+      ar_skid_len_q <= rcmd_len;
+    end
 
   logic ar_clk;
 
@@ -275,9 +305,9 @@ module axi_master (
   );
 
   always_ff @(posedge ar_clk) begin
-    ar_id_q <= rcmd_id;
-    ar_addr_q <= rcmd_addr;
-    ar_len_q <= rcmd_len;
+    ar_id_q <= ar_skid_valid_q ? ar_skid_id_q : rcmd_id;
+    ar_addr_q <= ar_skid_valid_q ? ar_skid_addr_q : rcmd_addr;
+    ar_len_q <= ar_skid_valid_q ? ar_skid_len_q : rcmd_len;
   end
 
   // RESPONSE REGISTERS
