@@ -533,55 +533,88 @@ module descriptor_cache
   logic                          miss_read;
   logic                          drain_read;
   logic                          drain_write;
-  logic                          drain_grant_free;
+  logic                          port_quiet;
+  logic                          pin_request;
+  logic                          drain_read_request;
+  logic                          drain_write_request;
   logic [BUFFER_W-1:0]           drain_index;
   way_word_t                     drain_word;
-  logic [WAYS-1:0]               way_taken;
   logic [WAYS-1:0]               whole_ready;
   logic [WAYS-1:0]               whole_write;
   logic [WAYS-1:0][BUFFER_W-1:0] whole_index;
 
+  // The A1 read arrives late, from the slot match and the hold, so every
+  // port choice is formed both with and without it and the read picks one
+  // at the end. Without an A1 read the requests below are the grants.
   assign miss_read = victim_go;
-  assign drain_grant_free = ~a1_read & ~miss_read & ~install;
-  assign pin_grant = (pin_state_q == PIN_IDLE) & pin_req & drain_grant_free;
+  assign port_quiet = ~miss_read & ~install;
+  assign pin_request = (pin_state_q == PIN_IDLE) & pin_req & port_quiet;
+  assign pin_grant = pin_request & ~a1_read;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      way_ce[w] = 1'b0;
-      way_we[w] = 1'b0;
-      way_addr[w] = a1_node[SET_W-1:0];
-      way_wdata[w] = install_word;
-      way_taken[w] = 1'b1;
-      if (a1_read) begin
-        way_ce[w] = a1_mask[w];
-        way_taken[w] = a1_mask[w];
-      end else if (miss_read) begin
-        way_ce[w] = choose_way == 2'(w);
-        way_addr[w] = a3_set;
-        way_taken[w] = choose_way == 2'(w);
+      logic                ce_other;
+      logic                we_other;
+      logic [SET_W-1:0]    addr_other;
+      way_word_t           wdata_other;
+      logic                taken_other;
+      logic                whole_other;
+      logic                whole_a1;
+      logic [SET_W-1:0]    whole_set;
+      way_word_t           whole_word;
+
+      whole_set = buffer_set_q[whole_index[w]];
+      whole_word = '{tag: buffer_tag_q[whole_index[w]], head: buffer_head_q[whole_index[w]],
+                     tail: buffer_tail_q[whole_index[w]]};
+
+      // without an A1 read
+      ce_other = 1'b0;
+      we_other = 1'b0;
+      addr_other = a1_node[SET_W-1:0];
+      wdata_other = install_word;
+      if (miss_read) begin
+        ce_other = choose_way == 2'(w);
+        addr_other = a3_set;
+        taken_other = choose_way == 2'(w);
       end else if (install) begin
-        way_ce[w] = victim_way_q == 2'(w);
-        way_we[w] = victim_way_q == 2'(w);
-        way_addr[w] = a3_set;
-        way_taken[w] = victim_way_q == 2'(w);
-      end else if (pin_grant) begin
-        way_ce[w] = pin_way == 2'(w);
-        way_addr[w] = pin_set;
-        way_taken[w] = pin_way == 2'(w);
+        ce_other = victim_way_q == 2'(w);
+        we_other = victim_way_q == 2'(w);
+        addr_other = a3_set;
+        taken_other = victim_way_q == 2'(w);
+      end else if (pin_request) begin
+        ce_other = pin_way == 2'(w);
+        addr_other = pin_set;
+        taken_other = pin_way == 2'(w);
       end else begin
-        way_ce[w] = (drain_read | drain_write) & (buffer_way_q[drain_index] == 2'(w));
-        way_we[w] = drain_write & (buffer_way_q[drain_index] == 2'(w));
-        way_addr[w] = buffer_set_q[drain_index];
-        way_wdata[w] = drain_word;
-        way_taken[w] = way_ce[w];
+        ce_other = (drain_read_request | drain_write_request) & (buffer_way_q[drain_index] == 2'(w));
+        we_other = drain_write_request & (buffer_way_q[drain_index] == 2'(w));
+        addr_other = buffer_set_q[drain_index];
+        wdata_other = drain_word;
+        taken_other = ce_other;
       end
-      whole_write[w] = whole_ready[w] & ~way_taken[w];
-      if (whole_write[w]) begin
-        way_ce[w] = 1'b1;
-        way_we[w] = 1'b1;
-        way_addr[w] = buffer_set_q[whole_index[w]];
-        way_wdata[w] = '{tag: buffer_tag_q[whole_index[w]], head: buffer_head_q[whole_index[w]],
-                         tail: buffer_tail_q[whole_index[w]]};
+      whole_other = whole_ready[w] & ~taken_other;
+      if (whole_other) begin
+        ce_other = 1'b1;
+        we_other = 1'b1;
+        addr_other = whole_set;
+        wdata_other = whole_word;
+      end
+
+      // with an A1 read, which takes the ways of its mask
+      whole_a1 = whole_ready[w] & ~a1_mask[w];
+
+      if (a1_read) begin
+        way_ce[w] = a1_mask[w] | whole_a1;
+        way_we[w] = whole_a1;
+        way_addr[w] = whole_a1 ? whole_set : a1_node[SET_W-1:0];
+        way_wdata[w] = whole_a1 ? whole_word : install_word;
+        whole_write[w] = whole_a1;
+      end else begin
+        way_ce[w] = ce_other;
+        way_we[w] = we_other;
+        way_addr[w] = addr_other;
+        way_wdata[w] = wdata_other;
+        whole_write[w] = whole_other;
       end
     end
   end
@@ -679,9 +712,11 @@ module descriptor_cache
   end
 
   assign drain_index = (drain_state_q == DRAIN_IDLE) ? first_partial : drain_index_q;
-  assign drain_read = (drain_state_q == DRAIN_IDLE) & any_partial & drain_grant_free & ~pin_grant;
-  assign drain_write = (drain_state_q == DRAIN_WORD) & buffer_valid_q[drain_index]
-                     & drain_grant_free & ~pin_grant;
+  assign drain_read_request = (drain_state_q == DRAIN_IDLE) & any_partial & port_quiet & ~pin_request;
+  assign drain_write_request = (drain_state_q == DRAIN_WORD) & buffer_valid_q[drain_index]
+                             & port_quiet & ~pin_request;
+  assign drain_read = drain_read_request & ~a1_read;
+  assign drain_write = drain_write_request & ~a1_read;
 
   always_comb begin
     drain_word = (drain_state_q == DRAIN_WORD) ? drain_read_q : way_rdata[0];
