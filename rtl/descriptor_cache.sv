@@ -541,6 +541,8 @@ module descriptor_cache
   way_word_t                     drain_word;
   logic [WAYS-1:0]               whole_ready;
   logic [WAYS-1:0]               whole_write;
+  logic [WAYS-1:0]               whole_other;   // whole-word drains without an A1 read
+  logic [WAYS-1:0]               whole_a1;      // and with one
   logic [WAYS-1:0][BUFFER_W-1:0] whole_index;
 
   // The A1 read arrives late, from the slot match and the hold, so every
@@ -558,8 +560,6 @@ module descriptor_cache
       logic [SET_W-1:0]    addr_other;
       way_word_t           wdata_other;
       logic                taken_other;
-      logic                whole_other;
-      logic                whole_a1;
       logic [SET_W-1:0]    whole_set;
       way_word_t           whole_word;
 
@@ -592,8 +592,8 @@ module descriptor_cache
         wdata_other = drain_word;
         taken_other = ce_other;
       end
-      whole_other = whole_ready[w] & ~taken_other;
-      if (whole_other) begin
+      whole_other[w] = whole_ready[w] & ~taken_other;
+      if (whole_other[w]) begin
         ce_other = 1'b1;
         we_other = 1'b1;
         addr_other = whole_set;
@@ -601,20 +601,20 @@ module descriptor_cache
       end
 
       // with an A1 read, which takes the ways of its mask
-      whole_a1 = whole_ready[w] & ~a1_mask[w];
+      whole_a1[w] = whole_ready[w] & ~a1_mask[w];
 
       if (a1_read) begin
-        way_ce[w] = a1_mask[w] | whole_a1;
-        way_we[w] = whole_a1;
-        way_addr[w] = whole_a1 ? whole_set : a1_node[SET_W-1:0];
-        way_wdata[w] = whole_a1 ? whole_word : install_word;
-        whole_write[w] = whole_a1;
+        way_ce[w] = a1_mask[w] | whole_a1[w];
+        way_we[w] = whole_a1[w];
+        way_addr[w] = whole_a1[w] ? whole_set : a1_node[SET_W-1:0];
+        way_wdata[w] = whole_a1[w] ? whole_word : install_word;
+        whole_write[w] = whole_a1[w];
       end else begin
         way_ce[w] = ce_other;
         way_we[w] = we_other;
         way_addr[w] = addr_other;
         way_wdata[w] = wdata_other;
-        whole_write[w] = whole_other;
+        whole_write[w] = whole_other[w];
       end
     end
   end
@@ -808,21 +808,43 @@ module descriptor_cache
     end
   end
 
+  // The entries left after the drains are formed with and without an A1
+  // read, and so are the flags counted from them, so the late A1 read only
+  // picks a result.
+  logic [BUFFER_DEPTH-1:0] kept_other;
+  logic [BUFFER_DEPTH-1:0] kept_a1;
+  logic [BUFFER_DEPTH-1:0] valid_other;
+  logic [BUFFER_DEPTH-1:0] valid_a1;
+  logic                    room_other;
+  logic                    room_a1;
+  logic                    buffer_room_any;
+
   always_comb begin
-    buffer_valid_next = buffer_valid_q;
-    if (drain_write) begin
-      buffer_valid_next[drain_index] = 1'b0;
+    kept_other = buffer_valid_q;
+    kept_a1 = buffer_valid_q;
+    if (drain_write_request) begin
+      kept_other[drain_index] = 1'b0;
     end
     for (int w = 0; w < WAYS; w++) begin
-      if (whole_write[w]) begin
-        buffer_valid_next[whole_index[w]] = 1'b0;
+      if (whole_other[w]) begin
+        kept_other[whole_index[w]] = 1'b0;
+      end
+      if (whole_a1[w]) begin
+        kept_a1[whole_index[w]] = 1'b0;
       end
     end
     if (install) begin
-      buffer_valid_next &= ~evict_select;
+      kept_other &= ~evict_select;
+      kept_a1 &= ~evict_select;
     end
-    buffer_valid_next |= commit_entry | end_entry;
   end
+
+  assign valid_other = kept_other | commit_entry | end_entry;
+  assign valid_a1 = kept_a1 | commit_entry | end_entry;
+  assign buffer_valid_next = a1_read ? valid_a1 : valid_other;
+  assign room_other = $countones(~valid_other) >= 2;
+  assign room_a1 = $countones(~valid_a1) >= 2;
+  assign buffer_room_any = a1_read ? room_a1 : room_other;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -832,7 +854,7 @@ module descriptor_cache
     end
   end
 
-  assign buffer_room_next = rst | ($countones(~buffer_valid_next) >= 2);
+  assign buffer_room_next = rst | buffer_room_any;
 
   logic [BUFFER_DEPTH-1:0] whole_drained;
 
@@ -903,9 +925,12 @@ module descriptor_cache
     end
   end
 
+  // The first free entry takes the set and way of every request, so the
+  // grant stays out of these enables. The entry becomes valid only with a
+  // grant, and a refused request leaves an invalid entry behind.
   always_ff @(posedge clk) begin
     for (int e = 0; e < PIN_DEPTH; e++) begin
-      if (pin_free[e] & pin_grant & pin_allowed) begin
+      if (pin_free[e] & pin_req) begin
         pin_entry_set_q[e] <= pin_set;
         pin_entry_way_q[e] <= pin_way;
       end
@@ -940,7 +965,7 @@ module descriptor_cache
     if (rst) begin
       end_ready_q <= 1'b0;
     end else begin
-      end_ready_q <= $countones(~buffer_valid_next) >= 2;
+      end_ready_q <= buffer_room_any;
     end
   end
 
@@ -1020,7 +1045,7 @@ module descriptor_cache
     if (rst) begin
       cache_idle <= 1'b1;
     end else begin
-      cache_idle <= (buffer_valid_next == '0) & (victim_used_q == '0) & ~victim_push;
+      cache_idle <= (a1_read ? valid_a1 == '0 : valid_other == '0) & (victim_used_q == '0) & ~victim_push;
     end
   end
 
