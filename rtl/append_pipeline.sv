@@ -230,25 +230,20 @@ module append_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ingress_take | touch_take) begin
-      a1_node_q <= ingress_valid ? ingress_node : touch_node;
-    end
-  end
 
   // STAGE PAYLOAD
   // The rays and the other stage fields load through clock gates, so the
   // hold drives four gate enables rather than the select of every bit.
-  logic a1_ray_clk;
+  logic a1_clk;
   logic a2_clk;
   logic a3_clk;
   logic a4_clk;
 
-  cg_cell u_a1_ray_gate (
+  cg_cell u_a1_gate (
     .clk         (clk),
     .enable      (ingress_take | touch_take),
     .test_enable (test_enable),
-    .gated_clk   (a1_ray_clk)
+    .gated_clk   (a1_clk)
   );
 
   cg_cell u_a2_gate (
@@ -272,8 +267,10 @@ module append_pipeline
     .gated_clk   (a4_clk)
   );
 
-  always_ff @(posedge a1_ray_clk)
+  always_ff @(posedge a1_clk) begin
+    a1_node_q <= ingress_valid ? ingress_node : touch_node;
     a1_ray_q <= ingress_ray;
+  end
 
   // A1
   logic              slot_update;
@@ -319,7 +316,7 @@ module append_pipeline
   ) u_slot_table (
     .clk                  (clk),
     .rst                  (unit_rst[2]),
-    .a1_load              (ingress_take | touch_take),
+    .a1_clk               (a1_clk),
     .a1_load_node         (ingress_valid ? ingress_node : touch_node),
     .update               (slot_update),
     .a1_open              (slot_open),

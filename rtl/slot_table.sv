@@ -7,7 +7,7 @@ module slot_table
 ) (
   input  logic              clk,
   input  logic              rst,
-  input  logic              a1_load,
+  input  logic              a1_clk,       // gated clock of the A1 registers
   input  logic [NODE_W-1:0] a1_load_node,
   input  logic              update,
   output logic              a1_open,
@@ -48,7 +48,8 @@ module slot_table
   output logic [1:0]        ptr_state
 );
 
-  localparam int COPY_SIZE = (NUM_SLOTS + 3) / 4;
+  localparam int NODE_COPIES = 8;
+  localparam int COPY_SIZE = (NUM_SLOTS + NODE_COPIES - 1) / NODE_COPIES;
   localparam int TREE_LEAVES = 64;
 
   localparam logic [1:0] LINE_FREE = 2'd0;
@@ -56,7 +57,7 @@ module slot_table
   localparam logic [1:0] LINE_PARKED = 2'd2;
 
   // SLOT REGISTERS
-  logic [NODE_W-1:0] node_copy_q [4];   // A1 node register, one copy per quarter
+  logic [NODE_W-1:0] node_copy_q [NODE_COPIES];   // A1 node register, one copy per group of slots
   logic [NUM_SLOTS-1:0] slot_valid_q;  // holds a list
   logic [NUM_SLOTS-1:0] slot_open_q;   // holds a line
   logic [NUM_SLOTS-1:0] slot_known_q;  // way of the list recorded
@@ -69,12 +70,10 @@ module slot_table
   logic [TREE_LEAVES-1:1] plru_q;
 
   // NODE REGISTER COPIES
-  always_ff @(posedge clk) begin
-    if (a1_load) begin
-      for (int k = 0; k < 4; k++) begin
-        node_copy_q[k] <= a1_load_node;
-      end
-    end
+  // Each copy is its own kept process, so synthesis does not merge them.
+  for (genvar k = 0; k < NODE_COPIES; k++) begin : g_node_copy
+    (* keep *) always_ff @(posedge a1_clk)
+      node_copy_q[k] <= a1_load_node;
   end
 
   // MATCH
