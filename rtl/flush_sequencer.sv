@@ -141,14 +141,18 @@ module flush_sequencer
       has_chunks <= {upper_listed && upper_in_range, lower_listed, has_chunks[255:2]};
     end else if (reply_pad) begin
       has_chunks <= {2'b00, has_chunks[255:2]};
-    end else if (state == TOUCH && (!has_chunks[0] || touch_take)) begin
-      has_chunks <= {1'b0, has_chunks[255:1]};
     end
   end
 
+  // The touches read the vector at the touch index instead of shifting it,
+  // so the append hold behind touch_take does not reach its 256 bits.
+  logic touch_listed;
+
+  assign touch_listed = has_chunks[touch_index];
+
   assign touch_node_full = round_base + {9'd0, touch_index};
   assign touch_node = touch_node_full[NODE_W-1:0];
-  assign touch_valid = state == TOUCH && has_chunks[0];
+  assign touch_valid = state == TOUCH && touch_listed;
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -183,7 +187,7 @@ module flush_sequencer
           end
         end
         TOUCH: begin
-          if ((!has_chunks[0] || touch_take) && (touch_index == 8'hFF || touch_node_full + 17'd1 >= node_limit)) begin
+          if ((!touch_listed || touch_take) && (touch_index == 8'hFF || touch_node_full + 17'd1 >= node_limit)) begin
             state <= SETTLE;
           end
         end
@@ -227,7 +231,7 @@ module flush_sequencer
   always_ff @(posedge clk) begin
     if (state != TOUCH) begin
       touch_index <= '0;
-    end else if (!has_chunks[0] || touch_take) begin
+    end else if (!touch_listed || touch_take) begin
       touch_index <= touch_index + 8'd1;
     end
   end
