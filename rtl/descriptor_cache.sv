@@ -181,10 +181,8 @@ module descriptor_cache
   logic                          a3_valid_q;
   logic                          a3_touch_q;
   logic [NODE_W-1:0]             a3_node_q;
-  logic [SET_W-1:0]              a2_set;
   logic [SET_W-1:0]              a3_set;
 
-  assign a2_set = a2_node_q[SET_W-1:0];
   assign a3_set = a3_node_q[SET_W-1:0];
 
   // INSTALL
@@ -206,11 +204,23 @@ module descriptor_cache
   logic                       a2_any_hit;
   logic [1:0]                 a2_hit_way;
 
+  // A2 SET COPIES
+  // Each way compares and indexes with its own kept copy of the A2 set,
+  // which otherwise fans out to every buffer entry and to the valid flags
+  // of all four ways.
+  logic [SET_W-1:0] a2_way_set [WAYS];
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_a2_set
+    (* keep *) always_ff @(posedge clk)
+      if (advance)
+        a2_way_set[w] <= a1_node[SET_W-1:0];
+  end
+
   always_comb begin
     a2_mask = a2_mask_q;
     for (int w = 0; w < WAYS; w++) begin
       logic [BUFFER_DEPTH-1:0] select;
-      select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a2_set, 2'(w));
+      select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a2_way_set[w], 2'(w));
       a2_tag[w] = a2_fresh_q ? way_rdata[w].tag : a2_tag_q[w];
       a2_head[w] = a2_fresh_q ? way_rdata[w].head : a2_head_q[w];
       a2_tail[w] = a2_fresh_q ? way_rdata[w].tail : a2_tail_q[w];
@@ -222,14 +232,14 @@ module descriptor_cache
           a2_tail[w] = buffer_tail_q[e];
         end
       end
-      if (end_accept & (end_set == a2_set) & (end_way == 2'(w))) begin
+      if (end_accept & (end_set == a2_way_set[w]) & (end_way == 2'(w))) begin
         a2_head[w] = end_head;
       end
-      if (a3_commit & (a3_set == a2_set) & (a3_way == 2'(w))) begin
+      if (a3_commit & (a3_set == a2_way_set[w]) & (a3_way == 2'(w))) begin
         a2_tail[w] = a3_new_tail;
       end
-      a2_way_valid[w] = valid_q[a2_set][w];
-      if (install & (a3_set == a2_set) & (victim_way_q == 2'(w))) begin
+      a2_way_valid[w] = valid_q[a2_way_set[w]][w];
+      if (install & (a3_set == a2_way_set[w]) & (victim_way_q == 2'(w))) begin
         a2_tag[w] = install_word.tag;
         a2_head[w] = install_word.head;
         a2_tail[w] = install_word.tail;
