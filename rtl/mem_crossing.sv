@@ -364,11 +364,17 @@ module mem_crossing #(
     end
   end
 
-  assign rdat_data[255:0] = (parked_data & {256{pair_parked}})
-                          | (even_data & {256{~pair_parked & ~first_odd}})
-                          | (odd_data & {256{~pair_parked & first_odd}});
-  assign rdat_data[511:256] = (even_data & {256{pair_parked ^ first_odd}})
-                            | (odd_data & {256{~(pair_parked ^ first_odd)}});
+  // The data selects leave out have_one, which comes late from the pointer
+  // synchronizer. Without a beat, rdat_valid is 0 and the data is not used.
+  logic parked_first;
+
+  assign parked_first = parked_valid & first_chunk;
+
+  assign rdat_data[255:0] = (parked_data & {256{parked_first}})
+                          | (even_data & {256{~parked_first & ~first_odd}})
+                          | (odd_data & {256{~parked_first & first_odd}});
+  assign rdat_data[511:256] = (even_data & {256{parked_first ^ first_odd}})
+                            | (odd_data & {256{~(parked_first ^ first_odd)}});
 
   always_ff @(posedge clk)
     if (core_clear) begin

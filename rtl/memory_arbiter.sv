@@ -4,6 +4,7 @@ module memory_arbiter
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
   input  logic                  fatal_stop,
 
   // WRITE SOURCES
@@ -270,11 +271,20 @@ module memory_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_good) begin
-      rd_chunk_last <= rdat_last;
-      rd_data <= rdat_data;
-    end
+  // The read data loads through a clock gate, so the crossing's late valid
+  // drives one enable and not the select of each of its 512 bits.
+  logic rd_clk;
+
+  cg_cell u_rd_gate (
+    .clk         (clk),
+    .enable      (r_good),
+    .test_enable (test_enable),
+    .gated_clk   (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_chunk_last <= rdat_last;
+    rd_data <= rdat_data;
   end
 
   // CHECKS

@@ -645,6 +645,7 @@ module quire_rlm
   memory_arbiter u_memory_arbiter (
     .clk              (clk),
     .rst              (core_rst[7]),
+    .test_enable      (scan_en),
     .fatal_stop       (fatal_stop),
     .chunk_wreq_valid (chunk_wreq_valid),
     .chunk_wreq_ready (chunk_wreq_ready),
