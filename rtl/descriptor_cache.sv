@@ -211,9 +211,13 @@ module descriptor_cache
   logic [SET_W-1:0] a2_way_set [WAYS];
 
   for (genvar w = 0; w < WAYS; w++) begin : g_a2_set
+    logic [SET_W-1:0] set_q;
+
     (* keep *) always_ff @(posedge clk)
       if (advance)
-        a2_way_set[w] <= a1_node[SET_W-1:0];
+        set_q <= a1_node[SET_W-1:0];
+
+    assign a2_way_set[w] = set_q;
   end
 
   always_comb begin

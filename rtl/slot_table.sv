@@ -70,10 +70,16 @@ module slot_table
   logic [TREE_LEAVES-1:1] plru_q;
 
   // NODE REGISTER COPIES
-  // Each copy is its own kept process, so synthesis does not merge them.
+  // Each copy is a kept process of its own block, so synthesis does not
+  // merge them. A kept process that writes an element of a shared array is
+  // merged all the same.
   for (genvar k = 0; k < NODE_COPIES; k++) begin : g_node_copy
+    logic [NODE_W-1:0] copy_q;
+
     (* keep *) always_ff @(posedge a1_clk)
-      node_copy_q[k] <= a1_load_node;
+      copy_q <= a1_load_node;
+
+    assign node_copy_q[k] = copy_q;
   end
 
   // MATCH
