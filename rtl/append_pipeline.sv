@@ -295,6 +295,7 @@ module append_pipeline
   logic [1:0]        close_park_rotation;
   logic              slots_empty;
   logic              a1_read;
+  logic              a1_touch_read;
   logic [PTR_W-1:0]  a3_tail;
   logic [1:0]        a3_way;
   logic [LINE_W-1:0] fetch_line;
@@ -307,7 +308,8 @@ module append_pipeline
 
   // An opening on a list whose way is recorded reads that way only.
   assign slot_update = a1_valid_q & ~a1_touch_q & advance[HOLD_SLOTS];
-  assign a1_read = slot_open | (a1_valid_q & a1_touch_q & advance[HOLD_CACHE]);
+  assign a1_touch_read = a1_valid_q & a1_touch_q & advance[HOLD_CACHE];
+  assign a1_read = slot_open | a1_touch_read;
   assign a1_mask = slot_known ? WAYS'(1) << slot_known_way : '1;
   assign a2_lost = slot_new & a2_valid_q & a2_q.open & (a2_q.slot == slot_index);
 
@@ -426,6 +428,7 @@ module append_pipeline
   logic [1:0]       count_install_way;
   logic [CNT_W-1:0] count_install_count;
   logic             count_read;
+  logic             count_read_other;
   logic [SET_W-1:0] count_read_set;
   logic [WAYS-1:0][CNT_W-1:0] count_read_counts;
   logic             cache_idle;
@@ -439,6 +442,7 @@ module append_pipeline
     .rst                 (unit_rst[3]),
     .cfg_desc_base       (cfg_desc_base),
     .a1_read             (a1_read),
+    .a1_touch_read       (a1_touch_read),
     .a1_touch            (a1_touch_q),
     .a1_mask             (a1_mask),
     .a1_node             (a1_node_q),
@@ -458,6 +462,7 @@ module append_pipeline
     .count_install_way   (count_install_way),
     .count_install_count (count_install_count),
     .count_read          (count_read),
+    .count_read_other    (count_read_other),
     .count_read_set      (count_read_set),
     .count_read_counts   (count_read_counts),
     .count_dec_idle      (cnt_dec_ready),
@@ -518,6 +523,7 @@ module append_pipeline
     .install_way      (count_install_way),
     .install_count    (count_install_count),
     .cache_read       (count_read),
+    .cache_read_other (count_read_other),
     .cache_set        (count_read_set),
     .cache_counts     (count_read_counts),
     .cnt_dec_valid    (cnt_dec_valid),

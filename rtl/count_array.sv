@@ -16,6 +16,7 @@ module count_array
   input  logic [1:0]                  install_way,
   input  logic [CNT_W-1:0]            install_count,
   input  logic                        cache_read,
+  input  logic                        cache_read_other,   // the cache's read when no opening reads
   input  logic [SET_W-1:0]            cache_set,
   output logic [WAYS-1:0][CNT_W-1:0]  cache_counts,
   input  logic                        cnt_dec_valid,
@@ -59,25 +60,33 @@ module count_array
   logic [CNT_W-1:0] dec_count_q;
   logic             dec_read;
   logic             sweep_read;
-  logic             read_enable;
   logic [SET_W-1:0] read_set;
 
-  assign dec_read = (dec_state_q == DEC_READ) & ~open_read & ~cache_read;
-  assign sweep_read = sweep_req & ~open_read & ~cache_read & ~dec_read;
-  assign sweep_ack = sweep_read;
-  assign read_enable = open_read | cache_read | dec_read | sweep_read;
+  // The opening read comes late from the slot match, so the other readers
+  // are arbitrated without it and the opening read picks last.
+  logic             dec_read_other;
+  logic             sweep_read_other;
+  logic             enable_other;
+  logic [SET_W-1:0] set_other;
+
+  assign dec_read_other = (dec_state_q == DEC_READ) & ~cache_read_other;
+  assign sweep_read_other = sweep_req & ~cache_read_other & ~dec_read_other;
+  assign enable_other = cache_read_other | dec_read_other | sweep_read_other;
 
   always_comb begin
-    if (open_read) begin
-      read_set = open_set;
-    end else if (cache_read) begin
-      read_set = cache_set;
-    end else if (dec_read) begin
-      read_set = dec_set_q;
+    if (cache_read_other) begin
+      set_other = cache_set;
+    end else if (dec_read_other) begin
+      set_other = dec_set_q;
     end else begin
-      read_set = sweep_set;
+      set_other = sweep_set;
     end
   end
+
+  assign dec_read = dec_read_other & ~open_read;
+  assign sweep_read = sweep_read_other & ~open_read;
+  assign sweep_ack = sweep_read;
+  assign read_set = open_read ? open_set : set_other;
 
   // WRITE PORT
   // The append increment never waits, the fill install runs only while appends are held,
@@ -129,7 +138,7 @@ module count_array
 
     regfile_128x64 u_regfile (
       .clk   (clk),
-      .ren   (read_enable & (read_set[0] == 1'(b))),
+      .ren   (open_read ? open_set[0] == 1'(b) : enable_other & (set_other[0] == 1'(b))),
       .raddr (read_set[SET_W-1:1]),
       .rdata (bank_data[b]),
       .wen   (write_valid & (write_set[0] == 1'(b))),

@@ -10,6 +10,7 @@ module descriptor_cache
   input  logic                        rst,
   input  logic [ADDR_W-1:20]          cfg_desc_base,
   input  logic                        a1_read,
+  input  logic                        a1_touch_read,
   input  logic                        a1_touch,
   input  logic [WAYS-1:0]             a1_mask,
   input  logic [NODE_W-1:0]           a1_node,
@@ -29,6 +30,7 @@ module descriptor_cache
   output logic [1:0]                  count_install_way,
   output logic [CNT_W-1:0]            count_install_count,
   output logic                        count_read,
+  output logic                        count_read_other,
   output logic [SET_W-1:0]            count_read_set,
   input  logic [WAYS-1:0][CNT_W-1:0]  count_read_counts,
   input  logic                        count_dec_idle,
@@ -549,6 +551,7 @@ module descriptor_cache
   logic                          drain_write;
   logic                          port_quiet;
   logic                          pin_request;
+  logic                          drain_branch;   // the merging drain owns the ports
   logic                          drain_read_request;
   logic                          drain_write_request;
   logic [BUFFER_W-1:0]           drain_index;
@@ -566,13 +569,13 @@ module descriptor_cache
   assign port_quiet = ~miss_read & ~install;
   assign pin_request = (pin_state_q == PIN_IDLE) & pin_req & port_quiet;
   assign pin_grant = pin_request & ~a1_read;
+  assign drain_branch = ~a1_read & port_quiet & ~pin_request;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       logic                ce_other;
       logic                we_other;
       logic [SET_W-1:0]    addr_other;
-      way_word_t           wdata_other;
       logic                taken_other;
       logic [SET_W-1:0]    whole_set;
       way_word_t           whole_word;
@@ -585,7 +588,6 @@ module descriptor_cache
       ce_other = 1'b0;
       we_other = 1'b0;
       addr_other = a1_node[SET_W-1:0];
-      wdata_other = install_word;
       if (miss_read) begin
         ce_other = choose_way == 2'(w);
         addr_other = a3_set;
@@ -603,7 +605,6 @@ module descriptor_cache
         ce_other = (drain_read_request | drain_write_request) & (buffer_way_q[drain_index] == 2'(w));
         we_other = drain_write_request & (buffer_way_q[drain_index] == 2'(w));
         addr_other = buffer_set_q[drain_index];
-        wdata_other = drain_word;
         taken_other = ce_other;
       end
       whole_other[w] = whole_ready[w] & ~taken_other;
@@ -611,7 +612,6 @@ module descriptor_cache
         ce_other = 1'b1;
         we_other = 1'b1;
         addr_other = whole_set;
-        wdata_other = whole_word;
       end
 
       // with an A1 read, which takes the ways of its mask
@@ -621,19 +621,30 @@ module descriptor_cache
         way_ce[w] = a1_mask[w] | whole_a1[w];
         way_we[w] = whole_a1[w];
         way_addr[w] = whole_a1[w] ? whole_set : a1_node[SET_W-1:0];
-        way_wdata[w] = whole_a1[w] ? whole_word : install_word;
         whole_write[w] = whole_a1[w];
       end else begin
         way_ce[w] = ce_other;
         way_we[w] = we_other;
         way_addr[w] = addr_other;
-        way_wdata[w] = wdata_other;
         whole_write[w] = whole_other[w];
+      end
+
+      // The write data needs the A1 read only through the whole-word choice
+      // and the drain branch, so two selects of a way carry it to its bits.
+      if (whole_write[w]) begin
+        way_wdata[w] = whole_word;
+      end else if (drain_branch) begin
+        way_wdata[w] = drain_word;
+      end else begin
+        way_wdata[w] = install_word;
       end
     end
   end
 
+  // Without an opening read at A1, the A1 read is a touch read, which comes
+  // from the hold alone.
   assign count_read = miss_read | pin_grant;
+  assign count_read_other = miss_read | (pin_request & ~a1_touch_read);
   assign count_read_set = miss_read ? a3_set : pin_set;
 
   logic [BUFFER_DEPTH-1:0] pin_select;
