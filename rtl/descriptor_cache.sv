@@ -207,9 +207,8 @@ module descriptor_cache
   logic [1:0]                 a2_hit_way;
 
   // A2 SET COPIES
-  // Each way compares and indexes with its own kept copy of the A2 set,
-  // which otherwise fans out to every buffer entry and to the valid flags
-  // of all four ways.
+  // Each way compares with its own kept copy of the A2 set, which otherwise
+  // fans out to every buffer entry of all four ways.
   logic [SET_W-1:0] a2_way_set [WAYS];
 
   for (genvar w = 0; w < WAYS; w++) begin : g_a2_set
@@ -220,6 +219,26 @@ module descriptor_cache
         set_q <= a1_node[SET_W-1:0];
 
     assign a2_way_set[w] = set_q;
+  end
+
+  // A2 VALID FLAGS
+  // The valid flags of the A2 set are read at A1 and then follow every
+  // install on that set, so the compare does not wait for the 256-entry
+  // lookup. Flags are only ever set, so this equals a lookup in every cycle.
+  logic [WAYS-1:0] a2_way_valid_q;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (rst) begin
+        a2_way_valid_q[w] <= 1'b0;
+      end else if (advance) begin
+        a2_way_valid_q[w] <= valid_q[a1_node[SET_W-1:0]][w]
+                           | (install & (a3_set == a1_node[SET_W-1:0]) & (victim_way_q == 2'(w)));
+      end else begin
+        a2_way_valid_q[w] <= a2_way_valid_q[w]
+                           | (install & (a3_set == a2_way_set[w]) & (victim_way_q == 2'(w)));
+      end
+    end
   end
 
   always_comb begin
@@ -244,7 +263,7 @@ module descriptor_cache
       if (a3_commit & (a3_set == a2_way_set[w]) & (a3_way == 2'(w))) begin
         a2_tail[w] = a3_new_tail;
       end
-      a2_way_valid[w] = valid_q[a2_way_set[w]][w];
+      a2_way_valid[w] = a2_way_valid_q[w];
       if (install & (a3_set == a2_way_set[w]) & (victim_way_q == 2'(w))) begin
         a2_tag[w] = install_word.tag;
         a2_head[w] = install_word.head;
@@ -942,11 +961,18 @@ module descriptor_cache
     end
   end
 
+  // The late A1 read picks between the table with and without the new pin.
+  logic [PIN_DEPTH-1:0] pin_kept;
+  logic [PIN_DEPTH-1:0] pin_added;
+
+  assign pin_kept = pin_valid_q & ~pin_clear;
+  assign pin_added = pin_kept | (pin_free & {PIN_DEPTH{pin_request & pin_allowed}});
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_valid_q <= '0;
     end else begin
-      pin_valid_q <= (pin_valid_q & ~pin_clear) | (pin_free & {PIN_DEPTH{pin_grant & pin_allowed}});
+      pin_valid_q <= a1_read ? pin_kept : pin_added;
     end
   end
 
