@@ -369,13 +369,21 @@ module axi_master (
   assign read_issue = ar_load;
   assign read_retire = r_valid_q & r_last_q;
 
+  // The issues depend on the ready inputs, so they pick between counts that
+  // are formed without them.
+  logic [5:0] write_count_kept;
+  logic [5:0] read_count_kept;
+
+  assign write_count_kept = write_count - 6'(write_retire);
+  assign read_count_kept = read_count - 6'(read_retire);
+
   always_ff @(posedge clk)
     if (rst) begin
       write_count <= 6'd0;
       read_count <= 6'd0;
     end else begin
-      write_count <= write_count + 6'(write_issue) - 6'(write_retire);
-      read_count <= read_count + 6'(read_issue) - 6'(read_retire);
+      write_count <= write_issue ? write_count_kept + 6'd1 : write_count_kept;
+      read_count <= read_issue ? read_count_kept + 6'd1 : read_count_kept;
     end
 
   // PORTS
