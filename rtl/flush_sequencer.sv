@@ -104,7 +104,24 @@ module flush_sequencer
   // Single beats reach the core one to a crossing entry, and AXI4 answers them faster than the core side
   // empties the eight-entry read crossing, so no more than six are outstanding.
   assign read_node = round_base + {8'd0, read_index, 1'b0};
-  assign read_beyond = read_node >= node_limit;
+
+  // The limit check is registered, for the read index with and without this cycle's request, and outside a
+  // scan for the base of the next round. Only QUIET leads to SCAN, and the limit is loaded in IDLE alone.
+  logic [16:0] round_base_next;
+
+  assign round_base_next = state == IDLE ? 17'd0
+                         : (state == QUIET && quiet && round_valid && !last_round) ? round_base + 17'd256
+                         : round_base;
+
+  always_ff @(posedge clk) begin
+    if (state != SCAN) begin
+      read_beyond <= round_base_next >= node_limit;
+    end else if (table_rreq_valid && table_rreq_ready) begin
+      read_beyond <= read_node + 17'd2 >= node_limit;
+    end else begin
+      read_beyond <= read_node >= node_limit;
+    end
+  end
   assign table_rreq_valid = state == SCAN && !reads_done && !read_beyond && read_index - answer_count < 8'd6;
   assign table_rreq_addr = {cfg_desc_base, round_base[15:8], read_index[6:0], 5'b0};
 
@@ -223,8 +240,8 @@ module flush_sequencer
     if (state == IDLE) begin
       round_base <= '0;
       node_limit <= cfg_flush_nodes > 17'h10000 ? 17'h10000 : cfg_flush_nodes;
-    end else if (state == QUIET && quiet && round_valid && !last_round) begin
-      round_base <= round_base + 17'd256;
+    end else begin
+      round_base <= round_base_next;
     end
   end
 
