@@ -382,7 +382,12 @@ module descriptor_cache
   logic            choose_dirty;
   logic            victim_go;
 
-  assign set_valid = valid_q[a3_set];
+  // The valid flags of the A3 set are registered. They are used only in
+  // MISS_VICTIM, at least one cycle after the A3 set last changed, and only
+  // the install that follows can set one of them.
+  always_ff @(posedge clk) begin
+    set_valid <= valid_q[a3_set];
+  end
   always_comb begin
     set_pinned = '0;
     for (int e = 0; e < PIN_DEPTH; e++) begin
