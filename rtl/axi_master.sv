@@ -140,6 +140,14 @@ module axi_master (
   // behind them are dropped.
   assign ring_drop = stop & (bursts_open == 3'd0);
 
+  // The beat take and both loads depend on the ready inputs, so each count
+  // is formed for every outcome and those terms only pick one.
+  logic last_take;
+  logic last_send;
+
+  assign last_take = beat_take & wbeat_last;
+  assign last_send = w_load & w_load_last;
+
   always_ff @(posedge clk) begin
     if (rst | ring_drop) begin
       fill_index <= send_index;
@@ -148,8 +156,14 @@ module axi_master (
     end else begin
       if (beat_take)
         fill_index <= fill_index + 2'd1;
-      beat_count <= beat_count + 3'(beat_take) - 3'(w_load);
-      bursts_complete <= bursts_complete + 3'(beat_take & wbeat_last) - 3'(aw_load);
+      if (beat_take)
+        beat_count <= w_load ? beat_count : beat_count + 3'd1;
+      else
+        beat_count <= w_load ? beat_count - 3'd1 : beat_count;
+      if (last_take)
+        bursts_complete <= aw_load ? bursts_complete : bursts_complete + 3'd1;
+      else
+        bursts_complete <= aw_load ? bursts_complete - 3'd1 : bursts_complete;
     end
   end
 
@@ -160,7 +174,10 @@ module axi_master (
     end else begin
       if (w_load)
         send_index <= send_index + 2'd1;
-      bursts_open <= bursts_open + 3'(aw_load) - 3'(w_load & w_load_last);
+      if (aw_load)
+        bursts_open <= last_send ? bursts_open : bursts_open + 3'd1;
+      else
+        bursts_open <= last_send ? bursts_open - 3'd1 : bursts_open;
     end
   end
 
