@@ -48,3 +48,13 @@ every slack here is an estimate.
      - not routed
      - 134,661 before repair, 2,378 buffers added
      - not measured
+   * - `rtl_timing <rtl_timing.rst>`_, flow8
+     - bb39048
+     - detailed placement
+     - -334 (core_clk); -124 (mem_clk without scan_out[15]); +602 (cfg_clk)
+     - -171
+     - not timed
+     - not measured
+     - not routed
+     - 132,272 before repair, 1,943 buffers added
+     - 31,048 with macros (synthesis)
