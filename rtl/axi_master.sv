@@ -140,6 +140,14 @@ module axi_master (
   // behind them are dropped.
   assign ring_drop = stop & (bursts_open == 3'd0);
 
+  // The beat take and both loads depend on the ready inputs, so each count
+  // is formed for every outcome and those terms only pick one.
+  logic last_take;
+  logic last_send;
+
+  assign last_take = beat_take & wbeat_last;
+  assign last_send = w_load & w_load_last;
+
   always_ff @(posedge clk) begin
     if (rst | ring_drop) begin
       fill_index <= send_index;
@@ -148,8 +156,14 @@ module axi_master (
     end else begin
       if (beat_take)
         fill_index <= fill_index + 2'd1;
-      beat_count <= beat_count + 3'(beat_take) - 3'(w_load);
-      bursts_complete <= bursts_complete + 3'(beat_take & wbeat_last) - 3'(aw_load);
+      if (beat_take)
+        beat_count <= w_load ? beat_count : beat_count + 3'd1;
+      else
+        beat_count <= w_load ? beat_count - 3'd1 : beat_count;
+      if (last_take)
+        bursts_complete <= aw_load ? bursts_complete : bursts_complete + 3'd1;
+      else
+        bursts_complete <= aw_load ? bursts_complete - 3'd1 : bursts_complete;
     end
   end
 
@@ -160,7 +174,10 @@ module axi_master (
     end else begin
       if (w_load)
         send_index <= send_index + 2'd1;
-      bursts_open <= bursts_open + 3'(aw_load) - 3'(w_load & w_load_last);
+      if (aw_load)
+        bursts_open <= last_send ? bursts_open : bursts_open + 3'd1;
+      else
+        bursts_open <= last_send ? bursts_open - 3'd1 : bursts_open;
     end
   end
 
@@ -252,10 +269,25 @@ module axi_master (
   end
 
   // AR
+  // A command taken while the address register waits for its ready goes to a
+  // skid register, so rcmd_ready comes from flops and m_axi_arready stays out
+  // of the crossing's read pointer. The skid is emptied into the address
+  // register first, so commands keep their order. A command still in the
+  // skid at a core reset has not been issued and is dropped.
+  logic ar_skid_valid_q;
+  logic [1:0] ar_skid_id_q;
+  logic [39:0] ar_skid_addr_q;
+  logic [7:0] ar_skid_len_q;
+  logic ar_take;
+  logic ar_free;
   logic ar_load;
+  logic ar_skid_load;
 
-  assign rcmd_ready = ~stop & (read_count != MAX_OUTSTANDING) & (~ar_valid_q | m_axi_arready);
-  assign ar_load = rcmd_valid & rcmd_ready;
+  assign rcmd_ready = ~stop & ~ar_skid_valid_q & (read_count != MAX_OUTSTANDING);
+  assign ar_take = rcmd_valid & rcmd_ready;
+  assign ar_free = ~ar_valid_q | m_axi_arready;
+  assign ar_load = ar_free & ~stop & (ar_skid_valid_q | ar_take);
+  assign ar_skid_load = ar_take & ~ar_free;
 
   always_ff @(posedge clk)
     if (rst)
@@ -264,6 +296,21 @@ module axi_master (
       ar_valid_q <= 1'b1;
     else if (m_axi_arready)
       ar_valid_q <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst | stop)
+      ar_skid_valid_q <= 1'b0;
+    else if (ar_skid_load)
+      ar_skid_valid_q <= 1'b1;
+    else if (ar_free)
+      ar_skid_valid_q <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (ar_skid_load) begin
+      ar_skid_id_q <= rcmd_id;
+      ar_skid_addr_q <= rcmd_addr;
+      ar_skid_len_q <= rcmd_len;
+    end
 
   logic ar_clk;
 
@@ -275,9 +322,9 @@ module axi_master (
   );
 
   always_ff @(posedge ar_clk) begin
-    ar_id_q <= rcmd_id;
-    ar_addr_q <= rcmd_addr;
-    ar_len_q <= rcmd_len;
+    ar_id_q <= ar_skid_valid_q ? ar_skid_id_q : rcmd_id;
+    ar_addr_q <= ar_skid_valid_q ? ar_skid_addr_q : rcmd_addr;
+    ar_len_q <= ar_skid_valid_q ? ar_skid_len_q : rcmd_len;
   end
 
   // RESPONSE REGISTERS
@@ -339,13 +386,21 @@ module axi_master (
   assign read_issue = ar_load;
   assign read_retire = r_valid_q & r_last_q;
 
+  // The issues depend on the ready inputs, so they pick between counts that
+  // are formed without them.
+  logic [5:0] write_count_kept;
+  logic [5:0] read_count_kept;
+
+  assign write_count_kept = write_count - 6'(write_retire);
+  assign read_count_kept = read_count - 6'(read_retire);
+
   always_ff @(posedge clk)
     if (rst) begin
       write_count <= 6'd0;
       read_count <= 6'd0;
     end else begin
-      write_count <= write_count + 6'(write_issue) - 6'(write_retire);
-      read_count <= read_count + 6'(read_issue) - 6'(read_retire);
+      write_count <= write_issue ? write_count_kept + 6'd1 : write_count_kept;
+      read_count <= read_issue ? read_count_kept + 6'd1 : read_count_kept;
     end
 
   // PORTS

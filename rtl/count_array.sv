@@ -8,13 +8,15 @@ module count_array
   input  logic [SET_W-1:0]            open_set,
   input  logic                        advance,
   input  logic [1:0]                  a3_way,
-  output logic                        at_max,
+  output logic                        a3_valid_next,
+  output logic [WAYS-1:0]             a3_max_next,
   input  logic                        inc_valid,
   input  logic                        install_valid,
   input  logic [SET_W-1:0]            install_set,
   input  logic [1:0]                  install_way,
   input  logic [CNT_W-1:0]            install_count,
   input  logic                        cache_read,
+  input  logic                        cache_read_other,   // the cache's read when no opening reads
   input  logic [SET_W-1:0]            cache_set,
   output logic [WAYS-1:0][CNT_W-1:0]  cache_counts,
   input  logic                        cnt_dec_valid,
@@ -61,27 +63,35 @@ module count_array
   logic             dec_read;
   logic             read_dec_q;
   logic             sweep_read;
-  logic             read_enable;
   logic [SET_W-1:0] read_set;
 
-  // A read is started only while the data stage and the hold queue have room for it between them,
-  // because the count must be captured in the cycle after the read.
-  assign dec_read = dec_wait_q & ~open_read & ~cache_read & ~hold_valid_q[1] & ~(read_dec_q & hold_valid_q[0]);
-  assign sweep_read = sweep_req & ~open_read & ~cache_read & ~dec_read;
-  assign sweep_ack = sweep_read;
-  assign read_enable = open_read | cache_read | dec_read | sweep_read;
+  // The opening read comes late from the slot match, so the other readers
+  // are arbitrated without it and the opening read picks last. A decrement
+  // read starts only while the data stage and the hold queue have room for
+  // it between them, because its count is captured in the next cycle.
+  logic             dec_read_other;
+  logic             sweep_read_other;
+  logic             enable_other;
+  logic [SET_W-1:0] set_other;
+
+  assign dec_read_other = dec_wait_q & ~cache_read_other & ~hold_valid_q[1] & ~(read_dec_q & hold_valid_q[0]);
+  assign sweep_read_other = sweep_req & ~cache_read_other & ~dec_read_other;
+  assign enable_other = cache_read_other | dec_read_other | sweep_read_other;
 
   always_comb begin
-    if (open_read) begin
-      read_set = open_set;
-    end else if (cache_read) begin
-      read_set = cache_set;
-    end else if (dec_read) begin
-      read_set = dec_set_q;
+    if (cache_read_other) begin
+      set_other = cache_set;
+    end else if (dec_read_other) begin
+      set_other = dec_set_q;
     end else begin
-      read_set = sweep_set;
+      set_other = sweep_set;
     end
   end
+
+  assign dec_read = dec_read_other & ~open_read;
+  assign sweep_read = sweep_read_other & ~open_read;
+  assign sweep_ack = sweep_read;
+  assign read_set = open_read ? open_set : set_other;
 
   // WRITE PORT
   // The append increment never waits, the fill install runs only while appends are held,
@@ -133,7 +143,7 @@ module count_array
 
     regfile_128x64 u_regfile (
       .clk   (clk),
-      .ren   (read_enable & (read_set[0] == 1'(b))),
+      .ren   (open_read ? open_set[0] == 1'(b) : enable_other & (set_other[0] == 1'(b))),
       .raddr (read_set[SET_W-1:1]),
       .rdata (bank_data[b]),
       .wen   (write_valid & (write_set[0] == 1'(b))),
@@ -202,20 +212,22 @@ module count_array
     end
   end
 
+  // The hold copies in the pipeline load the next A3 flags.
+  always_comb begin
+    a3_valid_next = ~rst & (advance ? a2_valid_q : a3_valid_q);
+    for (int w = 0; w < WAYS; w++) begin
+      a3_max_next[w] = ~rst & (a3_word[w] == COUNT_MAX);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       a2_valid_q <= 1'b0;
-      a3_valid_q <= 1'b0;
-      a3_max_q <= '0;
-    end else begin
-      if (advance) begin
-        a2_valid_q <= open_read;
-        a3_valid_q <= a2_valid_q;
-      end
-      for (int w = 0; w < WAYS; w++) begin
-        a3_max_q[w] <= a3_word[w] == COUNT_MAX;
-      end
+    end else if (advance) begin
+      a2_valid_q <= open_read;
     end
+    a3_valid_q <= a3_valid_next;
+    a3_max_q <= a3_max_next;
   end
 
   always_ff @(posedge clk) begin
@@ -226,6 +238,8 @@ module count_array
     a2_word_q <= a2_word;
     a3_word_q <= a3_word;
   end
+
+  logic at_max;
 
   assign at_max = a3_valid_q & a3_max_q[a3_way];
 

@@ -10,16 +10,18 @@ module descriptor_cache
   input  logic                        rst,
   input  logic [ADDR_W-1:20]          cfg_desc_base,
   input  logic                        a1_read,
+  input  logic                        a1_touch_read,
   input  logic                        a1_touch,
   input  logic [WAYS-1:0]             a1_mask,
   input  logic [NODE_W-1:0]           a1_node,
   input  logic                        advance,
-  output logic                        miss_wait,
+  output logic                        miss_wait_next,
   output logic [1:0]                  a3_way,
+  output logic [1:0]                  a3_way_next,
   output logic [PTR_W-1:0]            a3_tail,
   input  logic                        a3_commit,
   input  logic [PTR_W-1:0]            a3_new_tail,
-  output logic                        buffer_room,
+  output logic                        buffer_room_next,
   input  logic                        alloc_ready_ge2,
   input  logic [PTR_W-1:0]            alloc_ptr,
   output logic                        fill_pop,
@@ -28,6 +30,7 @@ module descriptor_cache
   output logic [1:0]                  count_install_way,
   output logic [CNT_W-1:0]            count_install_count,
   output logic                        count_read,
+  output logic                        count_read_other,
   output logic [SET_W-1:0]            count_read_set,
   input  logic [WAYS-1:0][CNT_W-1:0]  count_read_counts,
   input  logic                        count_dec_idle,
@@ -180,10 +183,8 @@ module descriptor_cache
   logic                          a3_valid_q;
   logic                          a3_touch_q;
   logic [NODE_W-1:0]             a3_node_q;
-  logic [SET_W-1:0]              a2_set;
   logic [SET_W-1:0]              a3_set;
 
-  assign a2_set = a2_node_q[SET_W-1:0];
   assign a3_set = a3_node_q[SET_W-1:0];
 
   // INSTALL
@@ -205,11 +206,46 @@ module descriptor_cache
   logic                       a2_any_hit;
   logic [1:0]                 a2_hit_way;
 
+  // A2 SET COPIES
+  // Each way compares with its own kept copy of the A2 set, which otherwise
+  // fans out to every buffer entry of all four ways.
+  logic [SET_W-1:0] a2_way_set [WAYS];
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_a2_set
+    logic [SET_W-1:0] set_q;
+
+    (* keep *) always_ff @(posedge clk)
+      if (advance)
+        set_q <= a1_node[SET_W-1:0];
+
+    assign a2_way_set[w] = set_q;
+  end
+
+  // A2 VALID FLAGS
+  // The valid flags of the A2 set are read at A1 and then follow every
+  // install on that set, so the compare does not wait for the 256-entry
+  // lookup. Flags are only ever set, so this equals a lookup in every cycle.
+  logic [WAYS-1:0] a2_way_valid_q;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (rst) begin
+        a2_way_valid_q[w] <= 1'b0;
+      end else if (advance) begin
+        a2_way_valid_q[w] <= valid_q[a1_node[SET_W-1:0]][w]
+                           | (install & (a3_set == a1_node[SET_W-1:0]) & (victim_way_q == 2'(w)));
+      end else begin
+        a2_way_valid_q[w] <= a2_way_valid_q[w]
+                           | (install & (a3_set == a2_way_set[w]) & (victim_way_q == 2'(w)));
+      end
+    end
+  end
+
   always_comb begin
     a2_mask = a2_mask_q;
     for (int w = 0; w < WAYS; w++) begin
       logic [BUFFER_DEPTH-1:0] select;
-      select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a2_set, 2'(w));
+      select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a2_way_set[w], 2'(w));
       a2_tag[w] = a2_fresh_q ? way_rdata[w].tag : a2_tag_q[w];
       a2_head[w] = a2_fresh_q ? way_rdata[w].head : a2_head_q[w];
       a2_tail[w] = a2_fresh_q ? way_rdata[w].tail : a2_tail_q[w];
@@ -221,14 +257,14 @@ module descriptor_cache
           a2_tail[w] = buffer_tail_q[e];
         end
       end
-      if (end_accept & (end_set == a2_set) & (end_way == 2'(w))) begin
+      if (end_accept & (end_set == a2_way_set[w]) & (end_way == 2'(w))) begin
         a2_head[w] = end_head;
       end
-      if (a3_commit & (a3_set == a2_set) & (a3_way == 2'(w))) begin
+      if (a3_commit & (a3_set == a2_way_set[w]) & (a3_way == 2'(w))) begin
         a2_tail[w] = a3_new_tail;
       end
-      a2_way_valid[w] = valid_q[a2_set][w];
-      if (install & (a3_set == a2_set) & (victim_way_q == 2'(w))) begin
+      a2_way_valid[w] = a2_way_valid_q[w];
+      if (install & (a3_set == a2_way_set[w]) & (victim_way_q == 2'(w))) begin
         a2_tag[w] = install_word.tag;
         a2_head[w] = install_word.head;
         a2_tail[w] = install_word.tail;
@@ -265,22 +301,33 @@ module descriptor_cache
     end
   end
 
+  // The hold copies in the pipeline load the next way, so it is formed here
+  // once for both.
+  always_comb begin
+    if (advance) begin
+      a3_way_next = a2_hit_way;
+    end else if (install) begin
+      a3_way_next = victim_way_q;
+    end else begin
+      a3_way_next = a3_way;
+    end
+  end
+
   always_ff @(posedge clk) begin
     a2_tag_q <= a2_tag;
     a2_head_q <= a2_head;
     a2_tail_q <= a2_tail;
     a2_mask_q <= a2_mask;
+    a3_way <= a3_way_next;
     if (advance) begin
       a2_mask_q <= a1_mask;
       a2_touch_q <= a1_touch;
       a2_node_q <= a1_node;
       a3_touch_q <= a2_touch_q;
       a3_node_q <= a2_node_q;
-      a3_way <= a2_hit_way;
       a3_head_q <= a2_head[a2_hit_way];
       a3_tail <= a2_tail[a2_hit_way];
     end else if (install) begin
-      a3_way <= victim_way_q;
       a3_head_q <= install_word.head;
       a3_tail <= install_word.tail;
     end else if (end_accept & (end_set == a3_set) & (end_way == a3_way)) begin
@@ -335,7 +382,12 @@ module descriptor_cache
   logic            choose_dirty;
   logic            victim_go;
 
-  assign set_valid = valid_q[a3_set];
+  // The valid flags of the A3 set are registered. They are used only in
+  // MISS_VICTIM, at least one cycle after the A3 set last changed, and only
+  // the install that follows can set one of them.
+  always_ff @(posedge clk) begin
+    set_valid <= valid_q[a3_set];
+  end
   always_comb begin
     set_pinned = '0;
     for (int e = 0; e < PIN_DEPTH; e++) begin
@@ -388,18 +440,39 @@ module descriptor_cache
 
   assign fill_half = a3_node_q[0] ? rdat_data[BEAT_W-1:BEAT_W/2] : rdat_data[BEAT_W/2-1:0];
 
+  // The hold copies in the pipeline load the next miss wait.
+  logic miss_start;
+  logic miss_wait;
+
+  assign miss_start = advance & a2_valid_q & ~a2_any_hit;
+
+  always_comb begin
+    if (rst) begin
+      miss_wait_next = 1'b0;
+    end else begin
+      case (miss_state_q)
+        MISS_IDLE: miss_wait_next = miss_wait | miss_start;
+        MISS_LOOKUP, MISS_READ, MISS_WAIT: miss_wait_next = miss_wait;
+        MISS_VICTIM: miss_wait_next = miss_wait & ~touch_skip;
+        default: miss_wait_next = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    miss_wait <= miss_wait_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       miss_state_q <= MISS_IDLE;
-      miss_wait <= 1'b0;
       ev_miss <= 1'b0;
     end else begin
       ev_miss <= 1'b0;
       case (miss_state_q)
         MISS_IDLE: begin
-          if (advance & a2_valid_q & ~a2_any_hit) begin
+          if (miss_start) begin
             miss_state_q <= MISS_LOOKUP;
-            miss_wait <= 1'b1;
             ev_miss <= 1'b1;
           end
         end
@@ -419,14 +492,12 @@ module descriptor_cache
         MISS_VICTIM: begin
           if (touch_skip) begin
             miss_state_q <= MISS_IDLE;
-            miss_wait <= 1'b0;
           end else if (victim_go) begin
             miss_state_q <= MISS_INSTALL;
           end
         end
         default: begin
           miss_state_q <= MISS_IDLE;
-          miss_wait <= 1'b0;
         end
       endcase
     end
@@ -502,60 +573,102 @@ module descriptor_cache
   logic                          miss_read;
   logic                          drain_read;
   logic                          drain_write;
-  logic                          drain_grant_free;
+  logic                          port_quiet;
+  logic                          pin_request;
+  logic                          drain_branch;   // the merging drain owns the ports
+  logic                          drain_read_request;
+  logic                          drain_write_request;
   logic [BUFFER_W-1:0]           drain_index;
   way_word_t                     drain_word;
-  logic [WAYS-1:0]               way_taken;
   logic [WAYS-1:0]               whole_ready;
   logic [WAYS-1:0]               whole_write;
+  logic [WAYS-1:0]               whole_other;   // whole-word drains without an A1 read
+  logic [WAYS-1:0]               whole_a1;      // and with one
   logic [WAYS-1:0][BUFFER_W-1:0] whole_index;
 
+  // The A1 read arrives late, from the slot match and the hold, so every
+  // port choice is formed both with and without it and the read picks one
+  // at the end. Without an A1 read the requests below are the grants.
   assign miss_read = victim_go;
-  assign drain_grant_free = ~a1_read & ~miss_read & ~install;
-  assign pin_grant = (pin_state_q == PIN_IDLE) & pin_req & drain_grant_free;
+  assign port_quiet = ~miss_read & ~install;
+  assign pin_request = (pin_state_q == PIN_IDLE) & pin_req & port_quiet;
+  assign pin_grant = pin_request & ~a1_read;
+  assign drain_branch = ~a1_read & port_quiet & ~pin_request;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      way_ce[w] = 1'b0;
-      way_we[w] = 1'b0;
-      way_addr[w] = a1_node[SET_W-1:0];
-      way_wdata[w] = install_word;
-      way_taken[w] = 1'b1;
-      if (a1_read) begin
-        way_ce[w] = a1_mask[w];
-        way_taken[w] = a1_mask[w];
-      end else if (miss_read) begin
-        way_ce[w] = choose_way == 2'(w);
-        way_addr[w] = a3_set;
-        way_taken[w] = choose_way == 2'(w);
+      logic                ce_other;
+      logic                we_other;
+      logic [SET_W-1:0]    addr_other;
+      logic                taken_other;
+      logic [SET_W-1:0]    whole_set;
+      way_word_t           whole_word;
+
+      whole_set = buffer_set_q[whole_index[w]];
+      whole_word = '{tag: buffer_tag_q[whole_index[w]], head: buffer_head_q[whole_index[w]],
+                     tail: buffer_tail_q[whole_index[w]]};
+
+      // without an A1 read
+      ce_other = 1'b0;
+      we_other = 1'b0;
+      addr_other = a1_node[SET_W-1:0];
+      if (miss_read) begin
+        ce_other = choose_way == 2'(w);
+        addr_other = a3_set;
+        taken_other = choose_way == 2'(w);
       end else if (install) begin
-        way_ce[w] = victim_way_q == 2'(w);
-        way_we[w] = victim_way_q == 2'(w);
-        way_addr[w] = a3_set;
-        way_taken[w] = victim_way_q == 2'(w);
-      end else if (pin_grant) begin
-        way_ce[w] = pin_way == 2'(w);
-        way_addr[w] = pin_set;
-        way_taken[w] = pin_way == 2'(w);
+        ce_other = victim_way_q == 2'(w);
+        we_other = victim_way_q == 2'(w);
+        addr_other = a3_set;
+        taken_other = victim_way_q == 2'(w);
+      end else if (pin_request) begin
+        ce_other = pin_way == 2'(w);
+        addr_other = pin_set;
+        taken_other = pin_way == 2'(w);
       end else begin
-        way_ce[w] = (drain_read | drain_write) & (buffer_way_q[drain_index] == 2'(w));
-        way_we[w] = drain_write & (buffer_way_q[drain_index] == 2'(w));
-        way_addr[w] = buffer_set_q[drain_index];
-        way_wdata[w] = drain_word;
-        way_taken[w] = way_ce[w];
+        ce_other = (drain_read_request | drain_write_request) & (buffer_way_q[drain_index] == 2'(w));
+        we_other = drain_write_request & (buffer_way_q[drain_index] == 2'(w));
+        addr_other = buffer_set_q[drain_index];
+        taken_other = ce_other;
       end
-      whole_write[w] = whole_ready[w] & ~way_taken[w];
+      whole_other[w] = whole_ready[w] & ~taken_other;
+      if (whole_other[w]) begin
+        ce_other = 1'b1;
+        we_other = 1'b1;
+        addr_other = whole_set;
+      end
+
+      // with an A1 read, which takes the ways of its mask
+      whole_a1[w] = whole_ready[w] & ~a1_mask[w];
+
+      if (a1_read) begin
+        way_ce[w] = a1_mask[w] | whole_a1[w];
+        way_we[w] = whole_a1[w];
+        way_addr[w] = whole_a1[w] ? whole_set : a1_node[SET_W-1:0];
+        whole_write[w] = whole_a1[w];
+      end else begin
+        way_ce[w] = ce_other;
+        way_we[w] = we_other;
+        way_addr[w] = addr_other;
+        whole_write[w] = whole_other[w];
+      end
+
+      // The write data needs the A1 read only through the whole-word choice
+      // and the drain branch, so two selects of a way carry it to its bits.
       if (whole_write[w]) begin
-        way_ce[w] = 1'b1;
-        way_we[w] = 1'b1;
-        way_addr[w] = buffer_set_q[whole_index[w]];
-        way_wdata[w] = '{tag: buffer_tag_q[whole_index[w]], head: buffer_head_q[whole_index[w]],
-                         tail: buffer_tail_q[whole_index[w]]};
+        way_wdata[w] = whole_word;
+      end else if (drain_branch) begin
+        way_wdata[w] = drain_word;
+      end else begin
+        way_wdata[w] = install_word;
       end
     end
   end
 
+  // Without an opening read at A1, the A1 read is a touch read, which comes
+  // from the hold alone.
   assign count_read = miss_read | pin_grant;
+  assign count_read_other = miss_read | (pin_request & ~a1_touch_read);
   assign count_read_set = miss_read ? a3_set : pin_set;
 
   logic [BUFFER_DEPTH-1:0] pin_select;
@@ -648,9 +761,11 @@ module descriptor_cache
   end
 
   assign drain_index = (drain_state_q == DRAIN_IDLE) ? first_partial : drain_index_q;
-  assign drain_read = (drain_state_q == DRAIN_IDLE) & any_partial & drain_grant_free & ~pin_grant;
-  assign drain_write = (drain_state_q == DRAIN_WORD) & buffer_valid_q[drain_index]
-                     & drain_grant_free & ~pin_grant;
+  assign drain_read_request = (drain_state_q == DRAIN_IDLE) & any_partial & port_quiet & ~pin_request;
+  assign drain_write_request = (drain_state_q == DRAIN_WORD) & buffer_valid_q[drain_index]
+                             & port_quiet & ~pin_request;
+  assign drain_read = drain_read_request & ~a1_read;
+  assign drain_write = drain_write_request & ~a1_read;
 
   always_comb begin
     drain_word = (drain_state_q == DRAIN_WORD) ? drain_read_q : way_rdata[0];
@@ -742,31 +857,53 @@ module descriptor_cache
     end
   end
 
+  // The entries left after the drains are formed with and without an A1
+  // read, and so are the flags counted from them, so the late A1 read only
+  // picks a result.
+  logic [BUFFER_DEPTH-1:0] kept_other;
+  logic [BUFFER_DEPTH-1:0] kept_a1;
+  logic [BUFFER_DEPTH-1:0] valid_other;
+  logic [BUFFER_DEPTH-1:0] valid_a1;
+  logic                    room_other;
+  logic                    room_a1;
+  logic                    buffer_room_any;
+
   always_comb begin
-    buffer_valid_next = buffer_valid_q;
-    if (drain_write) begin
-      buffer_valid_next[drain_index] = 1'b0;
+    kept_other = buffer_valid_q;
+    kept_a1 = buffer_valid_q;
+    if (drain_write_request) begin
+      kept_other[drain_index] = 1'b0;
     end
     for (int w = 0; w < WAYS; w++) begin
-      if (whole_write[w]) begin
-        buffer_valid_next[whole_index[w]] = 1'b0;
+      if (whole_other[w]) begin
+        kept_other[whole_index[w]] = 1'b0;
+      end
+      if (whole_a1[w]) begin
+        kept_a1[whole_index[w]] = 1'b0;
       end
     end
     if (install) begin
-      buffer_valid_next &= ~evict_select;
+      kept_other &= ~evict_select;
+      kept_a1 &= ~evict_select;
     end
-    buffer_valid_next |= commit_entry | end_entry;
   end
+
+  assign valid_other = kept_other | commit_entry | end_entry;
+  assign valid_a1 = kept_a1 | commit_entry | end_entry;
+  assign buffer_valid_next = a1_read ? valid_a1 : valid_other;
+  assign room_other = $countones(~valid_other) >= 2;
+  assign room_a1 = $countones(~valid_a1) >= 2;
+  assign buffer_room_any = a1_read ? room_a1 : room_other;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_valid_q <= '0;
-      buffer_room <= 1'b1;
     end else begin
       buffer_valid_q <= buffer_valid_next;
-      buffer_room <= $countones(~buffer_valid_next) >= 2;
     end
   end
+
+  assign buffer_room_next = rst | buffer_room_any;
 
   logic [BUFFER_DEPTH-1:0] whole_drained;
 
@@ -829,17 +966,27 @@ module descriptor_cache
     end
   end
 
+  // The late A1 read picks between the table with and without the new pin.
+  logic [PIN_DEPTH-1:0] pin_kept;
+  logic [PIN_DEPTH-1:0] pin_added;
+
+  assign pin_kept = pin_valid_q & ~pin_clear;
+  assign pin_added = pin_kept | (pin_free & {PIN_DEPTH{pin_request & pin_allowed}});
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_valid_q <= '0;
     end else begin
-      pin_valid_q <= (pin_valid_q & ~pin_clear) | (pin_free & {PIN_DEPTH{pin_grant & pin_allowed}});
+      pin_valid_q <= a1_read ? pin_kept : pin_added;
     end
   end
 
+  // The first free entry takes the set and way of every request, so the
+  // grant stays out of these enables. The entry becomes valid only with a
+  // grant, and a refused request leaves an invalid entry behind.
   always_ff @(posedge clk) begin
     for (int e = 0; e < PIN_DEPTH; e++) begin
-      if (pin_free[e] & pin_grant & pin_allowed) begin
+      if (pin_free[e] & pin_req) begin
         pin_entry_set_q[e] <= pin_set;
         pin_entry_way_q[e] <= pin_way;
       end
@@ -874,7 +1021,7 @@ module descriptor_cache
     if (rst) begin
       end_ready_q <= 1'b0;
     end else begin
-      end_ready_q <= $countones(~buffer_valid_next) >= 2;
+      end_ready_q <= buffer_room_any;
     end
   end
 
@@ -954,7 +1101,7 @@ module descriptor_cache
     if (rst) begin
       cache_idle <= 1'b1;
     end else begin
-      cache_idle <= (buffer_valid_next == '0) & (victim_used_q == '0) & ~victim_push;
+      cache_idle <= (a1_read ? valid_a1 == '0 : valid_other == '0) & (victim_used_q == '0) & ~victim_push;
     end
   end
 

@@ -104,7 +104,24 @@ module flush_sequencer
   // Single beats reach the core one to a crossing entry, and AXI4 answers them faster than the core side
   // empties the eight-entry read crossing, so no more than six are outstanding.
   assign read_node = round_base + {8'd0, read_index, 1'b0};
-  assign read_beyond = read_node >= node_limit;
+
+  // The limit check is registered, for the read index with and without this cycle's request, and outside a
+  // scan for the base of the next round. Only QUIET leads to SCAN, and the limit is loaded in IDLE alone.
+  logic [16:0] round_base_next;
+
+  assign round_base_next = state == IDLE ? 17'd0
+                         : (state == QUIET && quiet && round_valid && !last_round) ? round_base + 17'd256
+                         : round_base;
+
+  always_ff @(posedge clk) begin
+    if (state != SCAN) begin
+      read_beyond <= round_base_next >= node_limit;
+    end else if (table_rreq_valid && table_rreq_ready) begin
+      read_beyond <= read_node + 17'd2 >= node_limit;
+    end else begin
+      read_beyond <= read_node >= node_limit;
+    end
+  end
   assign table_rreq_valid = state == SCAN && !reads_done && !read_beyond && read_index - answer_count < 8'd6;
   assign table_rreq_addr = {cfg_desc_base, round_base[15:8], read_index[6:0], 5'b0};
 
@@ -141,14 +158,18 @@ module flush_sequencer
       has_chunks <= {upper_listed && upper_in_range, lower_listed, has_chunks[255:2]};
     end else if (reply_pad) begin
       has_chunks <= {2'b00, has_chunks[255:2]};
-    end else if (state == TOUCH && (!has_chunks[0] || touch_take)) begin
-      has_chunks <= {1'b0, has_chunks[255:1]};
     end
   end
 
+  // The touches read the vector at the touch index instead of shifting it,
+  // so the append hold behind touch_take does not reach its 256 bits.
+  logic touch_listed;
+
+  assign touch_listed = has_chunks[touch_index];
+
   assign touch_node_full = round_base + {9'd0, touch_index};
   assign touch_node = touch_node_full[NODE_W-1:0];
-  assign touch_valid = state == TOUCH && has_chunks[0];
+  assign touch_valid = state == TOUCH && touch_listed;
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -183,7 +204,7 @@ module flush_sequencer
           end
         end
         TOUCH: begin
-          if ((!has_chunks[0] || touch_take) && (touch_index == 8'hFF || touch_node_full + 17'd1 >= node_limit)) begin
+          if ((!touch_listed || touch_take) && (touch_index == 8'hFF || touch_node_full + 17'd1 >= node_limit)) begin
             state <= SETTLE;
           end
         end
@@ -219,15 +240,15 @@ module flush_sequencer
     if (state == IDLE) begin
       round_base <= '0;
       node_limit <= cfg_flush_nodes > 17'h10000 ? 17'h10000 : cfg_flush_nodes;
-    end else if (state == QUIET && quiet && round_valid && !last_round) begin
-      round_base <= round_base + 17'd256;
+    end else begin
+      round_base <= round_base_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state != TOUCH) begin
       touch_index <= '0;
-    end else if (!has_chunks[0] || touch_take) begin
+    end else if (!touch_listed || touch_take) begin
       touch_index <= touch_index + 8'd1;
     end
   end

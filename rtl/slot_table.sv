@@ -7,7 +7,7 @@ module slot_table
 ) (
   input  logic              clk,
   input  logic              rst,
-  input  logic              a1_load,
+  input  logic              a1_clk,       // gated clock of the A1 registers
   input  logic [NODE_W-1:0] a1_load_node,
   input  logic              update,
   output logic              a1_open,
@@ -32,6 +32,7 @@ module slot_table
   output logic [1:0]        close_park_rotation,
   output logic              slots_empty,
   input  logic              line_write,
+  input  logic              line_load,
   input  logic [LINE_W-1:0] line_write_line,
   input  logic [PTR_W-1:0]  line_write_chunk,
   input  logic [NODE_W-1:0] line_write_node,
@@ -40,14 +41,15 @@ module slot_table
   output logic [NODE_W-1:0] fetch_node,
   input  logic              release_valid,
   input  logic [LINE_W-1:0] release_line,
-  output logic              pool_empty,
+  output logic              pool_empty_next,
   input  logic              ptr_query_valid,
   input  logic [PTR_W-1:0]  ptr_query,
   input  logic              ptr_pending,
   output logic [1:0]        ptr_state
 );
 
-  localparam int COPY_SIZE = (NUM_SLOTS + 3) / 4;
+  localparam int NODE_COPIES = 8;
+  localparam int COPY_SIZE = (NUM_SLOTS + NODE_COPIES - 1) / NODE_COPIES;
   localparam int TREE_LEAVES = 64;
 
   localparam logic [1:0] LINE_FREE = 2'd0;
@@ -55,7 +57,7 @@ module slot_table
   localparam logic [1:0] LINE_PARKED = 2'd2;
 
   // SLOT REGISTERS
-  logic [NODE_W-1:0] node_copy_q [4];   // A1 node register, one copy per quarter
+  logic [NODE_W-1:0] node_copy_q [NODE_COPIES];   // A1 node register, one copy per group of slots
   logic [NUM_SLOTS-1:0] slot_valid_q;  // holds a list
   logic [NUM_SLOTS-1:0] slot_open_q;   // holds a line
   logic [NUM_SLOTS-1:0] slot_known_q;  // way of the list recorded
@@ -68,12 +70,16 @@ module slot_table
   logic [TREE_LEAVES-1:1] plru_q;
 
   // NODE REGISTER COPIES
-  always_ff @(posedge clk) begin
-    if (a1_load) begin
-      for (int k = 0; k < 4; k++) begin
-        node_copy_q[k] <= a1_load_node;
-      end
-    end
+  // Each copy is a kept process of its own block, so synthesis does not
+  // merge them. A kept process that writes an element of a shared array is
+  // merged all the same.
+  for (genvar k = 0; k < NODE_COPIES; k++) begin : g_node_copy
+    logic [NODE_W-1:0] copy_q;
+
+    (* keep *) always_ff @(posedge a1_clk)
+      copy_q <= a1_load_node;
+
+    assign node_copy_q[k] = copy_q;
   end
 
   // MATCH
@@ -192,7 +198,6 @@ module slot_table
       pool_read_q <= '0;
       pool_write_q <= '0;
       pool_count_q <= (LINE_W + 1)'(LINES);
-      pool_empty <= 1'b0;
     end else begin
       if (release_valid) begin
         pool_q[pool_write_q] <= release_line;
@@ -202,8 +207,16 @@ module slot_table
         pool_read_q <= pool_read_q + 1'b1;
       end
       pool_count_q <= pool_count_next;
-      pool_empty <= (pool_count_kept == '0) | (a1_open & (pool_count_taken == '0));
     end
+  end
+
+  // The hold copies in the append pipeline load the next flag as well.
+  logic pool_empty;
+
+  assign pool_empty_next = ~rst & ((pool_count_kept == '0) | (a1_open & (pool_count_taken == '0)));
+
+  always_ff @(posedge clk) begin
+    pool_empty <= pool_empty_next;
   end
 
   // A1 RESULTS
@@ -232,18 +245,36 @@ module slot_table
     end
   end
 
+  // The closing slot's record is registered before it parks, so the flush
+  // request and the slot scan stay out of the chunk queue's paths.
+  logic [LINE_W-1:0] close_line;
+  logic [1:0]        close_fill;
+  logic [1:0]        close_rotation;
+
   always_comb begin
-    close_park_line = '0;
-    close_park_fill = '0;
-    close_park_rotation = '0;
+    close_line = '0;
+    close_fill = '0;
+    close_rotation = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      close_park_line |= slot_line_q[s] & {LINE_W{close_select[s]}};
-      close_park_fill |= (slot_fill_q[s] - 2'd1) & {2{close_select[s]}};
-      close_park_rotation |= slot_rot_q[s] & {2{close_select[s]}};
+      close_line |= slot_line_q[s] & {LINE_W{close_select[s]}};
+      close_fill |= (slot_fill_q[s] - 2'd1) & {2{close_select[s]}};
+      close_rotation |= slot_rot_q[s] & {2{close_select[s]}};
     end
   end
 
-  assign close_park_valid = |(close_select & slot_open_q);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_park_valid <= 1'b0;
+    end else begin
+      close_park_valid <= |(close_select & slot_open_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_park_line <= close_line;
+    close_park_fill <= close_fill;
+    close_park_rotation <= close_rotation;
+  end
 
   // SLOT UPDATE
   logic [NUM_SLOTS-1:0] open_select;
@@ -499,8 +530,11 @@ module slot_table
     end
   end
 
+  // The chunk and node of a line are loaded in every cycle in which its
+  // opening waits in A3, so the hold stays out of the row enables. The line
+  // belongs to that opening alone and reads as known only from the commit.
   always_ff @(posedge clk) begin
-    if (line_write) begin
+    if (line_load) begin
       line_chunk_q[line_write_line] <= line_write_chunk;
       line_node_q[line_write_line] <= line_write_node;
     end
