@@ -68,3 +68,13 @@ every slack here is an estimate.
      - not routed
      - 132,272 before repair, 1,943 buffers added
      - 31,048 with macros (synthesis)
+   * - `trial_4 <trial_4.rst>`_
+     - 4816170
+     - clock tree (repair in the hook not finished); global route of the placed design
+     - -350 (core_clk); -164 (mem_clk); -93 (cfg_clk)
+     - -220
+     - not timed
+     - 219.6 at global placement (4,944 tiles, 2.5%); 0 after global route
+     - not routed
+     - 132,916 after synthesis, 3,126 buffers added
+     - 18,162 (31,220 with macros) after synthesis
