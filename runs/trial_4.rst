@@ -56,7 +56,7 @@ off the tree and hung on the nearest register leaf of their domain afterwards. T
 root into 230 gate and macro sinks and 11,274 register sinks, built a sub-tree for each of the 253 clock gates, and
 inserted 169 delay buffers to balance the gated branches against the free ones. The repair in the hook then ran
 for more than 50 minutes on the worst 5% of 3,225 failing endpoints (worst slack -617 ps at first, -248 ps after
-830 moves) and had not finished when this record was written.
+830 moves) and was stopped unfinished to free the machine.
 
 To measure the tree itself we built it once more on the same placed database in a session of its own, with the
 same hooks and tree command and the repair left out, and ran ``make clock-figures`` on it (each corner in its own
