@@ -189,6 +189,8 @@ module axi_memory (
         t.len = int'(awlen);
         aw_queue.push_back(t);
         writes_open++;
+        if (aw_grants > 0)
+          aw_grants--;
       end
       if (wvalid && wready) begin
         w_data.push_back(wdata);
@@ -303,7 +305,7 @@ module axi_memory (
       end
 
       // READY
-      next_awready = writes_open < max_writes && chance(ready_percent);
+      next_awready = aw_grants != 0 && writes_open < max_writes && chance(ready_percent);
       next_wready = chance(ready_percent);
       next_arready = reads_open < max_reads && chance(ready_percent);
     end

@@ -917,6 +917,8 @@ module quire_rlm_tb;
         nodes.push_back(16'(sets[s] + 256 * k));
     stream_run_length = 4;
     start_stream(nodes, 2, 2000);
+    wait_core(600);
+    hold_write_addresses("desc_thrash");
     wait_appended(60000, "desc_thrash appends");
 
     // One hot list keeps opening slots while its streams end.
@@ -928,6 +930,32 @@ module quire_rlm_tb;
     pinned_set();
     flush_and_check(60000, "desc_thrash flush");
     end_checks("desc_thrash");
+  endtask
+
+  // AWREADY is held low until appends stop, and then lets one AW through at a time. Chunk writes and descriptor
+  // write-backs back up into the write command crossing, which stays full while its read pointer takes four
+  // positions in turn.
+  task automatic hold_write_addresses(string what);
+    longint start;
+    longint held_since = core_cycle;
+    aw_grants = 0;
+    for (int step = 0; step < 4; step++) begin
+      start = core_cycle;
+      while (core_cycle - start < 200 || core_cycle - last_append_cycle < 200) begin
+        @(posedge core_clk);
+        if (core_cycle - start > 20000)
+          bench_fail($sformatf("%s: appends never stopped with AWREADY held low", what));
+      end
+      aw_grants = 1;
+      start = core_cycle;
+      while (aw_grants != 0) begin
+        @(posedge core_clk);
+        if (core_cycle - start > 2000)
+          bench_fail($sformatf("%s: no AW presented while appends wait for writes", what));
+      end
+    end
+    aw_grants = -1;
+    $display("%s: AWREADY held for %0d cycles, appends stopped four times", what, core_cycle - held_since);
   endtask
 
   // Streams stall on four lists of set 0x10 with the drain held, and a fifth list of that set must still be

@@ -59,6 +59,7 @@ package quire_tb_pkg;
   int max_reads      = 32;
   int max_writes     = 32;
   bit reorder_ids    = 1;     // pick among ready IDs at random
+  int aw_grants      = -1;    // AW handshakes still allowed, negative for no limit
 
   // ERROR INJECTION
   // The response after the given number of further responses of that ID gets the code. Negative is off.
