@@ -320,6 +320,7 @@ module append_pipeline
     .rst                  (unit_rst[2]),
     .a1_clk               (a1_clk),
     .a1_load_node         (ingress_valid ? ingress_node : touch_node),
+    .a0_node              (ingress_node),
     .update               (slot_update),
     .a1_open              (slot_open),
     .a1_new               (slot_new),

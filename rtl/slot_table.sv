@@ -9,6 +9,7 @@ module slot_table
   input  logic              rst,
   input  logic              a1_clk,       // gated clock of the A1 registers
   input  logic [NODE_W-1:0] a1_load_node,
+  input  logic [NODE_W-1:0] a0_node,      // append node waiting in A0
   input  logic              update,
   output logic              a1_open,
   output logic              a1_new,
@@ -83,13 +84,31 @@ module slot_table
   end
 
   // MATCH
-  logic [NUM_SLOTS-1:0] match;
-  logic hit;
+  // The append in A0 is compared with the registered entries and the match
+  // is registered with it. An entry that opens in A1 in the same cycle holds
+  // the A1 node from the next edge, so its bit is taken from a compare of the
+  // A0 and A1 nodes instead. Entries change only through A1 openings and the
+  // close-all scan, which runs with A0 and A1 empty.
+  logic [NUM_SLOTS-1:0] match;          // in A1
+  logic [NUM_SLOTS-1:0] a0_match;
+  logic [NUM_SLOTS-1:0] open_select;
+  logic                 a0_same;
+  logic                 hit;
+
+  assign a0_same = a0_node == node_copy_q[0];
 
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      match[s] = slot_valid_q[s] & (slot_node_q[s] == node_copy_q[s / COPY_SIZE]);
+      if (open_select[s]) begin
+        a0_match[s] = a0_same;
+      end else begin
+        a0_match[s] = slot_valid_q[s] & (slot_node_q[s] == a0_node);
+      end
     end
+  end
+
+  always_ff @(posedge a1_clk) begin
+    match <= a0_match;
   end
 
   // A closed entry keeps its list, so a match on it opens the next chunk in the same entry.
@@ -233,32 +252,35 @@ module slot_table
   assign a1_park_rotation = a1_close ? hit_rot : victim_rot;
 
   // CLOSE ALL
+  // The record of the first valid entry is registered in every cycle, and
+  // the request only sets the valid flag, so the flush and the pipeline's
+  // empty check stay out of the record's paths.
+  logic [NUM_SLOTS-1:0] close_first;
   logic [NUM_SLOTS-1:0] close_select;
+  logic [LINE_W-1:0]    close_line;
+  logic [1:0]           close_fill;
+  logic [1:0]           close_rotation;
 
   always_comb begin
-    close_select = '0;
+    close_first = '0;
     for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
       if (slot_valid_q[s]) begin
-        close_select = '0;
-        close_select[s] = close_enable;
+        close_first = '0;
+        close_first[s] = 1'b1;
       end
     end
   end
 
-  // The closing slot's record is registered before it parks, so the flush
-  // request and the slot scan stay out of the chunk queue's paths.
-  logic [LINE_W-1:0] close_line;
-  logic [1:0]        close_fill;
-  logic [1:0]        close_rotation;
+  assign close_select = close_first & {NUM_SLOTS{close_enable}};
 
   always_comb begin
     close_line = '0;
     close_fill = '0;
     close_rotation = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      close_line |= slot_line_q[s] & {LINE_W{close_select[s]}};
-      close_fill |= (slot_fill_q[s] - 2'd1) & {2{close_select[s]}};
-      close_rotation |= slot_rot_q[s] & {2{close_select[s]}};
+      close_line |= slot_line_q[s] & {LINE_W{close_first[s]}};
+      close_fill |= (slot_fill_q[s] - 2'd1) & {2{close_first[s]}};
+      close_rotation |= slot_rot_q[s] & {2{close_first[s]}};
     end
   end
 
@@ -277,7 +299,6 @@ module slot_table
   end
 
   // SLOT UPDATE
-  logic [NUM_SLOTS-1:0] open_select;
   logic [NUM_SLOTS-1:0] touched;
   logic [NUM_SLOTS-1:0] slot_valid_next;
 
@@ -582,6 +603,17 @@ module slot_table
   end
 
   // CHECKS
+  // The registered match equals a compare of the A1 node with the entries.
+  logic [NUM_SLOTS-1:0] a1_compare;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      a1_compare[s] = slot_valid_q[s] & (slot_node_q[s] == node_copy_q[s / COPY_SIZE]);
+    end
+  end
+
+  assert property (@(posedge clk) rst | ~(update) | (match == a1_compare));
+
   // A line parks only after the append that opened it has written its chunk address.
   assert property (@(posedge clk) rst | ~(a1_park_valid) | (line_known_q[a1_park_line]));
   assert property (@(posedge clk) rst | ~(a1_open) | (~pool_empty));
