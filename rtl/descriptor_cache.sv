@@ -139,20 +139,32 @@ module descriptor_cache
     return result;
   endfunction
 
-  // Newest copy of a way word read from the macro.
+  // Newest copy of a way word read from the macro. A set and way has one
+  // buffer entry at most, so the select is one-hot and the fields are picked
+  // by AND-OR rather than by a chain over the entries.
   function automatic way_word_t buffer_overlay(
       input way_word_t word, input logic [BUFFER_DEPTH-1:0] select,
       input logic [BUFFER_DEPTH-1:0] head_valid, input logic [PTR_W-1:0] head [BUFFER_DEPTH],
       input logic [BUFFER_DEPTH-1:0] tail_valid, input logic [PTR_W-1:0] tail [BUFFER_DEPTH]);
     way_word_t result;
-    result = word;
+    logic [BUFFER_DEPTH-1:0] head_take;
+    logic [BUFFER_DEPTH-1:0] tail_take;
+    logic [PTR_W-1:0] head_found;
+    logic [PTR_W-1:0] tail_found;
+    head_take = select & head_valid;
+    tail_take = select & tail_valid;
+    head_found = '0;
+    tail_found = '0;
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      if (select[e] & head_valid[e]) begin
-        result.head = head[e];
-      end
-      if (select[e] & tail_valid[e]) begin
-        result.tail = tail[e];
-      end
+      head_found |= head[e] & {PTR_W{head_take[e]}};
+      tail_found |= tail[e] & {PTR_W{tail_take[e]}};
+    end
+    result = word;
+    if (|head_take) begin
+      result.head = head_found;
+    end
+    if (|tail_take) begin
+      result.tail = tail_found;
     end
     return result;
   endfunction
@@ -245,18 +257,16 @@ module descriptor_cache
     a2_mask = a2_mask_q;
     for (int w = 0; w < WAYS; w++) begin
       logic [BUFFER_DEPTH-1:0] select;
+      way_word_t               held;
+      way_word_t               newest;
+
       select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a2_way_set[w], 2'(w));
-      a2_tag[w] = a2_fresh_q ? way_rdata[w].tag : a2_tag_q[w];
-      a2_head[w] = a2_fresh_q ? way_rdata[w].head : a2_head_q[w];
-      a2_tail[w] = a2_fresh_q ? way_rdata[w].tail : a2_tail_q[w];
-      for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        if (select[e] & buffer_head_valid_q[e]) begin
-          a2_head[w] = buffer_head_q[e];
-        end
-        if (select[e] & buffer_tail_valid_q[e]) begin
-          a2_tail[w] = buffer_tail_q[e];
-        end
-      end
+      held = '{tag: a2_tag_q[w], head: a2_head_q[w], tail: a2_tail_q[w]};
+      newest = buffer_overlay(a2_fresh_q ? way_rdata[w] : held, select, buffer_head_valid_q,
+                              buffer_head_q, buffer_tail_valid_q, buffer_tail_q);
+      a2_tag[w] = newest.tag;
+      a2_head[w] = newest.head;
+      a2_tail[w] = newest.tail;
       if (end_accept & (end_set == a2_way_set[w]) & (end_way == 2'(w))) begin
         a2_head[w] = end_head;
       end
@@ -277,12 +287,21 @@ module descriptor_cache
 
   assign a2_any_hit = |a2_hit;
 
+  // Tags of a set are distinct, so at most one way hits and the A3 head
+  // and tail are picked by AND-OR on the hit flags.
+  logic [PTR_W-1:0] a2_hit_head;
+  logic [PTR_W-1:0] a2_hit_tail;
+
   always_comb begin
     a2_hit_way = 2'd0;
+    a2_hit_head = '0;
+    a2_hit_tail = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (a2_hit[w]) begin
         a2_hit_way = 2'(w);
       end
+      a2_hit_head |= a2_head[w] & {PTR_W{a2_hit[w]}};
+      a2_hit_tail |= a2_tail[w] & {PTR_W{a2_hit[w]}};
     end
   end
 
@@ -325,8 +344,8 @@ module descriptor_cache
       a2_node_q <= a1_node;
       a3_touch_q <= a2_touch_q;
       a3_node_q <= a2_node_q;
-      a3_head_q <= a2_head[a2_hit_way];
-      a3_tail <= a2_tail[a2_hit_way];
+      a3_head_q <= a2_hit_head;
+      a3_tail <= a2_hit_tail;
     end else if (install) begin
       a3_head_q <= install_word.head;
       a3_tail <= install_word.tail;
@@ -676,14 +695,11 @@ module descriptor_cache
 
   assign pin_select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, pin_set_q, pin_way_q);
 
-  always_comb begin
-    pin_newest_head = way_rdata[pin_way_q].head;
-    for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      if (pin_select[e] & buffer_head_valid_q[e]) begin
-        pin_newest_head = buffer_head_q[e];
-      end
-    end
-  end
+  way_word_t pin_newest;
+
+  assign pin_newest = buffer_overlay(way_rdata[pin_way_q], pin_select, buffer_head_valid_q, buffer_head_q,
+                                     buffer_tail_valid_q, buffer_tail_q);
+  assign pin_newest_head = pin_newest.head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1109,6 +1125,24 @@ module descriptor_cache
   assert property (@(posedge clk) rst | ~(a1_read) | (~miss_wait));
   assert property (@(posedge clk) rst | ~(a3_commit) | (a3_valid_q & ~miss_wait));
   assert property (@(posedge clk) rst | ~(install) | (~set_pinned[victim_way_q]));
+
+  // The one-hot buffer reads rely on one entry per set and way.
+  logic buffer_keys_distinct;
+
+  always_comb begin
+    buffer_keys_distinct = 1'b1;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      for (int f = e + 1; f < BUFFER_DEPTH; f++) begin
+        if (buffer_valid_q[e] & buffer_valid_q[f] & (buffer_set_q[e] == buffer_set_q[f])
+            & (buffer_way_q[e] == buffer_way_q[f])) begin
+          buffer_keys_distinct = 1'b0;
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) rst | buffer_keys_distinct);
+  assert property (@(posedge clk) rst | ~(a2_valid_q) | ($countones(a2_hit) < 2));
   assert property (@(posedge clk) rst | ~((a3_commit | end_accept)) | ($countones(buffer_valid_q) < BUFFER_DEPTH));
 
 endmodule
