@@ -198,25 +198,22 @@ module count_array
   logic [SET_W-1:0] a2_set_q;
   count_word_t      a2_word_q;
   count_word_t      a2_word;
+  count_word_t      a3_held;
   count_word_t      a3_word;
   logic [WAYS-1:0]  a3_max_q;
 
   assign a2_word = read_open_q ? read_word
                  : forward(a2_word_q, a2_set_q, write_valid, write_set, write_way, write_count);
+  assign a3_held = forward(a3_word_q, a3_set_q, write_valid, write_set, write_way, write_count);
+  assign a3_word = advance ? a2_word : a3_held;
 
-  always_comb begin
-    if (advance) begin
-      a3_word = a2_word;
-    end else begin
-      a3_word = forward(a3_word_q, a3_set_q, write_valid, write_set, write_way, write_count);
-    end
-  end
-
-  // The hold copies in the pipeline load the next A3 flags.
+  // The hold copies in the pipeline load the next A3 flags. The hold picks
+  // between the flags of both words, so it drives four selects rather than
+  // the select of every count bit ahead of the compares.
   always_comb begin
     a3_valid_next = ~rst & (advance ? a2_valid_q : a3_valid_q);
     for (int w = 0; w < WAYS; w++) begin
-      a3_max_next[w] = ~rst & (a3_word[w] == COUNT_MAX);
+      a3_max_next[w] = ~rst & (advance ? a2_word[w] == COUNT_MAX : a3_held[w] == COUNT_MAX);
     end
   end
 
