@@ -97,6 +97,8 @@ module descriptor_cache
   logic [PIN_DEPTH-1:0] pin_valid_q;   // one pin per stream at most
   logic [SET_W-1:0]     pin_entry_set_q [PIN_DEPTH];
   logic [1:0]           pin_entry_way_q [PIN_DEPTH];
+  logic [SET_W-1:0]     pin_set_q;       // set and way of the last grant
+  logic [1:0]           pin_way_q;
   logic [1:0]      replace_q;      // next way to replace, shared by all sets
 
   // WAY MACROS
@@ -407,12 +409,32 @@ module descriptor_cache
   always_ff @(posedge clk) begin
     set_valid <= valid_q[a3_set];
   end
+
+  // The pinned ways of the A3 set are registered on the same terms, and a
+  // pin added in the cycle before is taken from the grant registers. A pin
+  // cleared in the cycle before still counts for one cycle, which only
+  // narrows the choice. No pin is granted between the choice and the install.
+  logic [WAYS-1:0] pinned_now;
+  logic [WAYS-1:0] set_pinned_q;
+  logic            pin_added_q;
+
   always_comb begin
-    set_pinned = '0;
+    pinned_now = '0;
     for (int e = 0; e < PIN_DEPTH; e++) begin
       if (pin_valid_q[e] & (pin_entry_set_q[e] == a3_set)) begin
-        set_pinned[pin_entry_way_q[e]] = 1'b1;
+        pinned_now[pin_entry_way_q[e]] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_pinned_q <= pinned_now;
+  end
+
+  always_comb begin
+    set_pinned = set_pinned_q;
+    if (pin_added_q & (pin_set_q == a3_set)) begin
+      set_pinned[pin_way_q] = 1'b1;
     end
   end
 
@@ -559,8 +581,6 @@ module descriptor_cache
   typedef enum logic [1:0] {PIN_IDLE, PIN_DATA, PIN_DONE} pin_state_t;
 
   pin_state_t       pin_state_q;
-  logic [SET_W-1:0] pin_set_q;
-  logic [1:0]       pin_way_q;
   logic             pin_grant;
   logic             pin_allowed;
   logic [WAYS-1:0]  pin_set_ways;
@@ -725,6 +745,7 @@ module descriptor_cache
   end
 
   always_ff @(posedge clk) begin
+    pin_added_q <= pin_grant & pin_allowed;
     if (pin_grant) begin
       pin_set_q <= pin_set;
       pin_way_q <= pin_way;
@@ -1124,7 +1145,7 @@ module descriptor_cache
   // CHECKS
   assert property (@(posedge clk) rst | ~(a1_read) | (~miss_wait));
   assert property (@(posedge clk) rst | ~(a3_commit) | (a3_valid_q & ~miss_wait));
-  assert property (@(posedge clk) rst | ~(install) | (~set_pinned[victim_way_q]));
+  assert property (@(posedge clk) rst | ~(install) | (~pinned_now[victim_way_q]));
 
   // The one-hot buffer reads rely on one entry per set and way.
   logic buffer_keys_distinct;
