@@ -92,8 +92,12 @@ module slot_table
   logic [NUM_SLOTS-1:0] match;          // in A1
   logic [NUM_SLOTS-1:0] a0_match;
   logic [NUM_SLOTS-1:0] open_select;
+  logic [NUM_SLOTS-1:0] reopen_select;
+  logic [NUM_SLOTS-1:0] fill_select;
+  logic [NUM_SLOTS-1:0] open_after;     // open flags after this cycle's update
   logic                 a0_same;
   logic                 hit;
+  logic                 open_hit;
 
   assign a0_same = a0_node == node_copy_q[0];
 
@@ -104,20 +108,23 @@ module slot_table
       end else begin
         a0_match[s] = slot_valid_q[s] & (slot_node_q[s] == a0_node);
       end
+      open_after[s] = open_select[s] | reopen_select[s]
+                    | (slot_open_q[s] & ~(fill_select[s] & (slot_fill_q[s] == 2'd3)));
     end
   end
 
+  // The any-hit and the hit on an open entry are registered as well, so the
+  // opening read leaves A1 a few gates after the edge.
   always_ff @(posedge a1_clk) begin
     match <= a0_match;
+    hit <= |a0_match;
+    open_hit <= |(a0_match & open_after);
   end
 
   // A closed entry keeps its list, so a match on it opens the next chunk in the same entry.
-  logic open_hit;
   logic reopen;
   logic miss_open;
 
-  assign hit = |match;
-  assign open_hit = |(match & slot_open_q);
   assign a1_open = update & ~open_hit;
   assign reopen = update & hit & ~open_hit;
   assign miss_open = update & ~hit;
@@ -261,13 +268,26 @@ module slot_table
   logic [1:0]           close_fill;
   logic [1:0]           close_rotation;
 
+  // The first valid entry is found in groups of eight, so no chain runs
+  // across all the entries.
+  localparam int GROUP = 8;
+  localparam int GROUPS = (NUM_SLOTS + GROUP - 1) / GROUP;
+
+  logic [GROUPS*GROUP-1:0] valid_padded;
+  logic [GROUPS-1:0]       group_valid;
+
+  assign valid_padded = (GROUPS*GROUP)'(slot_valid_q);
+
   always_comb begin
-    close_first = '0;
-    for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid_q[s]) begin
-        close_first = '0;
-        close_first[s] = 1'b1;
-      end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_valid[g] = |valid_padded[g*GROUP +: GROUP];
+    end
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      logic [GROUP-1:0]  below_in_group;
+      logic [GROUPS-1:0] groups_below;
+      below_in_group = valid_padded[(s / GROUP) * GROUP +: GROUP] & GROUP'((1 << (s % GROUP)) - 1);
+      groups_below = group_valid & GROUPS'((1 << (s / GROUP)) - 1);
+      close_first[s] = slot_valid_q[s] & ~|below_in_group & ~|groups_below;
     end
   end
 
@@ -301,9 +321,6 @@ module slot_table
   // SLOT UPDATE
   logic [NUM_SLOTS-1:0] touched;
   logic [NUM_SLOTS-1:0] slot_valid_next;
-
-  logic [NUM_SLOTS-1:0] reopen_select;
-  logic [NUM_SLOTS-1:0] fill_select;
 
   assign open_select = victim_q & {NUM_SLOTS{miss_open}};
   assign reopen_select = match & {NUM_SLOTS{reopen}};
@@ -603,6 +620,8 @@ module slot_table
   end
 
   // CHECKS
+  assert property (@(posedge clk) rst | (close_first == (slot_valid_q & (~slot_valid_q + NUM_SLOTS'(1)))));
+
   // The registered match equals a compare of the A1 node with the entries.
   logic [NUM_SLOTS-1:0] a1_compare;
 
@@ -613,6 +632,8 @@ module slot_table
   end
 
   assert property (@(posedge clk) rst | ~(update) | (match == a1_compare));
+  assert property (@(posedge clk) rst | ~(update) | (hit == |a1_compare));
+  assert property (@(posedge clk) rst | ~(update) | (open_hit == |(a1_compare & slot_open_q)));
 
   // A line parks only after the append that opened it has written its chunk address.
   assert property (@(posedge clk) rst | ~(a1_park_valid) | (line_known_q[a1_park_line]));
