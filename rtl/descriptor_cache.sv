@@ -607,14 +607,15 @@ module descriptor_cache
 
   // WAY PORTS
   // The A1 read of an opening append always wins its ways. The miss sequence runs only while
-  // appends are held, and pins and the merging drain wait for a cycle with no A1 read. A whole
-  // word drains into its own way in any cycle in which nothing else uses that way.
+  // appends are held. Pins and the merging drain's read wait for a cycle with no A1 read, and
+  // its write for a cycle in which the A1 read leaves its way. A whole word drains into its own
+  // way in any cycle in which nothing else uses that way.
   logic                          miss_read;
   logic                          drain_read;
   logic                          drain_write;
   logic                          port_quiet;
   logic                          pin_request;
-  logic                          drain_branch;   // the merging drain owns the ports
+  logic                          drain_owns;     // the merging drain owns the ports without an A1 read
   logic                          drain_read_request;
   logic                          drain_write_request;
   logic [BUFFER_W-1:0]           drain_index;
@@ -623,6 +624,7 @@ module descriptor_cache
   logic [WAYS-1:0]               whole_write;
   logic [WAYS-1:0]               whole_other;   // whole-word drains without an A1 read
   logic [WAYS-1:0]               whole_a1;      // and with one
+  logic [WAYS-1:0]               drain_a1;      // merging drain writes beside an A1 read
   logic [WAYS-1:0][BUFFER_W-1:0] whole_index;
 
   // The A1 read arrives late, from the slot match and the hold, so every
@@ -632,7 +634,7 @@ module descriptor_cache
   assign port_quiet = ~miss_read & ~install;
   assign pin_request = (pin_state_q == PIN_IDLE) & pin_req & port_quiet;
   assign pin_grant = pin_request & ~a1_read;
-  assign drain_branch = ~a1_read & port_quiet & ~pin_request;
+  assign drain_owns = port_quiet & ~pin_request;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -640,6 +642,7 @@ module descriptor_cache
       logic                we_other;
       logic [SET_W-1:0]    addr_other;
       logic                taken_other;
+      logic                other_write;
       logic [SET_W-1:0]    whole_set;
       way_word_t           whole_word;
 
@@ -670,6 +673,7 @@ module descriptor_cache
         addr_other = buffer_set_q[drain_index];
         taken_other = ce_other;
       end
+      other_write = we_other;
       whole_other[w] = whole_ready[w] & ~taken_other;
       if (whole_other[w]) begin
         ce_other = 1'b1;
@@ -677,13 +681,23 @@ module descriptor_cache
         addr_other = whole_set;
       end
 
-      // with an A1 read, which takes the ways of its mask
-      whole_a1[w] = whole_ready[w] & ~a1_mask[w];
+      // with an A1 read, which takes the ways of its mask. The merging drain
+      // writes outside the mask as it would without the read, and a whole
+      // word gives way to it in both cases, so the write data below is
+      // chosen without the read.
+      whole_a1[w] = whole_ready[w] & ~a1_mask[w] & ~other_write;
+      drain_a1[w] = drain_write_request & (buffer_way_q[drain_index] == 2'(w)) & ~a1_mask[w];
 
       if (a1_read) begin
-        way_ce[w] = a1_mask[w] | whole_a1[w];
-        way_we[w] = whole_a1[w];
-        way_addr[w] = whole_a1[w] ? whole_set : a1_node[SET_W-1:0];
+        way_ce[w] = a1_mask[w] | whole_a1[w] | drain_a1[w];
+        way_we[w] = whole_a1[w] | drain_a1[w];
+        if (whole_a1[w]) begin
+          way_addr[w] = whole_set;
+        end else if (drain_a1[w]) begin
+          way_addr[w] = buffer_set_q[drain_index];
+        end else begin
+          way_addr[w] = a1_node[SET_W-1:0];
+        end
         whole_write[w] = whole_a1[w];
       end else begin
         way_ce[w] = ce_other;
@@ -692,11 +706,11 @@ module descriptor_cache
         whole_write[w] = whole_other[w];
       end
 
-      // The write data needs the A1 read only through the whole-word choice
-      // and the drain branch, so two selects of a way carry it to its bits.
-      if (whole_write[w]) begin
+      // A write under an A1 read is a whole word, and one without it is a
+      // whole word, the merging drain or the install.
+      if (whole_other[w] | whole_a1[w]) begin
         way_wdata[w] = whole_word;
-      end else if (drain_branch) begin
+      end else if (drain_owns) begin
         way_wdata[w] = drain_word;
       end else begin
         way_wdata[w] = install_word;
@@ -802,7 +816,7 @@ module descriptor_cache
   assign drain_write_request = (drain_state_q == DRAIN_WORD) & buffer_valid_q[drain_index]
                              & port_quiet & ~pin_request;
   assign drain_read = drain_read_request & ~a1_read;
-  assign drain_write = drain_write_request & ~a1_read;
+  assign drain_write = drain_write_request & ~(a1_read & a1_mask[buffer_way_q[drain_index]]);
 
   always_comb begin
     drain_word = (drain_state_q == DRAIN_WORD) ? drain_read_q : way_rdata[0];
@@ -917,6 +931,9 @@ module descriptor_cache
       end
       if (whole_a1[w]) begin
         kept_a1[whole_index[w]] = 1'b0;
+      end
+      if (drain_a1[w]) begin
+        kept_a1[drain_index] = 1'b0;
       end
     end
     if (install) begin
