@@ -222,17 +222,23 @@ module descriptor_cache
 
   // A2 SET COPIES
   // Each way compares with its own kept copy of the A2 set, which otherwise
-  // fans out to every buffer entry of all four ways.
+  // fans out to every buffer entry of all four ways. The A2 and A3 sets
+  // move together, so whether they are equal is registered with each copy.
   logic [SET_W-1:0] a2_way_set [WAYS];
+  logic [WAYS-1:0]  a3_same_set;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_a2_set
     logic [SET_W-1:0] set_q;
+    logic             same_q;
 
     (* keep *) always_ff @(posedge clk)
-      if (advance)
+      if (advance) begin
         set_q <= a1_node[SET_W-1:0];
+        same_q <= a2_node_q[SET_W-1:0] == a1_node[SET_W-1:0];
+      end
 
     assign a2_way_set[w] = set_q;
+    assign a3_same_set[w] = same_q;
   end
 
   // A2 VALID FLAGS
@@ -250,7 +256,7 @@ module descriptor_cache
                            | (install & (a3_set == a1_node[SET_W-1:0]) & (victim_way_q == 2'(w)));
       end else begin
         a2_way_valid_q[w] <= a2_way_valid_q[w]
-                           | (install & (a3_set == a2_way_set[w]) & (victim_way_q == 2'(w)));
+                           | (install & a3_same_set[w] & (victim_way_q == 2'(w)));
       end
     end
   end
@@ -272,11 +278,11 @@ module descriptor_cache
       if (end_accept & (end_set == a2_way_set[w]) & (end_way == 2'(w))) begin
         a2_head[w] = end_head;
       end
-      if (a3_commit & (a3_set == a2_way_set[w]) & (a3_way == 2'(w))) begin
+      if (a3_commit & a3_same_set[w] & (a3_way == 2'(w))) begin
         a2_tail[w] = a3_new_tail;
       end
       a2_way_valid[w] = a2_way_valid_q[w];
-      if (install & (a3_set == a2_way_set[w]) & (victim_way_q == 2'(w))) begin
+      if (install & a3_same_set[w] & (victim_way_q == 2'(w))) begin
         a2_tag[w] = install_word.tag;
         a2_head[w] = install_word.head;
         a2_tail[w] = install_word.tail;
@@ -411,7 +417,8 @@ module descriptor_cache
   end
 
   // The pinned ways of the A3 set are registered on the same terms, and a
-  // pin added in the cycle before is taken from the grant registers. A pin
+  // pin added to that set in the cycle before is taken from the grant
+  // registers. A pin
   // cleared in the cycle before still counts for one cycle, which only
   // narrows the choice. No pin is granted between the choice and the install.
   logic [WAYS-1:0] pinned_now;
@@ -433,7 +440,7 @@ module descriptor_cache
 
   always_comb begin
     set_pinned = set_pinned_q;
-    if (pin_added_q & (pin_set_q == a3_set)) begin
+    if (pin_added_q) begin
       set_pinned[pin_way_q] = 1'b1;
     end
   end
@@ -759,7 +766,7 @@ module descriptor_cache
   end
 
   always_ff @(posedge clk) begin
-    pin_added_q <= pin_grant & pin_allowed;
+    pin_added_q <= pin_grant & pin_allowed & (pin_set == a3_set);
     if (pin_grant) begin
       pin_set_q <= pin_set;
       pin_way_q <= pin_way;
@@ -1180,6 +1187,8 @@ module descriptor_cache
   end
 
   assert property (@(posedge clk) rst | buffer_keys_distinct);
+  assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[0] == (a3_set == a2_way_set[0])));
+  assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[3] == (a3_set == a2_way_set[3])));
   assert property (@(posedge clk) rst | ~(a2_valid_q) | ($countones(a2_hit) < 2));
   assert property (@(posedge clk) rst | ~((a3_commit | end_accept)) | ($countones(buffer_valid_q) < BUFFER_DEPTH));
 
