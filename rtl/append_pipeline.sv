@@ -114,7 +114,8 @@ module append_pipeline
   localparam int HOLD_CACHE = 3;     // descriptor cache
   localparam int HOLD_COUNTS = 4;    // count array
   localparam int HOLD_COMMIT = 5;    // allocator pop, line table, way learning
-  localparam int HOLD_COPIES = 6;
+  localparam int HOLD_TOUCH = 6;     // touch handshake to the flush sequencer
+  localparam int HOLD_COPIES = 7;
 
   typedef struct packed {
     logic            miss_wait;
@@ -217,7 +218,7 @@ module append_pipeline
 
   // A touch enters only when no accepted append waits ahead of it.
   assign ingress_take = advance[HOLD_FRONT] & ingress_valid;
-  assign touch_ready = advance[HOLD_FRONT] & ~ingress_valid;
+  assign touch_ready = advance[HOLD_TOUCH] & ~ingress_valid;
   assign touch_take = touch_ready & touch_valid;
 
   always_ff @(posedge clk) begin
