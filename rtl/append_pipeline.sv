@@ -118,14 +118,12 @@ module append_pipeline
   localparam int HOLD_COPIES = 7;
 
   typedef struct packed {
-    logic            miss_wait;
-    logic            opening;      // opening append in A3
-    logic            alloc_ready_ge2;
-    logic            count_valid;
-    logic [WAYS-1:0] count_max;
-    logic [1:0]      way;
-    logic            buffer_room;
-    logic            pool_empty;
+    logic miss_wait;
+    logic opening;         // opening append in A3
+    logic alloc_ready_ge2;
+    logic count_at_max;    // count of the A3 way at its maximum
+    logic buffer_room;
+    logic pool_empty;
   } hold_flags_t;
 
   hold_flags_t            hold_next;
@@ -175,21 +173,26 @@ module append_pipeline
 
   for (genvar k = 0; k < HOLD_COPIES; k++) begin : g_hold
     hold_flags_t flags_q;
-    logic        count_at_max;
     logic        hold_front;
 
     (* keep *) always_ff @(posedge clk)
       flags_q <= hold_next;
 
-    assign count_at_max = flags_q.count_valid & flags_q.count_max[flags_q.way];
     assign hold_front = flags_q.miss_wait
-                      | (flags_q.opening & (~flags_q.alloc_ready_ge2 | count_at_max | ~flags_q.buffer_room));
+                      | (flags_q.opening & (~flags_q.alloc_ready_ge2 | flags_q.count_at_max | ~flags_q.buffer_room));
     assign advance[k] = ~hold_front & ~flags_q.pool_empty;
     assign commit[k] = advance[k] & flags_q.opening;
   end
 
   assign pool_empty = g_hold[HOLD_STAGES].flags_q.pool_empty;
+  // The count flag is picked by the next A3 way before it is registered, so
+  // no copy selects it behind its own edge.
+  logic             count_valid_next;
+  logic [WAYS-1:0]  count_max_next;
+  logic [1:0]       way_next;
+
   assign hold_next.alloc_ready_ge2 = alloc_ready_ge2_next;
+  assign hold_next.count_at_max = count_valid_next & count_max_next[way_next];
   assign hold_next.opening = ~rst & (advance[HOLD_STAGES] ? a2_valid_q & a2_q.open : a3_valid_q & a3_q.open);
 
   // A0
@@ -452,7 +455,7 @@ module append_pipeline
     .advance             (advance[HOLD_CACHE]),
     .miss_wait_next      (hold_next.miss_wait),
     .a3_way              (a3_way),
-    .a3_way_next         (hold_next.way),
+    .a3_way_next         (way_next),
     .a3_tail             (a3_tail),
     .a3_commit           (commit[HOLD_CACHE]),
     .a3_new_tail         (alloc_ptr),
@@ -518,8 +521,8 @@ module append_pipeline
     .open_set         (a1_node_q[SET_W-1:0]),
     .advance          (advance[HOLD_COUNTS]),
     .a3_way           (a3_way),
-    .a3_valid_next    (hold_next.count_valid),
-    .a3_max_next      (hold_next.count_max),
+    .a3_valid_next    (count_valid_next),
+    .a3_max_next      (count_max_next),
     .inc_valid        (commit[HOLD_COUNTS]),
     .install_valid    (count_install_valid),
     .install_set      (count_install_set),
