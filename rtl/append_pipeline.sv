@@ -314,7 +314,7 @@ module append_pipeline
   assign slot_update = a1_valid_q & ~a1_touch_q & advance[HOLD_SLOTS];
   assign a1_touch_read = a1_valid_q & a1_touch_q & advance[HOLD_CACHE];
   assign a1_read = slot_open | a1_touch_read;
-  assign a1_mask = slot_known ? WAYS'(1) << slot_known_way : '1;
+  assign a1_mask = (slot_known & ~a1_touch_q) ? WAYS'(1) << slot_known_way : '1;
   assign a2_lost = slot_new & a2_valid_q & a2_q.open & (a2_q.slot == slot_index);
 
   slot_table #(

@@ -98,6 +98,12 @@ module slot_table
   logic                 a0_same;
   logic                 hit;
   logic                 open_hit;
+  logic                 hit_known;      // way of the matched list recorded
+  logic [1:0]           hit_way;
+  logic [NUM_SLOTS-1:0] learn_here;
+  logic [NUM_SLOTS-1:0] known_after;    // known flags after this cycle's update
+  logic                 a0_known;
+  logic [1:0]           a0_way;
 
   assign a0_same = a0_node == node_copy_q[0];
 
@@ -110,6 +116,18 @@ module slot_table
       end
       open_after[s] = open_select[s] | reopen_select[s]
                     | (slot_open_q[s] & ~(fill_select[s] & (slot_fill_q[s] == 2'd3)));
+      learn_here[s] = learn_valid & (learn_slot == SLOT_W'(s));
+      known_after[s] = (slot_known_q[s] | learn_here[s]) & ~open_select[s];
+    end
+  end
+
+  // The recorded way of the match follows the way learned in this cycle.
+  always_comb begin
+    a0_known = 1'b0;
+    a0_way = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      a0_known |= a0_match[s] & known_after[s];
+      a0_way |= (learn_here[s] ? learn_way : slot_way_q[s]) & {2{a0_match[s]}};
     end
   end
 
@@ -119,6 +137,8 @@ module slot_table
     match <= a0_match;
     hit <= |a0_match;
     open_hit <= |(a0_match & open_after);
+    hit_known <= a0_known;
+    hit_way <= a0_way;
   end
 
   // A closed entry keeps its list, so a match on it opens the next chunk in the same entry.
@@ -133,8 +153,6 @@ module slot_table
   logic [1:0]        hit_fill;
   logic [1:0]        hit_rot;
   logic [LINE_W-1:0] hit_line;
-  logic              hit_known;
-  logic [1:0]        hit_way;
   logic [SLOT_W-1:0] hit_index;
   logic [SLOT_W-1:0] victim_index;
 
@@ -142,23 +160,19 @@ module slot_table
     hit_fill = '0;
     hit_rot = '0;
     hit_line = '0;
-    hit_known = 1'b0;
-    hit_way = '0;
     hit_index = '0;
     victim_index = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       hit_fill |= slot_fill_q[s] & {2{match[s]}};
       hit_rot |= slot_rot_q[s] & {2{match[s]}};
       hit_line |= slot_line_q[s] & {LINE_W{match[s]}};
-      hit_known |= slot_known_q[s] & match[s];
-      hit_way |= slot_way_q[s] & {2{match[s]}};
       hit_index |= SLOT_W'(s) & {SLOT_W{match[s]}};
       victim_index |= SLOT_W'(s) & {SLOT_W{victim_q[s]}};
     end
   end
 
   assign a1_new = miss_open;
-  assign a1_known = reopen & hit_known;
+  assign a1_known = hit_known;
   assign a1_known_way = hit_way;
   assign a1_slot = hit ? hit_index : victim_index;
 
@@ -359,7 +373,7 @@ module slot_table
           slot_open_q[s] <= 1'b0;
         end
         // A learned way is kept until the entry takes another list.
-        if (learn_valid & (learn_slot == SLOT_W'(s))) begin
+        if (learn_here[s]) begin
           slot_known_q[s] <= 1'b1;
         end
         if (open_select[s]) begin
@@ -383,7 +397,7 @@ module slot_table
       if (open_select[s] | reopen_select[s]) begin
         slot_line_q[s] <= pool_head;
       end
-      if (learn_valid & (learn_slot == SLOT_W'(s))) begin
+      if (learn_here[s]) begin
         slot_way_q[s] <= learn_way;
       end
     end
@@ -634,6 +648,7 @@ module slot_table
   assert property (@(posedge clk) rst | ~(update) | (match == a1_compare));
   assert property (@(posedge clk) rst | ~(update) | (hit == |a1_compare));
   assert property (@(posedge clk) rst | ~(update) | (open_hit == |(a1_compare & slot_open_q)));
+  assert property (@(posedge clk) rst | ~(update) | (hit_known == |(a1_compare & slot_known_q)));
 
   // A line parks only after the append that opened it has written its chunk address.
   assert property (@(posedge clk) rst | ~(a1_park_valid) | (line_known_q[a1_park_line]));
