@@ -418,9 +418,9 @@ module descriptor_cache
 
   // The pinned ways of the A3 set are registered on the same terms, and a
   // pin added to that set in the cycle before is taken from the grant
-  // registers. A pin
-  // cleared in the cycle before still counts for one cycle, which only
-  // narrows the choice. No pin is granted between the choice and the install.
+  // registers. A pin cleared in the cycle before still counts for one cycle,
+  // which only narrows the choice. No pin is granted between the choice and
+  // the install.
   logic [WAYS-1:0] pinned_now;
   logic [WAYS-1:0] set_pinned_q;
   logic            pin_added_q;
