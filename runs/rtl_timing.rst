@@ -141,3 +141,138 @@ Open
 * On mem_clk the AW side still misses by up to 126 ps (flow7) from ``m_axi_awready``, which arrives 500 ps into the
   cycle. The mem resets were not replicated.
 * Hold, the clock tree and routing were not run. Signoff ran the bench only.
+
+Second round: append side
+=========================
+
+After the first round the worst core families were all on the append side: the count array's read port
+(-334 ps), the cache way ports (-308 ps, 293 endpoints), the close-all record (-305 ps), the hold copies (-303 ps)
+and ``a3_tail`` (-272 ps). The placed database of the merged main (13eeddd, same flow) gave -350 ps with the same
+families. We changed the RTL of the append units only and placed each step with the same command.
+
+Causes
+------
+
+* The A1 slot match (40 compares of 16 bits, then the any-hit and the open hit) decided the opening read, which
+  set the enables and addresses of the cache's way macros and the count array's read port in the same cycle.
+* The cache's recorded-way mask waited for the reopen decision, and the whole-word drain selects and the way
+  write data took both the mask and the A1 read, so the match reached 256 write-data pins per way.
+* The write buffer overlaid a way word through a chain over its eight entries, which the macro output entered
+  at the far end, and the A2 corrections compared ``a3_node_q`` with the A2 set in every cycle.
+* The close-all scan found the first valid entry through a 40-entry chain (14 AND levels), and the record
+  loaded from the request.
+* Each hold copy selected the count flag of its way behind its own edge, and the count array picked its A3
+  word by the hold ahead of the compares. The miss victim compared all 32 pin entries with the A3 set.
+
+Fixes
+-----
+
+* The match moves to A0. The append node in the port register or skid is compared with the registered entries,
+  and the match, the any-hit, the open hit and the recorded way of the matched list are registered with the A1
+  node. The entry that opens in A1 in the same cycle is compared with the A1 node instead, and the open and
+  known flags after the A1 update are used. The append still takes one cycle per stage, so a count hold still
+  lets at most six rays in (``drain_stall`` stopped 5 past the maximum in every run below, as before).
+* The cache mask uses the registered recorded way, the merging drain writes beside an A1 read on a way the read
+  leaves, and a whole word gives way to it in both cases, so the way write data is chosen without the read.
+* The buffer overlay is an AND-OR over the one-hot entry select, the A3 head and tail are picked by the one-hot
+  way hit, and each A2 set copy registers whether the A3 set equals it.
+* The close-all scan works in groups of eight, and its record loads in every cycle.
+* The hold copies register the count-at-maximum flag of the next A3 way, a seventh copy drives the touch
+  handshake, and the count array's hold selects four flags after the compares. The pinned ways of the A3 set
+  are registered, with a pin granted in the cycle before taken from the grant registers.
+
+Each step is checked in the bench by an assertion that was seen to fail on a mutant: the registered match, hit,
+open hit and recorded way against a compare of the A1 node (mutants without the A1 correction, without the A1
+close and without the learned way), the one-entry-per-key rule of the write buffer (a commit that ignores its
+entry), the same-set flag (loaded from the wrong stage) and the grouped first-valid search (without the groups
+below). The pin added in the cycle before a victim choice is not exercised by the bench, since the run without
+that term also passed, so that term rests on reasoning alone. Every step ran the bench at 17 of 17 with 41,464
+cycles, append rate 1.00 and drain rate 0.993, except the intermediate step in which a whole word gave way to the
+merging drain without letting the drain write beside an A1 read (40,970 cycles, append rate 0.9999), which was
+replaced before it was placed.
+
+Results
+-------
+
+Worst setup slack in ps at the SS corner after ``repair_design`` and detailed placement, ideal clocks, from
+``endpoint_groups.tcl``. The cfg_clk column is set by ``scan_out`` output ports in every run, and all cfg
+registers meet. flow10 (b5a4d53 to 1406c1a) was stopped in global placement and is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - core_clk
+     - mem_clk
+     - cfg_clk
+     - Failing endpoints
+     - TNS (ns)
+     - Worst append family
+   * - main
+     - 13eeddd
+     - -350
+     - -164
+     - -93
+     - 2,127
+     - -220
+     - count array read port
+   * - flow9
+     - 34ef48a
+     - -577
+     - -264
+     - -83
+     - 2,241
+     - -284
+     - cache way ports from ``slot_open_q``
+   * - flow11
+     - 3149b09
+     - -343
+     - -196
+     - -81
+     - 1,304
+     - -120
+     - hold copies from ``a3_node_q``
+   * - flow12
+     - e5ad998
+     - -321
+     - -126
+     - -45
+     - 771
+     - -76
+     - cache way ports from ``buffer_valid_q``
+
+flow9 moved only the match. The opening read then left A1 from the registered match, but it still passed the
+open hit, the reopen and the mask into the way write data, and the placement put the new match registers far
+from the cache (-577 ps, 296 endpoints). With the registered hits and the write data freed from the A1 read, the
+way ports recovered, and in flow12 no append family starts at the slot table.
+
+::
+
+   CLOCK core_clk worst setup slack -320.5 ps
+   tns max -76441.05
+   GRP   -320.5     64 u_mem_crossing.u_wdat_fifo.g_entry  <- _225399_/QN
+   GRP   -291.0      1 u_append_pipeline.u_slot_table.query_busy_q  <- u_drain_streams.ptr_query[]
+   GRP   -262.2    240 u_append_pipeline.u_descriptor_cache.g_way  <- u_append_pipeline.u_descriptor_cache.buffer_valid_q[]
+   GRP    -87.9     11 u_append_pipeline.g_hold  <- u_append_pipeline.u_descriptor_cache.a3_way[]
+   GRP    -46.6     15 u_append_pipeline.u_descriptor_cache.a3_tail  <- u_append_pipeline.u_descriptor_cache.count_install_way[]
+
+The slot loop's worst path in flow12 runs from ``slot_valid_q[11]`` through the grouped search to
+``close_park_line[1]`` at +44.5 ps (flow11: ``open_hit`` to ``pool_read_q[0]`` at -27.3 ps, flow8 -68 ps). The
+count array's read port is at -34.8 ps. Yosys mapped 131,571 cells in flow12, 27,769 of them flops (main:
+132,916 and 27,742), and ``repair_design`` inserted 2,983 buffers.
+
+Open
+----
+
+* The core target of -56 ps is not met. The worst core path in flow12 runs from an unnamed reset copy into the
+  write rows of the memory crossing FIFOs (-320 ps), followed by the pointer query from ``drain_streams`` into
+  the line table's 64 compares and the chunk writer (-238 to -291 ps). Neither starts in the append units.
+* The cache way ports miss by 262 ps from the whole-word drain: the buffer valid flags pick each way's entry by
+  an encoded index, and the index then selects 64 bits of tag, head and tail. A one-hot entry select or a
+  registered choice of the next whole word would shorten it.
+* ``open_hit`` drives the slot table, the cache and the count array through one x1 inverter (260 ps in flow11).
+  A kept copy per destination was not tried.
+* ``make model`` (the pipeline model) was not run again. The match move keeps the stage timing, which the
+  bench's unchanged cycle count supports, but the model was not compared.
+* Hold, the clock tree and routing were not run. Signoff ran the bench only.
