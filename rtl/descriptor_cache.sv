@@ -97,6 +97,8 @@ module descriptor_cache
   logic [PIN_DEPTH-1:0] pin_valid_q;   // one pin per stream at most
   logic [SET_W-1:0]     pin_entry_set_q [PIN_DEPTH];
   logic [1:0]           pin_entry_way_q [PIN_DEPTH];
+  logic [SET_W-1:0]     pin_set_q;       // set and way of the last grant
+  logic [1:0]           pin_way_q;
   logic [1:0]      replace_q;      // next way to replace, shared by all sets
 
   // WAY MACROS
@@ -139,20 +141,32 @@ module descriptor_cache
     return result;
   endfunction
 
-  // Newest copy of a way word read from the macro.
+  // Newest copy of a way word read from the macro. A set and way has one
+  // buffer entry at most, so the select is one-hot and the fields are picked
+  // by AND-OR rather than by a chain over the entries.
   function automatic way_word_t buffer_overlay(
       input way_word_t word, input logic [BUFFER_DEPTH-1:0] select,
       input logic [BUFFER_DEPTH-1:0] head_valid, input logic [PTR_W-1:0] head [BUFFER_DEPTH],
       input logic [BUFFER_DEPTH-1:0] tail_valid, input logic [PTR_W-1:0] tail [BUFFER_DEPTH]);
     way_word_t result;
-    result = word;
+    logic [BUFFER_DEPTH-1:0] head_take;
+    logic [BUFFER_DEPTH-1:0] tail_take;
+    logic [PTR_W-1:0] head_found;
+    logic [PTR_W-1:0] tail_found;
+    head_take = select & head_valid;
+    tail_take = select & tail_valid;
+    head_found = '0;
+    tail_found = '0;
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      if (select[e] & head_valid[e]) begin
-        result.head = head[e];
-      end
-      if (select[e] & tail_valid[e]) begin
-        result.tail = tail[e];
-      end
+      head_found |= head[e] & {PTR_W{head_take[e]}};
+      tail_found |= tail[e] & {PTR_W{tail_take[e]}};
+    end
+    result = word;
+    if (|head_take) begin
+      result.head = head_found;
+    end
+    if (|tail_take) begin
+      result.tail = tail_found;
     end
     return result;
   endfunction
@@ -208,17 +222,23 @@ module descriptor_cache
 
   // A2 SET COPIES
   // Each way compares with its own kept copy of the A2 set, which otherwise
-  // fans out to every buffer entry of all four ways.
+  // fans out to every buffer entry of all four ways. The A2 and A3 sets
+  // move together, so whether they are equal is registered with each copy.
   logic [SET_W-1:0] a2_way_set [WAYS];
+  logic [WAYS-1:0]  a3_same_set;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_a2_set
     logic [SET_W-1:0] set_q;
+    logic             same_q;
 
     (* keep *) always_ff @(posedge clk)
-      if (advance)
+      if (advance) begin
         set_q <= a1_node[SET_W-1:0];
+        same_q <= a2_node_q[SET_W-1:0] == a1_node[SET_W-1:0];
+      end
 
     assign a2_way_set[w] = set_q;
+    assign a3_same_set[w] = same_q;
   end
 
   // A2 VALID FLAGS
@@ -236,7 +256,7 @@ module descriptor_cache
                            | (install & (a3_set == a1_node[SET_W-1:0]) & (victim_way_q == 2'(w)));
       end else begin
         a2_way_valid_q[w] <= a2_way_valid_q[w]
-                           | (install & (a3_set == a2_way_set[w]) & (victim_way_q == 2'(w)));
+                           | (install & a3_same_set[w] & (victim_way_q == 2'(w)));
       end
     end
   end
@@ -245,26 +265,24 @@ module descriptor_cache
     a2_mask = a2_mask_q;
     for (int w = 0; w < WAYS; w++) begin
       logic [BUFFER_DEPTH-1:0] select;
+      way_word_t               held;
+      way_word_t               newest;
+
       select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a2_way_set[w], 2'(w));
-      a2_tag[w] = a2_fresh_q ? way_rdata[w].tag : a2_tag_q[w];
-      a2_head[w] = a2_fresh_q ? way_rdata[w].head : a2_head_q[w];
-      a2_tail[w] = a2_fresh_q ? way_rdata[w].tail : a2_tail_q[w];
-      for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        if (select[e] & buffer_head_valid_q[e]) begin
-          a2_head[w] = buffer_head_q[e];
-        end
-        if (select[e] & buffer_tail_valid_q[e]) begin
-          a2_tail[w] = buffer_tail_q[e];
-        end
-      end
+      held = '{tag: a2_tag_q[w], head: a2_head_q[w], tail: a2_tail_q[w]};
+      newest = buffer_overlay(a2_fresh_q ? way_rdata[w] : held, select, buffer_head_valid_q,
+                              buffer_head_q, buffer_tail_valid_q, buffer_tail_q);
+      a2_tag[w] = newest.tag;
+      a2_head[w] = newest.head;
+      a2_tail[w] = newest.tail;
       if (end_accept & (end_set == a2_way_set[w]) & (end_way == 2'(w))) begin
         a2_head[w] = end_head;
       end
-      if (a3_commit & (a3_set == a2_way_set[w]) & (a3_way == 2'(w))) begin
+      if (a3_commit & a3_same_set[w] & (a3_way == 2'(w))) begin
         a2_tail[w] = a3_new_tail;
       end
       a2_way_valid[w] = a2_way_valid_q[w];
-      if (install & (a3_set == a2_way_set[w]) & (victim_way_q == 2'(w))) begin
+      if (install & a3_same_set[w] & (victim_way_q == 2'(w))) begin
         a2_tag[w] = install_word.tag;
         a2_head[w] = install_word.head;
         a2_tail[w] = install_word.tail;
@@ -277,12 +295,21 @@ module descriptor_cache
 
   assign a2_any_hit = |a2_hit;
 
+  // Tags of a set are distinct, so at most one way hits and the A3 head
+  // and tail are picked by AND-OR on the hit flags.
+  logic [PTR_W-1:0] a2_hit_head;
+  logic [PTR_W-1:0] a2_hit_tail;
+
   always_comb begin
     a2_hit_way = 2'd0;
+    a2_hit_head = '0;
+    a2_hit_tail = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (a2_hit[w]) begin
         a2_hit_way = 2'(w);
       end
+      a2_hit_head |= a2_head[w] & {PTR_W{a2_hit[w]}};
+      a2_hit_tail |= a2_tail[w] & {PTR_W{a2_hit[w]}};
     end
   end
 
@@ -325,8 +352,8 @@ module descriptor_cache
       a2_node_q <= a1_node;
       a3_touch_q <= a2_touch_q;
       a3_node_q <= a2_node_q;
-      a3_head_q <= a2_head[a2_hit_way];
-      a3_tail <= a2_tail[a2_hit_way];
+      a3_head_q <= a2_hit_head;
+      a3_tail <= a2_hit_tail;
     end else if (install) begin
       a3_head_q <= install_word.head;
       a3_tail <= install_word.tail;
@@ -388,12 +415,33 @@ module descriptor_cache
   always_ff @(posedge clk) begin
     set_valid <= valid_q[a3_set];
   end
+
+  // The pinned ways of the A3 set are registered on the same terms, and a
+  // pin added to that set in the cycle before is taken from the grant
+  // registers. A pin cleared in the cycle before still counts for one cycle,
+  // which only narrows the choice. No pin is granted between the choice and
+  // the install.
+  logic [WAYS-1:0] pinned_now;
+  logic [WAYS-1:0] set_pinned_q;
+  logic            pin_added_q;
+
   always_comb begin
-    set_pinned = '0;
+    pinned_now = '0;
     for (int e = 0; e < PIN_DEPTH; e++) begin
       if (pin_valid_q[e] & (pin_entry_set_q[e] == a3_set)) begin
-        set_pinned[pin_entry_way_q[e]] = 1'b1;
+        pinned_now[pin_entry_way_q[e]] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_pinned_q <= pinned_now;
+  end
+
+  always_comb begin
+    set_pinned = set_pinned_q;
+    if (pin_added_q) begin
+      set_pinned[pin_way_q] = 1'b1;
     end
   end
 
@@ -540,8 +588,6 @@ module descriptor_cache
   typedef enum logic [1:0] {PIN_IDLE, PIN_DATA, PIN_DONE} pin_state_t;
 
   pin_state_t       pin_state_q;
-  logic [SET_W-1:0] pin_set_q;
-  logic [1:0]       pin_way_q;
   logic             pin_grant;
   logic             pin_allowed;
   logic [WAYS-1:0]  pin_set_ways;
@@ -568,14 +614,15 @@ module descriptor_cache
 
   // WAY PORTS
   // The A1 read of an opening append always wins its ways. The miss sequence runs only while
-  // appends are held, and pins and the merging drain wait for a cycle with no A1 read. A whole
-  // word drains into its own way in any cycle in which nothing else uses that way.
+  // appends are held. Pins and the merging drain's read wait for a cycle with no A1 read, and
+  // its write for a cycle in which the A1 read leaves its way. A whole word drains into its own
+  // way in any cycle in which nothing else uses that way.
   logic                          miss_read;
   logic                          drain_read;
   logic                          drain_write;
   logic                          port_quiet;
   logic                          pin_request;
-  logic                          drain_branch;   // the merging drain owns the ports
+  logic                          drain_owns;     // the merging drain owns the ports without an A1 read
   logic                          drain_read_request;
   logic                          drain_write_request;
   logic [BUFFER_W-1:0]           drain_index;
@@ -584,6 +631,7 @@ module descriptor_cache
   logic [WAYS-1:0]               whole_write;
   logic [WAYS-1:0]               whole_other;   // whole-word drains without an A1 read
   logic [WAYS-1:0]               whole_a1;      // and with one
+  logic [WAYS-1:0]               drain_a1;      // merging drain writes beside an A1 read
   logic [WAYS-1:0][BUFFER_W-1:0] whole_index;
 
   // The A1 read arrives late, from the slot match and the hold, so every
@@ -593,7 +641,7 @@ module descriptor_cache
   assign port_quiet = ~miss_read & ~install;
   assign pin_request = (pin_state_q == PIN_IDLE) & pin_req & port_quiet;
   assign pin_grant = pin_request & ~a1_read;
-  assign drain_branch = ~a1_read & port_quiet & ~pin_request;
+  assign drain_owns = port_quiet & ~pin_request;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -601,6 +649,7 @@ module descriptor_cache
       logic                we_other;
       logic [SET_W-1:0]    addr_other;
       logic                taken_other;
+      logic                other_write;
       logic [SET_W-1:0]    whole_set;
       way_word_t           whole_word;
 
@@ -631,6 +680,7 @@ module descriptor_cache
         addr_other = buffer_set_q[drain_index];
         taken_other = ce_other;
       end
+      other_write = we_other;
       whole_other[w] = whole_ready[w] & ~taken_other;
       if (whole_other[w]) begin
         ce_other = 1'b1;
@@ -638,13 +688,23 @@ module descriptor_cache
         addr_other = whole_set;
       end
 
-      // with an A1 read, which takes the ways of its mask
-      whole_a1[w] = whole_ready[w] & ~a1_mask[w];
+      // with an A1 read, which takes the ways of its mask. The merging drain
+      // writes outside the mask as it would without the read, and a whole
+      // word gives way to it in both cases, so the write data below is
+      // chosen without the read.
+      whole_a1[w] = whole_ready[w] & ~a1_mask[w] & ~other_write;
+      drain_a1[w] = drain_write_request & (buffer_way_q[drain_index] == 2'(w)) & ~a1_mask[w];
 
       if (a1_read) begin
-        way_ce[w] = a1_mask[w] | whole_a1[w];
-        way_we[w] = whole_a1[w];
-        way_addr[w] = whole_a1[w] ? whole_set : a1_node[SET_W-1:0];
+        way_ce[w] = a1_mask[w] | whole_a1[w] | drain_a1[w];
+        way_we[w] = whole_a1[w] | drain_a1[w];
+        if (whole_a1[w]) begin
+          way_addr[w] = whole_set;
+        end else if (drain_a1[w]) begin
+          way_addr[w] = buffer_set_q[drain_index];
+        end else begin
+          way_addr[w] = a1_node[SET_W-1:0];
+        end
         whole_write[w] = whole_a1[w];
       end else begin
         way_ce[w] = ce_other;
@@ -653,11 +713,11 @@ module descriptor_cache
         whole_write[w] = whole_other[w];
       end
 
-      // The write data needs the A1 read only through the whole-word choice
-      // and the drain branch, so two selects of a way carry it to its bits.
-      if (whole_write[w]) begin
+      // A write under an A1 read is a whole word, and one without it is a
+      // whole word, the merging drain or the install.
+      if (whole_other[w] | whole_a1[w]) begin
         way_wdata[w] = whole_word;
-      end else if (drain_branch) begin
+      end else if (drain_owns) begin
         way_wdata[w] = drain_word;
       end else begin
         way_wdata[w] = install_word;
@@ -676,14 +736,11 @@ module descriptor_cache
 
   assign pin_select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, pin_set_q, pin_way_q);
 
-  always_comb begin
-    pin_newest_head = way_rdata[pin_way_q].head;
-    for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      if (pin_select[e] & buffer_head_valid_q[e]) begin
-        pin_newest_head = buffer_head_q[e];
-      end
-    end
-  end
+  way_word_t pin_newest;
+
+  assign pin_newest = buffer_overlay(way_rdata[pin_way_q], pin_select, buffer_head_valid_q, buffer_head_q,
+                                     buffer_tail_valid_q, buffer_tail_q);
+  assign pin_newest_head = pin_newest.head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -709,6 +766,7 @@ module descriptor_cache
   end
 
   always_ff @(posedge clk) begin
+    pin_added_q <= pin_grant & pin_allowed & (pin_set == a3_set);
     if (pin_grant) begin
       pin_set_q <= pin_set;
       pin_way_q <= pin_way;
@@ -765,7 +823,7 @@ module descriptor_cache
   assign drain_write_request = (drain_state_q == DRAIN_WORD) & buffer_valid_q[drain_index]
                              & port_quiet & ~pin_request;
   assign drain_read = drain_read_request & ~a1_read;
-  assign drain_write = drain_write_request & ~a1_read;
+  assign drain_write = drain_write_request & ~(a1_read & a1_mask[buffer_way_q[drain_index]]);
 
   always_comb begin
     drain_word = (drain_state_q == DRAIN_WORD) ? drain_read_q : way_rdata[0];
@@ -880,6 +938,9 @@ module descriptor_cache
       end
       if (whole_a1[w]) begin
         kept_a1[whole_index[w]] = 1'b0;
+      end
+      if (drain_a1[w]) begin
+        kept_a1[drain_index] = 1'b0;
       end
     end
     if (install) begin
@@ -1108,7 +1169,27 @@ module descriptor_cache
   // CHECKS
   assert property (@(posedge clk) rst | ~(a1_read) | (~miss_wait));
   assert property (@(posedge clk) rst | ~(a3_commit) | (a3_valid_q & ~miss_wait));
-  assert property (@(posedge clk) rst | ~(install) | (~set_pinned[victim_way_q]));
+  assert property (@(posedge clk) rst | ~(install) | (~pinned_now[victim_way_q]));
+
+  // The one-hot buffer reads rely on one entry per set and way.
+  logic buffer_keys_distinct;
+
+  always_comb begin
+    buffer_keys_distinct = 1'b1;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      for (int f = e + 1; f < BUFFER_DEPTH; f++) begin
+        if (buffer_valid_q[e] & buffer_valid_q[f] & (buffer_set_q[e] == buffer_set_q[f])
+            & (buffer_way_q[e] == buffer_way_q[f])) begin
+          buffer_keys_distinct = 1'b0;
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) rst | buffer_keys_distinct);
+  assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[0] == (a3_set == a2_way_set[0])));
+  assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[3] == (a3_set == a2_way_set[3])));
+  assert property (@(posedge clk) rst | ~(a2_valid_q) | ($countones(a2_hit) < 2));
   assert property (@(posedge clk) rst | ~((a3_commit | end_accept)) | ($countones(buffer_valid_q) < BUFFER_DEPTH));
 
 endmodule

@@ -9,6 +9,7 @@ module slot_table
   input  logic              rst,
   input  logic              a1_clk,       // gated clock of the A1 registers
   input  logic [NODE_W-1:0] a1_load_node,
+  input  logic [NODE_W-1:0] a0_node,      // append node waiting in A0
   input  logic              update,
   output logic              a1_open,
   output logic              a1_new,
@@ -83,22 +84,67 @@ module slot_table
   end
 
   // MATCH
-  logic [NUM_SLOTS-1:0] match;
-  logic hit;
+  // The append in A0 is compared with the registered entries and the match
+  // is registered with it. An entry that opens in A1 in the same cycle holds
+  // the A1 node from the next edge, so its bit is taken from a compare of the
+  // A0 and A1 nodes instead. Entries change only through A1 openings and the
+  // close-all scan, which runs with A0 and A1 empty.
+  logic [NUM_SLOTS-1:0] match;          // in A1
+  logic [NUM_SLOTS-1:0] a0_match;
+  logic [NUM_SLOTS-1:0] open_select;
+  logic [NUM_SLOTS-1:0] reopen_select;
+  logic [NUM_SLOTS-1:0] fill_select;
+  logic [NUM_SLOTS-1:0] open_after;     // open flags after this cycle's update
+  logic                 a0_same;
+  logic                 hit;
+  logic                 open_hit;
+  logic                 hit_known;      // way of the matched list recorded
+  logic [1:0]           hit_way;
+  logic [NUM_SLOTS-1:0] learn_here;
+  logic [NUM_SLOTS-1:0] known_after;    // known flags after this cycle's update
+  logic                 a0_known;
+  logic [1:0]           a0_way;
+
+  assign a0_same = a0_node == node_copy_q[0];
 
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      match[s] = slot_valid_q[s] & (slot_node_q[s] == node_copy_q[s / COPY_SIZE]);
+      if (open_select[s]) begin
+        a0_match[s] = a0_same;
+      end else begin
+        a0_match[s] = slot_valid_q[s] & (slot_node_q[s] == a0_node);
+      end
+      open_after[s] = open_select[s] | reopen_select[s]
+                    | (slot_open_q[s] & ~(fill_select[s] & (slot_fill_q[s] == 2'd3)));
+      learn_here[s] = learn_valid & (learn_slot == SLOT_W'(s));
+      known_after[s] = (slot_known_q[s] | learn_here[s]) & ~open_select[s];
     end
   end
 
+  // The recorded way of the match follows the way learned in this cycle.
+  always_comb begin
+    a0_known = 1'b0;
+    a0_way = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      a0_known |= a0_match[s] & known_after[s];
+      a0_way |= (learn_here[s] ? learn_way : slot_way_q[s]) & {2{a0_match[s]}};
+    end
+  end
+
+  // The any-hit and the hit on an open entry are registered as well, so the
+  // opening read leaves A1 a few gates after the edge.
+  always_ff @(posedge a1_clk) begin
+    match <= a0_match;
+    hit <= |a0_match;
+    open_hit <= |(a0_match & open_after);
+    hit_known <= a0_known;
+    hit_way <= a0_way;
+  end
+
   // A closed entry keeps its list, so a match on it opens the next chunk in the same entry.
-  logic open_hit;
   logic reopen;
   logic miss_open;
 
-  assign hit = |match;
-  assign open_hit = |(match & slot_open_q);
   assign a1_open = update & ~open_hit;
   assign reopen = update & hit & ~open_hit;
   assign miss_open = update & ~hit;
@@ -107,8 +153,6 @@ module slot_table
   logic [1:0]        hit_fill;
   logic [1:0]        hit_rot;
   logic [LINE_W-1:0] hit_line;
-  logic              hit_known;
-  logic [1:0]        hit_way;
   logic [SLOT_W-1:0] hit_index;
   logic [SLOT_W-1:0] victim_index;
 
@@ -116,23 +160,19 @@ module slot_table
     hit_fill = '0;
     hit_rot = '0;
     hit_line = '0;
-    hit_known = 1'b0;
-    hit_way = '0;
     hit_index = '0;
     victim_index = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       hit_fill |= slot_fill_q[s] & {2{match[s]}};
       hit_rot |= slot_rot_q[s] & {2{match[s]}};
       hit_line |= slot_line_q[s] & {LINE_W{match[s]}};
-      hit_known |= slot_known_q[s] & match[s];
-      hit_way |= slot_way_q[s] & {2{match[s]}};
       hit_index |= SLOT_W'(s) & {SLOT_W{match[s]}};
       victim_index |= SLOT_W'(s) & {SLOT_W{victim_q[s]}};
     end
   end
 
   assign a1_new = miss_open;
-  assign a1_known = reopen & hit_known;
+  assign a1_known = hit_known;
   assign a1_known_way = hit_way;
   assign a1_slot = hit ? hit_index : victim_index;
 
@@ -233,32 +273,48 @@ module slot_table
   assign a1_park_rotation = a1_close ? hit_rot : victim_rot;
 
   // CLOSE ALL
+  // The record of the first valid entry is registered in every cycle, and
+  // the request only sets the valid flag, so the flush and the pipeline's
+  // empty check stay out of the record's paths.
+  logic [NUM_SLOTS-1:0] close_first;
   logic [NUM_SLOTS-1:0] close_select;
+  logic [LINE_W-1:0]    close_line;
+  logic [1:0]           close_fill;
+  logic [1:0]           close_rotation;
+
+  // The first valid entry is found in groups of eight, so no chain runs
+  // across all the entries.
+  localparam int GROUP = 8;
+  localparam int GROUPS = (NUM_SLOTS + GROUP - 1) / GROUP;
+
+  logic [GROUPS*GROUP-1:0] valid_padded;
+  logic [GROUPS-1:0]       group_valid;
+
+  assign valid_padded = (GROUPS*GROUP)'(slot_valid_q);
 
   always_comb begin
-    close_select = '0;
-    for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid_q[s]) begin
-        close_select = '0;
-        close_select[s] = close_enable;
-      end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_valid[g] = |valid_padded[g*GROUP +: GROUP];
+    end
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      logic [GROUP-1:0]  below_in_group;
+      logic [GROUPS-1:0] groups_below;
+      below_in_group = valid_padded[(s / GROUP) * GROUP +: GROUP] & GROUP'((1 << (s % GROUP)) - 1);
+      groups_below = group_valid & GROUPS'((1 << (s / GROUP)) - 1);
+      close_first[s] = slot_valid_q[s] & ~|below_in_group & ~|groups_below;
     end
   end
 
-  // The closing slot's record is registered before it parks, so the flush
-  // request and the slot scan stay out of the chunk queue's paths.
-  logic [LINE_W-1:0] close_line;
-  logic [1:0]        close_fill;
-  logic [1:0]        close_rotation;
+  assign close_select = close_first & {NUM_SLOTS{close_enable}};
 
   always_comb begin
     close_line = '0;
     close_fill = '0;
     close_rotation = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      close_line |= slot_line_q[s] & {LINE_W{close_select[s]}};
-      close_fill |= (slot_fill_q[s] - 2'd1) & {2{close_select[s]}};
-      close_rotation |= slot_rot_q[s] & {2{close_select[s]}};
+      close_line |= slot_line_q[s] & {LINE_W{close_first[s]}};
+      close_fill |= (slot_fill_q[s] - 2'd1) & {2{close_first[s]}};
+      close_rotation |= slot_rot_q[s] & {2{close_first[s]}};
     end
   end
 
@@ -277,12 +333,8 @@ module slot_table
   end
 
   // SLOT UPDATE
-  logic [NUM_SLOTS-1:0] open_select;
   logic [NUM_SLOTS-1:0] touched;
   logic [NUM_SLOTS-1:0] slot_valid_next;
-
-  logic [NUM_SLOTS-1:0] reopen_select;
-  logic [NUM_SLOTS-1:0] fill_select;
 
   assign open_select = victim_q & {NUM_SLOTS{miss_open}};
   assign reopen_select = match & {NUM_SLOTS{reopen}};
@@ -321,7 +373,7 @@ module slot_table
           slot_open_q[s] <= 1'b0;
         end
         // A learned way is kept until the entry takes another list.
-        if (learn_valid & (learn_slot == SLOT_W'(s))) begin
+        if (learn_here[s]) begin
           slot_known_q[s] <= 1'b1;
         end
         if (open_select[s]) begin
@@ -345,7 +397,7 @@ module slot_table
       if (open_select[s] | reopen_select[s]) begin
         slot_line_q[s] <= pool_head;
       end
-      if (learn_valid & (learn_slot == SLOT_W'(s))) begin
+      if (learn_here[s]) begin
         slot_way_q[s] <= learn_way;
       end
     end
@@ -582,6 +634,22 @@ module slot_table
   end
 
   // CHECKS
+  assert property (@(posedge clk) rst | (close_first == (slot_valid_q & (~slot_valid_q + NUM_SLOTS'(1)))));
+
+  // The registered match equals a compare of the A1 node with the entries.
+  logic [NUM_SLOTS-1:0] a1_compare;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      a1_compare[s] = slot_valid_q[s] & (slot_node_q[s] == node_copy_q[s / COPY_SIZE]);
+    end
+  end
+
+  assert property (@(posedge clk) rst | ~(update) | (match == a1_compare));
+  assert property (@(posedge clk) rst | ~(update) | (hit == |a1_compare));
+  assert property (@(posedge clk) rst | ~(update) | (open_hit == |(a1_compare & slot_open_q)));
+  assert property (@(posedge clk) rst | ~(update) | (hit_known == |(a1_compare & slot_known_q)));
+
   // A line parks only after the append that opened it has written its chunk address.
   assert property (@(posedge clk) rst | ~(a1_park_valid) | (line_known_q[a1_park_line]));
   assert property (@(posedge clk) rst | ~(a1_open) | (~pool_empty));
