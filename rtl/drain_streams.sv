@@ -140,6 +140,9 @@ module drain_streams
   logic [LEFT_W-1:0] parked_left;
   logic [6:0]       credits;             // free chunk slots in the read buffer
   logic [5:0]       ring_used;
+  logic             stop;                // fatal_stop, one cycle late
+  logic             credit_left;         // credits != 0
+  logic             ring_left;           // ring_used != N
   logic [N-1:0]     grant_mask;
   // Stream numbers loaded from a one-hot encoder are kept out of FSM extraction, which would
   // otherwise enumerate every pattern of the 32 select bits.
@@ -168,6 +171,18 @@ module drain_streams
     end
   end
 
+  // STOP
+  // The fatal stop comes from the CSR block across the die and is registered here first. Every use below
+  // only withholds new work, and the arbiter halts on the same edge, so a stream that acts one cycle late
+  // sends nothing to memory.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stop <= 1'b0;
+    end else begin
+      stop <= fatal_stop;
+    end
+  end
+
   // START
   // A list already held by a stream is still taken from the tracker, which marks it owned, but starts nothing.
   logic start;
@@ -191,7 +206,7 @@ module drain_streams
   end
 
   assign idle_pick = idle_first;
-  assign start = offer_valid && !cam_hit && !pin_req && !pin_result_valid && !drop_pending && idle_any && !fatal_stop;
+  assign start = offer_valid && !cam_hit && !pin_req && !pin_result_valid && !drop_pending && idle_any && !stop;
   assign offer_take = offer_valid && (cam_hit || start);
 
   // SCHEDULER
@@ -210,7 +225,7 @@ module drain_streams
   logic         chosen_finish;
   logic [N-1:0] chosen;
 
-  assign query_open = !fatal_stop && credits != '0 && ring_used != 6'(N);
+  assign query_open = !stop && credit_left && ring_left;
   assign finish_open = !end_valid && !chosen_finish;
   assign request = (query_open ? query_request : '0)
                    | (finish_open ? finish_request : '0);
@@ -270,7 +285,7 @@ module drain_streams
 
   // The successor in beat 0 is queried at once unless the scheduler's query of the last cycle holds
   // the port, in which case the stream asks again through the scheduler.
-  assign arrival_query = first_pair && !head_final && !chosen_query && !fatal_stop;
+  assign arrival_query = first_pair && !head_final && !chosen_query && !stop;
 
   // END AND DROP
   logic end_fire;
@@ -518,7 +533,7 @@ module drain_streams
   logic [PTR_W-1:0] issue_ptr;
   logic [LEFT_W-1:0] issue_left;
 
-  assign issue_room = !fatal_stop && !rreq_valid && credits != '0 && ring_used != 6'(N);
+  assign issue_room = !stop && !rreq_valid && credit_left && ring_left;
   assign answer_written = answer_valid && ptr_state == PTR_WRITTEN && !answer_owed;
   assign parked_issue = parked_valid && issue_room;
   assign issue_answer = answer_written && issue_room && !parked_valid;
@@ -581,6 +596,31 @@ module drain_streams
 
   assign dec_fire = cnt_dec_valid && cnt_dec_ready;
 
+  // The two room flags are formed for each outcome of the issue, which then only picks one.
+  logic credit_last;
+  logic ring_last;
+
+  assign credit_last = credits == 7'd1;
+  assign ring_last = ring_used == 6'(N - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_left <= 1'b1;
+      ring_left <= 1'b1;
+    end else begin
+      if (slot_release) begin
+        credit_left <= issue ? credit_left : 1'b1;
+      end else begin
+        credit_left <= issue ? !credit_last : credit_left;
+      end
+      if (done_pop) begin
+        ring_left <= issue ? ring_left : 1'b1;
+      end else begin
+        ring_left <= issue ? !ring_last : ring_left;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 7'd32;
@@ -613,7 +653,8 @@ module drain_streams
   logic [5:0]       done_count;
   logic [PTR_W-1:0] done_ptr;
   logic             done_pop;
-  logic             free_free;
+  logic             spare_valid;
+  logic [PTR_W-1:0] spare_ptr;
 
   always_comb begin
     head_stream = '0;
@@ -626,8 +667,7 @@ module drain_streams
     end
   end
 
-  assign free_free = !free_valid || free_ready;
-  assign done_pop = done_count != '0 && free_free;
+  assign done_pop = done_count != '0 && !spare_valid;
 
   for (genvar e = 0; e < N; e++) begin : g_ring
     logic entry_clk;
@@ -678,58 +718,84 @@ module drain_streams
   end
 
   // FREED ADDRESSES
+  // The allocator's free_ready is formed late from its FIFO state, so the ring pops into a two-entry
+  // queue whose spare register alone decides the pop. The ready input then only moves the queue.
+  logic free_open;
+
+  assign free_open = !free_valid || free_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      if (done_pop) begin
-        free_valid <= 1'b1;
-      end else if (free_ready) begin
-        free_valid <= 1'b0;
+      if (free_open) begin
+        free_valid <= spare_valid || done_pop;
+        spare_valid <= 1'b0;
+      end else if (done_pop) begin
+        spare_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (free_open) begin
+      free_ptr <= spare_valid ? spare_ptr : done_ptr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (done_pop) begin
-      free_ptr <= done_ptr;
+      spare_ptr <= done_ptr;
     end
   end
 
   // DECREMENTS
   // Each stream counts its chunks whose beats are in, and one of them is picked round-robin for each
-  // decrement, so the order of decrements across streams is free. No decrement is handed over while an
-  // end waits, because the end is taken only once the count array has written every decrement it holds.
+  // decrement, so the order of decrements across streams is free. The pick is registered one-hot and
+  // its set and way are read in the next cycle, as the decrement is handed over. No decrement is handed
+  // over while an end waits, because the end is taken only once the count array has written every
+  // decrement it holds.
   logic [N-1:0] dec_upper;
   logic [N-1:0] dec_grant;
   logic [N-1:0] dec_mask;
   logic         dec_send;
+  logic         dec_load;
+  logic         pick_valid;
+  logic [N-1:0] pick;
   logic [SET_W-1:0] dec_set;
   logic [1:0]   dec_way;
 
+  assign dec_load = pick_valid && (!cnt_dec_valid || cnt_dec_ready) && !end_valid;
   assign dec_upper = due_one & dec_mask;
   assign dec_grant = lowest(dec_upper != '0 ? dec_upper : due_one);
-  assign dec_send = due_one != '0 && (!cnt_dec_valid || cnt_dec_ready) && !end_valid;
+  assign dec_send = due_one != '0 && (!pick_valid || dec_load);
 
   always_comb begin
     dec_set = '0;
     dec_way = '0;
     for (int i = 0; i < N; i++) begin
-      dec_set = dec_set | (dec_grant[i] ? stream_set[i] : '0);
-      dec_way = dec_way | (dec_grant[i] ? stream_way[i] : '0);
+      dec_set = dec_set | (pick[i] ? stream_set[i] : '0);
+      dec_way = dec_way | (pick[i] ? stream_way[i] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pick_valid <= 1'b0;
       cnt_dec_valid <= 1'b0;
       dec_mask <= '1;
       due_one <= '0;
       due_two <= '0;
     end else begin
       if (dec_send) begin
-        cnt_dec_valid <= 1'b1;
+        pick_valid <= 1'b1;
         dec_mask <= above(dec_grant);
+      end else if (dec_load) begin
+        pick_valid <= 1'b0;
+      end
+      if (dec_load) begin
+        cnt_dec_valid <= 1'b1;
       end else if (cnt_dec_ready) begin
         cnt_dec_valid <= 1'b0;
       end
@@ -747,7 +813,13 @@ module drain_streams
 
   always_ff @(posedge clk) begin
     if (dec_send) begin
-      dec_stream <= encode(dec_grant);
+      pick <= dec_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dec_load) begin
+      dec_stream <= encode(pick);
       cnt_dec_set <= dec_set;
       cnt_dec_way <= dec_way;
     end
@@ -802,8 +874,8 @@ module drain_streams
     if (rst) begin
       streams_idle <= 1'b1;
     end else begin
-      streams_idle <= idle_vector == '1 && order_count == '0 && done_count == '0 && due_one == '0 && !cnt_dec_valid
-                      && !free_valid && !rreq_valid && !end_valid && !release_valid
+      streams_idle <= idle_vector == '1 && order_count == '0 && done_count == '0 && due_one == '0 && !pick_valid && !cnt_dec_valid
+                      && !free_valid && !spare_valid && !rreq_valid && !end_valid && !release_valid
                       && !chosen_finish && !pin_result_valid && !parked_valid;
     end
   end
