@@ -117,18 +117,37 @@ module axi_master (
   logic [3:0] slot_last;
 
   logic beat_take;
+  logic aw_take;
+  logic aw_free;
   logic aw_load;
+  logic aw_skid_load;
+  logic aw_straight;
   logic w_load;
   logic w_load_last;
   logic ring_drop;
 
-  assign aw_load = ~stop & wcmd_valid & (bursts_complete != 3'd0)
-                 & (write_count != MAX_OUTSTANDING) & (~aw_valid_q | m_axi_awready);
-  assign wcmd_ready = aw_load;
+  // A command taken while the address register waits for its ready goes to
+  // a skid register, so wcmd_ready and the burst count come from flops. A
+  // command still in the skid at a core reset has not been issued, and its
+  // beats are dropped with the ring.
+  logic aw_skid_valid_q;
+  logic [1:0] aw_skid_id_q;
+  logic [39:0] aw_skid_addr_q;
+  logic [7:0] aw_skid_len_q;
 
-  // The first beat may load with its AW, so bursts follow each other
-  // without a gap.
-  assign w_load = (beat_count != 3'd0) & ((bursts_open != 3'd0) | aw_load) & (~w_valid_q | m_axi_wready);
+  assign wcmd_ready = ~stop & ~aw_skid_valid_q & (bursts_complete != 3'd0)
+                    & (write_count != MAX_OUTSTANDING);
+  assign aw_take = wcmd_valid & wcmd_ready;
+  assign aw_free = ~aw_valid_q | m_axi_awready;
+  assign aw_load = aw_free & ~stop & (aw_skid_valid_q | aw_take);
+  assign aw_skid_load = aw_take & ~aw_free;
+  assign aw_straight = aw_take & ~aw_valid_q;
+
+  // The first beat may load with its AW when the address register was
+  // empty, so bursts follow each other without a gap. An AW that waited for
+  // m_axi_awready lets its first beat follow a cycle later, which keeps the
+  // ready input out of the beat ring and the crossing.
+  assign w_load = (beat_count != 3'd0) & ((bursts_open != 3'd0) | aw_straight) & (~w_valid_q | m_axi_wready);
   assign w_load_last = slot_last[send_index];
 
   // A slot is refilled in the cycle it empties. Without that, a full ring
@@ -161,9 +180,9 @@ module axi_master (
       else
         beat_count <= w_load ? beat_count - 3'd1 : beat_count;
       if (last_take)
-        bursts_complete <= aw_load ? bursts_complete : bursts_complete + 3'd1;
+        bursts_complete <= aw_take ? bursts_complete : bursts_complete + 3'd1;
       else
-        bursts_complete <= aw_load ? bursts_complete - 3'd1 : bursts_complete;
+        bursts_complete <= aw_take ? bursts_complete - 3'd1 : bursts_complete;
     end
   end
 
@@ -236,10 +255,25 @@ module axi_master (
   );
 
   always_ff @(posedge aw_clk) begin
-    aw_id_q <= wcmd_id;
-    aw_addr_q <= wcmd_addr;
-    aw_len_q <= wcmd_len;
+    aw_id_q <= aw_skid_valid_q ? aw_skid_id_q : wcmd_id;
+    aw_addr_q <= aw_skid_valid_q ? aw_skid_addr_q : wcmd_addr;
+    aw_len_q <= aw_skid_valid_q ? aw_skid_len_q : wcmd_len;
   end
+
+  always_ff @(posedge clk)
+    if (rst | stop)
+      aw_skid_valid_q <= 1'b0;
+    else if (aw_skid_load)
+      aw_skid_valid_q <= 1'b1;
+    else if (aw_free)
+      aw_skid_valid_q <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (aw_skid_load) begin
+      aw_skid_id_q <= wcmd_id;
+      aw_skid_addr_q <= wcmd_addr;
+      aw_skid_len_q <= wcmd_len;
+    end
 
   cg_cell u_w_gate (
     .clk         (clk),
