@@ -117,46 +117,76 @@ module memory_arbiter
   end
 
   // WRITE COMMANDS
-  // Commands and data go straight into the crossing, whose entries are the
-  // registers at this end of the east paths.
+  // The chosen command is registered here before the crossing, so that the source valids, which come from
+  // across the block, drive the command register and not the crossing's entries. The burst owner is
+  // recorded when the register takes the command, so data can cross ahead of its command.
   logic [1:0] owner [4];   // source of each burst whose data is not yet sent
   logic [1:0] owner_head;
   logic [1:0] owner_tail;
   logic [2:0] owner_count;
+  logic       cmd_valid_q;
   logic       wcmd_open;
   logic       wcmd_take;
   logic [1:0] wcmd_source;
+  logic [1:0] next_id;
+  logic [ADDR_W-1:0] next_addr;
+  logic       next_len;
   logic       wdat_take;
   logic [1:0] data_source;
   logic       data_pending;
   logic       data_avail;
 
-  assign wcmd_open = wcmd_ready && owner_count != 3'd4 && !halted;
-  assign wcmd_valid = (desc_wreq_valid || ring_wreq_valid || chunk_wreq_valid) && owner_count != 3'd4 && !halted;
-  assign wcmd_take = wcmd_valid && wcmd_ready;
+  assign wcmd_open = (!cmd_valid_q || wcmd_ready) && owner_count != 3'd4 && !halted;
+  assign wcmd_take = wcmd_open && (desc_wreq_valid || ring_wreq_valid || chunk_wreq_valid);
+  assign wcmd_valid = cmd_valid_q && !halted;
 
   always_comb begin
     if (desc_wreq_valid) begin
       wcmd_source = SOURCE_DESC;
-      wcmd_id = desc_wreq_id;
-      wcmd_addr = desc_wreq_addr;
-      wcmd_len = desc_wreq_len ? 8'd3 : 8'd0;
+      next_id = desc_wreq_id;
+      next_addr = desc_wreq_addr;
+      next_len = desc_wreq_len;
     end else if (ring_wreq_valid) begin
       wcmd_source = SOURCE_RING;
-      wcmd_id = ring_wreq_id;
-      wcmd_addr = ring_wreq_addr;
-      wcmd_len = ring_wreq_len ? 8'd3 : 8'd0;
+      next_id = ring_wreq_id;
+      next_addr = ring_wreq_addr;
+      next_len = ring_wreq_len;
     end else begin
       wcmd_source = SOURCE_CHUNK;
-      wcmd_id = chunk_wreq_id;
-      wcmd_addr = chunk_wreq_addr;
-      wcmd_len = chunk_wreq_len ? 8'd3 : 8'd0;
+      next_id = chunk_wreq_id;
+      next_addr = chunk_wreq_addr;
+      next_len = chunk_wreq_len;
     end
   end
 
   assign desc_wreq_ready = wcmd_open;
   assign ring_wreq_ready = wcmd_open && !desc_wreq_valid;
   assign chunk_wreq_ready = wcmd_open && !desc_wreq_valid && !ring_wreq_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_valid_q <= 1'b0;
+    end else if (wcmd_take) begin
+      cmd_valid_q <= 1'b1;
+    end else if (wcmd_valid && wcmd_ready) begin
+      cmd_valid_q <= 1'b0;
+    end
+  end
+
+  logic cmd_clk;
+
+  cg_cell u_cmd_gate (
+    .clk         (clk),
+    .enable      (wcmd_take),
+    .test_enable (test_enable),
+    .gated_clk   (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    wcmd_id <= next_id;
+    wcmd_addr <= next_addr;
+    wcmd_len <= next_len ? 8'd3 : 8'd0;
+  end
 
   // BURST OWNERS
   assign data_pending = owner_count != 3'd0;
