@@ -185,11 +185,23 @@ module drain_streams
 
   // START
   // A list already held by a stream is still taken from the tracker, which marks it owned, but starts nothing.
+  // The compare against every stream is registered, so an offer is acted on only when it equals the offer of
+  // the last cycle. A stream that ended in the last cycle may still be in that compare, so no offer is taken
+  // while its release is out.
   logic start;
   logic cam_hit;
+  logic offer_seen;
   logic pin_result_valid;
+  logic [SET_W-1:0] seen_set;
+  logic [1:0]       seen_way;
 
-  assign cam_hit = cam_vector != '0;
+  always_ff @(posedge clk) begin
+    cam_hit <= cam_vector != '0;
+    seen_set <= offer_set;
+    seen_way <= offer_way;
+  end
+
+  assign offer_seen = offer_valid && offer_set == seen_set && offer_way == seen_way && !release_valid;
 
   // The idle choice is a cycle old. It stays valid, because the start that could take that stream raises
   // pin_req and so blocks the next start.
@@ -206,8 +218,8 @@ module drain_streams
   end
 
   assign idle_pick = idle_first;
-  assign start = offer_valid && !cam_hit && !pin_req && !pin_result_valid && !drop_pending && idle_any && !stop;
-  assign offer_take = offer_valid && (cam_hit || start);
+  assign start = offer_seen && !cam_hit && !pin_req && !pin_result_valid && !drop_pending && idle_any && !stop;
+  assign offer_take = offer_seen && (cam_hit || start);
 
   // SCHEDULER
   // One round-robin grant a cycle serves the pointer queries that are not made on arrival and the stream
@@ -491,16 +503,30 @@ module drain_streams
     end
   end
 
+  logic [PTR_W-1:0] query_ptr;
+  logic [PTR_W-1:0] query_next;
+
+  assign query_next = chosen_query ? chosen_ptr : rd_chunk_successor;
+
   always_ff @(posedge clk) begin
-    if (chosen_query) begin
-      ptr_query <= chosen_ptr;
-      query_stream <= chosen_stream;
-    end else if (first_pair) begin
-      ptr_query <= rd_chunk_successor;
-      query_stream <= head_stream;
+    if (chosen_query || first_pair) begin
+      query_ptr <= query_next;
+      query_stream <= chosen_query ? chosen_stream : head_stream;
     end
     answer_stream <= query_stream;
-    answer_ptr <= ptr_query;
+    answer_ptr <= query_ptr;
+  end
+
+  // The pointer goes to the 64 line compares of the slot table from a kept copy of its own, which has no
+  // load here and so can be placed next to them.
+  for (genvar k = 0; k < 1; k++) begin : g_query_copy
+    logic [PTR_W-1:0] copy_q;
+
+    (* keep *) always_ff @(posedge clk)
+      if (chosen_query || first_pair)
+        copy_q <= query_next;
+
+    assign ptr_query = copy_q;
   end
 
   // The chunks left and the owed flag of the asking stream are read a cycle ahead of the answer, which
