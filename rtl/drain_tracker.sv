@@ -44,6 +44,22 @@ module drain_tracker
 
   localparam int ENTRIES = STREAMS;
 
+  // Unsigned a < b as a tree of bit-pair results, which keeps the compare in four levels where a
+  // borrow chain would take sixteen.
+  function automatic logic below(input logic [CNT_W-1:0] a, input logic [CNT_W-1:0] b);
+    logic [CNT_W-1:0] less;
+    logic [CNT_W-1:0] equal;
+    less = ~a & b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < CNT_W; span = span * 2) begin
+      for (int i = 0; i + span < CNT_W; i = i + 2 * span) begin
+        less[i] = less[i + span] | (equal[i + span] & less[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    return less[0];
+  endfunction
+
   // ENTRIES
   logic             entry_valid [ENTRIES];
   logic             entry_owned [ENTRIES];   // taken by a stream
@@ -520,10 +536,10 @@ module drain_tracker
                          && !(take_last && take_last_index == victim_target);
 
   assign event_insert = event_valid && event_hit == '0 && event_count != '0
-                        && (free_entry != '0 || (victim_usable && insert_floor < event_count));
+                        && (free_entry != '0 || (victim_usable && below(insert_floor, event_count)));
   assign candidate_insert = candidate_valid && !event_insert && candidate_hit == '0 && !(event_valid && event_set == candidate_set && event_way == candidate_way)
                             && !(evict_valid && evict_set == candidate_set && evict_way == candidate_way)
-                            && (free_entry != '0 || (victim_usable && insert_floor < candidate_count));
+                            && (free_entry != '0 || (victim_usable && below(insert_floor, candidate_count)));
 
   assign insert_onehot = free_entry != '0 ? free_onehot : victim_onehot;
   assign insert_set = event_insert ? event_set : candidate_set;
