@@ -184,15 +184,17 @@ module read_buffer
   assign push_node = second_pair ? chunk_node : pair_node;
   assign push_beats = {1'b0, push_mask[0]} + {1'b0, push_mask[1]};
 
-  // The credit returns in the cycle the second pair leaves the ring rather than one cycle later. Every
-  // input of this path is a flop, the egress in_ready included.
-  assign slot_release = push_valid && second_pair;
-
+  // The credit is registered before it travels to the streams, so it returns one cycle after the second
+  // pair leaves the ring.
   always_ff @(posedge clk) begin
     if (rst) begin
       second_pair <= 1'b0;
-    end else if (push_valid) begin
-      second_pair <= !second_pair;
+      slot_release <= 1'b0;
+    end else begin
+      if (push_valid) begin
+        second_pair <= !second_pair;
+      end
+      slot_release <= push_valid && second_pair;
     end
   end
 
