@@ -122,8 +122,12 @@ module axi_master (
   logic aw_load;
   logic aw_skid_load;
   logic aw_straight;
+  logic w_send;
+  logic w_send_last;
+  logic w_free;
   logic w_load;
-  logic w_load_last;
+  logic w_skid_load;
+  logic w_skid_valid_q;
   logic ring_drop;
 
   // A command taken while the address register waits for its ready goes to
@@ -143,16 +147,21 @@ module axi_master (
   assign aw_skid_load = aw_take & ~aw_free;
   assign aw_straight = aw_take & ~aw_valid_q;
 
-  // The first beat may load with its AW when the address register was
-  // empty, so bursts follow each other without a gap. An AW that waited for
-  // m_axi_awready lets its first beat follow a cycle later, which keeps the
-  // ready input out of the beat ring and the crossing.
-  assign w_load = (beat_count != 3'd0) & ((bursts_open != 3'd0) | aw_straight) & (~w_valid_q | m_axi_wready);
-  assign w_load_last = slot_last[send_index];
+  // A beat leaves the ring for the W register, or for the W skid register
+  // while the W register waits for m_axi_wready, so the ring, the burst
+  // counts and the crossing depend on flops only. The first beat may leave
+  // with its AW when the address register was empty, so bursts follow each
+  // other without a gap. An AW that waited for m_axi_awready lets its first
+  // beat follow a cycle later.
+  assign w_send = (beat_count != 3'd0) & ((bursts_open != 3'd0) | aw_straight) & ~w_skid_valid_q;
+  assign w_send_last = slot_last[send_index];
+  assign w_free = ~w_valid_q | m_axi_wready;
+  assign w_load = w_free & (w_skid_valid_q | w_send);
+  assign w_skid_load = w_send & ~w_free;
 
   // A slot is refilled in the cycle it empties. Without that, a full ring
   // would leave a gap on W after every four-beat burst.
-  assign wbeat_ready = ~stop & ((beat_count != 3'd4) | w_load);
+  assign wbeat_ready = ~stop & ((beat_count != 3'd4) | w_send);
   assign beat_take = wbeat_valid & wbeat_ready;
 
   // After a core reset, bursts whose AW has gone finish on W, and the beats
@@ -165,7 +174,7 @@ module axi_master (
   logic last_send;
 
   assign last_take = beat_take & wbeat_last;
-  assign last_send = w_load & w_load_last;
+  assign last_send = w_send & w_send_last;
 
   always_ff @(posedge clk) begin
     if (rst | ring_drop) begin
@@ -176,9 +185,9 @@ module axi_master (
       if (beat_take)
         fill_index <= fill_index + 2'd1;
       if (beat_take)
-        beat_count <= w_load ? beat_count : beat_count + 3'd1;
+        beat_count <= w_send ? beat_count : beat_count + 3'd1;
       else
-        beat_count <= w_load ? beat_count - 3'd1 : beat_count;
+        beat_count <= w_send ? beat_count - 3'd1 : beat_count;
       if (last_take)
         bursts_complete <= aw_take ? bursts_complete : bursts_complete + 3'd1;
       else
@@ -191,7 +200,7 @@ module axi_master (
       send_index <= 2'd0;
       bursts_open <= 3'd0;
     end else begin
-      if (w_load)
+      if (w_send)
         send_index <= send_index + 2'd1;
       if (aw_load)
         bursts_open <= last_send ? bursts_open : bursts_open + 3'd1;
@@ -296,10 +305,36 @@ module axi_master (
     end
   end
 
+  logic w_skid_clk;
+  logic [255:0] w_skid_data_q;
+  logic [31:0] w_skid_strb_q;
+  logic w_skid_last_q;
+
+  cg_cell u_w_skid_gate (
+    .clk         (clk),
+    .enable      (w_skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (w_skid_clk)
+  );
+
+  always_ff @(posedge w_skid_clk) begin
+    w_skid_data_q <= send_data;
+    w_skid_strb_q <= send_strb;
+    w_skid_last_q <= w_send_last;
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      w_skid_valid_q <= 1'b0;
+    else if (w_skid_load)
+      w_skid_valid_q <= 1'b1;
+    else if (w_free)
+      w_skid_valid_q <= 1'b0;
+
   always_ff @(posedge w_clk) begin
-    w_data_q <= send_data;
-    w_strb_q <= send_strb;
-    w_last_q <= w_load_last;
+    w_data_q <= w_skid_valid_q ? w_skid_data_q : send_data;
+    w_strb_q <= w_skid_valid_q ? w_skid_strb_q : send_strb;
+    w_last_q <= w_skid_valid_q ? w_skid_last_q : w_send_last;
   end
 
   // AR
