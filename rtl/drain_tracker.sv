@@ -106,14 +106,19 @@ module drain_tracker
   end
 
   // SWEEP REQUESTS
+  // The next set is kept in a register of its own, so the late acknowledge only picks it.
+  logic [SET_W-1:0] sweep_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_req <= 1'b0;
       sweep_set <= '0;
+      sweep_next <= SET_W'(1);
     end else begin
       sweep_req <= 1'b1;
       if (sweep_req && sweep_ack) begin
-        sweep_set <= sweep_set + 8'd1;
+        sweep_set <= sweep_next;
+        sweep_next <= sweep_next + SET_W'(1);
       end
     end
   end
