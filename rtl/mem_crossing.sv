@@ -246,6 +246,7 @@ module mem_crossing #(
   logic [READ_PTR_W-1:0] beat_write_gray_in_core;
   logic [READ_PTR_W-1:0] beat_write_bin_in_core;
   logic [READ_PTR_W-1:0] beat_read_bin;
+  logic [READ_SLOTS-1:0] beat_read_onehot;   // slot of beat_read_bin
   logic [READ_PTR_W-1:0] beat_write_next;
   logic rbeat_in;
 
@@ -318,9 +319,11 @@ module mem_crossing #(
   assign have_one = beats_waiting != '0;
   assign have_two = beats_waiting[READ_PTR_W-1:1] != '0;
 
+  // The flag selects come from a one-hot copy of the read pointer, so no
+  // decoder sits ahead of the valid and ID the arbiter registers.
   for (genvar i = 0; i < READ_SLOTS; i++) begin : g_select
-    assign first_select[i] = beat_read_bin[READ_DEPTH_LOG2-1:0] == READ_DEPTH_LOG2'(i);
-    assign second_select[i] = first_select[(i + READ_SLOTS - 1) % READ_SLOTS];
+    assign first_select[i] = beat_read_onehot[i];
+    assign second_select[i] = beat_read_onehot[(i + READ_SLOTS - 1) % READ_SLOTS];
   end
 
   // The slot multiplexers are AND-OR trees over one-hot selects, which map
@@ -379,9 +382,14 @@ module mem_crossing #(
   always_ff @(posedge clk)
     if (core_clear) begin
       beat_read_bin <= '0;
+      beat_read_onehot <= READ_SLOTS'(1);
       parked_valid <= 1'b0;
     end else if (read_take) begin
       beat_read_bin <= beat_read_bin + READ_PTR_W'(have_one) + READ_PTR_W'(pair_direct);
+      if (pair_direct)
+        beat_read_onehot <= {beat_read_onehot[READ_SLOTS-3:0], beat_read_onehot[READ_SLOTS-1:READ_SLOTS-2]};
+      else if (have_one)
+        beat_read_onehot <= {beat_read_onehot[READ_SLOTS-2:0], beat_read_onehot[READ_SLOTS-1]};
       if (park)
         parked_valid <= 1'b1;
       else if (pair_parked)
