@@ -90,6 +90,8 @@ module axi_master (
   logic counts_zero;
   logic [5:0] write_count;
   logic [5:0] read_count;
+  logic write_room;    // write_count != MAX_OUTSTANDING
+  logic read_room;     // read_count != MAX_OUTSTANDING
 
   assign stop = rst | core_rst_in_mem | draining;
 
@@ -140,7 +142,7 @@ module axi_master (
   logic [7:0] aw_skid_len_q;
 
   assign wcmd_ready = ~stop & ~aw_skid_valid_q & (bursts_complete != 3'd0)
-                    & (write_count != MAX_OUTSTANDING);
+                    & write_room;
   assign aw_take = wcmd_valid & wcmd_ready;
   assign aw_free = ~aw_valid_q | m_axi_awready;
   assign aw_load = aw_free & ~stop & (aw_skid_valid_q | aw_take);
@@ -352,7 +354,7 @@ module axi_master (
   logic ar_load;
   logic ar_skid_load;
 
-  assign rcmd_ready = ~stop & ~ar_skid_valid_q & (read_count != MAX_OUTSTANDING);
+  assign rcmd_ready = ~stop & ~ar_skid_valid_q & read_room;
   assign ar_take = rcmd_valid & rcmd_ready;
   assign ar_free = ~ar_valid_q | m_axi_arready;
   assign ar_load = ar_free & ~stop & (ar_skid_valid_q | ar_take);
@@ -467,9 +469,13 @@ module axi_master (
     if (rst) begin
       write_count <= 6'd0;
       read_count <= 6'd0;
+      write_room <= 1'b1;
+      read_room <= 1'b1;
     end else begin
       write_count <= write_issue ? write_count_kept + 6'd1 : write_count_kept;
       read_count <= read_issue ? read_count_kept + 6'd1 : read_count_kept;
+      write_room <= write_issue ? write_count_kept != MAX_OUTSTANDING - 6'd1 : write_count_kept != MAX_OUTSTANDING;
+      read_room <= read_issue ? read_count_kept != MAX_OUTSTANDING - 6'd1 : read_count_kept != MAX_OUTSTANDING;
     end
 
   // PORTS
@@ -491,6 +497,8 @@ module axi_master (
   // CHECKS
   assert property (@(posedge clk) rst | ~write_retire | (write_count != 6'd0));
   assert property (@(posedge clk) rst | ~read_retire | (read_count != 6'd0));
+  assert property (@(posedge clk) rst | (write_room == (write_count != MAX_OUTSTANDING)));
+  assert property (@(posedge clk) rst | (read_room == (read_count != MAX_OUTSTANDING)));
   assert property (@(posedge clk) rst | ~b_valid_q | (b_id_q != 2'd3));
   assert property (@(posedge clk) rst | ~r_valid_q | (r_id_q != 2'd3));
 
