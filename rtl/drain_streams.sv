@@ -518,13 +518,13 @@ module drain_streams
   end
 
   // The pointer goes to the 64 line compares of the slot table from a kept copy of its own, which has no
-  // load here and so can be placed next to them.
+  // load here and so can be placed next to them. Both readers sample it only with ptr_query_valid, so the
+  // copy loads in every cycle and needs no enable.
   for (genvar k = 0; k < 1; k++) begin : g_query_copy
     logic [PTR_W-1:0] copy_q;
 
     (* keep *) always_ff @(posedge clk)
-      if (chosen_query || first_pair)
-        copy_q <= query_next;
+      copy_q <= query_next;
 
     assign ptr_query = copy_q;
   end
