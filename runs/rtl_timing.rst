@@ -141,3 +141,187 @@ Open
 * On mem_clk the AW side still misses by up to 126 ps (flow7) from ``m_axi_awready``, which arrives 500 ps into the
   cycle. The mem resets were not replicated.
 * Hold, the clock tree and routing were not run. Signoff ran the bench only.
+
+Drain side and memory port
+==========================
+
+A second round took the drain units and the memory port. We timed the placed database of the merged main at
+13eeddd (flow6 of the main build) as the reference, changed the RTL in steps and placed the steps as flow1,
+flow2 and flow4 of our own build with ``make detail-place`` (flow1 and flow2 at ``NUM_CORES=4``, flow4 at 3).
+Each database was timed with ``scripts/report_placed.tcl`` at the SS corner, and the failing endpoints were
+grouped by register family with their worst startpoint. flow3 was stopped during synthesis and replaced by
+flow4.
+
+Causes
+------
+
+* The allocator's ``free_ready`` is formed from its FIFO and spill counts. It reached the ring pop in
+  ``drain_streams`` and through it the ring counts, the done head and the freed-pointer register (-222 ps).
+* ``fatal_stop`` comes from the CSR block across the die and entered the scheduler's request vector, the
+  issue room and the start (-90 ps on the stream states, -73 ps on ``chosen_query``).
+* The offer from the tracker went through a compare against all 32 streams into the start, the row states,
+  the pin registers and back to the tracker as ``offer_take`` (-104 ps, -162 ps in flow1).
+* The chunk writer forms its command and data late in the cycle. The arbiter's priority multiplexer then
+  selected the crossing's command and data entries directly (-307 ps and -261 ps).
+* ``m_axi_wready`` reached the beat ring, the burst counts and the write data crossing's read pointer
+  (-164 ps). ``m_axi_awready`` had been fixed the same way on the AW side before, and its path came back in
+  flow1 through the W load.
+* Smaller paths surfaced in the placed steps: the tracker's sweep set incremented with the cache's
+  acknowledge as carry (-159 ps), the arbiter's read valid registers behind a slot decoder in the crossing
+  (-125 ps), and the AXI4 read count closing a loop through the crossing's read pointer (-158 ps).
+
+Fixes
+-----
+
+* Freed pointers leave the ring into a two-entry queue. The ring pops while the spare entry is empty, so
+  ``free_ready`` only moves the queue.
+* ``fatal_stop`` is registered in the streams. The query room and issue room flags (credit left, ring entry
+  left) are registered from the next counts, formed for both outcomes of the issue.
+* The offer compare is registered, and an offer is acted on only when it equals the offer of the last cycle
+  and no release is out. A new offer starts a stream one cycle later than before.
+* The decrement pick is registered one-hot, and the stream's set and way are read in the next cycle as the
+  decrement is handed to the count array.
+* The read buffer registers the chunk credit, which reaches the streams one cycle later.
+* ``ptr_query`` leaves from a kept copy that has no load inside the streams and loads in every cycle.
+* The arbiter registers the chosen write command ahead of the crossing and records the burst owner there.
+* The AXI4 master has AW and W skid registers, so both ready inputs reach only their output registers, and
+  the in-flight room flags are registered.
+* The tracker keeps its next sweep set in a register and compares the insert floor in a four-level tree.
+  The crossing selects its read beat flags with a one-hot copy of the read pointer.
+
+A chunk command holding register in the arbiter was tried to take the chunk writer out of the command path.
+It lowered the workload append rate to 0.9504 and failed the ``resets`` run (``append_ready`` high in a core
+reset), and it was not kept.
+
+Results
+-------
+
+Worst setup slack in ps at the SS corner after ``repair_design`` and detailed placement, ideal clocks. The
+mem_clk figures leave out ``scan_out``. A dash means the family met timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family (endpoint <- start)
+     - main flow6, 13eeddd
+     - flow1, d48d826
+     - flow2, 0e0b7c0
+     - flow4, 25db1c9
+   * - Streams ring and free queue <- allocator
+     - -222
+     - ``-``
+     - -23
+     - ``-``
+   * - Stream states, ``chosen_*`` <- ``fatal_stop``
+     - -90
+     - ``-``
+     - ``-``
+     - ``-``
+   * - Stream states, pin registers <- ``offer_set``
+     - -104
+     - -162
+     - ``-``
+     - ``-``
+   * - Slot table query flags <- ``ptr_query``
+     - -318
+     - -361
+     - -456
+     - -503
+   * - Write command entries or register <- chunk writer
+     - -307
+     - -225
+     - -175
+     - -118
+   * - Write data entries <- chunk writer
+     - -261
+     - -149
+     - -166
+     - -136
+   * - AXI4 master and crossing <- ``m_axi_wready``
+     - -164
+     - -66
+     - ``-``
+     - ``-``
+   * - AXI4 master <- ``m_axi_awready``
+     - -40
+     - ``-``
+     - ``-``
+     - -126
+   * - AXI4 valid and ready outputs <- mem reset
+     - ``-``
+     - ``-``
+     - ``-``
+     - -263
+   * - AXI4 read count
+     - -19
+     - ``-``
+     - -158
+     - -58
+   * - Arbiter read valids <- crossing read pointer
+     - ``-``
+     - -125
+     - ``-``
+     - ``-``
+   * - Tracker sweep set <- cache
+     - ``-``
+     - -159
+     - -105
+     - ``-``
+   * - core_clk, all units
+     - -350
+     - -508
+     - -456
+     - -503
+   * - mem_clk, all units
+     - -164
+     - -66
+     - -158
+     - -263
+
+The families we changed met timing in flow4 or moved under their targets, except the following. The pointer
+query into the slot table is the worst core path of the whole block in flow4 (-503 ps). The chunk writer's
+late command and data still miss at the arbiter's command register and the write data crossing (-118 ps and
+-136 ps). ``m_axi_awready`` reaches ``bursts_open`` through the AW load (-126 ps), which the skid left in place
+because a W beat may only follow an AW that has entered the address register. The AXI4 valid and ready
+outputs are gated with the mem reset so that they fall at once, and in flow4 the reset synchronizer was placed
+far from the outputs, behind two x2 buffers (-263 ps on ``m_axi_bready``). That gating was timed within
+budget in the earlier runs. The outputs still have the reset term after their flops, and the
+``mem_rst_n`` rule of the interface specification keeps it there.
+
+::
+
+   CLOCK core_clk worst setup slack -502.9 ps
+   CLOCK mem_clk worst setup slack -263.1 ps
+   tns max -138294.70
+   GRP   -502.9      1 u_append_pipeline.u_slot_table.query_busy_q  <- u_drain_streams.ptr_query[]
+   GRP   -263.1      1 m_axi_bready  <- u_clock_reset.u_mem_sync.u_stage2/QN
+   GRP   -135.8     67 u_mem_crossing.u_wdat_fifo.g_entry  <- _234165_/QN
+   GRP   -125.9      3 u_axi_master.bursts_open  <- m_axi_awready
+   GRP   -117.5     19 u_memory_arbiter.wcmd_addr  <- _234165_/QN
+
+Every step passed the bench (17 of 17). The workload run gave an append rate of 1.00 throughout and a drain
+rate of 0.9965 with the free queue and the registered room flags, and 0.9942 once the credit was registered
+(bench runs bench1 and bench7 of our build). Yosys mapped 136,166 cells in flow4, 28,203 of them flops and
+255 clock gates, against 132,916 cells and 27,742 flops in the main flow6.
+
+Open
+----
+
+* The pointer query fans out from one port to the 64 line compares of the slot table and the chunk writer's
+  pending compare. ``repair_design`` drives it through a chain of five x2 buffers, and the copy register did
+  not help (-456 ps in flow2). The fix needs either a registered compare in the slot table or several copies
+  of the pointer, which changes the ports of the slot table, the append pipeline and the top level.
+* The chunk writer's command and data reach the arbiter about 800 ps into the cycle. The arbiter's command
+  register and the write data crossing entries still miss by 118 ps and 136 ps in flow4. Registering the chunk
+  writer's outputs in that unit would close them.
+* The AXI4 outputs need a reset term of their own that is not buffered with every mem flop, for example a
+  separate synchronizer output for the output gates. That is in ``clock_reset`` and the top level.
+* ``bursts_open`` still takes ``m_axi_awready`` through the AW load.
+* The concurrent assertions of the streams and the AXI4 master ran in the bench. An assertion that the
+  crossing's one-hot read pointer matches the binary one was removed, because the unreset registers fail it at
+  time 0 in Verilator before any reset reaches the crossing.
+* The assertions that tie the AXI4 room flags to their counts fired on a mutant whose read room fell at a
+  count of 1 (bench run mutant2). A mutant that got the flag wrong only at 31 reads in flight passed the whole
+  bench (mutant1), so no bench run brings the read count to the AXI4 limit of 32.
+* Hold, the clock tree and routing were not run. The gate-level simulation, coverage and mutants of sign-off
+  were not run.
