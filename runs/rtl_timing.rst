@@ -164,8 +164,7 @@ Causes
 * The chunk writer forms its command and data late in the cycle. The arbiter's priority multiplexer then
   selected the crossing's command and data entries directly (-307 ps and -261 ps).
 * ``m_axi_wready`` reached the beat ring, the burst counts and the write data crossing's read pointer
-  (-164 ps). ``m_axi_awready`` had been fixed the same way on the AW side before, and its path came back in
-  flow1 through the W load.
+  (-164 ps), and ``m_axi_awready`` reached the same counts and the command crossing through the AW load.
 * Smaller paths surfaced in the placed steps: the tracker's sweep set incremented with the cache's
   acknowledge as carry (-159 ps), the arbiter's read valid registers behind a slot decoder in the crossing
   (-125 ps), and the AXI4 read count closing a loop through the crossing's read pointer (-158 ps).
