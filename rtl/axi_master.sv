@@ -90,6 +90,8 @@ module axi_master (
   logic counts_zero;
   logic [5:0] write_count;
   logic [5:0] read_count;
+  logic write_room;    // write_count != MAX_OUTSTANDING
+  logic read_room;     // read_count != MAX_OUTSTANDING
 
   assign stop = rst | core_rst_in_mem | draining;
 
@@ -117,23 +119,51 @@ module axi_master (
   logic [3:0] slot_last;
 
   logic beat_take;
+  logic aw_take;
+  logic aw_free;
   logic aw_load;
+  logic aw_skid_load;
+  logic aw_straight;
+  logic w_send;
+  logic w_send_last;
+  logic w_free;
   logic w_load;
-  logic w_load_last;
+  logic w_skid_load;
+  logic w_skid_valid_q;
   logic ring_drop;
 
-  assign aw_load = ~stop & wcmd_valid & (bursts_complete != 3'd0)
-                 & (write_count != MAX_OUTSTANDING) & (~aw_valid_q | m_axi_awready);
-  assign wcmd_ready = aw_load;
+  // A command taken while the address register waits for its ready goes to
+  // a skid register, so wcmd_ready and the burst count come from flops. A
+  // command still in the skid at a core reset has not been issued, and its
+  // beats are dropped with the ring.
+  logic aw_skid_valid_q;
+  logic [1:0] aw_skid_id_q;
+  logic [39:0] aw_skid_addr_q;
+  logic [7:0] aw_skid_len_q;
 
-  // The first beat may load with its AW, so bursts follow each other
-  // without a gap.
-  assign w_load = (beat_count != 3'd0) & ((bursts_open != 3'd0) | aw_load) & (~w_valid_q | m_axi_wready);
-  assign w_load_last = slot_last[send_index];
+  assign wcmd_ready = ~stop & ~aw_skid_valid_q & (bursts_complete != 3'd0)
+                    & write_room;
+  assign aw_take = wcmd_valid & wcmd_ready;
+  assign aw_free = ~aw_valid_q | m_axi_awready;
+  assign aw_load = aw_free & ~stop & (aw_skid_valid_q | aw_take);
+  assign aw_skid_load = aw_take & ~aw_free;
+  assign aw_straight = aw_take & ~aw_valid_q;
+
+  // A beat leaves the ring for the W register, or for the W skid register
+  // while the W register waits for m_axi_wready, so the ring, the burst
+  // counts and the crossing depend on flops only. The first beat may leave
+  // with its AW when the address register was empty, so bursts follow each
+  // other without a gap. An AW that waited for m_axi_awready lets its first
+  // beat follow a cycle later.
+  assign w_send = (beat_count != 3'd0) & ((bursts_open != 3'd0) | aw_straight) & ~w_skid_valid_q;
+  assign w_send_last = slot_last[send_index];
+  assign w_free = ~w_valid_q | m_axi_wready;
+  assign w_load = w_free & (w_skid_valid_q | w_send);
+  assign w_skid_load = w_send & ~w_free;
 
   // A slot is refilled in the cycle it empties. Without that, a full ring
   // would leave a gap on W after every four-beat burst.
-  assign wbeat_ready = ~stop & ((beat_count != 3'd4) | w_load);
+  assign wbeat_ready = ~stop & ((beat_count != 3'd4) | w_send);
   assign beat_take = wbeat_valid & wbeat_ready;
 
   // After a core reset, bursts whose AW has gone finish on W, and the beats
@@ -146,7 +176,7 @@ module axi_master (
   logic last_send;
 
   assign last_take = beat_take & wbeat_last;
-  assign last_send = w_load & w_load_last;
+  assign last_send = w_send & w_send_last;
 
   always_ff @(posedge clk) begin
     if (rst | ring_drop) begin
@@ -157,13 +187,13 @@ module axi_master (
       if (beat_take)
         fill_index <= fill_index + 2'd1;
       if (beat_take)
-        beat_count <= w_load ? beat_count : beat_count + 3'd1;
+        beat_count <= w_send ? beat_count : beat_count + 3'd1;
       else
-        beat_count <= w_load ? beat_count - 3'd1 : beat_count;
+        beat_count <= w_send ? beat_count - 3'd1 : beat_count;
       if (last_take)
-        bursts_complete <= aw_load ? bursts_complete : bursts_complete + 3'd1;
+        bursts_complete <= aw_take ? bursts_complete : bursts_complete + 3'd1;
       else
-        bursts_complete <= aw_load ? bursts_complete - 3'd1 : bursts_complete;
+        bursts_complete <= aw_take ? bursts_complete - 3'd1 : bursts_complete;
     end
   end
 
@@ -172,7 +202,7 @@ module axi_master (
       send_index <= 2'd0;
       bursts_open <= 3'd0;
     end else begin
-      if (w_load)
+      if (w_send)
         send_index <= send_index + 2'd1;
       if (aw_load)
         bursts_open <= last_send ? bursts_open : bursts_open + 3'd1;
@@ -236,10 +266,25 @@ module axi_master (
   );
 
   always_ff @(posedge aw_clk) begin
-    aw_id_q <= wcmd_id;
-    aw_addr_q <= wcmd_addr;
-    aw_len_q <= wcmd_len;
+    aw_id_q <= aw_skid_valid_q ? aw_skid_id_q : wcmd_id;
+    aw_addr_q <= aw_skid_valid_q ? aw_skid_addr_q : wcmd_addr;
+    aw_len_q <= aw_skid_valid_q ? aw_skid_len_q : wcmd_len;
   end
+
+  always_ff @(posedge clk)
+    if (rst | stop)
+      aw_skid_valid_q <= 1'b0;
+    else if (aw_skid_load)
+      aw_skid_valid_q <= 1'b1;
+    else if (aw_free)
+      aw_skid_valid_q <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (aw_skid_load) begin
+      aw_skid_id_q <= wcmd_id;
+      aw_skid_addr_q <= wcmd_addr;
+      aw_skid_len_q <= wcmd_len;
+    end
 
   cg_cell u_w_gate (
     .clk         (clk),
@@ -262,10 +307,36 @@ module axi_master (
     end
   end
 
+  logic w_skid_clk;
+  logic [255:0] w_skid_data_q;
+  logic [31:0] w_skid_strb_q;
+  logic w_skid_last_q;
+
+  cg_cell u_w_skid_gate (
+    .clk         (clk),
+    .enable      (w_skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (w_skid_clk)
+  );
+
+  always_ff @(posedge w_skid_clk) begin
+    w_skid_data_q <= send_data;
+    w_skid_strb_q <= send_strb;
+    w_skid_last_q <= w_send_last;
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      w_skid_valid_q <= 1'b0;
+    else if (w_skid_load)
+      w_skid_valid_q <= 1'b1;
+    else if (w_free)
+      w_skid_valid_q <= 1'b0;
+
   always_ff @(posedge w_clk) begin
-    w_data_q <= send_data;
-    w_strb_q <= send_strb;
-    w_last_q <= w_load_last;
+    w_data_q <= w_skid_valid_q ? w_skid_data_q : send_data;
+    w_strb_q <= w_skid_valid_q ? w_skid_strb_q : send_strb;
+    w_last_q <= w_skid_valid_q ? w_skid_last_q : w_send_last;
   end
 
   // AR
@@ -283,7 +354,7 @@ module axi_master (
   logic ar_load;
   logic ar_skid_load;
 
-  assign rcmd_ready = ~stop & ~ar_skid_valid_q & (read_count != MAX_OUTSTANDING);
+  assign rcmd_ready = ~stop & ~ar_skid_valid_q & read_room;
   assign ar_take = rcmd_valid & rcmd_ready;
   assign ar_free = ~ar_valid_q | m_axi_arready;
   assign ar_load = ar_free & ~stop & (ar_skid_valid_q | ar_take);
@@ -398,9 +469,13 @@ module axi_master (
     if (rst) begin
       write_count <= 6'd0;
       read_count <= 6'd0;
+      write_room <= 1'b1;
+      read_room <= 1'b1;
     end else begin
       write_count <= write_issue ? write_count_kept + 6'd1 : write_count_kept;
       read_count <= read_issue ? read_count_kept + 6'd1 : read_count_kept;
+      write_room <= write_issue ? write_count_kept != MAX_OUTSTANDING - 6'd1 : write_count_kept != MAX_OUTSTANDING;
+      read_room <= read_issue ? read_count_kept != MAX_OUTSTANDING - 6'd1 : read_count_kept != MAX_OUTSTANDING;
     end
 
   // PORTS
@@ -422,6 +497,8 @@ module axi_master (
   // CHECKS
   assert property (@(posedge clk) rst | ~write_retire | (write_count != 6'd0));
   assert property (@(posedge clk) rst | ~read_retire | (read_count != 6'd0));
+  assert property (@(posedge clk) rst | (write_room == (write_count != MAX_OUTSTANDING)));
+  assert property (@(posedge clk) rst | (read_room == (read_count != MAX_OUTSTANDING)));
   assert property (@(posedge clk) rst | ~b_valid_q | (b_id_q != 2'd3));
   assert property (@(posedge clk) rst | ~r_valid_q | (r_id_q != 2'd3));
 
