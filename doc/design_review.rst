@@ -157,7 +157,9 @@ Cases
      - The victim is chosen a cycle ahead and registered, the A0 node
        register is replicated four times, and the loop may use SLVT. It must
        close at zero skew.
-     - Placed timing at SS (planned). No record in ``runs`` reports this loop
+     - Placed timing at SS with ideal clocks (``runs/rtl_timing.rst``): the
+       loop's worst path is +44.5 ps after the match moved to A0 (flow12,
+       commit e5ad998). Not yet timed after the clock tree
    * - 11
      - A chunk read returns DECERR with zero data. The stream follows
        successor 0 into another list and frees a linked address. A SLVERR on
