@@ -78,3 +78,13 @@ every slack here is an estimate.
      - not routed
      - 132,916 after synthesis, 3,126 buffers added
      - 18,162 (31,220 with macros) after synthesis
+   * - `trial_5 <trial_5.rst>`_
+     - 47face1
+     - detailed placement
+     - -475 (core_clk); -88 (mem_clk); -95 (cfg_clk)
+     - -114
+     - not timed
+     - 228.9 at global placement (4,844 tiles, 2.4%)
+     - not routed
+     - 133,580 after synthesis, 2,542 buffers added
+     - 18,364 (31,422 with macros) after synthesis
