@@ -87,6 +87,10 @@ congestion-map:
 check-floorplan-selftest:
 	$(CHECK_ENV) QUIRE_SELFTEST=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Any stage of the flow by its own target name, without the dependency chain (make flow-do-cts)
+flow-%:
+	$(ORFS) $*
+
 clean-flow:
 	rm -rf $(DESIGN_DIR)
 

@@ -70,6 +70,7 @@ export SETUP_SLACK_MARGIN = 0
 # Repair works the worst 5% of failing endpoints for total slack. With 10,000 failing endpoints after the
 # tree, a pass over all of them ran 20 minutes without moving the worst slack.
 export TNS_END_PERCENT = 5
+export QUIRE_CTS_SETUP_REPAIR ?= 1
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

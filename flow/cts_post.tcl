@@ -85,6 +85,11 @@ foreach entry $::quire_sram_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(QUIRE_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# A first pass of the full flow may leave setup for later (QUIRE_CTS_SETUP_REPAIR = 0): with several hundred ps
+# still missing in the RTL, setup repair here ran for over 50 minutes without moving the worst slack.
+if {$::env(QUIRE_CTS_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold -allow_setup_violations
 detailed_placement
 check_placement -verbose
