@@ -62,11 +62,11 @@ ci-flow: place
 	done
 	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# CI: the sign-off command's function checks, the flow through global placement, the early constraint checks.
+# CI: the sign-off command's function checks (coverage among them), the flow through global placement, the early constraint checks.
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/quire_rlm.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/quire_rlm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-early:
 	signoff run signoff/quire_rlm.toml --early $(PLACED) --out build/signoff/ci_early
