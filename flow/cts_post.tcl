@@ -80,6 +80,35 @@ foreach entry $::quire_sram_clocks {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# CFG DIVIDER CLOCK
+# The tree builder hangs the divide register on a leaf of the core tree, so every cfg sink was clocked about
+# 250 ps (FF) after the core sinks and 19,920 endpoints missed hold. The register moves to the core root, the
+# output of the core clock mux, which takes the cfg sinks back to within about 100 ps of the core sinks.
+set cfg_divider ""
+set core_mux ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *clock_reset*cfg_divide* $name] && [[$inst getMaster] isSequential]} {
+    set cfg_divider $inst
+  }
+  if {[string match *clock_reset*core_mux*u_mux $name]} {
+    set core_mux $inst
+  }
+}
+if {$cfg_divider eq "" || $core_mux eq ""} {
+  error "cfg divide register or core clock mux not found"
+}
+set core_root ""
+foreach term [$core_mux getITerms] {
+  if {[$term isOutputSignal]} {
+    set core_root [$term getNet]
+  }
+}
+set divider_clock [$cfg_divider findITerm CLK]
+puts "CTS hook: [$cfg_divider getName]/CLK moves from [[$divider_clock getNet] getName] to [$core_root getName]"
+$divider_clock disconnect
+$divider_clock connect $core_root
+
 # TIMING AFTER THE TREE
 # Port budgets follow the tree, so the constraints are read again with propagated clocks before repair.
 set ::clock_tree_built 1
