@@ -109,6 +109,40 @@ puts "CTS hook: [$cfg_divider getName]/CLK moves from [[$divider_clock getNet] g
 $divider_clock disconnect
 $divider_clock connect $core_root
 
+# The register and the cfg clock buffer then stand beside the mux. The register drives only its own D and
+# the buffer, and a new buffer takes its data loads (cfg_phase). At SS the register's clock had come over
+# 190 um of wire from the mux (342 ps slew), and its QN drove 22 fF.
+set cfg_buffer ""
+foreach term [[[$cfg_divider findITerm QN] getNet] getITerms] {
+  set inst [$term getInst]
+  if {[string match *clock_reset*cfg_buf* [$inst getName]]} {
+    set cfg_buffer $inst
+  }
+}
+if {$cfg_buffer eq ""} {
+  error "cfg clock buffer not found on [$cfg_divider getName]/QN"
+}
+lassign [$core_mux getLocation] mux_x mux_y
+set micron [$block getDbUnitsPerMicron]
+$cfg_divider setLocation [expr {$mux_x + 2 * $micron}] $mux_y
+$cfg_buffer setLocation [expr {$mux_x + 5 * $micron}] $mux_y
+$cfg_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+set phase_loads {}
+set divider_output [[$cfg_divider findITerm QN] getNet]
+foreach term [$divider_output getITerms] {
+  set inst [$term getInst]
+  if {[$term isInputSignal] && $inst ne $cfg_divider && $inst ne $cfg_buffer} {
+    lappend phase_loads [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+  }
+}
+if {[llength $phase_loads]} {
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$divider_output getName]] \
+    -load_pins $phase_loads -location [list [expr {double($mux_x) / $micron + 8}] [expr {double($mux_y) / $micron}]] \
+    -buffer_name cfg_phase_buf -net_name cfg_phase
+}
+detailed_placement
+
 # TIMING AFTER THE TREE
 # Port budgets follow the tree, so the constraints are read again with propagated clocks before repair.
 set ::clock_tree_built 1
