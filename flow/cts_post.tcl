@@ -137,6 +137,8 @@ foreach term [$divider_output getITerms] {
   }
 }
 if {[llength $phase_loads]} {
+  # the buffer is sized from parasitics, which the moves above have left stale
+  estimate_parasitics -placement
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$divider_output getName]] \
     -load_pins $phase_loads -location [list [expr {double($mux_x) / $micron + 8}] [expr {double($mux_y) / $micron}]] \
     -buffer_name cfg_phase_buf -net_name cfg_phase
