@@ -29,6 +29,8 @@ if {$env(QUIRE_EDIT) ne ""} {
 set ::clock_tree_built 1
 read_sdc $env(QUIRE_SDC)
 source $env(QUIRE_SET_RC)
+# clock wires on the layer the flow estimates them on (flow/cts_pre.tcl)
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # The limits are for the tree itself, so the SDC's derates are taken off.
@@ -38,37 +40,48 @@ unset_timing_derate
 set insertion_limits {core_clk 350 mem_clk 350 cfg_clk 420}
 set skew_limit 80
 
+# Each figure is read from the arrival of the rising edge at every register and macro clock pin, counted from
+# the core_clk or mem_clk pin. For cfg_clk that takes in the divider and the cfg tree. report_clock_latency
+# adds a generated clock's source latency to a network latency that already contains it, so it is not used.
+# The cfg divide register is left out of core_clk: it is the root of cfg_clk and is clocked at the core root
+# on purpose, which is a scheduled offset.
+set generators [get_cells -quiet *clock_reset*cfg_divide*]
 foreach {clock limit} $insertion_limits {
   if {![llength [get_clocks -quiet $clock]]} {
     unmeasured "$corner $clock insertion delay" "no such clock"
     unmeasured "$corner $clock skew" "no such clock"
     continue
   }
-  sta::redirect_string_begin
-  report_clock_latency -clocks $clock -digits 1
-  set report [sta::redirect_string_end]
-
-  # Flops and macros take the rising edge, so only the rise section counts. The latency of cfg_clk is its
-  # source latency from the core_clk pin through the divider plus its own tree.
-  set section ""
+  set earliest ""
   set latest ""
-  set skew ""
-  foreach line [split $report "\n"] {
-    if {[regexp {^(rise|fall) -> } $line -> edge]} {
-      set section $edge
-    } elseif {$section eq "rise"} {
-      regexp {^\s*\S+\s+(\S+)\s+latency$} $line -> latest
-      regexp {^\s*(\S+)\s+skew$} $line -> skew
+  set sinks 0
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {[lsearch -exact $generators [get_cells -of_objects $pin]] >= 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    incr sinks
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
     }
   }
-  if {![string is double -strict $latest] || ![string is double -strict $skew]} {
-    unmeasured "$corner $clock insertion delay" "report_clock_latency gave no rise latency"
-    unmeasured "$corner $clock skew" "report_clock_latency gave no rise skew"
-    puts $report
+  if {$sinks == 0} {
+    unmeasured "$corner $clock insertion delay" "no register clock pin with an arrival"
+    unmeasured "$corner $clock skew" "no register clock pin with an arrival"
     continue
   }
+  puts [format "NOTE %s %s: %d sinks, earliest %.1f ps at %s, latest %.1f ps at %s" $corner $clock $sinks \
+    $earliest $earliest_pin $latest $latest_pin]
   judge "$corner $clock insertion delay" $latest $limit ps
-  judge "$corner $clock skew" $skew $skew_limit ps
+  judge "$corner $clock skew" [expr {$latest - $earliest}] $skew_limit ps
 }
 
 # CELL SHARES
