@@ -58,9 +58,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # CLOCK TREE
-# LVT buffers of one strength keep the insertion delay under the specification's limits. Repair after the tree
-# runs in the hook, once the constraints are read again with propagated clocks.
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# SLVT buffers of one strength, since LVT stages left the slow-corner insertion delay 40 to 50 ps longer. Clock gate
+# pins are clustered twelve to a leaf within 40 um, because the default of four within 94 um gave long leaf wires
+# ahead of the gates and one tree level more. Repair after the tree runs in the hook, once the constraints are read
+# again with propagated clocks.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+	-macro_clustering_size 12 -macro_clustering_max_diameter 40
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
