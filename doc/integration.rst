@@ -119,8 +119,9 @@ Clocks
 ``core_clk`` (900 MHz) and ``mem_clk`` (1 GHz, asynchronous to
 ``core_clk``) must both run during either reset. ``scan_clk`` (100 MHz) is
 used only in shift mode. The insertion delay stays within 350 ps on
-``core_clk`` and ``mem_clk`` and within 420 ps on the cfg tree, so that the
-block balances with its neighbors.
+``core_clk`` and ``mem_clk`` and within 420 ps on ``cfg_clk``, counted from
+the ``core_clk`` pin through the divider, so that the block balances with
+its neighbors.
 
 ``cfg_clk_out`` is ``core_clk`` divided by 2 inside the block. It is the
 clock of the AXI4-Lite master outside, which must run on it or on its phase,
