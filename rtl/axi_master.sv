@@ -76,6 +76,9 @@ module axi_master (
   logic [39:0] ar_addr_q;
   logic [7:0] ar_len_q;
   logic ready_q;
+  logic aw_valid_next;
+  logic w_valid_next;
+  logic ar_valid_next;
 
   // IN-FLIGHT LIMIT
   // At most 32 reads and 32 writes are outstanding, the number the AXI4
@@ -124,6 +127,8 @@ module axi_master (
   logic aw_load;
   logic aw_skid_load;
   logic aw_straight;
+  logic aw_reload;
+  logic aw_reload_q;
   logic w_send;
   logic w_send_last;
   logic w_free;
@@ -148,6 +153,7 @@ module axi_master (
   assign aw_load = aw_free & ~stop & (aw_skid_valid_q | aw_take);
   assign aw_skid_load = aw_take & ~aw_free;
   assign aw_straight = aw_take & ~aw_valid_q;
+  assign aw_reload = aw_valid_q & m_axi_awready & ~stop & (aw_skid_valid_q | aw_take);
 
   // A beat leaves the ring for the W register, or for the W skid register
   // while the W register waits for m_axi_wready, so the ring, the burst
@@ -155,7 +161,7 @@ module axi_master (
   // with its AW when the address register was empty, so bursts follow each
   // other without a gap. An AW that waited for m_axi_awready lets its first
   // beat follow a cycle later.
-  assign w_send = (beat_count != 3'd0) & ((bursts_open != 3'd0) | aw_straight) & ~w_skid_valid_q;
+  assign w_send = (beat_count != 3'd0) & ((bursts_open != 3'd0) | aw_reload_q | aw_straight) & ~w_skid_valid_q;
   assign w_send_last = slot_last[send_index];
   assign w_free = ~w_valid_q | m_axi_wready;
   assign w_load = w_free & (w_skid_valid_q | w_send);
@@ -168,7 +174,7 @@ module axi_master (
 
   // After a core reset, bursts whose AW has gone finish on W, and the beats
   // behind them are dropped.
-  assign ring_drop = stop & (bursts_open == 3'd0);
+  assign ring_drop = stop & (bursts_open == 3'd0) & ~aw_reload_q;
 
   // The beat take and both loads depend on the ready inputs, so each count
   // is formed for every outcome and those terms only pick one.
@@ -197,17 +203,23 @@ module axi_master (
     end
   end
 
+  // An AW that enters the full address register behind m_axi_awready is added to the open bursts one
+  // cycle later, through aw_reload_q, so the ready input reaches one flop and not the count. Its beats
+  // may leave in the same cycle as before, because w_send also takes aw_reload_q.
+  logic [2:0] bursts_added;
+
+  assign bursts_added = bursts_open + 3'(aw_straight | aw_reload_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       send_index <= 2'd0;
       bursts_open <= 3'd0;
+      aw_reload_q <= 1'b0;
     end else begin
       if (w_send)
         send_index <= send_index + 2'd1;
-      if (aw_load)
-        bursts_open <= last_send ? bursts_open : bursts_open + 3'd1;
-      else
-        bursts_open <= last_send ? bursts_open - 3'd1 : bursts_open;
+      bursts_open <= bursts_added - 3'(last_send);
+      aw_reload_q <= aw_reload;
     end
   end
 
@@ -237,21 +249,8 @@ module axi_master (
   end
 
   // AW AND W
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      aw_valid_q <= 1'b0;
-      w_valid_q <= 1'b0;
-    end else begin
-      if (aw_load)
-        aw_valid_q <= 1'b1;
-      else if (m_axi_awready)
-        aw_valid_q <= 1'b0;
-      if (w_load)
-        w_valid_q <= 1'b1;
-      else if (m_axi_wready)
-        w_valid_q <= 1'b0;
-    end
-  end
+  assign aw_valid_next = ~rst & (aw_load | (aw_valid_q & ~m_axi_awready));
+  assign w_valid_next = ~rst & (w_load | (w_valid_q & ~m_axi_wready));
 
   // The address and data registers load through clock gates, so the ready
   // inputs drive a gate enable and not the hold multiplexers of every bit.
@@ -360,13 +359,7 @@ module axi_master (
   assign ar_load = ar_free & ~stop & (ar_skid_valid_q | ar_take);
   assign ar_skid_load = ar_take & ~ar_free;
 
-  always_ff @(posedge clk)
-    if (rst)
-      ar_valid_q <= 1'b0;
-    else if (ar_load)
-      ar_valid_q <= 1'b1;
-    else if (m_axi_arready)
-      ar_valid_q <= 1'b0;
+  assign ar_valid_next = ~rst & (ar_load | (ar_valid_q & ~m_axi_arready));
 
   always_ff @(posedge clk)
     if (rst | stop)
@@ -409,12 +402,6 @@ module axi_master (
   logic r_error_q;
 
   always_ff @(posedge clk)
-    if (rst)
-      ready_q <= 1'b0;
-    else
-      ready_q <= 1'b1;
-
-  always_ff @(posedge clk)
     if (rst) begin
       b_valid_q <= 1'b0;
       r_valid_q <= 1'b0;
@@ -444,26 +431,25 @@ module axi_master (
   assign rbeat_error = r_error_q;
 
   // IN-FLIGHT COUNTS
-  // A transfer counts from the cycle its address enters the output register
-  // until its response, so the drain also covers an address still waiting
-  // for its ready.
+  // A transfer counts from the cycle it is taken from the crossing until its
+  // response, so the drain also covers an address still waiting for its
+  // ready. A command dropped from a skid register at a core reset leaves the
+  // count again. Neither count depends on the AXI4 ready inputs.
   logic write_issue;
   logic write_retire;
   logic read_issue;
   logic read_retire;
 
-  assign write_issue = aw_load;
+  assign write_issue = aw_take;
   assign write_retire = b_valid_q;
-  assign read_issue = ar_load;
+  assign read_issue = ar_take;
   assign read_retire = r_valid_q & r_last_q;
 
-  // The issues depend on the ready inputs, so they pick between counts that
-  // are formed without them.
   logic [5:0] write_count_kept;
   logic [5:0] read_count_kept;
 
-  assign write_count_kept = write_count - 6'(write_retire);
-  assign read_count_kept = read_count - 6'(read_retire);
+  assign write_count_kept = write_count - 6'(write_retire) - 6'(stop & aw_skid_valid_q);
+  assign read_count_kept = read_count - 6'(read_retire) - 6'(stop & ar_skid_valid_q);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -478,21 +464,46 @@ module axi_master (
       read_room <= read_issue ? read_count_kept != MAX_OUTSTANDING - 6'd1 : read_count_kept != MAX_OUTSTANDING;
     end
 
+  // VALID AND READY FLOPS
+  // The valid and ready outputs come straight from kit flops with an
+  // asynchronous set, which the mem reset drives, so they fall as soon as
+  // mem_rst_n does. Each flop holds its signal inverted and drives the port
+  // from QN. The ready flop serves both B and R.
+  logic [3:0] port_next;
+  logic [3:0] port_q;
+
+  assign port_next = {aw_valid_next, w_valid_next, ar_valid_next, ~rst};
+
+  for (genvar i = 0; i < 4; i++) begin : g_port
+    DFFASRHQNx1_ASAP7_75t_R u_flop (
+      .CLK    (clk),
+      .D      (~port_next[i]),
+      .RESETN (1'b1),
+      .SETN   (~rst),
+      .QN     (port_q[i])
+    );
+  end
+
+  assign aw_valid_q = port_q[3];
+  assign w_valid_q = port_q[2];
+  assign ar_valid_q = port_q[1];
+  assign ready_q = port_q[0];
+
   // PORTS
   assign m_axi_awid = aw_id_q;
   assign m_axi_awaddr = aw_addr_q;
   assign m_axi_awlen = aw_len_q;
-  assign m_axi_awvalid = aw_valid_q & ~rst;
+  assign m_axi_awvalid = aw_valid_q;
   assign m_axi_wdata = w_data_q;
   assign m_axi_wstrb = w_strb_q;
   assign m_axi_wlast = w_last_q;
-  assign m_axi_wvalid = w_valid_q & ~rst;
-  assign m_axi_bready = ready_q & ~rst;
+  assign m_axi_wvalid = w_valid_q;
+  assign m_axi_bready = ready_q;
   assign m_axi_arid = ar_id_q;
   assign m_axi_araddr = ar_addr_q;
   assign m_axi_arlen = ar_len_q;
-  assign m_axi_arvalid = ar_valid_q & ~rst;
-  assign m_axi_rready = ready_q & ~rst;
+  assign m_axi_arvalid = ar_valid_q;
+  assign m_axi_rready = ready_q;
 
   // CHECKS
   assert property (@(posedge clk) rst | ~write_retire | (write_count != 6'd0));
