@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray pointers, read straight from its storage.
 module async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_LOG2 = 3
+  parameter int DEPTH_LOG2 = 3,
+  parameter bit READY_REGISTERED = 0
 ) (
   input  logic             test_enable,
 
@@ -38,9 +39,28 @@ module async_fifo #(
   logic [PTR_W-1:0] full_pattern;
 
   assign full_pattern = {~read_gray_in_write[PTR_W-1:PTR_W-2], read_gray_in_write[PTR_W-3:0]};
-  assign wr_ready = write_gray != full_pattern;
   assign push = wr_valid & wr_ready;
   assign write_bin_next = write_bin + 1'b1;
+
+  // A registered ready compares the write pointer after this cycle's push with the read pointer seen in
+  // this cycle. The read pointer only advances, so the flag may show a free entry one cycle late but never
+  // shows one that is not there. Only a writer that can wait may use it.
+  if (READY_REGISTERED) begin : g_ready_q
+    logic [PTR_W-1:0] write_gray_after;
+    logic ready_q;
+
+    assign write_gray_after = push ? (write_bin_next >> 1) ^ write_bin_next : write_gray;
+
+    always_ff @(posedge wr_clk)
+      if (wr_clear)
+        ready_q <= 1'b1;
+      else
+        ready_q <= write_gray_after != full_pattern;
+
+    assign wr_ready = ready_q;
+  end else begin : g_ready
+    assign wr_ready = write_gray != full_pattern;
+  end
 
   always_ff @(posedge wr_clk)
     if (wr_clear) begin

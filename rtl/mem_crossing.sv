@@ -116,7 +116,7 @@ module mem_crossing #(
   logic wcmd_space;
   logic mem_wcmd_present;
 
-  async_fifo #(.WIDTH(COMMAND_W), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) u_wcmd_fifo (
+  async_fifo #(.WIDTH(COMMAND_W), .DEPTH_LOG2(COMMAND_DEPTH_LOG2), .READY_REGISTERED(1)) u_wcmd_fifo (
     .test_enable (test_enable),
     .wr_clk      (clk),
     .wr_clear    (core_clear),
@@ -150,7 +150,7 @@ module mem_crossing #(
   logic [WRITE_DEPTH_LOG2-1:0] mem_pair_index;
   logic [(1 << WRITE_DEPTH_LOG2)-1:0][WRITE_W-1:0] mem_pair_entries;
 
-  async_fifo #(.WIDTH(WRITE_W), .DEPTH_LOG2(WRITE_DEPTH_LOG2)) u_wdat_fifo (
+  async_fifo #(.WIDTH(WRITE_W), .DEPTH_LOG2(WRITE_DEPTH_LOG2), .READY_REGISTERED(1)) u_wdat_fifo (
     .test_enable (test_enable),
     .wr_clk      (clk),
     .wr_clear    (core_clear),
