@@ -74,13 +74,24 @@ module chunk_allocator
   logic [PTR_W-1:0] chunks_seen;
   logic             handed_out;
 
+  // FREE INBOX
+  logic             held_valid;
+  logic [PTR_W-1:0] held_ptr;
+  logic             spare_valid;
+  logic [PTR_W-1:0] spare_ptr;
+  logic             held_open;
+  logic             free_in;
+
   // SPILL AND REFILL BEATS
   logic [PTR_W-1:0] spill_entry [8];
+  logic [PTR_W-1:0] spill_top;     // newest spill entry
   logic [3:0]       spill_count;
+  logic             spill_full;
   logic             spill_cmd_sent;
   logic             spill_dat_sent;
   logic [5:0]       spill_outstanding;
   logic [PTR_W-1:0] refill_entry [8];
+  logic [PTR_W-1:0] refill_top;    // refill entry written next
   logic [3:0]       refill_count;
   logic             refill_busy;
 
@@ -88,9 +99,14 @@ module chunk_allocator
   logic [21:0]      ring_write;   // beats spilled
   logic [21:0]      ring_acked;   // beats whose spill is acknowledged
   logic [21:0]      ring_read;    // beats read back
+  logic             ring_bump;    // spill beat done in the cycle before
 
   // SCHEDULE
-  logic             spill_full;
+  logic             fifo_empty;
+  logic             refill_pending;
+  logic             return_ready;
+  logic             free_fifo_ok;
+  logic             free_accept;
   logic             fifo_read;
   logic             refill_write;
   logic             return_write;
@@ -105,31 +121,61 @@ module chunk_allocator
   logic [2:0]       prefetch_next;
   logic             restart;
 
-  assign spill_full = spill_count == 4'd8;
+  // FREE INBOX
+  // Freed pointers wait in a two-entry queue, so free_ready comes from a flop and the schedule below
+  // reaches only local registers. The second entry fills only in a cycle where the first one stays.
+  assign free_ready = !spare_valid;
+  assign free_in = free_valid && !spare_valid;
+  assign held_open = !held_valid || free_accept;
 
-  // One macro operation a cycle: a prefetch read first, then a refill entry, then a returned spill entry, then a freed pointer.
-  assign fifo_read = fifo_count != 9'd0 && ({1'b0, prefetch_count} + {3'd0, read_inflight}) < 4'(PREFETCH);
-  assign refill_write = !fifo_read && refill_count != 4'd0;
-  assign return_write = !fifo_read && !refill_write && spill_count != 4'd0 && !spill_full
-                        && fifo_count < FIFO_LOW;
-  assign free_bypass = fifo_count == 9'd0 && !read_inflight && refill_count == 4'd0
-                       && prefetch_count < 3'(PREFETCH);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (held_open) begin
+      held_valid <= spare_valid || free_in;
+      spare_valid <= 1'b0;
+    end else if (free_in) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_open) begin
+      held_ptr <= spare_valid ? spare_ptr : free_ptr;
+    end
+    if (free_in && !held_open) begin
+      spare_ptr <= free_ptr;
+    end
+  end
+
+  // SCHEDULE
+  // One macro operation a cycle: a prefetch read first, then a refill entry, then a returned spill entry,
+  // then a freed pointer. Each condition below is formed from registers alone.
+  assign fifo_empty = fifo_count == 9'd0;
+  assign refill_pending = refill_count != 4'd0;
+  assign return_ready = spill_count != 4'd0 && !spill_full && fifo_count < FIFO_LOW;
+  assign fifo_read = !fifo_empty && ({1'b0, prefetch_count} + {3'd0, read_inflight}) < 4'(PREFETCH);
+  assign refill_write = !fifo_read && refill_pending;
+  assign return_write = !fifo_read && !refill_pending && return_ready;
+  assign free_bypass = fifo_empty && !read_inflight && !refill_pending && prefetch_count < 3'(PREFETCH);
   // A freed pointer that finds the FIFO empty behind a read in flight waits a cycle and then bypasses.
   // Written into the FIFO it would cost a write and a read, and a steady stream of frees would then
   // refill the prefetch only every other cycle.
-  assign free_to_fifo = !free_bypass && !fifo_read && !refill_write && !return_write
-                        && fifo_count < FIFO_HIGH && !(fifo_count == 9'd0 && read_inflight);
-  assign free_to_spill = !free_bypass && !free_to_fifo && fifo_count >= FIFO_HIGH && !spill_full;
-  assign free_ready = free_bypass || free_to_fifo || free_to_spill;
-  assign fifo_write = refill_write || return_write || (free_valid && free_to_fifo);
+  assign free_fifo_ok = fifo_count < FIFO_HIGH && !(fifo_empty && (read_inflight || prefetch_count < 3'(PREFETCH)));
+  assign free_to_fifo = !fifo_read && !refill_pending && !return_ready && free_fifo_ok;
+  assign free_to_spill = fifo_count >= FIFO_HIGH && !spill_full;
+  assign free_accept = free_bypass || free_to_fifo || free_to_spill;
+  assign fifo_write = refill_write || return_write || (held_valid && free_to_fifo);
 
-  // AND-OR over one-hot entry selects, which maps to fewer cells than 2:1
-  // selects
+  // The write data leaves out the read, which never writes, so its selects come from registers.
   always_comb begin
-    write_ptr = free_ptr & {PTR_W{!refill_write && !return_write}};
-    for (int i = 0; i < 8; i++) begin
-      write_ptr = write_ptr | (refill_entry[i] & {PTR_W{refill_write && refill_count[2:0] == 3'(i + 1)}});
-      write_ptr = write_ptr | (spill_entry[i] & {PTR_W{return_write && spill_count[2:0] == 3'(i + 1)}});
+    if (refill_pending) begin
+      write_ptr = refill_top;
+    end else if (return_ready) begin
+      write_ptr = spill_top;
+    end else begin
+      write_ptr = held_ptr;
     end
   end
 
@@ -137,7 +183,7 @@ module chunk_allocator
     .clk   (clk),
     .ce    (fifo_read || fifo_write),
     .we    (fifo_write),
-    .addr  (fifo_write ? fifo_tail : fifo_head),
+    .addr  (fifo_read ? fifo_head : fifo_tail),
     .wdata ({{(32-PTR_W){1'b0}}, write_ptr}),
     .rdata (macro_rdata)
   );
@@ -155,21 +201,25 @@ module chunk_allocator
       if (fifo_write) begin
         fifo_tail <= fifo_tail + 8'd1;
       end
-      fifo_count <= fifo_count + {8'd0, fifo_write} - {8'd0, fifo_read};
+      if (fifo_read) begin
+        fifo_count <= fifo_count - 9'd1;
+      end else if (fifo_write) begin
+        fifo_count <= fifo_count + 9'd1;
+      end
       read_inflight <= fifo_read;
     end
   end
 
   // PREFETCH FILL
   // Freed pointers go before fresh ones, so fresh chunks are taken only while nothing else is on chip.
-  assign fresh_push = free_bypass && !free_valid && !return_write && fresh_left != '0;
-  assign prefetch_push = read_inflight || (free_bypass && free_valid) || fresh_push;
+  assign fresh_push = free_bypass && !held_valid && !return_write && fresh_left != '0;
+  assign prefetch_push = read_inflight || (free_bypass && held_valid) || fresh_push;
 
   always_comb begin
     if (read_inflight) begin
       push_ptr = macro_rdata[PTR_W-1:0];
-    end else if (free_valid) begin
-      push_ptr = free_ptr;
+    end else if (held_valid) begin
+      push_ptr = held_ptr;
     end else begin
       push_ptr = fresh_ptr;
     end
@@ -259,27 +309,61 @@ module chunk_allocator
     end
   end
 
+  logic spill_push;
+  logic [3:0] spill_count_next;
+
+  assign spill_push = held_valid && free_to_spill;
+
+  always_comb begin
+    if (spill_done) begin
+      spill_count_next = 4'd0;
+    end else if (spill_push) begin
+      spill_count_next = spill_count + 4'd1;
+    end else if (return_write) begin
+      spill_count_next = spill_count - 4'd1;
+    end else begin
+      spill_count_next = spill_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       spill_count <= '0;
-      spill_cmd_sent <= 1'b0;
-      spill_dat_sent <= 1'b0;
-    end else if (spill_done) begin
-      spill_count <= '0;
+      spill_full <= 1'b0;
       spill_cmd_sent <= 1'b0;
       spill_dat_sent <= 1'b0;
     end else begin
-      if (spill_cmd_take) begin
-        spill_cmd_sent <= 1'b1;
+      spill_count <= spill_count_next;
+      spill_full <= spill_count_next == 4'd8;
+      if (spill_done) begin
+        spill_cmd_sent <= 1'b0;
+        spill_dat_sent <= 1'b0;
+      end else begin
+        if (spill_cmd_take) begin
+          spill_cmd_sent <= 1'b1;
+        end
+        if (spill_dat_take) begin
+          spill_dat_sent <= 1'b1;
+        end
       end
-      if (spill_dat_take) begin
-        spill_dat_sent <= 1'b1;
-      end
-      if (free_valid && free_to_spill) begin
-        spill_count <= spill_count + 4'd1;
-      end else if (return_write) begin
-        spill_count <= spill_count - 4'd1;
-      end
+    end
+  end
+
+  // A return takes the entry below the top as the next top.
+  logic [PTR_W-1:0] spill_below;
+
+  always_comb begin
+    spill_below = '0;
+    for (int i = 0; i < 8; i++) begin
+      spill_below = spill_below | (spill_entry[i] & {PTR_W{spill_count[2:0] == 3'(i + 2)}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spill_push) begin
+      spill_top <= held_ptr;
+    end else if (return_write) begin
+      spill_top <= spill_below;
     end
   end
 
@@ -290,13 +374,13 @@ module chunk_allocator
 
     cg_cell u_gate (
       .clk         (clk),
-      .enable      (free_valid && free_to_spill && spill_count[2:0] == 3'(i)),
+      .enable      (spill_push && spill_count[2:0] == 3'(i)),
       .test_enable (test_enable),
       .gated_clk   (spill_clk)
     );
 
     always_ff @(posedge spill_clk) begin
-      entry_q <= free_ptr;
+      entry_q <= held_ptr;
     end
 
     assign spill_entry[i] = entry_q;
@@ -305,7 +389,7 @@ module chunk_allocator
   // RING REFILL
   logic refill_take;
 
-  assign rreq_valid = !refill_busy && refill_count == 4'd0 && fresh_left == '0
+  assign rreq_valid = !refill_busy && !refill_pending && fresh_left == '0
                       && ring_acked != ring_read && fifo_count < FIFO_LOW;
   assign refill_take = rreq_valid && rreq_ready;
   assign rreq_id = ID_RING;
@@ -345,15 +429,37 @@ module chunk_allocator
     end
   end
 
+  // The top starts at entry 7, and each refill write moves it one entry down.
+  logic [PTR_W-1:0] refill_below;
+
+  always_comb begin
+    refill_below = '0;
+    for (int i = 0; i < 8; i++) begin
+      refill_below = refill_below | (refill_entry[i] & {PTR_W{refill_count[2:0] == 3'(i + 2)}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_ring_valid) begin
+      refill_top <= rd_ring_data[32*7 +: PTR_W];
+    end else if (refill_write) begin
+      refill_top <= refill_below;
+    end
+  end
+
   // RING INDICES
+  // A finished spill beat counts one cycle later, so the late handshakes of the arbiter do not reach the
+  // incrementers. The next spill address is needed only after eight more frees.
   always_ff @(posedge clk) begin
     if (rst || restart) begin
+      ring_bump <= 1'b0;
       ring_write <= '0;
       ring_acked <= '0;
       ring_read <= '0;
       spill_outstanding <= '0;
     end else begin
-      if (spill_done) begin
+      ring_bump <= spill_done;
+      if (ring_bump) begin
         ring_write <= ring_write + 22'd1;
       end
       if (b_ring_valid) begin
@@ -362,7 +468,7 @@ module chunk_allocator
       if (refill_take) begin
         ring_read <= ring_read + 22'd1;
       end
-      spill_outstanding <= spill_outstanding + {5'd0, spill_done} - {5'd0, b_ring_valid};
+      spill_outstanding <= spill_outstanding + {5'd0, ring_bump} - {5'd0, b_ring_valid};
     end
   end
 
@@ -378,8 +484,8 @@ module chunk_allocator
     end else begin
       starved <= prefetch_next < 3'd2 && fifo_count == 9'd0 && fresh_left == '0
                  && refill_count == 4'd0 && !read_inflight && !refill_busy
-                 && ring_write == ring_read && spill_count == 4'd0;
-      spill_idle <= spill_outstanding == 6'd0 && !spill_full;
+                 && ring_write == ring_read && !ring_bump && spill_count == 4'd0;
+      spill_idle <= spill_outstanding == 6'd0 && !spill_full && !ring_bump && !held_valid && !spare_valid;
     end
   end
 
