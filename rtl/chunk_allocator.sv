@@ -70,6 +70,7 @@ module chunk_allocator
   // FRESH POOL
   logic [PTR_W-1:0] fresh_ptr;
   logic [PTR_W-1:0] fresh_left;
+  logic             fresh_empty;   // fresh_left is zero
   logic [PTR_W-1:0] base_seen;
   logic [PTR_W-1:0] chunks_seen;
   logic             handed_out;
@@ -102,8 +103,8 @@ module chunk_allocator
   logic             ring_bump;    // spill beat done in the cycle before
 
   // SCHEDULE
-  logic             fifo_empty;
-  logic             refill_pending;
+  logic             fifo_empty;       // fifo_count is zero
+  logic             refill_pending;   // refill_count is not zero
   logic             return_ready;
   logic             free_fifo_ok;
   logic             free_accept;
@@ -151,9 +152,8 @@ module chunk_allocator
 
   // SCHEDULE
   // One macro operation a cycle: a prefetch read first, then a refill entry, then a returned spill entry,
-  // then a freed pointer. Each condition below is formed from registers alone.
-  assign fifo_empty = fifo_count == 9'd0;
-  assign refill_pending = refill_count != 4'd0;
+  // then a freed pointer. Each condition below is formed from registers alone, and the zero tests of the
+  // FIFO, refill and fresh counts are flops of their own.
   assign return_ready = spill_count != 4'd0 && !spill_full && fifo_count < FIFO_LOW;
   assign fifo_read = !fifo_empty && ({1'b0, prefetch_count} + {3'd0, read_inflight}) < 4'(PREFETCH);
   assign refill_write = !fifo_read && refill_pending;
@@ -193,6 +193,7 @@ module chunk_allocator
       fifo_head <= '0;
       fifo_tail <= '0;
       fifo_count <= '0;
+      fifo_empty <= 1'b1;
       read_inflight <= 1'b0;
     end else begin
       if (fifo_read) begin
@@ -203,8 +204,10 @@ module chunk_allocator
       end
       if (fifo_read) begin
         fifo_count <= fifo_count - 9'd1;
+        fifo_empty <= fifo_count == 9'd1;
       end else if (fifo_write) begin
         fifo_count <= fifo_count + 9'd1;
+        fifo_empty <= 1'b0;
       end
       read_inflight <= fifo_read;
     end
@@ -212,7 +215,7 @@ module chunk_allocator
 
   // PREFETCH FILL
   // Freed pointers go before fresh ones, so fresh chunks are taken only while nothing else is on chip.
-  assign fresh_push = free_bypass && !held_valid && !return_write && fresh_left != '0;
+  assign fresh_push = free_bypass && !held_valid && !return_write && !fresh_empty;
   assign prefetch_push = read_inflight || (free_bypass && held_valid) || fresh_push;
 
   always_comb begin
@@ -263,6 +266,7 @@ module chunk_allocator
     if (rst || restart) begin
       fresh_ptr <= cfg_pool_base;
       fresh_left <= cfg_pool_chunks;
+      fresh_empty <= cfg_pool_chunks == '0;
       base_seen <= cfg_pool_base;
       chunks_seen <= cfg_pool_chunks;
       handed_out <= 1'b0;
@@ -270,6 +274,7 @@ module chunk_allocator
       if (fresh_push) begin
         fresh_ptr <= fresh_ptr + 1'b1;
         fresh_left <= fresh_left - 1'b1;
+        fresh_empty <= fresh_left == PTR_W'(1);
       end
       if (alloc_pop) begin
         handed_out <= 1'b1;
@@ -389,8 +394,18 @@ module chunk_allocator
   // RING REFILL
   logic refill_take;
 
-  assign rreq_valid = !refill_busy && !refill_pending && fresh_left == '0
-                      && ring_acked != ring_read && fifo_count < FIFO_LOW;
+  // The request is registered, so the arbiter and the read crossing see a flop. It rises a cycle after
+  // its conditions, and a take clears it at once. None of its terms can turn false without a take,
+  // except the FIFO level, and a refill at a level of 32 is harmless.
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      rreq_valid <= 1'b0;
+    end else begin
+      rreq_valid <= !refill_take && !refill_busy && !refill_pending && fresh_empty
+                    && ring_acked != ring_read && fifo_count < FIFO_LOW;
+    end
+  end
+
   assign refill_take = rreq_valid && rreq_ready;
   assign rreq_id = ID_RING;
   assign rreq_addr = refill_addr;
@@ -400,6 +415,7 @@ module chunk_allocator
     if (rst || restart) begin
       refill_busy <= 1'b0;
       refill_count <= '0;
+      refill_pending <= 1'b0;
     end else begin
       if (refill_take) begin
         refill_busy <= 1'b1;
@@ -408,8 +424,10 @@ module chunk_allocator
       end
       if (rd_ring_valid) begin
         refill_count <= 4'd8;
+        refill_pending <= 1'b1;
       end else if (refill_write) begin
         refill_count <= refill_count - 4'd1;
+        refill_pending <= refill_count != 4'd1;
       end
     end
   end
@@ -482,8 +500,8 @@ module chunk_allocator
       starved <= 1'b0;
       spill_idle <= 1'b1;
     end else begin
-      starved <= prefetch_next < 3'd2 && fifo_count == 9'd0 && fresh_left == '0
-                 && refill_count == 4'd0 && !read_inflight && !refill_busy
+      starved <= prefetch_next < 3'd2 && fifo_empty && fresh_empty
+                 && !refill_pending && !read_inflight && !refill_busy
                  && ring_write == ring_read && !ring_bump && spill_count == 4'd0;
       spill_idle <= spill_outstanding == 6'd0 && !spill_full && !ring_bump && !held_valid && !spare_valid;
     end

@@ -132,9 +132,10 @@ module memory_arbiter
   logic [ADDR_W-1:0] next_addr;
   logic       next_len;
   logic       wdat_take;
-  logic [1:0] data_source;
-  logic       data_pending;
   logic       data_avail;
+  logic       desc_turn;    // data of the oldest burst comes from this source
+  logic       ring_turn;
+  logic       chunk_turn;
 
   assign wcmd_open = (!cmd_valid_q || wcmd_ready) && owner_count != 3'd4 && !halted;
   assign wcmd_take = wcmd_open && (desc_wreq_valid || ring_wreq_valid || chunk_wreq_valid);
@@ -189,22 +190,36 @@ module memory_arbiter
   end
 
   // BURST OWNERS
-  assign data_pending = owner_count != 3'd0;
-  assign data_source = owner[owner_head];
+  // The source of the oldest burst is kept one-hot in flops, formed from the owner queue after this
+  // cycle, so the data readies leave the arbiter through one gate. A command taken into an empty queue
+  // is written at the head.
+  logic [1:0] head_next;
+  logic [2:0] count_next;
+  logic [1:0] source_next;
+  logic       burst_done;
+
+  assign burst_done = wdat_take && wdat_last;
+  assign head_next = owner_head + 2'(burst_done);
+  assign count_next = owner_count + {2'b00, wcmd_take} - {2'b00, burst_done};
+  assign source_next = (wcmd_take && owner_tail == head_next) ? wcmd_source : owner[head_next];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       owner_head <= '0;
       owner_tail <= '0;
       owner_count <= '0;
+      desc_turn <= 1'b0;
+      ring_turn <= 1'b0;
+      chunk_turn <= 1'b0;
     end else begin
       if (wcmd_take) begin
         owner_tail <= owner_tail + 2'd1;
       end
-      if (wdat_take && wdat_last) begin
-        owner_head <= owner_head + 2'd1;
-      end
-      owner_count <= owner_count + {2'b00, wcmd_take} - {2'b00, wdat_take && wdat_last};
+      owner_head <= head_next;
+      owner_count <= count_next;
+      desc_turn <= count_next != 3'd0 && source_next == SOURCE_DESC;
+      ring_turn <= count_next != 3'd0 && source_next == SOURCE_RING;
+      chunk_turn <= count_next != 3'd0 && source_next == SOURCE_CHUNK;
     end
   end
 
@@ -215,37 +230,21 @@ module memory_arbiter
   end
 
   // WRITE DATA
-  always_comb begin
-    case (data_source)
-      SOURCE_DESC: begin
-        data_avail = desc_wdat_valid;
-        wdat_data = desc_wdat_data;
-        wdat_strb = desc_wdat_strb;
-        wdat_two = desc_wdat_two;
-        wdat_last = desc_wdat_last;
-      end
-      SOURCE_RING: begin
-        data_avail = ring_wdat_valid;
-        wdat_data = ring_wdat_data;
-        wdat_strb = ring_wdat_strb;
-        wdat_two = ring_wdat_two;
-        wdat_last = ring_wdat_last;
-      end
-      default: begin
-        data_avail = chunk_wdat_valid;
-        wdat_data = chunk_wdat_data;
-        wdat_strb = chunk_wdat_strb;
-        wdat_two = chunk_wdat_two;
-        wdat_last = chunk_wdat_last;
-      end
-    endcase
-  end
+  assign data_avail = (desc_wdat_valid && desc_turn) || (ring_wdat_valid && ring_turn)
+                      || (chunk_wdat_valid && chunk_turn);
+  assign wdat_data = (desc_wdat_data & {(2*BEAT_W){desc_turn}}) | (ring_wdat_data & {(2*BEAT_W){ring_turn}})
+                     | (chunk_wdat_data & {(2*BEAT_W){chunk_turn}});
+  assign wdat_strb = (desc_wdat_strb & {(2*BEAT_W/8){desc_turn}}) | (ring_wdat_strb & {(2*BEAT_W/8){ring_turn}})
+                     | (chunk_wdat_strb & {(2*BEAT_W/8){chunk_turn}});
+  assign wdat_two = (desc_wdat_two && desc_turn) || (ring_wdat_two && ring_turn) || (chunk_wdat_two && chunk_turn);
+  assign wdat_last = (desc_wdat_last && desc_turn) || (ring_wdat_last && ring_turn)
+                     || (chunk_wdat_last && chunk_turn);
 
-  assign wdat_valid = data_pending && data_avail;
+  assign wdat_valid = data_avail;
   assign wdat_take = wdat_valid && wdat_ready;
-  assign desc_wdat_ready = wdat_ready && data_pending && data_source == SOURCE_DESC;
-  assign ring_wdat_ready = wdat_ready && data_pending && data_source == SOURCE_RING;
-  assign chunk_wdat_ready = wdat_ready && data_pending && data_source == SOURCE_CHUNK;
+  assign desc_wdat_ready = wdat_ready && desc_turn;
+  assign ring_wdat_ready = wdat_ready && ring_turn;
+  assign chunk_wdat_ready = wdat_ready && chunk_turn;
 
   // READ COMMANDS
   logic rcmd_open;
