@@ -136,6 +136,7 @@ module memory_arbiter
   logic       desc_turn;    // data of the oldest burst comes from this source
   logic       ring_turn;
   logic       chunk_turn;
+  logic       chunk_ready_turn;   // copy of chunk_turn for chunk_wdat_ready
 
   assign wcmd_open = (!cmd_valid_q || wcmd_ready) && owner_count != 3'd4 && !halted;
   assign wcmd_take = wcmd_open && (desc_wreq_valid || ring_wreq_valid || chunk_wreq_valid);
@@ -223,6 +224,17 @@ module memory_arbiter
     end
   end
 
+  // The chunk writer is far from the data selects, so its ready takes a copy of the chunk turn that
+  // has no other load. The copy sits in its own block, which keeps synthesis from merging it.
+  for (genvar i = 0; i < 1; i++) begin : g_ready_copy
+    (* keep *) logic copy_q;
+
+    (* keep *) always_ff @(posedge clk)
+      copy_q <= !rst && count_next != 3'd0 && source_next == SOURCE_CHUNK;
+
+    assign chunk_ready_turn = copy_q;
+  end
+
   always_ff @(posedge clk) begin
     if (wcmd_take) begin
       owner[owner_tail] <= wcmd_source;
@@ -244,7 +256,7 @@ module memory_arbiter
   assign wdat_take = wdat_valid && wdat_ready;
   assign desc_wdat_ready = wdat_ready && desc_turn;
   assign ring_wdat_ready = wdat_ready && ring_turn;
-  assign chunk_wdat_ready = wdat_ready && chunk_turn;
+  assign chunk_wdat_ready = wdat_ready && chunk_ready_turn;
 
   // READ COMMANDS
   logic rcmd_open;
