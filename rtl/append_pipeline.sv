@@ -52,7 +52,7 @@ module append_pipeline
   input  logic [PTR_W-1:0]            end_head,
   output logic                        end_ready,
   input  logic                        ptr_query_valid,
-  input  logic [PTR_W-1:0]            ptr_query,
+  input  logic [PTR_W-1:0]            ptr_query_next,
   output logic [1:0]                  ptr_state,
   input  logic                        append_hold,
   input  logic                        close_all_req,
@@ -359,7 +359,7 @@ module append_pipeline
     .release_line         (release_line),
     .pool_empty_next      (hold_next.pool_empty),
     .ptr_query_valid      (ptr_query_valid),
-    .ptr_query            (ptr_query),
+    .ptr_query_next       (ptr_query_next),
     .ptr_pending          (ptr_pending),
     .ptr_state            (ptr_state)
   );
@@ -617,7 +617,7 @@ module append_pipeline
     .wdat_last       (chunk_wdat_last),
     .bresp_valid     (chunk_bresp_valid),
     .ptr_query_valid (ptr_query_valid),
-    .ptr_query       (ptr_query),
+    .ptr_query_next  (ptr_query_next),
     .ptr_pending     (ptr_pending),
     .writer_idle     (writer_idle),
     .ev_chunk_write  (ev_chunk_write)

@@ -34,7 +34,7 @@ module chunk_writer
   output logic                        wdat_last,
   input  logic                        bresp_valid,
   input  logic                        ptr_query_valid,
-  input  logic [PTR_W-1:0]            ptr_query,
+  input  logic [PTR_W-1:0]            ptr_query_next,
   output logic                        ptr_pending,
   output logic                        writer_idle,
   output logic                        ev_chunk_write
@@ -344,10 +344,26 @@ module chunk_writer
     pending_chunk_q <= {pending_chunk_q[PENDING_DEPTH-2:0], fetch_chunk};
   end
 
+  // POINTER QUERY
+  // The pointer is registered here in one kept copy per half of the table, next to its compares.
+  localparam int QUERY_COPIES = 2;
+  localparam int QUERY_GROUP = PENDING_DEPTH / QUERY_COPIES;
+
+  logic [PTR_W-1:0] query_copy [QUERY_COPIES];
+
+  for (genvar k = 0; k < QUERY_COPIES; k++) begin : g_query_copy
+    logic [PTR_W-1:0] copy_q;
+
+    (* keep *) always_ff @(posedge clk)
+      copy_q <= ptr_query_next;
+
+    assign query_copy[k] = copy_q;
+  end
+
   always_comb begin
     query_match = 1'b0;
     for (int p = 0; p < PENDING_DEPTH; p++) begin
-      query_match |= pending_filled_q[p] & (pending_chunk_q[p] == ptr_query);
+      query_match |= pending_filled_q[p] & (pending_chunk_q[p] == query_copy[p / QUERY_GROUP]);
     end
   end
 

@@ -30,7 +30,7 @@ module drain_streams
 
   // POINTER STATE
   output logic              ptr_query_valid,
-  output logic [PTR_W-1:0]  ptr_query,
+  output logic [PTR_W-1:0]  ptr_query_next,
   input  logic [1:0]        ptr_state,
 
   // CHUNK READS
@@ -517,17 +517,9 @@ module drain_streams
     answer_ptr <= query_ptr;
   end
 
-  // The pointer goes to the 64 line compares of the slot table from a kept copy of its own, which has no
-  // load here and so can be placed next to them. Both readers sample it only with ptr_query_valid, so the
-  // copy loads in every cycle and needs no enable.
-  for (genvar k = 0; k < 1; k++) begin : g_query_copy
-    logic [PTR_W-1:0] copy_q;
-
-    (* keep *) always_ff @(posedge clk)
-      copy_q <= query_next;
-
-    assign ptr_query = copy_q;
-  end
+  // The pointer leaves before its register, and every reader keeps its own copies next to its
+  // compares. One shared register here drove 96 compares in two units across the die.
+  assign ptr_query_next = query_next;
 
   // The chunks left and the owed flag of the asking stream are read a cycle ahead of the answer, which
   // keeps the 32-row multiplexer out of the issue decision. Neither changes while the stream waits for

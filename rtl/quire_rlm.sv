@@ -226,7 +226,7 @@ module quire_rlm
   logic [PTR_W-1:0] end_head;
   logic end_ready;
   logic ptr_query_valid;
-  logic [PTR_W-1:0] ptr_query;
+  logic [PTR_W-1:0] ptr_query_next;
   logic [1:0] ptr_state;
   logic append_hold;
   logic close_all_req;
@@ -350,7 +350,7 @@ module quire_rlm
     .end_head           (end_head),
     .end_ready          (end_ready),
     .ptr_query_valid    (ptr_query_valid),
-    .ptr_query          (ptr_query),
+    .ptr_query_next     (ptr_query_next),
     .ptr_state          (ptr_state),
     .append_hold        (append_hold),
     .close_all_req      (close_all_req),
@@ -477,7 +477,7 @@ module quire_rlm
     .pin_head           (pin_head),
     .pin_count          (pin_count),
     .ptr_query_valid    (ptr_query_valid),
-    .ptr_query          (ptr_query),
+    .ptr_query_next     (ptr_query_next),
     .ptr_state          (ptr_state),
     .rreq_valid         (chunk_rreq_valid),
     .rreq_ready         (chunk_rreq_ready),

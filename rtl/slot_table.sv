@@ -44,7 +44,7 @@ module slot_table
   input  logic [LINE_W-1:0] release_line,
   output logic              pool_empty_next,
   input  logic              ptr_query_valid,
-  input  logic [PTR_W-1:0]  ptr_query,
+  input  logic [PTR_W-1:0]  ptr_query_next,
   input  logic              ptr_pending,
   output logic [1:0]        ptr_state
 );
@@ -596,16 +596,31 @@ module slot_table
   assign fetch_node = line_node_q[fetch_line];
 
   // CHUNK POINTER QUERY
+  // The pointer is registered here in one kept copy per group of 16 lines, so each copy is placed
+  // among its own compares.
+  localparam int QUERY_COPIES = 4;
+  localparam int QUERY_GROUP = LINES / QUERY_COPIES;
+
+  logic [PTR_W-1:0] query_copy [QUERY_COPIES];
   logic query_open;
   logic query_parked;
   logic query_open_q;
   logic query_busy_q;
 
+  for (genvar k = 0; k < QUERY_COPIES; k++) begin : g_query_copy
+    logic [PTR_W-1:0] copy_q;
+
+    (* keep *) always_ff @(posedge clk)
+      copy_q <= ptr_query_next;
+
+    assign query_copy[k] = copy_q;
+  end
+
   always_comb begin
     query_open = 1'b0;
     query_parked = 1'b0;
     for (int l = 0; l < LINES; l++) begin
-      if (line_known_q[l] & (line_chunk_q[l] == ptr_query)) begin
+      if (line_known_q[l] & (line_chunk_q[l] == query_copy[l / QUERY_GROUP])) begin
         query_open |= line_state_q[l] == LINE_OPEN;
         query_parked |= line_state_q[l] == LINE_PARKED;
       end
