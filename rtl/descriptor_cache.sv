@@ -77,7 +77,6 @@ module descriptor_cache
 );
 
   localparam int SETS = 1 << SET_W;
-  localparam int BUFFER_W = $clog2(BUFFER_DEPTH);
   localparam int VICTIM_W = $clog2(VICTIM_DEPTH);
 
   typedef struct packed {
@@ -198,14 +197,55 @@ module descriptor_cache
   logic                          a3_touch_q;
   logic [NODE_W-1:0]             a3_node_q;
   logic [SET_W-1:0]              a3_set;
+  logic [WAYS-1:0]               a3_same_set;
 
   assign a3_set = a3_node_q[SET_W-1:0];
 
-  // INSTALL
-  logic      install;
-  way_word_t install_word;
+  // A3 NODE COPIES
+  // The A3 node reaches the 256-set valid flags twice, the pin table and the fill select. Each of
+  // these has a kept copy of its own, loaded with the A3 node.
+  localparam int A3_FLAG_WRITE = 0;
+  localparam int A3_FLAG_READ = 1;
+  localparam int A3_PINS = 2;
+  localparam int A3_FILL = 3;
+  localparam int A3_COPIES = 4;
 
-  assign install = miss_state_q == MISS_INSTALL;
+  logic [NODE_W-1:0] a3_copy [A3_COPIES];
+
+  for (genvar k = 0; k < A3_COPIES; k++) begin : g_a3_copy
+    logic [NODE_W-1:0] copy_q;
+
+    (* keep *) always_ff @(posedge clk)
+      if (advance) begin
+        copy_q <= a2_node_q;
+      end
+
+    assign a3_copy[k] = copy_q;
+  end
+
+  // INSTALL
+  // The install cycle has a flag of its own, loaded with the choice of the victim, and one flag per
+  // way for an install into the A2 set. Both hold exactly while the state is MISS_INSTALL, which keeps
+  // the state decode out of the way corrections. Appends are held from the victim choice to the end
+  // of the install, so the same-set flags do not move in between.
+  logic            install;
+  logic [WAYS-1:0] install_way;
+  way_word_t       install_word;
+  logic            victim_go;
+  logic [1:0]      choose_way;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      install <= 1'b0;
+      install_way <= '0;
+    end else begin
+      install <= victim_go;
+      for (int w = 0; w < WAYS; w++) begin
+        install_way[w] <= victim_go & a3_same_set[w] & (choose_way == 2'(w));
+      end
+    end
+  end
+
   assign install_word = '{tag: a3_node_q[NODE_W-1:SET_W], head: fill_head_q, tail: fill_tail_q};
 
   // A2 TAG COMPARE
@@ -215,7 +255,9 @@ module descriptor_cache
   logic [WAYS-1:0][TAG_W-1:0] a2_tag;
   logic [WAYS-1:0][PTR_W-1:0] a2_head;
   logic [WAYS-1:0][PTR_W-1:0] a2_tail;
-  logic [WAYS-1:0]            a2_way_valid;
+  logic [WAYS-1:0][TAG_W-1:0] a2_tag_kept;
+  logic [WAYS-1:0][PTR_W-1:0] a2_head_kept;
+  logic [WAYS-1:0][PTR_W-1:0] a2_tail_kept;
   logic [WAYS-1:0]            a2_hit;
   logic                       a2_any_hit;
   logic [1:0]                 a2_hit_way;
@@ -225,7 +267,6 @@ module descriptor_cache
   // fans out to every buffer entry of all four ways. The A2 and A3 sets
   // move together, so whether they are equal is registered with each copy.
   logic [SET_W-1:0] a2_way_set [WAYS];
-  logic [WAYS-1:0]  a3_same_set;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_a2_set
     logic [SET_W-1:0] set_q;
@@ -255,8 +296,7 @@ module descriptor_cache
         a2_way_valid_q[w] <= valid_q[a1_node[SET_W-1:0]][w]
                            | (install & (a3_set == a1_node[SET_W-1:0]) & (victim_way_q == 2'(w)));
       end else begin
-        a2_way_valid_q[w] <= a2_way_valid_q[w]
-                           | (install & a3_same_set[w] & (victim_way_q == 2'(w)));
+        a2_way_valid_q[w] <= a2_way_valid_q[w] | install_way[w];
       end
     end
   end
@@ -281,15 +321,19 @@ module descriptor_cache
       if (a3_commit & a3_same_set[w] & (a3_way == 2'(w))) begin
         a2_tail[w] = a3_new_tail;
       end
-      a2_way_valid[w] = a2_way_valid_q[w];
-      if (install & a3_same_set[w] & (victim_way_q == 2'(w))) begin
-        a2_tag[w] = install_word.tag;
-        a2_head[w] = install_word.head;
-        a2_tail[w] = install_word.tail;
-        a2_way_valid[w] = 1'b1;
+      a2_hit[w] = a2_mask_q[w] & a2_way_valid_q[w] & (a2_tag[w] == a2_node_q[NODE_W-1:SET_W]);
+
+      // An install holds the appends, so the compare above never sees it and only the kept
+      // copy takes the installed word.
+      a2_tag_kept[w] = a2_tag[w];
+      a2_head_kept[w] = a2_head[w];
+      a2_tail_kept[w] = a2_tail[w];
+      if (install_way[w]) begin
+        a2_tag_kept[w] = install_word.tag;
+        a2_head_kept[w] = install_word.head;
+        a2_tail_kept[w] = install_word.tail;
         a2_mask[w] = 1'b1;
       end
-      a2_hit[w] = a2_mask[w] & a2_way_valid[w] & (a2_tag[w] == a2_node_q[NODE_W-1:SET_W]);
     end
   end
 
@@ -341,9 +385,9 @@ module descriptor_cache
   end
 
   always_ff @(posedge clk) begin
-    a2_tag_q <= a2_tag;
-    a2_head_q <= a2_head;
-    a2_tail_q <= a2_tail;
+    a2_tag_q <= a2_tag_kept;
+    a2_head_q <= a2_head_kept;
+    a2_tail_q <= a2_tail_kept;
     a2_mask_q <= a2_mask;
     a3_way <= a3_way_next;
     if (advance) begin
@@ -390,7 +434,7 @@ module descriptor_cache
     found_tail = '0;
     found_count = '0;
     for (int v = 0; v < VICTIM_DEPTH; v++) begin
-      victim_lookup[v] = victim_valid_q[v] & victim_live_q[v] & (victim_node_q[v] == a3_node_q);
+      victim_lookup[v] = victim_valid_q[v] & victim_live_q[v] & (victim_node_q[v] == a3_copy[A3_FILL]);
       found_head |= victim_head_q[v] & {PTR_W{victim_lookup[v]}};
       found_tail |= victim_tail_q[v] & {PTR_W{victim_lookup[v]}};
       found_count |= victim_count_q[v] & {CNT_W{victim_lookup[v]}};
@@ -405,15 +449,13 @@ module descriptor_cache
   // which the per-way buffer drain relies on.
   logic [WAYS-1:0] set_valid;
   logic [WAYS-1:0] set_pinned;
-  logic [1:0]      choose_way;
   logic            choose_dirty;
-  logic            victim_go;
 
   // The valid flags of the A3 set are registered. They are used only in
   // MISS_VICTIM, at least one cycle after the A3 set last changed, and only
   // the install that follows can set one of them.
   always_ff @(posedge clk) begin
-    set_valid <= valid_q[a3_set];
+    set_valid <= valid_q[a3_copy[A3_FLAG_READ][SET_W-1:0]];
   end
 
   // The pinned ways of the A3 set are registered on the same terms, and a
@@ -428,7 +470,7 @@ module descriptor_cache
   always_comb begin
     pinned_now = '0;
     for (int e = 0; e < PIN_DEPTH; e++) begin
-      if (pin_valid_q[e] & (pin_entry_set_q[e] == a3_set)) begin
+      if (pin_valid_q[e] & (pin_entry_set_q[e] == a3_copy[A3_PINS][SET_W-1:0])) begin
         pinned_now[pin_entry_way_q[e]] = 1'b1;
       end
     end
@@ -486,7 +528,7 @@ module descriptor_cache
   logic [BEAT_W/2-1:0] fill_half;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign fill_half = a3_node_q[0] ? rdat_data[BEAT_W-1:BEAT_W/2] : rdat_data[BEAT_W/2-1:0];
+  assign fill_half = a3_copy[A3_FILL][0] ? rdat_data[BEAT_W-1:BEAT_W/2] : rdat_data[BEAT_W/2-1:0];
 
   // The hold copies in the pipeline load the next miss wait.
   logic miss_start;
@@ -576,7 +618,7 @@ module descriptor_cache
 
   assign rreq_valid = miss_state_q == MISS_READ;
   assign rreq_id = ID_DESC;
-  assign rreq_addr = descriptor_address(cfg_desc_base, a3_node_q[NODE_W-1:1]);
+  assign rreq_addr = descriptor_address(cfg_desc_base, a3_copy[A3_FILL][NODE_W-1:1]);
   assign rreq_len = 1'b0;
 
   assign count_install_valid = install;
@@ -596,16 +638,21 @@ module descriptor_cache
 
   always_comb begin
     pin_set_ways = '0;
-    pin_free = '0;
-    for (int e = PIN_DEPTH - 1; e >= 0; e--) begin
+    for (int e = 0; e < PIN_DEPTH; e++) begin
       if (pin_valid_q[e] & (pin_entry_set_q[e] == pin_set)) begin
         pin_set_ways[pin_entry_way_q[e]] = 1'b1;
       end
-      if (~pin_valid_q[e]) begin
-        pin_free = '0;
-        pin_free[e] = 1'b1;
-      end
     end
+  end
+
+  // First free entry, from a parallel prefix rather than a chain over the 32 entries
+  always_comb begin
+    logic [PIN_DEPTH-1:0] below;
+    below = ~pin_valid_q;
+    for (int step = 1; step < PIN_DEPTH; step = step * 2) begin
+      below = below | (below << step);
+    end
+    pin_free = ~pin_valid_q & ~(below << 1);
   end
 
   // Streams hold at most three ways of a set, so a miss always finds a way to evict.
@@ -622,17 +669,20 @@ module descriptor_cache
   logic                          drain_write;
   logic                          port_quiet;
   logic                          pin_request;
-  logic                          drain_owns;     // the merging drain owns the ports without an A1 read
   logic                          drain_read_request;
   logic                          drain_write_request;
-  logic [BUFFER_W-1:0]           drain_index;
   way_word_t                     drain_word;
+  logic [SET_W-1:0]              drain_set;      // entry of the merging drain once it has read
+  logic [1:0]                    drain_way;
+  logic [SET_W-1:0]              partial_set;    // first partial entry, for the merge read
+  logic [1:0]                    partial_way;
   logic [WAYS-1:0]               whole_ready;
-  logic [WAYS-1:0]               whole_write;
+  logic [WAYS-1:0]               drain_write_way;
   logic [WAYS-1:0]               whole_other;   // whole-word drains without an A1 read
   logic [WAYS-1:0]               whole_a1;      // and with one
   logic [WAYS-1:0]               drain_a1;      // merging drain writes beside an A1 read
-  logic [WAYS-1:0][BUFFER_W-1:0] whole_index;
+  logic [SET_W-1:0]              whole_set [WAYS];
+  way_word_t                     whole_word [WAYS];
 
   // The A1 read arrives late, from the slot match and the hold, so every
   // port choice is formed both with and without it and the read picks one
@@ -641,7 +691,6 @@ module descriptor_cache
   assign port_quiet = ~miss_read & ~install;
   assign pin_request = (pin_state_q == PIN_IDLE) & pin_req & port_quiet;
   assign pin_grant = pin_request & ~a1_read;
-  assign drain_owns = port_quiet & ~pin_request;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -650,12 +699,6 @@ module descriptor_cache
       logic [SET_W-1:0]    addr_other;
       logic                taken_other;
       logic                other_write;
-      logic [SET_W-1:0]    whole_set;
-      way_word_t           whole_word;
-
-      whole_set = buffer_set_q[whole_index[w]];
-      whole_word = '{tag: buffer_tag_q[whole_index[w]], head: buffer_head_q[whole_index[w]],
-                     tail: buffer_tail_q[whole_index[w]]};
 
       // without an A1 read
       ce_other = 1'b0;
@@ -675,9 +718,9 @@ module descriptor_cache
         addr_other = pin_set;
         taken_other = pin_way == 2'(w);
       end else begin
-        ce_other = (drain_read_request | drain_write_request) & (buffer_way_q[drain_index] == 2'(w));
-        we_other = drain_write_request & (buffer_way_q[drain_index] == 2'(w));
-        addr_other = buffer_set_q[drain_index];
+        ce_other = (drain_read_request & (partial_way == 2'(w))) | drain_write_way[w];
+        we_other = drain_write_way[w];
+        addr_other = drain_read_request ? partial_set : drain_set;
         taken_other = ce_other;
       end
       other_write = we_other;
@@ -685,7 +728,7 @@ module descriptor_cache
       if (whole_other[w]) begin
         ce_other = 1'b1;
         we_other = 1'b1;
-        addr_other = whole_set;
+        addr_other = whole_set[w];
       end
 
       // with an A1 read, which takes the ways of its mask. The merging drain
@@ -693,34 +736,32 @@ module descriptor_cache
       // word gives way to it in both cases, so the write data below is
       // chosen without the read.
       whole_a1[w] = whole_ready[w] & ~a1_mask[w] & ~other_write;
-      drain_a1[w] = drain_write_request & (buffer_way_q[drain_index] == 2'(w)) & ~a1_mask[w];
+      drain_a1[w] = drain_write_way[w] & ~a1_mask[w];
 
       if (a1_read) begin
         way_ce[w] = a1_mask[w] | whole_a1[w] | drain_a1[w];
         way_we[w] = whole_a1[w] | drain_a1[w];
         if (whole_a1[w]) begin
-          way_addr[w] = whole_set;
+          way_addr[w] = whole_set[w];
         end else if (drain_a1[w]) begin
-          way_addr[w] = buffer_set_q[drain_index];
+          way_addr[w] = drain_set;
         end else begin
           way_addr[w] = a1_node[SET_W-1:0];
         end
-        whole_write[w] = whole_a1[w];
       end else begin
         way_ce[w] = ce_other;
         way_we[w] = we_other;
         way_addr[w] = addr_other;
-        whole_write[w] = whole_other[w];
       end
 
-      // A write under an A1 read is a whole word, and one without it is a
-      // whole word, the merging drain or the install.
-      if (whole_other[w] | whole_a1[w]) begin
-        way_wdata[w] = whole_word;
-      end else if (drain_owns) begin
+      // A whole word writes only where neither the install nor the merging
+      // drain does, so the data is chosen from those two alone.
+      if (install & (victim_way_q == 2'(w))) begin
+        way_wdata[w] = install_word;
+      end else if (drain_write_way[w]) begin
         way_wdata[w] = drain_word;
       end else begin
-        way_wdata[w] = install_word;
+        way_wdata[w] = whole_word[w];
       end
     end
   end
@@ -766,7 +807,7 @@ module descriptor_cache
   end
 
   always_ff @(posedge clk) begin
-    pin_added_q <= pin_grant & pin_allowed & (pin_set == a3_set);
+    pin_added_q <= pin_grant & pin_allowed & (pin_set == a3_copy[A3_PINS][SET_W-1:0]);
     if (pin_grant) begin
       pin_set_q <= pin_set;
       pin_way_q <= pin_way;
@@ -786,84 +827,160 @@ module descriptor_cache
   typedef enum logic [1:0] {DRAIN_IDLE, DRAIN_DATA, DRAIN_WORD} drain_state_t;
 
   drain_state_t            drain_state_q;
-  logic [BUFFER_W-1:0]     drain_index_q;
+  drain_state_t            drain_state_other;   // next state without an A1 read
+  drain_state_t            drain_state_a1;      // and with one
   way_word_t               drain_read_q;
-  logic [BUFFER_W-1:0]     first_partial;
-  logic                    any_partial;
-  logic [BUFFER_DEPTH-1:0] entry_whole;
+  logic                    drain_valid;         // entry of the merging drain still valid
+  logic                    partial_any_q;
+
+  // DRAIN CHOICES
+  // The first whole entry of each way and the first partial entry are found from the next entry
+  // flags and registered one-hot, so the way ports take a registered select rather than a search
+  // and an encoded index. Each choice has kept copies by field group, so no copy drives more than
+  // about 20 loads. The copies equal a search of the current flags in every cycle.
+  localparam int PICK_COPIES = 5;        // control with set and tag, head low and high, tail low and high
+  localparam int PTR_LOW = PTR_W / 2;
+
+  logic [BUFFER_DEPTH-1:0] whole_pick [WAYS][PICK_COPIES];
+  logic [BUFFER_DEPTH-1:0] drain_pick [PICK_COPIES];
+  logic [BUFFER_DEPTH-1:0] partial_pick;
+  logic [BUFFER_DEPTH-1:0] whole_pick_next [WAYS];
+  logic [BUFFER_DEPTH-1:0] partial_pick_next;
+  logic [BUFFER_DEPTH-1:0] drain_pick_next;
+  logic [WAYS-1:0]         whole_ready_next;
+
+  function automatic logic [BUFFER_DEPTH-1:0] first_entry(input logic [BUFFER_DEPTH-1:0] entries);
+    logic [BUFFER_DEPTH-1:0] below;
+    below = entries;
+    for (int step = 1; step < BUFFER_DEPTH; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return entries & ~(below << 1);
+  endfunction
+
+  function automatic logic [SET_W-1:0] pick_byte(input logic [BUFFER_DEPTH-1:0] pick,
+                                                 input logic [SET_W-1:0] field [BUFFER_DEPTH]);
+    logic [SET_W-1:0] result;
+    result = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      result |= field[e] & {SET_W{pick[e]}};
+    end
+    return result;
+  endfunction
+
+  function automatic logic [PTR_W-1:0] pick_pointer(input logic [BUFFER_DEPTH-1:0] low_pick,
+                                                    input logic [BUFFER_DEPTH-1:0] high_pick,
+                                                    input logic [PTR_W-1:0] field [BUFFER_DEPTH]);
+    logic [PTR_W-1:0] result;
+    result = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      result[PTR_LOW-1:0] |= field[e][PTR_LOW-1:0] & {PTR_LOW{low_pick[e]}};
+      result[PTR_W-1:PTR_LOW] |= field[e][PTR_W-1:PTR_LOW] & {(PTR_W - PTR_LOW){high_pick[e]}};
+    end
+    return result;
+  endfunction
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_whole
+    logic ready_q;
+
+    always_ff @(posedge clk) begin
+      ready_q <= whole_ready_next[w];
+    end
+
+    for (genvar k = 0; k < PICK_COPIES; k++) begin : g_copy
+      logic [BUFFER_DEPTH-1:0] pick_q;
+
+      (* keep *) always_ff @(posedge clk)
+        pick_q <= whole_pick_next[w];
+
+      assign whole_pick[w][k] = pick_q;
+    end
+
+    assign whole_ready[w] = ready_q;
+    assign whole_set[w] = pick_byte(whole_pick[w][0], buffer_set_q);
+    assign whole_word[w] = '{tag: pick_byte(whole_pick[w][0], buffer_tag_q),
+                             head: pick_pointer(whole_pick[w][1], whole_pick[w][2], buffer_head_q),
+                             tail: pick_pointer(whole_pick[w][3], whole_pick[w][4], buffer_tail_q)};
+  end
+
+  for (genvar k = 0; k < PICK_COPIES; k++) begin : g_drain_copy
+    logic [BUFFER_DEPTH-1:0] pick_q;
+
+    (* keep *) always_ff @(posedge clk)
+      pick_q <= drain_pick_next;
+
+    assign drain_pick[k] = pick_q;
+  end
+
+  always_ff @(posedge clk) begin
+    partial_pick <= partial_pick_next;
+    partial_any_q <= partial_pick_next != '0;
+  end
 
   always_comb begin
-    first_partial = '0;
-    any_partial = 1'b0;
-    for (int e = BUFFER_DEPTH - 1; e >= 0; e--) begin
-      entry_whole[e] = buffer_valid_q[e] & buffer_head_valid_q[e] & buffer_tail_valid_q[e]
-                     & ~((drain_state_q != DRAIN_IDLE) & (drain_index_q == BUFFER_W'(e)));
-      if (buffer_valid_q[e] & ~(buffer_head_valid_q[e] & buffer_tail_valid_q[e])) begin
-        first_partial = BUFFER_W'(e);
-        any_partial = 1'b1;
-      end
+    partial_way = '0;
+    drain_way = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      partial_way |= buffer_way_q[e] & {2{partial_pick[e]}};
+      drain_way |= buffer_way_q[e] & {2{drain_pick[0][e]}};
     end
   end
+
+  assign partial_set = pick_byte(partial_pick, buffer_set_q);
+  assign drain_set = pick_byte(drain_pick[0], buffer_set_q);
+  assign drain_valid = (drain_pick[0] & buffer_valid_q) != '0;
+
+  assign drain_read_request = (drain_state_q == DRAIN_IDLE) & partial_any_q & port_quiet & ~pin_request;
+  assign drain_write_request = (drain_state_q == DRAIN_WORD) & drain_valid & port_quiet & ~pin_request;
+  assign drain_read = drain_read_request & ~a1_read;
+  assign drain_write = drain_write_request & ~(a1_read & a1_mask[drain_way]);
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      whole_ready[w] = 1'b0;
-      whole_index[w] = '0;
-      for (int e = BUFFER_DEPTH - 1; e >= 0; e--) begin
-        if (entry_whole[e] & (buffer_way_q[e] == 2'(w))) begin
-          whole_ready[w] = 1'b1;
-          whole_index[w] = BUFFER_W'(e);
-        end
-      end
+      drain_write_way[w] = drain_write_request & (drain_way == 2'(w));
     end
   end
 
-  assign drain_index = (drain_state_q == DRAIN_IDLE) ? first_partial : drain_index_q;
-  assign drain_read_request = (drain_state_q == DRAIN_IDLE) & any_partial & port_quiet & ~pin_request;
-  assign drain_write_request = (drain_state_q == DRAIN_WORD) & buffer_valid_q[drain_index]
-                             & port_quiet & ~pin_request;
-  assign drain_read = drain_read_request & ~a1_read;
-  assign drain_write = drain_write_request & ~(a1_read & a1_mask[buffer_way_q[drain_index]]);
+  // Only the write of a merge uses this word, so it is formed from the word read.
+  always_comb begin
+    drain_word = drain_read_q;
+    if ((drain_pick[0] & buffer_head_valid_q) != '0) begin
+      drain_word.head = pick_pointer(drain_pick[1], drain_pick[2], buffer_head_q);
+    end
+    if ((drain_pick[0] & buffer_tail_valid_q) != '0) begin
+      drain_word.tag = pick_byte(drain_pick[0], buffer_tag_q);
+      drain_word.tail = pick_pointer(drain_pick[3], drain_pick[4], buffer_tail_q);
+    end
+  end
 
   always_comb begin
-    drain_word = (drain_state_q == DRAIN_WORD) ? drain_read_q : way_rdata[0];
-    if (buffer_head_valid_q[drain_index]) begin
-      drain_word.head = buffer_head_q[drain_index];
-    end
-    if (buffer_tail_valid_q[drain_index]) begin
-      drain_word.tag = buffer_tag_q[drain_index];
-      drain_word.tail = buffer_tail_q[drain_index];
-    end
+    case (drain_state_q)
+      DRAIN_IDLE: begin
+        drain_state_other = drain_read_request ? DRAIN_DATA : DRAIN_IDLE;
+        drain_state_a1 = DRAIN_IDLE;
+      end
+      DRAIN_DATA: begin
+        drain_state_other = drain_valid ? DRAIN_WORD : DRAIN_IDLE;
+        drain_state_a1 = drain_state_other;
+      end
+      default: begin
+        drain_state_other = (drain_write_request | ~drain_valid) ? DRAIN_IDLE : DRAIN_WORD;
+        drain_state_a1 = ((drain_a1 != '0) | ~drain_valid) ? DRAIN_IDLE : DRAIN_WORD;
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_state_q <= DRAIN_IDLE;
     end else begin
-      case (drain_state_q)
-        DRAIN_IDLE: begin
-          if (drain_read) begin
-            drain_state_q <= DRAIN_DATA;
-          end
-        end
-        DRAIN_DATA: begin
-          drain_state_q <= buffer_valid_q[drain_index_q] ? DRAIN_WORD : DRAIN_IDLE;
-        end
-        default: begin
-          if (drain_write | ~buffer_valid_q[drain_index_q]) begin
-            drain_state_q <= DRAIN_IDLE;
-          end
-        end
-      endcase
+      drain_state_q <= a1_read ? drain_state_a1 : drain_state_other;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_read) begin
-      drain_index_q <= drain_index;
-    end
     if (drain_state_q == DRAIN_DATA) begin
-      drain_read_q <= way_rdata[buffer_way_q[drain_index_q]];
+      drain_read_q <= way_rdata[drain_way];
     end
   end
 
@@ -926,23 +1043,22 @@ module descriptor_cache
   logic                    room_a1;
   logic                    buffer_room_any;
 
+  // Entries written by each drain, without and with an A1 read
+  logic [BUFFER_DEPTH-1:0] drained_other;
+  logic [BUFFER_DEPTH-1:0] drained_a1;
+
   always_comb begin
-    kept_other = buffer_valid_q;
-    kept_a1 = buffer_valid_q;
-    if (drain_write_request) begin
-      kept_other[drain_index] = 1'b0;
-    end
+    drained_other = drain_write_request ? drain_pick[0] : '0;
+    drained_a1 = (drain_a1 != '0) ? drain_pick[0] : '0;
     for (int w = 0; w < WAYS; w++) begin
-      if (whole_other[w]) begin
-        kept_other[whole_index[w]] = 1'b0;
-      end
-      if (whole_a1[w]) begin
-        kept_a1[whole_index[w]] = 1'b0;
-      end
-      if (drain_a1[w]) begin
-        kept_a1[drain_index] = 1'b0;
-      end
+      drained_other |= whole_other[w] ? whole_pick[w][0] : '0;
+      drained_a1 |= whole_a1[w] ? whole_pick[w][0] : '0;
     end
+  end
+
+  always_comb begin
+    kept_other = buffer_valid_q & ~drained_other;
+    kept_a1 = buffer_valid_q & ~drained_a1;
     if (install) begin
       kept_other &= ~evict_select;
       kept_a1 &= ~evict_select;
@@ -966,41 +1082,82 @@ module descriptor_cache
 
   assign buffer_room_next = rst | buffer_room_any;
 
-  logic [BUFFER_DEPTH-1:0] whole_drained;
+  // NEXT ENTRY FLAGS
+  // A free entry taken by a commit or an end starts with no fields. A drained entry loses its
+  // fields, and one merged in the cycle of the write stays for the next drain.
+  logic [BUFFER_DEPTH-1:0] entry_new;
+  logic [1:0]              way_next [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] head_valid_other;
+  logic [BUFFER_DEPTH-1:0] head_valid_a1;
+  logic [BUFFER_DEPTH-1:0] tail_valid_other;
+  logic [BUFFER_DEPTH-1:0] tail_valid_a1;
+
+  assign entry_new = (commit_entry | end_entry) & ~buffer_valid_q;
 
   always_comb begin
-    whole_drained = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      if (whole_write[w]) begin
-        whole_drained[whole_index[w]] = 1'b1;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      way_next[e] = buffer_way_q[e];
+      if (entry_new[e]) begin
+        way_next[e] = commit_entry[e] ? a3_way : end_way;
       end
     end
   end
 
+  assign head_valid_other = commit_entry | end_entry | (buffer_head_valid_q & ~entry_new & ~drained_other);
+  assign head_valid_a1 = commit_entry | end_entry | (buffer_head_valid_q & ~entry_new & ~drained_a1);
+  assign tail_valid_other = commit_entry | (buffer_tail_valid_q & ~entry_new & ~drained_other);
+  assign tail_valid_a1 = commit_entry | (buffer_tail_valid_q & ~entry_new & ~drained_a1);
+
+  // NEXT DRAIN CHOICES
+  // Formed without and with the A1 read, which picks one at the end. An entry that the merging
+  // drain holds is not whole for the whole-word drain.
+  always_comb begin
+    logic [BUFFER_DEPTH-1:0] busy_other;
+    logic [BUFFER_DEPTH-1:0] busy_a1;
+    logic [BUFFER_DEPTH-1:0] whole_other_next;
+    logic [BUFFER_DEPTH-1:0] whole_a1_next;
+    logic [BUFFER_DEPTH-1:0] way_match;
+    logic [BUFFER_DEPTH-1:0] partial_other;
+    logic [BUFFER_DEPTH-1:0] partial_a1;
+
+    drain_pick_next = drain_read ? partial_pick : drain_pick[0];
+    busy_other = (drain_state_other != DRAIN_IDLE) ? (drain_read_request ? partial_pick : drain_pick[0]) : '0;
+    busy_a1 = (drain_state_a1 != DRAIN_IDLE) ? drain_pick[0] : '0;
+    whole_other_next = valid_other & head_valid_other & tail_valid_other & ~busy_other;
+    whole_a1_next = valid_a1 & head_valid_a1 & tail_valid_a1 & ~busy_a1;
+    partial_other = valid_other & ~(head_valid_other & tail_valid_other);
+    partial_a1 = valid_a1 & ~(head_valid_a1 & tail_valid_a1);
+
+    for (int w = 0; w < WAYS; w++) begin
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        way_match[e] = way_next[e] == 2'(w);
+      end
+      whole_pick_next[w] = first_entry((a1_read ? whole_a1_next : whole_other_next) & way_match);
+      if (rst) begin
+        whole_pick_next[w] = '0;
+      end
+      whole_ready_next[w] = whole_pick_next[w] != '0;
+    end
+    partial_pick_next = rst ? '0 : first_entry(a1_read ? partial_a1 : partial_other);
+  end
+
   always_ff @(posedge clk) begin
+    buffer_head_valid_q <= a1_read ? head_valid_a1 : head_valid_other;
+    buffer_tail_valid_q <= a1_read ? tail_valid_a1 : tail_valid_other;
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      if ((commit_entry[e] | end_entry[e]) & ~buffer_valid_q[e]) begin
+      if (entry_new[e]) begin
         buffer_set_q[e] <= commit_entry[e] ? a3_set : end_set;
-        buffer_way_q[e] <= commit_entry[e] ? a3_way : end_way;
-        buffer_head_valid_q[e] <= 1'b0;
-        buffer_tail_valid_q[e] <= 1'b0;
-      end else if ((drain_write & (drain_index == BUFFER_W'(e))) | whole_drained[e]) begin
-        // A field merged in the cycle of the write stays for the next drain.
-        buffer_head_valid_q[e] <= 1'b0;
-        buffer_tail_valid_q[e] <= 1'b0;
+        buffer_way_q[e] <= way_next[e];
       end
       // The A3 copy of the head follows every stream end, so a commit writes a whole word and
       // the drain needs no read. An end in the same cycle still wins.
       if (commit_entry[e]) begin
         buffer_tag_q[e] <= a3_node_q[NODE_W-1:SET_W];
         buffer_head_q[e] <= a3_head_q;
-        buffer_head_valid_q[e] <= 1'b1;
         buffer_tail_q[e] <= a3_new_tail;
-        buffer_tail_valid_q[e] <= 1'b1;
       end
       if (end_entry[e]) begin
         buffer_head_q[e] <= end_head;
-        buffer_head_valid_q[e] <= 1'b1;
       end
     end
   end
@@ -1014,7 +1171,7 @@ module descriptor_cache
       replace_q <= '0;
     end else begin
       if (install) begin
-        valid_q[a3_set][victim_way_q] <= 1'b1;
+        valid_q[a3_copy[A3_FLAG_WRITE][SET_W-1:0]][victim_way_q] <= 1'b1;
         replace_q <= replace_q + 2'd1;
       end
     end
@@ -1170,6 +1327,9 @@ module descriptor_cache
   assert property (@(posedge clk) rst | ~(a1_read) | (~miss_wait));
   assert property (@(posedge clk) rst | ~(a3_commit) | (a3_valid_q & ~miss_wait));
   assert property (@(posedge clk) rst | ~(install) | (~pinned_now[victim_way_q]));
+  assert property (@(posedge clk) rst | (install == (miss_state_q == MISS_INSTALL)));
+  assert property (@(posedge clk) rst | (install_way == ({WAYS{install}} & a3_same_set & (WAYS'(1) << victim_way_q))));
+  assert property (@(posedge clk) rst | ~(install | (miss_state_q == MISS_VICTIM)) | ~advance);
 
   // The one-hot buffer reads rely on one entry per set and way.
   logic buffer_keys_distinct;
@@ -1187,6 +1347,33 @@ module descriptor_cache
   end
 
   assert property (@(posedge clk) rst | buffer_keys_distinct);
+
+  // The registered drain choices equal a search of the current entry flags.
+  logic [BUFFER_DEPTH-1:0] entry_whole;
+  logic [BUFFER_DEPTH-1:0] entry_partial;
+  logic                    picks_match;
+
+  always_comb begin
+    entry_whole = buffer_valid_q & buffer_head_valid_q & buffer_tail_valid_q
+                & ~((drain_state_q != DRAIN_IDLE) ? drain_pick[0] : '0);
+    entry_partial = buffer_valid_q & ~(buffer_head_valid_q & buffer_tail_valid_q);
+    picks_match = (partial_pick == first_entry(entry_partial)) & (partial_any_q == (entry_partial != '0));
+    for (int w = 0; w < WAYS; w++) begin
+      logic [BUFFER_DEPTH-1:0] in_way;
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        in_way[e] = buffer_way_q[e] == 2'(w);
+      end
+      picks_match &= whole_ready[w] == ((entry_whole & in_way) != '0);
+      for (int k = 0; k < PICK_COPIES; k++) begin
+        picks_match &= whole_pick[w][k] == first_entry(entry_whole & in_way);
+      end
+    end
+    for (int k = 1; k < PICK_COPIES; k++) begin
+      picks_match &= drain_pick[k] == drain_pick[0];
+    end
+  end
+
+  assert property (@(posedge clk) rst | picks_match);
   assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[0] == (a3_set == a2_way_set[0])));
   assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[3] == (a3_set == a2_way_set[3])));
   assert property (@(posedge clk) rst | ~(a2_valid_q) | ($countones(a2_hit) < 2));
