@@ -230,9 +230,21 @@ module descriptor_cache
   // of the install, so the same-set flags do not move in between.
   logic            install;
   logic [WAYS-1:0] install_way;
+  logic [WAYS-1:0] install_write [3];   // install into each way, for the tag, head and tail data
   way_word_t       install_word;
   logic            victim_go;
   logic [1:0]      choose_way;
+
+  for (genvar k = 0; k < 3; k++) begin : g_install_write
+    logic [WAYS-1:0] write_q;
+
+    (* keep *) always_ff @(posedge clk)
+      for (int w = 0; w < WAYS; w++) begin
+        write_q[w] <= ~rst & victim_go & (choose_way == 2'(w));
+      end
+
+    assign install_write[k] = write_q;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -636,10 +648,19 @@ module descriptor_cache
   logic [PIN_DEPTH-1:0] pin_free;
   logic [PIN_DEPTH-1:0] pin_clear;
 
+  logic [PIN_DEPTH-1:0] pin_kept;
+  logic                 pin_req_q;
+  logic                 pin_allowed_next;
+
+  // The pin decision is registered from the next table, valid flags and request, so a request
+  // waits one cycle and the grant sees a register. A pin added in that cycle cannot matter, since
+  // a grant leaves the next cycle in PIN_DATA.
+  assign pin_kept = pin_valid_q & ~pin_clear;
+
   always_comb begin
     pin_set_ways = '0;
     for (int e = 0; e < PIN_DEPTH; e++) begin
-      if (pin_valid_q[e] & (pin_entry_set_q[e] == pin_set)) begin
+      if (pin_kept[e] & (pin_entry_set_q[e] == pin_set)) begin
         pin_set_ways[pin_entry_way_q[e]] = 1'b1;
       end
     end
@@ -656,8 +677,19 @@ module descriptor_cache
   end
 
   // Streams hold at most three ways of a set, so a miss always finds a way to evict.
-  assign pin_allowed = valid_q[pin_set][pin_way] & ~pin_set_ways[pin_way]
-                     & ~&(pin_set_ways | (WAYS'(1) << pin_way)) & (|pin_free);
+  assign pin_allowed_next = (valid_q[pin_set][pin_way]
+                             | (install & (a3_set == pin_set) & (victim_way_q == pin_way)))
+                          & ~pin_set_ways[pin_way] & ~&(pin_set_ways | (WAYS'(1) << pin_way))
+                          & (pin_kept != '1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_req_q <= 1'b0;
+    end else begin
+      pin_req_q <= pin_req;
+    end
+    pin_allowed <= pin_allowed_next;
+  end
 
   // WAY PORTS
   // The A1 read of an opening append always wins its ways. The miss sequence runs only while
@@ -689,7 +721,7 @@ module descriptor_cache
   // at the end. Without an A1 read the requests below are the grants.
   assign miss_read = victim_go;
   assign port_quiet = ~miss_read & ~install;
-  assign pin_request = (pin_state_q == PIN_IDLE) & pin_req & port_quiet;
+  assign pin_request = (pin_state_q == PIN_IDLE) & pin_req & pin_req_q & port_quiet;
   assign pin_grant = pin_request & ~a1_read;
 
   always_comb begin
@@ -756,12 +788,15 @@ module descriptor_cache
 
       // A whole word writes only where neither the install nor the merging
       // drain does, so the data is chosen from those two alone.
-      if (install & (victim_way_q == 2'(w))) begin
-        way_wdata[w] = install_word;
-      end else if (drain_write_way[w]) begin
-        way_wdata[w] = drain_word;
-      end else begin
-        way_wdata[w] = whole_word[w];
+      way_wdata[w] = drain_write_way[w] ? drain_word : whole_word[w];
+      if (install_write[0][w]) begin
+        way_wdata[w].tag = install_word.tag;
+      end
+      if (install_write[1][w]) begin
+        way_wdata[w].head = install_word.head;
+      end
+      if (install_write[2][w]) begin
+        way_wdata[w].tail = install_word.tail;
       end
     end
   end
@@ -1185,10 +1220,8 @@ module descriptor_cache
   end
 
   // The late A1 read picks between the table with and without the new pin.
-  logic [PIN_DEPTH-1:0] pin_kept;
   logic [PIN_DEPTH-1:0] pin_added;
 
-  assign pin_kept = pin_valid_q & ~pin_clear;
   assign pin_added = pin_kept | (pin_free & {PIN_DEPTH{pin_request & pin_allowed}});
 
   always_ff @(posedge clk) begin
@@ -1374,6 +1407,22 @@ module descriptor_cache
   end
 
   assert property (@(posedge clk) rst | picks_match);
+
+  // The registered pin decision equals one from the current table.
+  logic [WAYS-1:0] pin_ways_now;
+
+  always_comb begin
+    pin_ways_now = '0;
+    for (int e = 0; e < PIN_DEPTH; e++) begin
+      if (pin_valid_q[e] & (pin_entry_set_q[e] == pin_set)) begin
+        pin_ways_now[pin_entry_way_q[e]] = 1'b1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) rst | ~(pin_request) | (pin_allowed == (valid_q[pin_set][pin_way]
+                   & ~pin_ways_now[pin_way] & ~&(pin_ways_now | (WAYS'(1) << pin_way)) & (|pin_free))));
+  assert property (@(posedge clk) rst | (install_write[1] == ({WAYS{install}} & (WAYS'(1) << victim_way_q))));
   assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[0] == (a3_set == a2_way_set[0])));
   assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[3] == (a3_set == a2_way_set[3])));
   assert property (@(posedge clk) rst | ~(a2_valid_q) | ($countones(a2_hit) < 2));
