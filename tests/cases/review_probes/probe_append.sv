@@ -25,26 +25,28 @@ module probe_append;
   longint commit_way_nonzero, install_way_nonzero;
   longint load_cycles, load_any, load_way_ops, load_max_way;
   longint way_ops [4];
+  longint updates, evict_gap_min = 1 << 30, evict_within_two;
+  longint last_touch [40];
 
   always @(posedge `PIPE.clk) begin
     if (!`PIPE.rst) begin
       // row 1, stream end on the set and way of the opening in A3 or A2
-      if (`CACHE.end_accept && `PIPE.a3_q.valid && `PIPE.a3_q.open && !`CACHE.miss_wait
+      if (`CACHE.end_accept && `PIPE.a3_valid_q && `PIPE.a3_q.open && !`CACHE.miss_wait
           && `CACHE.end_set == `CACHE.a3_set && `CACHE.end_way == `CACHE.a3_way) begin
         end_at_a3++;
         if (advance_last)
           end_at_a3_first++;
-        if (`PIPE.a3_commit)
+        if (`PIPE.commit[5])
           end_at_a3_commit++;
       end
       if (`CACHE.end_accept && `CACHE.a2_valid_q && !`CACHE.a2_touch_q && `CACHE.a2_any_hit
-          && `CACHE.end_set == `CACHE.a2_set && `CACHE.end_way == `CACHE.a2_hit_way)
+          && `CACHE.end_set == `CACHE.a2_node_q[7:0] && `CACHE.end_way == `CACHE.a2_hit_way)
         end_at_a2++;
 
       // rows 2 and 18, count hold at the maximum
-      if (`PIPE.a3_q.valid && `PIPE.a3_q.open && `PIPE.count_at_max)
+      if (`PIPE.a3_valid_q && `PIPE.a3_q.open && `PIPE.g_hold[1].flags_q.count_at_max)
         count_hold_cycles++;
-      if (`PIPE.a3_q.valid && `PIPE.a3_q.open && `PIPE.hold_front)
+      if (`PIPE.a3_valid_q && `PIPE.a3_q.open && `PIPE.g_hold[0].hold_front)
         other_holds++;
       if (`PIPE.cnt_event_valid && `PIPE.cnt_event_count > count_max_seen)
         count_max_seen = `PIPE.cnt_event_count;
@@ -93,19 +95,35 @@ module probe_append;
         pool_min = `SLOTS.pool_count_q;
 
       // rows 21 and 27, eviction of a slot whose opening is in A3 or A2
-      if (`SLOTS.miss_open && `SLOTS.victim_open && `PIPE.a3_q.valid && `PIPE.a3_q.open
+      if (`SLOTS.miss_open && `SLOTS.victim_open && `PIPE.a3_valid_q && `PIPE.a3_q.open
           && `PIPE.a3_q.slot == `PIPE.slot_index)
         evict_open_at_a3++;
       if (`PIPE.a2_lost)
         evict_open_at_a2++;
       // same terms with any other slot, to show the counters are live
-      if (`SLOTS.miss_open && `SLOTS.victim_open && `PIPE.a3_q.valid && `PIPE.a3_q.open
+      if (`SLOTS.miss_open && `SLOTS.victim_open && `PIPE.a3_valid_q && `PIPE.a3_q.open
           && `PIPE.a3_q.slot != `PIPE.slot_index)
         evict_open_other_a3++;
-      if (`PIPE.slot_new && `PIPE.a2_q.valid && `PIPE.a2_q.open && `PIPE.a2_q.slot != `PIPE.slot_index)
+      if (`PIPE.slot_new && `PIPE.a2_valid_q && `PIPE.a2_q.open && `PIPE.a2_q.slot != `PIPE.slot_index)
         evict_open_other_a2++;
-      if (`PIPE.a3_commit && `PIPE.a3_q.lost)
+      if (`PIPE.commit[5] && `PIPE.a3_q.lost)
         lost_commits++;
+
+      // rows 21 and 27, slot updates between the last touch of a slot and its eviction
+      if (`SLOTS.update) begin
+        if (`SLOTS.miss_open && `SLOTS.victim_valid) begin
+          longint gap;
+          gap = updates - last_touch[`PIPE.slot_index];
+          if (gap < evict_gap_min)
+            evict_gap_min = gap;
+          if (gap <= 2)
+            evict_within_two++;
+        end
+        for (int s = 0; s < 40; s++)
+          if (`SLOTS.touched[s])
+            last_touch[s] = updates;
+        updates++;
+      end
 
       // row 26, openings that read one way, buffer holds, whole-word drains
       if (`PIPE.slot_open) begin
@@ -113,7 +131,7 @@ module probe_append;
         if (`PIPE.slot_known)
           openings_one_way++;
       end
-      if (`PIPE.a3_q.valid && `PIPE.a3_q.open && !`CACHE.buffer_room)
+      if (`PIPE.a3_valid_q && `PIPE.a3_q.open && !`PIPE.g_hold[1].flags_q.buffer_room)
         buffer_hold_cycles++;
       whole_drains += $countones(`CACHE.whole_write);
 
@@ -141,7 +159,7 @@ module probe_append;
         pins_over_16++;
 
       // row 38, count writes at a way index other than 0
-      if (`PIPE.a3_commit && `PIPE.a3_way != 0)
+      if (`PIPE.commit[5] && `PIPE.a3_way != 0)
         commit_way_nonzero++;
       if (`CACHE.install && `CACHE.victim_way_q != 0)
         install_way_nonzero++;
@@ -174,6 +192,8 @@ module probe_append;
     $display("PROBE row21 evict_open_at_a3=%0d other_slot=%0d", evict_open_at_a3, evict_open_other_a3);
     $display("PROBE row27 evict_open_at_a2=%0d lost_commits=%0d other_slot=%0d", evict_open_at_a2, lost_commits,
              evict_open_other_a2);
+    $display("PROBE row21 evictions_within_two_updates=%0d fewest_updates_touch_to_eviction=%0d", evict_within_two,
+             evict_gap_min);
     $display("PROBE row26 openings=%0d openings_one_way=%0d buffer_hold_cycles=%0d whole_drains=%0d",
              openings, openings_one_way, buffer_hold_cycles, whole_drains);
     $display("PROBE row28 recorded_way_misses=%0d", recorded_way_misses);

@@ -14,6 +14,7 @@ module probe_drain;
   longint long_pins, normal_ends;
   longint ring_max;
   longint push_three_full, push_fifo_three_beats, push_two_full;
+  longint three_busy_cycles, three_busy_nonempty_offered;
   longint resets_seen, resets_with_beats, resets_with_beats_after_stop;
   longint threshold_clamped;
   bit     rst_last = 1;
@@ -51,7 +52,7 @@ module probe_drain;
       // row 31, pin result waits for the pointer bus
       if (`STREAMS.pin_result_valid && !`STREAMS.pin_write)
         pin_wait_cycles++;
-      if (`STREAMS.pin_req && `STREAMS.pin_done && (`STREAMS.first_pair || `STREAMS.chosen_issue))
+      if (`STREAMS.pin_req && `STREAMS.pin_done && (`STREAMS.first_pair || `STREAMS.answer_valid || `STREAMS.parked_issue))
         pin_result_on_busy_bus++;
       if (`STREAMS.pin_req && `STREAMS.pin_done && `STREAMS.first_pair)
         pin_result_on_beat0++;
@@ -82,6 +83,11 @@ module probe_drain;
         push_two_full++;
       if (`BUFFER.pair_push && `BUFFER.fifo_count == 3)
         push_fifo_three_beats++;
+      if (`BUFFER.fifo_mask[0] != 0 && `BUFFER.fifo_mask[1] != 0 && `BUFFER.fifo_mask[2] != 0) begin
+        three_busy_cycles++;
+        if (`BUFFER.push_valid && `BUFFER.push_mask != 0)
+          three_busy_nonempty_offered++;
+      end
 
       // row 12, threshold below 4 clamped
       if (quire_rlm_tb.dut.u_csr_block.drain_threshold < 16'd4 && `TRACKER.cfg_drain_threshold == 16'd4)
@@ -114,6 +120,7 @@ module probe_drain;
     $display("PROBE row34 ring_max=%0d", ring_max);
     $display("PROBE row35 push_three_full=%0d push_two_full=%0d push_fifo_three_beats=%0d", push_three_full, push_two_full,
              push_fifo_three_beats);
+    $display("PROBE row35 three_busy_cycles=%0d three_busy_nonempty_pair=%0d", three_busy_cycles, three_busy_nonempty_offered);
     $display("PROBE row37 resets_seen=%0d resets_with_beats=%0d resets_with_beats_after_stop=%0d",
              resets_seen, resets_with_beats, resets_with_beats_after_stop);
     $display("PROBE row12 threshold_clamped_cycles=%0d", threshold_clamped);

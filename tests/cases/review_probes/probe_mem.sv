@@ -66,6 +66,30 @@ module probe_mem;
       b_codes[quire_rlm_tb.bid][quire_rlm_tb.bresp]++;
   end
 
+  // row 22, eight R beats in eight mem cycles that carry all three IDs, and the longest run of beats
+  int     window_ids [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  longint three_ids_in_eight, two_ids_in_eight, run_length, run_max;
+
+  always @(posedge quire_rlm_tb.mem_clk) begin
+    int counts [3];
+    counts = '{0, 0, 0};
+    for (int k = 7; k > 0; k--)
+      window_ids[k] = window_ids[k - 1];
+    window_ids[0] = (quire_rlm_tb.rvalid && quire_rlm_tb.rready) ? int'(quire_rlm_tb.rid) : -1;
+    run_length = window_ids[0] >= 0 ? run_length + 1 : 0;
+    if (run_length > run_max)
+      run_max = run_length;
+    foreach (window_ids[k])
+      if (window_ids[k] >= 0 && window_ids[k] < 3)
+        counts[window_ids[k]]++;
+    if (counts[0] + counts[1] + counts[2] == 8) begin
+      if (counts[0] >= 4 && counts[1] > 0 && counts[2] > 0)
+        three_ids_in_eight++;
+      if (counts[0] >= 4 && counts[1] + counts[2] > 0)
+        two_ids_in_eight++;
+    end
+  end
+
   // CORE SIDE COUNTERS
   longint read_max, read_five, parks, singles_past_park, singles;
   longint r_errors [4], b_errors [4];
@@ -73,8 +97,13 @@ module probe_mem;
   longint refill_waits_for_b, refills_with_spill_open, refills, spills;
   bit     refill_wait_last = 0;
 
+  // The pointers hold random values until the first reset has acted.
+  bit     cross_reset_seen = 0;
+
   always @(posedge `CROSS.clk) begin
-    if (!`CROSS.rst) begin
+    if (`CROSS.rst)
+      cross_reset_seen = 1;
+    if (!`CROSS.rst && cross_reset_seen) begin
       // row 22, read crossing occupancy and parked first beats
       if (`CROSS.beats_waiting > read_max)
         read_max = `CROSS.beats_waiting;
@@ -125,6 +154,8 @@ module probe_mem;
     $display("PROBE row20 core_resets_writes_in_flight=%0d discarded_b_desc=%0d", core_resets_writes_in_flight, discarded_b_desc);
     $display("PROBE row22 read_max=%0d read_five_or_more=%0d parks=%0d singles=%0d singles_past_park=%0d",
              read_max, read_five, parks, singles, singles_past_park);
+    $display("PROBE row22 three_ids_in_eight=%0d chunk_and_other_in_eight=%0d longest_beat_run=%0d", three_ids_in_eight,
+             two_ids_in_eight, run_max);
     $display("PROBE row23 refill_same_cycle=%0d", refill_same_cycle);
     $display("PROBE row24 resets_burst_open=%0d with_later_beats=%0d dropped_unsent_beats=%0d",
              resets_burst_open, resets_burst_open_more_beats, dropped_unsent_beats);

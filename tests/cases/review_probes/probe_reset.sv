@@ -12,7 +12,7 @@ module probe_reset;
 
   // rows 8 and 17, cfg edges during a core reset
   always @(posedge `TOP.cfg_root_clk) begin
-    if (`TOP.rst) begin
+    if (`TOP.core_rst[0]) begin
       cfg_edges_in_reset++;
       edge_this_reset = 1;
       if ((`CSR.awready_q || `CSR.wready_q || `CSR.arready_q) && !`CSR.port_open)
@@ -27,11 +27,11 @@ module probe_reset;
 
   // row 36, port gates opening after a reset
   always @(posedge `TOP.clk) begin
-    if (`TOP.rst && !rst_last)
+    if (`TOP.core_rst[0] && !rst_last)
       edge_this_reset = 0;
-    if (!`TOP.rst && rst_last && edge_this_reset)
+    if (!`TOP.core_rst[0] && rst_last && edge_this_reset)
       resets_with_cfg_edge++;
-    rst_last = `TOP.rst;
+    rst_last = `TOP.core_rst[0];
     if (`TOP.u_append_pipeline.u_ingress.port_open && !append_open_last)
       gate_opens_append++;
     append_open_last = `TOP.u_append_pipeline.u_ingress.port_open;
