@@ -124,6 +124,13 @@ module axi_checker (
     return n;
   endfunction
 
+  function automatic int earlier_writes_open(int id);
+    int n = 0;
+    foreach (write_order[id][k])
+      n += write_order[id][k].epoch != epoch;
+    return n;
+  endfunction
+
   // The bench may load the next map as soon as core_rst_n falls, before the fall is applied here.
   function automatic memory_map_t map_of(int request_epoch);
     if (request_epoch != epoch)

@@ -58,6 +58,13 @@ module axi_memory (
   int           r_beat;
   logic [1:0]   r_code;
   int           r_count [3];
+
+  // One burst per ID may be open when beats interleave.
+  bit           r_open [3];
+  transfer_t    r_burst [3];
+  int           r_next [3];
+  logic [1:0]   r_burst_code [3];
+  bit           r_mixing;
   int           b_count [3];
 
   // BACKDOOR
@@ -84,7 +91,7 @@ module axi_memory (
 
   function automatic bit idle();
     return aw_queue.size() == 0 && w_data.size() == 0 && reads_open == 0 && writes_open == 0
-           && !r_busy && !bvalid;
+           && !r_busy && !r_open[0] && !r_open[1] && !r_open[2] && !bvalid;
   endfunction
 
   function automatic int random_below(int limit);
@@ -117,6 +124,22 @@ module axi_memory (
     return reorder_ids ? ready[random_below(ready.size())] : ready[0];
   endfunction
 
+  function automatic logic [1:0] read_code(int id);
+    logic [1:0] code = 2'b00;
+    if (r_error_id == id) begin
+      if (r_error_after == 0) begin
+        code = r_error_resp;
+        r_error_id = -1;
+      end else
+        r_error_after--;
+    end
+    return code;
+  endfunction
+
+  function automatic bit r_paused();
+    return r_pause_period > 0 && cycle % r_pause_period < r_pause_cycles;
+  endfunction
+
   // Outputs change at the falling edge, half a cycle away from the edge that samples them.
   logic         next_awready;
   logic         next_wready;
@@ -140,6 +163,7 @@ module axi_memory (
         read_queue[i] = {};
         last_write_due[i] = 0;
         last_read_due[i] = 0;
+        r_open[i] = 0;
       end
       reads_open = 0;
       writes_open = 0;
@@ -205,7 +229,7 @@ module axi_memory (
           t.data[k] = w_data.pop_front();
           t.strb[k] = w_strb.pop_front();
         end
-        t.due = cycle + write_latency + random_below(latency_jitter + 1);
+        t.due = cycle + write_latency + random_below(latency_jitter + 1) + (t.id == 2'd2 ? ring_write_extra : 0);
         if (id < 3) begin
           if (t.due < last_write_due[id])
             t.due = last_write_due[id];
@@ -268,13 +292,50 @@ module axi_memory (
         next_rvalid = 0;
         if (rresp != 0 && error_time < 0)
           error_time = $realtime;
-        if (rlast) begin
+        if (!r_busy) begin
+          if (rlast) begin
+            r_open[rid] = 0;
+            reads_open--;
+          end else
+            r_next[rid]++;
+        end else if (rlast) begin
           r_busy = 0;
           reads_open--;
         end else
           r_beat++;
       end
-      if (!rvalid || rready) begin
+      r_mixing = !r_busy && (r_interleave || r_open[0] || r_open[1] || r_open[2]);
+
+      // Interleaved beats
+      // Every due burst opens at once, one per ID, and each beat goes to a random open burst. Beats of one ID
+      // stay in order and bursts of one ID never mix, as AXI4 requires. Bursts still open when the mode ends
+      // are finished before any other starts.
+      if (r_mixing && (!rvalid || rready) && !r_paused()) begin
+        int open_ids [$];
+        int id;
+        open_ids.delete();
+        for (int i = 0; i < 3; i++) begin
+          if (r_interleave && !r_open[i] && read_queue[i].size() > 0 && read_queue[i][0].due <= cycle) begin
+            r_burst[i] = read_queue[i].pop_front();
+            r_open[i] = 1;
+            r_next[i] = 0;
+            r_burst_code[i] = read_code(i);
+          end
+          if (r_open[i])
+            open_ids.push_back(i);
+        end
+        if (open_ids.size() > 0) begin
+          id = open_ids[random_below(open_ids.size())];
+          next_rvalid = 1;
+          next_rid = r_burst[id].id;
+          next_rlast = r_next[id] == r_burst[id].len;
+          next_rresp = r_burst_code[id];
+          if (r_burst_code[id] == 2'b00)
+            next_rdata = peek(r_burst[id].addr + 40'(32 * r_next[id]));
+          else
+            next_rdata = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        end
+      end else if (!r_mixing && (!rvalid || rready) && !r_paused()) begin
         if (!r_busy) begin
           int id;
           id = pick(read_queue);
@@ -282,14 +343,7 @@ module axi_memory (
             r_current = read_queue[id].pop_front();
             r_busy = 1;
             r_beat = 0;
-            r_code = 2'b00;
-            if (r_error_id == id) begin
-              if (r_error_after == 0) begin
-                r_code = r_error_resp;
-                r_error_id = -1;
-              end else
-                r_error_after--;
-            end
+            r_code = read_code(id);
           end
         end
         if (r_busy && (r_beat == 0 || chance(100 - r_gap_percent))) begin

@@ -1005,6 +1005,66 @@ module quire_rlm_tb;
     drain_hold = 0;
   endtask
 
+  // The pool is taken into lists and then freed while the B of every ring spill is held back. Appends then use
+  // the pool up again with the drain held, and the refill must wait for those responses before it reads the
+  // spilled beats. Once refills run, first appends to fresh lists add fills, and R beats of chunk reads,
+  // fills and refills interleave and arrive back to back after pauses.
+  task automatic ring_behind_spill(logic [15:0] nodes [$]);
+    logic [15:0] mixed [$] = nodes;
+    logic [31:0] value;
+    longint start;
+    longint reads_before;
+    for (int i = 0; i < 40; i++)
+      mixed.push_back(16'(600 + 7 * i));
+
+    start_stream(nodes, 1, -1);
+    starve("free_ring ring behind spill");
+    ring_write_extra = 4000;
+    stream_left = 0;
+    wait_appended(20000, "free_ring appends before the held spills");
+    wait_quiet(300, 20000, "free_ring spill with held B");
+
+    // Refill behind held spills
+    reads_before = monitor.ring_reads;
+    drain_hold = 1;
+    start_stream(nodes, 1, -1);
+    start = core_cycle;
+    while (monitor.ring_reads == reads_before) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 20000)
+        bench_fail("free_ring: no ring beat read back after the held spills");
+    end
+    $display("free_ring: first refill %0d cycles after appends restarted behind held spills", core_cycle - start);
+
+    // Mixed read responses
+    drain_hold = 0;
+    drain_ready_percent = 20;
+    ring_write_extra = 0;
+    r_interleave = 1;
+    r_pause_period = 64;
+    r_pause_cycles = 40;
+    start_stream(mixed, 1, -1);
+    reads_before = monitor.ring_reads;
+    start = core_cycle;
+    while (monitor.ring_reads < reads_before + 8) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 20000)
+        bench_fail($sformatf("free_ring: %0d ring beats read back with interleaved responses", monitor.ring_reads - reads_before));
+    end
+
+    stream_left = 0;
+    r_interleave = 0;
+    r_pause_period = 0;
+    drain_ready_percent = 100;
+    wait_appended(20000, "free_ring appends with interleaved responses");
+    flush_and_check(40000, "free_ring flush after held spills");
+    wait_memory_idle(5000, "free_ring after held spills");
+    csr.read(REG_RING_FILL, value);
+    if (value != 8 * (monitor.ring_writes - monitor.ring_reads))
+      bench_fail($sformatf("free_ring: RING_FILL %0d after held spills, but %0d beats were spilled and %0d read back",
+                           value, monitor.ring_writes, monitor.ring_reads));
+  endtask
+
   task automatic run_free_ring();
     logic [15:0] nodes [$];
     logic [31:0] value;
@@ -1048,6 +1108,7 @@ module quire_rlm_tb;
       bench_fail($sformatf("free_ring: RING_FILL %0d, but %0d beats were spilled and %0d read back",
                            value, monitor.ring_writes, monitor.ring_reads));
     $display("free_ring: %0d ring beats spilled, %0d read back, RING_FILL %0d", monitor.ring_writes, monitor.ring_reads, value);
+    ring_behind_spill(nodes);
     end_checks("free_ring");
   endtask
 
@@ -1293,6 +1354,69 @@ module quire_rlm_tb;
     end_checks("axi_error");
   endtask
 
+  // Software may zero the table only once every transfer from before a core reset has completed. It waits the
+  // memory system's worst case for 32 reads and 32 writes, which for this model is its latencies and jitter
+  // plus one mem cycle per beat and per response, with a margin for the addresses still presented.
+  function automatic real memory_bound_ns();
+    return 1.0 * (read_latency + write_latency + 2 * latency_jitter + 4 * max_reads + max_writes + 16);
+  endfunction
+
+  task automatic zero_after_bound(real asserted, string what);
+    while ($realtime < asserted + memory_bound_ns())
+      @(posedge mem_clk);
+    if (monitor.earlier_open() != 0)
+      bench_fail($sformatf("%s: %0d transfers from before the reset still open %0.1f ns after it, the bound software waits",
+                           what, monitor.earlier_open(), memory_bound_ns()));
+    zero_descriptors();
+  endtask
+
+  // Six lists in each of four sets make misses evict dirty ways. The reset falls on the handshake of a
+  // descriptor write-back, whose B then returns to a block in reset, and the same lists are appended again
+  // from the zeroed table.
+  task automatic writeback_reset();
+    logic [15:0] shared [$];
+    int sets [4] = '{3, 77, 141, 200};
+    longint start;
+    real asserted;
+    int open_writebacks;
+    foreach (sets[s])
+      for (int k = 0; k < 6; k++)
+        shared.push_back(16'(sets[s] + 256 * k));
+    stream_run_length = 3;
+    start_stream(shared, 2, -1);
+    wait_core(600);
+    start = core_cycle;
+    do begin
+      @(posedge mem_clk);
+      if (core_cycle - start > 20000)
+        bench_fail("core_reset: no descriptor write-back to reset behind");
+    end while (!(awvalid_s && awready && awid_s == 2'd1));
+
+    core_rst_n = 0;
+    asserted = $realtime;
+    stream_left = 0;
+    pending.delete();
+    #(CORE_RESET_CYCLES * core_period + 0.01);
+    open_writebacks = monitor.earlier_writes_open(1);
+    if (open_writebacks == 0)
+      bench_fail("core_reset: the descriptor write-back completed inside the minimum reset");
+    if (monitor.last_new_request > asserted + 4.0)
+      bench_fail($sformatf("core_reset: new AXI4 request %0.1f ns into the core reset", monitor.last_new_request - asserted));
+    zero_after_bound(asserted, "core_reset behind a write-back");
+    $display("core_reset: reset with %0d descriptor write-backs open, table zeroed %0.1f ns after it",
+             open_writebacks, $realtime - asserted);
+    random_phase(core_period);
+    core_rst_n = 1;
+    wait_core(20);
+    configure(1536, 4, 4'hf);
+    foreach (shared[i])
+      push_rays(shared[i], 5);
+    wait_appended(20000, "core_reset lists behind the write-back");
+    flush_and_check(40000, "core_reset lists behind the write-back");
+    end_checks("core_reset after the write-back reset");
+    configure(1024, 4, 4'hf);
+  endtask
+
   // core_reset: alone in mid-traffic, then an append and a CSR read at once
   task automatic run_core_reset();
     logic [15:0] nodes [$];
@@ -1341,6 +1465,8 @@ module quire_rlm_tb;
       configure(1024, 4, 4'hf);
       zero_descriptors();
     end
+
+    writeback_reset();
 
     start_stream(nodes, 1, 1500);
     wait_appended(20000, "core_reset final appends");

@@ -53,12 +53,16 @@ package quire_tb_pkg;
   // MEMORY MODEL SETTINGS
   int read_latency   = 100;   // mem cycles from AR to the first R beat
   int write_latency  = 20;    // mem cycles from the last W beat to B
+  int ring_write_extra = 0;   // further mem cycles before the B of a ring spill (ID 2)
   int latency_jitter = 0;     // extra random cycles per transfer
   int ready_percent  = 100;   // AWREADY, WREADY, ARREADY
   int r_gap_percent  = 0;     // idle cycles between R beats
   int max_reads      = 32;
   int max_writes     = 32;
   bit reorder_ids    = 1;     // pick among ready IDs at random
+  bit r_interleave   = 0;     // R beats of different IDs interleave beat by beat
+  int r_pause_period = 0;     // R idles for the first r_pause_cycles of every period, zero for never
+  int r_pause_cycles = 0;
   int aw_grants      = -1;    // AW handshakes still allowed, negative for no limit
 
   // ERROR INJECTION
