@@ -39,6 +39,14 @@ is live. ``make model`` passed on the same commit with two threads and a
 resets), 5,284,543 (messages with resets, 60 steps) and 2,364,124
 (pipeline, 20 cycles).
 
+The covers of rows 5, 20, 21, 22, 27, 29 and 35 were counted again on
+commit 984af6b with the same script, seed and period. The probes had
+first been brought up to the signal names of the RTL at that commit, and
+they now count only after the first reset, because the crossing pointers
+hold random values before it. The earlier reading of 10 beats waiting in
+the read crossing came from that start and is gone. All twelve runs
+passed. Seeds 2 to 4 were not run again.
+
 Cases
 -----
 
@@ -99,10 +107,12 @@ Cases
      - A write-back stays in the victim table until its B response, and a
        miss on that node takes the table's copy. A refill reads only
        acknowledged ring beats.
-     - ``desc_thrash`` (48 misses took the victim table's copy). The refill
-       case is not reached by any run (``free_ring`` refills 30 beats,
-       none behind an unacknowledged spill), listed miss. ``messages.m``
-       checks the victim copy and the refill
+     - ``desc_thrash`` (48 misses took the victim table's copy).
+       ``free_ring`` holds back the B responses of its ring spills, then
+       uses the pool up again, so the refill found only unacknowledged
+       beats in the ring (4 times) and read them after their B returned
+       (70 refills in the run). ``messages.m`` checks the victim
+       copy and the refill
    * - 6
      - A list reaches the threshold while the tracker is full of larger
        lists, then its appends stop. It gets no further count write and
@@ -264,10 +274,13 @@ Cases
      - The mem side issues nothing new until every old transfer has its
        response. Software waits a bound from the memory system before
        zeroing. A status that shows the end of the discard is open.
-     - ``model/murphi/messages.m`` (planted fault seen to fail). Not reached by
-       any run, listed miss. ``core_reset`` and ``resets`` reset with
-       writes in flight (1 and 11), but none is a descriptor write-back,
-       and the bench zeroes the table only once memory is idle
+     - ``model/murphi/messages.m`` (planted fault seen to fail).
+       ``core_reset`` resets on the handshake of a descriptor write-back,
+       whose B is discarded (once), and zeroes the table 262 ns after the
+       reset, the bound for 32 reads and 32 writes of its memory model. It
+       checks that no transfer from before the reset is open then, and
+       appends to the same lists again. Zeroing before the bound breaks
+       the interface rule, so no run does it
    * - 21
      - A slot is evicted two cycles after it opens, while its opening
        append is still in A3. The parked line takes C and S from the slot
@@ -276,7 +289,12 @@ Cases
      - serious
      - C is taken from the line table, written at A3, and S from the first
        ray's bank word, written at A4.
-     - Not reached by any run (0 in all twelve), listed miss. ``pipeline.m``
+     - Listed miss, not reachable at 40 slots. The victim for the next
+       update is taken from the other half of the table, or from the tree
+       after the touch, and the tree turns every node on a touched slot's
+       path away from it, so a slot is evicted no sooner than three updates
+       after its last touch (fewest seen: 6 in ``slot_thrash``). The case
+       needs fewer slots, which the bench cannot set. ``pipeline.m``
        chunk-chain check at one slot
    * - 22
      - The read crossing is cut to four pair entries read in place. A chunk
@@ -288,8 +306,14 @@ Cases
      - Read beats cross singly into eight slots, and the core side pairs two
        neighbouring slots or parks a first beat whose partner is not next.
        A slot is rewritten no earlier than 8.0 ns after its write.
-     - Not reached by any run (at most 2 beats wait in the read crossing, and
-       no single beat passes a parked one), listed miss
+     - ``free_ring``, whose memory model interleaves the R beats of the
+       three IDs and returns them back to back after pauses, as AXI4
+       allows between IDs: eight beats of all three IDs in eight mem
+       cycles (9 times), a single beat passed a parked first beat
+       (20 times). At most 2 beats waited in the crossing, because
+       the core side takes a beat in every cycle and only runs of single
+       beats can build a backlog, so a slot rewritten early is not
+       reachable
    * - 23
      - The two burst registers become one ring of four beats. Its slot is
        refilled only on the edge after the W register takes the beat, so
@@ -351,7 +375,8 @@ Cases
      - The eviction marks an opening of the old list in A2 or A3 lost, and
        a lost commit records nothing. An entry that takes a new list starts
        with no way recorded.
-     - Not reached by any run (0 in all twelve), listed miss. ``pipeline.m``
+     - Listed miss, not reachable at 40 slots for the reason given in row
+       21 (0 in all twelve). ``pipeline.m``
        check that a commit records a way only in an entry of its own
        list (seen to fail with the flag removed, at 3 lines). ``make
        model`` runs 2 lines, which do not reach the lost opening
@@ -378,8 +403,12 @@ Cases
      - A flush touch that finds a count of 0 installs nothing, as for a
        never-used list. Every other install is followed by a tail or head
        write, so a valid way is always dirty in practice.
-     - Not reached by any run (every flush touch found chunks, 21 in
-       ``desc_thrash`` and 24 in ``axi_error``), listed miss
+     - Listed miss, not reachable. A round reads the table only once every
+       write-back has its response, and it touches one node per set, so a
+       write-back during the round never changes a listed descriptor and a
+       touch fill finds the count that listed it (every touch found
+       chunks, 19 in ``desc_thrash``, 28 in ``axi_error`` and 12 in
+       ``core_reset``)
    * - 30
      - Pins move from 1,024 flags to a table. With 16 entries, 16 streams
        pin lists and the table is full. Every other free stream is refused
@@ -441,9 +470,13 @@ Cases
      - serious
      - Three pair entries, and a pair is pushed only when at most two beats
        remain after the pop of that cycle.
-     - Assertion in ``read_buffer`` that a push never meets a busy entry. Not
-       reached by any run (no push met three busy entries, ``workload``
-       pushed 1,057 times with two), listed miss
+     - Assertion in ``read_buffer`` that a push never meets a busy entry.
+       Listed miss, not reachable. Three busy entries of one beat each
+       end with the first pair of a one-ray chunk, because a pair of two
+       beats needs a pop of its own entry. The next pair is then that
+       chunk's empty second pair, so no pair with a beat meets three busy
+       entries. ``slot_thrash`` held three busy entries in 12 cycles, with
+       no pair carrying a beat offered in any of them
    * - 36
      - ``append_ready``, ``drain_valid``, ``irq`` and the AXI4-Lite ready
        and valid outputs are gated by the core reset after their registers.
