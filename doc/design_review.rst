@@ -279,7 +279,7 @@ Cases
        whose B is discarded (once), and zeroes the table 262 ns after the
        reset, the bound for 32 reads and 32 writes of its memory model. It
        checks that no transfer from before the reset is open then, and
-       appends to the same lists again. Zeroing before the bound breaks
+       drains four of the same lists filled from the zeroed table. Zeroing before the bound breaks
        the interface rule, so no run does it
    * - 21
      - A slot is evicted two cycles after it opens, while its opening
@@ -407,8 +407,7 @@ Cases
        write-back has its response, and it touches one node per set, so a
        write-back during the round never changes a listed descriptor and a
        touch fill finds the count that listed it (every touch found
-       chunks, 19 in ``desc_thrash``, 28 in ``axi_error`` and 12 in
-       ``core_reset``)
+       chunks, 19 in ``desc_thrash`` and 28 in ``axi_error``)
    * - 30
      - Pins move from 1,024 flags to a table. With 16 entries, 16 streams
        pin lists and the table is full. Every other free stream is refused

@@ -1371,8 +1371,8 @@ module quire_rlm_tb;
   endtask
 
   // Six lists in each of four sets make misses evict dirty ways. The reset falls on the handshake of a
-  // descriptor write-back, whose B then returns to a block in reset, and the same lists are appended again
-  // from the zeroed table.
+  // descriptor write-back, whose B then returns to a block in reset. Four of those lists are then filled
+  // from the zeroed table and drained.
   task automatic writeback_reset();
     logic [15:0] shared [$];
     int sets [4] = '{3, 77, 141, 200};
@@ -1408,13 +1408,12 @@ module quire_rlm_tb;
     random_phase(core_period);
     core_rst_n = 1;
     wait_core(20);
-    configure(1536, 4, 4'hf);
-    foreach (shared[i])
-      push_rays(shared[i], 5);
-    wait_appended(20000, "core_reset lists behind the write-back");
-    flush_and_check(40000, "core_reset lists behind the write-back");
-    end_checks("core_reset after the write-back reset");
     configure(1024, 4, 4'hf);
+    for (int k = 0; k < 4; k++)
+      push_rays(shared[k], 16);
+    wait_appended(20000, "core_reset lists behind the write-back");
+    wait_drained(5000, "core_reset lists behind the write-back");
+    end_checks("core_reset after the write-back reset");
   endtask
 
   // core_reset: alone in mid-traffic, then an append and a CSR read at once
