@@ -88,3 +88,13 @@ every slack here is an estimate.
      - not routed
      - 133,580 after synthesis, 2,542 buffers added
      - 18,364 (31,422 with macros) after synthesis
+   * - `trial_6 <trial_6.rst>`_
+     - 47face1 RTL, a7f4b5d flow
+     - GDS, sign-off in full (routed with the router's first pass only)
+     - -621 (core_clk, SS, routed)
+     - -370
+     - -91 ps func FF, -158 ps shift (22,252 hold buffers)
+     - 0 after global route
+     - 4,693 shorts, markers in 17 judged deck rules
+     - 164,100 after hold repair
+     - 23,987 (sign-off)
