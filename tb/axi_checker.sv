@@ -138,6 +138,11 @@ module axi_checker (
     return fall_pending ? running_map : current_map();
   endfunction
 
+  // A chunk that the bench placed in memory as part of a list
+  function automatic void plant_chunk(logic [27:0] pointer);
+    chunk_state[longint'(pointer)] = CHUNK_WRITTEN;
+  endfunction
+
   function automatic void end_epoch();
     epoch_map[epoch] = running_map;
     epoch++;

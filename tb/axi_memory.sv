@@ -89,6 +89,15 @@ module axi_memory (
     return word;
   endfunction
 
+  // Bench writes, merged under the byte strobes like a write that lands
+  function automatic void plant(logic [39:0] address, logic [255:0] data, logic [31:0] strobe);
+    logic [255:0] word = peek(address);
+    for (int b = 0; b < 32; b++)
+      if (strobe[b])
+        word[8 * b +: 8] = data[8 * b +: 8];
+    memory[address[39:5]] = word;
+  endfunction
+
   function automatic bit idle();
     return aw_queue.size() == 0 && w_data.size() == 0 && reads_open == 0 && writes_open == 0
            && !r_busy && !r_open[0] && !r_open[1] && !r_open[2] && !bvalid;

@@ -1114,13 +1114,51 @@ module quire_rlm_tb;
 
   // drain_stall: one list held at its maximum count, then drain_ready low and released on 40 lists
   localparam longint COUNT_MAX = 65535;
-  localparam longint HELD_RAYS = 6;   // port register, skid buffer and A0 to A3
+  localparam longint HELD_RAYS = 6;        // port register, skid buffer and A0 to A3
+  localparam longint PLANTED_CHUNKS = 'hfbff;
 
   // Rays taken beyond those that fill the list to its maximum count. Valid while one list is in use and its chunks
   // close on four rays, and a chunk leaves the count only after its last beat has arrived. The hold stops the next
   // opening in A3, and the port takes rays until the stages behind it are full.
   function automatic longint rays_past_max();
-    return appends_since_reset - 4 * (COUNT_MAX + monitor.chunk_reads_done);
+    return appends_since_reset - 4 * (COUNT_MAX - PLANTED_CHUNKS + monitor.chunk_reads_done);
+  endfunction
+
+  // Filling a list from a zero count takes 262,140 appends, and the chunk writes alone need as many mem cycles.
+  // The list is therefore placed in memory as a descriptor write-back would have left it, with full chunks in the
+  // upper half of the fresh pool, which the allocator never reaches in this run. The odd stride spreads the
+  // successor pointers over every low bit.
+  function automatic logic [27:0] planted_pointer(longint index);
+    return pool_base + 28'h10000 + 28'((index * 40503) % 65536);
+  endfunction
+
+  function automatic void plant_list(logic [15:0] node);
+    logic [27:0]  pointer;
+    logic [255:0] beat;
+    logic [127:0] descriptor;
+    ray_t         ray;
+    for (longint c = 0; c < PLANTED_CHUNKS; c++) begin
+      pointer = planted_pointer(c);
+      for (int k = 0; k < 4; k++) begin
+        serial++;
+        ray = make_ray(node, serial);
+        model.append(node, ray);
+        beat = {32'h0, ray};
+        if (k == 0)
+          beat[255:224] = {4'b1111, planted_pointer(c + 1)};
+        if (k == 1)
+          beat[239:224] = node;
+        memory.plant(chunk_address(pointer) + 40'(32 * k), beat, '1);
+      end
+      monitor.plant_chunk(pointer);
+    end
+
+    descriptor = '0;
+    descriptor[27:0] = planted_pointer(0);
+    descriptor[59:32] = planted_pointer(PLANTED_CHUNKS);
+    descriptor[79:64] = 16'(PLANTED_CHUNKS);
+    descriptor[96] = 1'b1;
+    memory.plant(desc_base + 40'(32 * (node / 2)), {2{descriptor}}, node[0] ? 32'hffff_0000 : 32'h0000_ffff);
   endfunction
 
   task automatic count_hold(logic [15:0] node);
@@ -1134,10 +1172,12 @@ module quire_rlm_tb;
     memory_map_standard();
     pool_chunks = 28'h0020000;
     start_block(1024, 64);
+    plant_list(node);
 
     // Fill
     // The threshold of 64 makes every stream on the list take 63 chunks. With the drain stopped it reads at most
-    // the 32 that the read buffer holds, so it is still walking the list when the drain restarts.
+    // the 32 that the read buffer holds, so it is still walking the list when the drain restarts. On the way to
+    // the maximum the count crosses from 0xfbff to 0xfc00.
     drain_hold = 1;
     start_stream(nodes, 0, -1);
     start = core_cycle;
@@ -1146,7 +1186,7 @@ module quire_rlm_tb;
       if (rays_past_max() > HELD_RAYS)
         bench_fail($sformatf("count hold: node %0d took %0d rays past its maximum count of %0d chunks",
                              node, rays_past_max(), COUNT_MAX));
-      if (core_cycle - start > 300000)
+      if (core_cycle - start > 40000)
         bench_fail($sformatf("count hold: appends never stopped (%0d rays past the maximum)", rays_past_max()));
     end
     if (rays_past_max() < 1)
