@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(DESIGN_DIR)/reports \
 	OBJECTS_DIR=$(DESIGN_DIR)/objects
 
-.PHONY: synth floorplan place detail-place cts route finish congestion-map ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow
+.PHONY: synth floorplan place detail-place cts shift-hold route finish congestion-map ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow
 
 synth:
 	$(ORFS) synth
@@ -37,6 +37,19 @@ detail-place: place
 # Clock tree, routing, and the final database with its GDS.
 cts: detail-place
 	$(ORFS) cts
+	$(MAKE) --no-print-directory $(DESIGN_DIR)/results/4_2_shift_hold.stamp
+
+# Hold repair in shift mode (flow/shift_hold.tcl), once for each new tree, on the tree's database in place
+$(DESIGN_DIR)/results/4_2_shift_hold.stamp: $(DESIGN_DIR)/results/4_1_cts.odb
+	QUIRE_ROOT=$(CURDIR) QUIRE_ODB=$(DESIGN_DIR)/results/4_cts.odb \
+	  QUIRE_SLOW_LIBS="$(call flow_value,SLOW_LIB_FILES)" QUIRE_FAST_LIBS="$(call flow_value,FAST_LIB_FILES)" \
+	  QUIRE_SET_RC="$(call flow_value,SET_RC_TCL)" QUIRE_DONT_USE="$(DONT_USE)" \
+	  QUIRE_HOLD_MARGIN="$(call flow_value,HOLD_SLACK_MARGIN)" \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/shift_hold.tcl > $(DESIGN_DIR)/logs/4_2_shift_hold.log 2>&1
+	grep -E 'worst slack|RSZ-00(32|64|46)' $(DESIGN_DIR)/logs/4_2_shift_hold.log
+	touch $@
+
+shift-hold: $(DESIGN_DIR)/results/4_2_shift_hold.stamp
 
 route: cts
 	$(ORFS) route

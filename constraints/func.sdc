@@ -37,6 +37,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 set_case_analysis 0 [get_ports test_mode] ;# clock muxes pass the functional clocks
+
+# After the tree the cfg mux takes scan_clk from the core root, so core_clk reaches its scan input too. The case
+# analysis above deselects that input but leaves its arc in place, so core_clk is stopped there.
+set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins u_clock_reset.u_cfg_mux.u_mux/B1]
 if {![info exists ::quire_scan_enable_free]} {
   set_case_analysis 0 [get_ports scan_en] ;# scan flops take D
 }

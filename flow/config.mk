@@ -76,6 +76,7 @@ export SETUP_SLACK_MARGIN = 0
 # tree, a pass over all of them ran 20 minutes without moving the worst slack.
 export TNS_END_PERCENT = 5
 export QUIRE_CTS_SETUP_REPAIR ?= 1
+export QUIRE_CTS_HOLD_REPAIR ?= 1
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

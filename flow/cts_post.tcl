@@ -109,6 +109,23 @@ puts "CTS hook: [$cfg_divider getName]/CLK moves from [[$divider_clock getNet] g
 $divider_clock disconnect
 $divider_clock connect $core_root
 
+# In shift mode the cfg mux passed scan_clk straight from the port, so the cfg sinks were clocked about 170 ps
+# (FF) ahead of the core sinks and every cfg-to-core path missed hold. The mux's scan input moves to the core
+# root, which carries scan_clk in that mode, and the function of the mux output is unchanged.
+set cfg_mux ""
+foreach inst [$block getInsts] {
+  if {[string match *clock_reset*cfg_mux*u_mux [$inst getName]]} {
+    set cfg_mux $inst
+  }
+}
+if {$cfg_mux eq ""} {
+  error "cfg clock mux not found"
+}
+set scan_input [$cfg_mux findITerm B1]
+puts "CTS hook: [$cfg_mux getName]/B1 moves from [[$scan_input getNet] getName] to [$core_root getName]"
+$scan_input disconnect
+$scan_input connect $core_root
+
 # The register and the cfg clock buffer then stand beside the mux. The register drives only its own D and
 # the buffer, and a new buffer takes its data loads (cfg_phase). At SS the register's clock had come over
 # 190 um of wire from the mux (342 ps slew), and its QN drove 22 fF.
@@ -143,7 +160,18 @@ if {[llength $phase_loads]} {
     -load_pins $phase_loads -location [list [expr {double($mux_x) / $micron + 8}] [expr {double($mux_y) / $micron}]] \
     -buffer_name cfg_phase_buf -net_name cfg_phase
 }
+
+# A buffer beside the core mux drives the wire to the cfg mux's scan input, so that the core root sees one small
+# load. Wired straight to the root, that input slowed every core sink by 20 to 45 ps.
+estimate_parasitics -placement
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$core_root getName]] \
+  -load_pins [get_pins "[$cfg_mux getName]/B1"] \
+  -location [list [expr {double($mux_x) / $micron + 2}] [expr {double($mux_y) / $micron + 1.5}]] \
+  -buffer_name cfg_scan_buf -net_name cfg_scan_clk
 detailed_placement
+
+# SCAN ORDER
+source $::env(QUIRE_ROOT)/flow/scan_reorder.tcl
 
 # TIMING AFTER THE TREE
 # Port budgets follow the tree, so the constraints are read again with propagated clocks before repair.
@@ -155,6 +183,9 @@ estimate_parasitics -placement
 if {$::env(QUIRE_CTS_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }
-repair_timing_helper -hold -allow_setup_violations
+# QUIRE_CTS_HOLD_REPAIR = 0 leaves hold to a later step run with one corner loaded.
+if {$::env(QUIRE_CTS_HOLD_REPAIR)} {
+  repair_timing_helper -hold -allow_setup_violations
+}
 detailed_placement
 check_placement -verbose
