@@ -51,6 +51,9 @@ module append_pipeline
   input  logic [1:0]                  end_way,
   input  logic [PTR_W-1:0]            end_head,
   output logic                        end_ready,
+  input  logic [1:0]                  end_copy_valid,
+  input  logic [1:0][SET_W-1:0]       end_copy_set,
+  input  logic [1:0][1:0]             end_copy_way,
   input  logic                        ptr_query_valid,
   input  logic [PTR_W-1:0]            ptr_query_next,
   output logic [1:0]                  ptr_state,
@@ -185,14 +188,17 @@ module append_pipeline
   end
 
   assign pool_empty = g_hold[HOLD_STAGES].flags_q.pool_empty;
+
   // The count flag is picked by the next A3 way before it is registered, so
-  // no copy selects it behind its own edge.
-  logic             count_valid_next;
-  logic [WAYS-1:0]  count_max_next;
-  logic [1:0]       way_next;
+  // no copy selects it behind its own edge. The way comes one-hot from the
+  // way compare, which is the late input, and the kept nets stop synthesis
+  // from folding the pick into the count compares.
+  logic                      count_valid_next;
+  (* keep *) logic [WAYS-1:0] count_max_next;
+  (* keep *) logic [WAYS-1:0] way_select_next;
 
   assign hold_next.alloc_ready_ge2 = alloc_ready_ge2_next;
-  assign hold_next.count_at_max = count_valid_next & count_max_next[way_next];
+  assign hold_next.count_at_max = count_valid_next & ((count_max_next & way_select_next) != '0);
   assign hold_next.opening = ~rst & (advance[HOLD_STAGES] ? a2_valid_q & a2_q.open : a3_valid_q & a3_q.open);
 
   // A0
@@ -455,7 +461,7 @@ module append_pipeline
     .advance             (advance[HOLD_CACHE]),
     .miss_wait_next      (hold_next.miss_wait),
     .a3_way              (a3_way),
-    .a3_way_next         (way_next),
+    .a3_way_select_next  (way_select_next),
     .a3_tail             (a3_tail),
     .a3_commit           (commit[HOLD_CACHE]),
     .a3_new_tail         (alloc_ptr),
@@ -491,6 +497,9 @@ module append_pipeline
     .end_way             (end_way),
     .end_head            (end_head),
     .end_ready           (end_ready),
+    .end_copy_valid      (end_copy_valid),
+    .end_copy_set        (end_copy_set),
+    .end_copy_way        (end_copy_way),
     .wreq_valid          (desc_wreq_valid),
     .wreq_ready          (desc_wreq_ready),
     .wreq_id             (desc_wreq_id),

@@ -63,16 +63,16 @@ module count_array
   logic             dec_read;
   logic             read_dec_q;
   logic             sweep_read;
-  logic [SET_W-1:0] read_set;
+  logic [SET_W-1:1] read_row;
 
   // The opening read comes late from the slot match, so the other readers
   // are arbitrated without it and the opening read picks last. A decrement
   // read starts only while the data stage and the hold queue have room for
   // it between them, because its count is captured in the next cycle.
-  logic             dec_read_other;
-  logic             sweep_read_other;
-  logic             enable_other;
-  logic [SET_W-1:0] set_other;
+  logic                        dec_read_other;
+  logic                        sweep_read_other;
+  logic                        enable_other;
+  (* keep *) logic [SET_W-1:0] set_other;   // kept, so the late opening read meets one multiplexer
 
   assign dec_read_other = dec_wait_q & ~cache_read_other & ~hold_valid_q[1] & ~(read_dec_q & hold_valid_q[0]);
   assign sweep_read_other = sweep_req & ~cache_read_other & ~dec_read_other;
@@ -91,7 +91,7 @@ module count_array
   assign dec_read = dec_read_other & ~open_read;
   assign sweep_read = sweep_read_other & ~open_read;
   assign sweep_ack = sweep_read;
-  assign read_set = open_read ? open_set : set_other;
+  assign read_row = open_read ? open_set[SET_W-1:1] : set_other[SET_W-1:1];
 
   // WRITE PORT
   // The append increment never waits, the fill install runs only while appends are held,
@@ -126,8 +126,8 @@ module count_array
   end
 
   // MACROS
-  logic                      read_bank_q;
-  logic [SET_W-1:0]          read_set_q;
+  logic                      data_bank;       // bank and set of the read whose data is out
+  logic [SET_W-1:0]          data_set;
   logic [1:0][WAYS*CNT_W-1:0] bank_data;
   count_word_t               read_raw;
 
@@ -144,7 +144,7 @@ module count_array
     regfile_128x64 u_regfile (
       .clk   (clk),
       .ren   (open_read ? open_set[0] == 1'(b) : enable_other & (set_other[0] == 1'(b))),
-      .raddr (read_set[SET_W-1:1]),
+      .raddr (read_row),
       .rdata (bank_data[b]),
       .wen   (write_valid & (write_set[0] == 1'(b))),
       .waddr (write_set[SET_W-1:1]),
@@ -153,7 +153,7 @@ module count_array
     );
   end
 
-  assign read_raw = bank_data[read_bank_q];
+  assign read_raw = bank_data[data_bank];
 
   // FORWARDING
   // A read returns the word before a write to its address in the same cycle, so the read data
@@ -162,9 +162,9 @@ module count_array
   // the install itself is not forwarded.
   count_word_t read_word;
 
-  assign read_word = forward(forward(read_raw, read_set_q, cnt_event_valid, cnt_event_set,
+  assign read_word = forward(forward(read_raw, data_set, cnt_event_valid, cnt_event_set,
                                      cnt_event_way, cnt_event_count),
-                             read_set_q, write_valid & ~install_valid, write_set, write_way, write_count);
+                             data_set, write_valid & ~install_valid, write_set, write_way, write_count);
   assign cache_counts = read_word;
 
   logic read_open_q;
@@ -184,9 +184,20 @@ module count_array
     end
   end
 
+  // The read set is registered from both candidates and picked behind the flops, which keeps
+  // these registers off the late opening select.
+  logic [SET_W-1:0] open_set_q;
+  logic [SET_W-1:0] other_set_q;
+
   always_ff @(posedge clk) begin
-    read_bank_q <= read_set[0];
-    read_set_q <= read_set;
+    open_set_q <= open_set;
+    other_set_q <= set_other;
+  end
+
+  assign data_set = read_open_q ? open_set_q : other_set_q;
+  assign data_bank = data_set[0];
+
+  always_ff @(posedge clk) begin
     cnt_event_set <= write_set;
     cnt_event_way <= write_way;
     cnt_event_count <= write_count;
@@ -319,7 +330,7 @@ module count_array
 
   always_ff @(posedge clk) begin
     if (read_sweep_q) begin
-      sweep_result_set <= read_set_q;
+      sweep_result_set <= data_set;
       sweep_count <= read_word;
     end
   end

@@ -17,7 +17,7 @@ module descriptor_cache
   input  logic                        advance,
   output logic                        miss_wait_next,
   output logic [1:0]                  a3_way,
-  output logic [1:0]                  a3_way_next,
+  output logic [WAYS-1:0]             a3_way_select_next,
   output logic [PTR_W-1:0]            a3_tail,
   input  logic                        a3_commit,
   input  logic [PTR_W-1:0]            a3_new_tail,
@@ -53,6 +53,9 @@ module descriptor_cache
   input  logic [1:0]                  end_way,
   input  logic [PTR_W-1:0]            end_head,
   output logic                        end_ready,
+  input  logic [1:0]                  end_copy_valid,   // copies of the end for the pin table and the buffer
+  input  logic [1:0][SET_W-1:0]       end_copy_set,
+  input  logic [1:0][1:0]             end_copy_way,
   output logic                        wreq_valid,
   input  logic                        wreq_ready,
   output logic [1:0]                  wreq_id,
@@ -264,6 +267,8 @@ module descriptor_cache
   // Way outputs are corrected by the buffer, by stream ends, by the commit of the append in A3
   // and by an install, and kept in the A2 registers so a held append keeps the newest copy.
   logic                       end_accept;
+  localparam int END_PINS = 0;     // copies of the end from the streams
+  localparam int END_BUFFER = 1;
   logic [WAYS-1:0][TAG_W-1:0] a2_tag;
   logic [WAYS-1:0][PTR_W-1:0] a2_head;
   logic [WAYS-1:0][PTR_W-1:0] a2_tail;
@@ -384,8 +389,9 @@ module descriptor_cache
     end
   end
 
-  // The hold copies in the pipeline load the next way, so it is formed here
-  // once for both.
+  // NEXT A3 WAY
+  logic [1:0] a3_way_next;
+
   always_comb begin
     if (advance) begin
       a3_way_next = a2_hit_way;
@@ -393,6 +399,19 @@ module descriptor_cache
       a3_way_next = victim_way_q;
     end else begin
       a3_way_next = a3_way;
+    end
+  end
+
+  // The hold copies pick the count flag with the hit flags themselves rather than the encoded way,
+  // so the way compare meets a four-input AND-OR at the end of the flag logic. A miss leaves no way
+  // picked, which only matters while the miss itself holds the pipeline.
+  always_comb begin
+    if (advance) begin
+      a3_way_select_next = a2_hit;
+    end else if (install) begin
+      a3_way_select_next = WAYS'(1) << victim_way_q;
+    end else begin
+      a3_way_select_next = WAYS'(1) << a3_way;
     end
   end
 
@@ -724,43 +743,48 @@ module descriptor_cache
   assign pin_request = (pin_state_q == PIN_IDLE) & pin_req & pin_req_q & port_quiet;
   assign pin_grant = pin_request & ~a1_read;
 
+  // Both port choices are kept nets, so the A1 read meets one multiplexer in front of each macro pin.
+  (* keep *) logic [WAYS-1:0]            ce_other;
+  (* keep *) logic [WAYS-1:0]            we_other;
+  (* keep *) logic [WAYS-1:0][SET_W-1:0] addr_other;
+  (* keep *) logic [WAYS-1:0]            ce_a1;
+  (* keep *) logic [WAYS-1:0]            we_a1;
+  (* keep *) logic [WAYS-1:0][SET_W-1:0] addr_a1;
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      logic                ce_other;
-      logic                we_other;
-      logic [SET_W-1:0]    addr_other;
-      logic                taken_other;
-      logic                other_write;
+      logic taken_other;
+      logic other_write;
 
       // without an A1 read
-      ce_other = 1'b0;
-      we_other = 1'b0;
-      addr_other = a1_node[SET_W-1:0];
+      ce_other[w] = 1'b0;
+      we_other[w] = 1'b0;
+      addr_other[w] = a1_node[SET_W-1:0];
       if (miss_read) begin
-        ce_other = choose_way == 2'(w);
-        addr_other = a3_set;
+        ce_other[w] = choose_way == 2'(w);
+        addr_other[w] = a3_set;
         taken_other = choose_way == 2'(w);
       end else if (install) begin
-        ce_other = victim_way_q == 2'(w);
-        we_other = victim_way_q == 2'(w);
-        addr_other = a3_set;
+        ce_other[w] = victim_way_q == 2'(w);
+        we_other[w] = victim_way_q == 2'(w);
+        addr_other[w] = a3_set;
         taken_other = victim_way_q == 2'(w);
       end else if (pin_request) begin
-        ce_other = pin_way == 2'(w);
-        addr_other = pin_set;
+        ce_other[w] = pin_way == 2'(w);
+        addr_other[w] = pin_set;
         taken_other = pin_way == 2'(w);
       end else begin
-        ce_other = (drain_read_request & (partial_way == 2'(w))) | drain_write_way[w];
-        we_other = drain_write_way[w];
-        addr_other = drain_read_request ? partial_set : drain_set;
-        taken_other = ce_other;
+        ce_other[w] = (drain_read_request & (partial_way == 2'(w))) | drain_write_way[w];
+        we_other[w] = drain_write_way[w];
+        addr_other[w] = drain_read_request ? partial_set : drain_set;
+        taken_other = ce_other[w];
       end
-      other_write = we_other;
+      other_write = we_other[w];
       whole_other[w] = whole_ready[w] & ~taken_other;
       if (whole_other[w]) begin
-        ce_other = 1'b1;
-        we_other = 1'b1;
-        addr_other = whole_set[w];
+        ce_other[w] = 1'b1;
+        we_other[w] = 1'b1;
+        addr_other[w] = whole_set[w];
       end
 
       // with an A1 read, which takes the ways of its mask. The merging drain
@@ -769,22 +793,23 @@ module descriptor_cache
       // chosen without the read.
       whole_a1[w] = whole_ready[w] & ~a1_mask[w] & ~other_write;
       drain_a1[w] = drain_write_way[w] & ~a1_mask[w];
-
-      if (a1_read) begin
-        way_ce[w] = a1_mask[w] | whole_a1[w] | drain_a1[w];
-        way_we[w] = whole_a1[w] | drain_a1[w];
-        if (whole_a1[w]) begin
-          way_addr[w] = whole_set[w];
-        end else if (drain_a1[w]) begin
-          way_addr[w] = drain_set;
-        end else begin
-          way_addr[w] = a1_node[SET_W-1:0];
-        end
+      ce_a1[w] = a1_mask[w] | whole_a1[w] | drain_a1[w];
+      we_a1[w] = whole_a1[w] | drain_a1[w];
+      if (whole_a1[w]) begin
+        addr_a1[w] = whole_set[w];
+      end else if (drain_a1[w]) begin
+        addr_a1[w] = drain_set;
       end else begin
-        way_ce[w] = ce_other;
-        way_we[w] = we_other;
-        way_addr[w] = addr_other;
+        addr_a1[w] = a1_node[SET_W-1:0];
       end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_ce[w] = a1_read ? ce_a1[w] : ce_other[w];
+      way_we[w] = a1_read ? we_a1[w] : we_other[w];
+      way_addr[w] = a1_read ? addr_a1[w] : addr_other[w];
 
       // A whole word writes only where neither the install nor the merging
       // drain does, so the data is chosen from those two alone.
@@ -1028,11 +1053,19 @@ module descriptor_cache
   logic [BUFFER_DEPTH-1:0] commit_entry;
   logic [BUFFER_DEPTH-1:0] end_entry;
   logic                    same_key;
+  logic                    buffer_end_accept;
+  logic [SET_W-1:0]        buffer_end_set;
+  logic [1:0]              buffer_end_way;
 
   assign end_accept = end_valid & end_ready;
   assign commit_select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a3_set, a3_way);
-  assign end_select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, end_set, end_way);
-  assign same_key = (a3_set == end_set) & (a3_way == end_way);
+
+  // The buffer takes the end from a copy of its own.
+  assign buffer_end_accept = end_copy_valid[END_BUFFER] & end_ready;
+  assign buffer_end_set = end_copy_set[END_BUFFER];
+  assign buffer_end_way = end_copy_way[END_BUFFER];
+  assign end_select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, buffer_end_set, buffer_end_way);
+  assign same_key = (a3_set == buffer_end_set) & (a3_way == buffer_end_way);
 
   always_comb begin
     free_first = '0;
@@ -1054,7 +1087,7 @@ module descriptor_cache
     if (a3_commit) begin
       commit_entry = (|commit_select) ? commit_select : free_first;
     end
-    if (end_accept) begin
+    if (buffer_end_accept) begin
       if (|end_select) begin
         end_entry = end_select;
       end else if (a3_commit & same_key) begin
@@ -1133,7 +1166,7 @@ module descriptor_cache
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
       way_next[e] = buffer_way_q[e];
       if (entry_new[e]) begin
-        way_next[e] = commit_entry[e] ? a3_way : end_way;
+        way_next[e] = commit_entry[e] ? a3_way : buffer_end_way;
       end
     end
   end
@@ -1181,7 +1214,7 @@ module descriptor_cache
     buffer_tail_valid_q <= a1_read ? tail_valid_a1 : tail_valid_other;
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
       if (entry_new[e]) begin
-        buffer_set_q[e] <= commit_entry[e] ? a3_set : end_set;
+        buffer_set_q[e] <= commit_entry[e] ? a3_set : buffer_end_set;
         buffer_way_q[e] <= way_next[e];
       end
       // The A3 copy of the head follows every stream end, so a commit writes a whole word and
@@ -1215,7 +1248,8 @@ module descriptor_cache
   // PIN TABLE
   always_comb begin
     for (int e = 0; e < PIN_DEPTH; e++) begin
-      pin_clear[e] = end_accept & (pin_entry_set_q[e] == end_set) & (pin_entry_way_q[e] == end_way);
+      pin_clear[e] = end_copy_valid[END_PINS] & end_ready & (pin_entry_set_q[e] == end_copy_set[END_PINS])
+                   & (pin_entry_way_q[e] == end_copy_way[END_PINS]);
     end
   end
 
@@ -1426,6 +1460,7 @@ module descriptor_cache
   assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[0] == (a3_set == a2_way_set[0])));
   assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[3] == (a3_set == a2_way_set[3])));
   assert property (@(posedge clk) rst | ~(a2_valid_q) | ($countones(a2_hit) < 2));
+  assert property (@(posedge clk) rst | (a3_way_select_next == '0) | (a3_way_select_next == (WAYS'(1) << a3_way_next)));
   assert property (@(posedge clk) rst | ~((a3_commit | end_accept)) | ($countones(buffer_valid_q) < BUFFER_DEPTH));
 
 endmodule

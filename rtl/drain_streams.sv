@@ -54,6 +54,9 @@ module drain_streams
   output logic [1:0]        end_way,
   output logic [PTR_W-1:0]  end_head,
   input  logic              end_ready,
+  output logic [1:0]        end_copy_valid,   // kept copies for the cache's pin table and write buffer
+  output logic [1:0][SET_W-1:0] end_copy_set,
+  output logic [1:0][1:0]   end_copy_way,
 
   // FREED CHUNKS
   output logic              free_valid,
@@ -865,6 +868,35 @@ module drain_streams
     end
   end
 
+  // END COPIES
+  // The cache matches the end against all 32 pin entries and all 8 buffer entries. Each of these
+  // groups takes its own kept copy of the end register, so the A2 and A3 head corrections see a
+  // lightly loaded end_set and end_way.
+  for (genvar k = 0; k < 2; k++) begin : g_end_copy
+    logic             valid_q;
+    logic [SET_W-1:0] set_q;
+    logic [1:0]       way_q;
+
+    (* keep *) always_ff @(posedge clk)
+      if (rst) begin
+        valid_q <= 1'b0;
+      end else if (chosen_finish) begin
+        valid_q <= 1'b1;
+      end else if (end_ready) begin
+        valid_q <= 1'b0;
+      end
+
+    (* keep *) always_ff @(posedge clk)
+      if (chosen_finish) begin
+        set_q <= chosen_set;
+        way_q <= chosen_way;
+      end
+
+    assign end_copy_valid[k] = valid_q;
+    assign end_copy_set[k] = set_q;
+    assign end_copy_way[k] = way_q;
+  end
+
   // RELEASE
   // A drop always belongs to the last pinned list, whose set and way are still on the pin outputs.
   always_ff @(posedge clk) begin
@@ -899,6 +931,8 @@ module drain_streams
   end
 
   // CHECKS
+  assert property (@(posedge clk) rst | (end_copy_valid == {2{end_valid}}));
+  assert property (@(posedge clk) rst | !end_valid | (end_copy_set == {2{end_set}} && end_copy_way == {2{end_way}}));
   assert property (@(posedge clk) rst | (!first_pair || order_count != '0));
   assert property (@(posedge clk) rst | (ring_used == order_count + done_count));
   assert property (@(posedge clk) rst | (!issue || ring_used != 6'd32));

@@ -225,6 +225,9 @@ module quire_rlm
   logic [1:0] end_way;
   logic [PTR_W-1:0] end_head;
   logic end_ready;
+  logic [1:0] end_copy_valid;
+  logic [1:0][SET_W-1:0] end_copy_set;
+  logic [1:0][1:0] end_copy_way;
   logic ptr_query_valid;
   logic [PTR_W-1:0] ptr_query_next;
   logic [1:0] ptr_state;
@@ -349,6 +352,9 @@ module quire_rlm
     .end_way            (end_way),
     .end_head           (end_head),
     .end_ready          (end_ready),
+    .end_copy_valid     (end_copy_valid),
+    .end_copy_set       (end_copy_set),
+    .end_copy_way       (end_copy_way),
     .ptr_query_valid    (ptr_query_valid),
     .ptr_query_next     (ptr_query_next),
     .ptr_state          (ptr_state),
@@ -497,6 +503,9 @@ module quire_rlm
     .end_way            (end_way),
     .end_head           (end_head),
     .end_ready          (end_ready),
+    .end_copy_valid     (end_copy_valid),
+    .end_copy_set       (end_copy_set),
+    .end_copy_way       (end_copy_way),
     .free_valid         (free_valid),
     .free_ptr           (free_ptr),
     .free_ready         (free_ready),
