@@ -132,12 +132,16 @@ module count_array
   count_word_t               read_raw;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic                  bank_write;
     logic [WAYS*CNT_W-1:0] write_mask;
+
+    // Each bank's mask is gated by its own write, so no mask net spans both macros.
+    assign bank_write = write_valid & (write_set[0] == 1'(b));
 
     always_comb begin
       write_mask = '0;
       for (int w = 0; w < WAYS; w++) begin
-        write_mask[w*CNT_W +: CNT_W] = {CNT_W{write_way == 2'(w)}};
+        write_mask[w*CNT_W +: CNT_W] = {CNT_W{bank_write & (write_way == 2'(w))}};
       end
     end
 
@@ -146,7 +150,7 @@ module count_array
       .ren   (open_read ? open_set[0] == 1'(b) : enable_other & (set_other[0] == 1'(b))),
       .raddr (read_row),
       .rdata (bank_data[b]),
-      .wen   (write_valid & (write_set[0] == 1'(b))),
+      .wen   (bank_write),
       .waddr (write_set[SET_W-1:1]),
       .wdata ({WAYS{write_count}}),
       .wmask (write_mask)
@@ -218,13 +222,71 @@ module count_array
   assign a3_held = forward(a3_word_q, a3_set_q, write_valid, write_set, write_way, write_count);
   assign a3_word = advance ? a2_word : a3_held;
 
+  // MAXIMUM FLAGS
+  // The flags are formed from compares of registered counts and sets, and the write of this
+  // cycle only picks among them, so no flag waits for the write multiplexer or the adder. An
+  // increment reaches the maximum from one below it, and a decrement wraps to it from zero.
+  logic            inc_at_max;
+  logic            install_at_max;
+  logic            dec_at_max;
+  logic            event_at_max;
+  logic [WAYS-1:0] read_max;
+  logic [WAYS-1:0] a2_held_max;
+  logic [WAYS-1:0] a2_max;
+  logic [WAYS-1:0] a3_held_max;
+
+  assign inc_at_max = a3_word_q[a3_way] == COUNT_MAX - 1'b1;
+  assign install_at_max = install_count == COUNT_MAX;
+  assign dec_at_max = hold_count_q[0] == '0;
+  assign event_at_max = cnt_event_count == COUNT_MAX;
+
+  // Flag of one way of a word at a set, after a write of this cycle from each source
+  function automatic logic max_after(input logic word_max, input logic [SET_W-1:0] set, input logic [1:0] way,
+                                     input logic inc, input logic install, input logic dec,
+                                     input logic [SET_W-1:0] inc_set, input logic [1:0] inc_way,
+                                     input logic [SET_W-1:0] install_set_in, input logic [1:0] install_way_in,
+                                     input logic [SET_W-1:0] dec_set, input logic [1:0] dec_way,
+                                     input logic inc_max, input logic install_max, input logic dec_max);
+    if (inc & (inc_set == set) & (inc_way == way)) begin
+      return inc_max;
+    end else if (install & (install_set_in == set) & (install_way_in == way)) begin
+      return install_max;
+    end else if (dec & (dec_set == set) & (dec_way == way)) begin
+      return dec_max;
+    end
+    return word_max;
+  endfunction
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic raw_max;
+
+      // the data of a read takes the event register first, and then an increment or a decrement
+      raw_max = read_raw[w] == COUNT_MAX;
+      if (cnt_event_valid & (cnt_event_set == data_set) & (cnt_event_way == 2'(w))) begin
+        raw_max = event_at_max;
+      end
+      read_max[w] = max_after(raw_max, data_set, 2'(w), inc_valid & ~install_valid, 1'b0, dec_write,
+                              a3_set_q, a3_way, install_set, install_way, hold_set_q[0], hold_way_q[0],
+                              inc_at_max, install_at_max, dec_at_max);
+      a2_held_max[w] = max_after(a2_word_q[w] == COUNT_MAX, a2_set_q, 2'(w), inc_valid, install_valid, dec_write,
+                                 a3_set_q, a3_way, install_set, install_way, hold_set_q[0], hold_way_q[0],
+                                 inc_at_max, install_at_max, dec_at_max);
+      a3_held_max[w] = max_after(a3_word_q[w] == COUNT_MAX, a3_set_q, 2'(w), inc_valid, install_valid, dec_write,
+                                 a3_set_q, a3_way, install_set, install_way, hold_set_q[0], hold_way_q[0],
+                                 inc_at_max, install_at_max, dec_at_max);
+    end
+  end
+
+  assign a2_max = read_open_q ? read_max : a2_held_max;
+
   // The hold copies in the pipeline load the next A3 flags. The hold picks
   // between the flags of both words, so it drives four selects rather than
   // the select of every count bit ahead of the compares.
   always_comb begin
     a3_valid_next = ~rst & (advance ? a2_valid_q : a3_valid_q);
     for (int w = 0; w < WAYS; w++) begin
-      a3_max_next[w] = ~rst & (advance ? a2_word[w] == COUNT_MAX : a3_held[w] == COUNT_MAX);
+      a3_max_next[w] = ~rst & (advance ? a2_max[w] : a3_held_max[w]);
     end
   end
 
@@ -336,6 +398,15 @@ module count_array
   end
 
   // CHECKS
+  logic [WAYS-1:0] word_max_next;   // flags compared on the forwarded words
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      word_max_next[w] = ~rst & (advance ? a2_word[w] == COUNT_MAX : a3_held[w] == COUNT_MAX);
+    end
+  end
+
+  assert property (@(posedge clk) rst | (a3_max_next == word_max_next));
   assert property (@(posedge clk) rst | ~(read_dec_q & hold_valid_q[1] & ~dec_write));
   assert property (@(posedge clk) rst | (!(inc_valid & install_valid)));
   assert property (@(posedge clk) rst | ~(inc_valid) | (~at_max));

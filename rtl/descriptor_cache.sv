@@ -181,6 +181,7 @@ module descriptor_cache
   logic [PTR_W-1:0] fill_head_q;
   logic [PTR_W-1:0] fill_tail_q;
   logic [CNT_W-1:0] fill_count_q;
+  logic             fill_empty_q;   // fill count is zero
   logic             fill_known_q;   // descriptor was valid
   logic [1:0]       victim_way_q;
   logic             victim_evict_q;
@@ -538,7 +539,7 @@ module descriptor_cache
   // empty list, so such a touch installs nothing.
   logic touch_skip;
 
-  assign touch_skip = a3_touch_q & (~fill_known_q | (fill_count_q == '0));
+  assign touch_skip = a3_touch_q & (~fill_known_q | fill_empty_q);
   assign choose_dirty = set_valid[choose_way];
   assign victim_go = (miss_state_q == MISS_VICTIM) & ~touch_skip
                    & (~choose_dirty | victim_room_q) & (fill_known_q | alloc_ready_ge2);
@@ -629,17 +630,20 @@ module descriptor_cache
       fill_head_q <= found_head;
       fill_tail_q <= found_tail;
       fill_count_q <= found_count;
+      fill_empty_q <= found_count == '0;
       fill_known_q <= 1'b1;
     end else if ((miss_state_q == MISS_WAIT) & rdat_valid) begin
       fill_head_q <= fill_half[PTR_W-1:0];
       fill_tail_q <= fill_half[32 +: PTR_W];
       fill_count_q <= fill_half[64 +: CNT_W];
+      fill_empty_q <= fill_half[64 +: CNT_W] == '0;
       fill_known_q <= fill_half[96];
     end else if (fill_pop) begin
       // Never-used list: head and tail take one fresh chunk.
       fill_head_q <= alloc_ptr;
       fill_tail_q <= alloc_ptr;
       fill_count_q <= '0;
+      fill_empty_q <= 1'b1;
     end
     if (victim_go) begin
       victim_way_q <= choose_way;
@@ -1461,6 +1465,7 @@ module descriptor_cache
   assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[3] == (a3_set == a2_way_set[3])));
   assert property (@(posedge clk) rst | ~(a2_valid_q) | ($countones(a2_hit) < 2));
   assert property (@(posedge clk) rst | (a3_way_select_next == '0) | (a3_way_select_next == (WAYS'(1) << a3_way_next)));
+  assert property (@(posedge clk) rst | (miss_state_q != MISS_VICTIM) | (fill_empty_q == (fill_count_q == '0)));
   assert property (@(posedge clk) rst | ~((a3_commit | end_accept)) | ($countones(buffer_valid_q) < BUFFER_DEPTH));
 
 endmodule
