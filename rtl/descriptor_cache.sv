@@ -277,7 +277,7 @@ module descriptor_cache
   logic [WAYS-1:0][PTR_W-1:0] a2_head_kept;
   logic [WAYS-1:0][PTR_W-1:0] a2_tail_kept;
   logic [WAYS-1:0]            a2_hit;
-  logic                       a2_any_hit;
+  (* keep *) logic [WAYS-1:0] a2_tag_match;
   logic [1:0]                 a2_hit_way;
 
   // A2 SET COPIES
@@ -306,7 +306,7 @@ module descriptor_cache
   // lookup. Flags are only ever set, so this equals a lookup in every cycle.
   logic [WAYS-1:0] a2_way_valid_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     for (int w = 0; w < WAYS; w++) begin
       if (rst) begin
         a2_way_valid_q[w] <= 1'b0;
@@ -339,7 +339,8 @@ module descriptor_cache
       if (a3_commit & a3_same_set[w] & (a3_way == 2'(w))) begin
         a2_tail[w] = a3_new_tail;
       end
-      a2_hit[w] = a2_mask_q[w] & a2_way_valid_q[w] & (a2_tag[w] == a2_node_q[NODE_W-1:SET_W]);
+      a2_tag_match[w] = a2_tag[w] == a2_node_q[NODE_W-1:SET_W];
+      a2_hit[w] = a2_mask_q[w] & a2_way_valid_q[w] & a2_tag_match[w];
 
       // An install holds the appends, so the compare above never sees it and only the kept
       // copy takes the installed word.
@@ -355,7 +356,26 @@ module descriptor_cache
     end
   end
 
-  assign a2_any_hit = |a2_hit;
+  // CONTROL HITS
+  // The count flag and the miss start take the hit through a gate of their own, built on a kept
+  // copy of the valid flags, so the way compare does not wait for the tree that drives the head
+  // and tail selects.
+  logic [WAYS-1:0] control_valid_q;
+  logic [WAYS-1:0] control_hit;
+
+  (* keep *) always_ff @(posedge clk)
+    for (int w = 0; w < WAYS; w++) begin
+      if (rst) begin
+        control_valid_q[w] <= 1'b0;
+      end else if (advance) begin
+        control_valid_q[w] <= valid_q[a1_node[SET_W-1:0]][w]
+                            | (install & (a3_set == a1_node[SET_W-1:0]) & (victim_way_q == 2'(w)));
+      end else begin
+        control_valid_q[w] <= control_valid_q[w] | install_way[w];
+      end
+    end
+
+  assign control_hit = a2_tag_match & a2_mask_q & control_valid_q & {WAYS{a2_valid_q}};
 
   // Tags of a set are distinct, so at most one way hits and the A3 head
   // and tail are picked by AND-OR on the hit flags.
@@ -408,7 +428,7 @@ module descriptor_cache
   // picked, which only matters while the miss itself holds the pipeline.
   always_comb begin
     if (advance) begin
-      a3_way_select_next = a2_hit;
+      a3_way_select_next = control_hit;
     end else if (install) begin
       a3_way_select_next = WAYS'(1) << victim_way_q;
     end else begin
@@ -566,7 +586,7 @@ module descriptor_cache
   logic miss_start;
   logic miss_wait;
 
-  assign miss_start = advance & a2_valid_q & ~a2_any_hit;
+  assign miss_start = advance & a2_valid_q & (control_hit == '0);
 
   always_comb begin
     if (rst) begin
@@ -1464,6 +1484,8 @@ module descriptor_cache
   assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[0] == (a3_set == a2_way_set[0])));
   assert property (@(posedge clk) rst | ~(install | a3_commit) | (a3_same_set[3] == (a3_set == a2_way_set[3])));
   assert property (@(posedge clk) rst | ~(a2_valid_q) | ($countones(a2_hit) < 2));
+  assert property (@(posedge clk) rst | (control_valid_q == a2_way_valid_q));
+  assert property (@(posedge clk) rst | (control_hit == (a2_hit & {WAYS{a2_valid_q}})));
   assert property (@(posedge clk) rst | (a3_way_select_next == '0) | (a3_way_select_next == (WAYS'(1) << a3_way_next)));
   assert property (@(posedge clk) rst | (miss_state_q != MISS_VICTIM) | (fill_empty_q == (fill_count_q == '0)));
   assert property (@(posedge clk) rst | ~((a3_commit | end_accept)) | ($countones(buffer_valid_q) < BUFFER_DEPTH));
