@@ -302,6 +302,10 @@ module append_pipeline
   logic              a1_touch_read;
   logic [PTR_W-1:0]  a3_tail;
   logic [1:0]        a3_way;
+  logic [LINE_W-1:0] lookup_line;
+  logic [PTR_W-1:0]  lookup_chunk;
+  logic [NODE_W-1:0] lookup_node;
+  logic              fetch_valid;
   logic [LINE_W-1:0] fetch_line;
   logic [PTR_W-1:0]  fetch_chunk;
   logic [NODE_W-1:0] fetch_node;
@@ -352,6 +356,10 @@ module append_pipeline
     .line_write_line      (a3_q.line),
     .line_write_chunk     (a3_tail),
     .line_write_node      (a3_q.node),
+    .lookup_line          (lookup_line),
+    .lookup_chunk         (lookup_chunk),
+    .lookup_node          (lookup_node),
+    .fetch_valid          (fetch_valid),
     .fetch_line           (fetch_line),
     .fetch_chunk          (fetch_chunk),
     .fetch_node           (fetch_node),
@@ -595,6 +603,10 @@ module append_pipeline
     .park_line       (park_line),
     .park_fill       (park_fill),
     .park_rotation   (park_rotation),
+    .lookup_line     (lookup_line),
+    .lookup_chunk    (lookup_chunk),
+    .lookup_node     (lookup_node),
+    .fetch_valid     (fetch_valid),
     .fetch_line      (fetch_line),
     .fetch_chunk     (fetch_chunk),
     .fetch_node      (fetch_node),

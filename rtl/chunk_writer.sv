@@ -12,9 +12,13 @@ module chunk_writer
   input  logic [LINE_W-1:0]           park_line,
   input  logic [1:0]                  park_fill,
   input  logic [1:0]                  park_rotation,
+  output logic [LINE_W-1:0]           lookup_line,
+  input  logic [PTR_W-1:0]            lookup_chunk,
+  input  logic [NODE_W-1:0]           lookup_node,
+  output logic                        fetch_valid,
   output logic [LINE_W-1:0]           fetch_line,
-  input  logic [PTR_W-1:0]            fetch_chunk,
-  input  logic [NODE_W-1:0]           fetch_node,
+  output logic [PTR_W-1:0]            fetch_chunk,
+  output logic [NODE_W-1:0]           fetch_node,
   output logic                        release_valid,
   output logic [LINE_W-1:0]           release_line,
   input  logic [3:0]                  bank_busy,
@@ -260,7 +264,48 @@ module chunk_writer
     end
   end
 
+  // CHUNK AND NODE COPIES
+  // Each context keeps C and node of its line, read from the line table one cycle after the
+  // context loads. Its command waits for that copy. The table row of a parked line is written
+  // only while its opening is in A3, which is before the park, and not again until the line
+  // returns to the pool, so the copy cannot go stale while the line is fetched.
+  logic              lookup_due_q;        // copy of this context loads at the next edge
+  logic              lookup_context_q;
+  logic [LINE_W-1:0] lookup_line_q;
+  logic [PTR_W-1:0]  context_chunk_q [2];
+  logic [NODE_W-1:0] context_node_q [2];
+  logic              copy_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_due_q <= 1'b0;
+    end else begin
+      lookup_due_q <= queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      lookup_context_q <= pop_context_q;
+      lookup_line_q <= queue_head.line;
+    end
+  end
+
+  assign lookup_line = lookup_line_q;
+
+  always_ff @(posedge clk) begin
+    if (lookup_due_q) begin
+      context_chunk_q[lookup_context_q] <= lookup_chunk;
+      context_node_q[lookup_context_q] <= lookup_node;
+    end
+  end
+
+  assign copy_ready = ~(lookup_due_q & (lookup_context_q == fetch_context_q));
+  assign fetch_valid = context_valid_q[fetch_context_q] & copy_ready;
   assign fetch_line = context_q[fetch_context_q].line;
+  assign fetch_chunk = context_chunk_q[fetch_context_q];
+  assign fetch_node = context_node_q[fetch_context_q];
+
   assign release_valid = release_now;
   assign release_line = fetch_line;
 
@@ -279,7 +324,7 @@ module chunk_writer
     end
   end
 
-  assign wreq_valid = context_valid_q[fetch_context_q] & ~command_sent_q;
+  assign wreq_valid = fetch_valid & ~command_sent_q;
   assign wreq_id = ID_CHUNK;
   assign wreq_addr = {cfg_pool_hi, fetch_chunk, 7'b0};
   assign wreq_len = 1'b1;

@@ -37,9 +37,13 @@ module slot_table
   input  logic [LINE_W-1:0] line_write_line,
   input  logic [PTR_W-1:0]  line_write_chunk,
   input  logic [NODE_W-1:0] line_write_node,
+  input  logic [LINE_W-1:0] lookup_line,
+  output logic [PTR_W-1:0]  lookup_chunk,
+  output logic [NODE_W-1:0] lookup_node,
+  input  logic              fetch_valid,  // checks only
   input  logic [LINE_W-1:0] fetch_line,
-  output logic [PTR_W-1:0]  fetch_chunk,
-  output logic [NODE_W-1:0] fetch_node,
+  input  logic [PTR_W-1:0]  fetch_chunk,
+  input  logic [NODE_W-1:0] fetch_node,
   input  logic              release_valid,
   input  logic [LINE_W-1:0] release_line,
   output logic              pool_empty_next,
@@ -592,8 +596,8 @@ module slot_table
     end
   end
 
-  assign fetch_chunk = line_chunk_q[fetch_line];
-  assign fetch_node = line_node_q[fetch_line];
+  assign lookup_chunk = line_chunk_q[lookup_line];
+  assign lookup_node = line_node_q[lookup_line];
 
   // CHUNK POINTER QUERY
   // The pointer is registered here in one kept copy per group of 16 lines, so each copy is placed
@@ -668,5 +672,9 @@ module slot_table
   // A line parks only after the append that opened it has written its chunk address.
   assert property (@(posedge clk) rst | ~(a1_park_valid) | (line_known_q[a1_park_line]));
   assert property (@(posedge clk) rst | ~(a1_open) | (~pool_empty));
+
+  // The chunk writer's copies of C and node match the row of the line it fetches.
+  assert property (@(posedge clk) rst | ~(fetch_valid) | (fetch_chunk == line_chunk_q[fetch_line]));
+  assert property (@(posedge clk) rst | ~(fetch_valid) | (fetch_node == line_node_q[fetch_line]));
 
 endmodule
