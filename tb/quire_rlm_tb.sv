@@ -1072,6 +1072,8 @@ module quire_rlm_tb;
     write_latency = 24;
     latency_jitter = 8;
     memory_map_standard();
+    // The pool straddles pointer 0x8000000, so every upper pointer bit of a spilled entry is seen at 0 and at 1.
+    pool_base = 28'h7ffff00;
     pool_chunks = 28'd512;
     ring_log2 = 9;
     start_block(1024, 4);
