@@ -133,7 +133,7 @@ module probe_append;
       end
       if (`PIPE.a3_valid_q && `PIPE.a3_q.open && !`PIPE.g_hold[1].flags_q.buffer_room)
         buffer_hold_cycles++;
-      whole_drains += $countones(`CACHE.whole_write);
+      whole_drains += $countones(`CACHE.a1_read ? `CACHE.whole_a1 : `CACHE.whole_other);
 
       // row 28, a read of the recorded way that misses
       if (`CACHE.miss_state_q == 3'd0 && `CACHE.advance && `CACHE.a2_valid_q && !`CACHE.a2_any_hit
