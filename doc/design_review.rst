@@ -8,7 +8,7 @@ side's cell count, which kept closed slot entries with their lists. Rows 31
 to 35 come from the rework of the drain side for size. Each row below is a
 failing case that was shown against the plan, with its fix and its cover.
 
-A cover that names a bench run means that a probe count on commit b495a60
+A cover that names a bench run means that a probe count on commit fefec44
 showed the run reaching the case, and the count is given with the run. A
 cover may also name a Murphi model check, as ``doc/models.rst`` describes
 it, or a flow run with a record in ``runs``. A case that no run reaches is
@@ -20,7 +20,7 @@ Probe counts
 The probe modules in ``tests/cases/review_probes`` are bound into a debug
 Verilator build of the bench. They count the condition of each row from
 signals inside the RTL and print the counts when the run ends. We ran all
-twelve runs on commit b495a60 with seed 1 and a core period of 1.111 ns,
+twelve runs on commit fefec44 with seed 1 and a core period of 1.111 ns,
 using the ``models.sv`` that ``signoff run signoff/quire_rlm.toml --only
 bench`` writes::
 
@@ -29,23 +29,97 @@ bench`` writes::
 
 All twelve runs passed. We also ran seeds 2 to 4 of every run with the
 same build (``obj/bench +verilator+seed+N +seed=N +test=NAME
-+period_ns=1.111``). All 36 passed, and none reached a listed miss. A
-count shows only that the situation occurred in that run and seed, and the
-bench's own checks judge the outcome. Where a probe reads 0 in every run,
-the same terms with one condition relaxed (another slot, two busy entries
-instead of three, any refill) count in several runs, so the probe itself
-is live. ``make model`` passed on the same commit with two threads and a
-900 s time-out, with no error found in 33,375,321 states (messages, no
-resets), 5,284,543 (messages with resets, 60 steps) and 2,364,124
-(pipeline, 20 cycles).
++period_ns=1.111``). All 36 passed, and none reached the listed misses of
+rows 21, 27, 35 and 37. A count shows only that the situation
+occurred in that run and seed, and the bench's own checks judge the
+outcome. Where a probe reads 0 in every run, the same terms with one
+condition relaxed (another slot, two busy entries instead of three, any
+refill) count in several runs, so the probe itself is live. Every count in
+the table below is from this measurement. Where a cover changed in kind
+since the reading on commit b495a60, the old figure is given with it.
 
-The covers of rows 5, 20, 21, 22, 27, 29 and 35 were counted again on
-commit 984af6b with the same script, seed and period. The probes had
-first been brought up to the signal names of the RTL at that commit, and
-they now count only after the first reset, because the crossing pointers
-hold random values before it. The earlier reading of 10 beats waiting in
-the read crossing came from that start and is gone. All twelve runs
-passed. Seeds 2 to 4 were not run again.
+Since commit 864014c, ``drain_stall`` starts its count hold from a list
+that the bench places in its memory with 64,511 full chunks and a
+descriptor as a write-back would have left it. The block then appends only
+the last 1,024 chunks, so the covers of rows 2 and 18 no longer include
+the counts of that list rising from 0, the chunk writes of its first
+64,511 chunks or their allocation from the pool. The stream that releases
+the hold reads planted chunks. The long list of row 33 is the planted one.
+
+``make model`` passed on commit b495a60 with two threads and a 900 s
+time-out, with no error found in 33,375,321 states (messages, no resets),
+5,284,543 (messages with resets, 60 steps) and 2,364,124 (pipeline, 20
+cycles). It was not run again.
+
+Mutant survivors
+----------------
+
+The sign-off mutant check passed on commit 15790d5 (26 of 30, 16 of 20 in
+control logic) with eight survivors. We ran
+each of them through all twelve runs by hand with the check's own
+mutated build and compared the runs with the unmutated design. One is now
+caught, and we judge the other seven below. None of them changed a
+port-visible property that the interface defines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Place
+     - Outcome
+   * - 12
+     - ``chunk_allocator``, bit 26 of spill entry 1 stuck at 0
+     - Caught. The ``free_ring`` pool now straddles pointer 0x8000000, so
+       every upper pointer bit is seen at 0 and at 1, and the spill beat
+       check finds an entry outside the pool
+   * - 31
+     - ``slot_table``, bit 0 of the victim rotation stuck at 1
+     - Survives. The rotation is recorded with the slot and undone by the
+       chunk writer, so only bank collisions and the timing of chunk
+       writes change (``slot_thrash`` 20,134 to 20,164 cycles). An append
+       rate check on 40 lists in evicted slots read 0.9718 on the mutant
+       and 1.0000 on the design with seed 1, but 0.9825 on the design with
+       seed 2, because the victim path gives no designed balance of
+       rotations. It was not kept
+   * - 25
+     - ``clk_mux`` of the cfg root, select stuck at 0
+     - Survives. The select is ``test_mode``, which is 0 in functional
+       mode, so the mutant differs only in shift mode, where the RTL has
+       no chains. Its cover is the scan shift simulation of the netlist,
+       which shifts the cfg chain with ``core_clk`` unknown. That was not
+       run here
+   * - 105
+     - ``flush_sequencer``, ``window_open`` stuck at 1
+     - Equivalent. Both flags clear together, and ``window_good`` is set
+       only in the branch that also sets ``window_open``, so
+       ``window_good`` implies ``window_open`` and the quiet term is
+       unchanged
+   * - 30, 93
+     - ``drain_tracker``, the write that clears ``entry_valid`` on an
+       eviction alone (entry 15 written to entry 14, entry 1 disabled)
+     - Equivalent. An eviction comes only from an install, whose count
+       write carries the same set and way and reaches the tracker in the
+       same cycle (an install never meets an increment, by the assertion
+       in ``count_array``). Every eviction hit is therefore an event hit
+       as well, and that branch is never taken
+   * - 102
+     - ``drain_tracker``, way compare of the eviction hit of entry 25
+       stuck at 0
+     - Survives, timing only. The eviction hit now matters only for an
+       owned entry whose way is evicted between the take and the pin. The
+       stream then pins the new list in that way and releases the entry
+       at its end, so keeping the owned flag only withholds a repeated
+       offer that the streams would refuse
+   * - 106
+     - ``drain_tracker``, owned flag of entry 8 ignored in the offer check
+     - Survives, timing only. It removes one of the three guards of row
+       32. An offer of an owned entry is taken only by the streams'
+       compare, which starts no stream, or blocked by the pending pin, so
+       at most one offer slot of a round is lost
+
+All twelve runs had the same cycle counts with mutants 25, 30, 93, 102,
+105 and 106 as without a mutant.
 
 Cases
 -----
@@ -67,20 +141,23 @@ Cases
      - Every descriptor update is a field operation on the newest copy,
        merged in the write buffer. Stream ends join the A2 correction.
      - ``slot_thrash`` (a stream end on the opening's way while the
-       opening was held in A3, 4 times, 2 of them in its commit cycle),
-       ``free_ring`` (once). ``desc_thrash`` reaches only an end while
-       the opening is in A2 (twice). An end in the first cycle at A3
-       comes only with seeds 2 to 4 (6 times, twice in ``slot_thrash``
-       seed 2). ``pipeline.m`` no-field-lost check
+       opening was held in A3, twice, once in its commit cycle),
+       ``desc_thrash`` and ``core_reset`` (twice each, both in the first
+       cycle at A3 and in the commit cycle), ``flush`` and
+       ``drain_stall`` (once each). An end while the opening is in A2
+       comes in ``slot_thrash``, ``desc_thrash`` and ``mem_reset``
+       (twice each). ``pipeline.m`` no-field-lost check
    * - 2
      - An opening append to a list at 65,535 chunks holds at A3 with the
        count it read. A stream lowers the count, but the held append never
        sees it, so the block deadlocks, or the count wraps to 0.
      - serious
      - A held append re-reads its count from the newest copy in every cycle.
-     - ``drain_stall``, which holds one list at 65,535 chunks and needs a
-       chunk read of the restarted drain to release it (released after one
-       read); ``pipeline.m`` count-hold check, with a maximum of 2
+     - ``drain_stall``, which holds one list at 65,535 chunks for 4,978
+       cycles with the opening in A3 and needs a chunk read of the
+       restarted drain to release it (released after one read, 80 cycles
+       after the restart). The list starts planted at 64,511 chunks.
+       ``pipeline.m`` count-hold check, with a maximum of 2
    * - 3
      - A slot with rotation 1 holds rays a to d in banks 1, 2, 3, 0. The
        chunk is written in bank order with no rotation in its header, so the
@@ -88,7 +165,7 @@ Cases
      - serious
      - The chunk writer undoes the rotation, so memory holds rays in append
        order and the mask marks beats 0 to f-1.
-     - ``slot_thrash`` (1,526 chunks parked with a rotation, 45 of them four
+     - ``slot_thrash`` (1,511 chunks parked with a rotation, 34 of them four
        rays at rotation 1)
    * - 4
      - The first append to an unused node takes the zero tail of an all-zero
@@ -107,11 +184,11 @@ Cases
      - A write-back stays in the victim table until its B response, and a
        miss on that node takes the table's copy. A refill reads only
        acknowledged ring beats.
-     - ``desc_thrash`` (48 misses took the victim table's copy).
+     - ``desc_thrash`` (35 misses took the victim table's copy).
        ``free_ring`` holds back the B responses of its ring spills, then
        uses the pool up again, so the refill found only unacknowledged
-       beats in the ring (4 times) and read them after their B returned
-       (70 refills in the run). ``messages.m`` checks the victim
+       beats in the ring (once) and read them after their B returned
+       (69 refills in the run). ``messages.m`` checks the victim
        copy and the refill
    * - 6
      - A list reaches the threshold while the tracker is full of larger
@@ -120,8 +197,8 @@ Cases
      - serious
      - A sweep of the count array on idle read cycles refills the tracker,
        all 1,024 lists in about 256 cycles.
-     - ``workload`` (1,138 count writes refused by a full tracker, 17 of those
-       lists inserted later by the sweep, 9 of them before the flush)
+     - ``workload`` (920 count writes refused by a full tracker, and 147
+       sweep inserts of a refused list, 140 of them before the flush)
    * - 7
      - A core reset clears the core write pointer of a crossing in one edge.
        The mem side keeps its read pointer, reads stale entries and issues
@@ -133,10 +210,10 @@ Cases
        are out of reset. The mem side counts requests in flight by ID,
        discards their responses and issues only whole bursts. As built the
        mem side counts reads and writes, not IDs.
-     - ``core_reset`` (2 core resets with transfers in flight, 9 B and 1 R
-       discarded), ``resets`` (11, with 31 B and 24 R discarded). Mem
+     - ``core_reset`` (2 core resets with transfers in flight, 1 B and 2 R
+       discarded), ``resets`` (8, with 24 B and 8 R discarded). Mem
        resets with transfers in flight in ``mem_reset`` (1) and
-       ``resets`` (17). ``messages.m`` with resets, to 60 steps
+       ``resets`` (16). ``messages.m`` with resets, to 60 steps
    * - 8
      - The divider has a synchronous reset, so ``cfg_clk`` stops in reset and
        the cfg flops never see a reset edge. The registers and ``irq`` are
@@ -146,7 +223,7 @@ Cases
        core cycles before the core and cfg domains release, both on one cfg
        edge. ``cfg_clk_out`` stops during a core reset.
      - Every run's start and ``core_reset`` (cfg edges rise inside every core
-       reset, 7 edges in 3 resets in ``core_reset``). Four-state reset
+       reset, 9 edges in 4 resets in ``core_reset``). Four-state reset
        simulation (``make reset-sim``) passes on the synthesized netlist of
        commit 2466c2f: 14 control outputs known over 64 core cycles
    * - 9
@@ -157,8 +234,8 @@ Cases
      - Beats are stored and read in pairs, one in each macro, alternating
        pair writes and pair reads, with a bypass while the ring is empty.
        Crossing entries are beat pairs.
-     - ``workload`` (2,287 pairs arrived in a cycle that wanted a ring read),
-       ``drain_stall`` (657)
+     - ``workload`` (4,940 pairs arrived in a cycle that wanted a ring read),
+       ``drain_stall`` (701)
    * - 10
      - The slot update runs from the slot registers back to themselves, so a
        clock offset cancels. It is estimated at 950 ps to 1.1 ns at SS
@@ -187,9 +264,9 @@ Cases
      - moderate
      - The threshold is at least 4 chunks, and a flush ignores it. The load
        stays at 0.75 or below.
-     - ``workload`` at threshold 4 (0.54 way operations per cycle that takes an
-       append, at least one way busy in 31% of them). ``csr`` writes
-       thresholds below 4, held at 4 for 20 cycles
+     - ``workload`` at threshold 4 (0.62 way operations per cycle that takes an
+       append, at least one way busy in 39% of them). ``csr`` writes
+       thresholds below 4, held at 4 for 21 cycles
    * - 13
      - The ways and count arrays in one column take 235.2 um of a 244.5 um
        core height and block M1 to M4 over most of it.
@@ -207,15 +284,15 @@ Cases
      - Bank lines. A closed or evicted chunk parks in its line and only its
        record is queued. ``NUM_SLOTS`` below 64 leaves lines for parking. The
        descriptor write buffer holds the tail writes of a burst of openings.
-     - ``workload`` (40 chunks parked in 40 cycles, up to 63 of 64 lines in use
-       and 31 records queued, at most 5 buffer entries)
+     - ``workload`` (40 chunks parked in 40 cycles, up to 64 of 64 lines in use
+       and 32 records queued, at most 7 buffer entries)
    * - 15
      - Four streams pin all ways of a set while clusters append what they
        drain. A miss in the set cannot evict, so appends hold and the
        streams wait for them, and both ports deadlock.
      - serious
      - Streams pin at most three ways of a set.
-     - ``desc_thrash`` (15 misses with three ways of the set pinned, 17 pins
+     - ``desc_thrash`` (12 misses with three ways of the set pinned, 27 pins
        refused at three). ``pipeline.m`` check that a miss never finds
        every way pinned
    * - 16
@@ -226,8 +303,9 @@ Cases
      - A reset's synchronizer in the other, live domain synchronizes
        assertion too. A crossing half is cleared only after the live side
        stops using it.
-     - ``core_reset`` (2 core resets with transfers in flight, 1 right after a
-       mem-side issue or response), ``resets`` (11 and 7).
+     - ``core_reset`` (2 core resets with transfers in flight, none right
+       after a mem-side issue or response), ``resets`` (8, and 4 right after
+       one).
        ``messages.m`` with resets, to 60 steps
    * - 17
      - ``cfg_clk`` restarts before the reset releases, and the registered
@@ -262,7 +340,7 @@ Cases
      - Open. ``NUM_SLOTS`` elaborates from 33 to 63 and is free of the
        deadlock only up to 59 by a hand count, against the required 40 to
        64. Counting the riding lines in the hold is not built.
-     - ``slot_thrash`` empties the pool at ``NUM_SLOTS`` of 40 (4,636 cycles
+     - ``slot_thrash`` empties the pool at ``NUM_SLOTS`` of 40 (4,461 cycles
        with no free line), and every hold releases.
        ``model/murphi/pipeline.m`` probe at one slot and two lines. No
        run above 40 slots
@@ -309,7 +387,7 @@ Cases
      - ``free_ring``, whose memory model interleaves the R beats of the
        three IDs and returns them back to back after pauses, as AXI4
        allows between IDs: eight beats of all three IDs in eight mem
-       cycles (9 times), a single beat passed a parked first beat
+       cycles (10 times), a single beat passed a parked first beat
        (20 times). At most 2 beats waited in the crossing, because
        the core side takes a beat in every cycle and only runs of single
        beats can build a backlog, so a slot rewritten early is not
@@ -321,7 +399,7 @@ Cases
        leaves W, and W idles one mem cycle in five, 80% against the 90% load.
      - serious
      - The ring accepts a beat in the cycle a slot empties.
-     - ``workload`` (20,922 beats taken by a full ring in the cycle a slot
+     - ``workload`` (19,442 beats taken by a full ring in the cycle a slot
        emptied)
    * - 24
      - A core reset arrives while a burst whose AW was sent is on W and the
@@ -331,9 +409,10 @@ Cases
      - serious
      - After a core reset the ring sends W beats only for bursts whose AW
        was sent and drops the rest once none remains.
-     - ``core_reset`` (1 core reset with a sent burst on W and later beats in
-       the ring, which were dropped), ``resets`` (6 such resets, 16
-       drops)
+     - ``resets`` (5 core resets with a sent burst on W and later beats in
+       the ring, 15 unsent beats dropped), ``axi_error`` (1 beat dropped).
+       ``core_reset`` no longer reaches it with seed 1 (once on commit
+       b495a60)
    * - 25
      - The arbiter passes responses without a register. The first placed
        netlist then times a read beat from the crossing's mem-side storage
@@ -344,7 +423,7 @@ Cases
        every unit takes ``rd_data`` in the cycle of its registered valid.
      - placed timing of run trial_2 (the path is no longer among the
        worst), ``smoke`` (512 registered table beats taken by the
-       flush), ``desc_thrash`` (776)
+       flush), ``desc_thrash`` (777)
    * - 26
      - The write buffer is cut from 48 to 8 entries. Forty hot lists
        appended in turn open 40 chunks in 40 cycles. Each opening reads all
@@ -360,9 +439,9 @@ Cases
        way is not used, so during the burst only one way in four is busy.
        The replacement counter spreads lists that fill empty sets over the
        four ways.
-     - ``workload`` printed ``FIGURE append_rays_per_cycle 1.0000`` with 8
-       entries, and 5,880 of its 5,920 openings read one way, with no
-       buffer hold
+     - ``workload`` printed ``FIGURE append_rays_per_cycle 0.9999`` with 8
+       entries, and 5,880 of its 5,920 openings read one way, with a
+       buffer hold in 2 cycles
    * - 27
      - List L reopens slot 5 at A1 in cycle t. In cycle t + 1 an opening
        of list M misses the slots and takes slot 5 as its victim, while L's
@@ -392,7 +471,7 @@ Cases
        because L is not in the set.
      - ``model/murphi/pipeline.m`` check that a read of the recorded way never
        misses a cached list (seen to fail with a wrong way recorded),
-       ``desc_thrash`` (106 reads of a recorded way missed)
+       ``desc_thrash`` (109 reads of a recorded way missed)
    * - 29
      - The per-way dirty flags are dropped and every valid way is written
        back. A flush touch installs each node whose descriptor is valid, and
@@ -407,7 +486,7 @@ Cases
        write-back has its response, and it touches one node per set, so a
        write-back during the round never changes a listed descriptor and a
        touch fill finds the count that listed it (every touch found
-       chunks, 19 in ``desc_thrash`` and 28 in ``axi_error``)
+       chunks, 24 in ``desc_thrash`` and 23 in ``axi_error``)
    * - 30
      - Pins move from 1,024 flags to a table. With 16 entries, 16 streams
        pin lists and the table is full. Every other free stream is refused
@@ -417,8 +496,10 @@ Cases
      - The table has 32 entries, one per stream, and a stream holds at most
        one pin, so it never fills. The three-pin limit per set counts the
        entries that match the set.
-     - ``drain_stall`` (32 pins, more than 16 for 5,136 cycles), ``workload``
-       (32 pins). ``desc_thrash`` holds at most 12
+     - ``drain_stall`` (32 pins, more than 16 for 5,031 cycles), ``workload``
+       (32 pins). ``desc_thrash`` holds at most 12. In ``drain_stall`` the
+       pins come from its 40 lists after the count hold, which the planted
+       list does not change
    * - 31
      - A pin result returns in the cycle in which beat 0 of another stream's
        chunk arrives. Both need the one pointer bus of the stream rows, so
@@ -428,8 +509,8 @@ Cases
      - The pin result waits in a register for a cycle without a successor
        or an issue count write, and no stream starts while it waits.
      - Assertion in ``drain_streams`` that no pin result arrives while
-       one waits, ``workload`` (55 pin results arrived with beat 0 of
-       another stream's chunk), ``drain_stall`` (27)
+       one waits, ``workload`` (283 pin results arrived with beat 0 of
+       another stream's chunk, 55 on commit b495a60), ``drain_stall`` (52)
    * - 32
      - Stream A takes the offer of entry 5. The round that ends in the next
        cycle read entry 5 before the take and names it again, so stream B
@@ -438,9 +519,10 @@ Cases
      - The offer is checked against the owned bit as it is in each cycle,
        nothing is offered in the cycle after a take, and the streams'
        compare of each offer against every active stream still holds.
-     - Assertion in ``drain_tracker`` that a take meets a valid offer. Only
-       ``free_ring`` reaches the case (twice a round that ended in the
-       cycle after a take named the taken entry). ``workload`` does not
+     - Assertion in ``drain_tracker`` that a take meets a valid offer.
+       A round that ended in the cycle after a take named the taken entry
+       15 times in ``workload``, 7 in ``slot_thrash`` and once in
+       ``free_ring``. On commit b495a60 only ``free_ring`` reached it
    * - 33
      - A stream ends after 63 chunks of a long list. If the list had left
        the tracker meanwhile, its remaining chunks would wait like any list
@@ -450,8 +532,10 @@ Cases
        entry without dropping it, so the list is offered again in the next
        round. Three way operations per 63 chunks stay well inside the load
        of row 12.
-     - ``workload`` (13 pins of lists above 63 chunks). ``drain_stall`` reaches
-       none
+     - ``drain_stall`` (2 pins of a list above 63 chunks, both of the
+       planted list, so the chunks those streams read were never written
+       by the block). ``workload`` now reaches none (13 on commit
+       b495a60)
    * - 34
      - In-flight chunks and chunks waiting for their decrement share one
        ring of 32 entries. If a stream could issue while its last chunk
@@ -495,8 +579,12 @@ Cases
        busy.
      - serious
      - The entry masks clear with the core reset.
-     - ``mem_reset`` (a core reset found beats in the egress FIFO after the mem
-       reset, once). Its assertion fired before the fix
+     - Listed miss on commit fefec44 with seed 1. ``mem_reset`` found
+       beats in the egress FIFO at its core reset once on commit b495a60
+       and now finds none. ``resets`` has one core reset with beats in the
+       FIFO, but none after a mem reset, and seeds 2 to 4 reach none
+       either. Holding the drain for 200 cycles before the mem reset did
+       not bring it back. Its assertion fired before the fix
    * - 38
      - The count array wrote one count of a packed four-count word through a
        variable way index, in its forwarding and in its write mask. Verilator
@@ -507,4 +595,4 @@ Cases
      - Both loop over the four ways with constant indices.
      - signoff's mutant check, whose run with no mutant on is Yosys's reading
        of the RTL, passed when the row was written (not rerun),
-       ``smoke`` (248 count increments and 97 installs at ways 1 to 3)
+       ``smoke`` (246 count increments and 97 installs at ways 1 to 3)
