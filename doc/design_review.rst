@@ -109,8 +109,10 @@ port-visible property that the interface defines.
      - Survives, timing only. The eviction hit now matters only for an
        owned entry whose way is evicted between the take and the pin. The
        stream then pins the new list in that way and releases the entry
-       at its end, so keeping the owned flag only withholds a repeated
-       offer that the streams would refuse
+       at its end. Keeping the owned flag only withholds a repeated offer
+       that the streams would refuse, and an install of an empty list
+       leaves an entry of count 0 that is never offered and is the first
+       victim of the next insert
    * - 106
      - ``drain_tracker``, owned flag of entry 8 ignored in the offer check
      - Survives, timing only. It removes one of the three guards of row
@@ -119,7 +121,9 @@ port-visible property that the interface defines.
        at most one offer slot of a round is lost
 
 All twelve runs had the same cycle counts with mutants 25, 30, 93, 102,
-105 and 106 as without a mutant.
+105 and 106 as without a mutant. The mutant check on commit b03857b,
+with the same draw, caught 27 of 30 and 16 of 20 in control logic, and
+its survivors are the seven above.
 
 Cases
 -----
