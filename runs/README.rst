@@ -98,3 +98,13 @@ every slack here is an estimate.
      - 4,693 shorts, markers in 17 judged deck rules
      - 164,100 after hold repair
      - 23,987 (sign-off)
+   * - `trial_7 <trial_7.rst>`_
+     - edae60c RTL, f6cb6d2 to 4157e4c flow
+     - clock tree with hold repair in both modes (not routed)
+     - -2.4 (core_clk, placed, after setup repair; -231.9 before)
+     - -0.03 placed
+     - none at FF with one corner loaded, func and shift (13,923 hold buffers)
+     - not routed
+     - not routed
+     - 134,178 after synthesis, 156,701 after the tree
+     - 31,581 with macros (synthesis)
