@@ -95,10 +95,12 @@ proc port_net {name} {
 
 # SCAN OUTPUTS
 # The RTL ties scan_out low. The port is moved from its tie net, or from the port buffer that the flow put in
-# front of it, to the last flop of its chain, and a port buffer left without a load is removed.
-proc drive_scan_out {name net} {
+# front of it, to a new port buffer at the pin, driven by the last flop of its chain. repair_design leaves nets
+# that reach a port alone, so without the buffer the flop drove the wire to the north edge itself (1,549 ps of
+# slew at SS). A port buffer left without a load is removed.
+proc drive_scan_out {chain net} {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
@@ -108,7 +110,18 @@ proc drive_scan_out {name net} {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect $net
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "scan_out_buf_$chain"]
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
 }
 
 set chain 0
@@ -123,7 +136,7 @@ dict for {root flops} $trees {
       [$flop findITerm SI] connect $net
       set net [output_net $flop]
     }
-    drive_scan_out "scan_out\[$chain\]" $net
+    drive_scan_out $chain $net
     puts "scan chain $chain: [llength $members] flops on the tree of $root"
     incr chain
   }

@@ -347,7 +347,17 @@ if {$stitched == 0} {
       incr length
       set net [[[$next getInst] findITerm QN] getNet]
     }
+    # the last flop reaches its port through one port buffer
     set end [$net getBTerms]
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+        foreach bterm [[[[$iterm getInst] findITerm Y] getNet] getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            set end [list $bterm]
+          }
+        }
+      }
+    }
     if {![llength $end] || [[lindex $end 0] getName] ne "scan_out\[$chain\]"} {
       fail "scan chains: chain $chain does not end on scan_out\[$chain\]"
     }
