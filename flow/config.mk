@@ -48,6 +48,8 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export TARGET_UTILIZATION = 0.53
 export TARGET_ASPECT = 1.3
+# Outline frozen with the RTL (run trial_8): 53% of cells and macros at commit dfe3ef3 in a 1.3:1 rectangle
+export CORE_SIZE = 222.642 289.440
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

@@ -108,3 +108,13 @@ every slack here is an estimate.
      - not routed
      - 134,178 after synthesis, 156,701 after the tree
      - 31,581 with macros (synthesis)
+   * - `trial_8 <trial_8.rst>`_ (RTL freeze)
+     - dfe3ef3 RTL, 69a16a3 flow
+     - detailed placement
+     - -18.1 (core_clk, placed)
+     - -0.12
+     - not timed
+     - not routed
+     - not routed
+     - 136,156 after synthesis, 28,876 flops
+     - 31,744 with macros (synthesis)

@@ -1,0 +1,73 @@
+Trial 8: RTL freeze
+===================
+
+The RTL is frozen at commit dfe3ef3. It merges the chunk writer's per-context copies of C and node (the fetch
+path of trial 7), the descriptor-cache and count-array fixes, and the bench changes of the same day. From here
+every RTL change names the report, review row or failing test that calls for it in its commit.
+
+Function
+--------
+
+``signoff run signoff/quire_rlm.toml --only design,bench,coverage,mutants -j 6`` on dfe3ef3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 runs pass in 21.9 s together; append 0.9999 and drain 0.9937 rays per cycle
+   * - coverage
+     - 99.51% of lines (2,659 of 2,672), 99.27% of branches (1,095 of 1,103)
+   * - mutants
+     - 27 of 30 (90%), control logic 16 of 20 (80%)
+
+Seven mutants survive (25, 30, 31, 93, 102, 105, 106). ``doc/design_review.rst`` gives the reasoning for each.
+Survivor 31 changes only cycle counts, and no check of the bench catches it.
+
+Size and outline
+----------------
+
+Yosys maps 136,156 cells, 28,876 of them flops and 255 clock gates, in 31,744 um2 with the macros. After the scan
+swap the cells take 21,093 um2 and the 13 macros 13,058 um2. At 53% in a 1.3:1 rectangle the core is 222.642 x
+289.440 um and the die 224.802 x 291.600 um. ``flow/config.mk`` now sets that core size, so the outline no longer
+follows the netlist.
+
+Placement
+---------
+
+``make detail-place NUM_CORES=8`` with the flow of commit 69a16a3 (setup repair after ``repair_design``, scan_out
+port buffers). ``repair_design`` inserted 2,724 buffers, and the setup repair found 312 endpoints and left none
+failing in its own two-corner view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Worst setup slack (ps)
+     - Target
+   * - core_clk
+     - -18.1 (slot bank 3 address)
+     - -56
+   * - mem_clk
+     - +93.3
+     - -50
+   * - cfg_clk
+     - +15.8 (scan_out[7])
+     - -111
+   * - scan_clk (shift)
+     - +4,150
+     -
+
+Total negative slack is -121 ps. The slot table's own worst path, from the pointer-query copy to
+``query_open_q``, has +47.3 ps. Placed timing is within 5% of the period in every domain.
+
+The first placement of the same RTL, before the scan_out port buffers, missed on cfg_clk at -159.9 ps: the last flop
+of chain 14 drove ``scan_out[14]`` on the north edge from the east edge itself, with 1,549 ps of slew, because
+``repair_design`` leaves port nets alone.
+
+Not run
+-------
+
+The clock tree, routing and sign-off have not been run on the frozen RTL. The tree and hold figures of trial 7
+come from the RTL before the freeze.
