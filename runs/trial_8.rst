@@ -66,8 +66,46 @@ The first placement of the same RTL, before the scan_out port buffers, missed on
 of chain 14 drove ``scan_out[14]`` on the north edge from the east edge itself, with 1,549 ps of slew, because
 ``repair_design`` leaves port nets alone.
 
+Clock tree
+----------
+
+The frozen placement was then taken through the tree (``make flow-do-cts`` and ``make shift-hold``, 6 threads) with
+the flow of 69a16a3. Setup repair after the tree ended at +0.04 ps in the flow's two-corner view. The flow's hold
+repair found 5,516 endpoints and inserted 13,245 buffers, and the shift-mode step 1,128 endpoints and 2,663 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - core_clk insertion / skew
+     - 502.7 / 112.4 ps
+     - 333.5 / 84.9 ps
+     - 350 / 80 ps
+   * - mem_clk insertion / skew
+     - 397.9 / 79.5 ps
+     - 265.4 / 75.2 ps
+     - 350 / 80 ps
+   * - cfg_clk insertion / skew
+     - 487.0 / 6.8 ps
+     - 291.4 / 8.6 ps
+     - 420 / 80 ps
+   * - hold buffer area
+     - 4.8% of cell area
+     -
+     - under 10%
+   * - SLVT cells
+     - 11.7% of 160,536
+     -
+     - at most 25%
+
+With one corner loaded and wires estimated from placement, FF hold has no miss in func or shift (worst +15.0 ps in
+both), and SS setup is -50.5 / -43.5 / -21.6 ps on core / mem / cfg (``u_chunk_allocator.chunks_seen``, the AW
+skid gate's enable, ``scan_out[0]``). Insertion misses at SS in every domain, and core skew at both corners.
+
 Not run
 -------
 
-The clock tree, routing and sign-off have not been run on the frozen RTL. The tree and hold figures of trial 7
-come from the RTL before the freeze.
+Detailed routing and sign-off have not been run on the frozen RTL.
