@@ -110,11 +110,11 @@ every slack here is an estimate.
      - 31,581 with macros (synthesis)
    * - `trial_8 <trial_8.rst>`_ (RTL freeze)
      - dfe3ef3 RTL, 69a16a3 flow
-     - clock tree with hold repair in both modes (not routed)
-     - -18.1 (core_clk, placed); -50.5 after the tree, one corner
+     - global route (repair included)
+     - -18.1 (core_clk, placed); -50.5 after the tree, one corner; -2.5 after global route, flow's view
      - -0.12 placed
-     - none at FF with one corner loaded, func and shift (15,908 hold buffers)
-     - not routed
+     - none at FF after the tree with one corner loaded, func and shift (15,908 hold buffers, 352 more at global route)
+     - 0 after global route (33% usage)
      - not routed
      - 136,156 after synthesis, 28,876 flops; 160,536 after the tree
      - 31,744 with macros (synthesis)

@@ -105,7 +105,18 @@ With one corner loaded and wires estimated from placement, FF hold has no miss i
 both), and SS setup is -50.5 / -43.5 / -21.6 ps on core / mem / cfg (``u_chunk_allocator.chunks_seen``, the AW
 skid gate's enable, ``scan_out[0]``). Insertion misses at SS in every domain, and core skew at both corners.
 
+Global route
+------------
+
+``make flow-do-5_1_grt`` (8 threads, 28 minutes) routed the tree's database with no overflow, 33% of the tracks in
+use (M2 45%, M3 50%, M4 32%, M5 29%, M6 20%, M7 11%) and 1.85 m of wire. Its repair inserted 175 buffers for 95
+slew misses, took setup in the flow's two-corner view from -162.9 ps (scan_out ports, whose budgets include the
+tree's insertion) to -2.5 ps, and added 352 hold buffers. It stopped with RSZ-0064 at ``scan_out[5]``, 21.4 ps
+under the 15 ps hold margin, which is a port path that repair cannot lengthen. Detailed placement after the repair
+counted 161,619 instances.
+
 Not run
 -------
 
-Detailed routing and sign-off have not been run on the frozen RTL.
+Detailed routing and sign-off have not been run on the frozen RTL. The global route is ready for them, with no
+overflow and setup nearly met.
