@@ -2,7 +2,8 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst
+  output logic rst,
+  output logic rst_ahead  // first stage, one edge ahead of rst on release
 );
 
   logic first_n;
@@ -30,5 +31,6 @@ module reset_sync (
   );
 
   assign rst = ~released;
+  assign rst_ahead = first_n;
 
 endmodule
