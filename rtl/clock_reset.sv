@@ -39,13 +39,11 @@ module clock_reset #(
 
   // CORE RESET
   logic core_sync_rst;
-  logic core_rst_ahead;
 
   reset_sync u_core_sync (
-    .clk       (core_root_clk),
-    .rst_n     (core_rst_n),
-    .rst       (core_sync_rst),
-    .rst_ahead (core_rst_ahead)
+    .clk   (core_root_clk),
+    .rst_n (core_rst_n),
+    .rst   (core_sync_rst)
   );
 
   // CFG DIVIDER
@@ -54,28 +52,16 @@ module clock_reset #(
   // at which cfg_clk falls, so the core and cfg flops both see the release
   // first on the next rising cfg edge, four core cycles after the restart.
   logic cfg_divide;
-  logic divide_set_n;
   logic [1:0] release_count;
   logic release_hold;
 
-  // The divider's set comes from a flop of its own beside it, a copy of the
-  // synchronizer's second stage that is set and released with it. Driven
-  // from the synchronizer's reset net, the set pin saw 661 ps of slew.
-  DFFASRHQNx1_ASAP7_75t_R u_divide_hold (
-    .CLK    (core_root_clk),
-    .D      (core_rst_ahead),
-    .RESETN (1'b1),
-    .SETN   (core_rst_n),
-    .QN     (divide_set_n)
-  );
-
-  // The divide flop is set as soon as core_rst_n falls, so cfg_clk_out falls
-  // with it. QN feeds D, so it toggles.
+  // The divide flop clears asynchronously with the synchronizer, so
+  // cfg_clk_out falls as soon as core_rst_n does. QN feeds D, so it toggles.
   DFFASRHQNx1_ASAP7_75t_R u_cfg_divide (
     .CLK    (core_root_clk),
     .D      (cfg_divide),
     .RESETN (1'b1),
-    .SETN   (divide_set_n),
+    .SETN   (~core_sync_rst),
     .QN     (cfg_divide)
   );
 
@@ -124,10 +110,9 @@ module clock_reset #(
 
   // MEM RESET
   reset_sync u_mem_sync (
-    .clk       (mem_root_clk),
-    .rst_n     (mem_rst_n),
-    .rst       (mem_rst),
-    .rst_ahead ()
+    .clk   (mem_root_clk),
+    .rst_n (mem_rst_n),
+    .rst   (mem_rst)
   );
 
   // RESETS IN THE OTHER DOMAIN

@@ -2,8 +2,7 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst,
-  output logic rst_ahead  // first stage, one edge ahead of rst on release
+  output logic rst
 );
 
   logic first_n;
@@ -31,6 +30,5 @@ module reset_sync (
   );
 
   assign rst = ~released;
-  assign rst_ahead = first_n;
 
 endmodule
