@@ -57,19 +57,25 @@ export PLACE_DENSITY = 0.60
 # 240,000-cell trial netlist had not finished after 44 minutes. Timing is reported after placement instead.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clock_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE
-# SLVT buffers of one strength, since LVT stages left the slow-corner insertion delay 40 to 50 ps longer. Clock gate
-# pins are clustered twelve to a leaf within 40 um, because the default of four within 94 um gave long leaf wires
-# ahead of the gates and one tree level more. Repair after the tree runs in the hook, once the constraints are read
-# again with propagated clocks.
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-	-macro_clustering_size 12 -macro_clustering_max_diameter 40
+# The trees are built by the project's own script in the pre-CTS hook (flow/clock_tree.tcl), with the clock gates
+# copied beside their registers. The tree builder is then pointed at the two clock port nets, each with its mux
+# as the one load, so it adds nothing: its binary H-tree took eight buffer levels for the core registers and
+# padded them with delay buffers to the gated branches. Repair after the tree runs in the hook, once the
+# constraints are read again with propagated clocks.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CTS_ARGS = -clk_nets {core_clk mem_clk}
+export QUIRE_TREE_LEAF_SIZE = 24
+export QUIRE_TREE_LEAF_SPAN = 30
+export QUIRE_TREE_BRANCH_LOAD = 80
+export QUIRE_TREE_BRANCH_SPAN = 100
+export QUIRE_TREE_ARM_LENGTH = 120
+export QUIRE_TREE_SPINE_STEP = 110
 export SKIP_CTS_REPAIR_TIMING = 1
 export QUIRE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15

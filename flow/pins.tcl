@@ -72,13 +72,14 @@ pin_row right {M4 M6} 5 [expr {$die_height / 2 - 2}] \
      m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid m_axi_rready]
 
 # NORTH EDGE
-# Test and reset pins in the west third, core_clk and the AXI4-Lite port in the middle, mem_clk toward the
-# east, where the mem domain sits.
+# Test and reset pins in the west third, the AXI4-Lite port in the middle, mem_clk toward the east, where the
+# mem domain sits. core_clk and cfg_clk_out stand at the middle of the edge, among the AXI4-Lite pins, because
+# the core spine runs from there to the middle of the die.
 set third [expr {$die_width / 3}]
 pin_row top {M5 M7} 30 [expr {$third - 2}] \
   [ports_like scan_in* scan_out* test_mode scan_en scan_clk core_rst_n]
 pin_row top {M5 M7} [expr {$third + 2}] [expr {2 * $third - 2}] \
-  [ports_like core_clk cfg_clk_out s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* irq]
+  [ports_like s_axil_aw* s_axil_w* s_axil_b* core_clk cfg_clk_out s_axil_ar* s_axil_r* irq]
 pin_row top {M5 M7} [expr {2 * $third + 2}] [expr {$die_width - 30}] \
   [ports_like mem_rst_n mem_clk]
 
