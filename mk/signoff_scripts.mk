@@ -9,7 +9,7 @@ VVP = vvp -n
 # $(1) a variable of the flow, as the flow sets it for this design
 flow_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-figures clock-figures-selftest signoff \
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-figures clock-figures-selftest clock-stages signoff \
 	scripts-selftest
 
 # CELL MODELS
@@ -84,7 +84,8 @@ reset-sim-selftest:
 	@echo "PASS reset-sim-selftest: an unreset s_axil_bvalid register fails"
 
 # CLOCK TREE
-# Each corner is measured in a session of its own.
+# Each corner is measured in a session of its own. The typical corner, whose Liberty the flow does not load,
+# judges the clock-pin slew and the port register window only.
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SDC ?= constraints/func.sdc
 CLOCK_EDIT ?=
@@ -100,17 +101,32 @@ clock-figures:
 	$(CLOCK_ENV) QUIRE_CORNER=fast QUIRE_LIBS="$(call flow_value,FAST_LIB_FILES)" \
 	  $(OPENROAD) scripts/clock_figures.tcl > $(CLOCK_OUT)/fast.log 2>&1; \
 	fast=$$?; \
-	for corner in slow fast; do \
+	$(CLOCK_ENV) QUIRE_CORNER=typical QUIRE_LIBS="$(subst _SS_,_TT_,$(call flow_value,SLOW_LIB_FILES))" \
+	  $(OPENROAD) scripts/clock_figures.tcl > $(CLOCK_OUT)/typical.log 2>&1; \
+	typical=$$?; \
+	for corner in slow fast typical; do \
 	  grep -E '^(PASS|FAIL) |figures missed' $(CLOCK_OUT)/$$corner.log || tail -n 20 $(CLOCK_OUT)/$$corner.log; \
 	done; \
-	test $$slow -eq 0 && test $$fast -eq 0
+	test $$slow -eq 0 && test $$fast -eq 0 && test $$typical -eq 0
 
-# Every cell swapped to SLVT must fail the SLVT share.
+# The stages of the earliest and latest sink of each clock at the slow corner, derated as the SDC says
+clock-stages:
+	mkdir -p $(CLOCK_OUT)
+	$(CLOCK_ENV) QUIRE_CORNER=slow QUIRE_LIBS="$(call flow_value,SLOW_LIB_FILES)" \
+	  $(OPENROAD) scripts/clock_stages.tcl > $(CLOCK_OUT)/stages.log 2>&1
+	grep -v -E '^\[(WARNING|INFO)' $(CLOCK_OUT)/stages.log
+
+# Every cell swapped to SLVT must fail the SLVT share, and a port register clocked late must fail the port
+# register window.
 clock-figures-selftest:
 	! $(MAKE) --no-print-directory clock-figures CLOCK_EDIT=tests/cases/clock_slvt_swap.tcl \
 	  CLOCK_OUT=$(SCRIPTS_OUT)/clock_slvt
 	grep -q '^FAIL SLVT cell share' $(SCRIPTS_OUT)/clock_slvt/slow.log
 	@echo "PASS clock-figures-selftest: an all-SLVT netlist fails"
+	! $(MAKE) --no-print-directory clock-figures CLOCK_EDIT=tests/cases/clock_port_late.tcl \
+	  CLOCK_OUT=$(SCRIPTS_OUT)/clock_port
+	grep -q '^FAIL slow core_clk port register window' $(SCRIPTS_OUT)/clock_port/slow.log
+	@echo "PASS clock-figures-selftest: a port register clocked late fails"
 
 # FULL SIGN-OFF
 # From an empty build folder to GDS, then the sign-off command and the own checks on the final database. Each

@@ -33,6 +33,104 @@ source $env(QUIRE_SET_RC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# PORT REGISTERS
+# Sign-off holds the registers on port paths near their domain's mean arrival. As there, a register's arrival is
+# midway between its early and late arrival with the SDC's derates, and the mean is taken over every register
+# of the clock, clock gates and the cfg divider aside. Both edges are judged.
+set window [expr {[info exists env(QUIRE_PORT_WINDOW)] ? $env(QUIRE_PORT_WINDOW) : 40}]
+set generators [get_cells -quiet *clock_reset*cfg_divide*]
+set data_inputs [get_ports -quiet -filter "direction == input" {append_* drain_* m_axi_* s_axil_* scan_in*}]
+set data_outputs [get_ports -quiet -filter "direction == output" {append_* drain_* m_axi_* s_axil_* irq scan_out*}]
+set port_registers {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  if {[llength [get_cells -quiet -of_objects $pin]]} {
+    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+foreach clock {core_clk mem_clk cfg_clk} {
+  if {![llength [get_clocks -quiet $clock]]} {
+    unmeasured "$corner $clock port register window" "no such clock"
+    continue
+  }
+  foreach edge {rise fall} {
+    set sum 0.0
+    set count 0
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[lsearch -exact $generators $cell] >= 0 || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      set early [get_property $pin arrival_min_$edge]
+      set late [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        continue
+      }
+      set arrival [expr {($early + $late) / 2}]
+      set sum [expr {$sum + $arrival}]
+      incr count
+      dict set arrivals [get_full_name $cell] $arrival
+    }
+    if {$count == 0} {
+      unmeasured "$corner $clock port register window ($edge)" "no register with an arrival"
+      continue
+    }
+    set mean [expr {$sum / $count}]
+    set worst 0.0
+    set worst_name ""
+    set ports 0
+    foreach name $port_registers {
+      if {![dict exists $arrivals $name]} {
+        continue
+      }
+      incr ports
+      set off [expr {abs([dict get $arrivals $name] - $mean)}]
+      if {$off > $worst} {
+        set worst $off
+        set worst_name $name
+      }
+    }
+    if {$ports == 0} {
+      unmeasured "$corner $clock port register window ($edge)" "no port register found"
+      continue
+    }
+    puts [format "NOTE %s %s %s: mean %.1f ps over %d registers, %d port registers, farthest %s" $corner $clock \
+      $edge $mean $count $ports $worst_name]
+    judge "$corner $clock port register window ($edge)" $worst $window ps
+  }
+}
+
+# CLOCK SLEW
+# Sign-off's limit is at the typical corner only; the other corners report.
+set slew_limit 60
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  foreach edge {rise fall} {
+    set slew [get_property $pin slew_max_$edge]
+    if {[string is double -strict $slew] && $slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+if {$worst_pin eq ""} {
+  unmeasured "$corner clock pin slew" "no register clock pin with a slew"
+} elseif {$corner eq "typical"} {
+  puts "NOTE $corner clock pin slew: worst at $worst_pin"
+  judge "$corner clock pin slew" $worst_slew $slew_limit ps
+} else {
+  puts [format "NOTE %s clock pin slew: %.1f ps at %s (judged at typical only)" $corner $worst_slew $worst_pin]
+}
+if {$corner eq "typical"} {
+  puts "$corner: $failures figures missed or not measured"
+  exit [expr {$failures > 0}]
+}
+
 # The limits are for the tree itself, so the SDC's derates are taken off.
 unset_timing_derate
 
@@ -45,7 +143,6 @@ set skew_limit 80
 # adds a generated clock's source latency to a network latency that already contains it, so it is not used.
 # The cfg divide register is left out of core_clk: it is the root of cfg_clk and is clocked at the core root
 # on purpose, which is a scheduled offset.
-set generators [get_cells -quiet *clock_reset*cfg_divide*]
 foreach {clock limit} $insertion_limits {
   if {![llength [get_clocks -quiet $clock]]} {
     unmeasured "$corner $clock insertion delay" "no such clock"
