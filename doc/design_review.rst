@@ -600,3 +600,54 @@ Cases
      - signoff's mutant check, whose run with no mutant on is Yosys's reading
        of the RTL, passed when the row was written (not rerun),
        ``smoke`` (246 count increments and 97 installs at ways 1 to 3)
+   * - 39
+     - A clock gate drives all of its registers, up to 896 of them, through
+       a tree of its own below it. The gate is the slowest cell of the
+       branch (ICGx2 in LVT: 51 ps at SS on 12 fF, 163 ps on 56 fF), and the
+       tree builder padded the free registers with eight delay buffers and
+       a root buffer (138 ps at SS with derates) to match the gated
+       branches, so the core insertion was 528 ps with derates.
+     - serious
+     - Each gate is copied once for each leaf of its registers, on the same
+       enable and test enable, and the copies are ICGx8DC. A gated leaf
+       then takes as long as a free one, and no branch is padded.
+     - Run trial_9: 231 core gates with 733 copies and 24 mem gates with 183
+       copies, gate stage 18 to 27 ps at SS, core insertion 358.2 ps
+       without derates and skew 60.6 ps. The copies' enable nets reached
+       1,018 ps of slew until ``repair_design`` was run again after the
+       tree. Sign-off's gating and equivalence checks were not run on it
+   * - 40
+     - The tree builder moved the core mux to the middle of the die and hung
+       the cfg divider there, so the clock came 140 um down to the divider
+       and the cfg clock went back north to the CSRs, 511 ps with derates
+       against the 420 ps limit. The divider's set came from the reset
+       synchronizer across the die with 497 ps of slew (trial_8's tree).
+     - serious
+     - The core mux, the divider, the cfg clock buffer, the cfg mux and the
+       core reset synchronizer are fixed in the top row under ``core_clk``,
+       now at the middle of the north edge, before global placement, and
+       the cfg tree starts there.
+     - Run trial_9: cfg insertion 331.1 ps at SS (347.7 ps with derates),
+       skew 32.3 ps; the divider's set pin at 85 ps of slew at SS
+   * - 41
+     - ``mem_clk`` ran 140 um as a port net from the north pin to a mux at
+       the middle of the east strip (73.5 ps, 149 ps of slew, from the
+       SDC's BUFx4 driver), and the mem tree started there, 418 ps with
+       derates against 350.
+     - serious
+     - The mem mux stands under the ``mem_clk`` pin at the north end of the
+       mem registers, and a spine of two repeaters runs south to the mem
+       tree's top branch.
+     - Run trial_9: mem insertion 287.1 ps at SS (301.5 ps with derates),
+       skew 62.1 ps
+   * - 42
+     - Registers on port paths must stand within 5% of the period of their
+       domain's mean arrival at sign-off. Trial_6's mem registers were
+       52.7 ps from it against 50, and the flow had no check of its own.
+     - moderate
+     - ``make clock-figures`` judges the port register window at every
+       corner on both edges, against 40 ps, and its self-test moves one
+       append register's clock late.
+     - Run trial_9: core 19.3, mem 42.2, cfg 23.6 ps at SS (worst edge),
+       so mem misses the 40 ps target and meets sign-off's 50 ps. Listed
+       miss

@@ -118,3 +118,13 @@ every slack here is an estimate.
      - not routed
      - 136,156 after synthesis, 28,876 flops; 160,536 after the tree
      - 31,744 with macros (synthesis)
+   * - `trial_9 <trial_9.rst>`_
+     - dfe3ef3 RTL, clock-tree flow
+     - clock tree with hold repair in both modes (not routed)
+     - 0.0 (core_clk, after the tree, one corner)
+     - not measured
+     - none at FF in func with one corner loaded (7,736 hold buffers)
+     - 271.7 at global placement (4,599 tiles, 2.3%); not routed
+     - not routed
+     - 149,733 after the tree
+     - not measured
