@@ -71,9 +71,9 @@ run_stage synth 1_synth.odb "flow-do-yosys-canonicalize flow-do-yosys flow-do-1_
 run_stage floorplan 2_floorplan.odb "flow-do-floorplan" \
   flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 run_stage place 3_place.odb "flow-do-place" \
-  flow/global_place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+  flow/clock_place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 run_stage cts 4_cts.odb "flow-do-cts shift-hold-force" \
-  flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/shift_hold.tcl
+  flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/shift_hold.tcl
 run_stage grt 5_1_grt.odb "flow-do-5_1_grt"
 run_stage route 5_2_drt.odb "flow-do-5_2_route route-keep" \
   flow/route_pre.tcl
