@@ -124,6 +124,7 @@ signoff:
 	signoff run signoff/quire_rlm.toml --out $(BUILD_DIR)/signoff/full || echo "signoff run" >> $(MISSES)
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || echo scan-sim >> $(MISSES)
 	$(MAKE) --no-print-directory reset-sim || echo reset-sim >> $(MISSES)
+	$(MAKE) --no-print-directory bench-long || echo bench-long >> $(MISSES)
 	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(RESULTS)/6_final.odb || echo clock-figures >> $(MISSES)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || echo check-floorplan >> $(MISSES)

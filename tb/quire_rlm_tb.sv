@@ -898,6 +898,189 @@ module quire_rlm_tb;
     wait_appended(60000, "slot_thrash appends");
     flush_and_check(40000, "slot_thrash flush");
     end_checks("slot_thrash");
+
+    // Evicting openings timed from a fresh start
+    victim_rotation();
+  endtask
+
+  // victim_rotation: openings that evict open slots of one ray, with the chunk write of each parked victim timed
+  // An opening that evicts an open slot starts its rays in the bank after the victim's last ray, so the chunk
+  // writer reads a one-ray victim while the first three rays of the new list go to other banks. A four-ray
+  // opening must therefore get its victim written as soon as a one-ray opening does. Openings are far enough
+  // apart that every write finds the writer and the memory idle.
+  localparam int VICTIM_LISTS = 40;
+  localparam int VICTIM_GAP = 24;
+  localparam real VICTIM_DELAY_LIMIT = 0.5;  // core cycles, mean over the victims of four-ray openings
+
+  longint chunk_aw_cycle [$];
+
+  always @(posedge mem_clk)
+    if (mem_rst_n && awvalid_s && awready && awid_s == 2'd0)
+      chunk_aw_cycle.push_back(core_cycle);
+
+  // Opens each list with the given rays and returns the mean cycles from the first ray to the AW of the
+  // victim's chunk, over the openings that wrote exactly the expected chunks.
+  task automatic timed_openings(logic [15:0] nodes [$], int rays, output real mean, output int victims);
+    longint open_cycle [$];
+    longint total = 0;
+    int first = chunk_aw_cycle.size();
+    int expected = rays == 4 ? 2 : 1;
+    victims = 0;
+    foreach (nodes[i]) begin
+      push_rays(nodes[i], rays);
+      wait_appended(1000, "victim_rotation opening");
+      open_cycle.push_back(last_append_cycle - rays + 1);
+      wait_core(VICTIM_GAP);
+    end
+    wait_memory_idle(5000, "victim_rotation parked lines");
+    open_cycle.push_back(core_cycle);
+    for (int i = 0; i < nodes.size(); i++) begin
+      longint found [$];
+      for (int k = first; k < chunk_aw_cycle.size(); k++)
+        if (chunk_aw_cycle[k] >= open_cycle[i] && chunk_aw_cycle[k] < open_cycle[i + 1])
+          found.push_back(chunk_aw_cycle[k] - open_cycle[i]);
+      if (found.size() == expected) begin
+        total += found[0];
+        victims++;
+      end
+    end
+    mean = victims == 0 ? 0.0 : real'(total) / real'(victims);
+  endtask
+
+  task automatic victim_rotation();
+    logic [15:0] cached [$];
+    logic [15:0] held [$];
+    logic [15:0] single [$];
+    logic [15:0] full [$];
+    real single_mean;
+    real full_mean;
+    int single_victims;
+    int full_victims;
+    read_latency = 24;
+    write_latency = 16;
+    latency_jitter = 0;
+    ready_percent = 100;
+    memory_map_standard();
+    start_block(1024, 1000);
+    drain_ready_percent = 100;
+    append_gap_percent = 0;
+
+    // Cached lists whose slots close, then lists of one ray each that take every slot
+    node_range(cached, VICTIM_LISTS, 2, 1);
+    node_range(held, VICTIM_LISTS, 2, 2);
+    foreach (cached[i])
+      push_rays(cached[i], 4);
+    wait_appended(20000, "victim_rotation closed slots");
+    foreach (held[i])
+      push_rays(held[i], 1);
+    wait_appended(20000, "victim_rotation open slots");
+    wait_memory_idle(5000, "victim_rotation open slots");
+    wait_core(100);
+
+    // The cached lists open again, most of them evicting a one-ray slot
+    single = cached[0:VICTIM_LISTS/2-1];
+    full = cached[VICTIM_LISTS/2:$];
+    timed_openings(single, 1, single_mean, single_victims);
+    timed_openings(full, 4, full_mean, full_victims);
+    $display("victim_rotation: victim written %0.2f cycles after a one-ray opening (%0d), %0.2f after a four-ray one (%0d)",
+             single_mean, single_victims, full_mean, full_victims);
+    if (single_victims < 5 || full_victims < 5)
+      bench_fail($sformatf("victim_rotation: only %0d and %0d openings evicted an open slot", single_victims, full_victims));
+    if (full_mean > single_mean + VICTIM_DELAY_LIMIT)
+      bench_fail($sformatf("victim_rotation: a four-ray opening delays its victim's chunk write by %0.2f cycles",
+                           full_mean - single_mean));
+
+    flush_and_check(40000, "victim_rotation flush");
+    end_checks("victim_rotation");
+  endtask
+
+  // tracker_drop: a cache eviction takes only the evicted way's list out of the drain tracker
+  // Every opening enters its list into the first free tracker entry. Twenty-five lists of one ray take the
+  // first entries, the last of them in a set that the test then fills, and the list under test takes the next
+  // entry with nine chunks. Three more lists fill the set, and a fifth evicts the way installed first, which
+  // the replacement counter picks after four installs in a row. The list under test must then still be
+  // tracked, so it drains as soon as the threshold falls to 4, well before a sweep pass would find it again.
+  localparam int TRACKED_LISTS = 24;
+  localparam int TRACKED_DRAIN_LIMIT = 150;   // core cycles from the threshold write to the first ray
+  localparam int TRACKED_FILL_CYCLES = 200;   // a miss with its fill and install, at 24 mem cycles a read
+
+  logic [39:0] writeback_address [$];
+  longint      first_drain_cycle [int];
+
+  always @(posedge mem_clk)
+    if (mem_rst_n && awvalid_s && awready && awid_s == 2'd1)
+      writeback_address.push_back(awaddr_s);
+
+  always @(posedge core_clk)
+    if (core_reset_seen && core_rst_n && drain_valid_s && drain_ready && !first_drain_cycle.exists(int'(drain_node_s)))
+      first_drain_cycle[int'(drain_node_s)] = core_cycle;
+
+  function automatic logic [39:0] descriptor_address(logic [15:0] node);
+    return desc_base + 40'(32 * (node / 2));
+  endfunction
+
+  task automatic tracker_drop();
+    logic [15:0] tracked [$];
+    logic [15:0] first = 16'h0040;
+    logic [15:0] fullest = 16'h0140;
+    int          seen;
+    longint      lowered;
+    longint      waited;
+    read_latency = 24;
+    write_latency = 16;
+    latency_jitter = 0;
+    ready_percent = 100;
+    memory_map_standard();
+    start_block(1024, 1000);
+    drain_ready_percent = 100;
+    append_gap_percent = 0;
+
+    // Tracker entries in the order of first openings
+    node_range(tracked, TRACKED_LISTS, 3, 101);
+    tracked.push_back(first);
+    // Each list waits for its fill, so the installs keep their order.
+    foreach (tracked[i]) begin
+      push_ray(tracked[i]);
+      wait_appended(2000, "tracker_drop tracked lists");
+      wait_core(TRACKED_FILL_CYCLES);
+    end
+    push_rays(fullest, 33);
+    wait_appended(2000, "tracker_drop fullest list");
+    wait_core(TRACKED_FILL_CYCLES);
+    for (int k = 2; k < 4; k++) begin
+      push_ray(first + 16'(256 * k));
+      wait_appended(2000, "tracker_drop set filled");
+      wait_core(TRACKED_FILL_CYCLES);
+    end
+    wait_memory_idle(5000, "tracker_drop set filled");
+
+    // Eviction of the first way of the set
+    seen = writeback_address.size();
+    push_ray(first + 16'(256 * 4));
+    wait_appended(2000, "tracker_drop evicting list");
+    wait_core(TRACKED_FILL_CYCLES);
+    wait_memory_idle(5000, "tracker_drop evicting list");
+    if (writeback_address.size() != seen + 1 || writeback_address[seen] != descriptor_address(first))
+      bench_fail($sformatf("tracker_drop: the fifth list of set %0d wrote back %0d descriptors, not only that of node %0d",
+                           first[7:0], writeback_address.size() - seen, first));
+    first_drain_cycle.delete();
+    wait_core(50);
+
+    csr.write(REG_DRAIN_THRESHOLD, 4);
+    lowered = core_cycle;
+    while (!first_drain_cycle.exists(int'(fullest))) begin
+      @(posedge core_clk);
+      if (core_cycle - lowered > 2000)
+        bench_fail($sformatf("tracker_drop: node %0d not drained 2000 cycles after the threshold fell", fullest));
+    end
+    waited = first_drain_cycle[int'(fullest)] - lowered;
+    $display("tracker_drop: node %0d drained %0d cycles after the threshold fell", fullest, waited);
+    if (waited > TRACKED_DRAIN_LIMIT)
+      bench_fail($sformatf("tracker_drop: node %0d drained %0d cycles after the threshold fell, as if it had left the tracker",
+                           fullest, waited));
+
+    flush_and_check(40000, "tracker_drop flush");
+    end_checks("tracker_drop");
   endtask
 
   // desc_thrash: six lists per cache set, write responses slower than reads
@@ -930,6 +1113,9 @@ module quire_rlm_tb;
     pinned_set();
     flush_and_check(60000, "desc_thrash flush");
     end_checks("desc_thrash");
+
+    // An eviction beside a tracked list, from a fresh start
+    tracker_drop();
   endtask
 
   // AWREADY is held low until appends stop, and then lets one AW through at a time. Chunk writes and descriptor
@@ -1119,11 +1305,17 @@ module quire_rlm_tb;
   localparam longint HELD_RAYS = 6;        // port register, skid buffer and A0 to A3
   localparam longint PLANTED_CHUNKS = 'hfbff;
 
+  // +from_empty fills the list through the append port from a zeroed table, as software leaves it after a core
+  // reset. That takes 262,140 appends and as many mem cycles of chunk writes, so it runs outside the sign-off
+  // bench (make bench-long).
+  bit     from_empty = 0;
+  longint planted_chunks = PLANTED_CHUNKS;
+
   // Rays taken beyond those that fill the list to its maximum count. Valid while one list is in use and its chunks
   // close on four rays, and a chunk leaves the count only after its last beat has arrived. The hold stops the next
   // opening in A3, and the port takes rays until the stages behind it are full.
   function automatic longint rays_past_max();
-    return appends_since_reset - 4 * (COUNT_MAX - PLANTED_CHUNKS + monitor.chunk_reads_done);
+    return appends_since_reset - 4 * (COUNT_MAX - planted_chunks + monitor.chunk_reads_done);
   endfunction
 
   // Filling a list from a zero count takes 262,140 appends, and the chunk writes alone need as many mem cycles.
@@ -1174,7 +1366,10 @@ module quire_rlm_tb;
     memory_map_standard();
     pool_chunks = 28'h0020000;
     start_block(1024, 64);
-    plant_list(node);
+    from_empty = $test$plusargs("from_empty");
+    planted_chunks = from_empty ? 0 : PLANTED_CHUNKS;
+    if (!from_empty)
+      plant_list(node);
 
     // Fill
     // The threshold of 64 makes every stream on the list take 63 chunks. With the drain stopped it reads at most
@@ -1188,7 +1383,7 @@ module quire_rlm_tb;
       if (rays_past_max() > HELD_RAYS)
         bench_fail($sformatf("count hold: node %0d took %0d rays past its maximum count of %0d chunks",
                              node, rays_past_max(), COUNT_MAX));
-      if (core_cycle - start > 40000)
+      if (core_cycle - start > (from_empty ? 400000 : 40000))
         bench_fail($sformatf("count hold: appends never stopped (%0d rays past the maximum)", rays_past_max()));
     end
     if (rays_past_max() < 1)
@@ -1197,8 +1392,8 @@ module quire_rlm_tb;
     csr.read(REG_STATUS, value);
     if (value != 0)
       bench_fail($sformatf("count hold: STATUS %h at the count hold", value));
-    $display("count hold: appends stopped after %0d rays, %0d past the maximum, %0d chunks read with the drain held",
-             appends_since_reset, rays_past_max(), monitor.chunk_reads_done);
+    $display("count hold: appends stopped after %0d rays in %0d cycles, %0d past the maximum, %0d chunk writes, %0d chunks read with the drain held",
+             appends_since_reset, last_append_cycle - start, rays_past_max(), monitor.chunk_writes, monitor.chunk_reads_done);
 
     // Release
     // Each chunk read lowers the count as its beats arrive, so the first read after the restart must let the
@@ -1755,6 +1950,8 @@ module quire_rlm_tb;
       "smoke":       run_smoke();
       "workload":    run_workload();
       "slot_thrash": run_slot_thrash();
+      "victim_rotation": victim_rotation();
+      "tracker_drop": tracker_drop();
       "desc_thrash": run_desc_thrash();
       "free_ring":   run_free_ring();
       "drain_stall": run_drain_stall();
