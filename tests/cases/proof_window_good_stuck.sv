@@ -1,0 +1,5 @@
+
+  // window_good read as 1 in the quiet term
+  assert property (@(posedge clk) (state == QUIET && pass_done && window_open && window_good && pass_clean && !busy_now)
+                                  == (state == QUIET && pass_done && window_open && pass_clean && !busy_now));
+
