@@ -9,7 +9,7 @@ VVP = vvp -n
 # $(1) a variable of the flow, as the flow sets it for this design
 flow_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-figures clock-figures-selftest signoff \
+.PHONY: scan-sim scan-sim-selftest scan-sim-cfg-mux reset-sim reset-sim-selftest clock-figures clock-figures-selftest signoff \
 	scripts-selftest
 
 # CELL MODELS
@@ -55,6 +55,13 @@ scan-sim-selftest:
 	! $(MAKE) --no-print-directory scan-sim SCAN_EDIT=tests/cases/scan_cut_chain.sed SCAN_OUT=$(SCRIPTS_OUT)/scan_cut
 	grep -q '^FAIL chain [0-9]*: scan_out\[[0-9]*\] still unknown' $(SCRIPTS_OUT)/scan_cut/scan.log
 	@echo "PASS scan-sim-selftest: a cut chain fails"
+
+# A sign-off mutant that the bench cannot see, B2 of the cfg root multiplexer tied low, shows in shift mode: the cfg
+# chain never clocks, so it must stay unknown.
+scan-sim-cfg-mux:
+	! $(MAKE) --no-print-directory scan-sim SCAN_EDIT=tests/cases/scan_cfg_mux_stuck.sed SCAN_OUT=$(SCRIPTS_OUT)/scan_cfg_mux
+	grep -q '^FAIL chain [0-9]*: scan_out\[[0-9]*\] still unknown' $(SCRIPTS_OUT)/scan_cfg_mux/scan.log
+	@echo "PASS scan-sim-cfg-mux: the cfg chain stays unknown with B2 of the cfg root multiplexer tied low"
 
 # RESET
 RESET_NETLIST ?= $(RESULTS)/1_2_yosys.v
@@ -131,4 +138,4 @@ signoff:
 	if [ -s $(MISSES) ]; then echo "FAIL signoff:" $$(cat $(MISSES)); exit 1; fi
 	@echo "PASS signoff"
 
-scripts-selftest: scan-sim-selftest reset-sim-selftest clock-figures-selftest
+scripts-selftest: scan-sim-selftest scan-sim-cfg-mux reset-sim-selftest clock-figures-selftest
