@@ -15,7 +15,7 @@ bench-long:
 	  --x-initial unique --x-assign unique -j 2 --Mdir $(LONG_OUT)/obj --top-module quire_rlm_tb -o bench \
 	  models/fake*.v models/cells/*.v $(LONG_FILES) > $(LONG_OUT)/build.log 2>&1 || { tail -n 20 $(LONG_OUT)/build.log; exit 1; }
 	/usr/bin/time -f 'drain_stall from an empty table: %e s' -o $(LONG_OUT)/time.txt \
-	  $(LONG_OUT)/obj/bench +verilator+seed+1 +verilator+rand+reset+1 +test=drain_stall +from_empty +max_cycles=800000 \
+	  $(LONG_OUT)/obj/bench +verilator+seed+1 +test=drain_stall +from_empty +max_cycles=800000 \
 	  +period_ns=$(LONG_PERIOD) > $(LONG_OUT)/drain_stall.log 2>&1 || true
 	grep -E '^count hold|^FIGURE cycles|^appended|CHECK FAILED' $(LONG_OUT)/drain_stall.log
 	cat $(LONG_OUT)/time.txt
