@@ -11,7 +11,7 @@ failing case that was shown against the plan, with its fix and its cover.
 A cover that names a bench run means that a probe count on commit fefec44
 showed the run reaching the case, and the count is given with the run. A
 cover may also name a Murphi model check, as ``doc/models.rst`` describes
-it, or a flow run with a record in ``runs``. A case that no run reaches is
+it, a proof of ``make proofs`` or a flow run with a record in ``runs``. A case that no run reaches is
 a listed miss. A cover still marked planned has no run or record yet.
 
 Probe counts
@@ -52,6 +52,16 @@ the counts of that list rising from 0, the chunk writes of its first
 64,511 chunks or their allocation from the pool. The stream that releases
 the hold reads planted chunks. The long list of row 33 is the planted one.
 
+``make bench-long`` runs ``drain_stall`` with ``+from_empty``, which fills
+the list from a zeroed table through the append port, outside CI and from
+``make signoff``. On commit c3d20d2 with seed 1 it passed in 14.8 s of
+simulation after an 18 min build. The appends stopped after 262,277 rays in
+262,345 cycles, 5 past the maximum count, with 65,568 chunk writes and 33
+chunks read while the drain was held, and the hold was released 80 cycles
+after the drain restarted, after one chunk read. The whole run took 286,213
+core cycles. The planted run of the same build took 28,173 cycles and
+1.6 s, with 4,233 rays and 1,057 chunk writes before the hold.
+
 ``make model`` passed on commit b495a60 with two threads and a 900 s
 time-out, with no error found in 33,375,321 states (messages, no resets),
 5,284,543 (messages with resets, 60 steps) and 2,364,124 (pipeline, 20
@@ -63,11 +73,30 @@ Mutant survivors
 ----------------
 
 The sign-off mutant check passed on commit 15790d5 (26 of 30, 16 of 20 in
-control logic) with eight survivors. We ran
-each of them through all twelve runs by hand with the check's own
-mutated build and compared the runs with the unmutated design. One is now
-caught, and we judge the other seven below. None of them changed a
-port-visible property that the interface defines.
+control logic) with eight survivors, and on commit b03857b with the same
+draw (27 of 30, 16 of 20) with seven survivors that were argued here by
+reasoning alone. The RTL change of commit edd7b00 moved the draw's numbers
+and left one more survivor, mutant 10, which no run caught on commit
+d18955c when we ran it through all twelve runs by hand. A full run of the
+check on d18955c was stopped after 15 mutants, so its score there is not
+measured. Counting the survivors it would be 26 of 30 and 16 of 20.
+
+We reran the check on commit c3d20d2 with two cores (``signoff run
+signoff/quire_rlm.toml --only mutants``), which has the bench phases below
+and the RTL of d18955c, so the draw is unchanged. It caught 27 of 30 (one
+more proved equivalent and one set aside by the tool) and 16 of 20 in
+control logic, and every run passed with no mutant on. Its survivors are
+mutants 10, 25 and 30 of the whole draw and 93, 102, 105 and 106 of control
+logic.
+
+The proofs run with ``make proofs`` (``scripts/mutant_proof.sh``, with the
+checks under ``formal``). Each adds a check to a copy of one module and
+proves it with PDR from a start of zeros under any inputs. The check asserts
+that the value which the mutant changes equals its changed form in every
+reachable state, so the mutant follows the module's own trajectory and
+changes no output. Each proof was seen to fail on a bad check of the same
+module (``make proofs-selftest``). A proof of ours does not replace a
+survivor in the sign-off count.
 
 .. list-table::
    :header-rows: 1
@@ -78,60 +107,89 @@ port-visible property that the interface defines.
      - Outcome
    * - 12
      - ``chunk_allocator``, bit 26 of spill entry 1 stuck at 0
-     - Caught. The ``free_ring`` pool now straddles pointer 0x8000000, so
-       every upper pointer bit is seen at 0 and at 1, and the spill beat
-       check finds an entry outside the pool
+     - Caught on commit 15790d5. The ``free_ring`` pool straddles pointer
+       0x8000000, so every upper pointer bit is seen at 0 and at 1, and the
+       spill beat check finds an entry outside the pool
    * - 31
-     - ``slot_table``, bit 0 of the victim rotation stuck at 1
-     - Survives. The rotation is recorded with the slot and undone by the
-       chunk writer, so only bank collisions and the timing of chunk
-       writes change (``slot_thrash`` 20,134 to 20,164 cycles). An append
-       rate check on 40 lists in evicted slots read 0.9718 on the mutant
-       and 1.0000 on the design with seed 1, but 0.9825 on the design with
-       seed 2, because the victim path gives no designed balance of
-       rotations. It was not kept
-   * - 25
-     - ``clk_mux`` of the cfg root, select stuck at 0
-     - Survives. The select is ``test_mode``, which is 0 in functional
-       mode, so the mutant differs only in shift mode, where the RTL has
-       no chains. Its cover is the scan shift simulation of the netlist,
-       which shifts the cfg chain with ``core_clk`` unknown. That was not
-       run here
-   * - 105
-     - ``flush_sequencer``, ``window_open`` stuck at 1
-     - Equivalent. Both flags clear together, and ``window_good`` is set
-       only in the branch that also sets ``window_open``, so
-       ``window_good`` implies ``window_open`` and the quiet term is
-       unchanged
+     - ``slot_table``, bit 0 of ``victim_rot + victim_fill`` stuck at 1, so
+       an entry that takes an evicted list starts at an odd bank
+     - Caught by ``slot_thrash``, which now ends with the
+       ``victim_rotation`` phase from a fresh start. Forty lists of one ray
+       hold the slots, and cached lists then open again 24 cycles apart,
+       half with one ray and half with four. A four-ray opening must get
+       its victim's chunk written within half a cycle on average of a
+       one-ray opening, because the first three rays of the new list go to
+       the banks after the victim's ray. Seed 1 gives 15.00 and 15.19
+       cycles (10 and 16 evicting openings), and the phase alone with seeds
+       2 to 4 differs by 0.25 at most. The mutant starts the new list at the victim's bank,
+       and ``slot_thrash`` fails with a difference of 1.35 cycles (14.90 and
+       16.25) in the check's own build
+   * - 102
+     - ``drain_tracker``, way compare of the eviction hit of entry 25 stuck
+       at 0, so entry 25 never sees an eviction
+     - Open, timing only. An eviction matters to an owned entry only
+       between the stream's take and its pin, because a pinned way is never
+       evicted. The design then clears the owned flag, and the entry of
+       count 0 that an empty install leaves, where the mutant keeps both
+       until the stream's pin fails and its release drops the entry, a few
+       cycles later. The list in that way can be offered in between in the
+       design and not in the mutant. No bench phase places an install in
+       that window for entry 25. The ``tracker_drop`` phase that now ends
+       ``desc_thrash`` covers the other polarity, a way compare stuck at 1,
+       which drops a tracked list at every install in its set. It fails on
+       that change in a copy of the sources (node 0x140 drained 242 cycles
+       after the threshold fell, against 150, where the design takes 49),
+       and it does not catch mutant 102
    * - 30, 93
      - ``drain_tracker``, the write that clears ``entry_valid`` on an
        eviction alone (entry 15 written to entry 14, entry 1 disabled)
-     - Equivalent. An eviction comes only from an install, whose count
-       write carries the same set and way and reaches the tracker in the
-       same cycle (an install never meets an increment, by the assertion
-       in ``count_array``). Every eviction hit is therefore an event hit
-       as well, and that branch is never taken
-   * - 102
-     - ``drain_tracker``, way compare of the eviction hit of entry 25
-       stuck at 0
-     - Survives, timing only. The eviction hit now matters only for an
-       owned entry whose way is evicted between the take and the pin. The
-       stream then pins the new list in that way and releases the entry
-       at its end. Keeping the owned flag only withholds a repeated offer
-       that the streams would refuse, and an install of an empty list
-       leaves an entry of count 0 that is never offered and is the first
-       victim of the next insert
+     - Proved equivalent (``evict_clear_moved`` and
+       ``evict_clear_dropped``): the write is never enabled. The proof
+       feeds the tracker through ``formal/drain_tracker_events.sv``, where
+       every eviction comes with a count event of the same set and way.
+       That pairing follows from the wiring (the cache registers
+       ``way_evict_*`` from the same install, set and victim way that it
+       hands to the count array, which registers its write to the tracker
+       in the same cycle) and from the assertion in ``count_array`` that an
+       install never meets an increment, which the bench checks and no
+       proof covers. The bad check, entry 25's eviction hit without its way
+       compare, fails. Its counterexample cannot be replayed,
+       because the witness names the tracker's arrays differently from the
+       model, so the selftest reads PDR's own verdict there
+   * - 105
+     - ``flush_sequencer``, ``window_open`` stuck at 1
+     - Proved equivalent (``window_open``). The bad check, ``window_good``
+       read as 1 in the quiet term, fails with a trace of 20 cycles
+   * - 25
+     - ``clk_mux`` of the cfg root, B2 of the AND-OR cell stuck at 0
+     - Proved to change nothing in functional mode (``cfg_mux``, with
+       ``test_mode`` tied low). The same check fails with ``test_mode``
+       free: in shift mode the mutant stops the cfg root clock, so the cfg
+       flops never shift. ``make scan-sim-cfg-mux`` ties B2 low in the
+       netlist of the scan shift simulation and expects that: on the
+       placed database of trial_8 the cfg chain (253 flops) stayed unknown
+       after 2,072 edges, where the unchanged netlist passed on all 16
+       chains
    * - 106
      - ``drain_tracker``, owned flag of entry 8 ignored in the offer check
-     - Survives, timing only. It removes one of the three guards of row
-       32. An offer of an owned entry is taken only by the streams'
-       compare, which starts no stream, or blocked by the pending pin, so
-       at most one offer slot of a round is lost
-
-All twelve runs had the same cycle counts with mutants 25, 30, 93, 102,
-105 and 106 as without a mutant. The mutant check on commit b03857b,
-with the same draw, caught 27 of 30 and 16 of 20 in control logic, and
-its survivors are the seven above.
+     - Open. It is not equivalent: when a round names entry 8 while a
+       stream owns it, the tracker offers it, and the streams take the
+       offer by their compare and start nothing. Both the design and the
+       mutant then lose the rest of that round, but the design offers the
+       entry again at once if its stream releases it within the round,
+       where the mutant waits for the next round, at most eight cycles.
+       No run reaches a release in that window for entry 8, and a bench
+       phase would have to place a take and a release of that one entry
+       inside one eight-cycle round. A PDR search for the module-level
+       difference was stopped after 15 minutes without a result
+   * - 10
+     - ``count_array``, bit 5 of the hold queue's set compare stuck at 1 in
+       the forwarding of a write to a queued decrement
+     - Open, new with commit edd7b00 (caught by ``slot_thrash`` before).
+       A decrement queued for set s would take the count of a write to set
+       s with bit 5 inverted and the same way, which corrupts that list's
+       count. No run now writes such a set while a decrement waits in the
+       queue. Not analysed further
 
 Cases
 -----
@@ -398,8 +456,12 @@ Cases
        after the touch, and the tree turns every node on a touched slot's
        path away from it, so a slot is evicted no sooner than three updates
        after its last touch (fewest seen: 6 in ``slot_thrash``). The case
-       needs fewer slots, which the bench cannot set. ``pipeline.m``
-       chunk-chain check at one slot
+       needs fewer slots, which the bench cannot set. Covered by ``make
+       model``: the pipeline model at one slot and two lines, to 18 cycles,
+       checks the chunk chain of every parked chunk. It reaches an eviction
+       while the old list's opening is in A2 or A3, because the fault of row
+       27 fails there after 6 cycles (``make model-selftest``, commit
+       c3d20d2)
    * - 22
      - The read crossing is cut to four pair entries read in place. A chunk
        pair, a descriptor fill, a pair, a ring refill and a pair complete one
@@ -480,11 +542,14 @@ Cases
      - The eviction marks an opening of the old list in A2 or A3 lost, and
        a lost commit records nothing. An entry that takes a new list starts
        with no way recorded.
-     - Listed miss, not reachable at 40 slots for the reason given in row
-       21 (0 in all twelve). ``pipeline.m``
-       check that a commit records a way only in an entry of its own
-       list (seen to fail with the flag removed, at 3 lines). ``make
-       model`` runs 2 lines, which do not reach the lost opening
+     - Listed miss for the bench, not reachable at 40 slots for the reason
+       given in row 21 (0 in all twelve). Covered by ``make model``: the
+       pipeline model's check that a commit records a way only in an entry
+       of its own list, at one slot and two lines to 18 cycles. With the
+       lost mark of a normal eviction removed (``murphi_lost_mark.sed``) it
+       fails after 6 cycles (``make model-selftest`` on commit c3d20d2).
+       The lost mark of an early eviction, at as many slots as lines, is not
+       reached by the two-slot run and stays a listed miss
    * - 28
      - A list's recorded way is not cleared when a miss evicts it. L is
        recorded in way 1 and evicted by M, then an opening of L reads way 1
@@ -508,7 +573,8 @@ Cases
      - A flush touch that finds a count of 0 installs nothing, as for a
        never-used list. Every other install is followed by a tail or head
        write, so a valid way is always dirty in practice.
-     - Listed miss, not reachable. A round reads the table only once every
+     - Listed miss, not reachable, with no model check, assertion or proof.
+       A round reads the table only once every
        write-back has its response, and it touches one node per set, so a
        write-back during the round never changes a listed descriptor and a
        touch fill finds the count that listed it (every touch found
@@ -579,13 +645,17 @@ Cases
      - serious
      - Three pair entries, and a pair is pushed only when at most two beats
        remain after the pop of that cycle.
-     - Assertion in ``read_buffer`` that a push never meets a busy entry.
-       Listed miss, not reachable. Three busy entries of one beat each
-       end with the first pair of a one-ray chunk, because a pair of two
-       beats needs a pop of its own entry. The next pair is then that
-       chunk's empty second pair, so no pair with a beat meets three busy
-       entries. ``slot_thrash`` held three busy entries in 12 cycles, with
-       no pair carrying a beat offered in any of them
+     - Listed miss. The assertion in ``read_buffer`` that a push never
+       meets a busy entry is its only check, and no run reaches the case. A
+       PDR proof of that assertion on the read buffer, fed whole chunks of
+       one to four rays within 32 read credits, was stopped after 15
+       minutes without a result and is not kept. The case is not reachable.
+       Three busy entries of one beat each end with the first pair of a
+       one-ray chunk, because a pair of two beats needs a pop of its own
+       entry. The next pair is then that chunk's empty second pair, so no pair
+       with a beat meets three busy entries. ``slot_thrash`` held three busy
+       entries in 12 cycles, with no pair carrying a beat offered in any of
+       them
    * - 36
      - ``append_ready``, ``drain_valid``, ``irq`` and the AXI4-Lite ready
        and valid outputs are gated by the core reset after their registers.
@@ -605,7 +675,8 @@ Cases
        busy.
      - serious
      - The entry masks clear with the core reset.
-     - Listed miss on commit fefec44 with seed 1. ``mem_reset`` found
+     - Listed miss on commit fefec44 with seed 1, with the assertion of row
+       35 as its only check. ``mem_reset`` found
        beats in the egress FIFO at its core reset once on commit b495a60
        and now finds none. ``resets`` has one core reset with beats in the
        FIFO, but none after a mem reset, and seeds 2 to 4 reach none

@@ -245,9 +245,13 @@ Each check was seen to fail on a copy of the model with one fault planted.
      - pipeline, two slots
      - line pool hold stops the line that would refill it (after 7 cycles)
      - ``murphi_early_evict.txt``
+   * - Eviction that leaves an opening of the old list in A2 or A3 unmarked (``murphi_lost_mark.sed``)
+     - pipeline, one slot
+     - commit records a way in an entry of another list (after 6 cycles)
+     - ``murphi_lost_mark.txt``
 
-``make model-selftest`` applies the last two faults from ``tests/cases`` and
-passes only when both fail with that message.
+``make model-selftest`` applies the last three faults from ``tests/cases``
+and passes only when each fails with its message.
 
 Rules for the specification
 ---------------------------
