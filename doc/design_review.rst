@@ -89,6 +89,13 @@ control logic, and every run passed with no mutant on. Its survivors are
 mutants 10, 25 and 30 of the whole draw and 93, 102, 105 and 106 of control
 logic.
 
+The two bench phases add 13,579 core cycles to ``slot_thrash`` and 12,293
+to ``desc_thrash``, so the twelve runs take 329,283 cycles instead of
+303,411 (``signoff run --only design,bench`` on commits d18955c and
+4b06be3, both passing). The runs' wall time was 24.0 s before and 21.9 s
+after on a loaded machine, so the cost, about one second by our own
+back-to-back runs of the two runs, is below the noise of a single check.
+
 The proofs run with ``make proofs`` (``scripts/mutant_proof.sh``, with the
 checks under ``formal``). Each adds a check to a copy of one module and
 proves it with PDR from a start of zeros under any inputs. The check asserts
