@@ -85,6 +85,9 @@ export QUIRE_CTS_HOLD_REPAIR ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
 # DETAILED ROUTING
 # Router gcells twice the global route's (flow/route_pre.tcl) kept the first pass of trial_8's route at about half
 # the memory of the stock grid (runs/trial_8_route.rst).

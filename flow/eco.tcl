@@ -14,6 +14,7 @@ read_sdc $env(QUIRE_ROOT)/constraints/flow.sdc
 source $env(QUIRE_SET_RC)
 set_dont_use $env(QUIRE_DONT_USE)
 source $env(QUIRE_FASTROUTE_TCL)
+source $env(QUIRE_ROOT)/flow/grt_pre.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
