@@ -150,8 +150,9 @@ proc new_cell {master name x y} {
   return $inst
 }
 
+# A net takes its driver's name with _net, because Verilog keeps instances and nets in one name space.
 proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
   $net setSigType CLOCK
   return $net
 }

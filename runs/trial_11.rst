@@ -1,0 +1,95 @@
+Trial 11, the staged flow with the own clock trees
+==================================================
+
+Trial 11 runs ``make signoff NUM_CORES=12`` from a clean clone of commit 61e9362 into an empty build folder. It is
+the first full run of the frozen RTL (b1ce09d) with the flow's own clock trees (trial_10), the 25 ps setup margin
+of placement repair, router gcells twice the global route's (trial_8_route) and new global route layer settings.
+Two scratch studies on earlier databases chose or rejected settings before the run reached their stages.
+
+Global route layers
+-------------------
+
+trial_9's global route, with the platform's 25% reduction on every layer, used M2 and M3 at 45% and 51% and M6
+and M7 at 19% and 12%. The router's violations on trial_8's route were mostly M2 end-of-line keep-outs and M3
+spacing (``runs/trial_8_route.rst``). We routed trial_9's ``4_cts.odb`` globally again with two settings, without
+pin access, at 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reduction (M2 / M3 / M4, M5 / M6, M7)
+     - M2 demand
+     - M3 demand
+     - M6 / M7 usage
+     - Overflow
+     - Extra iterations
+     - Wire length
+   * - 25 / 25 / 25 / 25% (trial_9, flow)
+     - 567,431 (45.4%)
+     - 913,646 (51.0%)
+     - 19.3 / 11.8%
+     - 0
+     - 8
+     - 1.891 m
+   * - 45 / 35 / 25 / 25%
+     - 433,311 (48.6%)
+     - 785,551 (52.6%)
+     - 24.9 / 17.0%
+     - 0
+     - 19
+     - not read
+   * - 50 / 40 / 25 / 15%
+     - 407,646 (49.3%)
+     - 726,121 (52.9%)
+     - 24.1 / 16.9%
+     - 0
+     - 11
+     - 1.891 m
+
+The last setting moves 28% of the M2 demand and 21% of the M3 demand to M4 to M7 at the same wire length, and the
+flow now sets it in the global route's own hook (``flow/grt_pre.tcl``), so placement does not read it. Its
+effect on the router is judged in this run.
+
+Clock tree settings
+-------------------
+
+trial_10's tree missed the core insertion limit at SS by 8 ps. We built tree variants on trial_8's placement with
+the muxes under the north pins (the database that chose trial_10's settings) and traced every sink at SS with
+the SDC's derates, wires estimated on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Core earliest / latest (ps)
+     - Core 99th percentile
+     - Mem latest
+   * - trial_10's settings
+     - 315.5 / 375.4
+     - 373.6
+     - 307.0
+   * - A heavy part split again at the same level (up to 12 parts)
+     - 299.4 / 383.8
+     - 380.0
+     - 333.1
+   * - The same, up to 8 parts
+     - 292.0 / 384.0
+     - 378.6
+     - 318.6
+   * - Branch wires up to 200 um without a repeater
+     - 319.8 / 383.6
+     - 381.3
+     - 301.1
+   * - Spine repeaters 170 um apart (one in place of two)
+     - 333.7 / 394.8
+     - 393.0
+     - 303.8
+   * - Both of the above
+     - 341.9 / 405.5
+     - 403.3
+     - 300.4
+
+On the same placement with the core mux 36 um west of the middle, branch loads of 120 fF (399.5 ps latest), a
+four-way split only above 160 um (394.6 ps) and 32 registers a leaf (396.6 ps) were all later than trial_10's
+settings there (386.5 ps). No variant shortened the latest core sink. A heavier or longer stage costs more than
+the stage that it saves, so the tree keeps trial_10's settings, and the core insertion at SS stays a listed miss.
