@@ -32,7 +32,8 @@ $(SHIFT_MODELS): scripts/liberty_models.py flow/config.mk
 
 # SCAN SHIFT
 # The chain lengths that the stitch printed must equal the lengths seen at scan_out. A chain that is still
-# unknown at the end after more edges than the longest stitched chain has fails.
+# unknown at the end after more edges than the longest stitched chain has fails. The relink after the clock tree
+# (flow/scan_reorder.tcl) keeps each chain's flops and ends, so the lengths printed at the stitch stay final.
 SCAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
 SCAN_STITCH_LOG ?= $(DESIGN_DIR)/logs/3_3_place_gp.log
 SCAN_EDIT ?=
@@ -69,14 +70,20 @@ scan-sim-cfg-mux:
 # only through reconvergent gates, which stay unknown although the real value is fixed, so whatever of them is
 # still unknown at the release is set to a pattern instead. Each pattern must pass, and the control outputs must
 # agree between the patterns, so a real dependence on that storage still fails.
-RESET_NETLIST ?= $(RESULTS)/1_2_yosys.v
+# With RESET_ODB the netlist is written from that database, as for the scan shift.
+RESET_ODB ?=
 RESET_OUT ?= $(SCRIPTS_OUT)/reset
+RESET_NETLIST ?= $(if $(RESET_ODB),$(RESET_OUT)/netlist.v,$(RESULTS)/1_2_yosys.v)
+RESET_EDIT ?=
 RESET_STORAGE ?= tests/cases/reset_storage.txt
 RESET_PATTERNS = low high random
 RESET_DIFFER = /^>/ && !seen[$$3]++ { print "FAIL " $$3 ": differs between storage patterns low and " p " at " $$2 " ps" }
 
 reset-sim: $(CELL_MODELS)
 	mkdir -p $(RESET_OUT)
+	$(if $(RESET_ODB),QUIRE_ODB=$(RESET_ODB) QUIRE_NETLIST=$(RESET_NETLIST) $(OPENROAD) scripts/write_netlist.tcl \
+	  > $(RESET_OUT)/netlist.log)
+	$(if $(RESET_EDIT),sed -i -f $(RESET_EDIT) $(RESET_NETLIST))
 	python3 scripts/reset_storage.py $(RESET_NETLIST) $(CELL_MODELS) $(RESET_OUT)/storage.v $(RESET_STORAGE)
 	iverilog -g2012 -o $(RESET_OUT)/reset.vvp -s reset_tb -s reset_storage scripts/reset_tb.sv \
 	  $(RESET_OUT)/storage.v $(RESET_NETLIST) $(CELL_MODELS) $(MACRO_MODELS)
@@ -95,7 +102,9 @@ reset-sim: $(CELL_MODELS)
 
 # A copy of the RTL without the reset of s_axil_bvalid's register goes through the flow's synthesis. Unlisted,
 # the register stays unknown. Listed as storage, it takes each pattern at the release and the patterns disagree.
+# In a netlist written from a database, the same register with its data input cut must stay unknown.
 RESET_BAD = $(SCRIPTS_OUT)/reset_bad
+RESET_SELFTEST_ODB ?= $(RESULTS)/6_final.odb
 
 reset-sim-selftest:
 	rm -rf $(RESET_BAD)
@@ -105,14 +114,18 @@ reset-sim-selftest:
 	! cmp -s rtl/csr_block.sv $(RESET_BAD)/rtl/csr_block.sv
 	$(MAKE) --no-print-directory synth BUILD_DIR=$(RESET_BAD)/build \
 	  VERILOG_FILES="$(sort $(addprefix $(RESET_BAD)/,$(wildcard rtl/*.sv)))"
-	! $(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(RESET_BAD)/build/quire_rlm/results/1_2_yosys.v \
+	! $(MAKE) --no-print-directory reset-sim RESET_ODB= RESET_NETLIST=$(RESET_BAD)/build/quire_rlm/results/1_2_yosys.v \
 	  RESET_OUT=$(RESET_BAD)/sim
 	grep -q '^FAIL s_axil_bvalid: x' $(RESET_BAD)/sim/reset.log
-	! $(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(RESET_BAD)/build/quire_rlm/results/1_2_yosys.v \
+	! $(MAKE) --no-print-directory reset-sim RESET_ODB= RESET_NETLIST=$(RESET_BAD)/build/quire_rlm/results/1_2_yosys.v \
 	  RESET_OUT=$(RESET_BAD)/sim_listed RESET_STORAGE="$(RESET_STORAGE) tests/cases/reset_bvalid_storage.txt"
 	! grep -q '^FAIL s_axil_bvalid: x' $(RESET_BAD)/sim_listed/reset.log
 	grep -q '^FAIL s_axil_bvalid: differs between storage patterns' $(RESET_BAD)/sim_listed/reset.log
 	@echo "PASS reset-sim-selftest: an unreset s_axil_bvalid register fails, unknown or listed"
+	! $(MAKE) --no-print-directory reset-sim RESET_ODB=$(RESET_SELFTEST_ODB) RESET_OUT=$(RESET_BAD)/sim_final \
+	  RESET_EDIT=tests/cases/reset_bvalid_open.sed
+	grep -q '^FAIL s_axil_bvalid: x' $(RESET_BAD)/sim_final/reset.log
+	@echo "PASS reset-sim-selftest: s_axil_bvalid's register with its data input cut fails ($(notdir $(RESET_SELFTEST_ODB)))"
 
 # CLOCK TREE
 # Each corner is measured in a session of its own. The typical corner, whose Liberty the flow does not load,
@@ -170,7 +183,7 @@ signoff:
 	scripts/flow_stages.sh $(BUILD_DIR) $(NUM_CORES)
 	signoff run signoff/quire_rlm.toml --out $(BUILD_DIR)/signoff/full || echo "signoff run" >> $(MISSES)
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || echo scan-sim >> $(MISSES)
-	$(MAKE) --no-print-directory reset-sim || echo reset-sim >> $(MISSES)
+	$(MAKE) --no-print-directory reset-sim RESET_ODB=$(RESULTS)/6_final.odb || echo reset-sim >> $(MISSES)
 	$(MAKE) --no-print-directory bench-long || echo bench-long >> $(MISSES)
 	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(RESULTS)/6_final.odb || echo clock-figures >> $(MISSES)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(RESULTS)/6_final.odb \

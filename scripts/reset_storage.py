@@ -2,7 +2,8 @@
 import re
 import sys
 
-FLOP = re.compile(r"^  (\w+) (\\\S+ |\w+) \((.*?)\n  \);", re.S | re.M)
+# Cell instances as Yosys writes them, and as OpenROAD writes them from a database
+FLOP = re.compile(r"^ +(\w+) +(\\\S+ |\w+) *\((.*?)\) *;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\((.*?)\)")
 
 
