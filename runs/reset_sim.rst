@@ -87,3 +87,72 @@ Not covered
   their first clock edge (500 ps on mem, 555.5 ps on core). The cells clear at once. This is long before the
   release and did not cause the failure, but it leaves the clock-gate enables unknown on the first edges. It is
   not fixed here.
+
+Netlist of trial_10's tree
+--------------------------
+
+Both simulations were run on a netlist written from trial_10's tree, ``4_cts.odb`` built by the clock-tree flow
+of commit 513c07b after both hold steps (149,733 cells). The tree settings that the merge later moved into
+``flow/clock_tree.tcl`` have the same values. ``make reset-sim`` now takes ``RESET_ODB`` and writes the netlist
+from that database as ``make scan-sim`` does, and ``make signoff`` gives it ``6_final.odb``. Without
+``RESET_ODB`` it still reads the synthesized netlist.
+
+The first compile failed before any simulation. Icarus rejected 883 names, because ``flow/clock_tree.tcl`` gives
+each tree buffer and its output net the same name (``clock_spine_core_0``, ``clock_leaf_cfg_12``), which Verilog
+does not allow in one module. ``scripts/write_netlist.tcl`` now renames such a net with a ``_net`` suffix in its
+own session and leaves the instances as they are, so the listed storage and every hierarchical reference still
+match. The flow's own ``6_final.v`` is written the same way and will carry the same clash for any Verilog reader.
+
+``scripts/reset_storage.py`` read only the layout that Yosys writes and now also reads OpenROAD's. All 2,720
+listed flops are found by name in the written netlist, since synthesis names survive the scan swap and the tree.
+
+Each scan chain keeps its flops and its two ends through the relink after the tree (``flow/scan_reorder.tcl``,
+21,414 links between leaves before and 2,421 after in ``4_1_cts.log``), so the lengths printed at the stitch in
+``3_3_place_gp.log`` stay final and are compared as before. The copied clock gates (ICGx8DC) are modelled from
+the Liberty pin roles like every other gate and needed no change.
+
+.. code-block:: text
+
+   PASS chain 12: length 1878, 2281 bits checked
+   PASS chain 13: length 2070, 2089 bits checked
+   PASS chain 14: length 2071, 2088 bits checked
+   PASS chain 15: length 253, 3906 bits checked
+   PASS scan shift: 16 chains, 28800 flops, 4158 edges
+   storage pattern random: 2720 of 2720 listed flops unknown at the release
+   PASS reset: 14 control outputs over 64 core cycles after release, cfg_clk_out up after 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Result on trial_10's tree
+   * - ``make scan-sim``
+     - none
+     - pass, 16 chains and 28,800 flops, 13 core chains of 1,877 or 1,878, mem 2,070 and 2,071, cfg 253, each
+       equal to the stitch (4 min 14 s)
+   * - ``make scan-sim-selftest``
+     - first SI cut
+     - the scan shift fails as required, chain 11 still unknown after 2,072 edges
+   * - ``make scan-sim-cfg-mux``
+     - B2 of the cfg root multiplexer tied low
+     - the scan shift fails as required, chain 15 (cfg) still unknown after 2,072 edges
+   * - ``make reset-sim``
+     - none
+     - pass with each of the three storage patterns, outputs agree, ``cfg_clk_out`` up after 3 core cycles (57 s)
+   * - ``make reset-sim-selftest``
+     - unreset ``s_axil_bvalid`` (synthesized), its register's data input cut (written from ``4_cts.odb``)
+     - each fails as required, ``s_axil_bvalid`` unknown at 17,776 ps in both netlists, and listed as storage it
+       differs between the patterns (6 min 35 s with the synthesis of the bad copy)
+
+The generated models of DFFASRHQN still miss a set or clear that is already low at time 0. We tried applying it
+once after time 0 in the models. The twelve such flops (both reset synchronizers, the three port gates, the four
+AXI port flops and the cfg divider) were then known at 100 ps instead of unknown until their first clock edge,
+and the control-output traces of all three patterns were identical to those of the unchanged models. The result
+does not depend on it, so the models were left unchanged.
+
+Not run on trial_10's tree:
+
+* A routed or final database. ``6_final.odb`` of this flow does not exist yet, and ``make signoff`` was not run.
+* The gate-level bench, the sign-off command's checks and any capture-mode scan test. The scan check shifts only.
+* A second seed for the random storage pattern.

@@ -169,5 +169,7 @@ Not met and not checked
   sign-off's 50 ps.
 * ``make reset-sim`` fails on trial_8's frozen netlist and on 7e4d20d's alike (``append_ready``, ``drain_valid``,
   ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid`` unknown after release); not investigated here.
-* Not routed. Sign-off's equivalence, gating and clocks checks, and the scan shift simulation, were not run on
-  the copied gates and the relinked chains. The forwarded ``cfg_clk_out`` was not judged with one corner loaded.
+  It was later run with three storage patterns on this tree's own database and passes (``runs/reset_sim.rst``).
+* Not routed. Sign-off's equivalence, gating and clocks checks were not run on the copied gates and the relinked
+  chains. The scan shift simulation was later run on this tree's database and passes (``runs/reset_sim.rst``).
+  The forwarded ``cfg_clk_out`` was not judged with one corner loaded.
