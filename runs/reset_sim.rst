@@ -99,9 +99,11 @@ from that database as ``make scan-sim`` does, and ``make signoff`` gives it ``6_
 
 The first compile failed before any simulation. Icarus rejected 883 names, because ``flow/clock_tree.tcl`` gives
 each tree buffer and its output net the same name (``clock_spine_core_0``, ``clock_leaf_cfg_12``), which Verilog
-does not allow in one module. ``scripts/write_netlist.tcl`` now renames such a net with a ``_net`` suffix in its
-own session and leaves the instances as they are, so the listed storage and every hierarchical reference still
-match. The flow's own ``6_final.v`` is written the same way and will carry the same clash for any Verilog reader.
+does not allow in one module. For the runs here ``scripts/write_netlist.tcl`` renamed such a net with a ``_net``
+suffix in its own session (commit f5b2759) and left the instances as they were, so the listed storage and every
+hierarchical reference still matched. The flow's own ``6_final.v`` would have carried the clash for every Verilog
+reader, so the tree now names each net after its driver with ``_net`` (commit 775a1d5), and the writer fails on a
+clash instead of renaming. On trial_10's ``4_cts.odb`` it now stops with "883 nets are named like an instance".
 
 ``scripts/reset_storage.py`` read only the layout that Yosys writes and now also reads OpenROAD's. All 2,720
 listed flops are found by name in the written netlist, since synthesis names survive the scan swap and the tree.

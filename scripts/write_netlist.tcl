@@ -16,23 +16,16 @@ foreach library [[ord::get_db] getLibs] {
 }
 
 # NET NAMES
-# The clock tree names each buffer and its output net alike, which Verilog rejects in one module. Such a net
-# takes a suffix here, in this session only, so the instance names that the testbenches reach stay as placed.
-set renamed 0
+# Verilog keeps instances and nets in one name space, so a net named like an instance stops every reader of the
+# netlist. The flow's tree names its nets apart since commit 775a1d5. Such a clash fails here.
+set clashes 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} {
-    continue
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    incr clashes
   }
-  set new_name "${name}_net"
-  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-    append new_name _
-  }
-  if {![$net rename $new_name]} {
-    error "write netlist: net $name cannot be renamed"
-  }
-  incr renamed
 }
-puts "write netlist: $renamed nets renamed apart from instances of the same name"
+if {$clashes} {
+  error "write netlist: $clashes nets are named like an instance"
+}
 
 write_verilog -remove_cells $physical $::env(QUIRE_NETLIST)
