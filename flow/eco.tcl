@@ -90,10 +90,50 @@ global_route -end_incremental
 # ROUTE
 source $env(QUIRE_ROOT)/flow/route_pre.tcl
 set route_args [list -output_drc $env(QUIRE_ECO_DRC) -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+
+# The router can stop on a pin of an untouched net whose access points a new or moved neighbour took (DRT-1231).
+# The pins are read back from this session's log, their cells' wires destroyed and the route started again.
+proc eco_route {route_args} {
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set log [open [file join [file dirname [file dirname $::env(QUIRE_ECO_DRC)]] logs 5_2_eco.log]]
+    set text [read $log]
+    close $log
+    set cells [dict create]
+    foreach {line cell} [regexp -all -inline {No access point for ([^ /]+)/} $text] {
+      dict set cells $cell 1
+    }
+    set nets 0
+    foreach cell [dict keys $cells] {
+      set inst [[ord::get_db_block] findInst $cell]
+      if {$inst eq "NULL"} {
+        error "ECO route: cell $cell of DRT-1231 not found"
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr nets
+        }
+      }
+    }
+    puts "ECO route: DRT-1231 on [dict size $cells] cells, $nets nets routed again"
+    if {$nets == 0} {
+      error "ECO route: DRT-1231 with no wire left to remove"
+    }
+  }
+  error "ECO route: DRT-1231 after $attempt attempts"
+}
+
+eco_route $route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  eco_route $route_args
 }
 write_db $env(QUIRE_ECO_OUT)
 
