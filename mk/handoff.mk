@@ -77,12 +77,40 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN).%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HA
 $(HANDOFF_WORK)/func.undriven.sdc: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).func.sdc
 	grep -v '^set_driving_cell ' $< > $@
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_WORK)/func.undriven.sdc scripts/handoff_liberty.tcl
+$(HANDOFF_WORK)/written.%.lib: $(HANDOFF_WORK)/func.undriven.sdc scripts/handoff_liberty.tcl
 	QUIRE_CORNER=$* QUIRE_LIBS="$(call handoff_libs,$*)" QUIRE_ODB=$(RESULTS)/6_final.odb \
 	  QUIRE_SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).$*.spef QUIRE_SDC=$< QUIRE_LIBRARY=$(HANDOFF_DESIGN)_$* \
 	  QUIRE_DESIGN=$(HANDOFF_DESIGN) QUIRE_LIBERTY=$@ \
 	  $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty.$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/liberty.$*.log; exit 1; }
 	grep -q '^LIBERTY written' $(HANDOFF_WORK)/liberty.$*.log
+
+# The block without port budgets, derates, uncertainty or driving cells, as write_timing_model reads it
+$(HANDOFF_WORK)/func.flat.sdc: $(HANDOFF_WORK)/func.undriven.sdc
+	grep -v -E '^set_(input_delay|output_delay|timing_derate|clock_uncertainty) ' $< > $@
+
+# write_timing_model builds each clock-to-output table from the last driver's own table, as if the block's
+# output net were a lumped load on that driver. Through the resistance of a long output net an external load
+# costs far more (54 ps for 10 fF on scan_out[12] at FF), so these tables are replaced by the flat block's
+# arrival and slew at the port under each external load below, in fF.
+HANDOFF_OUTPUT_LOADS = 0 1.44 2.88 5.76 11.52 23.04 46.08 92.16
+
+$(HANDOFF_WORK)/output_loads.%.tsv: $(HANDOFF_WORK)/func.flat.sdc scripts/handoff_output_loads.tcl
+	QUIRE_CORNER=$* QUIRE_LIBS="$(call handoff_libs,$*)" QUIRE_ODB=$(RESULTS)/6_final.odb \
+	  QUIRE_SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).$*.spef QUIRE_SDC=$< QUIRE_LOADS="$(HANDOFF_OUTPUT_LOADS)" \
+	  QUIRE_OUT=$@.part \
+	  $(HANDOFF_OPENROAD) scripts/handoff_output_loads.tcl > $(HANDOFF_WORK)/output_loads.$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/output_loads.$*.log; exit 1; }
+	grep -q '^OUTPUT LOADS written' $(HANDOFF_WORK)/output_loads.$*.log
+	mv $@.part $@
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/written.$(corner).lib $(HANDOFF_WORK)/output_loads.$(corner).tsv)
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_WORK)/written.%.lib $(HANDOFF_WORK)/output_loads.%.tsv \
+		scripts/handoff_liberty_outputs.py
+	python3 scripts/handoff_liberty_outputs.py --liberty $< --loads $(word 2,$^) --out $@.part \
+	  > $(HANDOFF_WORK)/outputs.$*.log || { cat $(HANDOFF_WORK)/outputs.$*.log; exit 1; }
+	grep -q '^OUTPUT TABLES written' $(HANDOFF_WORK)/outputs.$*.log
+	head -n 1 $(HANDOFF_WORK)/outputs.$*.log
+	mv $@.part $@
 
 # CHECKS
 handoff-check: handoff-sdc-check handoff-lef-check handoff-liberty-check
@@ -142,15 +170,14 @@ handoff-lef-selftest: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef
 # LIBERTY: each model's setup, hold and clock-to-output figures at every port, timed by sta through a wrapper
 # netlist, against the same figures of the flat block at that corner. The flat block is read without port
 # budgets, derates, uncertainty or driving cells, as the model is written. Ports timed against cfg_clk have
-# no arc, because the clock is generated inside the block and a model arc can only name a port.
+# no arc, because the clock is generated inside the block and a model arc can only name a port. Clock-to-output
+# tables hold the flat block's own figures at the loads above, so on outputs the check covers the tables'
+# assembly, their index and the interpolation between loads, not the timing engine.
 HANDOFF_MODEL_EDIT ?=
 HANDOFF_MODEL_OUT ?= $(HANDOFF_WORK)/liberty_check
 HANDOFF_CONSTRAINT_TOLERANCE = 1
 HANDOFF_OUTPUT_TOLERANCE = 5
 HANDOFF_UNMODELLED = cfg_clk
-
-$(HANDOFF_WORK)/func.flat.sdc: $(HANDOFF_WORK)/func.undriven.sdc
-	grep -v -E '^set_(input_delay|output_delay|timing_derate|clock_uncertainty) ' $< > $@
 
 $(HANDOFF_WORK)/flat.%.tsv: $(HANDOFF_WORK)/func.flat.sdc scripts/handoff_port_timing.tcl
 	QUIRE_CORNER=$* QUIRE_LIBS="$(call handoff_libs,$*)" QUIRE_ODB=$(RESULTS)/6_final.odb \
