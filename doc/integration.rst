@@ -257,7 +257,18 @@ late arrivals lie closest to those of both corners' own picks.
 
 The models are written by ``write_timing_model`` from the functional SDC
 without ``set_driving_cell``, in a session of their own for each corner.
-They have these limits.
+Their clock-to-output tables are then replaced. The writer takes the
+arrival at each output port without external load and adds the load
+dependence of the last driver's own table, as if the block's output net
+were a lumped load on that driver. The resistance of the net between the
+driver and the pin is therefore missing from every step of load. We time the
+flat block instead, with every output loaded by 0, 1.44, 2.88, 5.76, 11.52,
+23.04, 46.08 and 92.16 fF in turn, and write its arrival and slew at the pin
+into the tables. As in the writer's tables, the index is the pin's own
+capacitance plus the external load, because a reader adds the pin
+capacitance to the net the pin drives.
+
+The models have these limits.
 
 * The 105 ports timed against ``cfg_clk`` (the AXI4-Lite port and ``irq``)
   have no arc, because ``cfg_clk`` is generated inside the block and a model
@@ -269,8 +280,8 @@ They have these limits.
   the top is timed with the late value.
 * The resets are bounded by ``set_max_delay`` in the SDC, which a model does
   not carry.
-* The output tables take the block's own net as a lumped load on its
-  driver. On long output nets the model is early (see below).
+* External loads above 92.16 fF are extrapolated from the last two points
+  of each table.
 
 Checks
 ~~~~~~
@@ -314,8 +325,9 @@ Results on trial_6's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We built the views from the final database of run trial_6, whose routing is
-unfinished (``signoff/pending``). ``make -j2 handoff`` took 12 min 53 s and
-``make -j2 handoff-check`` 6 min 9 s. The netlist without physical cells
+unfinished (``signoff/pending``). Before the models' load sweep was added,
+``make -j2 handoff`` took 12 min 53 s and ``make -j2 handoff-check`` 6 min
+9 s. The netlist without physical cells
 equals the flow's ``6_final.v``, and each SPEF equals the flow's
 ``6_final.spef`` apart from its date line.
 
@@ -367,34 +379,87 @@ by 294 ps at most.
 The LEF check passed, with 484 pins on the west edge, 664 on the east and
 147 on the north, and the keep-out on all 20 routing and cut layers.
 
-The Liberty check failed at both corners, on clock-to-output only. Setup
-and hold agree within 0.001 ps at all 1,054 input arcs of each kind. On
-outputs the model is never later than the block, by 0.5 ps at the median,
-but on long output nets it is early by more than 5 ps. This remains a
-listed miss.
+The Liberty check first failed at both corners, on clock-to-output only,
+with the tables as ``write_timing_model`` wrote them. Setup and hold agreed
+within 0.001 ps at all 1,054 input arcs of each kind, but on long output
+nets the model was early by up to 52.8 ps. The worst ports are driven over
+long nets with no buffer at the pin. ``scan_out[12]`` is driven by a BUFx24
+at (221, 61) um through 7.7 kOhm and 45.8 fF of wire to its pin at (63.7,
+290.2) um on the north edge. Its pin slew at FF is 399 ps without load and
+571 ps with the SDC's 10 fF. The figures below are from the FF corner, with
+the falling output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Wire resistance to the pin (kOhm)
+     - Block, no load (ps)
+     - Block, SDC load (ps)
+     - Written model, SDC load (ps)
+   * - ``scan_out[12]``
+     - 7.72
+     - 461.8
+     - 516.2
+     - 463.4
+   * - ``scan_out[11]``
+     - 7.52
+     - 485.0
+     - 537.9
+     - 486.5
+   * - ``scan_out[7]``
+     - 6.57
+     - 501.2
+     - 547.7
+     - 502.9
+   * - ``m_axi_bready``
+     - 2.52
+     - 416.6
+     - 439.0
+     - 426.9
+
+Without load the written model agrees with the block within 0.001 ps in all
+1,258 clock-to-output tables of each corner. With load it adds only the
+driver's own slope (1.6 ps for 10 fF on ``scan_out[12]``), while the block
+adds 54.3 ps, nearly all on the wire to the pin (126.2 ps without load, 180.4
+ps with it). The clock latency, the register and the driver's input are the
+same on both sides. At SS the same port gains 54.9 ps in the block against
+2.7 ps in the model, since the wire's share does not change with the corner.
+Eleven output nets have more than 2 kOhm between driver and pin, and 41
+more than 1 kOhm.
+
+With the tables taken from the flat block (commit 010d3bd), the check passes
+at both corners. We rebuilt both models and reran the Liberty check on
+trial_6's database with ``make -j2 handoff-liberty-check``, which took
+17 min 13 s, most of it in the eight SPEF reads of each corner's load sweep.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Arcs compared
-     - Largest clock-to-output difference
-     - Ports over 5 ps
+     - Largest clock-to-output difference, written tables
+     - Largest clock-to-output difference, block's tables
    * - SS
      - 3,366
-     - -52.2 ps (``scan_out[12]``)
-     - ``scan_out[1]``, ``[5]``, ``[7]``, ``[9]``, ``[11]`` to ``[14]``,
-       ``m_axi_bready``, ``m_axi_wvalid``
+     - -52.2 ps (``scan_out[12]``), 19 arcs over 5 ps
+     - +0.333 ps (``m_axi_wdata[181]``)
    * - FF
      - 3,366
-     - -52.8 ps (``scan_out[12]``)
-     - The same, with ``scan_out[10]`` and ``drain_valid``
+     - -52.8 ps (``scan_out[12]``), 24 arcs over 5 ps
+     - +0.318 ps (``m_axi_wdata[177]``)
+
+Setup and hold did not change. The SDC and LEF checks were not rerun, since
+their inputs did not change.
 
 Each selftest failed its check as intended. The dropped uncertainty moved
 func setup at SS to -585.789 ps, the moved pin was found off the west edge
 with the V4 obstruction missing, and the changed arcs of ``append_valid``
-read 999 ps against 65.9 ps (setup) and 302.5 ps (hold) in the block.
+read 999 ps against 65.9 ps (setup) and 302.5 ps (hold) in the block. The
+Liberty selftest gave the same result on the models with the block's tables.
 
 Not checked are the GDS against the database, the physical netlist, the
-models' clock-tree-path arcs (insertion delay), and the outline of the LEF
-against the die.
+models' clock-tree-path arcs (insertion delay), the models' output slews,
+and the outline of the LEF against the die. The output tables come from the
+same timing engine as the flat figures they are checked against, so on
+outputs the check covers the tables' assembly, index and interpolation.
