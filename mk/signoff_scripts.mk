@@ -133,8 +133,9 @@ reset-sim-selftest:
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SDC ?= constraints/func.sdc
 CLOCK_EDIT ?=
+CLOCK_SPEF ?=
 CLOCK_OUT ?= $(SCRIPTS_OUT)/clock
-CLOCK_ENV = QUIRE_ODB=$(CLOCK_ODB) QUIRE_SDC=$(CLOCK_SDC) QUIRE_EDIT=$(CLOCK_EDIT) \
+CLOCK_ENV = QUIRE_ODB=$(CLOCK_ODB) QUIRE_SPEF=$(CLOCK_SPEF) QUIRE_SDC=$(CLOCK_SDC) QUIRE_EDIT=$(CLOCK_EDIT) \
 	QUIRE_SET_RC=$(call flow_value,SET_RC_TCL)
 
 clock-figures:
@@ -185,7 +186,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || echo scan-sim >> $(MISSES)
 	$(MAKE) --no-print-directory reset-sim RESET_ODB=$(RESULTS)/6_final.odb || echo reset-sim >> $(MISSES)
 	$(MAKE) --no-print-directory bench-long || echo bench-long >> $(MISSES)
-	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(RESULTS)/6_final.odb || echo clock-figures >> $(MISSES)
+	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef || echo clock-figures >> $(MISSES)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || echo check-floorplan >> $(MISSES)
 	if [ -s $(MISSES) ]; then echo "FAIL signoff:" $$(cat $(MISSES)); exit 1; fi

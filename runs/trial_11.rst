@@ -93,3 +93,51 @@ On the same placement with the core mux 36 um west of the middle, branch loads o
 four-way split only above 160 um (394.6 ps) and 32 registers a leaf (396.6 ps) were all later than trial_10's
 settings there (386.5 ps). No variant shortened the latest core sink. A heavier or longer stage costs more than
 the stage that it saves, so the tree keeps trial_10's settings, and the core insertion at SS stays a listed miss.
+
+Placement, tree and global route
+--------------------------------
+
+Synthesis, floorplan and placement took 4.1, 1.5 and 20.3 minutes. Placement repair with the 25 ps margin ended at
++25.3 ps worst setup slack in the flow's two-corner view (294 endpoints under the margin before it). The tree stage
+took 8.8 minutes with both hold steps:
+
+::
+
+    clock tree core: 12020 registers, 15 macro pins, 231 gates with 751 copies, 1531 leaf drivers
+    clock tree mem: 441 registers, 0 macro pins, 24 gates with 221 copies, 306 leaf drivers
+    clock tree cfg: 254 registers, 0 macro pins, 0 gates with 0 copies, 14 leaf drivers
+    [INFO RSZ-0032] Inserted 5897 hold buffers.
+    worst slack min -101.4          (shift mode, before its own hold step)
+    [INFO RSZ-0032] Inserted 1270 hold buffers.
+
+``make clock-figures`` on ``4_cts.odb`` (wires estimated on the placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion SS / FF (ps)
+     - Skew SS / FF (ps)
+     - Port register window, worst edge SS / FF (ps)
+   * - core_clk
+     - 367.9 / 271.1
+     - 57.4 / 51.6
+     - 24.3 / 22.7
+   * - mem_clk
+     - 304.4 / 228.6
+     - 51.1 / 50.4
+     - 29.0 / 32.2
+   * - cfg_clk
+     - 311.5 / 187.9
+     - 17.8 / 16.3
+     - 10.5 / 9.6
+
+Clock pin slew at TT is 25.0 ps, hold buffers take 2.2% of the cell area and SLVT cells are 12.5% of 148,817.
+Only the core insertion at SS misses (350 ps). ``make clock-stages`` shows why: the latest core sink, a slot-table
+register at (67, 137) um, is 45 um from the top branch, but its path runs through the north-west quadrant's node at
+(61, 200) and back, like every other branch of a balanced tree, through eight buffer stages.
+
+Global route took 20.8 minutes, 9.6 of them in timing repair, and left no overflow at 35.3% usage and 1.846 m of
+wire. M2 and M3 ended at 50.0% and 53.0% of their reduced capacity with 409,737 and 727,524 units of demand,
+as in the scratch study. Repair after the route left the flow's worst setup slack at +1.3 ps and inserted 831
+hold buffers to meet the 15 ps margin.

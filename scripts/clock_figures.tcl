@@ -28,17 +28,27 @@ if {$env(QUIRE_EDIT) ne ""} {
 }
 set ::clock_tree_built 1
 read_sdc $env(QUIRE_SDC)
-source $env(QUIRE_SET_RC)
-# clock wires on the layer the flow estimates them on (flow/cts_pre.tcl)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# A routed database is read with its extracted parasitics, a placed one with estimated wires.
+if {$env(QUIRE_SPEF) ne ""} {
+  read_spef $env(QUIRE_SPEF)
+} else {
+  source $env(QUIRE_SET_RC)
+  # clock wires on the layer the flow estimates them on (flow/cts_pre.tcl)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # PORT REGISTERS
 # Sign-off holds the registers on port paths near their domain's mean arrival. As there, a register's arrival is
 # midway between its early and late arrival with the SDC's derates, and the mean is taken over every register
 # of the clock, clock gates and the cfg divider aside. Both edges are judged.
 set window [expr {[info exists env(QUIRE_PORT_WINDOW)] ? $env(QUIRE_PORT_WINDOW) : 40}]
-set generators [get_cells -quiet *clock_reset*cfg_divide*]
+set generators {}
+foreach cell [get_cells -quiet *clock_reset*cfg_divide*] {
+  if {[string match DFF* [get_property $cell ref_name]]} {
+    lappend generators $cell
+  }
+}
 set data_inputs [get_ports -quiet -filter "direction == input" {append_* drain_* m_axi_* s_axil_* scan_in*}]
 set data_outputs [get_ports -quiet -filter "direction == output" {append_* drain_* m_axi_* s_axil_* irq scan_out*}]
 set port_registers {}
@@ -131,6 +141,24 @@ if {$corner eq "typical"} {
   exit [expr {$failures > 0}]
 }
 
+# SCHEDULED OFFSET
+# The cfg divide register is clocked at the core root, ahead of the core sinks. Its worst slacks, with the
+# SDC's derates, go to the offset table of the plan.
+foreach cell $generators {
+  set setup ""
+  set hold ""
+  foreach pin [get_pins -of_objects $cell -filter "direction != input || is_clock == 0"] {
+    foreach {kind property} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack] && ([set $kind] eq "" || $slack < [set $kind])} {
+        set $kind $slack
+      }
+    }
+  }
+  puts [format "NOTE %s offset %s: worst setup slack %s ps, worst hold slack %s ps" $corner [get_full_name $cell] \
+    $setup $hold]
+}
+
 # The limits are for the tree itself, so the SDC's derates are taken off.
 unset_timing_derate
 
@@ -177,6 +205,13 @@ foreach {clock limit} $insertion_limits {
   }
   puts [format "NOTE %s %s: %d sinks, earliest %.1f ps at %s, latest %.1f ps at %s" $corner $clock $sinks \
     $earliest $earliest_pin $latest $latest_pin]
+  if {$clock eq "core_clk"} {
+    foreach cell $generators {
+      set arrival [get_property [get_pins -of_objects $cell -filter "is_clock == 1"] arrival_max_rise]
+      puts [format "NOTE %s offset %s: clock at %.1f ps, %.1f ps ahead of the earliest core sink" $corner \
+        [get_full_name $cell] $arrival [expr {$earliest - $arrival}]]
+    }
+  }
   judge "$corner $clock insertion delay" $latest $limit ps
   judge "$corner $clock skew" [expr {$latest - $earliest}] $skew_limit ps
 }

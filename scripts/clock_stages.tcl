@@ -7,9 +7,13 @@ foreach library $env(QUIRE_LIBS) {
 read_db $env(QUIRE_ODB)
 set ::clock_tree_built 1
 read_sdc $env(QUIRE_SDC)
-source $env(QUIRE_SET_RC)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$env(QUIRE_SPEF) ne ""} {
+  read_spef $env(QUIRE_SPEF)
+} else {
+  source $env(QUIRE_SET_RC)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 proc place_of {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
