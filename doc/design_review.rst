@@ -795,3 +795,27 @@ Cases
      - Run trial_10: core 19.3, mem 42.2, cfg 23.6 ps at SS (worst edge),
        so mem misses the 40 ps target and meets sign-off's 50 ps. Listed
        miss
+   * - 45
+     - A fresh reading of the own clock trees (the change and the clock
+       sections of the plan only) found four moderate points. In shift
+       mode the cfg mux takes the core root behind the first spine
+       repeater, so cfg sinks arrive about 100 ps ahead of core sinks.
+       The divide register is clocked at the core root, ahead of every
+       core sink, which is a scheduled offset that the offset table did
+       not list. Only the divided clock's two nets are ``dont_touch``, so
+       later repair may resize tree cells. The core insertion misses its
+       limit.
+     - moderate
+     - Shift-mode hold is repaired in its own step after the tree. The
+       divide register goes into the plan's offset table with its slacks
+       (``make clock-figures`` prints them). Tree cells stay resizable,
+       and the clock figures are taken on the final database. The core
+       insertion is a listed miss (``signoff/pending``). Minor points kept
+       as they are: unchecked ``swapMaster`` results, a halo on two sides
+       of the keep-out (the other two lie on the die edge), no
+       non-default rule on spine nets, and ``scan_clk`` toggling B1 of the
+       cfg mux in func mode.
+     - Run trial_11's tree: the shift step repaired -101.4 ps to the 15 ps
+       margin with 1,270 buffers; the divide register is clocked 261.2 ps
+       (SS) and 189.3 ps (FF) ahead of the earliest core sink, with worst
+       hold slack 83.9 and 33.8 ps
