@@ -42,6 +42,15 @@ sensor and process monitor with their analog routes.
        ``scan_clk``, ``cfg_clk_out``, ``core_rst_n``, ``mem_rst_n``,
        ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
 
+Pins stand in order along each edge, alternating between the edge's two
+layers, each on a track of its layer. On the west and east edges the order
+runs from south to north within each group, on the north edge from west to
+east. Within a group, control pins come first, then each bus from bit 0
+upward, in the order of the table (``flow/pins.tcl``). On the north edge the
+scan, test and core reset pins fill the west third, the AXI4-Lite pins the
+middle third with ``core_clk`` and ``cfg_clk_out`` between the write and
+read channels, and ``mem_rst_n`` and ``mem_clk`` the east third.
+
 The block is timed with the external delays below, each taken at the
 block's pin against the clock shown. Inputs are driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs see the load shown.
@@ -118,15 +127,42 @@ Clocks
 
 ``core_clk`` (900 MHz) and ``mem_clk`` (1 GHz, asynchronous to
 ``core_clk``) must both run during either reset. ``scan_clk`` (100 MHz) is
-used only in shift mode. The insertion delay stays within 350 ps on
-``core_clk`` and ``mem_clk`` and within 420 ps on ``cfg_clk``, counted from
-the ``core_clk`` pin through the divider, so that the block balances with
-its neighbors.
+used only in shift mode. Each clock enters through a mux in the top row
+under its pin and runs down a spine to the middle of its registers. The
+insertion delay is counted from the ``core_clk`` or ``mem_clk`` pin to
+every register and SRAM clock pin, for ``cfg_clk`` through the divider.
+The limits are 350 ps on ``core_clk`` and ``mem_clk`` and 420 ps on
+``cfg_clk``, and 80 ps of skew in each domain.
 
-``cfg_clk_out`` is ``core_clk`` divided by 2 inside the block. It is the
-clock of the AXI4-Lite master outside, which must run on it or on its phase,
-and the AXI4-Lite budgets above are taken against it. It stops low while the
-core is in reset and restarts without a short pulse.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS / FF (ps)
+     - Skew at SS / FF (ps)
+   * - ``core_clk``
+     - 367.9 / 271.1
+     - 57.4 / 51.6
+   * - ``mem_clk``
+     - 304.4 / 228.6
+     - 51.1 / 50.4
+   * - ``cfg_clk``
+     - 311.5 / 187.9
+     - 17.8 / 16.3
+
+The figures are from run trial_11's tree with wires estimated on the
+placement, no derates, and typical-only SRAM views, so they are estimates.
+The core insertion at SS is over its limit (``signoff/pending``). The port
+budgets below are counted from a register near the mean clock arrival of
+each domain, so a top that balances its own registers to these insertion
+delays sees the budgets as given.
+
+``cfg_clk_out`` is ``core_clk`` divided by 2 inside the block. The divide
+register is clocked at the core root, about 260 ps (SS) ahead of the
+earliest core sink, and drives the pin through the cfg clock buffer. It is
+the clock of the AXI4-Lite master outside, which must run on it or on its
+phase, and the AXI4-Lite budgets above are taken against it. It stops low
+while the core is in reset and restarts without a short pulse.
 
 Resets
 ------
@@ -171,9 +207,12 @@ Scan and modes
      - 1
 
 Both resets are held high in shift mode. Every flop except those of the
-reset synchronizers shifts on ``scan_clk``. There are 16 chains from
-``scan_in[k]`` to ``scan_out[k]``. Each chain stays within one clock tree, and the chains of a tree are
-balanced. ``test_mode`` and ``scan_en`` are static in each mode.
+reset synchronizers shifts on ``scan_clk`` at up to 100 MHz. There are 16
+chains from ``scan_in[k]`` to ``scan_out[k]``, 28,800 flops in all. Each
+chain stays within one clock tree, and the chains of a tree are balanced:
+13 core chains of 1,877 or 1,878 flops, 2 mem chains of 2,070 or 2,071 and
+one cfg chain of 253 (``make scan-sim`` on trial_10's tree). ``test_mode``
+and ``scan_en`` are static in each mode.
 
 Power
 -----
