@@ -96,6 +96,29 @@ to ``desc_thrash``, so the twelve runs take 329,283 cycles instead of
 after on a loaded machine, so the cost, about one second by our own
 back-to-back runs of the two runs, is below the noise of a single check.
 
+We ran the check again on commit 61e9362 with two cores (``signoff run
+signoff/quire_rlm.toml --only mutants -j 2``, 1,140 s). Its RTL differs
+from that of c3d20d2 only in comments and an elaboration check, and the
+mutants kept their numbers. It caught 28 of 30 (one proved equivalent and
+one set aside by the tool) and 16 of 20 in control logic, and every run
+passed with no mutant on. Mutant 10 now fails ``smoke``. The survivors are
+mutants 25 and 30 of the whole draw and 93, 102, 105 and 106 of control
+logic. No bench phase was added for 102 or 106, for the reasons in their
+rows, so the bench is unchanged. ``signoff run --only design,bench -j 2``
+passed on 61e9362 (17 of 17 bench items in 120 s) with 335,367 core cycles
+over the twelve runs. The 6,084 cycles above the 329,283 of 4b06be3 are the
+phase that ``smoke`` gained for mutant 10.
+
+For those two rows we built a copy of the sources in which a plusarg
+selects the mutant and the tracker prints its takes, releases, evictions,
+inserts and the cycles in which a round's winner is owned. We ran
+``tracker_drop``, ``desc_thrash``, ``slot_thrash`` and ``smoke`` with seed
+1, and ``desc_thrash``, ``slot_thrash``, ``smoke``, ``workload``,
+``drain_stall`` and ``flush`` with seeds 2 to 6, each without a mutant and
+with each of the two. All 102 of these runs passed. Run by run, the printed
+lines were the same with and without the mutant, except for ``desc_thrash``
+with seed 6 and mutant 106.
+
 The proofs run with ``make proofs`` (``scripts/mutant_proof.sh``, with the
 checks under ``formal``). Each adds a check to a copy of one module and
 proves it with PDR from a start of zeros under any inputs. The check asserts
@@ -134,14 +157,23 @@ survivor in the sign-off count.
    * - 102
      - ``drain_tracker``, way compare of the eviction hit of entry 25 stuck
        at 0, so entry 25 never sees an eviction
-     - Open, timing only. An eviction matters to an owned entry only
-       between the stream's take and its pin, because a pinned way is never
-       evicted. The design then clears the owned flag, and the entry of
-       count 0 that an empty install leaves, where the mutant keeps both
-       until the stream's pin fails and its release drops the entry, a few
-       cycles later. The list in that way can be offered in between in the
-       design and not in the mutant. No bench phase places an install in
-       that window for entry 25. The ``tracker_drop`` phase that now ends
+     - Open, still a survivor on commit 61e9362. An eviction matters to an
+       owned entry only between the stream's take and its pin, because a
+       pinned way is never evicted. The victim is chosen in the cycle
+       before the install and no pin is granted in between, so the stream's
+       pin then asks for the list just installed in that way. Whether the
+       stream then drains that list, ends at once below the threshold or is
+       refused and drops the entry, the design and the mutant do the same,
+       since the release matches the entry by set and way. Until its release
+       the design holds the new list unowned and the mutant holds it owned,
+       and an offer of it in between is taken by the stream compare and
+       starts nothing. The release clears the flag in both. An install of
+       count 0 leaves one difference, the entry index, since the design
+       frees entry 25 and enters the list again at its first count in the
+       lowest free entry. We found no output that depends on it, so no
+       phase was written. In the traced runs an install evicted an owned
+       entry three times, all in ``desc_thrash`` with seed 4 (entries 7, 10
+       and 13), and never entry 25. The ``tracker_drop`` phase that now ends
        ``desc_thrash`` covers the other polarity, a way compare stuck at 1,
        which drops a tracked list at every install in its set. It fails on
        that change in a copy of the sources (node 0x140 drained 242 cycles
@@ -179,24 +211,41 @@ survivor in the sign-off count.
        chains
    * - 106
      - ``drain_tracker``, owned flag of entry 8 ignored in the offer check
-     - Open. It is not equivalent: when a round names entry 8 while a
-       stream owns it, the tracker offers it, and the streams take the
-       offer by their compare and start nothing. Both the design and the
-       mutant then lose the rest of that round, but the design offers the
-       entry again at once if its stream releases it within the round,
-       where the mutant waits for the next round, at most eight cycles.
-       No run reaches a release in that window for entry 8, and a bench
-       phase would have to place a take and a release of that one entry
-       inside one eight-cycle round. A PDR search for the module-level
-       difference was stopped after 15 minutes without a result
+     - Open, still a survivor on commit 61e9362. It is not equivalent. When a
+       round names entry 8 while a stream owns it, the tracker offers it, and
+       the streams take the offer by their compare and start nothing, which
+       spends the round. A round names an owned entry when its scan read the
+       entry before the take, so the take is then one to thirteen cycles old.
+       A release in that round changes the outcome in two ways. After a
+       release without a drop the design offers the entry again at once, and
+       the mutant, whose offer was taken early in the round, waits for the
+       next one. Such a stream must end within about eleven cycles of its
+       take, which only a pin below the threshold does, and the offer made
+       again then pins below the threshold too, unless the count or the
+       threshold moved in those few cycles, so no ray moves earlier in the
+       design. After a drop, the mutant's offer, formed in the release cycle
+       while the entry is still valid, starts a stream on the list just
+       dropped, and its pin is refused again unless another pin of the set
+       was freed in those few cycles. In that case the mutant drains the list
+       sooner than the design, which waits for its next count write or the
+       sweep. Neither direction gives a difference that a bench phase could
+       place and judge without reaching inside the block. In the traced runs
+       entry 8 was an owned round winner in 380 rounds and was released in 4
+       of them, all drops. ``desc_thrash`` with seed 6 reaches the drop case,
+       and the extra pin is refused again. The check's own build
+       (``+signoff_mutant=106``) and our copy both print that the fifth list
+       of set 0x10 was taken in 48 cycles, against 42, and 35,223 cycles in
+       all, against 36,489, and the run passes. A PDR search for the
+       module-level difference was stopped after 15 minutes without a result
    * - 10
      - ``count_array``, bit 5 of the hold queue's set compare stuck at 1 in
        the forwarding of a write to a queued decrement
-     - Open, new with commit edd7b00 (caught by ``slot_thrash`` before).
-       A decrement queued for set s would take the count of a write to set
-       s with bit 5 inverted and the same way, which corrupts that list's
-       count. No run now writes such a set while a decrement waits in the
-       queue. Not analysed further
+     - Caught by ``smoke`` in the check on commit 61e9362 (new with
+       commit edd7b00, caught by ``slot_thrash`` before). A decrement
+       queued for set s takes the count of a write to set s with bit 5
+       inverted and the same way, which corrupts that list's count.
+       ``smoke`` drains six lists whose sets take both values of bits 0 to
+       6 while decrements wait behind descriptor misses
 
 The line-pool change of row 19 moved the timing of ``slot_thrash``, which
 had caught mutant 10 (``count_array``, bit 5 of a queued decrement's set
