@@ -117,7 +117,13 @@ inserts and the cycles in which a round's winner is owned. We ran
 ``drain_stall`` and ``flush`` with seeds 2 to 6, each without a mutant and
 with each of the two. All 102 of these runs passed. Run by run, the printed
 lines were the same with and without the mutant, except for ``desc_thrash``
-with seed 6 and mutant 106.
+with seed 6 and mutant 106. A second build of the copy takes the entry from
+a plusarg as well. We applied each change to each of the 32 entries in turn
+and ran ``desc_thrash`` with seeds 1, 4 and 6, and ``slot_thrash``,
+``smoke`` and ``flush`` with seed 1. All 384 runs passed, as did the six
+without a change. The eviction change altered no printed line at any entry,
+and the owned-flag change altered the printed figures in six runs (entries
+8, 10, 12 and 19).
 
 The proofs run with ``make proofs`` (``scripts/mutant_proof.sh``, with the
 checks under ``formal``). Each adds a check to a copy of one module and
