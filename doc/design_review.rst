@@ -107,7 +107,9 @@ logic. No bench phase was added for 102 or 106, for the reasons in their
 rows, so the bench is unchanged. ``signoff run --only design,bench -j 2``
 passed on 61e9362 (17 of 17 bench items in 120 s) with 335,367 core cycles
 over the twelve runs. The 6,084 cycles above the 329,283 of 4b06be3 are the
-phase that ``smoke`` gained for mutant 10.
+phase that ``smoke`` gained for mutant 10. The check run again on commit
+98fa137, which changes only documents, gave the same scores and survivors
+(1,164 s).
 
 For those two rows we built a copy of the sources in which a plusarg
 selects the mutant and the tracker prints its takes, releases, evictions,
