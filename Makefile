@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(DESIGN_DIR)/reports \
 	OBJECTS_DIR=$(DESIGN_DIR)/objects
 
-.PHONY: synth floorplan place detail-place cts shift-hold route finish congestion-map ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow
+.PHONY: synth floorplan place detail-place cts shift-hold route finish congestion-map ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow layout-picture
 
 synth:
 	$(ORFS) synth
@@ -108,3 +108,17 @@ clean-flow:
 	rm -rf $(DESIGN_DIR)
 
 -include mk/*.mk
+
+# Picture of the final database with the worst setup path of each clock at SS (doc/pictures/final.png).
+PICTURE_OUT = $(BUILD_DIR)/picture
+
+layout-picture:
+	mkdir -p $(PICTURE_OUT)
+	QUIRE_ODB=$(DESIGN_DIR)/results/6_final.odb QUIRE_BOXES=$(PICTURE_OUT)/boxes.txt \
+	  openroad -no_init -no_splash -exit scripts/layout_dump.tcl > $(PICTURE_OUT)/dump.log 2>&1
+	QUIRE_ODB=$(DESIGN_DIR)/results/6_final.odb QUIRE_SPEF=$(DESIGN_DIR)/results/6_final.spef \
+	  QUIRE_SDC=constraints/func.sdc QUIRE_PATHS=$(PICTURE_OUT)/paths.txt \
+	  QUIRE_LIBS="$(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/worst_paths.tcl > $(PICTURE_OUT)/paths.log 2>&1
+	grep '^WORST ' $(PICTURE_OUT)/paths.log
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_OUT)/boxes.txt doc/pictures/final.png 260 337 $(PICTURE_OUT)/paths.txt

@@ -4,10 +4,12 @@ import klayout.db as db
 import klayout.lay as lay
 
 boxes_file, picture, width, height = sys.argv[1], sys.argv[2], int(sys.argv[3]), int(sys.argv[4])
+paths_file = sys.argv[5] if len(sys.argv) > 5 else None
 
 colours = {
     "die": 0x000000, "core": 0x909090, "cell": 0x50a050, "flop": 0xe08000, "macro": 0x4050c0,
     "macro_pins": 0xffd000, "blockage": 0xe00000, "pin_west": 0xc00000, "pin_east": 0x0000c0, "pin_north": 0x008000,
+    "path_core_clk": 0xd00000, "path_mem_clk": 0x0000e0, "path_cfg_clk": 0x000000,
 }
 layout = db.Layout()
 layout.dbu = 0.001
@@ -42,6 +44,15 @@ for line in open(boxes_file):
                 top.shapes(layers["macro_pins"]).insert(db.Box(x0, y0, x0 + band, y1))
             else:
                 top.shapes(layers["macro_pins"]).insert(db.Box(x1 - band, y0, x1, y1))
+
+# WORST PATHS
+# One line for each clock, through the middle of every cell on its worst setup path.
+if paths_file:
+    for line in open(paths_file):
+        fields = line.split()
+        coordinates = [int(value) for value in fields[2:]]
+        points = [db.Point(x, y) for x, y in zip(coordinates[0::2], coordinates[1::2])]
+        top.shapes(layers["path_" + fields[1]]).insert(db.Path(points, 1200))
 
 # VIEW
 view = lay.LayoutView()
