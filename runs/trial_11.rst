@@ -141,3 +141,48 @@ Global route took 20.8 minutes, 9.6 of them in timing repair, and left no overfl
 wire. M2 and M3 ended at 50.0% and 53.0% of their reduced capacity with 409,737 and 727,524 units of demand,
 as in the scratch study. Repair after the route left the flow's worst setup slack at +1.3 ps and inserted 831
 hold buffers to meet the 15 ps margin.
+
+Detailed route
+--------------
+
+The route stage took 52 minutes at 12 threads, 5.9 of them in pin access, with router gcells twice the global
+route's. It peaked at 21.8 GB (the flow's own figure; our sampler of the router's resident memory read 21.6 GB at
+most), against 31.4 GB for trial_8's route (run g2) and 47.5 GB for the stock grid. Passes, from the router's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+     - Peak (GB)
+   * - 0
+     - 58,299
+     - 17.1 min
+     - 19.3
+   * - 1
+     - 8,231
+     - 12.2 min
+     - 21.3
+   * - 2
+     - 7,339
+     - 10.9 min
+     - 21.3
+   * - 3
+     - 284
+     - 3.2 min
+     - 21.3
+   * - 4
+     - 20
+     - 0.6 min
+     - 21.3
+   * - 5
+     - 0
+     - 0.3 min
+     - 21.3
+
+The antenna check after the route found no net or pin violation. trial_8's route had 72,784 violations after its
+first pass and needed ten passes and 4 hours 18 minutes at 8 threads. Two things changed at once, the layer
+settings of global route and the thread count (12 against 8), so this run does not separate their shares. The
+first pass was 3.9 times as fast (17.1 against 67 minutes) for 1.5 times the threads, and the later passes found
+fewer violations to repair. The route meets the 2.5 hour and 40 GB targets.
