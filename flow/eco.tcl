@@ -60,32 +60,28 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# WIRES OF THE CHANGED CELLS
-set touched_nets [dict create]
+# WIRES
+# Every signal wire is routed again on the guides. On trial_11's routed database, a route of only the nets of
+# changed cells ran track assignment over the whole design, left 22,925 nets unconnected and crashed, whereas
+# a route from the guides took 52 minutes and ended clean.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne
       [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] $net
-    }
+    incr changed
   }
 }
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: $changed cells new, resized or moved, [dict size $touched_nets] nets routed again"
 global_connect
 global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: $changed cells new, resized or moved, $rerouted nets routed again"
 
 # ROUTE
 source $env(QUIRE_ROOT)/flow/route_pre.tcl
