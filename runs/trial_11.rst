@@ -186,3 +186,22 @@ first pass and needed ten passes and 4 hours 18 minutes at 8 threads. Two things
 settings of global route and the thread count (12 against 8), so this run does not separate their shares. The
 first pass was 3.9 times as fast (17.1 against 67 minutes) for 1.5 times the threads, and the later passes found
 fewer violations to repair. The route meets the 2.5 hour and 40 GB targets.
+
+ECO stage
+---------
+
+The first ECO run on the routed database (commit 6279faa's ``flow/eco.tcl``) extracted the wires and found 151
+setup misses (worst -67.0 ps in the flow's two-corner view), no hold miss and 500 slew misses. Its edits left
++0.4 ps of setup, inserted 182 buffers for slew and 1,309 hold buffers for the 15 ps margin, and changed 1,559
+cells. It then destroyed the wires of the 3,029 nets on those cells and called the detailed router on the rest
+of the routing::
+
+    [INFO DRT-0184] Done with 656618 vertical wires in 4 frboxes and 478960 horizontal wires in 6 frboxes.
+    Error: u_axi_master.send_data\[210\] 1 pin not visited #guides = 35
+    Error: checkConnectivity break, net scan_in[11]
+    Segmentation fault
+
+Track assignment covered the whole design, as in a route from scratch, and 22,925 nets ended unconnected before
+the router crashed. The ECO now destroys every signal wire after the incremental global route and routes the
+whole design again on the guides, which the route stage had done cleanly in 52 minutes (commit e0d54ea). The
+stage restarted from the kept ``5_2_drt.odb``, and every earlier stage was kept by its key.
