@@ -784,10 +784,13 @@ Cases
        carries a 2 um halo on every side. The router now gets gcells twice
        as large (``flow/route_pre.tcl``). The first pass peaked at 27.8 GB
        and the whole route at 31.4 GB, with no violation after ten passes.
-       The route took 4 hours 18 minutes at 8 threads, so its time against
-       the 2.5 hours allowed is still open.
+       That route took 4 hours 18 minutes at 8 threads. With M2 and M3
+       held back further in global route (``flow/grt_pre.tcl``), the
+       frozen design routed in 52 minutes at 12 threads with a peak of
+       21.8 GB and no violation after six passes (run trial_11).
      - ``runs/trial_8_route.rst`` (runs t2, t8 and g2 on trial_8's global
-       route, heap profile, ``malloc_stats``)
+       route, heap profile, ``malloc_stats``), ``runs/trial_11.rst``
+       (the staged route of the frozen design)
    * - 40
      - Once the tree is built, the 5% late derate costs about a tenth of
        every clock path that launch and capture do not share, 20 to 40 ps
