@@ -182,7 +182,7 @@ MISSES = $(BUILD_DIR)/signoff_misses.txt
 signoff:
 	rm -rf $(SCRIPTS_OUT) $(MISSES)
 	scripts/flow_stages.sh $(BUILD_DIR) $(NUM_CORES)
-	signoff run signoff/quire_rlm.toml --out $(BUILD_DIR)/signoff/full || echo "signoff run" >> $(MISSES)
+	signoff run signoff/quire_rlm.toml -j $(NUM_CORES) --record --out $(BUILD_DIR)/signoff/full || echo "signoff run" >> $(MISSES)
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || echo scan-sim >> $(MISSES)
 	$(MAKE) --no-print-directory reset-sim RESET_ODB=$(RESULTS)/6_final.odb || echo reset-sim >> $(MISSES)
 	$(MAKE) --no-print-directory bench-long || echo bench-long >> $(MISSES)
