@@ -40,8 +40,10 @@ foreach inst [$block getInsts] {
 
 # EDITS
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
+# The whole design is routed again after the edits, which moved trial_11's worst setup slack from +0.4 to -43.3 ps
+# and left 85 slew misses. The edits therefore keep margins that cover that change.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $env(QUIRE_HOLD_MARGIN) -allow_setup_violations -verbose
 
 # Cells that were there keep their places, and only new and resized cells are legalized.
