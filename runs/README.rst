@@ -148,3 +148,13 @@ every slack here is an estimate.
      - not routed
      - 149,733 after the tree
      - not measured
+   * - `trial_11 <trial_11.rst>`_ (RTL freeze)
+     - b1ce09d RTL, e0d54ea flow (clean clone, 12 threads)
+     - sign-off of the final database
+     - +25.3 placed (flow's view, 25 ps margin); -43.3 at sign-off (func, SS)
+     - -0.17 at sign-off
+     - -2.3 ps at FF in shift (5 endpoints); 5,897 + 1,270 hold buffers after the tree, 831 at global route, 1,309 in the ECO
+     - 0 after global route (35.3% usage)
+     - 0 router violations (52 min, 21.8 GB); one V1.S.2 marker at sign-off
+     - 135,743 after synthesis; 148,817 after the tree
+     - not measured

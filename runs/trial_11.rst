@@ -205,3 +205,53 @@ Track assignment covered the whole design, as in a route from scratch, and 22,92
 the router crashed. The ECO now destroys every signal wire after the incremental global route and routes the
 whole design again on the guides, which the route stage had done cleanly in 52 minutes (commit e0d54ea). The
 stage restarted from the kept ``5_2_drt.odb``, and every earlier stage was kept by its key.
+
+Second ECO run and sign-off
+---------------------------
+
+With the full route on the guides the ECO stage took 62.6 minutes. The edits were those of the first run, and the
+route after them found 59,134 violations after its first pass and none after its sixth, with no antenna
+violation. Extraction of the new wires then gave 19 setup misses (worst -43.3 ps) and 85 slew misses in the
+flow's two-corner view, so the route moved the slacks that the edits had just met. Fill took 25 s and the final
+stage about 10 minutes.
+
+``make signoff`` then ran ``signoff run signoff/quire_rlm.toml -j 12 --record`` on the final database (the run of
+commit d20fb77's recipe; the earlier recipe had no ``-j``). Its checks, as far as they had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Lines of the report
+   * - size, structure, design, equiv, bench, coverage, gatesim, mutants, placement, grid, power, macros,
+       parasitics, corners
+     - pass
+     -
+   * - crossings
+     - fail
+     - ``3 crossings with no [[crossing]] entry: u_mem_crossing.u_bresp_fifo.read_bin[3] (core_clk) to
+       ...u_read_sync.g_bit[3].u_stage1``; the wcmd and wdat ``write_bin[2]`` entries match nothing
+   * - lvs
+     - fail
+     - ``nothing fails under the pending row quire_rlm:lvs: remove the row``
+   * - drc
+     - open
+     - ``rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances'`` at (90.56, 124.37), on 138
+       of 690 windows
+   * - rtl
+     - fail
+     - ``32 of 679 outputs differ from the RTL``, ``5653 of 28748 registers' next states differ``, 1,239
+       registers of the RTL and 757 of the final netlist without a partner
+   * - electrical
+     - open
+     - 76 slew misses at SS (worst ``_177822_/B2`` 382.4 ps against 320), 9 at FF (the copied gates' SE pins,
+       326.7 ps), and ``scan_in[14]`` meets a scan flop with no buffer
+   * - slack
+     - open
+     - setup -43.3 ps in func at SS (19 of 61,043 endpoints), hold -2.3 ps in shift at FF (5 endpoints in the
+       CSR read path); every other mode and corner met
+
+The crossing entries named the binary bits that trial_6's netlist had merged with their Gray bits. The frozen
+netlist merges others, so the entries now name the bits that it keeps, and ``signoff run --only crossings`` then
+passed on this database. LVS is clean, so its pending row goes.
