@@ -255,3 +255,35 @@ commit d20fb77's recipe; the earlier recipe had no ``-j``). Its checks, as far a
 The crossing entries named the binary bits that trial_6's netlist had merged with their Gray bits. The frozen
 netlist merges others, so the entries now name the bits that it keeps, and ``signoff run --only crossings`` then
 passed on this database. LVS is clean, so its pending row goes.
+
+Stage times
+-----------
+
+From ``build/stage_times.csv`` at 12 threads; the tree stage ran twice (the second after the net names changed),
+and the first ECO run, which crashed after 49 minutes, is left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - synth
+     - 4.1
+   * - floorplan
+     - 1.5
+   * - place
+     - 20.3
+   * - cts
+     - 8.8
+   * - grt
+     - 20.8
+   * - route
+     - 52.3
+   * - eco
+     - 62.6
+   * - fill
+     - 0.4
+   * - finish
+     - 9.8
+   * - total
+     - 180.6
