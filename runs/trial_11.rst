@@ -260,7 +260,7 @@ Stage times
 -----------
 
 From ``build/stage_times.csv`` at 12 threads; the tree stage ran twice (the second after the net names changed),
-and the first ECO run, which crashed after 49 minutes, is left out:
+and the first ECO run, which crashed after about half an hour, is left out:
 
 .. list-table::
    :header-rows: 1

@@ -20,13 +20,21 @@ foreach clock {core_clk mem_clk cfg_clk} {
   set slack [get_property $path slack]
   set points {}
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} {
+    if {[catch {get_property $point pin} pin] || $pin eq ""} {
+      continue
+    }
+    set inst ""
+    # get_cells fails on a top-level port's pin.
+    if {![catch {get_cells -quiet -of_objects $pin} cell] && $cell ne ""} {
+      set inst [sta::sta_to_db_inst $cell]
+    }
+    if {$inst eq "" || $inst eq "NULL"} {
       set bterm [$block findBTerm [get_full_name $pin]]
+      if {$bterm eq "NULL" || $bterm eq ""} {
+        error "worst paths: port [get_full_name $pin] not in the database"
+      }
       lassign [$bterm getFirstPinLocation] found x y
     } else {
-      set inst [sta::sta_to_db_inst $cell]
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -37,7 +45,8 @@ foreach clock {core_clk mem_clk cfg_clk} {
   }
   puts $out "path $clock $points"
   puts [format "WORST %s: slack %.1f ps from %s to %s, %d cells" $clock $slack \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [expr {[llength $points] / 2}]]
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [expr {[llength $points] / 2}]]
   report_checks -path_group $clock -format full_clock_expanded -digits 1
 }
 close $out
