@@ -287,3 +287,12 @@ and the first ECO run, which crashed after about half an hour, is left out:
      - 9.8
    * - total
      - 180.6
+
+The ``rtl`` check pairs the registers of the RTL and of the netlist by name. The synthesis script's memory passes
+pack small register arrays into wide rows before mapping them to flops, so ``slot_line_q`` (40 words of 6 bits)
+comes out as 5 rows of 48 bits, ``pin_entry_set_q`` (32 x 8) as 2 x 128, and seven other arrays likewise. A name
+such as ``slot_line_q[1][0]`` then exists on both sides for different bits, which accounts for the per-array
+counts of differing registers in the check's list of unproved points. The 23 flops with numbered names are
+memory read registers. All of it is already in ``1_2_yosys.v``. A synthesis that runs ``memory_collect`` and
+``memory_map`` right after ``hierarchy`` kept every word name with the same 28,851 flops in a scratch run; the
+check on that netlist had not finished after 34 minutes, so the fix is not proven and waits for the next full run.
