@@ -158,3 +158,13 @@ every slack here is an estimate.
      - 0 router violations (52 min, 21.8 GB); one V1.S.2 marker at sign-off
      - 135,743 after synthesis; 148,817 after the tree
      - not measured
+   * - `trial_12 <trial_12.rst>`_ (RTL freeze)
+     - b1ce09d RTL, 5aec5e6 flow (trial_11's stages to the route kept)
+     - ECO stage with margins (not signed off)
+     - +18.6 after the ECO, flow's view
+     - 0 in the flow's view
+     - -0.6 ps on one endpoint in the flow's view; 1,312 hold buffers in the ECO
+     - 0 after global route
+     - 0 router violations after the ECO's route
+     - not counted
+     - not measured
