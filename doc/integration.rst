@@ -141,24 +141,24 @@ The limits are 350 ps on ``core_clk`` and ``mem_clk`` and 420 ps on
      - Insertion at SS / FF (ps)
      - Skew at SS / FF (ps)
    * - ``core_clk``
-     - 367.9 / 271.1
-     - 57.4 / 51.6
+     - 371.2 / 277.7
+     - 75.5 / 69.0
    * - ``mem_clk``
-     - 304.4 / 228.6
-     - 51.1 / 50.4
+     - 305.4 / 227.5
+     - 56.0 / 53.6
    * - ``cfg_clk``
-     - 311.5 / 187.9
-     - 17.8 / 16.3
+     - 312.3 / 190.2
+     - 22.8 / 21.4
 
-The figures are from run trial_11's tree with wires estimated on the
-placement, no derates, and typical-only SRAM views, so they are estimates.
+The figures are from run trial_11's routed database with extracted
+parasitics, no derates, and typical-only SRAM views, so they are estimates.
 The core insertion at SS is over its limit (``signoff/pending``). The port
 budgets below are counted from a register near the mean clock arrival of
 each domain, so a top that balances its own registers to these insertion
 delays sees the budgets as given.
 
 ``cfg_clk_out`` is ``core_clk`` divided by 2 inside the block. The divide
-register is clocked at the core root, about 260 ps (SS) ahead of the
+register is clocked at the core root, about 250 ps (SS) ahead of the
 earliest core sink, and drives the pin through the cfg clock buffer. It is
 the clock of the AXI4-Lite master outside, which must run on it or on its
 phase, and the AXI4-Lite budgets above are taken against it. It stops low
