@@ -252,6 +252,10 @@ commit d20fb77's recipe; the earlier recipe had no ``-j``). Its checks, as far a
      - setup -43.3 ps in func at SS (19 of 61,043 endpoints), hold -2.3 ps in shift at FF (5 endpoints in the
        CSR read path); every other mode and corner met
 
+Later in the same run the exceptions, clocks, constrained, sdc and ir checks passed; clocks failed only because
+its pending row had nothing left to hold (``nothing fails under the pending row quire_rlm:clocks: remove the
+row``), so that row goes too.
+
 The crossing entries named the binary bits that trial_6's netlist had merged with their Gray bits. The frozen
 netlist merges others, so the entries now name the bits that it keeps, and ``signoff run --only crossings`` then
 passed on this database. LVS is clean, so its pending row goes.
