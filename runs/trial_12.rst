@@ -52,6 +52,6 @@ view, which loads both corners at once; sign-off times each corner on its own.
 Not run
 -------
 
-The ECO took about 80 minutes with the sign-off of trial_11 running beside it. Fill, the final stage and the
-sign-off command had not run on trial_12 when this record was written; ``make signoff`` in its build folder
-resumes at the fill stage.
+The ECO took 85 minutes with the sign-off of trial_11 running beside it, fill 32 s and the final stage 10
+minutes. The sign-off command had not finished on trial_12 when this record was written; ``make signoff`` in its
+build folder keeps every flow stage and starts at the sign-off command.
