@@ -32,6 +32,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 
 # REPORTS
 # The stock metric reports after each stage run for many minutes on this netlist; the project's own timing report
@@ -74,6 +75,8 @@ export CTS_ARGS = -clk_nets {core_clk mem_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export QUIRE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+# The routed ECO's hold margin (flow/eco.tcl): its full route moves hold by more than 15 ps.
+export QUIRE_ECO_HOLD_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 # Repair works the worst 5% of failing endpoints for total slack. With 10,000 failing endpoints after the
 # tree, a pass over all of them ran 20 minutes without moving the worst slack.

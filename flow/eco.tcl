@@ -40,11 +40,15 @@ foreach inst [$block getInsts] {
 
 # EDITS
 global_route -start_incremental
+source $env(QUIRE_ROOT)/flow/port_buffers.tcl
+quire_buffer_input_ports
 # The whole design is routed again after the edits, which moved trial_11's worst setup slack from +0.4 to -43.3 ps
 # and left 85 slew misses. The edits therefore keep margins that cover that change.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $env(QUIRE_HOLD_MARGIN) -allow_setup_violations -verbose
+# The same full route moved hold by up to 16 ps: trial_12 ended at -0.6 ps in the flow's view from a 15 ps margin,
+# and trial_11's sign-off read -2.3 ps at FF in shift. Hold is repaired here with 25 ps.
+repair_timing -hold -hold_margin $env(QUIRE_ECO_HOLD_MARGIN) -allow_setup_violations -verbose
 
 # Cells that were there keep their places, and only new and resized cells are legalized.
 foreach inst [$block getInsts] {

@@ -19,7 +19,7 @@ eco-route:
 	  QUIRE_ECO_SPEF=$(DESIGN_DIR)/results/5_2_eco.spef QUIRE_ECO_DRC=$(DESIGN_DIR)/reports/5_2_eco_drc.rpt \
 	  QUIRE_SLOW_LIBS="$(call flow_value,SLOW_LIB_FILES)" QUIRE_FAST_LIBS="$(call flow_value,FAST_LIB_FILES)" \
 	  QUIRE_SET_RC="$(call flow_value,SET_RC_TCL)" QUIRE_DONT_USE="$(DONT_USE)" \
-	  QUIRE_HOLD_MARGIN="$(call flow_value,HOLD_SLACK_MARGIN)" QUIRE_RCX_RULES="$(call flow_value,RCX_RULES)" \
+	  QUIRE_ECO_HOLD_MARGIN="$(call flow_value,QUIRE_ECO_HOLD_MARGIN)" QUIRE_RCX_RULES="$(call flow_value,RCX_RULES)" \
 	  QUIRE_FASTROUTE_TCL="$(call flow_value,FASTROUTE_TCL)" \
 	  QUIRE_ROUTER_GCELL_FACTOR="$(call flow_value,QUIRE_ROUTER_GCELL_FACTOR)" \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \

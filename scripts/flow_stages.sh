@@ -67,7 +67,7 @@ run_stage() {
 # STAGES
 previous_key=$tools_key
 run_stage synth 1_synth.odb "flow-do-yosys-canonicalize flow-do-yosys flow-do-1_synth" \
-  rtl models constraints
+  rtl models constraints flow/synth_canonicalize.tcl
 run_stage floorplan 2_floorplan.odb "flow-do-floorplan" \
   flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 run_stage place 3_place.odb "flow-do-place" \
@@ -79,6 +79,6 @@ run_stage grt 5_1_grt.odb "flow-do-5_1_grt" \
 run_stage route 5_2_drt.odb "flow-do-5_2_route route-keep" \
   flow/route_pre.tcl
 run_stage eco 5_2_route.odb "eco-route" \
-  flow/eco.tcl
+  flow/eco.tcl flow/port_buffers.tcl
 run_stage fill 5_route.odb "flow-do-5_3_fillcell flow-do-5_route flow-do-5_route.sdc"
 run_stage finish 6_final.gds "flow-do-finish flow-do-gds"
