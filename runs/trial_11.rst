@@ -254,7 +254,10 @@ commit d20fb77's recipe; the earlier recipe had no ``-j``). Its checks, as far a
 
 Later in the same run the exceptions, clocks, constrained, sdc and ir checks passed; clocks failed only because
 its pending row had nothing left to hold (``nothing fails under the pending row quire_rlm:clocks: remove the
-row``), so that row goes too.
+row``), so that row goes too. The routing check came last and passed as well, again failing only on its pending
+row (``nothing fails under the pending row quire_rlm:routing: remove the row``), and the run ended after 7,592 s
+with ``SIGNOFF FAIL quire_rlm (not signed off): 19 passed; failed: rtl, crossings, routing, lvs, clocks; open: drc,
+slack, electrical``. The rtl check alone took 2,944 s. The routing row goes.
 
 The crossing entries named the binary bits that trial_6's netlist had merged with their Gray bits. The frozen
 netlist merges others, so the entries now name the bits that it keeps, and ``signoff run --only crossings`` then
