@@ -10,7 +10,7 @@ VVP = vvp -n
 flow_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: scan-sim scan-sim-selftest scan-sim-cfg-mux reset-sim reset-sim-selftest clock-figures clock-figures-selftest \
-	clock-stages signoff \
+	clock-stages signoff signoff-command signoff-scripts \
 	scripts-selftest
 
 # CELL MODELS
@@ -174,22 +174,28 @@ clock-figures-selftest:
 	@echo "PASS clock-figures-selftest: a port register clocked late fails"
 
 # FULL SIGN-OFF
-# The flow to GDS by stages, each kept while its inputs are unchanged, then the sign-off command and the own
-# checks on the final database. Each check runs even when an earlier one fails, and the last line fails if any
-# of them did. The sign-off command stays on a line of its own, because make -n runs every line that holds $(MAKE).
+# The flow to GDS by stages, each kept while its inputs are unchanged, then the sign-off command and, beside it,
+# the own checks on the final database. Each check runs even when an earlier one fails, and the last line fails if
+# any of them did. The sign-off command has a target of its own, because make -n runs every line that holds
+# $(MAKE).
 MISSES = $(BUILD_DIR)/signoff_misses.txt
 
 signoff:
 	rm -rf $(SCRIPTS_OUT) $(MISSES)
 	scripts/flow_stages.sh $(BUILD_DIR) $(NUM_CORES)
+	$(MAKE) --no-print-directory -j 2 signoff-command signoff-scripts
+	if [ -s $(MISSES) ]; then echo "FAIL signoff:" $$(cat $(MISSES)); exit 1; fi
+	@echo "PASS signoff"
+
+signoff-command:
 	signoff run signoff/quire_rlm.toml -j $(NUM_CORES) --record --out $(BUILD_DIR)/signoff/full || echo "signoff run" >> $(MISSES)
+
+signoff-scripts:
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || echo scan-sim >> $(MISSES)
 	$(MAKE) --no-print-directory reset-sim RESET_ODB=$(RESULTS)/6_final.odb || echo reset-sim >> $(MISSES)
 	$(MAKE) --no-print-directory bench-long || echo bench-long >> $(MISSES)
 	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef || echo clock-figures >> $(MISSES)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || echo check-floorplan >> $(MISSES)
-	if [ -s $(MISSES) ]; then echo "FAIL signoff:" $$(cat $(MISSES)); exit 1; fi
-	@echo "PASS signoff"
 
 scripts-selftest: scan-sim-selftest scan-sim-cfg-mux reset-sim-selftest clock-figures-selftest
