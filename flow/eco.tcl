@@ -11,6 +11,9 @@ foreach library $env(QUIRE_FAST_LIBS) {
 read_db $env(QUIRE_ECO_IN)
 set ::clock_tree_built 1
 read_sdc $env(QUIRE_ROOT)/constraints/flow.sdc
+# Shift mode joins the view: the full route of trial_12 left shift hold at -21.0 ps at FF in sign-off, on
+# cfg-to-core paths that the functional constraints do not time.
+read_sdc $env(QUIRE_ROOT)/flow/eco_shift.sdc
 source $env(QUIRE_SET_RC)
 set_dont_use $env(QUIRE_DONT_USE)
 source $env(QUIRE_FASTROUTE_TCL)

@@ -79,6 +79,6 @@ run_stage grt 5_1_grt.odb "flow-do-5_1_grt" \
 run_stage route 5_2_drt.odb "flow-do-5_2_route route-keep" \
   flow/route_pre.tcl
 run_stage eco 5_2_route.odb "eco-route" \
-  flow/eco.tcl flow/port_buffers.tcl
+  flow/eco.tcl flow/port_buffers.tcl flow/eco_shift.sdc
 run_stage fill 5_route.odb "flow-do-5_3_fillcell flow-do-5_route flow-do-5_route.sdc"
 run_stage finish 6_final.gds "flow-do-finish flow-do-gds"
