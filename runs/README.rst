@@ -160,10 +160,10 @@ every slack here is an estimate.
      - not measured
    * - `trial_12 <trial_12.rst>`_ (RTL freeze)
      - b1ce09d RTL, 5aec5e6 flow (trial_11's stages to the route kept)
-     - ECO stage with margins (not signed off)
-     - +18.6 after the ECO, flow's view
-     - 0 in the flow's view
-     - -0.6 ps on one endpoint in the flow's view; 1,312 hold buffers in the ECO
+     - ECO stage with margins; sign-off of slack and electrical only
+     - +18.6 at sign-off (func, SS)
+     - 0 at sign-off
+     - -21.0 ps in shift at FF (11 endpoints) and -0.6 ps in func at FF at sign-off; 1,312 hold buffers in the ECO
      - 0 after global route
      - 0 router violations after the ECO's route
      - not counted
