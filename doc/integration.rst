@@ -360,6 +360,57 @@ Checks
      - 1 ps on setup and hold, 5 ps on clock-to-output
      - Every constraint of ``append_valid`` set to 999 ps
 
+Results on trial_11's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We built the views from the final database of run trial_11 (routed, not
+signed off) and ran ``make -j2 handoff handoff-check`` with
+``HANDOFF_SIGNOFF`` naming that run's sign-off folder. All three checks
+passed. The SDC check compared the plain ``sta`` run on the hand-off views
+with the sign-off command's own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup slack, hand-off (ps)
+     - Setup slack, sign-off (ps)
+     - Hold slack, hand-off (ps)
+     - Hold slack, sign-off (ps)
+   * - func
+     - SS
+     - -43.301
+     - -43.301
+     - 29.237
+     - 28.866
+   * - func
+     - FF
+     - 216.618
+     - 216.970
+     - 4.674
+     - 4.674
+   * - shift
+     - SS
+     - 3833.735
+     - 3833.220
+     - 11.549
+     - 11.022
+   * - shift
+     - FF
+     - 4962.529
+     - 4962.705
+     - -2.311
+     - -2.311
+
+The LEF check found 1,295 signal pins on seven pin rows (664 east, 147
+north, 484 west) and the keep-out on all 20 layers. The Liberty check
+compared 3,366 arcs at each corner. The largest differences were 0.001 ps on
+setup and hold and 0.317 ps (SS) and 0.304 ps (FF) on clock-to-output, at
+``m_axi_araddr[7]``. The 105 ports timed against ``cfg_clk`` have no arc
+and are listed by the check. Each corner's model is written in a session of
+its own, with only that corner loaded.
+
 Results on trial_6's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
