@@ -27,11 +27,13 @@ write_spef $env(QUIRE_ECO_SPEF)
 read_spef -corner slow $env(QUIRE_ECO_SPEF)
 read_spef -corner fast $env(QUIRE_ECO_SPEF)
 
+# The slacks come first: with shift mode in the view, counting misses before timing is up to date crashed the
+# session (trial_13, a segfault in endpointViolationCount).
 proc eco_report {label} {
-  puts "ECO $label: setup misses [sta::endpoint_violation_count max], hold misses [sta::endpoint_violation_count min],\
-    slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+  puts "ECO $label: setup misses [sta::endpoint_violation_count max], hold misses [sta::endpoint_violation_count min],\
+    slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
 }
 eco_report before
 
