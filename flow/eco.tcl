@@ -51,9 +51,19 @@ quire_buffer_input_ports
 # and left 85 slew misses. The edits therefore keep margins that cover that change.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
-# The same full route moved hold by up to 16 ps: trial_12 ended at -0.6 ps in the flow's view from a 15 ps margin,
-# and trial_11's sign-off read -2.3 ps at FF in shift. Hold is repaired here with 25 ps.
-repair_timing -hold -hold_margin $env(QUIRE_ECO_HOLD_MARGIN) -allow_setup_violations -verbose
+# Hold keeps the flow's 15 ps. Earlier repair leaves most endpoints just above it (6,299 below 16 ps and 30,476
+# below 20 ps on trial_12's routed database), so a wider margin reopens all of them. The SRAM inputs take the
+# larger QUIRE_ECO_HOLD_MARGIN through their clock pins' uncertainty, because the full route moved an address pin of
+# trial_12 by 15.6 ps.
+set sram_hold_uncertainty [expr {8 + $env(QUIRE_ECO_HOLD_MARGIN) - 15}]
+set srams [get_cells -hierarchical -filter "ref_name =~ fake*"]
+foreach clock_pin {clk rclk wclk} {
+  set pins [get_pins -quiet -of_objects $srams -filter "lib_pin_name == $clock_pin"]
+  if {[llength $pins]} {
+    set_clock_uncertainty -hold $sram_hold_uncertainty $pins
+  }
+}
+repair_timing -hold -hold_margin 15 -allow_setup_violations -verbose
 
 # Cells that were there keep their places, and only new and resized cells are legalized.
 foreach inst [$block getInsts] {
