@@ -66,18 +66,20 @@ foreach clock_pin {clk rclk wclk} {
 repair_timing -hold -hold_margin 15 -allow_setup_violations -verbose
 
 # Cells that were there keep their places, and only new and resized cells are legalized.
+# Only the cells locked here are unlocked after, so the macros stay fixed (trial_13's final database had them
+# PLACED, which the floorplan check fails).
+set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $placed_before [$inst getName]]
       && [lindex [dict get $placed_before [$inst getName]] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
@@ -123,6 +125,9 @@ proc eco_route {route_args} {
     close $log
     set cells [dict create]
     foreach {line cell} [regexp -all -inline {No access point for ([^ /]+)/} $text] {
+      dict set cells $cell 1
+    }
+    foreach {line cell} [regexp -all -inline {Pin ([^ ]+)/[^/ ]+ does not have access point} $text] {
       dict set cells $cell 1
     }
     set nets 0
