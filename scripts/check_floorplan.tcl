@@ -313,7 +313,8 @@ if {$flow_top ne "M7" || $limit_top ne "M7"} {
 }
 
 # SCAN CHAINS
-# Each chain runs from scan_in[i] to scan_out[i] through SI pins only. Before stitching every SI pin is open.
+# Each chain runs from scan_in[i] to scan_out[i] through SI pins, and through the buffers that repair adds on
+# its ports and links once the design is routed. Before stitching every SI pin is open.
 set scan_flops 0
 set stitched 0
 foreach inst [$block getInsts] {
@@ -334,26 +335,33 @@ if {$stitched == 0} {
   for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
-    while {1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next $iterm
-        }
-      }
-      if {$next eq ""} {
-        break
-      }
-      incr length
-      set net [[[$next getInst] findITerm QN] getNet]
-    }
-    # the last flop reaches its port through one port buffer
-    set end [$net getBTerms]
-    foreach iterm [$net getITerms] {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
-        foreach bterm [[[[$iterm getInst] findITerm Y] getNet] getBTerms] {
-          if {[$bterm getName] eq "scan_out\[$chain\]"} {
+    set end {}
+    while {$net ne ""} {
+      set pending [list $net]
+      set net ""
+      while {[llength $pending] && $net eq ""} {
+        set pending [lassign $pending current]
+        foreach bterm [$current getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT"} {
             set end [list $bterm]
+          }
+        }
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set master [[$iterm getInst] getMaster]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            incr length
+            set net [[[$iterm getInst] findITerm QN] getNet]
+            set end {}
+            if {$net eq "NULL"} {
+              set net ""
+            }
+            break
+          }
+          if {[string match BUF* [$master getName]]} {
+            lappend pending [[[$iterm getInst] findITerm Y] getNet]
           }
         }
       }
