@@ -168,3 +168,13 @@ every slack here is an estimate.
      - 0 router violations after the ECO's route
      - not counted
      - not measured
+   * - `trial_13 <trial_13.rst>`_ (RTL freeze)
+     - b1ce09d RTL, 5f905b7 to dd4fdda flow, clean checkout
+     - sign-off (most checks reported)
+     - +23.1 in the flow's view after the ECO; setup met at sign-off
+     - 0 at sign-off
+     - -0.5 ps in shift at FF on one endpoint at sign-off; 2,540 hold buffers in the ECO
+     - 0 after global route
+     - 0 router violations; two V1.S.2 markers at sign-off
+     - 155,448
+     - 23,891 (36,949 with macros)
