@@ -165,3 +165,15 @@ first stopped on a pin of an untouched cell beside them::
     [ERROR DRT-1231] Pin u_append_pipeline.u_descriptor_cache.victim_count_q\[3\]\[3\]$_DFFE_PP_/SE does not have access point
 
 The ECO's own retry read only an older form of that message, so both scripts now read this one too.
+
+With the retry, the router went on after destroying the five nets of that cell, then checked connectivity over
+the whole design, reported 23,712 broken nets (``checkConnectivity break``, ``pin not visited``) and crashed::
+
+    Error: checkConnectivity break, net scan_in[5]
+    Command terminated by signal 11
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 42:03.18
+    Maximum resident set size (kbytes): 29432756
+
+This is the failure of trial_11's first ECO, which routed only the changed nets as well. On this flow a route of
+a few nets does not work, so each repair costs a full route, and each full route moves a few endpoints. The
+touch-up script stays out of the flow. A second round of the ECO itself, with its margins, is the next attempt.
