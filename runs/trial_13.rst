@@ -158,7 +158,7 @@ Touch-up trial
 
 Setup passes, and one hold endpoint and 11 slew pins miss by less than 3%. Each full route after an edit moves
 a few endpoints, so a second ECO that repairs with small margins and routes only the nets of the cells it
-changes was tried on a copy of this run's ``5_2_route.odb`` (``flow/eco_touchup.tcl``, 8 threads). Its view
+changes was tried on a copy of this run's ``5_2_route.odb`` (the script ``flow/eco_touchup.tcl`` of commit e0ef12f, 8 threads). Its view
 read one hold miss (-0.5 ps) and 8 slew misses before the edits. It resized or added five cells, and the router
 first stopped on a pin of an untouched cell beside them::
 
@@ -176,4 +176,4 @@ the whole design, reported 23,712 broken nets (``checkConnectivity break``, ``pi
 
 This is the failure of trial_11's first ECO, which routed only the changed nets as well. On this flow a route of
 a few nets does not work, so each repair costs a full route, and each full route moves a few endpoints. The
-touch-up script stays out of the flow. A second round of the ECO itself, with its margins, is the next attempt.
+touch-up script was removed again and stays in the history only. A second round of the ECO itself, with its margins, is the next attempt.
