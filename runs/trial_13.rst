@@ -97,9 +97,14 @@ folder stood beside it. Verdicts as the checks reported:
    * - Check
      - Verdict
      - Lines of the report
-   * - size, structure, design, equiv, bench, coverage, gatesim, lvs, mutants, power, grid, parasitics, corners, ir
+   * - size, structure, design, equiv, bench, coverage, gatesim, lvs, mutants, power, grid, parasitics, corners, ir,
+       placement, exceptions, clocks, constrained, sdc, macros, routing
      - pass
-     -
+     - the last of them, routing, at 6,389 s
+   * - rtl
+     - not finished
+     - still in its proof rounds after 6,400 s when the session ended; ``goals`` and ``record`` wait for it, so
+       ``runs/signoff.csv`` was not written
    * - crossings
      - fail
      - ``1 crossings with no [[crossing]] entry: u_mem_crossing.u_wdat_fifo.read_bin[2] (mem_clk) to
