@@ -411,6 +411,13 @@ setup and hold and 0.317 ps (SS) and 0.304 ps (FF) on clock-to-output, at
 and are listed by the check. Each corner's model is written in a session of
 its own, with only that corner loaded.
 
+On trial_13's final database the views were built again. The LEF check
+passed with the same pins and keep-out, and the Liberty check with 3,366 arcs
+a corner, the largest clock-to-output difference 0.230 ps (SS) and 0.226 ps
+(FF) at ``m_axi_wstrb[2]``. The SDC check compares with the sign-off run's
+``report.json``, which that run writes only at its end; it had not ended, so
+the SDC check did not run on trial_13.
+
 Results on trial_6's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
