@@ -48,8 +48,10 @@ global_route -start_incremental
 source $env(QUIRE_ROOT)/flow/port_buffers.tcl
 quire_buffer_input_ports
 # The whole design is routed again after the edits, which moved trial_11's worst setup slack from +0.4 to -43.3 ps
-# and left 85 slew misses. The edits therefore keep margins that cover that change.
-repair_design -slew_margin 20 -cap_margin 20
+# and left 85 slew misses. The edits therefore keep margins that cover that change. The slew margin is 30%: on
+# trial_13, a net that this repair had buffered for 80% of the limit (256 ps, the wires of new nets estimated)
+# came out at 326 ps once routed and extracted, 27% over the estimate.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
 # Hold keeps the flow's 15 ps. Earlier repair leaves most endpoints just above it (6,299 below 16 ps and 30,476
 # below 20 ps on trial_12's routed database), so a wider margin reopens all of them. The SRAM inputs take the
@@ -108,6 +110,8 @@ puts "ECO: $changed cells new, resized or moved, $rerouted nets routed again"
 
 # ROUTE
 source $env(QUIRE_ROOT)/flow/route_pre.tcl
+source $env(QUIRE_ROOT)/flow/cut_keepout.tcl
+quire_cut_keepouts
 set route_args [list -output_drc $env(QUIRE_ECO_DRC) -droute_end_iter 64 -verbose 1]
 
 # The router can stop on a pin of an untouched net whose access points a new or moved neighbour took (DRT-1231).
