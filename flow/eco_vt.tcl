@@ -7,12 +7,14 @@
 # extracted. A driver of a net over its slew limit takes the next faster flavour (R, L, SL); a cell on a path
 # short of hold takes the next slower one, if its setup slack at the slow corner keeps a guard.
 #
-# The mode's own sign-off SDC is read, with the slow and the fast corner loaded, and the wires' parasitics come
-# from one extraction with the rules that sign-off uses.
+# The mode's own sign-off SDC is read, with the slow and the fast corner loaded. The wires' parasitics are the
+# ECO's own extraction of the same wires, with the rules that sign-off uses. No session here extracts: OpenRCX
+# rewrites the database's wires in its own order, and after trial_14's first touch-up wrote them so, sign-off's
+# lvs check found 23 shapes of the database missing from the GDS.
 #
-# Environment: QUIRE_VT_IN, QUIRE_VT_OUT (databases), QUIRE_VT_SDC (the mode's SDC), QUIRE_VT_SPEF (read if it
-# exists, otherwise extracted and written), QUIRE_SLOW_LIBS, QUIRE_FAST_LIBS, QUIRE_RCX_RULES, QUIRE_DONT_USE,
-# QUIRE_VT_SLEW_TARGET (ps), QUIRE_VT_HOLD_MARGIN (ps), QUIRE_VT_SETUP_GUARD (ps).
+# Environment: QUIRE_VT_IN, QUIRE_VT_OUT (databases), QUIRE_VT_SDC (the mode's SDC), QUIRE_VT_SPEF (the ECO's
+# SPEF), QUIRE_SLOW_LIBS, QUIRE_FAST_LIBS, QUIRE_DONT_USE, QUIRE_VT_SLEW_TARGET (ps), QUIRE_VT_HOLD_MARGIN (ps),
+# QUIRE_VT_SETUP_GUARD (ps).
 define_corners slow fast
 foreach library $env(QUIRE_SLOW_LIBS) {
   read_liberty -corner slow $library
@@ -26,9 +28,7 @@ read_sdc $env(QUIRE_VT_SDC)
 set_dont_use $env(QUIRE_DONT_USE)
 
 if {![file exists $env(QUIRE_VT_SPEF)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $env(QUIRE_RCX_RULES)
-  write_spef $env(QUIRE_VT_SPEF)
+  error "Vt touch-up: no SPEF at $env(QUIRE_VT_SPEF)"
 }
 read_spef -corner slow $env(QUIRE_VT_SPEF)
 read_spef -corner fast $env(QUIRE_VT_SPEF)

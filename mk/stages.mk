@@ -17,17 +17,17 @@ route-keep:
 # THRESHOLD-VOLTAGE TOUCH-UP
 # The ECO's result is kept as 5_2_eco.odb with the ECO's key, so the touch-up always starts from the routed ECO
 # and can be run again alone. Two rounds of the two modes, each in a session of its own with the mode's sign-off
-# SDC, then write 5_2_route.odb for the fill stage. One extraction serves every session: no wire changes.
+# SDC, then write 5_2_route.odb for the fill stage. The ECO's extraction of the same wires serves every session.
 VT_RESULTS = $(DESIGN_DIR)/results
 VT_ENV = QUIRE_SLOW_LIBS="$(call flow_value,SLOW_LIB_FILES)" QUIRE_FAST_LIBS="$(call flow_value,FAST_LIB_FILES)" \
-  QUIRE_RCX_RULES="$(call flow_value,RCX_RULES)" QUIRE_DONT_USE="$(DONT_USE)" QUIRE_VT_SPEF=$(VT_RESULTS)/5_2_vt.spef \
+  QUIRE_DONT_USE="$(DONT_USE)" QUIRE_VT_SPEF=$(VT_RESULTS)/5_2_eco.spef \
   QUIRE_VT_SLEW_TARGET=304 QUIRE_VT_HOLD_MARGIN=2 QUIRE_VT_SETUP_GUARD=30
 VT_PASSES = 1:func 2:shift 3:func 4:shift
 
 vt-touchup:
 	if ! cmp -s $(VT_RESULTS)/eco.key $(VT_RESULTS)/5_2_eco.key; then \
 	  cp $(VT_RESULTS)/5_2_route.odb $(VT_RESULTS)/5_2_eco.odb && cp $(VT_RESULTS)/eco.key $(VT_RESULTS)/5_2_eco.key; fi
-	rm -f $(VT_RESULTS)/5_2_vt.spef $(VT_RESULTS)/5_2_vt_*.odb
+	rm -f $(VT_RESULTS)/5_2_vt_*.odb
 	set -e; input=$(VT_RESULTS)/5_2_eco.odb; for pass in $(VT_PASSES); do \
 	  number=$${pass%%:*}; mode=$${pass#*:}; \
 	  $(VT_ENV) QUIRE_VT_IN=$$input QUIRE_VT_OUT=$(VT_RESULTS)/5_2_vt_$$number.odb QUIRE_VT_SDC=constraints/$$mode.sdc \
