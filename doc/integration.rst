@@ -141,25 +141,27 @@ The limits are 350 ps on ``core_clk`` and ``mem_clk`` and 420 ps on
      - Insertion at SS / FF (ps)
      - Skew at SS / FF (ps)
    * - ``core_clk``
-     - 371.2 / 277.7
-     - 75.5 / 69.0
+     - 375.3 / 280.4
+     - 98.6 / 86.9
    * - ``mem_clk``
-     - 305.4 / 227.5
-     - 56.0 / 53.6
+     - 296.0 / 213.5
+     - 46.8 / 38.4
    * - ``cfg_clk``
-     - 312.3 / 190.2
-     - 22.8 / 21.4
+     - 326.6 / 204.6
+     - 31.4 / 30.1
 
-The figures are from run trial_11's routed database with extracted
-parasitics, no derates, and typical-only SRAM views, so they are estimates.
-The core insertion at SS is over its limit (``signoff/pending``). The port
+The figures are from run trial_14's final database with extracted
+parasitics (``make clock-figures``), no derates, and typical-only SRAM views,
+so they are estimates. The core insertion at SS and the core skew at both
+corners are over their limits (``signoff/pending``); trial_11, on another
+placement, had 371.2 / 277.7 ps and 75.5 / 69.0 ps on ``core_clk``. The port
 budgets below are counted from a register near the mean clock arrival of
 each domain, so a top that balances its own registers to these insertion
 delays sees the budgets as given.
 
 ``cfg_clk_out`` is ``core_clk`` divided by 2 inside the block. The divide
-register is clocked at the core root, about 250 ps (SS) ahead of the
-earliest core sink, and drives the pin through the cfg clock buffer. It is
+register is clocked at the core root, 227.6 ps (SS) and 163.1 ps (FF) ahead
+of the earliest core sink on trial_14, and drives the pin through the cfg clock buffer. It is
 the clock of the AXI4-Lite master outside, which must run on it or on its
 phase, and the AXI4-Lite budgets above are taken against it. It stops low
 while the core is in reset and restarts without a short pulse.

@@ -178,3 +178,23 @@ every slack here is an estimate.
      - 0 router violations; two V1.S.2 markers at sign-off
      - 155,448
      - 23,891 (36,949 with macros)
+   * - `trial_13 <trial_13.rst>`_ with the Vt touch-up
+     - f881902 flow on trial_13's stages (ECO run again)
+     - ``signoff --only slack,electrical``, then ``--only lvs``
+     - +23.1 at sign-off (func, SS)
+     - 0 at sign-off
+     - +4.1 ps worst at sign-off; two launch flops moved to RVT
+     - as trial_13
+     - LVS failed: 25 shapes missing from the GDS after the stage's own extraction (fixed in 50b16f0)
+     - 155,448
+     - as trial_13
+   * - `trial_14 <trial_14.rst>`_ (RTL freeze)
+     - b1ce09d RTL, b038a47 and 50b16f0 flow (trial_13's stages to the route kept)
+     - sign-off of the final database, and a release run
+     - +5.2 at sign-off (func, SS)
+     - 0 at sign-off
+     - met at sign-off in both modes, worst 0.0 ps in shift at FF; 2,534 hold buffers in the ECO
+     - 0 after global route
+     - 0 router violations (eight passes, 26.4 GB); no judged DRC marker; LVS clean
+     - 156,149
+     - see the record

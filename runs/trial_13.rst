@@ -182,3 +182,64 @@ the whole design, reported 23,712 broken nets (``checkConnectivity break``, ``pi
 This is the failure of trial_11's first ECO, which routed only the changed nets as well. On this flow a route of
 a few nets does not work, so each repair costs a full route, and each full route moves a few endpoints. The
 touch-up script was removed again and stays in the history only. A second round of the ECO itself, with its margins, is the next attempt.
+
+Vt touch-up on the same database
+--------------------------------
+
+A second ECO round would route the whole design again and move other endpoints. The last misses were mended
+instead by a stage that changes only cells' threshold-voltage flavour (``flow/eco_vt.tcl``, the ``vt`` stage of
+``scripts/flow_stages.sh``, commit f881902, which still extracted the wires itself). The kit's three flavours of a cell have the same outline and pin
+shapes in its LEF (only the implant obstructions differ; compared for ``BUFx16f``), so no cell moves and every
+wire stays as extracted. The stage runs four OpenROAD sessions, func, shift, func and shift, each with that
+mode's sign-off SDC, both corners and one extraction with the rules that sign-off uses (the ECO's SPEF
+equals sign-off's on the nets compared). In each, a driver of a pin over 304 ps of slew takes the next faster flavour, and on an
+endpoint under 2 ps of hold the cells of its worst path take the next slower flavour, those with the most setup
+slack first and only while it stays over 30 ps.
+
+The clone of this run was moved to commit f881902 and ``scripts/flow_stages.sh`` run again at 12 threads. The ECO
+stage ran again, because its script had changed after the run (it now leaves the macros fixed); its result
+matched the first to the figure (+23.1 ps, -5.2 ps with the SRAM pins' extra uncertainty, 4 hold and 8 slew
+misses). The ``vt`` stage then took 11 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Changes
+     - After (stage's view)
+   * - 1, func
+     - ``u_memory_arbiter.rd_data[485]`` L to SL (its QN net, 330.4 ps at ``_132221_/A``); ``load_slew14009``
+       R to L to SL (the net of 45 clock-gate SE pins)
+     - setup and hold met; 4 slew pins, 320.9 to 324.0 ps
+   * - 2, shift
+     - ``g_beat_slot[5].slot_q[255]`` and ``g_beat_slot[4].slot_q[62]`` L to R (launch flops of the two hold
+       endpoints under 2 ps)
+     - hold met, worst +0.3 ps at ``parked_data[62]``; 4 slew pins
+   * - 3 and 4
+     - none
+     - as above
+
+``signoff run --only slack,electrical`` on the final database after the fill and finish stages (-j 3) gave:
+
+- slack: every item passed, setup +23.08 ps and hold +4.1 ps worst (``nothing fails under the pending row
+  quire_rlm:slack``)
+- electrical: open on 4 pins at FF in both modes, the SE pins of ``u_pending_gate`` and its copies 1 to 3, worst
+  324.0 ps against 320. The net runs from one BUFx16f at (158.2, 223.3) um to 45 clock gates over 31 x 32 um east
+  of it; with the driver at SLVT the far pins are set by the wire, which no flavour changes.
+
+``signoff run --only lvs`` then failed on this database: ``gds/wires: 25 wires, vias or pins of the database are
+missing from the GDS``, on M2; the four looked up lie at one offset inside SDFHx1 cells (for instance
+(121.974, 27.963) um). The same run's database without the stage had passed. The stage's first session
+extracted the wires, and OpenRCX rewrote the database's wiring in its own order: the final DEF's nets fell from
+3.76 to 0.87 million lines, and the router's 287,673 patch rectangles no longer appear as such. The GDS lost
+the shapes at those points. The stage now reads the ECO's
+SPEF and extracts nothing (commit 50b16f0); on this ECO database its output then gives a DEF whose nets equal
+the ECO's, line for line, with only the swapped cells' masters changed.
+
+``scripts/check_floorplan.tcl`` passed on this final database, the macros fixed. The DRC markers were not looked
+for again, since the wires are the same as in the run. Both lay between a clock net's VIA12 and a V1 of the same
+net inside the CLK pin of an ICGx8DC clock gate (``u_drain_streams.g_ring[10].u_gate.u_gate`` at (68.15, 117.45)
+and ``u_mem_crossing.g_beat_slot[3].u_gate.u_gate_copy_7`` at (160.76, 38.61)), read from the final DEF and
+the cell's LEF. The corners of the two cuts are 10 nm by 18 nm apart at the first (20.6 nm) and 4 nm by 18 nm at
+the second (18.4 nm), against the deck's 23 nm, so the router keeps no more than the LEF's 18 nm to a cut of the
+same net. Trial_14 answers the markers and the SE net.
