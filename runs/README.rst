@@ -190,11 +190,12 @@ every slack here is an estimate.
      - as trial_13
    * - `trial_14 <trial_14.rst>`_ (RTL freeze)
      - b1ce09d RTL, b038a47 and 50b16f0 flow (trial_13's stages to the route kept)
-     - sign-off of the final database, and a release run
+     - sign-off of the final database (FAIL on rtl; slack, electrical and drc failed only on stale pending
+       rows), and a release run
      - +5.2 at sign-off (func, SS)
      - 0 at sign-off
      - met at sign-off in both modes, worst 0.0 ps in shift at FF; 2,534 hold buffers in the ECO
      - 0 after global route
      - 0 router violations (eight passes, 26.4 GB); no judged DRC marker; LVS clean
      - 156,149
-     - see the record
+     - 23,950

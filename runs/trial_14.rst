@@ -136,12 +136,24 @@ the final database of 156,149 cells. The sign-off command reported (seconds from
      - 3 of 4; the one failure is its pending row. The deck ran on 138 of 690 windows; 72,884 markers lie in
        the 18 rules that stock blocks break too and are not judged; no V1.S.2 marker
    * - rtl
-     - still running at the time of writing, after two hours, as on trial_13
+     - fail, 3 of 6 items, 8,584 s: ``32 of 679 outputs differ from the RTL: m_axi_arlen[1], m_axi_awlen[1],
+       m_axi_wstrb[0], m_axi_wstrb[1], m_axi_wstrb[2] and 27 more``; ``3645 of 29251 registers' next states
+       differ``; ``456 of 2225 macro inputs differ``; 733 RTL registers and 228 netlist registers without a
+       partner (``u_axi_master.g_slot[0].strb_q[29]`` and ``u_descriptor_cache.a2_way_valid_q[0]`` among
+       them). On trial_13's synthesized netlist the same check passed. The names quoted are the same in the
+       synthesized and the final netlists, so the pairing breaks somewhere between synthesis and the end of
+       the flow; the check has not been run on the stages between, which is the next step
+
+The run ended ``SIGNOFF FAIL quire_rlm (not signed off): 24 passed; failed: rtl, drc, slack, electrical`` and
+wrote ``runs/signoff.csv`` (setup 0.005222 ns, hold 0.000048 ns, power 137.69 mW, cell area 23,950 um2,
+wire 1.546 m). ``make signoff`` then ended ``FAIL signoff: clock-figures signoff run``.
 
 The three rows, and the ``check_floorplan`` row of the own checks, were then removed from
 ``signoff/pending``. With the pending file so, ``signoff run signoff/quire_rlm.toml --release -j 6`` was
-started on the same final database from a clone of the docs commit (``lock`` compared against the shared lock,
-passed). It had passed every check up to ``slack``, ``electrical`` and ``drc`` (3 of 3) when this was written.
+started on the same final database from a clone of 50b16f0 carrying the new pending file (``lock`` compared
+against the shared lock, passed). It passed ``slack``, ``electrical`` and ``drc`` (3 of 3) and every other check
+that had reported when this was written; with ``rtl`` failing it cannot pass, and its verdict is not recorded
+yet.
 A first release run, started with the old pending file, was stopped, since its ``slack`` had failed on the
 stale row.
 
