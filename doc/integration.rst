@@ -420,6 +420,12 @@ a corner, the largest clock-to-output difference 0.230 ps (SS) and 0.226 ps
 ``report.json``, which that run writes only at its end; it had not ended, so
 the SDC check did not run on trial_13.
 
+On trial_14's final database all three checks passed. The LEF check found the
+same 1,295 pins and the keep-out on 20 layers, the Liberty check compared
+3,366 arcs a corner, and the SDC check matched the sign-off run's worst setup
+and hold slacks within 0.80 ps in both modes at both corners (the largest
+difference +0.799 ps on hold in shift at SS), with no violating endpoint.
+
 Results on trial_6's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -189,8 +189,11 @@ Hand-off views
 
 ``make handoff handoff-lef-check handoff-liberty-check`` on the final database: the LEF check passed (1,295
 signal pins on seven pin rows, east 664, north 147, west 484; keep-out 25 x 25 um on 20 layers) and the Liberty
-check passed at SS and FF (3,366 arcs a corner; setup and hold within 1 ps, outputs within 5 ps). The SDC check
-needs the sign-off run's ``report.json`` and had not run.
+check passed at SS and FF (3,366 arcs a corner; setup and hold within 1 ps, outputs within 5 ps). After the
+sign-off run had written its ``report.json``, ``make handoff-sdc-check`` passed: the hand-off SDC's worst setup
+and hold slacks on a plain STA of the hand-off netlist and SPEF match the sign-off run's within 0.80 ps in both
+modes at both corners (func SS setup 5.222 ps against 5.222; the largest difference +0.799 ps, shift SS hold),
+with no violating endpoint on either side.
 
 Known weaknesses
 ----------------
