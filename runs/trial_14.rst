@@ -151,9 +151,15 @@ wire 1.546 m). ``make signoff`` then ended ``FAIL signoff: clock-figures signoff
 The three rows, and the ``check_floorplan`` row of the own checks, were then removed from
 ``signoff/pending``. With the pending file so, ``signoff run signoff/quire_rlm.toml --release -j 6`` was
 started on the same final database from a clone of 50b16f0 carrying the new pending file (``lock`` compared
-against the shared lock, passed). It passed ``slack``, ``electrical`` and ``drc`` (3 of 3) and every other check
-that had reported when this was written; with ``rtl`` failing it cannot pass, and its verdict is not recorded
-yet.
+against the shared lock, passed). It ended::
+
+    SIGNOFF FAIL quire_rlm (not signed off): 27 passed; failed: rtl, record; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+``slack``, ``electrical`` and ``drc`` passed there, 3 of 3 each, as did ``goals``. ``rtl`` failed as in the
+first run (5,237 s at -j 6), with 3,682 of 29,286 registers instead of 3,645 of 29,251, so the check's pairing
+is not the same from run to run. ``record`` failed because that clone still held the older
+``runs/signoff.csv`` (hold -0.158 ns, 18 exceptions, 133.48 mW); the file now holds this run's figures.
 A first release run, started with the old pending file, was stopped, since its ``slack`` had failed on the
 stale row.
 
