@@ -8,3 +8,16 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_propagated_clock [get_clocks scan_clk]
 unset_case_analysis [get_ports test_mode]
 set_clock_groups -physically_exclusive -group {core_clk mem_clk cfg_clk cfg_clk_out} -group scan_clk
+
+# SCAN PORTS
+# Sign-off's shift mode times every port against scan_clk at the register nearest its mean arrival, with a
+# minimum delay of 0 (constraints/shift.sdc). The functional constraints time scan_in and scan_out against no
+# clock that reaches the chains, so without these lines the ECO left scan_in[4] to its chain head 6.0 ps short
+# of hold at FF on trial_15. Only the scan ports are added: the functional ports' D paths are not timed in shift
+# mode, where the scan flops take SI, and a shift budget on them would add hold buffers that sign-off never asks for.
+source /opt/signoff/sdc.tcl
+set scan_at_mean [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_at_mean -max 2500 -add_delay [get_ports scan_in*]
+set_input_delay {*}$scan_at_mean -min 0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$scan_at_mean -max 2500 -add_delay [get_ports scan_out*]
+set_output_delay {*}$scan_at_mean -min 0 -add_delay [get_ports scan_out*]

@@ -10,7 +10,7 @@ VVP = vvp -n
 flow_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: scan-sim scan-sim-selftest scan-sim-cfg-mux reset-sim reset-sim-selftest clock-figures clock-figures-selftest \
-	clock-stages signoff signoff-command signoff-scripts \
+	clock-stages signoff signoff-command signoff-scripts rtl-synth rtl-synth-selftest \
 	scripts-selftest
 
 # CELL MODELS
@@ -190,7 +190,34 @@ signoff:
 signoff-command:
 	signoff run signoff/quire_rlm.toml -j $(NUM_CORES) --record --out $(BUILD_DIR)/signoff/full || echo "signoff run" >> $(MISSES)
 
+# THE RTL AGAINST THE SYNTHESIZED NETLIST
+# Stands in for the sign-off command's rtl check on the final netlist, which stays open in signoff/pending
+# (its 'tool:' row): that check passes on the floorplan, placement and tree databases and fails from global
+# route on, whose netlist differs from the tree's only by buffers and resized cells. The command's own rtl check
+# runs here on the synthesized netlist, and the full run's equiv check compares the final netlist with that same
+# netlist, so the two together cover the RTL against the final netlist. The configuration is the project's,
+# with only the database changed.
+RTL_SYNTH_OUT = $(BUILD_DIR)/rtl_synth
+RTL_SYNTH_ODB = $(RESULTS)/1_synth.odb
+
+rtl-synth:
+	rm -rf $(RTL_SYNTH_OUT)
+	mkdir -p $(RTL_SYNTH_OUT)
+	sed -e 's#^odb = .*#odb = "$(RTL_SYNTH_ODB)"#' -e '1i name = "quire_rlm"' signoff/quire_rlm.toml \
+	  > $(RTL_SYNTH_OUT)/quire_rlm.toml
+	grep -qx 'odb = "$(RTL_SYNTH_ODB)"' $(RTL_SYNTH_OUT)/quire_rlm.toml
+	test -s $(RTL_SYNTH_ODB)
+	signoff run $(RTL_SYNTH_OUT)/quire_rlm.toml --only rtl --out $(RTL_SYNTH_OUT)/signoff > $(RTL_SYNTH_OUT)/signoff.log 2>&1; \
+	  tail -n 1 $(RTL_SYNTH_OUT)/signoff.log
+	python3 scripts/rtl_stand_in.py $(RTL_SYNTH_OUT)/signoff/report.json
+
+# The rtl check's report on trial_14's global-route database, where it failed, must fail.
+rtl-synth-selftest:
+	! python3 scripts/rtl_stand_in.py tests/cases/rtl_report_grt.json
+	@echo "PASS rtl-synth-selftest: a failing rtl report fails"
+
 signoff-scripts:
+	$(MAKE) --no-print-directory rtl-synth || echo rtl-synth >> $(MISSES)
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || echo scan-sim >> $(MISSES)
 	$(MAKE) --no-print-directory reset-sim RESET_ODB=$(RESULTS)/6_final.odb || echo reset-sim >> $(MISSES)
 	$(MAKE) --no-print-directory bench-long || echo bench-long >> $(MISSES)
@@ -198,4 +225,4 @@ signoff-scripts:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || echo check-floorplan >> $(MISSES)
 
-scripts-selftest: scan-sim-selftest scan-sim-cfg-mux reset-sim-selftest clock-figures-selftest
+scripts-selftest: rtl-synth-selftest scan-sim-selftest scan-sim-cfg-mux reset-sim-selftest clock-figures-selftest
