@@ -10,7 +10,7 @@ VVP = vvp -n
 flow_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: scan-sim scan-sim-selftest scan-sim-cfg-mux reset-sim reset-sim-selftest clock-figures clock-figures-selftest \
-	clock-stages signoff signoff-command signoff-scripts rtl-synth rtl-synth-selftest \
+	clock-stages signoff signoff-command signoff-scripts rtl-synth rtl-synth-selftest netlist-compare netlist-compare-selftest \
 	scripts-selftest
 
 # CELL MODELS
@@ -216,8 +216,29 @@ rtl-synth-selftest:
 	! python3 scripts/rtl_stand_in.py tests/cases/rtl_report_grt.json
 	@echo "PASS rtl-synth-selftest: a failing rtl report fails"
 
+# THE FINAL NETLIST AGAINST THE TREE'S
+# The final netlist must hold every logic cell of the tree stage's with the same function and the same sources
+# through buffers (scripts/netlist_compare.py). It shows where the rtl check's failure from global route on does not
+# come from; the selftest rewires one input pin in memory and must fail.
+COMPARE_BEFORE ?= $(RESULTS)/4_cts.odb
+COMPARE_AFTER ?= $(RESULTS)/6_final.odb
+
+netlist-compare:
+	mkdir -p $(SCRIPTS_OUT)
+	QUIRE_BEFORE=$(COMPARE_BEFORE) QUIRE_AFTER=$(COMPARE_AFTER) openroad -python -exit scripts/netlist_compare.py 2>&1 \
+	  | grep -v '^\[WARNING' | tee $(SCRIPTS_OUT)/netlist_compare.log | tail -n 4
+	grep -q '^PASS netlist-compare' $(SCRIPTS_OUT)/netlist_compare.log
+
+netlist-compare-selftest:
+	mkdir -p $(SCRIPTS_OUT)
+	QUIRE_SELFTEST=1 QUIRE_BEFORE=$(COMPARE_BEFORE) QUIRE_AFTER=$(COMPARE_AFTER) openroad -python -exit \
+	  scripts/netlist_compare.py 2>&1 | grep -v '^\[WARNING' > $(SCRIPTS_OUT)/netlist_compare_selftest.log; true
+	grep -q '^FAIL netlist-compare' $(SCRIPTS_OUT)/netlist_compare_selftest.log
+	@echo "PASS netlist-compare-selftest: a rewired input pin fails"
+
 signoff-scripts:
 	$(MAKE) --no-print-directory rtl-synth || echo rtl-synth >> $(MISSES)
+	$(MAKE) --no-print-directory netlist-compare || echo netlist-compare >> $(MISSES)
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || echo scan-sim >> $(MISSES)
 	$(MAKE) --no-print-directory reset-sim RESET_ODB=$(RESULTS)/6_final.odb || echo reset-sim >> $(MISSES)
 	$(MAKE) --no-print-directory bench-long || echo bench-long >> $(MISSES)
@@ -225,4 +246,4 @@ signoff-scripts:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || echo check-floorplan >> $(MISSES)
 
-scripts-selftest: rtl-synth-selftest scan-sim-selftest scan-sim-cfg-mux reset-sim-selftest clock-figures-selftest
+scripts-selftest: rtl-synth-selftest netlist-compare-selftest scan-sim-selftest scan-sim-cfg-mux reset-sim-selftest clock-figures-selftest
