@@ -191,12 +191,11 @@ signoff-command:
 	signoff run signoff/quire_rlm.toml -j $(NUM_CORES) --record --out $(BUILD_DIR)/signoff/full || echo "signoff run" >> $(MISSES)
 
 # THE RTL AGAINST THE SYNTHESIZED NETLIST
-# Stands in for the sign-off command's rtl check on the final netlist, which stays open in signoff/pending
-# (its 'tool:' row): that check passes on the floorplan, placement and tree databases and fails from global
-# route on, whose netlist differs from the tree's only by buffers and resized cells. The command's own rtl check
-# runs here on the synthesized netlist, and the full run's equiv check compares the final netlist with that same
-# netlist, so the two together cover the RTL against the final netlist. The configuration is the project's,
-# with only the database changed.
+# Beside make netlist-compare, for the sign-off command's rtl check on the final netlist, which stays open in
+# signoff/pending (its 'tool:' row): that check's verdict varies from run to run on the same netlist, and it has
+# not passed on any netlist after global route, whose logic make netlist-compare finds equal to the tree's. The
+# command's own rtl check runs here on the synthesized netlist, which the full run's equiv check compares with the
+# final one. The configuration is the project's, with only the database changed.
 RTL_SYNTH_OUT = $(BUILD_DIR)/rtl_synth
 RTL_SYNTH_ODB = $(RESULTS)/1_synth.odb
 

@@ -211,3 +211,14 @@ every slack here is an estimate.
      - 0 router violations (six passes, 26.2 GB)
      - 154,912
      - 24,138
+   * - `trial_16 <trial_16.rst>`_ (RTL freeze)
+     - b1ce09d RTL, 9271683 flow (trial_14's stages to the route kept)
+     - sign-off of the final database (SIGNOFF OPEN: 27 passed, rtl open on its 'tool:' row); the rtl check's
+       verdict on one synthesized netlist compared between runs
+     - +16.4 at sign-off (func, SS)
+     - 0 at sign-off
+     - met at sign-off in both modes, worst +1.5 ps in shift at FF; 2,537 hold buffers in the ECO
+     - 0 after global route
+     - 0 router violations (eight passes, 26.4 GB); no judged DRC marker; LVS clean
+     - 156,152
+     - 23,950
