@@ -146,11 +146,12 @@ The synthesized netlist of this run is trial_14's file, kept by its key. The sam
      - fail, 4,388 s: 32 outputs, 3,601 registers and 456 macro inputs differ
    * - the first again, from 12:10, beside the full run's routing, macros and rtl checks
      - pass, 1,925 s
-   * - ``make rtl-synth`` again in this run's clone, beside the full run's rtl check only
-     - RTLSYNTHB
+   * - ``make rtl-synth`` again in this run's clone, from 12:53, beside the full run's rtl check only
+     - pass: 29,594 registers proved, 2,002 s
 
-The inputs that the reports list (RTL, design.json, configuration) have the same hashes in all of them. The
-check's verdict on one netlist therefore changes between runs, and its failures carry the same signature on
+The inputs that the reports list (RTL, design.json, the netlist files) have the same hashes in all of them, and
+the two ``make rtl-synth`` runs list the same 34 inputs with the same hashes, from the same clone and
+configuration. The check's verdict on one netlist therefore changes between runs, and its failures carry the same signature on
 the synthesized netlist as on every netlist from global route on. This is the evidence behind the 'tool:'
 reason of the ``quire_rlm:rtl`` row in ``signoff/pending``.
 
