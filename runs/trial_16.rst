@@ -129,6 +129,39 @@ Own checks
 The tree is trial_14's; only the ECO's edits and route differ, and they moved the core figures by 3.1 ps of
 insertion and 3.8 ps of skew at SS.
 
+Core clock stages
+-----------------
+
+``make clock-stages`` on the final database (SS, extracted, no derate) puts the latest core sink,
+``u_slot_table.slot_valid_q[12]`` at 397.4 ps, and the earliest, ``u_drain_streams.end_head[22]`` at 289.8 ps,
+on the same path down to the top branch buffer ``clock_branch_core`` at (99.8, 132.3) um, 130.9 ps from the
+port. Below it the two paths part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latest sink, from ``clock_branch_core``
+     - Arrival (ps)
+   * - arm repeater at (70.0, 169.6)
+     - 176.1
+   * - ``clock_branch_core_1`` at (39.9, 206.6)
+     - 221.3
+   * - ``clock_branch_core_1_4`` at (58.5, 154.7)
+     - 274.8
+   * - ``clock_branch_core_1_4_2`` at (68.3, 136.9), BUFx24 driving 17 leaf drivers
+     - 314.8
+   * - its net, 47.7 ps, to the leaf driver at (63.5, 148.0)
+     - 362.6
+   * - leaf driver and leaf net
+     - 397.4
+
+The branch node of group 1 stands in the middle of its children's box, about 95 um from the top branch, and
+its child 1_4 lies back toward the top branch: the path goes out and returns to within 40 um of where it
+started, and ends on a long net with 17 loads. The earliest sink's path takes four branch stages with nets of
+3.4 to 24.1 ps. Two changes follow for the next tree: a branch node placed on the side of its children's box
+that faces its parent rather than in the middle, and a limit on the span of a branch net. Neither has been
+tried.
+
 The rtl check from run to run
 -----------------------------
 
