@@ -222,3 +222,13 @@ every slack here is an estimate.
      - 0 router violations (eight passes, 26.4 GB); no judged DRC marker; LVS clean
      - 156,152
      - 23,950
+   * - `trial_17 <trial_17.rst>`_ (RTL freeze)
+     - b1ce09d RTL, 866cb55 flow with branch nodes facing their parents (trial_14's stages to placement kept)
+     - tree only, not kept: core insertion 330.8 ps and skew 74.0 ps at SS, estimated at the tree stage
+     - not timed
+     - not timed
+     - shift hold +14.1 ps after the tree
+     - not routed
+     - not routed
+     - not counted
+     - not measured
