@@ -10,6 +10,8 @@ set ::tree_leaf_size 24 ;# registers on one leaf driver
 set ::tree_leaf_span [expr {round(30 * $micron)}] ;# half perimeter of a leaf
 set ::tree_branch_load 80 ;# load one branch buffer drives
 set ::tree_branch_span [expr {round(100 * $micron)}] ;# a branch wider than this splits four ways
+set ::tree_branch_fanout 8 ;# inputs on one branch net
+set ::tree_branch_net_span [expr {round(40 * $micron)}] ;# half perimeter of one branch net's inputs
 set ::tree_arm_length [expr {round(120 * $micron)}] ;# a longer branch wire gets a repeater halfway
 set ::tree_spine_step [expr {round(110 * $micron)}] ;# repeater spacing on the spine from the mux
 set ::tree_spine_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
@@ -228,24 +230,34 @@ proc pin_capacitance {term} {
   return 0.5
 }
 
-# Branch groups over the given inputs. A group that one buffer can drive is one node. A wide group is split in
-# four, and any other in as many parts as its load needs with some to spare, at most eight, and a part that is
-# still too heavy is split again. A node is {x y below node}, in the middle of the box around the inputs or nodes
-# below it, which evens out the wires to them, and an input is {x y term}.
+# Branch groups over the given inputs. A group that one buffer can drive, with at most the branch fan-out and
+# within the branch net span, is one node. A wide group is split in four, and any other in as many parts as its
+# load or fan-out needs, at most the fan-out. A part with a single input hangs that input on the node itself. A
+# node is {x y below node}, in the middle of the box around the inputs or nodes below it, and an input is
+# {x y term}. Trial_16's longest branch net, 17 loads over 56 um, took 47.7 ps once routed against 15.3 ps
+# estimated, so the bound keeps every branch net small enough for its estimate to hold.
 proc branch_nodes {items} {
   lassign [middle $items] x y
   set load [load_of $x $y $items]
-  if {[llength $items] == 1 || $load <= $::tree_branch_load} {
+  set count [llength $items]
+  set span [span_of $items]
+  if {$count == 1 || ($load <= $::tree_branch_load && $count <= $::tree_branch_fanout \
+      && $span <= $::tree_branch_net_span)} {
     return [list $x $y $items node]
   }
-  if {[span_of $items] > $::tree_branch_span} {
+  if {$span > $::tree_branch_span} {
     set parts 4
   } else {
-    set parts [expr {min(8, max(2, int(ceil(1.3 * $load / $::tree_branch_load))))}]
+    set parts [expr {min($::tree_branch_fanout, max(2, int(ceil(1.3 * $load / $::tree_branch_load)), \
+      int(ceil(double($count) / $::tree_branch_fanout))))}]
   }
   set below {}
   foreach group [split_groups $items [expr {([llength $items] + $parts - 1) / $parts}]] {
-    lappend below [branch_nodes $group]
+    if {[llength $group] == 1} {
+      lappend below [lindex $group 0]
+    } else {
+      lappend below [branch_nodes $group]
+    }
   }
   lassign [middle $below] x y
   return [list $x $y $below node]
@@ -269,15 +281,45 @@ proc node_point {node} {
   return [free_point $x $y $below]
 }
 
-# Buffers for a node and the nodes below it, placed from the top down. Returns the node's buffer input.
-proc branch_buffers {node prefix} {
-  lassign [node_point $node] x y
+# The point of a node's box nearest its parent, out of any keep-out. Placed in the middle of its box, a node
+# whose children lie back toward its parent sent the latest core sink out and back by about 70 um (trial_16).
+proc facing_point {node parent} {
+  lassign $parent parent_x parent_y
+  set below [lindex $node 2]
+  set xs {}
+  set ys {}
+  foreach item $below {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set x [expr {min(max($parent_x, [lindex $xs 0]), [lindex $xs end])}]
+  set y [expr {min(max($parent_y, [lindex $ys 0]), [lindex $ys end])}]
+  return [free_point $x $y $below]
+}
+
+# Buffers for a node and the nodes below it, placed from the top down. A node above the last level stands at
+# the side of its box that faces its parent, and a last-level node in the middle of its leaves. Returns the
+# node's buffer input.
+proc branch_buffers {node prefix {parent {}}} {
+  set last 1
+  foreach child [lindex $node 2] {
+    if {[llength $child] == 4} {
+      set last 0
+    }
+  }
+  if {[llength $parent] && !$last} {
+    lassign [facing_point $node $parent] x y
+  } else {
+    lassign [node_point $node] x y
+  }
   set below [lindex $node 2]
   set inputs {}
   set index 0
   foreach child $below {
     if {[llength $child] == 4} {
-      set input [branch_buffers $child "${prefix}_$index"]
+      set input [branch_buffers $child "${prefix}_$index" [list $x $y]]
       lassign $input child_x child_y
       if {abs($child_x - $x) + abs($child_y - $y) > $::tree_arm_length} {
         set input [arm_repeater $x $y $input "${prefix}_${index}_arm"]

@@ -5,6 +5,7 @@ source $::env(QUIRE_ROOT)/flow/scan_reorder.tcl
 # Port budgets follow the tree, so the constraints are read again with propagated clocks before repair.
 set ::clock_tree_built 1
 read_sdc $::env(QUIRE_SDC)
+source $::env(QUIRE_ROOT)/flow/clock_pad.tcl
 estimate_parasitics -placement
 
 # The divided clock's nets ahead of and at the cfg clock buffer stay as built. With both corners loaded the

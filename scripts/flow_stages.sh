@@ -73,7 +73,8 @@ run_stage floorplan 2_floorplan.odb "flow-do-floorplan" \
 run_stage place 3_place.odb "flow-do-place" \
   flow/clock_place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 run_stage cts 4_cts.odb "flow-do-cts shift-hold-force" \
-  flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/shift_hold.tcl
+  flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/clock_pad.tcl flow/grt_pre.tcl flow/scan_reorder.tcl \
+  flow/shift_hold.tcl
 run_stage grt 5_1_grt.odb "flow-do-5_1_grt" \
   flow/grt_pre.tcl
 run_stage route 5_2_drt.odb "flow-do-5_2_route route-keep" \
