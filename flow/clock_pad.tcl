@@ -1,7 +1,3 @@
-# Delay pads in front of early clock leaves, on a global route of the tree stage's database. Placement-estimated
-# wires missed single branch nets of trial_14's tree by up to 35 ps once routed, where a global route of the same
-# database came within 18 ps, so the routes are laid first and the pads follow their parasitics.
-
 # SETTINGS
 set pad_window 35 ;# ps below the domain's latest leaf that needs no pad
 set pad_stage 16 ;# ps one pad adds at SS with derate
@@ -9,7 +5,9 @@ set pad_most 4 ;# pads in front of one leaf in a pass
 set pad_passes 3
 
 # ROUTES
-# The flow's layers, and its global route adjustments
+# The pads are sized on a global route of this database. Placement-estimated wires missed single branch nets of
+# trial_14's tree by up to 35 ps once routed, where a global route of the same database came within 18 ps. The
+# layers and adjustments are the global route stage's.
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $::env(QUIRE_ROOT)/flow/grt_pre.tcl
 global_route -congestion_iterations 30 -allow_congestion
@@ -52,6 +50,9 @@ for {set pass 0} {$pass < $pad_passes} {incr pass} {
         dict set arrivals $inst $arrival
       }
     }
+    if {[dict size $arrivals] == 0} {
+      error "clock pad: no register on $clock"
+    }
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
 
@@ -86,7 +87,8 @@ for {set pass 0} {$pass < $pad_passes} {incr pass} {
     puts [format "clock pad pass %d, %s: %d leaves from %.1f to %.1f ps, %d padded" $pass $clock \
       [dict size $arrivals] $earliest $latest $padded]
   }
-  global_route -end_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
   incr pads $pass_pads
   if {$pass_pads == 0} {
     break

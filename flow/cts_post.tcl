@@ -6,6 +6,7 @@ source $::env(QUIRE_ROOT)/flow/scan_reorder.tcl
 set ::clock_tree_built 1
 read_sdc $::env(QUIRE_SDC)
 source $::env(QUIRE_ROOT)/flow/clock_pad.tcl
+read_sdc $::env(QUIRE_SDC)
 estimate_parasitics -placement
 
 # The divided clock's nets ahead of and at the cfg clock buffer stay as built. With both corners loaded the
