@@ -2,7 +2,7 @@
 set pad_window 35 ;# ps below the domain's latest leaf that needs no pad
 set pad_stage 16 ;# ps one pad adds at SS with derate
 set pad_most 4 ;# pads in front of one leaf in a pass
-set pad_passes 3
+set pad_passes 5
 
 # ROUTES
 # The pads are sized on a global route of this database. Placement-estimated wires missed single branch nets of
@@ -17,8 +17,9 @@ global_route -congestion_iterations 30 -allow_congestion
 set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 
 # PASSES
-# A pad changes the route of the branch net it hangs on, which moved unpadded leaves on the same net by up to
-# 16 ps in a trial on trial_14's placement, so the arrivals are read again after each pass.
+# A pad takes less input load than the leaf driver it precedes, so its branch net speeds up and the other leaves
+# on that net come earlier (by up to 9 ps in a scratch run on trial_14's placement). The arrivals are read again
+# after each pass.
 set block [ord::get_db_block]
 set pads 0
 for {set pass 0} {$pass < $pad_passes} {incr pass} {
