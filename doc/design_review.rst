@@ -903,3 +903,26 @@ Cases
        flow went back to trial_14's tree. The next tree change is to give
        every child of the top branch its own driver and an equal wire.
      - Run trial_15 (``runs/trial_15.rst``)
+   * - 47
+     - Two fresh readings of trial_18's tree, one of the branch bounds and
+       the facing nodes, one of the pad pass (each with the change and the
+       clock sections of the plan only). The first found the bounds cover
+       only last-level nets, a lone leaf hung on the level above skips a
+       stage, facing nodes lengthen the far arms, and the plan's branch
+       rule and budget no longer describe the tree. The second found that
+       the incremental global route ran without allowing congestion, the
+       constraints were read before the pads moved the mean arrival, pads
+       stayed unlegalized until after repair, the last pass was never
+       timed, and the pads are sized at SS with derate on the rising edge
+       only, while the targets are judged at SS and FF without derate.
+     - moderate
+     - Each pass now legalizes its pads and routes with congestion
+       allowed, the constraints are read again after the pads, and the
+       pass runs up to five times. The pads are SLVT like the tree, so
+       they scale with it from SS to FF. The plan describes the bounds,
+       the lone leaves, the facing nodes and the pads. The final check of
+       both corners and edges is ``make clock-figures`` on the routed
+       database. Left as they are: the 40 um bound on lone leaves, no span
+       bound on upper nets, repair on placement estimates after the pads,
+       and no pin access ahead of the tree stage's global route.
+     - Run trial_18 (``runs/trial_18.rst``)

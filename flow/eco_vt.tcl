@@ -14,7 +14,7 @@
 #
 # Environment: QUIRE_VT_IN, QUIRE_VT_OUT (databases), QUIRE_VT_SDC (the mode's SDC), QUIRE_VT_SPEF (the ECO's
 # SPEF), QUIRE_SLOW_LIBS, QUIRE_FAST_LIBS, QUIRE_DONT_USE, QUIRE_VT_SLEW_TARGET (ps), QUIRE_VT_HOLD_MARGIN (ps),
-# QUIRE_VT_SETUP_GUARD (ps).
+# QUIRE_VT_SETUP_GUARD (ps), QUIRE_VT_SETUP_TARGET (ps), QUIRE_VT_HOLD_GUARD (ps).
 define_corners slow fast
 foreach library $env(QUIRE_SLOW_LIBS) {
   read_liberty -corner slow $library
@@ -36,6 +36,8 @@ read_spef -corner fast $env(QUIRE_VT_SPEF)
 set slew_target $env(QUIRE_VT_SLEW_TARGET)
 set hold_margin $env(QUIRE_VT_HOLD_MARGIN)
 set setup_guard $env(QUIRE_VT_SETUP_GUARD)
+set setup_target $env(QUIRE_VT_SETUP_TARGET)
+set hold_guard $env(QUIRE_VT_HOLD_GUARD)
 set mode [file rootname [file tail $env(QUIRE_VT_SDC)]]
 
 proc vt_report {label} {
@@ -178,6 +180,55 @@ foreach endpoint_name $endpoints {
   }
 }
 
+# SETUP
+# For each endpoint short of setup, the cells on its worst path take the next faster flavour, the slowest arc
+# first, while the hold slack at their output keeps a guard. Trial_18's routed ECO left four endpoints up to
+# 27 ps short, on paths through RVT and LVT cells.
+proc endpoint_setup_slack {pin} {
+  set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set setup_endpoints {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 500 -endpoint_path_count 1] {
+  lappend setup_endpoints [get_full_name [get_property $path endpoint]]
+}
+puts "VT $mode: [llength $setup_endpoints] endpoints under the setup target of $setup_target ps"
+set short 0
+foreach endpoint_name $setup_endpoints {
+  set endpoint [get_pins $endpoint_name]
+  set path [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+  set candidates {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && $previous ne ""} {
+      set cell [get_cells -of_objects $pin]
+      set hold [get_property $pin slack_min]
+      if {[vt_shifted [get_property $cell ref_name] -1] ne "" && ($hold eq "INF" || $hold > $hold_guard)} {
+        lappend candidates [list [get_property $cell full_name] [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  set slack [endpoint_setup_slack $endpoint]
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    if {$slack >= $setup_target} {
+      break
+    }
+    vt_swap [lindex $candidate 0] -1 "setup at $endpoint_name, [format %.1f $slack] ps"
+    set slack [endpoint_setup_slack $endpoint]
+  }
+  if {$slack < $setup_target} {
+    incr short
+    puts "VT $mode: setup at $endpoint_name stays at [format %.1f $slack] ps"
+  }
+}
+
 vt_report after
-puts "VT $mode: [llength $swaps] cells changed flavour, $unmended hold endpoints left under the margin"
+puts "VT $mode: [llength $swaps] cells changed flavour, $unmended hold endpoints left under the margin, $short\
+  setup endpoints left under the target"
 write_db $env(QUIRE_VT_OUT)
