@@ -5,7 +5,8 @@
 # a cell only changes its Vt flavour. The three flavours of a cell share their outline and pin shapes in the
 # kit's LEF (only the implant obstructions differ), so the routing stays valid and the parasitics stay as
 # extracted. A driver of a net over its slew limit takes the next faster flavour (R, L, SL); a cell on a path
-# short of hold takes the next slower one, if its setup slack at the slow corner keeps a guard.
+# short of hold takes the next slower one, if its setup slack at the slow corner keeps a guard; and a cell on a
+# path short of setup takes the next faster one, if its hold slack keeps a guard.
 #
 # The mode's own sign-off SDC is read, with the slow and the fast corner loaded. The wires' parasitics are the
 # ECO's own extraction of the same wires, with the rules that sign-off uses. No session here extracts: OpenRCX
