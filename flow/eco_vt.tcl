@@ -135,8 +135,8 @@ report_check_types -max_slew -violators
 # HOLD
 # For each endpoint short of the margin, the cells on its worst hold path are tried from the one with the most
 # setup slack down; each takes at most one step, and only while its setup slack keeps the guard.
-proc endpoint_hold_slack {pin} {
-  set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+proc endpoint_slack {pin delay} {
+  set paths [find_timing_paths -path_delay $delay -to $pin -group_path_count 1]
   if {[llength $paths] == 0} {
     return 1e9
   }
@@ -167,13 +167,13 @@ foreach endpoint_name $endpoints {
       lappend candidates [list [get_property $cell full_name] [expr {$setup eq "INF" ? 1e9 : $setup}]]
     }
   }
-  set slack [endpoint_hold_slack $endpoint]
+  set slack [endpoint_slack $endpoint min]
   foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     if {$slack >= $hold_margin} {
       break
     }
     vt_swap [lindex $candidate 0] 1 "hold at $endpoint_name, [format %.1f $slack] ps"
-    set slack [endpoint_hold_slack $endpoint]
+    set slack [endpoint_slack $endpoint min]
   }
   if {$slack < $hold_margin} {
     incr unmended
@@ -185,13 +185,6 @@ foreach endpoint_name $endpoints {
 # For each endpoint short of setup, the cells on its worst path take the next faster flavour, the slowest arc
 # first, while the hold slack at their output keeps a guard. Trial_18's routed ECO left four endpoints up to
 # 27 ps short, on paths through RVT and LVT cells.
-proc endpoint_setup_slack {pin} {
-  set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  return [get_property [lindex $paths 0] slack]
-}
 set setup_endpoints {}
 foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 500 -endpoint_path_count 1] {
   lappend setup_endpoints [get_full_name [get_property $path endpoint]]
@@ -215,13 +208,13 @@ foreach endpoint_name $setup_endpoints {
     }
     set previous $arrival
   }
-  set slack [endpoint_setup_slack $endpoint]
+  set slack [endpoint_slack $endpoint max]
   foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     if {$slack >= $setup_target} {
       break
     }
     vt_swap [lindex $candidate 0] -1 "setup at $endpoint_name, [format %.1f $slack] ps"
-    set slack [endpoint_setup_slack $endpoint]
+    set slack [endpoint_slack $endpoint max]
   }
   if {$slack < $setup_target} {
     incr short
