@@ -235,10 +235,11 @@ every slack here is an estimate.
    * - `trial_18 <trial_18.rst>`_ (RTL freeze)
      - b1ce09d RTL, 84cf3ad flow with bounded branch nets, facing nodes and delay pads (trial_14's stages to
        placement kept)
-     - flow to the final database; make clock-figures; the sign-off command's timing group
-     - met in the flow's view after the Vt touch-up's new setup pass (5 ps target)
-     - 0 in the flow's view
-     - met in the flow's view; 5,219 hold buffers at the tree, 2,497 in the ECO
+     - flow to the final database; make clock-figures; the sign-off command's timing group (electrical fails on
+       one test-enable net's slew)
+     - +6.3 at sign-off (func, SS)
+     - 0 at sign-off
+     - met at sign-off, worst +2.4 ps in shift at FF; 5,219 hold buffers at the tree, 2,497 in the ECO
      - 0 after global route
      - 0 router violations (47 min, 21.2 GB); 11 slew misses on one test-enable net
      - 154,670 standard cells (make clock-figures)

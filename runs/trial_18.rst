@@ -161,10 +161,33 @@ driven by ``wire11572`` (a BUFx6f that the ECO's repair added), at 325 to 362 ps
 net came out of the route far longer than the ECO's estimate, beyond its 30% slew margin, and a flavour swap of
 its driver took off only 8 ps. Mending it needs a buffer and a route, so it is open for the next run.
 
+Sign-off timing
+---------------
+
+``signoff run signoff/quire_rlm.toml --only timing`` on the final database (its own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass, 48 of 48 items: setup +6.3 ps (func, SS), hold +2.8 ps (func, FF) and +2.4 ps (shift, FF)
+   * - corners, parasitics
+     - pass
+   * - electrical
+     - fail: 11 pins over the slew limit at SS (10 at TT and FF), worst
+       ``u_mem_crossing.u_wdat_fifo.g_entry[1].u_gate.u_gate_copy_17/SE`` at 353.9 ps against 320 ps, in both
+       modes
+   * - clocks, sdc, constrained, exceptions
+     - still running when this record was written
+
+The slew is nearly the same at FF (344.7 ps) as at SS, so it comes from the wire and not from the driver.
+
 Not done
 --------
 
-- The full sign-off run. The timing group of the sign-off command was run on the final database (below).
+- The full sign-off run. Only the timing group above was run.
 - ``make signoff``'s own checks other than the clock figures (scan shift, reset simulation, netlist compare).
 - The rtl check, which stays on its 'tool:' row. A further run of it on trial_16's final database failed again
   (8,111 s) with the same 733 RTL and 228 netlist registers left without a partner.
