@@ -184,10 +184,18 @@ Sign-off timing
 
 The slew is nearly the same at FF (344.7 ps) as at SS, so it comes from the wire and not from the driver.
 
+Own checks
+----------
+
+On the final database, ``make netlist-compare`` passes against the tree stage's netlist (521 resizes within
+one function, 4 permuted inputs of symmetric cells, buffers and fill), ``make scan-sim`` shifts through all 16
+chains (28,775 flops), ``make reset-sim`` passes its three patterns, and the floorplan check passes
+(utilization 57.3%, pins, keep-out, macros and supplies).
+
 Not done
 --------
 
 - The full sign-off run. Only the timing group above was run.
-- ``make signoff``'s own checks other than the clock figures (scan shift, reset simulation, netlist compare).
+- ``make bench-long`` and ``make rtl-synth`` (the synthesized netlist is trial_14's, on which both ran before).
 - The rtl check, which stays on its 'tool:' row. A further run of it on trial_16's final database failed again
   (8,111 s) with the same 733 RTL and 228 netlist registers left without a partner.
