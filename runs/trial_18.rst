@@ -180,7 +180,10 @@ Sign-off timing
        ``u_mem_crossing.u_wdat_fifo.g_entry[1].u_gate.u_gate_copy_17/SE`` at 353.9 ps against 320 ps, in both
        modes
    * - clocks, sdc, constrained, exceptions
-     - still running when this record was written
+     - pass (16, 22, 19 and 3 items)
+
+The run ended ``SIGNOFF FAIL`` on electrical alone. Its checkout had no row for the slew miss, which
+``signoff/pending`` now lists.
 
 The slew is nearly the same at FF (344.7 ps) as at SS, so it comes from the wire and not from the driver.
 
