@@ -21,6 +21,10 @@ source $env(QUIRE_ROOT)/flow/grt_pre.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
+# The routed nets take their extracted parasitics, and every net that the edits add or change gets a placement
+# estimate of its wires. Without the estimate first, those nets had none (EST-0027, wire load models, of which the
+# kit has none): trial_18's ECO judged its new nets by their pins alone.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $env(QUIRE_RCX_RULES)
 write_spef $env(QUIRE_ECO_SPEF)
@@ -38,10 +42,8 @@ proc eco_report {label} {
 eco_report before
 
 # CELLS BEFORE THE EDITS
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+source $env(QUIRE_ROOT)/flow/eco_slew.tcl
+set placed_before [quire_eco_snapshot]
 
 # EDITS
 global_route -start_incremental
@@ -67,23 +69,7 @@ foreach clock_pin {clk rclk wclk} {
 }
 repair_timing -hold -hold_margin 15 -allow_setup_violations -verbose
 
-# Cells that were there keep their places, and only new and resized cells are legalized.
-# Only the cells locked here are unlocked after, so the macros stay fixed (trial_13's final database had them
-# PLACED, which the floorplan check fails).
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $placed_before [$inst getName]]
-      && [lindex [dict get $placed_before [$inst getName]] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+quire_eco_legalize $placed_before
 
 # WIRES
 # Every signal wire is routed again on the guides. On trial_11's routed database, a route of only the nets of
@@ -97,7 +83,6 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-global_connect
 global_route -end_incremental
 set rerouted 0
 foreach net [$block getNets] {
@@ -106,6 +91,10 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+# The second repair's global route starts with no detailed wire left: on trial_18's routed ECO database, with the
+# wires still there, the global route missed 47 pins and the repair stopped on one of them (RSZ-0074).
+quire_eco_slew_round
+global_connect
 puts "ECO: $changed cells new, resized or moved, $rerouted nets routed again"
 
 # ROUTE

@@ -80,7 +80,7 @@ run_stage grt 5_1_grt.odb "flow-do-5_1_grt" \
 run_stage route 5_2_drt.odb "flow-do-5_2_route route-keep" \
   flow/route_pre.tcl
 run_stage eco 5_2_route.odb "eco-route" \
-  flow/eco.tcl flow/port_buffers.tcl flow/eco_shift.sdc flow/cut_keepout.tcl
+  flow/eco.tcl flow/eco_slew.tcl flow/port_buffers.tcl flow/eco_shift.sdc flow/cut_keepout.tcl
 run_stage vt 5_2_vt_4.odb "vt-touchup" \
   flow/eco_vt.tcl mk/stages.mk
 run_stage fill 5_route.odb "flow-do-5_3_fillcell flow-do-5_route flow-do-5_route.sdc"
