@@ -21,10 +21,10 @@ source $env(QUIRE_ROOT)/flow/grt_pre.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
-# The routed nets take their extracted parasitics, and every net that the edits add or change gets a placement
-# estimate of its wires. Without the estimate first, those nets had none (EST-0027, wire load models, of which the
-# kit has none): trial_18's ECO judged its new nets by their pins alone.
-estimate_parasitics -placement
+# The routed nets take their extracted parasitics. The nets that the first edits add or change get no wire
+# estimate (EST-0027, wire load models, of which the kit has none), so those edits judge them by their pins; a
+# placement estimate made before reading the extraction stopped the first repair with EST-0104 (inconsistent
+# parasitics state, trial_19's first start). The second design repair below judges them on a global route.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $env(QUIRE_RCX_RULES)
 write_spef $env(QUIRE_ECO_SPEF)
@@ -91,8 +91,6 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-# The second repair's global route starts with no detailed wire left: on trial_18's routed ECO database, with the
-# wires still there, the global route missed 47 pins and the repair stopped on one of them (RSZ-0074).
 quire_eco_slew_round
 global_connect
 puts "ECO: $changed cells new, resized or moved, $rerouted nets routed again"

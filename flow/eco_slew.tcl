@@ -31,13 +31,14 @@ proc quire_eco_legalize {snapshot} {
 }
 
 # SECOND DESIGN REPAIR
-# The first repair judges each net that it adds or changes by a placement estimate of its wires. On trial_18 one such
-# net, the test enable of 28 clock-gate copies behind a wire buffer, read 193 ps by that estimate, 321 ps by a global
-# route of the ECO's placement and 362 ps once routed and extracted (scratch run on trial_18's ECO database; over the
-# 552 nets above 200 ps, extraction read 1.08 times the global-route estimate on average and 1.10 times the
-# placement estimate, with the worst net at 1.67 and 1.88 times). So every net is routed globally after the first
-# repair and repaired again on that estimate with the same 30% slew margin, and the new cells are legalized and
-# routed globally before the detailed route.
+# The first repair judges each net that it adds or changes by its pins alone (no wire estimate). On trial_18 one such
+# net, the test enable of 28 clock-gate copies behind a wire buffer, was routed to 362 ps of slew against 320 ps;
+# on the ECO's final placement it read 193 ps by a placement estimate and 321 ps by a global route (scratch run on
+# trial_18's ECO database; over the 552 nets above 200 ps extracted, extraction read 1.08 times the global-route
+# estimate on average and 1.10 times the placement estimate, the worst nets 1.67 and 1.88 times). So every net is
+# routed globally after the first edits and repaired again on that estimate with the same 30% slew margin, and the
+# new cells are legalized and routed globally before the detailed route. The detailed wires are gone by then: with
+# them in place, the global route missed 47 pins and the repair stopped on one of them (RSZ-0074).
 proc quire_eco_slew_round {} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
