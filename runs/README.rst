@@ -244,3 +244,15 @@ every slack here is an estimate.
      - 0 router violations (47 min, 21.2 GB); 11 slew misses on one test-enable net
      - 154,670 standard cells (make clock-figures)
      - not measured
+   * - `trial_19 <trial_19.rst>`_ (RTL freeze)
+     - b1ce09d RTL, 0894d1a flow with the ECO's second design repair on a global route (trial_18's stages to the
+       route kept)
+     - make signoff to the final database and the full sign-off run: 26 checks pass, electrical fails only on
+       its stale pending row (passes alone at 7436ec7), rtl open on its 'tool:' row
+     - +8.0 at sign-off (func, SS)
+     - 0 at sign-off
+     - met at sign-off, worst +2.7 ps in shift at FF; 2,497 hold buffers in the ECO
+     - 0 after global route (trial_18's)
+     - 0 router violations (48.0 min, 26.6 GB); no slew, capacitance or judged DRC miss; LVS clean
+     - 154,884
+     - 23,907
