@@ -81,13 +81,14 @@ set_output_delay {*}$mem_at_mean -max 500 $axi_outputs
 set_output_delay {*}$mem_at_mean -min 0 $axi_outputs
 
 # AXI4-LITE
-set cfg_at_mean [at_mean_arrival cfg_clk]
+# The master outside runs on cfg_clk_out, so these budgets count from that clock at its pin, which leads the
+# cfg registers by the cfg tree's own delay.
 set lite_inputs [get_ports -filter "direction == input" s_axil_*]
 set lite_outputs [get_ports -filter "direction == output" {s_axil_* irq}]
-set_input_delay {*}$cfg_at_mean -max 1100 $lite_inputs
-set_input_delay {*}$cfg_at_mean -min 0 $lite_inputs
-set_output_delay {*}$cfg_at_mean -max 1100 $lite_outputs
-set_output_delay {*}$cfg_at_mean -min 0 $lite_outputs
+set_input_delay -clock [get_clocks cfg_clk_out] -max 1100 $lite_inputs
+set_input_delay -clock [get_clocks cfg_clk_out] -min 0 $lite_inputs
+set_output_delay -clock [get_clocks cfg_clk_out] -max 1100 $lite_outputs
+set_output_delay -clock [get_clocks cfg_clk_out] -min 0 $lite_outputs
 
 # TEST AND RESET PORTS
 # A quarter of the core period; the resets are bounded again below.
@@ -96,6 +97,8 @@ set_input_delay {*}$core_at_mean -max 278 $test_inputs
 set_input_delay {*}$core_at_mean -min 0 $test_inputs
 set_input_delay {*}$mem_at_mean -max 250 [get_ports mem_rst_n]
 set_input_delay {*}$mem_at_mean -min 0 [get_ports mem_rst_n]
+
+set cfg_at_mean [at_mean_arrival cfg_clk]
 
 # A chain ends on the core, cfg or mem tree, so each scan output is timed against all three clocks. The
 # crossing bounds below cover the clocks that do not apply.

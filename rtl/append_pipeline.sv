@@ -304,6 +304,7 @@ module append_pipeline
   logic [1:0]        slot_park_fill;
   logic [1:0]        slot_park_rotation;
   logic              close_enable;
+  logic [NUM_SLOTS-1:0] close_keep;
   logic              close_park_valid;
   logic [LINE_W-1:0] close_park_line;
   logic [1:0]        close_park_fill;
@@ -371,6 +372,8 @@ module append_pipeline
     .a1_park_fill         (slot_park_fill),
     .a1_park_rotation     (slot_park_rotation),
     .close_enable         (close_enable),
+    .close_keep           (close_keep),
+    .a1_held              (a1_valid_q),
     .close_park_valid     (close_park_valid),
     .close_park_line      (close_park_line),
     .close_park_fill      (close_park_fill),
@@ -662,10 +665,29 @@ module append_pipeline
   );
 
   // FLUSH
-  // Open slots are parked one a cycle once no append is left in the pipeline.
+  // Open slots are parked one a cycle once no append is left in the pipeline, or while an opening waits
+  // in A3 for pointers. The pointers can then come only from the chunks that the flush parks and drains,
+  // so the scan must not wait for that opening. Nothing moves in A0 to A3 during the wait, and the scan
+  // passes over the entries of the appends held there.
+  logic pointer_wait;
+
+  always_ff @(posedge clk) begin
+    pointer_wait <= hold_next.opening & ~hold_next.alloc_ready_ge2;
+  end
+
+  always_comb begin
+    close_keep = '0;
+    if (a2_valid_q) begin
+      close_keep[a2_q.slot] = 1'b1;
+    end
+    if (a3_valid_q) begin
+      close_keep[a3_q.slot] = 1'b1;
+    end
+  end
+
   assign pipeline_empty = ~ingress_valid & ~a1_valid_q & ~a2_valid_q & ~a3_valid_q
                         & ~a4_valid_q & ~a4_park_valid_q;
-  assign close_enable = close_all_req & pipeline_empty;
+  assign close_enable = close_all_req & (pipeline_empty | pointer_wait);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -290,9 +290,21 @@ module chunk_allocator
   logic [ADDR_W-1:0] spill_addr;
   logic [ADDR_W-1:0] refill_addr;
 
-  assign ring_mask = ~(24'hFFFFFF << cfg_ring_log2);
-  assign spill_addr = {cfg_ring_base, 12'h000} + {14'd0, {ring_write[20:0], 3'b000} & ring_mask, 2'b00};
-  assign refill_addr = {cfg_ring_base, 12'h000} + {14'd0, {ring_read[20:0], 3'b000} & ring_mask, 2'b00};
+  // The ring registers are followed only until the first pointer leaves, as the pool registers are. A
+  // ring can hold entries only after that, so it never moves under them.
+  logic [ADDR_W-1:12] ring_base;
+  logic [4:0]         ring_log2;
+
+  always_ff @(posedge clk) begin
+    if (rst || !handed_out) begin
+      ring_base <= cfg_ring_base;
+      ring_log2 <= cfg_ring_log2;
+    end
+  end
+
+  assign ring_mask = ~(24'hFFFFFF << ring_log2);
+  assign spill_addr = {ring_base, 12'h000} + {14'd0, {ring_write[20:0], 3'b000} & ring_mask, 2'b00};
+  assign refill_addr = {ring_base, 12'h000} + {14'd0, {ring_read[20:0], 3'b000} & ring_mask, 2'b00};
 
   assign wreq_valid = spill_full && !spill_cmd_sent;
   assign wdat_valid = spill_full && !spill_dat_sent;

@@ -2,7 +2,7 @@
 module mem_crossing #(
   parameter int COMMAND_DEPTH_LOG2 = 2,
   parameter int WRITE_DEPTH_LOG2 = 2,
-  parameter int RESPONSE_DEPTH_LOG2 = 3,
+  parameter int RESPONSE_DEPTH_LOG2 = 5,
   parameter int READ_DEPTH_LOG2 = 3
 ) (
   input  logic         test_enable,
@@ -439,7 +439,11 @@ module mem_crossing #(
 
   // CHECKS
   // The AXI4 side accepts every response, so the response FIFO must never
-  // be full when one arrives.
+  // be full when one arrives, and no read beat may land on a slot that the
+  // core side has not yet read. The second check compares pointers of both
+  // clocks and serves simulation alone.
   assert property (@(posedge mem_clk) mem_stop | ~mem_bresp_valid | bresp_space);
+  assert property (@(posedge mem_clk) mem_stop | core_stop | ~rbeat_in
+                   | (READ_PTR_W'(beat_write_bin - beat_read_bin) < READ_PTR_W'(READ_SLOTS)));
 
 endmodule

@@ -1,7 +1,9 @@
 // Orders the units' memory requests onto the crossing and routes responses by ID.
 module memory_arbiter
   import quire_pkg::*;
-(
+#(
+  parameter int WRITE_CREDITS = 32   // entries of the response crossing
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  test_enable,
@@ -103,6 +105,7 @@ module memory_arbiter
   localparam logic [1:0] SOURCE_DESC = 2'd0;
   localparam logic [1:0] SOURCE_RING = 2'd1;
   localparam logic [1:0] SOURCE_CHUNK = 2'd2;
+  localparam int WRITE_CREDIT_W = $clog2(WRITE_CREDITS + 1);
 
   logic halted;
 
@@ -138,7 +141,7 @@ module memory_arbiter
   logic       chunk_turn;
   logic       chunk_ready_turn;   // copy of chunk_turn for chunk_wdat_ready
 
-  assign wcmd_open = (!cmd_valid_q || wcmd_ready) && owner_count != 3'd4 && !halted;
+  assign wcmd_open = (!cmd_valid_q || wcmd_ready) && owner_count != 3'd4 && write_credit && !halted;
   assign wcmd_take = wcmd_open && (desc_wreq_valid || ring_wreq_valid || chunk_wreq_valid);
   assign wcmd_valid = cmd_valid_q && !halted;
 
@@ -188,6 +191,25 @@ module memory_arbiter
     wcmd_id <= next_id;
     wcmd_addr <= next_addr;
     wcmd_len <= next_len ? 8'd3 : 8'd0;
+  end
+
+  // WRITE CREDITS
+  // A write holds a credit from its command until the core takes its B response. B is never refused, so
+  // the response crossing holds at most WRITE_CREDITS entries only because no more writes are open.
+  logic [WRITE_CREDIT_W-1:0] writes_open;
+  logic [WRITE_CREDIT_W-1:0] writes_open_next;
+  logic                      write_credit;
+
+  assign writes_open_next = writes_open + WRITE_CREDIT_W'(wcmd_take) - WRITE_CREDIT_W'(bresp_valid && bresp_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writes_open <= '0;
+      write_credit <= 1'b1;
+    end else begin
+      writes_open <= writes_open_next;
+      write_credit <= writes_open_next != WRITE_CREDIT_W'(WRITE_CREDITS);
+    end
   end
 
   // BURST OWNERS

@@ -120,6 +120,7 @@ module quire_rlm
 
   // CONFIGURATION AND STATUS
   logic [39:20] cfg_desc_base;
+  logic [39:20] desc_base;        // DESC_BASE in use
   logic [4:0] cfg_pool_hi;
   logic [27:0] cfg_pool_base;
   logic [27:0] cfg_pool_chunks;
@@ -315,7 +316,7 @@ module quire_rlm
     .append_ready       (append_ready),
     .append_node        (append_node),
     .append_ray         (append_ray),
-    .cfg_desc_base      (cfg_desc_base),
+    .cfg_desc_base      (desc_base),
     .cfg_pool_hi        (cfg_pool_hi),
     .alloc_ready_ge2    (alloc_ready_ge2),
     .alloc_ready_ge2_next (alloc_ready_ge2_next),
@@ -557,7 +558,7 @@ module quire_rlm
     .touch_node      (touch_node),
     .touch_ready     (touch_ready),
     .write_idle      (write_idle),
-    .cfg_desc_base   (cfg_desc_base),
+    .cfg_desc_base   (desc_base),
     .table_rreq_valid (table_rreq_valid),
     .table_rreq_ready (table_rreq_ready),
     .table_rreq_addr (table_rreq_addr),
@@ -582,6 +583,28 @@ module quire_rlm
   assign table_rreq_ready = desc_rreq_ready & ~cache_rreq_valid;
 
   assert property (@(posedge clk) core_rst[0] | ~(cache_rreq_valid & table_rreq_valid));
+
+  // TABLE PLACE
+  // DESC_BASE is followed only until the first descriptor read after a core reset. From then the cache
+  // and the table hold lists and reserved chunks at that place, which a move would lose.
+  logic desc_read_take;
+  logic desc_base_fixed;
+
+  assign desc_read_take = desc_rreq_valid & desc_rreq_ready;
+
+  always_ff @(posedge clk) begin
+    if (core_rst[5]) begin
+      desc_base_fixed <= 1'b0;
+    end else if (desc_read_take) begin
+      desc_base_fixed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst[5] || !(desc_base_fixed || desc_read_take)) begin
+      desc_base <= cfg_desc_base;
+    end
+  end
 
   chunk_allocator u_chunk_allocator (
     .clk             (clk),
@@ -651,7 +674,12 @@ module quire_rlm
   logic rdat_last;
   logic rdat_error;
 
-  memory_arbiter u_memory_arbiter (
+  // Each write response needs a crossing entry, and the arbiter opens no more writes than there are entries.
+  localparam int RESPONSE_DEPTH_LOG2 = 5;
+
+  memory_arbiter #(
+    .WRITE_CREDITS (1 << RESPONSE_DEPTH_LOG2)
+  ) u_memory_arbiter (
     .clk              (clk),
     .rst              (core_rst[7]),
     .test_enable      (scan_en),
@@ -766,7 +794,9 @@ module quire_rlm
   logic mem_rbeat_last;
   logic mem_rbeat_error;
 
-  mem_crossing u_mem_crossing (
+  mem_crossing #(
+    .RESPONSE_DEPTH_LOG2 (RESPONSE_DEPTH_LOG2)
+  ) u_mem_crossing (
     .test_enable     (scan_en),
     .clk             (clk),
     .rst             (core_rst[8]),

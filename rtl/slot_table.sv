@@ -29,6 +29,8 @@ module slot_table
   output logic [1:0]        a1_park_fill,
   output logic [1:0]        a1_park_rotation,
   input  logic              close_enable,
+  input  logic [NUM_SLOTS-1:0] close_keep,  // entries of appends in A2 and A3
+  input  logic              a1_held,      // A1 holds an append or touch
   output logic              close_park_valid,
   output logic [LINE_W-1:0] close_park_line,
   output logic [1:0]        close_park_fill,
@@ -318,8 +320,12 @@ module slot_table
 
   logic [GROUPS*GROUP-1:0] valid_padded;
   logic [GROUPS-1:0]       group_valid;
+  logic [NUM_SLOTS-1:0]    close_candidate;
 
-  assign valid_padded = (GROUPS*GROUP)'(slot_valid_q);
+  // While a held opening waits for pointers, the entries of the appends in A1 to A3 stay out of the scan,
+  // since those appends still write into them.
+  assign close_candidate = slot_valid_q & ~close_keep & ~(match & {NUM_SLOTS{a1_held}});
+  assign valid_padded = (GROUPS*GROUP)'(close_candidate);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -330,7 +336,7 @@ module slot_table
       logic [GROUPS-1:0] groups_below;
       below_in_group = valid_padded[(s / GROUP) * GROUP +: GROUP] & GROUP'((1 << (s % GROUP)) - 1);
       groups_below = group_valid & GROUPS'((1 << (s / GROUP)) - 1);
-      close_first[s] = slot_valid_q[s] & ~|below_in_group & ~|groups_below;
+      close_first[s] = close_candidate[s] & ~|below_in_group & ~|groups_below;
     end
   end
 
@@ -678,7 +684,7 @@ module slot_table
   end
 
   // CHECKS
-  assert property (@(posedge clk) rst | (close_first == (slot_valid_q & (~slot_valid_q + NUM_SLOTS'(1)))));
+  assert property (@(posedge clk) rst | (close_first == (close_candidate & (~close_candidate + NUM_SLOTS'(1)))));
 
   // The registered match equals a compare of the A1 node with the entries.
   logic [NUM_SLOTS-1:0] a1_compare;
