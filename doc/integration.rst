@@ -231,8 +231,10 @@ What the chip must provide
 --------------------------
 
 * The three memory regions of the interface specification, set in the
-  registers before the first append and changed only while no list holds
-  rays and no flush runs. The descriptor table takes 1 MB on a 1 MB
+  registers after a core reset and before the first append or flush. The
+  block ignores a later change of ``DESC_BASE``, ``POOL_BASE``,
+  ``POOL_CHUNKS``, ``RING_BASE`` or ``RING_LOG2`` until the next core
+  reset. The descriptor table takes 1 MB on a 1 MB
   boundary, the chunk pool lies within one aligned 32 GB region, and the
   free ring starts on a 4 KB boundary. The regions must not overlap.
 * A descriptor table zeroed before the first append after each core reset.
@@ -311,10 +313,10 @@ capacitance to the net the pin drives.
 
 The models have these limits.
 
-* The 105 ports timed against ``cfg_clk`` (the AXI4-Lite port and ``irq``)
-  have no arc, because ``cfg_clk`` is generated inside the block and a model
-  arc can only name a port. The top must time them with the budgets of the
-  hand-off SDC.
+* The 105 ports timed against ``cfg_clk_out`` (the AXI4-Lite port and
+  ``irq``) have no arc, because ``cfg_clk_out`` is generated inside the
+  block and a model arc can only name a clock input. The top must time them
+  with the budgets of the hand-off SDC.
 * ``cfg_clk_out`` has an arc to itself, which readers drop. Its delay from
   ``core_clk`` is not in the model.
 * Clock-to-output arcs hold the latest arrival only, so hold on outputs at

@@ -182,7 +182,11 @@ The block owns three regions of external memory, set by registers.
 
 Software must zero the descriptor table before the first append after a
 core reset, must not overlap the regions, and must make the ring at least as
-large as the pool. It may zero the table only after every AXI4 transfer that
+large as the pool. ``DESC_BASE`` takes effect when written after a core
+reset, up to the first descriptor read (an append's miss or a flush's sweep),
+and is then ignored until the next core reset, because the table then holds
+the reserved chunk of every list used. Moving the table or the ring needs a
+core reset. It may zero the table only after every AXI4 transfer that
 the block issued before the reset has completed, because an old descriptor
 write-back could otherwise land over the zeroes. The block shows no status
 for this (open). Until one is added, software waits after ``core_rst_n``
@@ -253,9 +257,10 @@ Freed pointers are used again before fresh ones. Once 240 freed pointers
 are held on chip, further ones are written to the free ring, eight to a
 beat, and read back one beat at a time when fewer than 32 are held and the
 fresh chunks are used up. A ring beat is read back only after its write has
-been acknowledged. ``POOL_BASE`` and ``POOL_CHUNKS`` take effect when
-written after a core reset, up to the first pointer handed out, and are then
-ignored until the next core reset.
+been acknowledged. ``POOL_BASE``, ``POOL_CHUNKS``, ``RING_BASE`` and
+``RING_LOG2`` take effect when written after a core reset, up to the first
+pointer handed out, and are then ignored until the next core reset. The
+ring therefore never moves while it holds pointers.
 
 AXI4 traffic
 ------------
@@ -362,12 +367,12 @@ only while no list holds rays and no flush runs.
      - ``DESC_BASE_LO``
      - RW
      - 0
-     - Address bits [31:20] in bits [31:20]; bits [19:0] read 0
+     - Address bits [31:20] in bits [31:20]; bits [19:0] read 0. Takes effect up to the first descriptor read after a core reset, then is ignored until the next core reset
    * - 0x01C
      - ``DESC_BASE_HI``
      - RW
      - 0
-     - Address bits [39:32] in bits [7:0]
+     - Address bits [39:32] in bits [7:0]. Takes effect as ``DESC_BASE_LO``
    * - 0x020
      - ``POOL_HI``
      - RW
@@ -387,17 +392,17 @@ only while no list holds rays and no flush runs.
      - ``RING_BASE_LO``
      - RW
      - 0x01000000
-     - Address bits [31:12] in bits [31:12]; bits [11:0] read 0
+     - Address bits [31:12] in bits [31:12]; bits [11:0] read 0. Takes effect up to the first pointer handed out after a core reset, then is ignored until the next core reset
    * - 0x030
      - ``RING_BASE_HI``
      - RW
      - 0
-     - Address bits [39:32] in bits [7:0]
+     - Address bits [39:32] in bits [7:0]. Takes effect as ``RING_BASE_LO``
    * - 0x034
      - ``RING_LOG2``
      - RW
      - 16
-     - Bits [4:0], ring size as a power of two, 8 to 24
+     - Bits [4:0], ring size as a power of two, 8 to 24. Takes effect as ``RING_BASE_LO``
    * - 0x038
      - ``RING_FILL``
      - RO
@@ -446,7 +451,10 @@ descriptors of nodes 0 to ``FLUSH_NODES`` - 1 from memory and drains each
 list with chunks. It ends when every ray appended before it has left on
 the drain port and every write has been acknowledged. ``FLUSH_BUSY`` then
 falls and ``IRQ_STATUS`` bit 0 is set. Writing ``FLUSH`` while a flush runs
-has no effect.
+has no effect. A flush also ends when the allocator is starved: the open
+slots are closed while the opening that waits for pointers is held, their
+chunks drain and free pointers, and the held lists then open and are
+flushed in turn.
 
 Requests that meet
 ------------------

@@ -7,7 +7,8 @@ REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]+)\}\](.*?)-reference_pin \[
 
 HEADER = """# Hand-off constraints of quire_rlm, mode {mode}, for the routed block with propagated clocks.
 # Times in ps and capacitances in fF, as in the kit's Liberty. Port budgets count from the clock arrival at the
-# reference pin, one register for each clock at {corners}.
+# reference pin, one register for each clock at {corners}. The AXI4-Lite port and irq count from cfg_clk_out at
+# its pin.
 set_units -time ps -capacitance fF
 """
 

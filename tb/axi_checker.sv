@@ -416,6 +416,10 @@ module axi_checker (
         check_request("AR", new_read);
         if (!fall_pending)
           check_after_reset("AR", new_read);
+        if (arid == 2'd1 && !fall_pending && !desc_fixed) begin
+          desc_fixed = 1;
+          fixed_desc_base = desc_base;
+        end
         if (arid < 3)
           read_order[int'(arid)].push_back(new_read);
         if (arid == 2'd0) begin

@@ -421,6 +421,8 @@ module quire_rlm_tb;
         pool_fixed = 1;
         fixed_base = pool_base;
         fixed_chunks = pool_chunks;
+        fixed_ring_base = ring_base;
+        fixed_ring_log2 = ring_log2;
       end
       took = 1;
       appends_since_reset++;
@@ -500,6 +502,7 @@ module quire_rlm_tb;
     core_reset_seen = 1;
     model.discard_all();
     pool_fixed = 0;
+    desc_fixed = 0;
     appends_since_reset = 0;
     drains_since_reset = 0;
     nodes_since_reset.delete();
@@ -1031,7 +1034,7 @@ module quire_rlm_tb;
       first_drain_cycle[int'(drain_node_s)] = core_cycle;
 
   function automatic logic [39:0] descriptor_address(logic [15:0] node);
-    return desc_base + 40'(32 * (node / 2));
+    return current_map().desc_base + 40'(32 * (node / 2));
   endfunction
 
   task automatic tracker_drop();

@@ -22,6 +22,13 @@ package quire_tb_pkg;
   logic [27:0] fixed_base;
   logic [27:0] fixed_chunks;
 
+  // The ring registers are fixed with the pool. DESC_BASE is fixed from the first descriptor read after a
+  // core reset, which the bench sees on AR.
+  logic [39:0] fixed_ring_base;
+  int          fixed_ring_log2;
+  bit          desc_fixed   = 0;
+  logic [39:0] fixed_desc_base;
+
   typedef struct {
     logic [39:0] desc_base;
     logic [4:0]  pool_hi;
@@ -33,12 +40,12 @@ package quire_tb_pkg;
 
   function automatic memory_map_t current_map();
     memory_map_t map;
-    map.desc_base = desc_base;
+    map.desc_base = desc_fixed ? fixed_desc_base : desc_base;
     map.pool_hi = pool_hi;
     map.pool_base = pool_fixed ? fixed_base : pool_base;
     map.pool_chunks = pool_fixed ? fixed_chunks : pool_chunks;
-    map.ring_base = ring_base;
-    map.ring_log2 = ring_log2;
+    map.ring_base = pool_fixed ? fixed_ring_base : ring_base;
+    map.ring_log2 = pool_fixed ? fixed_ring_log2 : ring_log2;
     return map;
   endfunction
 
