@@ -29,7 +29,7 @@ All ports are registered inside the block. Widths are in bits.
      - in
      - 1
      -
-     - AXI4 clock, 1 GHz, asynchronous to ``core_clk``
+     - AXI4 clock, asynchronous to ``core_clk``, from 600 MHz to 1 GHz. One ray per core cycle on each port needs at least 900 MHz
    * - ``scan_clk``
      - in
      - 1
@@ -137,12 +137,21 @@ Append port
 
 A ray is accepted on a rising ``core_clk`` edge where ``append_valid`` and
 ``append_ready`` are both 1. ``append_ready`` does not depend on
-``append_valid``. While descriptors hit in the cache, one ray is accepted in
-every cycle. ``append_ready`` is 0 while the core is in reset, while a flush
-runs, after a mem reset or an AXI4 error response (until the next core reset),
-and while a descriptor miss, an empty chunk allocator, a list at its maximum
+``append_valid``. While ``append_ready`` is 0, ``append_valid`` may fall
+and ``append_node`` and ``append_ray`` may change.
+
+While descriptors hit in the cache, one ray is accepted in every cycle.
+``append_ready`` is 0 while the core is in reset, while a flush runs, after
+a mem reset or an AXI4 error response (until the next core reset), and
+while a descriptor miss, an empty chunk allocator, a list at its maximum
 count, a full descriptor write buffer or a lack of room for closed chunks
 that wait to be written holds the pipeline.
+
+When the appends spread over more lists than there are slots (40), most of
+them open a slot, and each opening evicts another slot and writes its chunk
+part-filled. Appends are then limited to one chunk write per 3.6 core
+cycles times the rays in each evicted chunk, about 0.28 rays per cycle with
+one ray to a chunk.
 
 Drain port
 ~~~~~~~~~~
@@ -158,6 +167,13 @@ list with a written chunk is drained. A ray in a chunk that is still open in
 the slot table is not drained until that chunk closes, by a fourth ray, by
 eviction of its slot or by a flush. So rays of a lightly used list can wait
 in the block until more rays arrive for it or software starts a flush.
+
+A list drains at most one chunk per read round trip, because each chunk
+holds its successor's address. The drain port can therefore give one ray
+per cycle only while at least one list for every four core cycles of the
+round trip is at or above the threshold. That is about 26 lists at the
+bench's read latency of 100 mem cycles, and 32 at the longest round trip
+that the block is sized for (Quire-RLM specification, Bandwidth).
 
 Memory layout
 -------------
@@ -178,7 +194,7 @@ The block owns three regions of external memory, set by registers.
      - 128-byte chunks. Fresh chunks are ``POOL_BASE`` to ``POOL_BASE`` + ``POOL_CHUNKS`` - 1
    * - Free ring
      - ``RING_BASE`` + 4 x index
-     - 2^``RING_LOG2`` 32-bit entries, each a chunk pointer in bits [27:0]
+     - 2^``RING_LOG2`` 32-bit entries, each a chunk pointer in bits [27:0] with bits [31:28] 0. After a core reset, entries are written from index 0 upward, eight to a beat, wrapping at 2^``RING_LOG2``
 
 Software must zero the descriptor table before the first append after a
 core reset, must not overlap the regions, and must make the ring at least as
@@ -260,7 +276,19 @@ fresh chunks are used up. A ring beat is read back only after its write has
 been acknowledged. ``POOL_BASE``, ``POOL_CHUNKS``, ``RING_BASE`` and
 ``RING_LOG2`` take effect when written after a core reset, up to the first
 pointer handed out, and are then ignored until the next core reset. The
-ring therefore never moves while it holds pointers.
+ring therefore never moves while it holds pointers. These registers read
+the value last written, whether or not it took effect.
+
+Every list used since the core reset keeps one pointer, its reserved tail,
+even when it holds no ray, and every chunk that holds rays keeps its pointer
+until it has been read, however few rays it holds. An opening needs two
+pointers on hand. ``POOL_CHUNKS`` must therefore exceed the number of nodes
+used since the core reset plus the most chunks that hold rays at one time,
+open, waiting to be written or in memory. Otherwise openings hold and
+``STATUS.STARVED`` is set. Freed pointers on their way back to the
+allocator (up to 36 after chunk reads and 8 in a spill beat) delay openings
+but are not lost. The reset value of ``POOL_CHUNKS`` equals the number of
+nodes, so it is too small once every node has been used.
 
 AXI4 traffic
 ------------
@@ -313,17 +341,26 @@ returned.
 
 Any response other than OKAY on R or B, EXOKAY included, is an error. It
 is never used as data and frees no pointer. It sets ``STATUS.RD_ERROR`` or
-``STATUS.WR_ERROR`` and the matching interrupt, and the block stops as
-after a mem reset. Transfers already queued toward the AXI4 port may still
-be issued after the error, and their responses are accepted and ignored.
+``STATUS.WR_ERROR`` and the matching ``IRQ_STATUS`` bit, and the block
+stops as after a mem reset. Within 10 ``core_clk`` cycles after the error
+response is accepted on the AXI4 port, both bits are set and
+``append_ready`` and ``drain_valid`` are 0. An error on beat 0 or 2 of a
+chunk read is acted on together with the next beat, so for it the time
+counts from that beat. Transfers already queued toward the AXI4 port may
+still be issued after the error. Their responses are accepted and not used,
+but an error among them still sets its ``STATUS`` and ``IRQ_STATUS`` bits.
 
 Registers
 ---------
 
 The registers sit on the AXI4-Lite port at byte offsets. Accesses are 32
 bits wide, ``wstrb`` is ignored and every response is OKAY. An unmapped
-address reads 0 and ignores writes. Configuration registers may be changed
-only while no list holds rays and no flush runs.
+address reads 0 and ignores writes, and so do the bits outside the listed
+fields. A write takes effect, and its B response is offered, on the
+``cfg_clk_out`` edge after the one at which its AW and W are both accepted,
+or after the one at which the B response of an earlier write is accepted,
+whichever is later. Configuration registers may be changed only while no
+list holds rays and no flush runs.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +394,7 @@ only while no list holds rays and no flush runs.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - Bit 0 flush done, bit 1 mem reset, bit 2 read error, bit 3 write error. ``irq`` is 1 while any enabled bit is 1
+     - Bit 0 flush done, bit 1 mem reset, bit 2 read error, bit 3 write error. ``irq`` is 1 while any enabled bit is 1, and follows a write of ``IRQ_ENABLE`` or ``IRQ_STATUS`` within two ``cfg_clk_out`` cycles of the edge at which the write takes effect. A write of 1 to a bit also clears an event of that bit that comes no later than one ``core_clk`` cycle after that edge
    * - 0x014
      - ``DRAIN_THRESHOLD``
      - RW
@@ -407,12 +444,12 @@ only while no list holds rays and no flush runs.
      - ``RING_FILL``
      - RO
      - 0
-     - Entries in the free ring
+     - Bits [24:0], entries in the free ring, eight for each beat spilled and not yet read back
    * - 0x03C
      - ``FLUSH_NODES``
      - RW
      - 0x10000
-     - Bits [16:0]. A flush sweeps nodes 0 to ``FLUSH_NODES`` - 1 of the descriptor table
+     - Bits [16:0]. A flush sweeps nodes 0 to ``FLUSH_NODES`` - 1 of the descriptor table. A flush drains every list only when ``FLUSH_NODES`` is above every node that holds rays
    * - 0x040
      - ``APPENDS``
      - RO
@@ -427,7 +464,7 @@ only while no list holds rays and no flush runs.
      - ``MISSES``
      - RO
      - 0
-     - Descriptor misses, modulo 2^32
+     - Descriptor misses, modulo 2^32. Every miss counts, including a list's first append, a miss served from the kept write-back copy and a flush touch that misses
    * - 0x04C
      - ``CHUNK_WRITES``
      - RO
@@ -439,22 +476,31 @@ only while no list holds rays and no flush runs.
      - 0
      - Chunk reads issued, modulo 2^32
 
+A counter read returns the count just after the ``cfg_clk_out`` edge at
+which its AR is accepted. ``APPENDS`` and ``DRAINS`` then include every
+handshake before that edge. ``CHUNK_WRITES`` and ``CHUNK_READS`` count a
+transfer when it is queued toward the AXI4 port, before its AW or AR is
+presented.
+
 Flush
 ~~~~~
 
 Writing 1 to ``CONTROL.FLUSH`` starts a flush. Appends can still be
-accepted on the first four ``core_clk`` edges after the ``cfg_clk_out``
-edge at which the write's AW and W are both accepted. From the next edge
+accepted on the first three ``core_clk`` edges after the ``cfg_clk_out``
+edge at which the write takes effect (see Registers). From the next edge
 ``append_ready`` is 0 until the flush ends. The flush closes
 every open slot, drains every list held in the cache, then reads the
 descriptors of nodes 0 to ``FLUSH_NODES`` - 1 from memory and drains each
-list with chunks. It ends when every ray appended before it has left on
-the drain port and every write has been acknowledged. ``FLUSH_BUSY`` then
-falls and ``IRQ_STATUS`` bit 0 is set. Writing ``FLUSH`` while a flush runs
-has no effect. A flush also ends when the allocator is starved: the open
-slots are closed while the opening that waits for pointers is held, their
-chunks drain and free pointers, and the held lists then open and are
-flushed in turn.
+list with chunks. It ends when every ray appended before it to a node below
+``FLUSH_NODES``, or to a list that the cache holds once the open slots are
+closed, has left on the drain port and every write has been acknowledged.
+``FLUSH_BUSY`` then falls and ``IRQ_STATUS`` bit 0 is set. Rays of other
+lists stay in memory and drain only once their list is back in the cache or
+a later flush sweeps its node. Writing ``FLUSH`` while a flush runs has no
+effect. A flush also ends from a starved allocator: the open slots are
+closed while the opening that waits for pointers is held, their chunks
+drain and free pointers, and the held lists then open and are flushed in
+turn.
 
 Requests that meet
 ------------------
@@ -469,7 +515,7 @@ Requests that meet
    * - An append that opens a slot while a stream drains that list
      - Both complete. The stream updates only the head and subtracts one from the count for each chunk it has read. The append updates only the tail and adds one. Neither overwrites the other's field
    * - Two or more lists in one cache set
-     - Up to four share the set. A fifth evicts the least recently used way that no stream holds. Streams hold at most three ways of a set, so a miss can always evict
+     - Up to four share the set. A fifth takes an invalid way if the set has one, otherwise the first way that no stream holds, searched from a replacement counter that all sets share and that moves on every install. Streams hold at most three ways of a set, so a miss can always evict
    * - A chunk read against its write
      - A chunk is read only after its write response. A stream that reaches a chunk still open in a slot ends there. One that reaches a chunk waiting to be written waits
    * - A descriptor fill against its write-back
@@ -501,7 +547,7 @@ clock of its domain. Both clocks must run during either reset.
      - Every list, slot, descriptor, pointer and counter on chip is lost. ``append_ready``, ``drain_valid``, ``irq`` and every AXI4-Lite ``ready`` and ``valid`` output fall at once. ``cfg_clk_out`` stops low. The mem side sees the reset through a two-stage synchronizer, so a new AW or AR can still be presented on the first two ``mem_clk`` edges after ``core_rst_n`` falls. An AW or AR already presented stays valid until accepted, the W beats of a burst whose AW was sent are completed, and responses are accepted and discarded. No new AW or AR is issued until every transfer from before the reset has its B or last R beat. Software must zero the descriptor table afterwards, with the wait given under Memory layout
    * - ``mem_rst_n`` alone
      - 10 ``mem_clk`` cycles
-     - Every AXI4 transfer in flight is lost and every AXI4 ``valid`` and ``ready`` output falls at once. The core side stops: ``append_ready`` and ``drain_valid`` stay 0 and ``STATUS.MEM_RESET`` is set until the next core reset. A mem reset that is already asserted when the core domain leaves reset counts as part of a joint reset and does not stop the block
+     - Every AXI4 transfer in flight is lost and every AXI4 ``valid`` and ``ready`` output falls at once. The core side stops until the next core reset. Within 6 ``core_clk`` cycles after ``mem_rst_n`` falls, ``STATUS.MEM_RESET`` and ``IRQ_STATUS`` bit 1 are set and ``append_ready`` and ``drain_valid`` are 0, and no AXI4 transfer is issued until the next core reset. A mem reset that asserts before ``core_rst_n`` rises, or no more than 3 ``core_clk`` cycles after, is part of a joint reset and does not stop the block. One that asserts 6 or more cycles after ``core_rst_n`` rises stops it, and one in between may do either
    * - Both
      - Each its own length
      - The block starts empty
