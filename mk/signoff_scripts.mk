@@ -150,7 +150,7 @@ clock-figures:
 	  $(OPENROAD) scripts/clock_figures.tcl > $(CLOCK_OUT)/typical.log 2>&1; \
 	typical=$$?; \
 	for corner in slow fast typical; do \
-	  grep -E '^(PASS|FAIL) |figures missed' $(CLOCK_OUT)/$$corner.log || tail -n 20 $(CLOCK_OUT)/$$corner.log; \
+	  grep -E '^(PASS|FAIL) |figures missed|^NOTE .*cfg_clk_out pin' $(CLOCK_OUT)/$$corner.log || tail -n 20 $(CLOCK_OUT)/$$corner.log; \
 	done; \
 	test $$slow -eq 0 && test $$fast -eq 0 && test $$typical -eq 0
 
@@ -172,6 +172,10 @@ clock-figures-selftest:
 	  CLOCK_OUT=$(SCRIPTS_OUT)/clock_port
 	grep -q '^FAIL slow core_clk port register window' $(SCRIPTS_OUT)/clock_port/slow.log
 	@echo "PASS clock-figures-selftest: a port register clocked late fails"
+	! $(MAKE) --no-print-directory clock-figures CLOCK_EDIT=tests/cases/clock_forward_cut.tcl \
+	  CLOCK_OUT=$(SCRIPTS_OUT)/clock_forward
+	grep -q '^FAIL slow cfg_clk_out pin arrival: not measured' $(SCRIPTS_OUT)/clock_forward/slow.log
+	@echo "PASS clock-figures-selftest: a cut cfg_clk_out fails"
 
 # FULL SIGN-OFF
 # The flow to GDS by stages, each kept while its inputs are unchanged, then the sign-off command and, beside it,

@@ -216,6 +216,24 @@ foreach {clock limit} $insertion_limits {
   judge "$corner $clock skew" [expr {$latest - $earliest}] $skew_limit ps
 }
 
+# FORWARDED CLOCK
+# The AXI4-Lite budgets count from cfg_clk_out at its pin, so the integration notes give the pin's arrival. It is
+# read as the timer uses it, as the launch latency of an AXI4-Lite input path.
+set forwarded [[ord::get_db_block] findBTerm cfg_clk_out]
+set lite_input [lindex [get_ports -filter "direction == input" s_axil_*] 0]
+if {$forwarded eq "NULL" || [$forwarded getNet] eq "NULL" || [[$forwarded getNet] getITermCount] == 0} {
+  unmeasured "$corner cfg_clk_out pin arrival" "the port has no driver"
+} else {
+  sta::redirect_string_begin
+  report_checks -from $lite_input -path_delay min -format full_clock_expanded -digits 1
+  set report [sta::redirect_string_end]
+  if {[regexp {clock cfg_clk_out \(rise edge\)\s*\n\s*[-0-9.]+\s+([-0-9.]+)\s+clock network delay} $report -> arrival]} {
+    puts [format "NOTE %s cfg_clk_out pin: rising edge at %.1f ps" $corner $arrival]
+  } else {
+    unmeasured "$corner cfg_clk_out pin arrival" "no path from [get_full_name $lite_input] launched by cfg_clk_out"
+  }
+}
+
 # CELL SHARES
 # They do not depend on the corner, so only the slow session judges them. The resizer names every buffer
 # of its hold repair hold*, which is the only mark such a buffer carries in the database.

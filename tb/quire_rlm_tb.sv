@@ -723,9 +723,10 @@ module quire_rlm_tb;
     logic [31:0] value;
     longint start;
     real guard_time;
-    // Appends may still be taken on the four core edges after the cfg edge that takes the write.
+    // The write takes effect on the cfg edge after its AW and W, and appends may still be taken on the three
+    // core edges after that one.
     csr.write(REG_CONTROL, 32'h1);
-    guard_time = csr.write_time + 4.0 * core_period + 0.1;
+    guard_time = csr.write_time + 5.0 * core_period + 0.1;
     if (last_append_time > guard_time)
       bench_fail($sformatf("%s: append accepted %0.3f ns after the FLUSH write", what, last_append_time - csr.write_time));
     flush_guard = 1;
