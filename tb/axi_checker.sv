@@ -171,6 +171,14 @@ module axi_checker (
     return address >= map.ring_base && address < map.ring_base + (40'd4 << map.ring_log2);
   endfunction
 
+  function automatic bit in_old_descriptors(logic [39:0] address);
+    return desc_moved && address >= desc_base_before && address < desc_base_before + 40'h10_0000;
+  endfunction
+
+  function automatic bit in_old_ring(logic [39:0] address);
+    return ring_moved && address >= ring_base_before && address < ring_base_before + (40'd4 << ring_log2_before);
+  endfunction
+
   function automatic bit chunk_pointer_ok(memory_map_t map, logic [39:0] address);
     return address[39:35] == map.pool_hi && address[6:0] == 0 && in_pool(map, address[34:7]);
   endfunction
@@ -195,9 +203,9 @@ module axi_checker (
     case (id)
       2'd0: if (!chunk_pointer_ok(map, address))
               bench_fail($sformatf("%s chunk address %h outside the fresh pool", channel, address));
-      2'd1: if (!in_descriptors(map, address))
+      2'd1: if (!in_descriptors(map, address) && !in_old_descriptors(address))
               bench_fail($sformatf("%s descriptor address %h outside the table", channel, address));
-      2'd2: if (!in_ring(map, address))
+      2'd2: if (!in_ring(map, address) && !in_old_ring(address))
               bench_fail($sformatf("%s ring address %h outside the ring", channel, address));
       default: ;
     endcase

@@ -52,6 +52,8 @@ module axi_memory (
   int writes_open;
   longint cycle = 0;
   bit reset_seen = 0;   // nothing is taken before the first mem reset
+  bit b_releasing = 0;
+  longint last_write_cycle = 0;
 
   bit           r_busy;
   transfer_t    r_current;
@@ -177,6 +179,7 @@ module axi_memory (
       reads_open = 0;
       writes_open = 0;
       r_busy = 0;
+      b_releasing = 0;
       next_awready = 0;
       next_wready = 0;
       next_arready = 0;
@@ -245,6 +248,7 @@ module axi_memory (
           last_write_due[id] = t.due;
           write_queue[id].push_back(t);
         end
+        last_write_cycle = cycle;
       end
 
       // WRITE RESPONSE
@@ -255,9 +259,17 @@ module axi_memory (
         if (bresp != 0 && error_time < 0)
           error_time = $realtime;
       end
-      if (!bvalid || bready) begin
+      // Held responses go on consecutive cycles, together with those of writes that complete meanwhile.
+      if (b_hold > 0 && !b_releasing) begin
+        int waiting;
+        waiting = write_queue[0].size() + write_queue[1].size() + write_queue[2].size();
+        b_releasing = waiting >= b_hold || (waiting > 0 && cycle - last_write_cycle >= b_hold_idle);
+      end
+      if ((!bvalid || bready) && (b_hold == 0 || b_releasing)) begin
         int id;
         id = pick(write_queue);
+        if (id < 0)
+          b_releasing = 0;
         if (id >= 0) begin
           transfer_t t;
           logic [1:0] code;

@@ -682,6 +682,32 @@ module quire_rlm_tb;
     ring_log2 = 16;
   endfunction
 
+  // Settings back to their start values, for a run that follows another
+  function automatic void bench_defaults();
+    read_latency = 100;
+    write_latency = 20;
+    ring_write_extra = 0;
+    latency_jitter = 0;
+    ready_percent = 100;
+    r_gap_percent = 0;
+    max_reads = 32;
+    max_writes = 32;
+    reorder_ids = 1;
+    r_interleave = 0;
+    r_pause_period = 0;
+    r_pause_cycles = 0;
+    aw_grants = -1;
+    b_hold = 0;
+    r_error_id = -1;
+    b_error_id = -1;
+    error_time = -1.0;
+    append_gap_percent = 0;
+    drain_ready_percent = 100;
+    stream_left = 0;
+    ring_moved = 0;
+    desc_moved = 0;
+  endfunction
+
   task automatic configure(int flush_nodes, int threshold, logic [3:0] irq_enable);
     csr.write(REG_DESC_BASE_LO, {desc_base[31:20], 20'h0});
     csr.write(REG_DESC_BASE_HI, {24'h0, desc_base[39:32]});
@@ -745,9 +771,11 @@ module quire_rlm_tb;
     start = core_cycle;
     while (!irq) begin
       @(posedge core_clk);
-      if (core_cycle - start > limit)
-        bench_fail($sformatf("%s: flush did not end within %0d cycles, %0d rays left:%s", what, limit,
-                             model.outstanding, model.leftovers(6)));
+      if (core_cycle - start > limit) begin
+        csr.read(REG_STATUS, value);
+        bench_fail($sformatf("%s: flush did not end within %0d cycles (STATUS %h), %0d rays left:%s", what, limit,
+                             value, model.outstanding, model.leftovers(6)));
+      end
     end
     if (model.outstanding != 0 && !flush_over)
       bench_fail($sformatf("%s: flush ended with %0d rays not drained:%s", what, model.outstanding, model.leftovers(6)));
@@ -1194,7 +1222,7 @@ module quire_rlm_tb;
   endtask
 
   // free_ring: a pool of 512 chunks and a ring of 512 entries
-  task automatic starve(string what);
+  task automatic starve(string what, bit keep_held = 0);
     logic [31:0] value;
     longint start = core_cycle;
     drain_hold = 1;
@@ -1207,7 +1235,7 @@ module quire_rlm_tb;
     csr.read(REG_STATUS, value);
     if (!value[4])
       bench_fail($sformatf("%s: appends stopped with the pool used up but STATUS.STARVED is 0 (STATUS %h)", what, value));
-    drain_hold = 0;
+    drain_hold = keep_held;
   endtask
 
   // The pool is taken into lists and then freed while the B of every ring spill is held back. Appends then use
@@ -1317,6 +1345,120 @@ module quire_rlm_tb;
     $display("free_ring: %0d ring beats spilled, %0d read back, RING_FILL %0d", monitor.ring_writes, monitor.ring_reads, value);
     ring_behind_spill(nodes);
     end_checks("free_ring");
+  endtask
+
+  // ring_move: the free ring moves while it holds spilled pointers
+  localparam int MOVE_LISTS = 40;
+  localparam int MOVE_RAYS = 1600;
+
+  function automatic void move_settings();
+    bench_defaults();
+    read_latency = 30;
+    write_latency = 30;
+    latency_jitter = 100;
+    desc_base = 40'h40_0000_0000;
+    pool_hi = 5'h03;
+    pool_base = 28'h100;
+    pool_chunks = 28'd500;
+    ring_base = 40'h40_0020_0000;
+    ring_log2 = 9;
+  endfunction
+
+  task automatic move_batch(string what);
+    for (int i = 0; i < MOVE_RAYS; i++)
+      push_ray(16'(i % MOVE_LISTS));
+    wait_appended(40000, what);
+  endtask
+
+  task automatic run_ring_move();
+    logic [15:0] nodes [$];
+    logic [31:0] value;
+    move_settings();
+    start_block(512, 40);
+
+    // First batch
+    move_batch("ring_move first batch");
+    flush_and_check(60000, "ring_move first flush");
+    csr.read(REG_RING_FILL, value);
+    $display("ring_move: RING_FILL %0d after the first flush, %0d ring beats spilled", value, monitor.ring_writes);
+    if (value == 0)
+      bench_fail("ring_move: RING_FILL is 0 after the first flush, so the ring holds nothing when it moves");
+
+    // Ring moved
+    ring_base_before = ring_base;
+    ring_log2_before = ring_log2;
+    ring_moved = 1;
+    ring_base = 40'h40_0030_0000;
+    csr.write(REG_RING_BASE_LO, {ring_base[31:12], 12'h0});
+
+    // Second batch
+    move_batch("ring_move second batch");
+    flush_and_check(60000, "ring_move second flush");
+
+    // Pool used up with the drain held
+    // The allocator may starve only once nothing is left in the ring, so by then every spilled beat must
+    // have been read back. A spilled pointer that the block lost shows here.
+    csr.write(REG_DRAIN_THRESHOLD, 4);
+    node_range(nodes, MOVE_LISTS, 1, 0);
+    start_stream(nodes, 0, -1);
+    starve("ring_move pool used up", 1);
+    csr.read(REG_RING_FILL, value);
+    $display("ring_move: starved with RING_FILL %0d, %0d ring beats spilled and %0d read back",
+             value, monitor.ring_writes, monitor.ring_reads);
+    if (value != 0 || monitor.ring_reads != monitor.ring_writes)
+      bench_fail($sformatf("ring_move: starved with RING_FILL %0d, %0d ring beats spilled and %0d read back",
+                           value, monitor.ring_writes, monitor.ring_reads));
+    drain_hold = 0;
+    stream_left = 0;
+    wait_appended(20000, "ring_move tail");
+    flush_and_check(60000, "ring_move last flush");
+    wait_memory_idle(5000, "ring_move");
+    csr.read(REG_RING_FILL, value);
+    if (value != 8 * (monitor.ring_writes - monitor.ring_reads))
+      bench_fail($sformatf("ring_move: RING_FILL %0d, but %0d beats were spilled and %0d read back",
+                           value, monitor.ring_writes, monitor.ring_reads));
+    end_checks("ring_move");
+  endtask
+
+  // desc_move: the descriptor table moves to a second zeroed table between two batches
+  int old_table_reads = 0;
+  int old_table_writes = 0;
+  int new_table_reads = 0;
+  int new_table_writes = 0;
+
+  always @(posedge mem_clk)
+    if (mem_rst_n && desc_moved) begin
+      if (arvalid_s && arready && arid_s == 2'd1) begin
+        old_table_reads += araddr_s[39:20] == desc_base_before[39:20];
+        new_table_reads += araddr_s[39:20] == desc_base[39:20];
+      end
+      if (awvalid_s && awready && awid_s == 2'd1) begin
+        old_table_writes += awaddr_s[39:20] == desc_base_before[39:20];
+        new_table_writes += awaddr_s[39:20] == desc_base[39:20];
+      end
+    end
+
+  task automatic run_desc_move();
+    move_settings();
+    start_block(512, 40);
+    move_batch("desc_move first batch");
+    flush_and_check(60000, "desc_move first flush");
+
+    desc_base_before = desc_base;
+    desc_base = 40'h40_0010_0000;
+    old_table_reads = 0;
+    old_table_writes = 0;
+    new_table_reads = 0;
+    new_table_writes = 0;
+    desc_moved = 1;
+    zero_descriptors();
+    csr.write(REG_DESC_BASE_LO, {desc_base[31:20], 20'h0});
+
+    move_batch("desc_move second batch");
+    flush_and_check(60000, "desc_move second flush");
+    $display("desc_move: after the move %0d descriptor reads and %0d write-backs went to the first table, %0d and %0d to the second",
+             old_table_reads, old_table_writes, new_table_reads, new_table_writes);
+    end_checks("desc_move");
   endtask
 
   // drain_stall: one list held at its maximum count, then drain_ready low and released on 40 lists
@@ -1527,6 +1669,28 @@ module quire_rlm_tb;
     end_checks("flush");
   endtask
 
+  // flush_starved: every pointer of a 24-chunk pool held by open slots, then a flush
+  task automatic run_flush_starved();
+    bench_defaults();
+    read_latency = 24;
+    write_latency = 16;
+    desc_base = 40'h40_0000_0000;
+    pool_hi = 5'h03;
+    pool_base = 28'h100;
+    pool_chunks = 28'd24;
+    ring_base = 40'h40_0020_0000;
+    ring_log2 = 8;
+    start_block(64, 4);
+
+    for (int node = 0; node < 16; node++)
+      push_ray(16'(node));
+    wait_appended(1000, "flush_starved appends");
+    wait_core(4000);
+    expect_register(REG_STATUS, 32'h10, "flush_starved before the flush");
+    flush_and_check(50000, "flush_starved flush");
+    end_checks("flush_starved");
+  endtask
+
   // axi_error: error responses on R and B
   task automatic run_axi_error();
     logic [15:0] nodes [$];
@@ -1608,6 +1772,48 @@ module quire_rlm_tb;
     wait_appended(30000, "axi_error recovery");
     flush_and_check(40000, "axi_error flush");
     end_checks("axi_error");
+  endtask
+
+  // bresp_burst: write responses held back, then returned on consecutive mem cycles
+  // The memory answers at once but holds every B until B_HOLD wait, and writes that the block issues while
+  // they go back join the same run, so runs grow past B_HOLD.
+  localparam int B_HOLD = 32;
+  localparam int B_RAYS = 4000;
+
+  int b_run = 0;
+  int b_run_longest = 0;
+
+  always @(posedge mem_clk)
+    if (mem_rst_n && bvalid && bready_s) begin
+      b_run++;
+      if (b_run > b_run_longest) begin
+        b_run_longest = b_run;
+        if (b_hold > 0 && b_run > B_HOLD)
+          $display("[%0t] bresp_burst: %0d B responses on consecutive mem cycles", $realtime, b_run);
+      end
+    end else
+      b_run = 0;
+
+  task automatic run_bresp_burst();
+    logic [15:0] nodes [$];
+    bench_defaults();
+    read_latency = 0;
+    write_latency = 0;
+    memory_map_standard();
+    start_block(512, 4);
+    b_hold = B_HOLD;
+    b_run_longest = 0;
+
+    node_range(nodes, 64, 7, 0);
+    start_stream(nodes, 1, B_RAYS);
+    wait_appended(60000, "bresp_burst appends");
+    flush_and_check(40000, "bresp_burst flush");
+    end_checks("bresp_burst");
+    b_hold = 0;
+    $display("bresp_burst: longest run of B responses on consecutive mem cycles %0d", b_run_longest);
+    if (b_run_longest <= B_HOLD)
+      bench_fail($sformatf("bresp_burst: longest run of B responses on consecutive mem cycles is %0d, not above %0d",
+                           b_run_longest, B_HOLD));
   endtask
 
   // Software may zero the table only once every transfer from before a core reset has completed. It waits the
@@ -1980,8 +2186,21 @@ module quire_rlm_tb;
       "mem_reset":   run_mem_reset();
       "resets":      run_resets();
       "csr":         run_csr();
+      "bresp_burst", "ring_move", "desc_move", "flush_starved": ;
       default:       bench_fail({"unknown run ", test_name});
     endcase
+
+    // Runs that follow another from a fresh start
+    // Each is called from this one place, because every call site gets its own copy of the task in the
+    // generated model.
+    if (test_name == "axi_error" || test_name == "bresp_burst")
+      run_bresp_burst();
+    if (test_name == "free_ring" || test_name == "ring_move")
+      run_ring_move();
+    if (test_name == "free_ring" || test_name == "desc_move")
+      run_desc_move();
+    if (test_name == "flush" || test_name == "flush_starved")
+      run_flush_starved();
     pass();
   end
 

@@ -71,6 +71,8 @@ package quire_tb_pkg;
   int r_pause_period = 0;     // R idles for the first r_pause_cycles of every period, zero for never
   int r_pause_cycles = 0;
   int aw_grants      = -1;    // AW handshakes still allowed, negative for no limit
+  int b_hold         = 0;     // B held back until this many wait, zero for never
+  int b_hold_idle    = 100;   // mem cycles with no new write after which held B go anyway
 
   // ERROR INJECTION
   // The response after the given number of further responses of that ID gets the code. Negative is off.
@@ -81,6 +83,14 @@ package quire_tb_pkg;
   int       b_error_after = 0;
   logic [1:0] b_error_resp = 2'b10;
   real      error_time    = -1.0; // ns of the first error response handshake
+
+  // REGIONS BEFORE A MOVE
+  // After a move of the ring or the table between batches, traffic to the old place is allowed as well.
+  bit          ring_moved = 0;
+  logic [39:0] ring_base_before;
+  int          ring_log2_before;
+  bit          desc_moved = 0;
+  logic [39:0] desc_base_before;
 
   // BLOCK STATE AS THE BENCH SEES IT
   bit fatal_seen = 0;   // a mem reset or an error response since the last core reset
