@@ -157,14 +157,20 @@ corners are over their limits (``signoff/pending``); trial_11, on another
 placement, had 371.2 / 277.7 ps and 75.5 / 69.0 ps on ``core_clk``. The port
 budgets below are counted from a register near the mean clock arrival of
 each domain, so a top that balances its own registers to these insertion
-delays sees the budgets as given.
+delays sees the budgets as given. The AXI4-Lite and ``irq`` budgets are the
+exception: they count from ``cfg_clk_out`` at the block's pin.
 
 ``cfg_clk_out`` is ``core_clk`` divided by 2 inside the block. The divide
-register is clocked at the core root, 227.6 ps (SS) and 163.1 ps (FF) ahead
-of the earliest core sink on trial_14, and drives the pin through the cfg clock buffer. It is
+register is clocked at the core root and drives the pin through the cfg
+clock buffer and a chain of 13 buffers, which the shift-mode hold repair
+adds because that mode times the pin as an output of the scan tree. It is
 the clock of the AXI4-Lite master outside, which must run on it or on its
-phase, and the AXI4-Lite budgets above are taken against it. It stops low
-while the core is in reset and restarts without a short pulse.
+phase. On trial_20's tree database (estimated wires, no derates) the rising
+edge reached the pin at 509.0 ps at SS and 259.9 ps at FF from the
+``core_clk`` pin, against 304.6 to 315.2 ps and 176.6 to 185.4 ps at the
+cfg registers, so the pin's edge follows the registers by about 200 ps at
+SS and 80 ps at FF. It stops low while the core is in reset and restarts
+without a short pulse.
 
 Resets
 ------

@@ -1,0 +1,76 @@
+Trial 20, the repaired RTL from synthesis
+=========================================
+
+Trial 20 builds the block again from synthesis after three RTL repairs and one constraint change. The run is
+``scripts/flow_stages.sh BUILD 12`` in a fresh clone of main at commit 20ac4de, on an empty build folder (the
+machine had been replaced, so no earlier stage was kept). The flow scripts are those of trial_19 (0894d1a).
+
+Cause
+-----
+
+- **Write responses.** The B crossing had 8 entries and no flow control, and the plan bounded a run of
+  responses at 32 because at most 32 writes are outstanding. The master counts a write as outstanding only up
+  to its B on the mem side, so every response frees a place at once and the block issues the next write. A
+  slave that held its responses and then returned them together made runs of 33 to 38 on consecutive mem
+  cycles, and the crossing, filled by one entry in ten, overflowed (``bresp_burst``: the crossing's assertion
+  at 1,615 ns on the old RTL).
+- **Free ring and table.** The allocator formed spill and refill addresses from the live ``RING_BASE`` and
+  ``RING_LOG2``, while its indices and fill carried on, so a move lost the spilled pointers and read unwritten
+  words as pointers (``ring_move``: 'ring beat 4000300000 read but never written'). ``DESC_BASE`` had the same
+  cause: a move after the table was in use lost the reserved tail chunk of every used list.
+- **Starved flush.** The close-all scan ran only with A0 to A4 empty. With the pool starved, an opening waits
+  in A3 for two pointers that only the drain of the parked chunks can free, so the scan never started
+  (``flush_starved``: STATUS 0x11 for 50,000 cycles).
+- **AXI4-Lite budgets.** ``func.sdc`` timed ``s_axil_*`` and ``irq`` from a cfg register near the mean arrival,
+  while the master outside runs on ``cfg_clk_out``. The lock's limits now hold these ports against the pin.
+
+Changes
+-------
+
+- ``memory_arbiter`` opens a write only while it holds one of 32 credits; a credit returns when the core takes
+  the write's B. The B crossing has 32 entries. ``mem_crossing`` has a simulation check that no read beat lands
+  on an unread slot.
+- ``chunk_allocator`` keeps ``RING_BASE`` and ``RING_LOG2`` from the first pointer handed out, and the top keeps
+  ``DESC_BASE`` from the first descriptor read, each until the next core reset.
+- ``append_pipeline`` lets the scan run while an opening waits in A3 for pointers, passing over the slots of the
+  appends held in A1 to A3 (``slot_table``'s new ``close_keep`` and ``a1_held`` inputs).
+- ``func.sdc`` sets the AXI4-Lite and ``irq`` delays with ``-clock cfg_clk_out``.
+
+The bench runs ``bresp_burst``, ``ring_move``, ``desc_move`` and ``flush_starved`` follow ``axi_error``,
+``free_ring`` and ``flush``. Built with main's bench at 8d76d41 and the RTL of f7be02f, each fails alone: the
+crossing's assertion at 1,615 ns, 'AR ring address 4000300000 outside the ring', 'AR descriptor address
+4000100000 outside the table' and the flush time-out with 16 rays left. ``desc_move`` passed on the old RTL
+with the bench as first written, because it checked only rays and chunks; the map that now fixes ``DESC_BASE``
+at the first descriptor read catches the move. With the new RTL the four pass alone in 0.9, 2.6, 2.1 and 0.4 s
+of simulation (``bresp_burst`` saw runs of up to 38 B responses on consecutive mem cycles). On the new RTL the
+sign-off command's bench, coverage and mutant checks passed (``make ci-function`` at 8d76d41): 17 of 17 bench
+items in 42 s of runs, with the same six mutant survivors as before. ``bresp_burst`` saw runs of up to 38 B
+responses; the append and drain rates of ``workload`` stayed at 1.0000 and 0.9964.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - synthesis
+     - 136,379 cells, 31,783 um2 with macros
+     - 484 s
+   * - floorplan, placement
+     - placement repair from -362 ps to +19.7 ps in the flow's view (25 ps margin); 53% utilization
+     - 144 s, 1,751 s
+   * - tree
+     - setup -32.9 ps at ``scan_out[12]`` in the flow's view; 6,998 hold buffers (5,219 on trial_18), then
+       1,058 in shift mode
+     - 1,536 s
+   * - global route
+     - no overflow, 36.58% usage, 1.909 m; hold repair left -69.1 ps at ``s_axil_arready`` in the flow's
+       two-corner view
+     - 2,606 s
+   * - route
+     - 0 violations after the last pass, detailed route 77 min at 12 threads with other jobs on the machine,
+       peak 22.0 GB; 1.595 m of wire; no antenna violation
+     - 4,712 s
