@@ -256,3 +256,15 @@ every slack here is an estimate.
      - 0 router violations (48.0 min, 26.6 GB); no slew, capacitance or judged DRC miss; LVS clean
      - 154,884
      - 23,907
+   * - `trial_20 <trial_20.rst>`_
+     - 20ac4de RTL (write credits, register windows, flush from a starved pool, AXI4-Lite against cfg_clk_out),
+       0894d1a flow, from synthesis on an empty build folder
+     - ECO stage; the Vt touch-up was running at the record's commit; not signed off
+     - -36.1 after the ECO (SS alone, extracted, project's STA); -255.2 in the flow's two-corner view
+     - not measured
+     - -10.2 ps (3 endpoints) after the ECO in the flow's view; 6,998 hold buffers at the tree, 1,058 in shift
+       mode, 2,306 in the ECO
+     - 0 after global route
+     - 0 router violations (route stage 77 min, 22.0 GB; ECO route 54.2 min, 26.9 GB)
+     - 136,379 after synthesis
+     - 31,783 with macros (synthesis)

@@ -74,3 +74,38 @@ Stages
      - 0 violations after the last pass, detailed route 77 min at 12 threads with other jobs on the machine,
        peak 22.0 GB; 1.595 m of wire; no antenna violation
      - 4,712 s
+   * - ECO
+     - before: setup -157.8 ps (108 endpoints), hold -63.5 ps (13), slew 488 in the flow's view with the
+       extraction. First repair: 1,488 buffers in 774 nets, setup to +49.9 ps in the flow's view (worst
+       ``s_axil_rdata[8]``), 2,306 hold buffers. Second repair on the global route: 4 slew misses before, 0
+       after, 294 cells. Full route: 0 violations after the last pass, 54.2 min at 12 threads, peak 26.9 GB.
+       After: setup -255.2 ps (50 endpoints), hold -10.2 ps (3), slew 0 in the flow's two-corner view
+     - 5,982 s
+
+A session of STA with the slow corner alone, on the ECO database with its extraction and ``func.sdc``, read
+setup at -36.1 ps, on the ``count_at_max`` copies of the append hold flags
+(``u_append_pipeline.g_hold[6].flags_q[2]``, then copies 5, 1 and 2) and the read-command crossing entries
+(-25.0 ps); mem_clk +58.0 ps, cfg_clk +152.6 ps, and the AXI4-Lite outputs against ``cfg_clk_out`` +14.4 ps
+(``s_axil_arready``). The flow's -255.2 ps is therefore its two-corner view of the forwarded clock (below), not a
+path of one corner. The Vt touch-up, which closed trial_18's -27.0 ps, was running at the record's commit.
+
+The forwarded clock
+-------------------
+
+On the tree database the rising edge of ``cfg_clk_out`` reached the pin at 509.0 ps at SS and 259.9 ps at FF
+(``make clock-figures``, estimated wires, no derates), behind the cfg registers (304.6 to 315.2 ps and 176.6
+to 185.4 ps). The shift-mode hold repair put 13 BUFx2 between the cfg clock buffer and the pin, because shift
+mode times ``cfg_clk_out`` as an output of the scan tree with a hold bound of 0, and the divide register sits
+at the root. Before that repair the edge came at about 208 ps at SS, ahead of the registers. In func mode the
+late pin asks for hold on the AXI4-Lite outputs and takes setup from the inputs, whose hold chains the tree
+stage had added while the pin was early (an input path from ``s_axil_arvalid`` carried 11 hold buffers from
+the tree and shift-mode repairs and took 505 ps at SS). The flow repairs with both corners loaded, where a generated clock's latency mixes them, so its
+-69.1 ps at ``s_axil_arready`` after global route is not sign-off's figure; sign-off times one corner at a time.
+
+Not run
+-------
+
+The Vt touch-up was running and fill, finish, ``make signoff`` and every layout check of the sign-off command had
+not run on this RTL at the record's commit. Hold at FF of the AXI4-Lite port against the pin, and every
+sign-off figure, are therefore not known; the -36.1 ps above is from the project's own STA session, not from
+sign-off. The command's ``rtl`` check (its 'tool:' row) was not retried.
