@@ -135,6 +135,15 @@ report_check_types -max_slew -violators
 # HOLD
 # For each endpoint short of the margin, the cells on its worst hold path are tried from the one with the most
 # setup slack down; each takes at most one step, and only while its setup slack keeps the guard.
+# An endpoint is a register pin or an output port.
+proc endpoint_object {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} {
+    return $pins
+  }
+  return [get_ports $name]
+}
+
 proc endpoint_slack {pin delay} {
   set paths [find_timing_paths -path_delay $delay -to $pin -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -150,7 +159,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
 puts "VT $mode: [llength $endpoints] endpoints under the hold margin of $hold_margin ps"
 set unmended 0
 foreach endpoint_name $endpoints {
-  set endpoint [get_pins $endpoint_name]
+  set endpoint [endpoint_object $endpoint_name]
   set path [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
   set candidates {}
   foreach point [get_property $path points] {
@@ -192,7 +201,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_
 puts "VT $mode: [llength $setup_endpoints] endpoints under the setup target of $setup_target ps"
 set short 0
 foreach endpoint_name $setup_endpoints {
-  set endpoint [get_pins $endpoint_name]
+  set endpoint [endpoint_object $endpoint_name]
   set path [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
   set candidates {}
   set previous ""
