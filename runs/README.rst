@@ -259,7 +259,8 @@ every slack here is an estimate.
    * - `trial_20 <trial_20.rst>`_
      - 20ac4de RTL (write credits, register windows, flush from a starved pool, AXI4-Lite against cfg_clk_out),
        0894d1a flow, from synthesis on an empty build folder
-     - ECO stage; the Vt touch-up was running at the record's commit; not signed off
+     - ECO stage; the Vt touch-up stopped on a port endpoint (STA-0511) and was running again at 49f2aa6 at
+       the record's commit; not signed off
      - -36.1 after the ECO (SS alone, extracted, project's STA); -255.2 in the flow's two-corner view
      - not measured
      - -10.2 ps (3 endpoints) after the ECO in the flow's view; 6,998 hold buffers at the tree, 1,058 in shift

@@ -87,7 +87,17 @@ setup at -36.1 ps, on the ``count_at_max`` copies of the append hold flags
 (``u_append_pipeline.g_hold[6].flags_q[2]``, then copies 5, 1 and 2) and the read-command crossing entries
 (-25.0 ps); mem_clk +58.0 ps, cfg_clk +152.6 ps, and the AXI4-Lite outputs against ``cfg_clk_out`` +14.4 ps
 (``s_axil_arready``). The flow's -255.2 ps is therefore its two-corner view of the forwarded clock (below), not a
-path of one corner. The Vt touch-up, which closed trial_18's -27.0 ps, was running at the record's commit.
+path of one corner.
+
+The Vt touch-up, which closed trial_18's -27.0 ps, stopped in its first func pass, after its hold swaps::
+
+    VT func: 58 endpoints under the setup target of 5 ps
+    [WARNING STA-0363] pin 's_axil_arready' not found.
+    [ERROR STA-0511] find_timing_paths command failed.
+
+In its two-corner view the AXI4-Lite outputs fell under the setup target, and the script looked endpoints up
+as pins only. Commit 49f2aa6 looks them up as pins, then ports, and the stage was running again from the ECO
+database (kept by its key) at the record's commit.
 
 The forwarded clock
 -------------------
@@ -105,7 +115,7 @@ the tree and shift-mode repairs and took 505 ps at SS). The flow repairs with bo
 Not run
 -------
 
-The Vt touch-up was running and fill, finish, ``make signoff`` and every layout check of the sign-off command had
+The Vt touch-up was running again and fill, finish, ``make signoff`` and every layout check of the sign-off command had
 not run on this RTL at the record's commit. Hold at FF of the AXI4-Lite port against the pin, and every
 sign-off figure, are therefore not known; the -36.1 ps above is from the project's own STA session, not from
 sign-off. The command's ``rtl`` check (its 'tool:' row) was not retried.
