@@ -96,8 +96,10 @@ The Vt touch-up, which closed trial_18's -27.0 ps, stopped in its first func pas
     [ERROR STA-0511] find_timing_paths command failed.
 
 In its two-corner view the AXI4-Lite outputs fell under the setup target, and the script looked endpoints up
-as pins only. Commit 49f2aa6 looks them up as pins, then ports, and the stage was running again from the ECO
-database (kept by its key) at the record's commit.
+as pins only. Commit 49f2aa6 looks them up as pins, then ports, and the stage ran again from the ECO database
+(kept by its key). By the record's commit three of its four passes had run: func with 317 flavour swaps (setup
+misses 50 to 1), shift with 1, and func again with 16, leaving setup -4.1 ps and hold -11.6 ps in the flow's
+two-corner view (1 setup and 3 hold endpoints). The fourth pass, fill and finish were still to come.
 
 The forwarded clock
 -------------------
