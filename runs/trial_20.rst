@@ -99,7 +99,9 @@ In its two-corner view the AXI4-Lite outputs fell under the setup target, and th
 as pins only. Commit 49f2aa6 looks them up as pins, then ports, and the stage ran again from the ECO database
 (kept by its key). By the record's commit three of its four passes had run: func with 317 flavour swaps (setup
 misses 50 to 1), shift with 1, and func again with 16, leaving setup -4.1 ps and hold -11.6 ps in the flow's
-two-corner view (1 setup and 3 hold endpoints). The fourth pass, fill and finish were still to come.
+two-corner view (1 setup and 3 hold endpoints). The fourth pass (shift) ended with no miss in its view; the
+stage took 767 s, fill 28 s and finish 573 s, so the final database and GDS exist in the build folder. None of
+the sign-off checks ran on them before this commit.
 
 The forwarded clock
 -------------------
@@ -117,7 +119,7 @@ the tree and shift-mode repairs and took 505 ps at SS). The flow repairs with bo
 Not run
 -------
 
-The Vt touch-up was running again and fill, finish, ``make signoff`` and every layout check of the sign-off command had
-not run on this RTL at the record's commit. Hold at FF of the AXI4-Lite port against the pin, and every
+``make signoff``, ``make clock-figures`` and every layout check of the sign-off command had not run on this RTL
+at the record's commit. Hold at FF of the AXI4-Lite port against the pin, and every
 sign-off figure, are therefore not known; the -36.1 ps above is from the project's own STA session, not from
 sign-off. The command's ``rtl`` check (its 'tool:' row) was not retried.
