@@ -154,6 +154,16 @@ clock-figures:
 	done; \
 	test $$slow -eq 0 && test $$fast -eq 0 && test $$typical -eq 0
 
+# The worst AXI4-Lite and irq slack against cfg_clk_out at SS and FF, inputs and outputs apart, one corner a
+# session, for the integration notes (a report; the sign-off command's slack check judges these paths)
+port-slack:
+	mkdir -p $(CLOCK_OUT)
+	$(CLOCK_ENV) QUIRE_CORNER=SS QUIRE_LIBS="$(call flow_value,SLOW_LIB_FILES)" \
+	  $(OPENROAD) scripts/port_slack.tcl > $(CLOCK_OUT)/port_slack_SS.log 2>&1
+	$(CLOCK_ENV) QUIRE_CORNER=FF QUIRE_LIBS="$(call flow_value,FAST_LIB_FILES)" \
+	  $(OPENROAD) scripts/port_slack.tcl > $(CLOCK_OUT)/port_slack_FF.log 2>&1
+	grep -h '^PORT ' $(CLOCK_OUT)/port_slack_SS.log $(CLOCK_OUT)/port_slack_FF.log
+
 # The stages of the earliest and latest sink of each clock at the slow corner, derated as the SDC says
 clock-stages:
 	mkdir -p $(CLOCK_OUT)
