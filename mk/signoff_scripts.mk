@@ -231,8 +231,9 @@ rtl-synth-selftest:
 
 # THE FINAL NETLIST AGAINST THE TREE'S
 # The final netlist must hold every logic cell of the tree stage's with the same function and the same sources
-# through buffers (scripts/netlist_compare.py). It shows where the rtl check's failure from global route on does not
-# come from; the selftest rewires one input pin in memory and must fail.
+# through buffers, and any logic cell it adds must copy one of them (scripts/netlist_compare.py). It shows where the
+# rtl check's failure from global route on does not come from; the selftest rewires one input pin in memory, then
+# one input of an added copy, and must fail each time.
 COMPARE_BEFORE ?= $(RESULTS)/4_cts.odb
 COMPARE_AFTER ?= $(RESULTS)/6_final.odb
 
@@ -248,6 +249,11 @@ netlist-compare-selftest:
 	  scripts/netlist_compare.py 2>&1 | grep -v '^\[WARNING' > $(SCRIPTS_OUT)/netlist_compare_selftest.log; true
 	grep -q '^FAIL netlist-compare' $(SCRIPTS_OUT)/netlist_compare_selftest.log
 	@echo "PASS netlist-compare-selftest: a rewired input pin fails"
+	QUIRE_SELFTEST=copy QUIRE_BEFORE=$(COMPARE_BEFORE) QUIRE_AFTER=$(COMPARE_AFTER) openroad -python -exit \
+	  scripts/netlist_compare.py 2>&1 | grep -v '^\[WARNING' > $(SCRIPTS_OUT)/netlist_compare_copy.log; true
+	grep -q '^  added logic cell .* copies no cell' $(SCRIPTS_OUT)/netlist_compare_copy.log
+	grep -q '^FAIL netlist-compare' $(SCRIPTS_OUT)/netlist_compare_copy.log
+	@echo "PASS netlist-compare-selftest: a logic copy with a rewired input fails"
 
 signoff-scripts:
 	$(MAKE) --no-print-directory rtl-synth || echo rtl-synth >> $(MISSES)

@@ -3,10 +3,13 @@
 # without drive strength and threshold-voltage flavour), and each of its input pins, like each output port, must
 # have the same source: the driving pin reached back through buffers and delay cells. A permutation of inputs is
 # accepted only inside a group that the master's name makes symmetric (all inputs of AND, OR, NAND, NOR, XOR and
-# XNOR cells; A1/A2, B1/B2 and so on of the AO and OA families). Cells that AFTER adds must be buffers, delay cells,
-# fill, decap or tap cells. Prints the figures and 'PASS netlist-compare' or 'FAIL netlist-compare'.
+# XNOR cells; A1/A2, B1/B2 and so on of the AO, OA, AOI and OAI families). Cells that AFTER adds must be buffers, delay cells,
+# fill, decap or tap cells, or copies of a logic cell that timing repair makes to split its loads: a copy must have
+# the function class of a cell of BEFORE that AFTER keeps and the same input sources, group by group, and it then
+# counts as that cell wherever it is a source. Prints the figures and 'PASS netlist-compare' or
+# 'FAIL netlist-compare'.
 # Environment: QUIRE_BEFORE, QUIRE_AFTER (databases); QUIRE_SELFTEST=1 rewires one input pin of AFTER in memory
-# first, which must make the comparison fail.
+# first, and QUIRE_SELFTEST=copy one input pin of the first added copy; each must make the comparison fail.
 import collections
 import os
 import re
@@ -28,7 +31,7 @@ def function_class(master):
 def symmetric_group(cls, pin):
     if SIMPLE.match(cls):
         return "all"
-    if re.match(r"^[AO]+\d+I?$", cls) and re.match(r"^[A-Z]\d$", pin):
+    if re.match(r"^[AO]+I?\d+I?$", cls) and re.match(r"^[A-Z]\d$", pin):
         return pin[0]
     return pin
 
@@ -74,6 +77,16 @@ def signal_inputs(inst):
     return pins
 
 
+def signature(inst, copies):
+    # function class, then the sorted sources of each symmetric group of inputs, a copy counting as its original
+    cls = function_class(inst.getMaster().getName())
+    groups = collections.defaultdict(list)
+    for pin, net in signal_inputs(inst).items():
+        found = source(net)
+        groups[symmetric_group(cls, pin)].append((copies.get(found[0], found[0]), found[1]))
+    return (cls, tuple(sorted((key, tuple(sorted(sources))) for key, sources in groups.items())))
+
+
 def main():
     _, before = load(os.environ["QUIRE_BEFORE"])
     _, after = load(os.environ["QUIRE_AFTER"])
@@ -89,9 +102,40 @@ def main():
     after_insts = {i.getName(): i for i in after.getInsts()}
     failures = []
     added = collections.Counter(after_insts[n].getMaster().getName() for n in after_insts if n not in before_insts)
-    for name in after_insts:
-        if name not in before_insts and not ADDED_OK.match(after_insts[name].getMaster().getName()):
-            failures.append(f"added logic cell {name} ({after_insts[name].getMaster().getName()})")
+    added_logic = [n for n in after_insts if n not in before_insts
+                   and not ADDED_OK.match(after_insts[n].getMaster().getName())]
+    if os.environ.get("QUIRE_SELFTEST") == "copy":
+        # Tie the first input of the first added logic cell to the net of an inverter's output.
+        if not added_logic:
+            print("FAIL netlist-compare: selftest found no added logic cell")
+            sys.exit(1)
+        victim = after_insts[added_logic[0]]
+        pin = sorted(signal_inputs(victim))[0]
+        other = next(i for i in after.getInsts() if function_class(i.getMaster().getName()) == "INV")
+        victim.findITerm(pin).disconnect()
+        victim.findITerm(pin).connect(other.findITerm("Y").getNet())
+        print(f"selftest: {victim.getName()}/{pin} rewired to {other.getName()}/Y")
+    # Copies: an added logic cell whose function class and input sources equal those of a kept cell of BEFORE.
+    # A copy may take its inputs from other copies, so the matching repeats until no more copies are found.
+    copies = {}
+    classes = {function_class(after_insts[n].getMaster().getName()) for n in added_logic}
+    kept = [n for n, b in after_insts.items() if n in before_insts and function_class(b.getMaster().getName()) in classes]
+    while True:
+        index = {}
+        for name in kept:
+            index.setdefault(signature(after_insts[name], copies), name)
+        found = {n: index.get(signature(after_insts[n], copies)) for n in added_logic if n not in copies}
+        found = {n: o for n, o in found.items() if o is not None}
+        if not found:
+            break
+        copies.update(found)
+    for name in added_logic:
+        if name not in copies:
+            failures.append(f"added logic cell {name} ({after_insts[name].getMaster().getName()}) copies no cell")
+
+    def kept_source(net):
+        found = source(net)
+        return (copies.get(found[0], found[0]), found[1])
     resized = permuted = compared = 0
     for name, a in before_insts.items():
         a_master = a.getMaster().getName()
@@ -116,7 +160,7 @@ def main():
             compared += 1
             group = groups[symmetric_group(cls, pin)]
             group[0].append(source(a_pins[pin]))
-            group[1].append(source(b_pins[pin]))
+            group[1].append(kept_source(b_pins[pin]))
         for key, (a_sources, b_sources) in groups.items():
             if a_sources == b_sources:
                 continue
@@ -131,11 +175,11 @@ def main():
             continue
         ports += 1
         other = after.findBTerm(bterm.getName())
-        if other is None or other.getNet() is None or source(bterm.getNet()) != source(other.getNet()):
+        if other is None or other.getNet() is None or source(bterm.getNet()) != kept_source(other.getNet()):
             failures.append(f"output port {bterm.getName()} has another source")
     print(f"cells added: {sum(added.values())} ({', '.join(f'{m} {c}' for m, c in added.most_common(6))})")
     print(f"input pins compared: {compared}, cells resized: {resized}, symmetric permutations: {permuted}, "
-          f"output ports compared: {ports}")
+          f"output ports compared: {ports}, logic copies: {len(copies)}")
     for failure in failures[:40]:
         print("  " + failure)
     if failures or compared == 0 or ports == 0:
