@@ -262,7 +262,7 @@ signoff-scripts:
 	$(MAKE) --no-print-directory reset-sim RESET_ODB=$(RESULTS)/6_final.odb || echo reset-sim >> $(MISSES)
 	$(MAKE) --no-print-directory bench-long || echo bench-long >> $(MISSES)
 	$(MAKE) --no-print-directory clock-figures CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef || echo clock-figures >> $(MISSES)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(RESULTS)/6_final.odb \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QUIRE_ODB=$(RESULTS)/6_final.odb QUIRE_FINAL=1 \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || echo check-floorplan >> $(MISSES)
 
 scripts-selftest: rtl-synth-selftest netlist-compare-selftest scan-sim-selftest scan-sim-cfg-mux reset-sim-selftest clock-figures-selftest

@@ -1,6 +1,8 @@
 # Holds a placed database and the flow's settings to the floorplan and scan targets.
 # openroad -no_init -exit scripts/check_floorplan.tcl with QUIRE_ODB set, or QUIRE_SELFTEST=1 as well to move
-# one append pin to the east edge and expect that failure.
+# one append pin to the east edge and expect that failure. With QUIRE_FINAL=1 (the final database, in make signoff)
+# the utilization is reported and not judged: the target is the starting utilization, which the placed design
+# shows, and the tree, hold buffers and the ECO add to it afterwards.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set failures {}
@@ -80,7 +82,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set text [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
-if {$utilization < 50.0 || $utilization > 58.0} {
+if {[info exists env(QUIRE_FINAL)] && $env(QUIRE_FINAL)} {
+  puts "NOTE $text on the final database, not judged (53% wanted at the start)"
+} elseif {$utilization < 50.0 || $utilization > 58.0} {
   fail "$text, 53% wanted at the start"
 } else {
   pass $text
