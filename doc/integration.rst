@@ -141,20 +141,20 @@ The limits are 350 ps on ``core_clk`` and ``mem_clk`` and 420 ps on
      - Insertion at SS / FF (ps)
      - Skew at SS / FF (ps)
    * - ``core_clk``
-     - 375.3 / 280.4
-     - 98.6 / 86.9
+     - 357.4 / 251.3
+     - 58.8 / 53.6
    * - ``mem_clk``
-     - 296.0 / 213.5
-     - 46.8 / 38.4
+     - 305.7 / 215.4
+     - 40.3 / 35.0
    * - ``cfg_clk``
-     - 326.6 / 204.6
-     - 31.4 / 30.1
+     - 319.4 / 189.8
+     - 10.3 / 9.8
 
-The figures are from run trial_14's final database with extracted
-parasitics (``make clock-figures``), no derates, and typical-only SRAM views,
-so they are estimates. The core insertion at SS and the core skew at both
-corners are over their limits (``signoff/pending``); trial_11, on another
-placement, had 371.2 / 277.7 ps and 75.5 / 69.0 ps on ``core_clk``. The port
+The figures are from run trial_20's final database with extracted
+parasitics (``make clock-figures`` in its ``make signoff``), no derates, and
+typical-only SRAM views, so they are estimates. The core insertion at SS is
+over its limit (``signoff/pending``); trial_19, the same tree plan on the
+placement of the RTL before 20ac4de, had 325.9 ps. The port
 budgets below are counted from a register near the mean clock arrival of
 each domain, so a top that balances its own registers to these insertion
 delays sees the budgets as given. The AXI4-Lite and ``irq`` budgets are the
@@ -165,12 +165,35 @@ register is clocked at the core root and drives the pin through the cfg
 clock buffer and a chain of 13 buffers, which the shift-mode hold repair
 adds because that mode times the pin as an output of the scan tree. It is
 the clock of the AXI4-Lite master outside, which must run on it or on its
-phase. On trial_20's tree database (estimated wires, no derates) the rising
-edge reached the pin at 509.0 ps at SS and 259.9 ps at FF from the
-``core_clk`` pin, against 304.6 to 315.2 ps and 176.6 to 185.4 ps at the
-cfg registers, so the pin's edge follows the registers by about 200 ps at
-SS and 80 ps at FF. It stops low while the core is in reset and restarts
-without a short pulse.
+phase. On trial_20's final database with extracted parasitics and no
+derates (``make clock-figures``), the rising edge reaches the pin 514.1 ps
+after the ``core_clk`` pin at SS and 262.5 ps after it at FF, against 309.1
+to 319.4 ps and 180.0 to 189.8 ps at the cfg registers, so the pin's edge
+follows the registers by about 200 ps at SS and 80 ps at FF. With the SDC's
+derates, as sign-off times it, the edge is at 525.9 ps (SS) and 267.3 ps
+(FF). It stops low while the core is in reset and restarts without a short
+pulse.
+
+Against that edge the worst AXI4-Lite and ``irq`` slacks on trial_20's final
+database (``make port-slack``, func mode, one corner a session, the flow's
+extraction) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Inputs (``s_axil_*``, ``s_axil_wstrb`` unread)
+     - +159.9 at ``s_axil_arvalid``
+     - +250.6 at ``s_axil_wvalid``
+   * - Outputs (``s_axil_*``, ``irq``)
+     - +265.2 at ``s_axil_arready``
+     - +281.5 at ``s_axil_rvalid``
+
+The sign-off command's slack check, which times the same ports against the
+same edge, passed at every corner in both modes on that database. All of
+these rest on the typical-only SRAM views and are estimates.
 
 Resets
 ------
@@ -433,6 +456,16 @@ same 1,295 pins and the keep-out on 20 layers, the Liberty check compared
 3,366 arcs a corner, and the SDC check matched the sign-off run's worst setup
 and hold slacks within 0.80 ps in both modes at both corners (the largest
 difference +0.799 ps on hold in shift at SS), with no violating endpoint.
+
+On trial_20's final database, the design as it stands, ``make -j2 handoff
+handoff-check`` with ``HANDOFF_SIGNOFF`` naming the first sign-off run of
+that database passed all three checks. The LEF check found the same 1,295
+pins and the keep-out on 20 layers, the Liberty check compared 3,366 arcs a
+corner, and the SDC check matched the sign-off run's worst slacks within
+1.03 ps (setup in shift at SS); in func mode setup and hold were equal to the
+picosecond at both corners (+0.454 and +19.800 ps at SS, +222.665 and +2.620
+ps at FF). The functional SDC of these views times the AXI4-Lite port and
+``irq`` against ``cfg_clk_out`` at its pin.
 
 Results on trial_6's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
