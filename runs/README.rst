@@ -258,14 +258,16 @@ every slack here is an estimate.
      - 23,907
    * - `trial_20 <trial_20.rst>`_
      - 20ac4de RTL (write credits, register windows, flush from a starved pool, AXI4-Lite against cfg_clk_out),
-       0894d1a flow, from synthesis on an empty build folder
-     - ECO stage; the Vt touch-up stopped on a port endpoint (STA-0511) and was running again at 49f2aa6 at
-       the record's commit; not signed off
-     - -36.1 after the ECO (SS alone, extracted, project's STA); -255.2 in the flow's two-corner view
-     - not measured
-     - -10.2 ps (3 endpoints) after the ECO in the flow's view; 6,998 hold buffers at the tree, 1,058 in shift
-       mode, 2,306 in the ECO
+       0894d1a flow with the Vt touch-up's port lookup (49f2aa6), from synthesis on an empty build folder
+     - final database and two full sign-off runs: the first failed crossings on renamed pointer bits (lists
+       mended at 50b6591); the second (499b1ba) SIGNOFF OPEN, 27 checks pass, rtl open on its 'tool:' row;
+       core insertion 357.4 ps at SS misses 350 (make clock-figures)
+     - +0.5 at sign-off (func, SS); -36.1 after the ECO (SS alone, project's STA)
+     - 0 at sign-off
+     - met at sign-off, worst +2.6 ps at FF in both modes; 6,998 hold buffers at the tree, 1,058 in shift mode,
+       2,306 in the ECO
      - 0 after global route
-     - 0 router violations (route stage 77 min, 22.0 GB; ECO route 54.2 min, 26.9 GB)
-     - 136,379 after synthesis
-     - 31,783 with macros (synthesis)
+     - 0 router violations (route stage 77 min, 22.0 GB; ECO route 54.2 min, 26.9 GB); no judged DRC marker;
+       LVS clean
+     - 136,379 after synthesis, 159,950 final
+     - 24,437 (sign-off)
