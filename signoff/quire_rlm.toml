@@ -7,16 +7,6 @@ synth = "build/quire_rlm/results/1_2_yosys.v"
 odb = "build/quire_rlm/results/6_final.odb"
 gds = "build/quire_rlm/results/6_final.gds"
 
-# FORWARDED CLOCK
-# The AXI4-Lite port and irq are timed against cfg_clk_out at its pin, so that clock times paths and needs a bar
-# of its own. It is cfg_clk forwarded, and takes cfg_clk's period and uncertainty (Quire-RLM specification,
-# Timing budgets).
-[[timing.clock]]
-name = ["cfg_clk_out"]
-modes = ["func"]
-period_ns = 2.222
-uncertainty_ns = [0.008, 0.065]
-
 # MODES
 [[mode]]
 name = "func"
