@@ -485,7 +485,10 @@ proc build_tree {root_net domain skip} {
     [llength $registers] [llength $macros] [llength $gates] $copies [llength $leaves]]
 
   # BRANCHES AND SPINE
-  set top [branch_buffers [branch_nodes $leaves] "clock_branch_${domain}"]
+  # The top branch faces the root driver like every other node faces its parent. In the middle of the sink
+  # box it sent the sinks on the root's side out to the middle and back (120 um for the chunk writer's gates
+  # on trial_20), and those sinks set the insertion delay.
+  set top [branch_buffers [branch_nodes $leaves] "clock_branch_${domain}" [pin_point $driver_term]]
   lassign $top x y
   set steps [spine $driver_term $x $y [list $top] "clock_spine_${domain}"]
   puts [format "clock tree %s: %d spine repeaters to the top branch at (%.1f, %.1f)" $domain $steps \

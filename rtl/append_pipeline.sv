@@ -170,6 +170,13 @@ module append_pipeline
   logic             a2_park_valid_q;
   logic             a3_park_valid_q;
   logic             a4_park_valid_q;
+  logic             a2_written_q;      // ray written early during a flush's pointer wait
+  logic             a3_written_q;
+  logic             a2_parked_q;       // park sent early during a flush's pointer wait
+  logic             a3_parked_q;
+  logic             a2_early_write;
+  logic             a2_early_park;
+  logic             a3_early_park;
   stage_t           a2_q;
   stage_t           a3_q;
   bank_stage_t      a4_q;
@@ -374,6 +381,7 @@ module append_pipeline
     .close_enable         (close_enable),
     .close_keep           (close_keep),
     .a1_held              (a1_valid_q),
+    .a1_load              (ingress_take | touch_take),
     .close_park_valid     (close_park_valid),
     .close_park_line      (close_park_line),
     .close_park_fill      (close_park_fill),
@@ -409,15 +417,27 @@ module append_pipeline
       a3_park_valid_q <= 1'b0;
       a4_valid_q <= 1'b0;
       a4_park_valid_q <= 1'b0;
+      a2_written_q <= 1'b0;
+      a3_written_q <= 1'b0;
+      a2_parked_q <= 1'b0;
+      a3_parked_q <= 1'b0;
     end else begin
       if (advance[HOLD_STAGES]) begin
         a2_valid_q <= a1_valid_q & a1_advance[HOLD_STAGES];
         a2_park_valid_q <= slot_park_valid;
         a3_valid_q <= a2_valid_q;
         a3_park_valid_q <= a2_park_valid_q;
+        a2_written_q <= 1'b0;
+        a3_written_q <= a2_written_q;
+        a2_parked_q <= 1'b0;
+        a3_parked_q <= a2_parked_q;
+      end else begin
+        a2_written_q <= a2_written_q | a2_early_write;
+        a2_parked_q <= a2_parked_q | a2_early_park;
+        a3_parked_q <= a3_parked_q | a3_early_park;
       end
-      a4_valid_q <= advance[HOLD_STAGES] & a3_valid_q & ~a3_q.touch;
-      a4_park_valid_q <= advance[HOLD_STAGES] & a3_park_valid_q;
+      a4_valid_q <= advance[HOLD_STAGES] & a3_valid_q & ~a3_q.touch & ~a3_written_q;
+      a4_park_valid_q <= advance[HOLD_STAGES] & a3_park_valid_q & ~a3_parked_q;
     end
   end
 
@@ -598,30 +618,56 @@ module append_pipeline
   logic [1:0]                   park_rotation;
   logic                         writer_idle;
 
-  assign bank_write = a4_valid_q;
+  // A4 is empty while an opening waits for pointers, so the early write of A2 has the port to itself.
+  logic [1:0]        write_bank;
+  logic [LINE_W-1:0] write_line;
+  logic [RAY_W-1:0]  write_ray;
+
+  assign bank_write = a4_valid_q | a2_early_write;
+  assign write_bank = a2_early_write ? a2_q.bank : a4_q.bank;
+  assign write_line = a2_early_write ? a2_q.line : a4_q.line;
+  assign write_ray = a2_early_write ? a2_ray_q : a4_ray_q;
 
   always_comb begin
     bank_busy = '0;
-    bank_busy[a4_q.bank] = bank_write;
+    bank_busy[write_bank] = bank_write;
   end
 
   slot_banks u_slot_banks (
     .clk             (clk),
     .write_valid     (bank_write),
-    .write_bank      (a4_q.bank),
-    .write_line      (a4_q.line),
-    .write_ray       (a4_ray_q),
+    .write_bank      (write_bank),
+    .write_line      (write_line),
+    .write_ray       (write_ray),
     .write_successor (a4_successor_q),
     .read_valid      (bank_read),
     .read_line       (bank_line),
     .read_data       (bank_data)
   );
 
-  // A closing or evicted line parks after the last ray of its slot is written.
-  assign park_valid = a4_park_valid_q | close_park_valid;
-  assign park_line = close_park_valid ? close_park_line : a4_q.park_line;
-  assign park_fill = close_park_valid ? close_park_fill : a4_q.park_fill;
-  assign park_rotation = close_park_valid ? close_park_rotation : a4_q.park_rotation;
+  // A closing or evicted line parks after the last ray of its slot is written. The four sources never meet in
+  // one cycle.
+  always_comb begin
+    park_valid = 1'b1;
+    if (close_park_valid) begin
+      park_line = close_park_line;
+      park_fill = close_park_fill;
+      park_rotation = close_park_rotation;
+    end else if (a3_early_park) begin
+      park_line = a3_q.park_line;
+      park_fill = a3_q.park_fill;
+      park_rotation = a3_q.park_rotation;
+    end else if (a2_early_park) begin
+      park_line = a2_q.park_line;
+      park_fill = a2_q.park_fill;
+      park_rotation = a2_q.park_rotation;
+    end else begin
+      park_valid = a4_park_valid_q;
+      park_line = a4_q.park_line;
+      park_fill = a4_q.park_fill;
+      park_rotation = a4_q.park_rotation;
+    end
+  end
 
   chunk_writer u_chunk_writer (
     .clk             (clk),
@@ -667,27 +713,37 @@ module append_pipeline
   // FLUSH
   // Open slots are parked one a cycle once no append is left in the pipeline, or while an opening waits
   // in A3 for pointers. The pointers can then come only from the chunks that the flush parks and drains,
-  // so the scan must not wait for that opening. Nothing moves in A0 to A3 during the wait, and the scan
-  // passes over the entries of the appends held there.
+  // so neither the scan nor those chunks may wait for the appends held in A1 and A2. During the wait an
+  // append to an open slot in A2 writes its ray at once, the parks held in A2 and A3 go out one a cycle,
+  // and the scan pauses for them. It then passes over only the entries of the openings in A2 and A3.
   logic pointer_wait;
+  logic flush_wait;
+  logic park_held;
 
   always_ff @(posedge clk) begin
     pointer_wait <= hold_next.opening & ~hold_next.alloc_ready_ge2;
   end
 
+  assign flush_wait = close_all_req & pointer_wait & ~a4_valid_q & ~a4_park_valid_q;
+  assign a2_early_write = flush_wait & a2_valid_q & ~a2_q.touch & ~a2_q.open & ~a2_written_q;
+  assign a3_early_park = flush_wait & ~close_park_valid & a3_park_valid_q & ~a3_parked_q;
+  assign a2_early_park = flush_wait & ~close_park_valid & ~(a3_park_valid_q & ~a3_parked_q)
+                       & a2_park_valid_q & ~a2_parked_q & ~(a2_valid_q & ~a2_q.touch & ~a2_q.open & ~a2_written_q);
+  assign park_held = (a3_park_valid_q & ~a3_parked_q) | (a2_park_valid_q & ~a2_parked_q);
+
   always_comb begin
     close_keep = '0;
-    if (a2_valid_q) begin
+    if (a2_valid_q & ~a2_q.touch & ~a2_written_q) begin
       close_keep[a2_q.slot] = 1'b1;
     end
-    if (a3_valid_q) begin
+    if (a3_valid_q & ~a3_q.touch & ~a3_written_q) begin
       close_keep[a3_q.slot] = 1'b1;
     end
   end
 
   assign pipeline_empty = ~ingress_valid & ~a1_valid_q & ~a2_valid_q & ~a3_valid_q
                         & ~a4_valid_q & ~a4_park_valid_q;
-  assign close_enable = close_all_req & (pipeline_empty | pointer_wait);
+  assign close_enable = close_all_req & (pipeline_empty | (pointer_wait & ~park_held));
 
   always_ff @(posedge clk) begin
     if (rst) begin

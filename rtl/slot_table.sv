@@ -31,6 +31,7 @@ module slot_table
   input  logic              close_enable,
   input  logic [NUM_SLOTS-1:0] close_keep,  // entries of appends in A2 and A3
   input  logic              a1_held,      // A1 holds an append or touch
+  input  logic              a1_load,      // A1 takes the next append or touch
   output logic              close_park_valid,
   output logic [LINE_W-1:0] close_park_line,
   output logic [1:0]        close_park_fill,
@@ -101,7 +102,7 @@ module slot_table
   // is registered with it. An entry that opens in A1 in the same cycle holds
   // the A1 node from the next edge, so its bit is taken from a compare of the
   // A0 and A1 nodes instead. Entries change only through A1 openings and the
-  // close-all scan, which runs with A0 and A1 empty.
+  // close-all scan, which runs with A1 empty or held.
   logic [NUM_SLOTS-1:0] match;          // in A1
   logic [NUM_SLOTS-1:0] a0_match;
   logic [NUM_SLOTS-1:0] open_select;
@@ -111,6 +112,8 @@ module slot_table
   logic                 a0_same;
   logic                 hit;
   logic                 open_hit;
+  logic                 open_hit_q;
+  logic                 a1_reclosed;    // the scan closed the A1 entry while A1 was held
   logic                 hit_known;      // way of the matched list recorded
   logic [1:0]           hit_way;
   logic [NUM_SLOTS-1:0] learn_here;
@@ -149,10 +152,13 @@ module slot_table
   always_ff @(posedge a1_clk) begin
     match <= a0_match;
     hit <= |a0_match;
-    open_hit <= |(a0_match & open_after);
+    open_hit_q <= |(a0_match & open_after);
     hit_known <= a0_known;
     hit_way <= a0_way;
   end
+
+  // A held append whose entry the close-all scan parked opens the next chunk in the same entry.
+  assign open_hit = open_hit_q & ~a1_reclosed;
 
   // A closed entry keeps its list, so a match on it opens the next chunk in the same entry.
   logic reopen;
@@ -322,9 +328,10 @@ module slot_table
   logic [GROUPS-1:0]       group_valid;
   logic [NUM_SLOTS-1:0]    close_candidate;
 
-  // While a held opening waits for pointers, the entries of the appends in A1 to A3 stay out of the scan,
-  // since those appends still write into them.
-  assign close_candidate = slot_valid_q & ~close_keep & ~(match & {NUM_SLOTS{a1_held}});
+  // While an opening waits for pointers, the scan passes over the entries of the openings in A2 and A3,
+  // which have no chunk address yet. An entry that the held A1 append matches is parked but keeps its list,
+  // so that the registered match stays true, and is then passed over.
+  assign close_candidate = slot_valid_q & ~close_keep & ~(match & {NUM_SLOTS{a1_held}} & ~slot_open_q);
   assign valid_padded = (GROUPS*GROUP)'(close_candidate);
 
   always_comb begin
@@ -341,6 +348,14 @@ module slot_table
   end
 
   assign close_select = close_first & {NUM_SLOTS{close_enable}};
+
+  always_ff @(posedge clk) begin
+    if (rst | a1_load) begin
+      a1_reclosed <= 1'b0;
+    end else if (a1_held & |(close_select & match)) begin
+      a1_reclosed <= 1'b1;
+    end
+  end
 
   always_comb begin
     close_line = '0;
@@ -382,7 +397,7 @@ module slot_table
       if (open_select[s]) begin
         slot_valid_next[s] = 1'b1;
       end
-      if (close_select[s] | evict_select[s]) begin
+      if ((close_select[s] & ~(a1_held & match[s])) | evict_select[s]) begin
         slot_valid_next[s] = 1'b0;
       end
     end
