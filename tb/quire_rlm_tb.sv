@@ -1691,6 +1691,81 @@ module quire_rlm_tb;
     end_checks("flush_starved");
   endtask
 
+  // flush_held: a flush from a starved allocator with appends held behind the opening that waits for pointers
+  // Each case starts from both resets. The lead rays are taken first, and the burst then goes on consecutive
+  // core cycles, so its later rays wait in the append pipeline behind the starved opening. Rays that the block
+  // has not taken when the flush starts are taken after it ends and drained by a second flush.
+  // +held_case=N runs case N alone.
+  task automatic run_flush_held();
+    logic [15:0] lead [$];
+    logic [15:0] burst [$];
+    string label;
+    int flush_nodes;
+    int only = -1;
+    longint start;
+    void'($value$plusargs("held_case=%d", only));
+
+    for (int index = 0; index < 5; index++) begin
+      if (only >= 0 && index != only)
+        continue;
+      bench_defaults();
+      read_latency = 30;
+      write_latency = 30;
+      latency_jitter = 100;
+      desc_base = 40'h40_0000_0000;
+      pool_hi = 5'h03;
+      pool_base = 28'h100;
+      pool_chunks = 28'd5;
+      ring_base = 40'h40_0020_0000;
+      ring_log2 = 8;
+      flush_nodes = 64;
+      lead.delete();
+      burst.delete();
+      case (index)
+        // pool 5, nodes 1 2 3 1 2
+        0: burst = '{16'd1, 16'd2, 16'd3, 16'd1, 16'd2};
+
+        // pool 5, nodes 1 1 1 2 3 1, the held ray is the fourth of list 1
+        1: burst = '{16'd1, 16'd1, 16'd1, 16'd2, 16'd3, 16'd1};
+
+        // pool 5, nodes 1 2 3 1 2 1, one more at the ingress
+        2: burst = '{16'd1, 16'd2, 16'd3, 16'd1, 16'd2, 16'd1};
+
+        // pool 129, 64 lists of one ray, then nodes 64 0 63, flush nodes 128
+        // With two pointers held by each list, node 64 finds one pointer and every slot taken at 40 and at
+        // 64 slots, so its opening must evict while it waits.
+        3: begin
+          node_range(lead, 64, 1, 0);
+          burst = '{16'd64, 16'd0, 16'd63};
+          pool_chunks = 28'd129;
+          flush_nodes = 128;
+        end
+
+        // pool 5, nodes 1 2 3, nothing held behind the opening
+        default: burst = '{16'd1, 16'd2, 16'd3};
+      endcase
+      label = $sformatf("flush_held case %0d", index);
+      start_block(flush_nodes, 4);
+
+      foreach (lead[i])
+        push_ray(lead[i]);
+      wait_appended(30000, {label, " lead"});
+      foreach (burst[i])
+        push_ray(burst[i]);
+      wait_core(4000);
+      $display("%s: %0d of %0d rays taken before the flush", label, appends_since_reset, lead.size() + burst.size());
+      expect_register(REG_STATUS, 32'h10, {label, " before the flush"});
+
+      start = core_cycle;
+      do begin
+        flush_and_check(20000, label);
+        wait_appended(2000, {label, " after the flush"});
+      end while (model.outstanding != 0);
+      $display("%s: drained in %0d cycles", label, core_cycle - start);
+      end_checks(label);
+    end
+  endtask
+
   // axi_error: error responses on R and B
   task automatic run_axi_error();
     logic [15:0] nodes [$];
@@ -2186,7 +2261,7 @@ module quire_rlm_tb;
       "mem_reset":   run_mem_reset();
       "resets":      run_resets();
       "csr":         run_csr();
-      "bresp_burst", "ring_move", "desc_move", "flush_starved": ;
+      "bresp_burst", "ring_move", "desc_move", "flush_starved", "flush_held": ;
       default:       bench_fail({"unknown run ", test_name});
     endcase
 
@@ -2201,6 +2276,8 @@ module quire_rlm_tb;
       run_desc_move();
     if (test_name == "flush" || test_name == "flush_starved")
       run_flush_starved();
+    if (test_name == "flush" || test_name == "flush_held")
+      run_flush_held();
     pass();
   end
 
