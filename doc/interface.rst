@@ -147,11 +147,13 @@ while a descriptor miss, an empty chunk allocator, a list at its maximum
 count, a full descriptor write buffer or a lack of room for closed chunks
 that wait to be written holds the pipeline.
 
-When the appends spread over more lists than there are slots (40), most of
-them open a slot, and each opening evicts another slot and writes its chunk
-part-filled. Appends are then limited to one chunk write per 3.6 core
-cycles times the rays in each evicted chunk, about 0.28 rays per cycle with
-one ray to a chunk.
+When the appends spread over more lists than there are slots
+(``NUM_SLOTS``), most of them open a slot, and each opening evicts another
+slot and writes its chunk part-filled. Appends are then limited to one chunk
+write per 3.6 core cycles times the rays in each evicted chunk, about 0.29
+rays per cycle at 40 slots with one ray to a chunk. At 64 slots every line
+is held, so each opening also waits for its victim's line, and the rate
+falls to about 0.11.
 
 Drain port
 ~~~~~~~~~~
@@ -201,9 +203,10 @@ core reset, must not overlap the regions, and must make the ring at least as
 large as the pool. ``DESC_BASE`` takes effect when written after a core
 reset, up to the first descriptor read (an append's miss or a flush's sweep),
 and is then ignored until the next core reset, because the table then holds
-the reserved chunk of every list used. Moving the table or the ring needs a
-core reset. It may zero the table only after every AXI4 transfer that
-the block issued before the reset has completed, because an old descriptor
+the reserved chunk of every list used. ``DESC_BASE_LO`` and ``DESC_BASE_HI``
+read the value last written, whether or not it took effect. Moving the
+table or the ring needs a core reset. It may zero the table only after every
+AXI4 transfer that the block issued before the reset has completed, because an old descriptor
 write-back could otherwise land over the zeroes. The block shows no status
 for this (open). Until one is added, software waits after ``core_rst_n``
 falls for the memory system's worst-case time to complete 32 outstanding
