@@ -1766,6 +1766,113 @@ module quire_rlm_tb;
     end
   endtask
 
+  // flush_sweep_starved: a flush from a starved allocator whose only chunks belong to a list out of the cache
+  // Installs C, S, D, E and A fill set 5 at ways 0, 2, 3 and 1 (S takes set 40), so the replacement counter is
+  // at way 1 when G, a fifth list of set 5, misses. G takes one of the two pointers left, evicts A and waits in
+  // A3 for a second one. C, S, D and E are drained by the threshold and keep only their tails, and A keeps its
+  // three written chunks below the threshold. A pool of 10 leaves exactly two pointers before G.
+  // Only the sweep can bring A back into the cache. Note that STATUS.STARVED does not show the wait, because
+  // with a pool of 11 G opens and leaves one pointer, which sets it as well.
+  // +flush_limit=N sets the cycles allowed for the flush and +sweep_pool=N the pool size.
+  task automatic run_flush_sweep_starved();
+    logic [15:0] drained [4] = '{16'd261, 16'd40, 16'd517, 16'd773};
+    logic [15:0] held = 16'd5;
+    logic [15:0] opening = 16'd1029;
+    logic [255:0] beat;
+    logic [127:0] descriptor;
+    logic [27:0] pointer;
+    logic [31:0] value;
+    string what = "flush_sweep_starved";
+    int limit = 30000;
+    longint start;
+
+    void'($value$plusargs("flush_limit=%d", limit));
+    bench_defaults();
+    read_latency = 24;
+    write_latency = 16;
+    desc_base = 40'h40_0000_0000;
+    pool_hi = 5'h03;
+    pool_base = 28'h100;
+    pool_chunks = 28'd10;
+    void'($value$plusargs("sweep_pool=%d", pool_chunks));
+    ring_base = 40'h40_0020_0000;
+    ring_log2 = 8;
+    start_block(2048, 4);
+
+    // TAIL-ONLY LISTS
+    foreach (drained[i]) begin
+      push_rays(drained[i], 16);
+      wait_appended(2000, {what, " threshold appends"});
+      wait_list_drained(drained[i], 5000, {what, " threshold drain"});
+    end
+    wait_core(500);
+    expect_register(REG_STATUS, 32'h0, {what, " after the threshold drains"});
+
+    // LIST A, THREE CHUNKS BELOW THE THRESHOLD
+    push_rays(held, 12);
+    wait_appended(2000, {what, " list A appends"});
+    wait_core(2000);
+    if (model.queued(held) != 12)
+      bench_fail($sformatf("%s: list A holds %0d rays, expected all 12", what, model.queued(held)));
+    expect_register(REG_STATUS, 32'h0, {what, " with two pointers left"});
+    beat = memory.peek(desc_base + 40'h40);
+    if (beat[224])
+      bench_fail($sformatf("%s: list A's descriptor is in memory before G's miss", what));
+
+    // LIST G, THE STARVED OPENING
+    push_ray(opening);
+    wait_appended(2000, {what, " list G append"});
+    wait_core(4000);
+    wait_memory_idle(5000, what);
+    expect_register(REG_STATUS, 32'h10, {what, " before the flush"});
+    csr.read(REG_MISSES, value);
+    $display("%s: STATUS 0x10, %0d misses, %0d chunks written and not read, rays held A %0d G %0d", what, value,
+             monitor.chunks_in_memory(), model.queued(held), model.queued(opening));
+    if (value != 32'd6)
+      bench_fail($sformatf("%s: %0d misses before the flush, expected 6", what, value));
+
+    // A's descriptor reaches memory only when its way is evicted, and no read of it follows without an append.
+    beat = memory.peek(desc_base + 40'h40);
+    descriptor = beat[255:128];
+    $display("%s: list A's descriptor in memory: valid %0d head %h tail %h count %0d", what, descriptor[96],
+             descriptor[27:0], descriptor[59:32], descriptor[79:64]);
+    if (!descriptor[96] || descriptor[79:64] != 16'd3)
+      bench_fail($sformatf("%s: list A's descriptor was not written back with 3 chunks, so it was not evicted", what));
+    pointer = descriptor[27:0];
+    for (int i = 0; i < 3; i++) begin
+      logic [255:0] first;
+      first = memory.peek(chunk_address(pointer));
+      beat = memory.peek(chunk_address(pointer) + 40'h20);
+      $display("%s: list A's chunk %0d at pointer %h holds node %0d, mask %b", what, i, pointer, beat[239:224],
+               first[255:252]);
+      if (beat[239:224] != held)
+        bench_fail($sformatf("%s: chunk %h on list A's chain carries node %0d", what, pointer, beat[239:224]));
+      pointer = first[251:224];
+    end
+    if (pointer != descriptor[59:32])
+      bench_fail($sformatf("%s: list A's chain ends at %h, its tail is %h", what, pointer, descriptor[59:32]));
+    if (monitor.chunks_in_memory() != 3)
+      bench_fail($sformatf("%s: %0d chunks in memory, expected list A's 3", what, monitor.chunks_in_memory()));
+
+    // FLUSH
+    // The report of a flush that does not end is printed before flush_and_check fails on it.
+    start = core_cycle;
+    fork
+      begin
+        wait_core(limit);
+        if (flush_guard) begin
+          csr.read(REG_STATUS, value);
+          $display("%s: after %0d cycles STATUS %h, rays held A %0d G %0d, %0d chunks written and not read, %0d drained",
+                   what, core_cycle - start, value, model.queued(held), model.queued(opening),
+                   monitor.chunks_in_memory(), model.drained);
+        end
+      end
+    join_none
+    flush_and_check(limit + 200, {what, " flush"});
+    $display("%s: flush ended in %0d cycles", what, core_cycle - start);
+    end_checks(what);
+  endtask
+
   // axi_error: error responses on R and B
   task automatic run_axi_error();
     logic [15:0] nodes [$];
@@ -2261,7 +2368,7 @@ module quire_rlm_tb;
       "mem_reset":   run_mem_reset();
       "resets":      run_resets();
       "csr":         run_csr();
-      "bresp_burst", "ring_move", "desc_move", "flush_starved", "flush_held": ;
+      "bresp_burst", "ring_move", "desc_move", "flush_starved", "flush_held", "flush_sweep_starved": ;
       default:       bench_fail({"unknown run ", test_name});
     endcase
 
@@ -2278,6 +2385,8 @@ module quire_rlm_tb;
       run_flush_starved();
     if (test_name == "flush" || test_name == "flush_held")
       run_flush_held();
+    if (test_name == "flush_sweep_starved")
+      run_flush_sweep_starved();
     pass();
   end
 
