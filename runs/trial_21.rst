@@ -1,0 +1,116 @@
+Trial 21, the flush past held appends and the tree facing its root
+====================================================================
+
+Trial 21 builds the block from synthesis with one more RTL repair and one change to the tree. The run is
+``make flow-stages NUM_CORES=12`` in a fresh clone of main at commit d6befc2, on an empty build folder. The
+other flow scripts are trial_20's.
+
+Cause
+-----
+
+- **Flush past held appends.** The repair of 20ac4de let the close scan run while an opening waits in A3 for
+  pointers, but ``slot_table`` left the slots of the appends held in A1 and A2 out of the scan, and
+  ``close_all_done`` still waited for an empty pipeline. With nodes 1, 2, 3, 1 and 2 on consecutive cycles and
+  a pool of 5, lists 1 and 2 hold four pointers, node 3's opening waits with one, and the second rays of
+  lists 1 and 2 wait behind it. Their slots hold the only chunks that can free pointers, so the scan found no
+  candidate in any cycle and STATUS read 0x11 for good. The same holds for any mix of held appends, and for
+  parks that ride in A2 and A3 (a victim's line, or a line that its fourth ray filled), which leave only at A4.
+- **Insertion delay.** The top branch of each tree stood in the middle of its sinks, at (99.8, 130.1) for
+  core_clk, while the root multiplexer sits on the north edge. Sinks on the root's side were fed out to the
+  middle and back, and on trial_20 the chunk writer's gate copies at about (190, 250) set the latest arrival
+  (370.6 ps at the tree stage with derates, 357.4 ps on the final database without).
+
+Changes
+-------
+
+- ``append_pipeline``: while a flush runs and an opening waits for pointers, an append to an open slot in A2
+  writes its ray at once (A4 is empty during the wait), the parks held in A3 and then A2 go out one a cycle,
+  and the scan waits for them. The A2 append is then marked as written, so it writes nothing at A4.
+- ``slot_table``: the scan passes over only the slots of the openings in A2 and A3. A slot that the held A1
+  append matches is parked but keeps its list, and a flag turns that append's open hit into a reopen of the
+  same entry, so its registered match stays true.
+- ``flow/clock_tree.tcl``: the top branch faces the root driver, as every lower node faces its parent.
+
+In a scratch tree stage on trial_20's placement the change moved the core top branch to (114.2, 203.7) and
+the latest core leaf from 370.6 to 321.5 ps (mem 343.3 to 311.3 ps, cfg 340.4 to 338.8 ps), with 2,767 delay
+pads for 3,384.
+
+Bench
+-----
+
+``flush_held`` follows ``flush_starved`` in the ``flush`` run. Its five cases start from both resets with a
+pool of 5 (case 3: 129) and memory latencies of 30 to 130 mem cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Appends
+     - RTL of 20ac4de, 40 and 64 slots
+     - RTL of d6befc2, 40 and 64 slots
+   * - 0
+     - nodes 1, 2, 3, 1, 2
+     - flush does not end (STATUS 0x11)
+     - passes
+   * - 1
+     - nodes 1, 1, 1, 2, 3, 1 (the held ray is the fourth of list 1)
+     - flush does not end
+     - passes
+   * - 2
+     - nodes 1, 2, 3, 1, 2, 1 (one more at the ingress)
+     - flush does not end
+     - passes
+   * - 3
+     - nodes 0 to 63, then 64, 0, 63 (the opening evicts)
+     - passes
+     - passes
+   * - 4
+     - nodes 1, 2, 3 (nothing held)
+     - passes
+     - passes
+
+Each case was run alone (``+held_case``) with seed 1. The twelve sign-off runs passed at 40 and 64 slots with
+seeds 1 to 3 on the new RTL, but for ``slot_thrash`` at 64, whose ``victim_rotation`` phase fails on the old
+and the new RTL alike (below). ``make ci-function`` passed on d6befc2 with the bench: bench 17 of 17,
+coverage 99.45% of lines and 99.20% of branches, mutants 2 of 2 with the same six survivors, now numbered 25,
+30, 93, 101, 106 and 107. The workload rates stayed at 1.0000 and 0.9964.
+
+Not mended
+----------
+
+- **Flush sweep from a starved allocator.** The issue asked for the table sweep to be checked as well. A probe
+  (``make bench-sweep-starved``) reaches a starved state in which the only chunks that can free pointers
+  belong to a list that the descriptor cache has evicted: with a pool of 10, list 5 keeps three written chunks
+  below the threshold, and list 1029, never used, installs in set 5, evicts it and waits in A3 for its commit
+  pointer. The flush stays in its close step (STATUS 0x11 after 30,000 cycles, at 40 and 64 slots), because
+  the close step ends only with the pipeline empty, and the sweep's touches enter at A1 behind the waiting
+  opening in any case. With a pool of 11 the same traffic passes. Mending it needs the sweep to reach the
+  descriptor cache past a held opening, or the held opening to leave the pipeline, and neither was built in
+  this session. It is a row of ``signoff/pending``.
+- **victim_rotation at 64 slots.** ``make slot-sweep`` would fail at 64: a four-ray opening delays its
+  victim's chunk write by 2.14 to 2.54 cycles more than a one-ray opening, against the phase's 0.5. The phase
+  has 40 held lists, which fill every slot only at 40, and at 64 it counted 5 and 7 victims against 10 and 16
+  at 40. It fails equally on the RTL of 20ac4de. The phase came after the last sweep (b047444) and was never
+  run at 64 before this session.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - synthesis
+     - 137,176 cells, 31,867 um2 with macros (trial_20: 136,379)
+     - 305 s
+   * - floorplan, placement
+     - placement repair from -252.5 ps (a slot bank's address, behind the new write mux) to +25.1 ps in the
+       flow's view with its 25 ps margin; 54% utilization
+     - 88 s, 1,308 s
+   * - tree
+     - core top branch at (114.2, 213.1), one spine repeater. Latest leaf at the tree stage with derates:
+       core 339.0 ps (trial_20: 370.6), mem 286.2 ps, cfg 331.1 ps. 6,040 hold buffers (trial_20: 6,998),
+       then 1,046 in shift mode
+     - 828 s
