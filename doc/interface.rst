@@ -503,7 +503,10 @@ a later flush sweeps its node. Writing ``FLUSH`` while a flush runs has no
 effect. A flush also ends from a starved allocator: the open slots are
 closed while the opening that waits for pointers is held, their chunks
 drain and free pointers, and the held lists then open and are flushed in
-turn.
+turn. It does not yet end when the only chunks that can free pointers
+belong to a list that has left the descriptor cache, because the table
+sweep cannot pass the held opening (open). Software avoids this by keeping
+``POOL_CHUNKS`` to the sizing rule under Chunk allocation.
 
 Requests that meet
 ------------------
