@@ -114,3 +114,11 @@ Stages
        core 339.0 ps (trial_20: 370.6), mem 286.2 ps, cfg 331.1 ps. 6,040 hold buffers (trial_20: 6,998),
        then 1,046 in shift mode
      - 828 s
+   * - global route
+     - no overflow, 38.42% usage (trial_20: 36.58%), 1.992 m; setup repair to +0.1 ps and 626 hold buffers in
+       the flow's two-corner view
+     - 1,875 s
+   * - route
+     - 0 violations after the last pass, detailed route 41.0 min at 12 threads, peak 21.5 GB; 1.674 m of wire;
+       no antenna violation
+     - 2,942 s
