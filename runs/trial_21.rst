@@ -122,3 +122,6 @@ Stages
      - 0 violations after the last pass, detailed route 41.0 min at 12 threads, peak 21.5 GB; 1.674 m of wire;
        no antenna violation
      - 2,942 s
+
+``make rtl-synth`` (the sign-off command's ``rtl`` check on the synthesized netlist) passed in 3,742 s while the flow ran:
+29,711 registers' next states, 679 outputs and 2,225 macro inputs proved equal to the RTL of d6befc2.
