@@ -122,6 +122,17 @@ Stages
      - 0 violations after the last pass, detailed route 41.0 min at 12 threads, peak 21.5 GB; 1.674 m of wire;
        no antenna violation
      - 2,942 s
+   * - ECO
+     - before: setup -87.6 ps (113 endpoints), hold -72.7 ps (255), slew 1,087 in the flow's two-corner view
+       with the extraction. First repair: 1,682 buffers in 1,025 nets, 4,321 hold buffers (trial_20: 2,306).
+       Second repair on the global route: 41 slew misses before, 0 after, 437 cells. Full route: 0 violations
+       after the last pass, 38.0 min at 12 threads, peak 27.2 GB. After: setup -65.8 ps (7 endpoints), hold
+       +3.8 ps, slew 0 in the flow's two-corner view
+     - 4,215 s
+   * - Vt touch-up
+     - func: 8 setup misses in its one-corner view before, 0 after, 14 cells changed flavour; shift and the
+       second round: no miss
+     - 565 s
 
 ``make rtl-synth`` (the sign-off command's ``rtl`` check on the synthesized netlist) passed in 3,742 s while the flow ran:
 29,711 registers' next states, 679 outputs and 2,225 macro inputs proved equal to the RTL of d6befc2.
