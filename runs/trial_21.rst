@@ -136,3 +136,42 @@ Stages
 
 ``make rtl-synth`` (the sign-off command's ``rtl`` check on the synthesized netlist) passed in 3,742 s while the flow ran:
 29,711 registers' next states, 679 outputs and 2,225 macro inputs proved equal to the RTL of d6befc2.
+   * - fill, finish
+     - final database and GDS
+     - 21 s, 434 s
+
+Clock tree
+----------
+
+``make clock-figures`` on the final database with the flow's extraction (no derates, 7a7f28e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trial_20
+     - trial_21
+   * - core insertion at SS
+     - 357.4 ps (miss)
+     - 334.4 ps
+   * - mem and cfg insertion at SS
+     - 305.7 and 319.4 ps
+     - 267.7 and 311.3 ps
+   * - skew at SS, core / mem / cfg
+     - 58.8 / 40.3 / 10.3 ps
+     - 62.1 / 53.3 / 14.0 ps
+   * - skew at FF
+     - 53.6 / 35.0 / 9.8 ps
+     - 67.6 / 60.7 / 11.2 ps
+   * - core port register window, falling edge, SS / FF / TT
+     - at most 24.7 ps
+     - 39.6 / 48.5 / 45.2 ps (miss at FF and TT)
+   * - cfg_clk_out pin edge at SS / FF
+     - 514.1 / 262.5 ps
+     - 404.6 / 207.9 ps
+   * - pin slew at TT, hold-buffer area, SLVT share
+     - 39.5 ps, 3.6%, 14.1%
+     - 37.0 ps, 3.9%, 14.1% of 162,214 cells
+
+The insertion limit is met with 15.6 ps to spare. The core window on the falling edge is a new miss, at
+``u_drain_tracker.g_entry[19].row_count[12]`` in every corner; the rising edge passes at 39.5 ps at most.
