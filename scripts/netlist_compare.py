@@ -3,7 +3,8 @@
 # without drive strength and threshold-voltage flavour), and each of its input pins, like each output port, must
 # have the same source: the driving pin reached back through buffers and delay cells. A permutation of inputs is
 # accepted only inside a group that the master's name makes symmetric (all inputs of AND, OR, NAND, NOR, XOR and
-# XNOR cells; A1/A2, B1/B2 and so on of the AO, OA, AOI and OAI families). Cells that AFTER adds must be buffers, delay cells,
+# XNOR cells; A1/A2, B1/B2 and so on of the AO, OA, AOI and OAI families, and there the one-input terms, such as B
+# and C of OA211). Cells that AFTER adds must be buffers, delay cells,
 # fill, decap or tap cells, or copies of a logic cell that timing repair makes to split its loads: a copy must have
 # the function class of a cell of BEFORE that AFTER keeps and the same input sources, group by group, and it then
 # counts as that cell wherever it is a source. Prints the figures and 'PASS netlist-compare' or
@@ -33,6 +34,9 @@ def symmetric_group(cls, pin):
         return "all"
     if re.match(r"^[AO]+I?\d+I?$", cls) and re.match(r"^[A-Z]\d$", pin):
         return pin[0]
+    # Pins without a digit are the one-input terms, which all meet at the top gate (B and C of OA211).
+    if re.match(r"^[AO]+I?\d+I?$", cls) and re.match(r"^[A-Z]$", pin):
+        return "single"
     return pin
 
 
