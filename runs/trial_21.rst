@@ -175,3 +175,24 @@ Clock tree
 
 The insertion limit is met with 15.6 ps to spare. The core window on the falling edge is a new miss, at
 ``u_drain_tracker.g_entry[19].row_count[12]`` in every corner; the rising edge passes at 39.5 ps at most.
+
+Checks on the final database
+----------------------------
+
+No full ``make signoff`` has run on trial_21. In the session that built it, the sign-off command ran with every
+check but ``rtl``, ``bench``, ``coverage`` and ``mutants`` (``signoff run --only``, so its verdict is PARTIAL),
+in a clone of main at 7a7f28e with this run's build folder linked in. ``bench``, ``coverage`` and ``mutants``
+had passed on the same RTL and bench in ``make ci-function`` and in the CI pre-check, and ``make rtl-synth``
+above stands for ``rtl`` on the synthesized netlist. Results so far:
+
+- size, structure, design, equiv, grid, gatesim (24 of 24), placement, drc (3 of 3) and lvs (7 of 7) passed.
+- crossings failed 8 of 11: synthesis now keeps ``u_rcmd_fifo.read_bin[2]`` and ``u_wdat_fifo.read_bin[2]``,
+  and ``u_rcmd_fifo.write_bin[2]`` and ``beat_write_bin[3]`` are gone. With the lists mended (8c5e63b),
+  ``--only crossings`` passed 11 of 11.
+
+The project's checks on the same database: ``make scan-sim`` shifted all 16 chains (28,922 flops), ``make
+reset-sim`` passed at three patterns, the floorplan check passed with 58.3% utilization reported. ``make
+netlist-compare`` first failed with 2 differences, the B and C inputs of one OA211 swapped, which keeps its
+function. The script now groups the one-input terms of the AO and OA families (8c5e63b), and it passes with
+23 permutations and 4 logic copies; both of its selftests still fail as they must. ``make bench-long`` and
+``make handoff`` did not run.
