@@ -185,7 +185,13 @@ in a clone of main at 7a7f28e with this run's build folder linked in. ``bench``,
 had passed on the same RTL and bench in ``make ci-function`` and in the CI pre-check, and ``make rtl-synth``
 above stands for ``rtl`` on the synthesized netlist. Results so far:
 
-- size, structure, design, equiv, grid, gatesim (24 of 24), placement, drc (3 of 3) and lvs (7 of 7) passed.
+- size, structure, design, equiv, grid, gatesim (24 of 24), placement, drc (3 of 3), lvs (7 of 7), macros
+  (19 of 19), parasitics, electrical (13 of 13), corners (11 of 11), power, ir (2 of 2), sdc (22 of 22),
+  constrained and exceptions passed.
+- slack passed 48 of 48. Worst setup +0.588 ps in func mode at SS; worst hold +18.7 ps at SS and +4.0 ps at
+  FF, the same in both modes (the command's ``sta.tsv`` per mode and corner).
+- clocks, routing, levels, goals and faults were still running when the session that built trial_21 ended,
+  so their verdicts are not known.
 - crossings failed 8 of 11: synthesis now keeps ``u_rcmd_fifo.read_bin[2]`` and ``u_wdat_fifo.read_bin[2]``,
   and ``u_rcmd_fifo.write_bin[2]`` and ``beat_write_bin[3]`` are gone. With the lists mended (8c5e63b),
   ``--only crossings`` passed 11 of 11.
