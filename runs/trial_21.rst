@@ -190,8 +190,10 @@ above stands for ``rtl`` on the synthesized netlist. Results so far:
   constrained and exceptions passed.
 - slack passed 48 of 48. Worst setup +0.588 ps in func mode at SS; worst hold +18.7 ps at SS and +4.0 ps at
   FF, the same in both modes (the command's ``sta.tsv`` per mode and corner).
-- clocks, routing, levels, goals and faults were still running when the session that built trial_21 ended,
-  so their verdicts are not known.
+- clocks passed 16 of 16. Its port skew bar is 5% of the period, above the specification's 40 ps that
+  ``make clock-figures`` judges, so it does not contradict the port window miss.
+- routing, levels, goals and faults were still running when the session that built trial_21 ended, so their
+  verdicts are not known.
 - crossings failed 8 of 11: synthesis now keeps ``u_rcmd_fifo.read_bin[2]`` and ``u_wdat_fifo.read_bin[2]``,
   and ``u_rcmd_fifo.write_bin[2]`` and ``beat_write_bin[3]`` are gone. With the lists mended (8c5e63b),
   ``--only crossings`` passed 11 of 11.
