@@ -271,3 +271,17 @@ every slack here is an estimate.
        LVS clean
      - 136,379 after synthesis, 159,950 final
      - 24,437 (sign-off)
+   * - `trial_21 <trial_21.rst>`_
+     - d6befc2 RTL and tree (held appends in a starved flush, top branch facing the root), trial_20's other flow
+       scripts, from synthesis on an empty build folder
+     - final database; sign-off command with every check but rtl, bench, coverage and mutants: 27 passed (crossings
+       after the lists of 8c5e63b), routing, levels, goals and faults not ended; core insertion 334.4 ps met, core
+       port register window on the falling edge 48.5 ps at FF missed (make clock-figures)
+     - +0.6 at sign-off (func, SS)
+     - 0 at sign-off
+     - met at sign-off, worst +4.0 ps at FF in both modes; 6,040 hold buffers at the tree, 1,046 in shift mode,
+       4,321 in the ECO
+     - 0 after global route
+     - 0 router violations (route stage 41.0 min, 21.5 GB; ECO route 38.0 min, 27.2 GB); drc and lvs pass
+     - 137,176 after synthesis, 162,214 final
+     - not read
