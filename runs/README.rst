@@ -274,7 +274,7 @@ every slack here is an estimate.
    * - `trial_21 <trial_21.rst>`_
      - d6befc2 RTL and tree (held appends in a starved flush, top branch facing the root), trial_20's other flow
        scripts, from synthesis on an empty build folder
-     - final database; sign-off command with every check but rtl, bench, coverage and mutants: 27 passed (crossings
+     - final database; sign-off command with every check but rtl, bench, coverage and mutants: 21 passed (crossings
        after the lists of 8c5e63b), routing, levels, goals and faults not ended; core insertion 334.4 ps met, core
        port register window on the falling edge 48.5 ps at FF missed (make clock-figures)
      - +0.6 at sign-off (func, SS)
