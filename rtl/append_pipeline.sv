@@ -20,6 +20,10 @@ module append_pipeline
   input  logic                        alloc_ready_ge2_next,
   input  logic [PTR_W-1:0]            alloc_ptr,
   output logic                        alloc_pop,
+  input  logic                        alloc_starved,
+  output logic                        tail_free_valid,
+  output logic [PTR_W-1:0]            tail_free_ptr,
+  input  logic                        tail_free_ready,
   output logic                        cnt_event_valid,
   output logic [SET_W-1:0]            cnt_event_set,
   output logic [1:0]                  cnt_event_way,
@@ -492,6 +496,7 @@ module append_pipeline
   logic [WAYS-1:0][CNT_W-1:0] count_read_counts;
   logic                       count_dec_idle;
   logic             cache_idle;
+  logic             release_enable;
 
   assign alloc_pop = commit[HOLD_COMMIT] | fill_pop;
 
@@ -532,6 +537,13 @@ module append_pipeline
     .sweep_ack           (sweep_ack),
     .sweep_set           (sweep_set),
     .sweep_way_valid     (sweep_way_valid),
+    .sweep_result_valid  (sweep_valid),
+    .sweep_result_set    (sweep_result_set),
+    .sweep_result_count  (sweep_count),
+    .release_enable      (release_enable),
+    .tail_free_valid     (tail_free_valid),
+    .tail_free_ptr       (tail_free_ptr),
+    .tail_free_ready     (tail_free_ready),
     .pin_req             (pin_req),
     .pin_set             (pin_set),
     .pin_way             (pin_way),
@@ -744,6 +756,10 @@ module append_pipeline
   assign pipeline_empty = ~ingress_valid & ~a1_valid_q & ~a2_valid_q & ~a3_valid_q
                         & ~a4_valid_q & ~a4_park_valid_q;
   assign close_enable = close_all_req & (pipeline_empty | (pointer_wait & ~park_held));
+
+  // With no pointer to come, cached lists that hold no chunk give up their reserved tails, so the
+  // opening can move and the sweep can later fetch the lists out of the cache.
+  assign release_enable = close_all_req & pointer_wait & alloc_starved;
 
   always_ff @(posedge clk) begin
     if (rst) begin

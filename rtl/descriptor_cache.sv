@@ -40,6 +40,13 @@ module descriptor_cache
   input  logic                        sweep_ack,
   input  logic [SET_W-1:0]            sweep_set,
   output logic [WAYS-1:0]             sweep_way_valid,
+  input  logic                        sweep_result_valid,
+  input  logic [SET_W-1:0]            sweep_result_set,
+  input  logic [WAYS-1:0][CNT_W-1:0]  sweep_result_count,
+  input  logic                        release_enable,     // flush with an opening starved in A3
+  output logic                        tail_free_valid,
+  output logic [PTR_W-1:0]            tail_free_ptr,
+  input  logic                        tail_free_ready,
   input  logic                        pin_req,
   input  logic [SET_W-1:0]            pin_set,
   input  logic [1:0]                  pin_way,
@@ -185,6 +192,24 @@ module descriptor_cache
   logic             fill_known_q;   // descriptor was valid
   logic [1:0]       victim_way_q;
   logic             victim_evict_q;
+
+  // TAIL RELEASE STATE
+  typedef enum logic [1:0] {RELEASE_IDLE, RELEASE_READ, RELEASE_CHECK, RELEASE_GAP} release_state_t;
+
+  release_state_t    release_state_q;
+  logic              candidate_valid_q;
+  logic [SET_W-1:0]  candidate_set_q;
+  logic [1:0]        candidate_way_q;
+  logic [1:0]        candidate_start_q;   // first way tried, turned on every check
+  logic              pick_found;
+  logic [1:0]        pick_way;
+  logic [4:0]        release_gap_q;
+  logic              release_start;
+  logic              release_read;
+  logic              release_push;
+  logic              release_pinned;
+  way_word_t         release_word;
+  logic [NODE_W-1:0] release_node;
 
   // A2 AND A3 REGISTERS
   logic                          a2_valid_q;
@@ -465,6 +490,7 @@ module descriptor_cache
   logic [PTR_W-1:0]        victim_head_q [VICTIM_DEPTH];
   logic [PTR_W-1:0]        victim_tail_q [VICTIM_DEPTH];
   logic [CNT_W-1:0]        victim_count_q [VICTIM_DEPTH];
+  logic [VICTIM_DEPTH-1:0] victim_unused_q;  // released tail, written back as never used
   logic [VICTIM_W-1:0]     victim_push_q;
   logic [VICTIM_W-1:0]     victim_send_q;
   logic [VICTIM_W-1:0]     victim_retire_q;
@@ -477,6 +503,7 @@ module descriptor_cache
   logic [PTR_W-1:0]        found_head;
   logic [PTR_W-1:0]        found_tail;
   logic [CNT_W-1:0]        found_count;
+  logic                    found_unused;
   logic                    victim_push;
   logic                    victim_retire;
   logic                    victim_sent;
@@ -494,6 +521,7 @@ module descriptor_cache
   end
 
   assign victim_found = |victim_lookup;
+  assign found_unused = |(victim_lookup & victim_unused_q);
 
   // MISS VICTIM WAY
   // Ways are searched from a counter that moves on every install, invalid ways first and then
@@ -572,7 +600,7 @@ module descriptor_cache
   assign evict_select = buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, a3_set, victim_way_q);
   assign evict_word = buffer_overlay(way_rdata[victim_way_q], evict_select, buffer_head_valid_q,
                                      buffer_head_q, buffer_tail_valid_q, buffer_tail_q);
-  assign victim_push = install & victim_evict_q;
+  assign victim_push = (install & victim_evict_q) | release_push;
 
   // MISS SEQUENCE
   // Only the head, tail, count and valid fields of the fill are used.
@@ -585,24 +613,29 @@ module descriptor_cache
   // The hold copies in the pipeline load the next miss wait.
   logic miss_start;
   logic miss_wait;
+  logic miss_wait_own;   // without the release hold
+  logic release_hold;
 
   assign miss_start = advance & a2_valid_q & (control_hit == '0);
 
   always_comb begin
     if (rst) begin
-      miss_wait_next = 1'b0;
+      miss_wait_own = 1'b0;
     end else begin
       case (miss_state_q)
-        MISS_IDLE: miss_wait_next = miss_wait | miss_start;
-        MISS_LOOKUP, MISS_READ, MISS_WAIT: miss_wait_next = miss_wait;
-        MISS_VICTIM: miss_wait_next = miss_wait & ~touch_skip;
-        default: miss_wait_next = 1'b0;
+        MISS_IDLE: miss_wait_own = miss_wait | miss_start;
+        MISS_LOOKUP, MISS_READ, MISS_WAIT: miss_wait_own = miss_wait;
+        MISS_VICTIM: miss_wait_own = miss_wait & ~touch_skip;
+        default: miss_wait_own = 1'b0;
       endcase
     end
   end
 
+  // The release hold comes from flops and is low in reset.
+  assign miss_wait_next = miss_wait_own | release_hold;
+
   always_ff @(posedge clk) begin
-    miss_wait <= miss_wait_next;
+    miss_wait <= miss_wait_own;
   end
 
   always_ff @(posedge clk) begin
@@ -651,7 +684,7 @@ module descriptor_cache
       fill_tail_q <= found_tail;
       fill_count_q <= found_count;
       fill_empty_q <= found_count == '0;
-      fill_known_q <= 1'b1;
+      fill_known_q <= ~found_unused;
     end else if ((miss_state_q == MISS_WAIT) & rdat_valid) begin
       fill_head_q <= fill_half[PTR_W-1:0];
       fill_tail_q <= fill_half[32 +: PTR_W];
@@ -680,6 +713,109 @@ module descriptor_cache
   assign count_install_set = a3_set;
   assign count_install_way = victim_way_q;
   assign count_install_count = fill_count_q;
+
+  // TAIL RELEASE
+  // A flush can wait forever on an opening starved in A3 when the only chunks that could free pointers
+  // belong to lists out of the cache, because the sweep touches that would fetch them queue behind that
+  // opening. During such a wait a cached list that holds no chunk gives up its reserved tail. Its way is
+  // invalidated, its descriptor is written back as never used and the tail goes to the allocator. The
+  // lists in A1 to A3 and pinned ways are left alone. The pipeline is held for the read and the check,
+  // so the way port is free and no stage moves under them.
+  // candidate from the tracker's set sweep
+  always_comb begin
+    pick_found = 1'b0;
+    pick_way = '0;
+    for (int k = WAYS - 1; k >= 0; k--) begin
+      if (sweep_way_valid[2'(candidate_start_q + 2'(k))]
+          & (sweep_result_count[2'(candidate_start_q + 2'(k))] == '0)) begin
+        pick_found = 1'b1;
+        pick_way = candidate_start_q + 2'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | ~release_enable | (release_state_q == RELEASE_CHECK)) begin
+      candidate_valid_q <= 1'b0;
+    end else if (~candidate_valid_q & sweep_result_valid & pick_found) begin
+      candidate_valid_q <= 1'b1;
+    end
+    if (~candidate_valid_q) begin
+      candidate_set_q <= sweep_result_set;
+      candidate_way_q <= pick_way;
+    end
+  end
+
+  // Pointer_wait holds the pipeline in the start cycle, and the hold flags carry the release
+  // through the read.
+  assign release_start = (release_state_q == RELEASE_IDLE) & release_enable & candidate_valid_q
+                       & (miss_state_q == MISS_IDLE) & victim_room_q & ~tail_free_valid;
+  assign release_read = release_state_q == RELEASE_READ;
+  assign release_hold = release_start | release_read;
+
+  always_comb begin
+    release_pinned = 1'b0;
+    for (int e = 0; e < PIN_DEPTH; e++) begin
+      release_pinned |= pin_valid_q[e] & (pin_entry_set_q[e] == candidate_set_q)
+                      & (pin_entry_way_q[e] == candidate_way_q);
+    end
+  end
+
+  assign release_word = buffer_overlay(way_rdata[candidate_way_q],
+                                       buffer_match(buffer_valid_q, buffer_set_q, buffer_way_q, candidate_set_q,
+                                                    candidate_way_q),
+                                       buffer_head_valid_q, buffer_head_q, buffer_tail_valid_q, buffer_tail_q);
+  assign release_node = {release_word.tag, candidate_set_q};
+
+  // A list with no chunk has its head at its tail.
+  assign release_push = (release_state_q == RELEASE_CHECK) & release_enable
+                      & valid_q[candidate_set_q][candidate_way_q] & ~release_pinned
+                      & (release_word.head == release_word.tail)
+                      & (release_node != a1_node) & (release_node != a2_node_q) & (release_node != a3_node_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_state_q <= RELEASE_IDLE;
+      release_gap_q <= '0;
+      candidate_start_q <= '0;
+    end else begin
+      case (release_state_q)
+        RELEASE_IDLE: begin
+          if (release_start) begin
+            release_state_q <= RELEASE_READ;
+          end
+        end
+        RELEASE_READ: begin
+          release_state_q <= RELEASE_CHECK;
+        end
+        RELEASE_CHECK: begin
+          release_state_q <= RELEASE_GAP;
+          release_gap_q <= '1;
+          candidate_start_q <= candidate_start_q + 2'd1;
+        end
+        default: begin
+          // Gives the freed tail time to reach the allocator's count before the next release.
+          release_gap_q <= release_gap_q - 5'd1;
+          if (release_gap_q == '0) begin
+            release_state_q <= RELEASE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_free_valid <= 1'b0;
+    end else if (release_push) begin
+      tail_free_valid <= 1'b1;
+    end else if (tail_free_ready) begin
+      tail_free_valid <= 1'b0;
+    end
+    if (release_push) begin
+      tail_free_ptr <= release_word.tail;
+    end
+  end
 
   // PINS
   typedef enum logic [1:0] {PIN_IDLE, PIN_DATA, PIN_DONE} pin_state_t;
@@ -763,7 +899,7 @@ module descriptor_cache
   // port choice is formed both with and without it and the read picks one
   // at the end. Without an A1 read the requests below are the grants.
   assign miss_read = victim_go;
-  assign port_quiet = ~miss_read & ~install;
+  assign port_quiet = ~miss_read & ~install & ~release_read;
   assign pin_request = (pin_state_q == PIN_IDLE) & pin_req & pin_req_q & port_quiet;
   assign pin_grant = pin_request & ~a1_read;
 
@@ -793,6 +929,10 @@ module descriptor_cache
         we_other[w] = victim_way_q == 2'(w);
         addr_other[w] = a3_set;
         taken_other = victim_way_q == 2'(w);
+      end else if (release_read) begin
+        ce_other[w] = candidate_way_q == 2'(w);
+        addr_other[w] = candidate_set_q;
+        taken_other = candidate_way_q == 2'(w);
       end else if (pin_request) begin
         ce_other[w] = pin_way == 2'(w);
         addr_other[w] = pin_set;
@@ -1266,6 +1406,9 @@ module descriptor_cache
         valid_q[a3_copy[A3_FLAG_WRITE][SET_W-1:0]][victim_way_q] <= 1'b1;
         replace_q <= replace_q + 2'd1;
       end
+      if (release_push) begin
+        valid_q[candidate_set_q][candidate_way_q] <= 1'b0;
+      end
     end
   end
 
@@ -1309,13 +1452,13 @@ module descriptor_cache
     if (rst) begin
       way_evict_valid <= 1'b0;
     end else begin
-      way_evict_valid <= install;
+      way_evict_valid <= install | release_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    way_evict_set <= a3_set;
-    way_evict_way <= victim_way_q;
+    way_evict_set <= release_push ? candidate_set_q : a3_set;
+    way_evict_way <= release_push ? candidate_way_q : victim_way_q;
     if (sweep_ack) begin
       sweep_set_q <= sweep_set;
     end
@@ -1378,7 +1521,8 @@ module descriptor_cache
 
   always_ff @(posedge clk) begin
     if (victim_push) begin
-      victim_node_q[victim_push_q] <= {evict_word.tag, a3_set};
+      victim_node_q[victim_push_q] <= release_push ? release_node : {evict_word.tag, a3_set};
+      victim_unused_q[victim_push_q] <= release_push;
       victim_head_q[victim_push_q] <= evict_word.head;
       victim_tail_q[victim_push_q] <= evict_word.tail;
       victim_count_q[victim_push_q] <= count_read_counts[victim_way_q];
@@ -1390,7 +1534,8 @@ module descriptor_cache
   logic [BEAT_W/2-1:0] send_descriptor;
 
   assign send_node = victim_node_q[victim_send_q];
-  assign send_descriptor = {31'b0, 1'b1, 16'b0, victim_count_q[victim_send_q], 4'b0,
+  assign send_descriptor = victim_unused_q[victim_send_q] ? '0
+                         : {31'b0, 1'b1, 16'b0, victim_count_q[victim_send_q], 4'b0,
                             victim_tail_q[victim_send_q], 4'b0, victim_head_q[victim_send_q]};
 
   assign wreq_valid = (victim_unsent_q != '0) & ~victim_data_q;
@@ -1421,6 +1566,9 @@ module descriptor_cache
   assert property (@(posedge clk) rst | (install == (miss_state_q == MISS_INSTALL)));
   assert property (@(posedge clk) rst | (install_way == ({WAYS{install}} & a3_same_set & (WAYS'(1) << victim_way_q))));
   assert property (@(posedge clk) rst | ~(install | (miss_state_q == MISS_VICTIM)) | ~advance);
+  assert property (@(posedge clk) rst | (release_state_q == RELEASE_IDLE) | (release_state_q == RELEASE_GAP)
+                   | ~advance);
+  assert property (@(posedge clk) rst | ~(release_start | release_read) | (miss_state_q == MISS_IDLE));
 
   // The one-hot buffer reads rely on one entry per set and way.
   logic buffer_keys_distinct;

@@ -193,6 +193,9 @@ module quire_rlm
   // INTERFACES BETWEEN THE APPEND AND DRAIN SIDES
   logic alloc_ready_ge2;
   logic alloc_ready_ge2_next;
+  logic tail_free_valid;
+  logic [PTR_W-1:0] tail_free_ptr;
+  logic tail_free_ready;
   logic [PTR_W-1:0] alloc_ptr;
   logic alloc_pop;
   logic cnt_event_valid;
@@ -322,6 +325,10 @@ module quire_rlm
     .alloc_ready_ge2_next (alloc_ready_ge2_next),
     .alloc_ptr          (alloc_ptr),
     .alloc_pop          (alloc_pop),
+    .alloc_starved      (starved),
+    .tail_free_valid    (tail_free_valid),
+    .tail_free_ptr      (tail_free_ptr),
+    .tail_free_ready    (tail_free_ready),
     .cnt_event_valid    (cnt_event_valid),
     .cnt_event_set      (cnt_event_set),
     .cnt_event_way      (cnt_event_way),
@@ -420,6 +427,9 @@ module quire_rlm
   logic free_valid;
   logic [PTR_W-1:0] free_ptr;
   logic free_ready;
+  logic stream_free_valid;
+  logic [PTR_W-1:0] stream_free_ptr;
+  logic stream_free_ready;
   logic streams_idle;
   logic spill_idle;
   logic egress_valid;
@@ -507,9 +517,9 @@ module quire_rlm
     .end_copy_valid     (end_copy_valid),
     .end_copy_set       (end_copy_set),
     .end_copy_way       (end_copy_way),
-    .free_valid         (free_valid),
-    .free_ptr           (free_ptr),
-    .free_ready         (free_ready),
+    .free_valid         (stream_free_valid),
+    .free_ptr           (stream_free_ptr),
+    .free_ready         (stream_free_ready),
     .streams_idle       (streams_idle),
     .ev_chunk_read      (ev_chunk_read)
   );
@@ -605,6 +615,12 @@ module quire_rlm
       desc_base <= cfg_desc_base;
     end
   end
+
+  // Both free sources come from flops, and a released tail waits for a cycle without a stream free.
+  assign free_valid = stream_free_valid | tail_free_valid;
+  assign free_ptr = stream_free_valid ? stream_free_ptr : tail_free_ptr;
+  assign stream_free_ready = free_ready;
+  assign tail_free_ready = free_ready & ~stream_free_valid;
 
   chunk_allocator u_chunk_allocator (
     .clk             (clk),
