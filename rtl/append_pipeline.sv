@@ -758,7 +758,7 @@ module append_pipeline
   assign close_enable = close_all_req & (pipeline_empty | (pointer_wait & ~park_held));
 
   // With no pointer to come, cached lists that hold no chunk give up their reserved tails, so the
-  // opening can move and the sweep can later fetch the lists out of the cache.
+  // opening moves and the sweep can then bring back the lists out of the cache.
   assign release_enable = close_all_req & pointer_wait & alloc_starved;
 
   always_ff @(posedge clk) begin

@@ -193,7 +193,7 @@ module descriptor_cache
   logic [1:0]       victim_way_q;
   logic             victim_evict_q;
 
-  // TAIL RELEASE STATE
+  // TAIL RELEASE REGISTERS
   typedef enum logic [1:0] {RELEASE_IDLE, RELEASE_READ, RELEASE_CHECK, RELEASE_GAP} release_state_t;
 
   release_state_t    release_state_q;
@@ -715,13 +715,11 @@ module descriptor_cache
   assign count_install_count = fill_count_q;
 
   // TAIL RELEASE
-  // A flush can wait forever on an opening starved in A3 when the only chunks that could free pointers
-  // belong to lists out of the cache, because the sweep touches that would fetch them queue behind that
-  // opening. During such a wait a cached list that holds no chunk gives up its reserved tail. Its way is
-  // invalidated, its descriptor is written back as never used and the tail goes to the allocator. The
-  // lists in A1 to A3 and pinned ways are left alone. The pipeline is held for the read and the check,
-  // so the way port is free and no stage moves under them.
-  // candidate from the tracker's set sweep
+  // The flush touches that would bring back lists out of the cache queue behind an opening starved in
+  // A3, so in a flush that wait ends only on pointers from the cache. A cached list with no chunk then
+  // gives up its reserved tail and reads as never used again. Lists in A1 to A3 and pinned ways are kept.
+
+  // candidate from the tracker's sweep
   always_comb begin
     pick_found = 1'b0;
     pick_way = '0;
@@ -746,8 +744,8 @@ module descriptor_cache
     end
   end
 
-  // Pointer_wait holds the pipeline in the start cycle, and the hold flags carry the release
-  // through the read.
+  // The pointer wait holds the pipeline in the start cycle, and the miss hold flag then covers the
+  // read and the check.
   assign release_start = (release_state_q == RELEASE_IDLE) & release_enable & candidate_valid_q
                        & (miss_state_q == MISS_IDLE) & victim_room_q & ~tail_free_valid;
   assign release_read = release_state_q == RELEASE_READ;
@@ -1525,7 +1523,7 @@ module descriptor_cache
       victim_unused_q[victim_push_q] <= release_push;
       victim_head_q[victim_push_q] <= evict_word.head;
       victim_tail_q[victim_push_q] <= evict_word.tail;
-      victim_count_q[victim_push_q] <= count_read_counts[victim_way_q];
+      victim_count_q[victim_push_q] <= release_push ? '0 : count_read_counts[victim_way_q];
     end
   end
 
