@@ -328,7 +328,8 @@ module descriptor_cache
   // A2 VALID FLAGS
   // The valid flags of the A2 set are read at A1 and then follow every
   // install on that set, so the compare does not wait for the 256-entry
-  // lookup. Flags are only ever set, so this equals a lookup in every cycle.
+  // lookup. Only a tail release clears a flag, and it never clears the way of
+  // the A2 list, so a kept flag that differs from a lookup never makes a hit.
   logic [WAYS-1:0] a2_way_valid_q;
 
   (* keep *) always_ff @(posedge clk) begin
