@@ -2385,7 +2385,7 @@ module quire_rlm_tb;
       run_flush_starved();
     if (test_name == "flush" || test_name == "flush_held")
       run_flush_held();
-    if (test_name == "flush_sweep_starved")
+    if (test_name == "flush" || test_name == "flush_sweep_starved")
       run_flush_sweep_starved();
     pass();
   end
