@@ -1,12 +1,14 @@
-# SCAN ORDER
-source $::env(QUIRE_ROOT)/flow/scan_reorder.tcl
-
 # TIMING AFTER THE TREE
 # Port budgets follow the tree, so the constraints are read again with propagated clocks before repair.
 set ::clock_tree_built 1
 read_sdc $::env(QUIRE_SDC)
 source $::env(QUIRE_ROOT)/flow/clock_pad.tcl
 read_sdc $::env(QUIRE_SDC)
+
+# SCAN ORDER
+# The chain ends are chosen by clock arrival on the padded tree, with the clock wires of the pads' global route.
+estimate_parasitics -global_routing
+source $::env(QUIRE_ROOT)/flow/scan_reorder.tcl
 estimate_parasitics -placement
 
 # The divided clock's nets ahead of and at the cfg clock buffer stay as built. With both corners loaded the

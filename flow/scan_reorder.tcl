@@ -1,6 +1,10 @@
-# Each chain keeps its flops and its two ends, and its inner links are made again with the flops of one leaf
-# clock net in a row. On the first tree, 4,060 of the 4,066 scan hold misses at FF before repair were links
-# between different leaves, and none a link within one leaf.
+# Each chain keeps its flops, and its inner links are made again with the flops of one leaf clock net in a row.
+# On the first tree, 4,060 of the 4,066 scan hold misses at FF before repair were links between different
+# leaves, and none a link within one leaf.
+# The two ends of a chain are port registers, as scan_in and scan_out are timed in the functional mode. Each end
+# moves to a flop of the chain whose clock arrives near the domain mean, because the ends taken by location at
+# the stitch can sit on a late clock gate copy. Needs propagated clocks on the built tree.
+set end_window 10 ;# ps from the mean within which an end is taken near the old end
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -54,6 +58,7 @@ proc by_flop_location {first second} {
 
 # CHAINS
 set chains {}
+set cross_before 0
 set link_buffers {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -69,21 +74,162 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {[llength $flops] < 3} {
     error "scan reorder: chain $chain has [llength $flops] flops"
   }
-  lappend chains $flops
-}
-
-# LEAF ORDER
-set cross_before 0
-set cross_after 0
-set chain 0
-foreach flops $chains {
-  set first [lindex $flops 0]
-  set last [lindex $flops end]
   for {set i 1} {$i < [llength $flops]} {incr i} {
     if {[[[lindex $flops $i] findITerm CLK] getNet] ne [[[lindex $flops $i-1] findITerm CLK] getNet]} {
       incr cross_before
     }
   }
+  lappend chains $flops
+}
+
+# CLOCK OFFSETS
+# As the port register window is judged: a register's arrival is midway between its early and late arrival, on
+# each edge, against the mean of its clock's registers (clock gates and the cfg divider aside). A flop's offset
+# is the larger of its two edges.
+set offsets [dict create]
+foreach clock {core_clk mem_clk cfg_clk} {
+  foreach edge {rise fall} {
+    set sum 0.0
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match *cfg_divide* [get_full_name $cell]] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      set early [get_property $pin arrival_min_$edge]
+      set late [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "scan reorder: no $edge arrival at [get_full_name $pin]"
+      }
+      set arrival [expr {($early + $late) / 2}]
+      set sum [expr {$sum + $arrival}]
+      lappend arrivals [sta::sta_to_db_inst $cell] $arrival
+    }
+    if {[llength $arrivals] == 0} {
+      error "scan reorder: no register on $clock"
+    }
+    set mean [expr {$sum / ([llength $arrivals] / 2)}]
+    foreach {inst arrival} $arrivals {
+      set off [expr {abs($arrival - $mean)}]
+      if {![dict exists $offsets $inst] || $off > [dict get $offsets $inst]} {
+        dict set offsets $inst $off
+      }
+    }
+  }
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+# The flop nearest the old end among those within the window, else the flop nearest the mean
+proc pick_end {flops old taken} {
+  set best ""
+  foreach flop $flops {
+    if {$flop in $taken} {
+      continue
+    }
+    set off [dict get $::offsets $flop]
+    if {$off <= $::end_window} {
+      set key [list 0 [distance $flop $old]]
+    } else {
+      set key [list 1 $off]
+    }
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $flop
+      set best_key $key
+    }
+  }
+  return $best
+}
+
+# The input of the scan-out path on a chain's last QN net: a buffer whose output leads to a scan_out port
+proc scan_out_load {net} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    foreach bterm [$out getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return $term
+      }
+    }
+    if {[scan_out_load $out] ne ""} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc qn_net {flop} {
+  set qn [$flop findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+    $qn connect $net
+  }
+  return $net
+}
+
+# ENDS
+set worst_end 0.0
+set moved_ends 0
+set new_chains {}
+foreach flops $chains {
+  foreach flop $flops {
+    if {![dict exists $offsets $flop]} {
+      error "scan reorder: [$flop getName] has no clock arrival"
+    }
+  }
+  set old_first [lindex $flops 0]
+  set old_last [lindex $flops end]
+  set first [pick_end $flops $old_first {}]
+  set last [pick_end $flops $old_last [list $first]]
+  set in_net [[$old_first findITerm SI] getNet]
+  set out_load [scan_out_load [[$old_last findITerm QN] getNet]]
+  if {$in_net eq "NULL" || $out_load eq ""} {
+    error "scan reorder: chain at [$old_first getName] has no scan port path"
+  }
+  if {$first ne $old_first} {
+    [$first findITerm SI] disconnect
+    [$old_first findITerm SI] disconnect
+    [$first findITerm SI] connect $in_net
+    incr moved_ends
+  }
+  if {$last ne $old_last} {
+    $out_load disconnect
+    $out_load connect [qn_net $last]
+    incr moved_ends
+  }
+  set worst_end [expr {max($worst_end, [dict get $offsets $first], [dict get $offsets $last])}]
+  set middle {}
+  foreach flop $flops {
+    if {$flop ne $first && $flop ne $last} {
+      lappend middle $flop
+    }
+  }
+  lappend new_chains [list $first {*}$middle $last]
+}
+set chains $new_chains
+puts [format "scan reorder: %d chain ends moved, farthest end %.1f ps from its mean" $moved_ends $worst_end]
+
+# LEAF ORDER
+set cross_after 0
+set chain 0
+foreach flops $chains {
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
 
   set leaves {}
   foreach flop [lrange $flops 1 end-1] {
