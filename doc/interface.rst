@@ -284,7 +284,8 @@ the value last written, whether or not it took effect.
 
 Every list used since the core reset keeps one pointer, its reserved tail,
 even when it holds no ray, and every chunk that holds rays keeps its pointer
-until it has been read, however few rays it holds. An opening needs two
+until it has been read, however few rays it holds. The one exception is a
+flush from a starved allocator (see Flush). An opening needs two
 pointers on hand. ``POOL_CHUNKS`` must therefore exceed the number of nodes
 used since the core reset plus the most chunks that hold rays at one time,
 open, waiting to be written or in memory. Otherwise openings hold and
@@ -500,13 +501,21 @@ closed, has left on the drain port and every write has been acknowledged.
 ``FLUSH_BUSY`` then falls and ``IRQ_STATUS`` bit 0 is set. Rays of other
 lists stay in memory and drain only once their list is back in the cache or
 a later flush sweeps its node. Writing ``FLUSH`` while a flush runs has no
-effect. A flush also ends from a starved allocator: the open slots are
-closed while the opening that waits for pointers is held, their chunks
-drain and free pointers, and the held lists then open and are flushed in
-turn. It does not yet end when the only chunks that can free pointers
-belong to a list that has left the descriptor cache, because the table
-sweep cannot pass the held opening (open). Software avoids this by keeping
-``POOL_CHUNKS`` to the sizing rule under Chunk allocation.
+effect. A flush also ends from a starved allocator. The open slots are closed
+while the opening that waits for pointers is held, and their chunks drain
+and free pointers. When no pointer can come that way, because the only
+chunks left belong to lists that have left the descriptor cache, cached
+lists that hold no ray give up their reserved tails one at a time until the
+opening moves. Such a list reads as never used and takes a new tail at its
+next append. The held lists then open and are flushed in turn, and the
+table sweep reaches the lists out of the cache.
+
+One case still does not end (open). When every list left in the cache
+belongs to an append held in the pipeline and fewer than two pointers are
+free, no tail can be given up and the opening waits for ever. The lists
+out of the cache then hold nearly every pointer, which is possible only
+below the sizing rule under Chunk allocation, and software avoids it by
+keeping ``POOL_CHUNKS`` to that rule.
 
 Requests that meet
 ------------------

@@ -306,7 +306,9 @@ Left out
   argument in the plan, not a check.
 - More than one drain stream in the message model, the read buffer, the
   drain tracker and its sweep, the drain threshold and the flush sequence.
-  A flush sweep read is a fill and is covered as one.
+  A flush sweep read is a fill and is covered as one. The tail release of a
+  flush from a starved allocator is not modelled, so the ownership check
+  does not cover a reserved tail given back to the allocator.
 - AXI4 error responses, partial-beat strobes of descriptor write-backs
   (one descriptor per beat in the model), eight pointers per ring beat and
   resets that last several cycles (each reset is one step).
