@@ -194,7 +194,7 @@ module descriptor_cache
   logic             victim_evict_q;
 
   // TAIL RELEASE REGISTERS
-  typedef enum logic [1:0] {RELEASE_IDLE, RELEASE_READ, RELEASE_CHECK, RELEASE_GAP} release_state_t;
+  typedef enum logic [2:0] {RELEASE_IDLE, RELEASE_READ, RELEASE_CHECK, RELEASE_PUSH, RELEASE_GAP} release_state_t;
 
   release_state_t    release_state_q;
   logic              candidate_valid_q;
@@ -210,6 +210,9 @@ module descriptor_cache
   logic              release_pinned;
   way_word_t         release_word;
   logic [NODE_W-1:0] release_node;
+  logic              release_ok_q;     // checks of the read word passed
+  logic [NODE_W-1:0] release_node_q;
+  logic [PTR_W-1:0]  release_tail_q;
 
   // A2 AND A3 REGISTERS
   logic                          a2_valid_q;
@@ -734,7 +737,7 @@ module descriptor_cache
   end
 
   always_ff @(posedge clk) begin
-    if (rst | ~release_enable | (release_state_q == RELEASE_CHECK)) begin
+    if (rst | ~release_enable | (release_state_q == RELEASE_PUSH)) begin
       candidate_valid_q <= 1'b0;
     end else if (~candidate_valid_q & sweep_result_valid & pick_found) begin
       candidate_valid_q <= 1'b1;
@@ -746,11 +749,11 @@ module descriptor_cache
   end
 
   // The pointer wait holds the pipeline in the start cycle, and the miss hold flag then covers the
-  // read and the check.
+  // read, the check and the push.
   assign release_start = (release_state_q == RELEASE_IDLE) & release_enable & candidate_valid_q
                        & (miss_state_q == MISS_IDLE) & victim_room_q & ~tail_free_valid;
   assign release_read = release_state_q == RELEASE_READ;
-  assign release_hold = release_start | release_read;
+  assign release_hold = release_start | release_read | (release_state_q == RELEASE_CHECK);
 
   always_comb begin
     release_pinned = 1'b0;
@@ -766,11 +769,16 @@ module descriptor_cache
                                        buffer_head_valid_q, buffer_head_q, buffer_tail_valid_q, buffer_tail_q);
   assign release_node = {release_word.tag, candidate_set_q};
 
-  // A list with no chunk has its head at its tail.
-  assign release_push = (release_state_q == RELEASE_CHECK) & release_enable
-                      & valid_q[candidate_set_q][candidate_way_q] & ~release_pinned
-                      & (release_word.head == release_word.tail)
-                      & (release_node != a1_node) & (release_node != a2_node_q) & (release_node != a3_node_q);
+  // A list with no chunk has its head at its tail. The checks of the read word are registered, as the way
+  // flag clear and the victim entry missed setup when they hung on the way read.
+  always_ff @(posedge clk) begin
+    release_ok_q <= valid_q[candidate_set_q][candidate_way_q] & (release_word.head == release_word.tail)
+                  & (release_node != a1_node) & (release_node != a2_node_q) & (release_node != a3_node_q);
+    release_node_q <= release_node;
+    release_tail_q <= release_word.tail;
+  end
+
+  assign release_push = (release_state_q == RELEASE_PUSH) & release_enable & release_ok_q & ~release_pinned;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -788,6 +796,9 @@ module descriptor_cache
           release_state_q <= RELEASE_CHECK;
         end
         RELEASE_CHECK: begin
+          release_state_q <= RELEASE_PUSH;
+        end
+        RELEASE_PUSH: begin
           release_state_q <= RELEASE_GAP;
           release_gap_q <= '1;
           candidate_start_q <= candidate_start_q + 2'd1;
@@ -812,7 +823,7 @@ module descriptor_cache
       tail_free_valid <= 1'b0;
     end
     if (release_push) begin
-      tail_free_ptr <= release_word.tail;
+      tail_free_ptr <= release_tail_q;
     end
   end
 
@@ -1520,7 +1531,7 @@ module descriptor_cache
 
   always_ff @(posedge clk) begin
     if (victim_push) begin
-      victim_node_q[victim_push_q] <= release_push ? release_node : {evict_word.tag, a3_set};
+      victim_node_q[victim_push_q] <= release_push ? release_node_q : {evict_word.tag, a3_set};
       victim_unused_q[victim_push_q] <= release_push;
       victim_head_q[victim_push_q] <= evict_word.head;
       victim_tail_q[victim_push_q] <= evict_word.tail;
@@ -1567,7 +1578,8 @@ module descriptor_cache
   assert property (@(posedge clk) rst | ~(install | (miss_state_q == MISS_VICTIM)) | ~advance);
   assert property (@(posedge clk) rst | (release_state_q == RELEASE_IDLE) | (release_state_q == RELEASE_GAP)
                    | ~advance);
-  assert property (@(posedge clk) rst | ~(release_start | release_read) | (miss_state_q == MISS_IDLE));
+  assert property (@(posedge clk) rst | (release_state_q == RELEASE_IDLE) | (release_state_q == RELEASE_GAP)
+                   | (miss_state_q == MISS_IDLE));
 
   // The one-hot buffer reads rely on one entry per set and way.
   logic buffer_keys_distinct;
