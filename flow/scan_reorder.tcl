@@ -125,14 +125,14 @@ proc distance {first second} {
 }
 
 # The flop nearest the old end among those within the window, else the flop nearest the mean
-proc pick_end {flops old taken} {
+proc pick_end {flops old taken offsets window} {
   set best ""
   foreach flop $flops {
     if {$flop in $taken} {
       continue
     }
-    set off [dict get $::offsets $flop]
-    if {$off <= $::end_window} {
+    set off [dict get $offsets $flop]
+    if {$off <= $window} {
       set key [list 0 [distance $flop $old]]
     } else {
       set key [list 1 $off]
@@ -194,8 +194,8 @@ foreach flops $chains {
   }
   set old_first [lindex $flops 0]
   set old_last [lindex $flops end]
-  set first [pick_end $flops $old_first {}]
-  set last [pick_end $flops $old_last [list $first]]
+  set first [pick_end $flops $old_first {} $offsets $end_window]
+  set last [pick_end $flops $old_last [list $first] $offsets $end_window]
   set in_net [[$old_first findITerm SI] getNet]
   set out_load [scan_out_load [[$old_last findITerm QN] getNet]]
   if {$in_net eq "NULL" || $out_load eq ""} {
