@@ -510,12 +510,12 @@ opening moves. Such a list reads as never used and takes a new tail at its
 next append. The held lists then open and are flushed in turn, and the
 table sweep reaches the lists out of the cache.
 
-One case still does not end (open). When every list left in the cache
-belongs to an append held in the pipeline and fewer than two pointers are
-free, no tail can be given up and the opening waits for ever. The lists
-out of the cache then hold nearly every pointer, which is possible only
-below the sizing rule under Chunk allocation, and software avoids it by
-keeping ``POOL_CHUNKS`` to that rule.
+It is not shown that every flush from a starved allocator ends (open). A
+tail is given up only while the opening waits with its descriptor in
+place, not while a never-used list waits for the two pointers of its
+install, and only by a cached list that no held append uses. Starving is
+possible only below the sizing rule under Chunk allocation, and software
+avoids it by keeping ``POOL_CHUNKS`` to that rule.
 
 Requests that meet
 ------------------

@@ -1873,6 +1873,139 @@ module quire_rlm_tb;
     end_checks(what);
   endtask
 
+  // flush_residual: a flush from a starved allocator with list A out of the cache and X and Y held behind G
+  // Lists A, W, X and Y fill set 5 at ways 0 to 3 in that order, and G, a fifth list of set 5, is meant to evict A.
+  // Two earlier flushes leave A, W, X and Y with only their tails, and A then takes three written chunks below
+  // the threshold. X and Y are appended on the cycles after G, so their openings wait in A2 and A1 behind it, and
+  // W is then the only tail that may be given up. A pool of 9 leaves two pointers before G and 8 leaves one.
+  // The fill of a never-used list waits for two pointers, so with a pool of 8 G is not installed before the
+  // flush and A is still cached. The run then goes on with the flush for its record and fails at the end,
+  // because the case was not built.
+  // +flush_limit=N sets the cycles allowed for the last flush and +residual_pool=N the pool size.
+  task automatic run_flush_residual();
+    logic [15:0] held = 16'd5;
+    logic [15:0] spare = 16'd261;
+    logic [15:0] behind [2] = '{16'd517, 16'd773};
+    logic [15:0] opening = 16'd1029;
+    logic [255:0] beat;
+    logic [127:0] descriptor;
+    logic [27:0] pointer;
+    logic [31:0] value;
+    string what = "flush_residual";
+    int limit = 30000;
+    longint writebacks;
+    longint start;
+    bit evicted;
+
+    void'($value$plusargs("flush_limit=%d", limit));
+    bench_defaults();
+    read_latency = 24;
+    write_latency = 16;
+    desc_base = 40'h40_0000_0000;
+    pool_hi = 5'h03;
+    pool_base = 28'h100;
+    pool_chunks = 28'd9;
+    void'($value$plusargs("residual_pool=%d", pool_chunks));
+    ring_base = 40'h40_0020_0000;
+    ring_log2 = 8;
+    start_block(64, 4);
+
+    // TAIL-ONLY LISTS
+    // Each list is opened by one ray and drained by a flush. Two rounds keep every opening clear of the
+    // pointer hold with a pool of 8.
+    push_ray(held);
+    push_ray(spare);
+    push_ray(behind[0]);
+    wait_appended(2000, {what, " first lists"});
+    flush_and_check(20000, {what, " first tail flush"});
+    push_ray(behind[1]);
+    wait_appended(2000, {what, " fourth list"});
+    flush_and_check(20000, {what, " second tail flush"});
+    wait_core(500);
+    expect_register(REG_STATUS, 32'h0, {what, " after the tail flushes"});
+
+    // LIST A, THREE CHUNKS BELOW THE THRESHOLD
+    push_rays(held, 12);
+    wait_appended(2000, {what, " list A appends"});
+    wait_core(2000);
+    if (model.queued(held) != 12)
+      bench_fail($sformatf("%s: list A holds %0d rays, expected all 12", what, model.queued(held)));
+    csr.read(REG_STATUS, value);
+    $display("%s: pool %0d, STATUS %h with list A's three chunks written", what, pool_chunks, value);
+
+    // LIST G WITH X AND Y BEHIND IT
+    push_ray(opening);
+    push_ray(behind[0]);
+    push_ray(behind[1]);
+    wait_appended(2000, {what, " G, X and Y appends"});
+    wait_core(4000);
+    wait_memory_idle(5000, what);
+    expect_register(REG_STATUS, 32'h10, {what, " before the flush"});
+    csr.read(REG_MISSES, value);
+    $display("%s: STATUS 0x10, %0d misses, %0d chunks written and not read, rays held A %0d W %0d X %0d Y %0d G %0d",
+             what, value, monitor.chunks_in_memory(), model.queued(held), model.queued(spare),
+             model.queued(behind[0]), model.queued(behind[1]), model.queued(opening));
+    if (value != 32'd5)
+      bench_fail($sformatf("%s: %0d misses before the flush, expected 5", what, value));
+
+    // A's descriptor reaches memory only when G's install evicts its way.
+    beat = memory.peek(desc_base + 40'h40);
+    descriptor = beat[255:128];
+    evicted = descriptor[96];
+    if (evicted) begin
+      if (descriptor[79:64] != 16'd3)
+        bench_fail($sformatf("%s: list A's descriptor was written back with %0d chunks, expected 3", what,
+                             descriptor[79:64]));
+      pointer = descriptor[27:0];
+      for (int i = 0; i < 3; i++) begin
+        logic [255:0] first;
+        first = memory.peek(chunk_address(pointer));
+        beat = memory.peek(chunk_address(pointer) + 40'h20);
+        if (beat[239:224] != held)
+          bench_fail($sformatf("%s: chunk %h on list A's chain carries node %0d", what, pointer, beat[239:224]));
+        pointer = first[251:224];
+      end
+      if (pointer != descriptor[59:32])
+        bench_fail($sformatf("%s: list A's chain ends at %h, its tail is %h", what, pointer, descriptor[59:32]));
+      $display("%s: list A evicted with head %h tail %h count 3, pool %0d, %0d lists used", what, descriptor[27:0],
+               descriptor[59:32], pool_chunks, nodes_since_reset.num());
+    end else
+      $display("%s: list A is still cached, so G's fill has not been installed, pool %0d, %0d lists used", what,
+               pool_chunks, nodes_since_reset.num());
+    if (monitor.chunks_in_memory() != 3)
+      bench_fail($sformatf("%s: %0d chunks in memory, expected list A's 3", what, monitor.chunks_in_memory()));
+
+    // FLUSH
+    // Each tail release writes a zero descriptor back, so the write-backs counted in the flush include every
+    // release.
+    writebacks = monitor.descriptor_writes;
+    start = core_cycle;
+    fork
+      begin
+        wait_core(limit);
+        if (flush_guard) begin
+          csr.read(REG_STATUS, value);
+          $display("%s: after %0d cycles STATUS %h, rays held A %0d W %0d X %0d Y %0d G %0d, %0d drained", what,
+                   core_cycle - start, value, model.queued(held), model.queued(spare), model.queued(behind[0]),
+                   model.queued(behind[1]), model.queued(opening), model.drained);
+          $display("%s: pool %0d, %0d lists used, %0d chunks written and not read, %0d chunk writes, %0d chunk reads, %0d descriptor write-backs in the flush",
+                   what, pool_chunks, nodes_since_reset.num(), monitor.chunks_in_memory(), monitor.chunk_writes,
+                   monitor.chunk_reads, monitor.descriptor_writes - writebacks);
+        end
+      end
+    join_none
+    flush_and_check(limit + 200, {what, " flush"});
+    $display("%s: flush ended in %0d cycles, %0d descriptor write-backs in it", what, core_cycle - start,
+             monitor.descriptor_writes - writebacks);
+    beat = memory.peek(desc_base + 40'h40);
+    descriptor = beat[255:128];
+    $display("%s: list A's descriptor in memory after the flush: valid %0d head %h tail %h count %0d", what,
+             descriptor[96], descriptor[27:0], descriptor[59:32], descriptor[79:64]);
+    end_checks(what);
+    if (!evicted)
+      bench_fail($sformatf("%s: case not built, list A was still in the cache when the flush started", what));
+  endtask
+
   // axi_error: error responses on R and B
   task automatic run_axi_error();
     logic [15:0] nodes [$];
@@ -2368,7 +2501,8 @@ module quire_rlm_tb;
       "mem_reset":   run_mem_reset();
       "resets":      run_resets();
       "csr":         run_csr();
-      "bresp_burst", "ring_move", "desc_move", "flush_starved", "flush_held", "flush_sweep_starved": ;
+      "bresp_burst", "ring_move", "desc_move", "flush_starved", "flush_held", "flush_sweep_starved",
+      "flush_residual": ;
       default:       bench_fail({"unknown run ", test_name});
     endcase
 
@@ -2387,6 +2521,8 @@ module quire_rlm_tb;
       run_flush_held();
     if (test_name == "flush" || test_name == "flush_sweep_starved")
       run_flush_sweep_starved();
+    if (test_name == "flush" || test_name == "flush_residual")
+      run_flush_residual();
     pass();
   end
 
