@@ -146,30 +146,29 @@ proc pick_end {flops old taken offsets window} {
   return $best
 }
 
-# The input of the scan-out path on a chain's last QN net: a buffer whose output leads to a scan_out port
-proc scan_out_load {net} {
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set out [[$inst findITerm Y] getNet]
-    if {$out eq "NULL"} {
-      continue
-    }
-    foreach bterm [$out getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return $term
-      }
-    }
-    if {[scan_out_load $out] ne ""} {
-      return $term
-    }
+# The buffer at a scan_out pin, put there by the stitch. Only its input moves to a new last flop, because the
+# buffers that repair put between a last flop and that buffer can also drive functional loads.
+proc scan_out_buffer {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "scan reorder: scan_out\[$chain\] has no port buffer"
   }
-  return ""
+  return [$driver getInst]
+}
+
+# Buffers in front of a net back to its flop, for the removal of those left without a load
+proc driving_buffers {net} {
+  set buffers {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend buffers [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $buffers
 }
 
 proc qn_net {flop} {
@@ -197,9 +196,9 @@ foreach flops $chains {
   set first [pick_end $flops $old_first {} $offsets $end_window]
   set last [pick_end $flops $old_last [list $first] $offsets $end_window]
   set in_net [[$old_first findITerm SI] getNet]
-  set out_load [scan_out_load [[$old_last findITerm QN] getNet]]
-  if {$in_net eq "NULL" || $out_load eq ""} {
-    error "scan reorder: chain at [$old_first getName] has no scan port path"
+  set out_input [[scan_out_buffer [llength $new_chains]] findITerm A]
+  if {$in_net eq "NULL"} {
+    error "scan reorder: chain at [$old_first getName] has no scan input net"
   }
   if {$first ne $old_first} {
     [$first findITerm SI] disconnect
@@ -208,8 +207,10 @@ foreach flops $chains {
     incr moved_ends
   }
   if {$last ne $old_last} {
-    $out_load disconnect
-    $out_load connect [qn_net $last]
+    set old_net [$out_input getNet]
+    $out_input disconnect
+    $out_input connect [qn_net $last]
+    lappend link_buffers {*}[driving_buffers $old_net]
     incr moved_ends
   }
   set worst_end [expr {max($worst_end, [dict get $offsets $first], [dict get $offsets $last])}]
