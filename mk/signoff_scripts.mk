@@ -33,7 +33,7 @@ $(SHIFT_MODELS): scripts/liberty_models.py flow/config.mk
 # SCAN SHIFT
 # The chain lengths that the stitch printed must equal the lengths seen at scan_out. A chain that is still
 # unknown at the end after more edges than the longest stitched chain has fails. The relink after the clock tree
-# (flow/scan_reorder.tcl) keeps each chain's flops and ends, so the lengths printed at the stitch stay final.
+# (flow/scan_reorder.tcl) keeps each chain's flops, so the lengths printed at the stitch stay final.
 SCAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
 SCAN_STITCH_LOG ?= $(DESIGN_DIR)/logs/3_3_place_gp.log
 SCAN_EDIT ?=

@@ -285,3 +285,17 @@ every slack here is an estimate.
      - 0 router violations (route stage 41.0 min, 21.5 GB; ECO route 38.0 min, 27.2 GB); drc and lvs pass
      - 137,176 after synthesis, 162,214 final
      - not read
+   * - `trial_22 <trial_22.rst>`_
+     - 90c7fae RTL (tail release in a starved flush) and the scan relink of fbfcdbc (chain ends near the clock
+       mean), from synthesis on an empty build folder
+     - final database, NOT VALID: the sign-off equiv check finds 8 registers whose next states differ from the
+       synthesized netlist, made by the scan relink (mended in 663849b); every clock figure met (core insertion
+       345.0 ps, port windows at most 34.6 ps); crossings after the lists of 663849b
+     - -8.6 in the flow's extracted view (func, SS); sign-off slack not run
+     - not read
+     - 94 misses in shift mode at FF after the Vt touch-up, worst -8.3 ps; 5,858 hold buffers at the tree, 1,111
+       in shift mode, 3,358 in the ECO
+     - 0 after global route
+     - 0 router violations (route stage 38.9 min, 21.6 GB; ECO route 42.4 min, 28.2 GB); drc and lvs not run
+     - 142,861 after synthesis, 166,410 final
+     - not read
