@@ -200,7 +200,10 @@ module descriptor_cache
   logic              candidate_valid_q;
   logic [SET_W-1:0]  candidate_set_q;
   logic [1:0]        candidate_way_q;
-  logic [1:0]        candidate_start_q;   // first way tried, turned on every check
+  logic              release_armed_q;     // sweep has passed the last way tried
+  logic [SET_W-1:0]  tried_set_q;
+  logic [1:0]        tried_way_q;
+  logic              install_wait;
   logic              pick_found;
   logic [1:0]        pick_way;
   logic [4:0]        release_gap_q;
@@ -593,7 +596,7 @@ module descriptor_cache
 
   assign touch_skip = a3_touch_q & (~fill_known_q | fill_empty_q);
   assign choose_dirty = set_valid[choose_way];
-  assign victim_go = (miss_state_q == MISS_VICTIM) & ~touch_skip
+  assign victim_go = (miss_state_q == MISS_VICTIM) & ~touch_skip & (release_state_q == RELEASE_IDLE)
                    & (~choose_dirty | victim_room_q) & (fill_known_q | alloc_ready_ge2);
   assign fill_pop = victim_go & ~fill_known_q;
 
@@ -722,17 +725,34 @@ module descriptor_cache
   // The flush touches that would bring back lists out of the cache queue behind an opening starved in
   // A3, so in a flush that wait ends only on pointers from the cache. A cached list with no chunk then
   // gives up its reserved tail and reads as never used again. Lists in A1 to A3 and pinned ways are kept.
+  // The fill of a never-used list that waits for its two pointers is held in the same way.
 
   // candidate from the tracker's sweep
+  // After each try the choice waits until the sweep passes the way tried, so the ways are tried in
+  // turn and a list that is rejected does not shut out the others.
   always_comb begin
     pick_found = 1'b0;
     pick_way = '0;
     for (int k = WAYS - 1; k >= 0; k--) begin
-      if (sweep_way_valid[2'(candidate_start_q + 2'(k))]
-          & (sweep_result_count[2'(candidate_start_q + 2'(k))] == '0)) begin
+      if (sweep_way_valid[k] & (sweep_result_count[k] == '0)
+          & (release_armed_q | ((sweep_result_set == tried_set_q) & (2'(k) > tried_way_q)))) begin
         pick_found = 1'b1;
-        pick_way = candidate_start_q + 2'(k);
+        pick_way = 2'(k);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_armed_q <= 1'b1;
+      tried_set_q <= '0;
+      tried_way_q <= '0;
+    end else if (release_state_q == RELEASE_PUSH) begin
+      release_armed_q <= 1'b0;
+      tried_set_q <= candidate_set_q;
+      tried_way_q <= candidate_way_q;
+    end else if (sweep_result_valid & (sweep_result_set == tried_set_q)) begin
+      release_armed_q <= 1'b1;
     end
   end
 
@@ -750,8 +770,9 @@ module descriptor_cache
 
   // The pointer wait holds the pipeline in the start cycle, and the miss hold flag then covers the
   // read, the check and the push.
+  assign install_wait = (miss_state_q == MISS_VICTIM) & ~touch_skip & ~fill_known_q & ~alloc_ready_ge2;
   assign release_start = (release_state_q == RELEASE_IDLE) & release_enable & candidate_valid_q
-                       & (miss_state_q == MISS_IDLE) & victim_room_q & ~tail_free_valid;
+                       & ((miss_state_q == MISS_IDLE) | install_wait) & victim_room_q & ~tail_free_valid;
   assign release_read = release_state_q == RELEASE_READ;
   assign release_hold = release_start | release_read | (release_state_q == RELEASE_CHECK);
 
@@ -784,7 +805,6 @@ module descriptor_cache
     if (rst) begin
       release_state_q <= RELEASE_IDLE;
       release_gap_q <= '0;
-      candidate_start_q <= '0;
     end else begin
       case (release_state_q)
         RELEASE_IDLE: begin
@@ -801,7 +821,6 @@ module descriptor_cache
         RELEASE_PUSH: begin
           release_state_q <= RELEASE_GAP;
           release_gap_q <= '1;
-          candidate_start_q <= candidate_start_q + 2'd1;
         end
         default: begin
           // Gives the freed tail time to reach the allocator's count before the next release.
@@ -1579,7 +1598,7 @@ module descriptor_cache
   assert property (@(posedge clk) rst | (release_state_q == RELEASE_IDLE) | (release_state_q == RELEASE_GAP)
                    | ~advance);
   assert property (@(posedge clk) rst | (release_state_q == RELEASE_IDLE) | (release_state_q == RELEASE_GAP)
-                   | (miss_state_q == MISS_IDLE));
+                   | (miss_state_q == MISS_IDLE) | ((miss_state_q == MISS_VICTIM) & ~victim_go));
 
   // The one-hot buffer reads rely on one entry per set and way.
   logic buffer_keys_distinct;
