@@ -2006,6 +2006,168 @@ module quire_rlm_tb;
       bench_fail($sformatf("%s: case not built, list A was still in the cache when the flush started", what));
   endtask
 
+  function automatic string node_text(logic [15:0] nodes [$]);
+    string text = "";
+    foreach (nodes[i])
+      text = {text, $sformatf(" %0d", nodes[i])};
+    return text;
+  endfunction
+
+  // flush_release: a flush from a starved allocator whose pointers can come only from reserved tails
+  // Each case starts from both resets, opens its tail lists with one ray each in groups that the pool can take
+  // and empties each group by a flush. A burst on consecutive core cycles then starves the allocator and is
+  // flushed until every ray has drained. In case 0 never-used node 1 installs and its opening waits. Case 1
+  // is meant to leave one pointer, so that the install itself waits, and case 2 makes the install wait behind
+  // the openings of lists 2 and 3. Cases 3 on draw pools of 5 to 12, 3 to 6 tail lists below node 64 and
+  // bursts of 3 to 10 rays over them and one or two fresh nodes.
+  // A case is not built when a tail was given up before its burst, or when case 0, 1 or 2 does not read
+  // STATUS 0x10 before its flush. The run then fails after the last case.
+  // +release_case=N runs case N alone.
+  task automatic run_flush_release();
+    logic [15:0] tails [$];
+    logic [15:0] burst [$];
+    logic [15:0] fresh [$];
+    logic [15:0] unused [$];
+    int groups [$];
+    logic [31:0] value;
+    string label;
+    string not_built = "";
+    int cases = 13;
+    int only = -1;
+    int seed = 1;
+    int opened;
+    int room;
+    int flushes;
+    int random_rounds = 0;
+    int starved_rounds = 0;
+    longint writebacks;
+    longint start;
+
+    void'($value$plusargs("release_case=%d", only));
+    void'($value$plusargs("seed=%d", seed));
+    if (only >= cases)
+      bench_fail($sformatf("flush_release: no case %0d, the cases are 0 to %0d", only, cases - 1));
+    for (int index = 0; index < cases; index++) begin
+      if (only >= 0 && index != only)
+        continue;
+      bench_defaults();
+      read_latency = 30;
+      write_latency = 30;
+      latency_jitter = 100;
+      desc_base = 40'h40_0000_0000;
+      pool_hi = 5'h03;
+      pool_base = 28'h100;
+      pool_chunks = 28'd5;
+      ring_base = 40'h40_0020_0000;
+      ring_log2 = 8;
+      groups.delete();
+      case (index)
+        0: begin
+          tails = '{16'd2, 16'd3, 16'd5};
+          burst = '{16'd1};
+        end
+        1: begin
+          tails = '{16'd2, 16'd3, 16'd5, 16'd6};
+          burst = '{16'd1};
+        end
+        2: begin
+          tails = '{16'd2, 16'd3};
+          burst = '{16'd2, 16'd3, 16'd1};
+        end
+        default: begin
+          // The random draws come first and from a seed of their own, so +release_case=N builds the same pool,
+          // lists and burst as case N of a full run.
+          void'($urandom(seed * 1000 + index));
+          pool_chunks = 28'(5 + random_below(8));
+          unused.delete();
+          for (int node = 0; node < 64; node++)
+            unused.push_back(16'(node));
+          unused.shuffle();
+          tails.delete();
+          repeat (3 + random_below(4))
+            if (tails.size() + 2 < pool_chunks)
+              tails.push_back(unused.pop_front());
+          fresh.delete();
+          repeat (1 + random_below(2))
+            fresh.push_back(unused.pop_front());
+          burst.delete();
+          repeat (3 + random_below(8))
+            burst.push_back(chance(70) ? tails[random_below(tails.size())] : fresh[random_below(fresh.size())]);
+          opened = 0;
+          while (opened < tails.size()) begin
+            room = (pool_chunks - opened - 1) / 2;
+            if (room > tails.size() - opened)
+              room = tails.size() - opened;
+            groups.push_back(1 + random_below(room));
+            opened += groups[$];
+          end
+        end
+      endcase
+      if (groups.size() == 0)
+        foreach (tails[i])
+          groups.push_back(1);
+      label = $sformatf("flush_release case %0d", index);
+      start_block(64, 4);
+
+      // TAIL LISTS
+      // An opening needs two pointers on hand after the install has taken one, so a group of g new lists
+      // needs 2g + 1 free pointers.
+      writebacks = monitor.descriptor_writes;
+      opened = 0;
+      foreach (groups[g]) begin
+        repeat (groups[g])
+          push_ray(tails[opened++]);
+        wait_appended(2000, {label, " tail lists"});
+        wait_core(1000);
+        flush_and_check(20000, {label, " tail flush"});
+      end
+      wait_core(500);
+      expect_register(REG_STATUS, 32'h0, {label, " after the tail flushes"});
+
+      // Every list here has a cache set of its own and is never evicted, so a descriptor write-back can only
+      // be a tail given up by a flush from a starved allocator.
+      writebacks = monitor.descriptor_writes - writebacks;
+
+      // STARVING BURST
+      foreach (burst[i])
+        push_ray(burst[i]);
+      wait_core(2000);
+      csr.read(REG_STATUS, value);
+      $display("%s: pool %0d, tail lists%s, burst%s, %0d descriptor write-backs before the burst", label, pool_chunks,
+               node_text(tails), node_text(burst), writebacks);
+      $display("%s: %0d of %0d rays taken, STATUS %h before the flush", label, appends_since_reset - tails.size(),
+               burst.size(), value);
+      if (writebacks != 0 || (index < 3 && value != 32'h10))
+        not_built = {not_built, $sformatf(" %0d", index)};
+      if (index >= 3) begin
+        random_rounds++;
+        starved_rounds += value == 32'h10;
+      end
+
+      // FLUSH
+      // Rays still offered when a flush ends are taken after it and may starve the pool again.
+      start = core_cycle;
+      flushes = 0;
+      do begin
+        if (++flushes > burst.size() + 1)
+          bench_fail($sformatf("%s: %0d rays offered and %0d not drained after %0d flushes", label, pending.size(),
+                               model.outstanding, flushes - 1));
+        flush_and_check(30000, label);
+        wait_core(2000);
+      end while (model.outstanding != 0 || pending.size() != 0);
+      $display("%s: drained in %0d cycles with %0d flushes", label, core_cycle - start, flushes);
+      end_checks(label);
+    end
+
+    if (random_rounds > 0) begin
+      $display("flush_release: %0d of %0d random rounds reached STARVED", starved_rounds, random_rounds);
+      if (only < 0 && starved_rounds == 0)
+        bench_fail("flush_release: no random round reached STARVED");
+    end
+    if (not_built != "")
+      bench_fail({"flush_release: case not built:", not_built});
+  endtask
+
   // axi_error: error responses on R and B
   task automatic run_axi_error();
     logic [15:0] nodes [$];
@@ -2502,7 +2664,7 @@ module quire_rlm_tb;
       "resets":      run_resets();
       "csr":         run_csr();
       "bresp_burst", "ring_move", "desc_move", "flush_starved", "flush_held", "flush_sweep_starved",
-      "flush_residual": ;
+      "flush_residual", "flush_release": ;
       default:       bench_fail({"unknown run ", test_name});
     endcase
 
@@ -2523,6 +2685,8 @@ module quire_rlm_tb;
       run_flush_sweep_starved();
     if (test_name == "flush" || test_name == "flush_residual")
       run_flush_residual();
+    if (test_name == "flush" || test_name == "flush_release")
+      run_flush_release();
     pass();
   end
 
