@@ -503,19 +503,22 @@ lists stay in memory and drain only once their list is back in the cache or
 a later flush sweeps its node. Writing ``FLUSH`` while a flush runs has no
 effect. A flush also ends from a starved allocator. The open slots are closed
 while the opening that waits for pointers is held, and their chunks drain
-and free pointers. When no pointer can come that way, because the only
-chunks left belong to lists that have left the descriptor cache, cached
-lists that hold no ray give up their reserved tails one at a time until the
-opening moves. Such a list reads as never used and takes a new tail at its
-next append. The held lists then open and are flushed in turn, and the
-table sweep reaches the lists out of the cache.
+and free pointers. A tail is given up whenever, during that close step, an
+opening or the install of a never-used list waits for pointers and the
+allocator has fewer than two with none on their way back, even if chunks of
+cached lists are still to be read. Cached lists that hold no ray, are not
+being drained and have no append in the pipeline give up their reserved
+tails in turn, one at a time. Such a list reads as never used and takes a new
+tail at its next append, which can be a ray already waiting at the append
+port. The held lists then open and are flushed in turn, and the table sweep
+reaches the lists out of the cache.
 
-It is not shown that every flush from a starved allocator ends (open). A
-tail is given up only while the opening waits with its descriptor in
-place, not while a never-used list waits for the two pointers of its
-install, and only by a cached list that no held append uses. Starving is
-possible only below the sizing rule under Chunk allocation, and software
-avoids it by keeping ``POOL_CHUNKS`` to that rule.
+The flush does not end when the only pointers that could come belong to
+lists that have left the cache or to the lists of the appends held in the
+pipeline (open). Without lists out of the cache, this takes a pool of four
+pointers or fewer. Starving is possible only below the sizing rule under
+Chunk allocation, and software avoids it by keeping ``POOL_CHUNKS`` to that
+rule.
 
 Requests that meet
 ------------------
