@@ -141,20 +141,19 @@ The limits are 350 ps on ``core_clk`` and ``mem_clk`` and 420 ps on
      - Insertion at SS / FF (ps)
      - Skew at SS / FF (ps)
    * - ``core_clk``
-     - 357.4 / 251.3
-     - 58.8 / 53.6
+     - 342.8 / 256.0
+     - 65.9 / 79.4
    * - ``mem_clk``
-     - 305.7 / 215.4
-     - 40.3 / 35.0
+     - 276.6 / 202.4
+     - 67.1 / 73.0
    * - ``cfg_clk``
-     - 319.4 / 189.8
-     - 10.3 / 9.8
+     - 322.6 / 186.7
+     - 26.3 / 17.8
 
-The figures are from run trial_20's final database with extracted
-parasitics (``make clock-figures`` in its ``make signoff``), no derates, and
-typical-only SRAM views, so they are estimates. The core insertion at SS is
-over its limit (``signoff/pending``); trial_19, the same tree plan on the
-placement of the RTL before 20ac4de, had 325.9 ps. The port
+The figures are from run trial_23's final database with extracted
+parasitics (``make clock-figures``), no derates, and typical-only SRAM
+views, so they are estimates. The mem port registers miss the plan's 40 ps
+window by 1.1 ps at FF on the falling edge (``signoff/pending``). The port
 budgets below are counted from a register near the mean clock arrival of
 each domain, so a top that balances its own registers to these insertion
 delays sees the budgets as given. The AXI4-Lite and ``irq`` budgets are the
@@ -162,17 +161,16 @@ exception: they count from ``cfg_clk_out`` at the block's pin.
 
 ``cfg_clk_out`` is ``core_clk`` divided by 2 inside the block. The divide
 register is clocked at the core root and drives the pin through the cfg
-clock buffer and a chain of 13 buffers, which the shift-mode hold repair
+clock buffer and a chain of buffers (13 on trial_20), which the shift-mode hold repair
 adds because that mode times the pin as an output of the scan tree. It is
 the clock of the AXI4-Lite master outside, which must run on it or on its
-phase. On trial_20's final database with extracted parasitics and no
-derates (``make clock-figures``), the rising edge reaches the pin 514.1 ps
-after the ``core_clk`` pin at SS and 262.5 ps after it at FF, against 309.1
-to 319.4 ps and 180.0 to 189.8 ps at the cfg registers, so the pin's edge
-follows the registers by about 200 ps at SS and 80 ps at FF. With the SDC's
-derates, as sign-off times it, the edge is at 525.9 ps (SS) and 267.3 ps
-(FF). It stops low while the core is in reset and restarts without a short
-pulse.
+phase. On trial_23's final database with extracted parasitics and no
+derates (``make clock-figures``), the rising edge reaches the pin 427.7 ps
+after the ``core_clk`` pin at SS and 219.6 ps after it at FF, against a cfg
+insertion of 322.6 ps and 186.7 ps. On trial_20, with its longer buffer
+chain, the edge was at 514.1 ps (SS) and 262.5 ps (FF), and with the SDC's
+derates, as sign-off times it, at 525.9 ps and 267.3 ps. It stops low while
+the core is in reset and restarts without a short pulse.
 
 Against that edge the worst AXI4-Lite and ``irq`` slacks on trial_20's final
 database (``make port-slack``, func mode, one corner a session, the flow's

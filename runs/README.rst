@@ -299,3 +299,17 @@ every slack here is an estimate.
      - 0 router violations (route stage 38.9 min, 21.6 GB; ECO route 42.4 min, 28.2 GB); drc and lvs not run
      - 142,861 after synthesis, 166,410 final
      - not read
+   * - `trial_23 <trial_23.rst>`_
+     - a6913e6 RTL (tail release in turn, release during an install wait) and 88bff59 (the ECO repairs shift
+       hold at the outputs), from synthesis on an empty build folder
+     - final database; equiv equal to the synthesized netlist, rtl-synth passed; core insertion 342.8 ps; mem
+       port register window 41.1 ps at FF (plan 40 ps); sign-off slack, drc, lvs and gatesim not ended
+     - -16.1 after the ECO in the flow's two-corner view; 0 misses in the Vt touch-up's func view
+     - not read
+     - one func miss at FF in the Vt touch-up's view, -2.6 ps; shift mode none; 6,133 hold buffers at the tree,
+       1,026 at global route
+     - 0 after global route
+     - 0 router violations (route 40.8 min, 22.1 GB; ECO route 42.0 min, 27.6 GB); the routing check ended in an
+       error (a tile session killed), drc and lvs not ended
+     - 143,520 after synthesis, 167,470 final
+     - 32,488 with macros after synthesis
