@@ -172,7 +172,7 @@ chain, the edge was at 514.1 ps (SS) and 262.5 ps (FF), and with the SDC's
 derates, as sign-off times it, at 525.9 ps and 267.3 ps. It stops low while
 the core is in reset and restarts without a short pulse.
 
-Against that edge the worst AXI4-Lite and ``irq`` slacks on trial_20's final
+Against that edge the worst AXI4-Lite and ``irq`` slacks on trial_23's final
 database (``make port-slack``, func mode, one corner a session, the flow's
 extraction) are:
 
@@ -183,14 +183,15 @@ extraction) are:
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - Inputs (``s_axil_*``, ``s_axil_wstrb`` unread)
-     - +159.9 at ``s_axil_arvalid``
-     - +250.6 at ``s_axil_wvalid``
+     - +183.4 at ``s_axil_wvalid``
+     - +221.8 at ``s_axil_araddr[4]``
    * - Outputs (``s_axil_*``, ``irq``)
-     - +265.2 at ``s_axil_arready``
-     - +281.5 at ``s_axil_rvalid``
+     - +274.1 at ``s_axil_rdata[24]``
+     - +259.4 at ``s_axil_wready``
 
 The sign-off command's slack check, which times the same ports against the
-same edge, passed at every corner in both modes on that database. All of
+same edge, passed at every corner in both modes on trial_20's database and
+had not ended on trial_23's when these notes were written. All of
 these rest on the typical-only SRAM views and are estimates.
 
 Resets

@@ -142,6 +142,9 @@ The core insertion limit is met with 7.2 ps to spare. The mem port register wind
 ``u_axi_master.m_axi_wdata[236]`` (41.1 ps at FF on the falling edge, 33.8 ps on the rising edge), which is
 within the sign-off command's 5% of the period. Core skew at FF is 0.6 ps under its limit.
 
+``make port-slack``: AXI4-Lite and ``irq`` against the ``cfg_clk_out`` pin at SS setup +183.4 ps (inputs) and
++274.1 ps (outputs), at FF hold +221.8 and +259.4 ps.
+
 Checks on the final database
 ----------------------------
 
@@ -155,7 +158,7 @@ this record was written it had given:
 - routing ended in an error, because one tile's OpenROAD session was killed (exit -9) while the other parts
   and the CI pre-check ran beside it; its other 4 items passed.
 - goals needs a full run, whose bench figures these parts do not make.
-- The other checks, the slack check among them, and ``make port-slack``, the layout picture and ``make
-  netlist-compare`` had not ended.
+- The other checks, the slack check among them, and the layout picture and ``make netlist-compare`` had not
+  ended.
 
 ``make scan-sim`` shifted all 16 chains at their stitched lengths. No full ``make signoff`` ran on trial_23.
