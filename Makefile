@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(DESIGN_DIR)/reports \
 	OBJECTS_DIR=$(DESIGN_DIR)/objects
 
-.PHONY: synth floorplan place detail-place cts shift-hold route finish congestion-map ci ci-function ci-flow ci-early check-floorplan-selftest clean-flow layout-picture
+.PHONY: synth floorplan place detail-place cts shift-hold route finish congestion-map ci ci-function ci-flow ci-early ci-crossings check-floorplan-selftest clean-flow layout-picture
 
 synth:
 	$(ORFS) synth
@@ -75,14 +75,27 @@ ci-flow: place
 	done
 	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# CI: the sign-off command's function checks (coverage among them), the flow through global placement, the early constraint checks.
-ci: ci-function ci-flow ci-early
+# CI: the sign-off command's function checks (coverage among them), the flow through global placement, the early
+# constraint checks, and the command's crossings check on the placed database.
+ci: ci-function ci-flow ci-early ci-crossings
 
 ci-function:
 	signoff run signoff/quire_rlm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-early:
 	signoff run signoff/quire_rlm.toml --early $(PLACED) --out build/signoff/ci_early
+
+# The sign-off command's crossings check on the placed database, whose registers carry the names that synthesis
+# gave them, so that a [[crossing]] name that the netlist no longer holds fails in CI. The configuration is the
+# project's, with only the database changed. The command does not search shift mode, which only shifts the chains.
+CI_CROSSINGS = $(BUILD_DIR)/ci_crossings
+
+ci-crossings: place
+	rm -rf $(CI_CROSSINGS)
+	mkdir -p $(CI_CROSSINGS)
+	sed -e 's#^odb = .*#odb = "$(PLACED)"#' -e '1i name = "quire_rlm"' signoff/quire_rlm.toml > $(CI_CROSSINGS)/quire_rlm.toml
+	grep -qx 'odb = "$(PLACED)"' $(CI_CROSSINGS)/quire_rlm.toml
+	signoff run $(CI_CROSSINGS)/quire_rlm.toml --only crossings --out $(CI_CROSSINGS)/signoff
 
 # Congestion map of the placed design: a global route, then the route guides per gcell against its tracks.
 CONGESTION_OUT = $(BUILD_DIR)/congestion

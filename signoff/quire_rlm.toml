@@ -54,16 +54,18 @@ modes = ["func"]
 reason = "AXI4 ARESETn asserts asynchronously into the mem reset synchronizer and enters the core domain through a plain two-stage synchronizer (Quire-RLM specification, Resets). It is held high in shift mode."
 
 # POINTERS
+# The top bit of a binary count and of its Gray code have the same next state, and synthesis keeps one flop for
+# the two under either name, so each pointer's top bit is named by the pattern NAME_*[TOP] ahead of its Gray bits.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mem_crossing.u_wcmd_fifo.write_gray", "u_mem_crossing.u_wdat_fifo.write_gray", "u_mem_crossing.u_rcmd_fifo.write_gray", "u_mem_crossing.u_rcmd_fifo.write_bin[2]", "u_mem_crossing.u_bresp_fifo.read_gray", "u_mem_crossing.u_bresp_fifo.read_bin[5]"]
-reason = "Gray pointers from core to mem into two-stage synchronizers (Quire-RLM specification, Crossing depths). Synthesis merges the top bit of some binary counts with the equal Gray bit, and the list names the bits that the netlist keeps (run trial_22, RTL of 90c7fae)."
+from = ["u_mem_crossing.u_wcmd_fifo.write_*[2]", "u_mem_crossing.u_wdat_fifo.write_*[2]", "u_mem_crossing.u_rcmd_fifo.write_*[2]", "u_mem_crossing.u_bresp_fifo.read_*[5]", "u_mem_crossing.u_wcmd_fifo.write_gray", "u_mem_crossing.u_wdat_fifo.write_gray", "u_mem_crossing.u_rcmd_fifo.write_gray", "u_mem_crossing.u_bresp_fifo.read_gray"]
+reason = "Gray pointers from core to mem into two-stage synchronizers (Quire-RLM specification, Crossing depths). The top bit crosses from the flop that synthesis keeps for the equal binary and Gray bits."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mem_crossing.u_wcmd_fifo.read_gray", "u_mem_crossing.u_wdat_fifo.read_gray", "u_mem_crossing.u_wdat_fifo.read_bin[2]", "u_mem_crossing.u_rcmd_fifo.read_gray", "u_mem_crossing.u_rcmd_fifo.read_bin[2]", "u_mem_crossing.u_bresp_fifo.write_gray", "u_mem_crossing.u_bresp_fifo.write_bin[5]", "u_mem_crossing.beat_write_gray"]
+from = ["u_mem_crossing.u_wcmd_fifo.read_*[2]", "u_mem_crossing.u_wdat_fifo.read_*[2]", "u_mem_crossing.u_rcmd_fifo.read_*[2]", "u_mem_crossing.u_bresp_fifo.write_*[5]", "u_mem_crossing.beat_write_*[3]", "u_mem_crossing.u_wcmd_fifo.read_gray", "u_mem_crossing.u_wdat_fifo.read_gray", "u_mem_crossing.u_rcmd_fifo.read_gray", "u_mem_crossing.u_bresp_fifo.write_gray", "u_mem_crossing.beat_write_gray"]
 gated_by = ["u_clock_reset.g_core_copy[8].copy_q", "u_mem_crossing.core_reset_age[3]"]
-reason = "Gray pointers from mem to core, the read-beat ring's write pointer among them, into two-stage synchronizers (Quire-RLM specification, Crossing depths). Synthesis merges the top bit of some binary counts with the equal Gray bit, and the list names the bits that the netlist keeps (run trial_22, RTL of 90c7fae). The core half's clear, from its reset copy and the four-cycle reset age, forces both stages (Quire-RLM specification, Resets)."
+reason = "Gray pointers from mem to core, the read-beat ring's write pointer among them, into two-stage synchronizers (Quire-RLM specification, Crossing depths). The top bit crosses from the flop that synthesis keeps for the equal binary and Gray bits. The core half's clear, from its reset copy and the four-cycle reset age, forces both stages (Quire-RLM specification, Resets)."
 
 # FIFO ENTRIES
 [[crossing]]
