@@ -334,9 +334,10 @@ module descriptor_cache
   // A2 VALID FLAGS
   // The valid flags of the A2 set are read at A1 and then follow every
   // install on that set, so the compare does not wait for the 256-entry
-  // lookup. Only a tail release clears a flag, and it never clears the way of
-  // the A2 list, so a kept flag that differs from a lookup never makes a hit.
+  // lookup. A tail release in the A2 set clears the kept flag of its way,
+  // so a held append whose list gave up its tail misses at A3.
   logic [WAYS-1:0] a2_way_valid_q;
+  logic [WAYS-1:0] release_a2_way;
 
   (* keep *) always_ff @(posedge clk) begin
     for (int w = 0; w < WAYS; w++) begin
@@ -346,7 +347,7 @@ module descriptor_cache
         a2_way_valid_q[w] <= valid_q[a1_node[SET_W-1:0]][w]
                            | (install & (a3_set == a1_node[SET_W-1:0]) & (victim_way_q == 2'(w)));
       end else begin
-        a2_way_valid_q[w] <= a2_way_valid_q[w] | install_way[w];
+        a2_way_valid_q[w] <= (a2_way_valid_q[w] | install_way[w]) & ~release_a2_way[w];
       end
     end
   end
@@ -403,7 +404,7 @@ module descriptor_cache
         control_valid_q[w] <= valid_q[a1_node[SET_W-1:0]][w]
                             | (install & (a3_set == a1_node[SET_W-1:0]) & (victim_way_q == 2'(w)));
       end else begin
-        control_valid_q[w] <= control_valid_q[w] | install_way[w];
+        control_valid_q[w] <= (control_valid_q[w] | install_way[w]) & ~release_a2_way[w];
       end
     end
 
@@ -724,7 +725,9 @@ module descriptor_cache
   // TAIL RELEASE
   // The flush touches that would bring back lists out of the cache queue behind an opening starved in
   // A3, so in a flush that wait ends only on pointers from the cache. A cached list with no chunk then
-  // gives up its reserved tail and reads as never used again. Lists in A1 to A3 and pinned ways are kept.
+  // gives up its reserved tail and reads as never used again. The A3 list and pinned ways are kept. A list
+  // whose append waits in A1 or A2 may give up its tail, and that append then misses and installs it as never
+  // used, because the A3 opening holds until it has pointers and those tails may be the only ones left.
   // The fill of a never-used list that waits for its two pointers is held in the same way.
 
   // candidate from the tracker's sweep
@@ -792,14 +795,20 @@ module descriptor_cache
 
   // A list with no chunk has its head at its tail. The checks of the read word are registered, as the way
   // flag clear and the victim entry missed setup when they hung on the way read.
+  logic [WAYS-1:0] release_a2_q;   // candidate is this way of the A2 set
+
   always_ff @(posedge clk) begin
     release_ok_q <= valid_q[candidate_set_q][candidate_way_q] & (release_word.head == release_word.tail)
-                  & (release_node != a1_node) & (release_node != a2_node_q) & (release_node != a3_node_q);
+                  & (release_node != a3_node_q);
     release_node_q <= release_node;
     release_tail_q <= release_word.tail;
+    for (int w = 0; w < WAYS; w++) begin
+      release_a2_q[w] <= (candidate_set_q == a2_node_q[SET_W-1:0]) & (candidate_way_q == 2'(w));
+    end
   end
 
   assign release_push = (release_state_q == RELEASE_PUSH) & release_enable & release_ok_q & ~release_pinned;
+  assign release_a2_way = {WAYS{release_push}} & release_a2_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
