@@ -506,19 +506,21 @@ while the opening that waits for pointers is held, and their chunks drain
 and free pointers. A tail is given up whenever, during that close step, an
 opening or the install of a never-used list waits for pointers and the
 allocator has fewer than two with none on their way back, even if chunks of
-cached lists are still to be read. Cached lists that hold no ray, are not
-being drained and have no append in the pipeline give up their reserved
-tails in turn, one at a time. Such a list reads as never used and takes a new
-tail at its next append, which can be a ray already waiting at the append
-port. The held lists then open and are flushed in turn, and the table sweep
-reaches the lists out of the cache.
+cached lists are still to be read. Cached lists that hold no ray and are not
+being drained give up their reserved tails in turn, one at a time. Only the
+list of the waiting opening keeps its tail, so the lists of the appends held
+behind it can give theirs up too. Such a list reads as never used and takes a
+new tail at its next append, which can be one of those held appends or a ray
+waiting at the append port. The held lists then open and are flushed in
+turn, and the table sweep reaches the lists out of the cache.
 
-The flush does not end when the only pointers that could come belong to
-lists that have left the cache or to the lists of the appends held in the
-pipeline (open). Without lists out of the cache, this takes a pool of four
-pointers or fewer. Starving is possible only below the sizing rule under
-Chunk allocation, and software avoids it by keeping ``POOL_CHUNKS`` to that
-rule.
+The pointers of lists out of the cache do not come back during that step.
+A list leaves the cache only when a fill evicts it from a set of four cached
+lists, so at least four pointers always belong to cached lists or to the
+allocator. A flush from a starved allocator therefore ends whenever
+``POOL_CHUNKS`` is 3 or more. A smaller pool lets no list open. Starving is
+possible only below the sizing rule under Chunk allocation, and software
+avoids it by keeping ``POOL_CHUNKS`` to that rule.
 
 Requests that meet
 ------------------

@@ -1695,17 +1695,23 @@ module quire_rlm_tb;
   // Each case starts from both resets. The lead rays are taken first, and the burst then goes on consecutive
   // core cycles, so its later rays wait in the append pipeline behind the starved opening. Rays that the block
   // has not taken when the flush starts are taken after it ends and drained by a second flush.
+  // In cases 5 to 8 the only reserved tails left when the flush has drained every closed chunk belong to the
+  // lists held in A1 to A3, so no cached list is free to give up its tail.
   // +held_case=N runs case N alone.
   task automatic run_flush_held();
     logic [15:0] lead [$];
     logic [15:0] burst [$];
     string label;
+    int cases = 9;
     int flush_nodes;
+    bit lead_flush;
     int only = -1;
     longint start;
     void'($value$plusargs("held_case=%d", only));
+    if (only >= cases)
+      bench_fail($sformatf("flush_held: no case %0d, the cases are 0 to %0d", only, cases - 1));
 
-    for (int index = 0; index < 5; index++) begin
+    for (int index = 0; index < cases; index++) begin
       if (only >= 0 && index != only)
         continue;
       bench_defaults();
@@ -1719,6 +1725,7 @@ module quire_rlm_tb;
       ring_base = 40'h40_0020_0000;
       ring_log2 = 8;
       flush_nodes = 64;
+      lead_flush = 0;
       lead.delete();
       burst.delete();
       case (index)
@@ -1742,7 +1749,44 @@ module quire_rlm_tb;
         end
 
         // pool 5, nodes 1 2 3, nothing held behind the opening
-        default: burst = '{16'd1, 16'd2, 16'd3};
+        4: burst = '{16'd1, 16'd2, 16'd3};
+
+        // pool 4, nodes 1 2 3 1 2
+        // List 1 opens and list 2's opening starves. List 1's chunk lets list 2 open, and list 2's chunk then
+        // lets list 3's install go on. List 3's opening waits with one pointer on hand, behind list 1 in A2 and
+        // list 2 in A1, which hold the other two tails.
+        5: begin
+          burst = '{16'd1, 16'd2, 16'd3, 16'd1, 16'd2};
+          pool_chunks = 28'd4;
+        end
+
+        // pool 3, nodes 1 2 3 1 2
+        // List 1 opens and list 2's install waits. List 1's chunk lets the install go on, and list 2's opening
+        // then waits with one pointer on hand. A2 holds never-used list 3, so the only tail that can be given up
+        // is that of list 1 in A1.
+        6: begin
+          burst = '{16'd1, 16'd2, 16'd3, 16'd1, 16'd2};
+          pool_chunks = 28'd3;
+        end
+
+        // pool 3, node 1 flushed before, then nodes 2 1 3
+        // List 2's install leaves one pointer, and its opening waits with no slot open. List 1 reopens in A2
+        // and never-used list 3 waits in A1, so the only tail that can be given up is that of list 1 in A2.
+        7: begin
+          lead = '{16'd1};
+          lead_flush = 1;
+          burst = '{16'd2, 16'd1, 16'd3};
+          pool_chunks = 28'd3;
+        end
+
+        // pool 3, nodes 1 2 1 1
+        // List 1 opens and list 2's install waits. The flush writes list 1's second ray from A2 and closes its
+        // slot, which lets the install go on, and list 2's opening waits with one pointer on hand. List 1 holds
+        // the other tail and is held in both A1 and A2.
+        default: begin
+          burst = '{16'd1, 16'd2, 16'd1, 16'd1};
+          pool_chunks = 28'd3;
+        end
       endcase
       label = $sformatf("flush_held case %0d", index);
       start_block(flush_nodes, 4);
@@ -1750,6 +1794,12 @@ module quire_rlm_tb;
       foreach (lead[i])
         push_ray(lead[i]);
       wait_appended(30000, {label, " lead"});
+      if (lead_flush) begin
+        wait_core(1000);
+        flush_and_check(20000, {label, " lead flush"});
+        wait_core(500);
+        expect_register(REG_STATUS, 32'h0, {label, " after the lead flush"});
+      end
       foreach (burst[i])
         push_ray(burst[i]);
       wait_core(4000);
@@ -2019,8 +2069,9 @@ module quire_rlm_tb;
   // flushed until every ray has drained. In case 0 never-used node 1 installs and its opening waits. Case 1
   // is meant to leave one pointer, so that the install itself waits, but the fourth tail list's own opening
   // starves and its flush gives up a tail, so the case is not built. It runs only with +release_case=1, where
-  // it fails as not built. Case 2 makes the install wait behind the openings of lists 2 and 3. Cases 3 on draw pools of 5 to 12, 3 to 6 tail lists below node 64 and
-  // bursts of 3 to 10 rays over them and one or two fresh nodes.
+  // it fails as not built. Case 2 makes the install wait behind the openings of lists 2 and 3. Cases 3 to 12 draw pools of 5 to 12, 3 to 6 tail lists below node 64 and
+  // bursts of 3 to 10 rays over them and one or two fresh nodes. Cases 13 to 15 draw pools of 3 and 4,
+  // which leave room for one or two tail lists, so that the lists held in A1 to A3 often hold every tail.
   // A case is not built when a tail was given up before its burst, or when case 0, 1 or 2 does not read
   // STATUS 0x10 before its flush. The run then fails after the last case.
   // +release_case=N runs case N alone.
@@ -2033,7 +2084,7 @@ module quire_rlm_tb;
     logic [31:0] value;
     string label;
     string not_built = "";
-    int cases = 13;
+    int cases = 16;
     int only = -1;
     int seed = 1;
     int opened;
@@ -2041,6 +2092,8 @@ module quire_rlm_tb;
     int flushes;
     int random_rounds = 0;
     int starved_rounds = 0;
+    int small_rounds = 0;
+    int small_starved = 0;
     longint writebacks;
     longint start;
 
@@ -2079,7 +2132,7 @@ module quire_rlm_tb;
           // The random draws come first and from a seed of their own, so +release_case=N builds the same pool,
           // lists and burst as case N of a full run.
           void'($urandom(seed * 1000 + index));
-          pool_chunks = 28'(5 + random_below(8));
+          pool_chunks = 28'(index < 13 ? 5 + random_below(8) : 3 + random_below(2));
           unused.delete();
           for (int node = 0; node < 64; node++)
             unused.push_back(16'(node));
@@ -2144,6 +2197,10 @@ module quire_rlm_tb;
         random_rounds++;
         starved_rounds += value == 32'h10;
       end
+      if (index >= 13) begin
+        small_rounds++;
+        small_starved += value == 32'h10;
+      end
 
       // FLUSH
       // Rays still offered when a flush ends are taken after it and may starve the pool again.
@@ -2164,6 +2221,11 @@ module quire_rlm_tb;
       $display("flush_release: %0d of %0d random rounds reached STARVED", starved_rounds, random_rounds);
       if (only < 0 && starved_rounds == 0)
         bench_fail("flush_release: no random round reached STARVED");
+    end
+    if (small_rounds > 0) begin
+      $display("flush_release: %0d of %0d rounds with pools of 3 and 4 reached STARVED", small_starved, small_rounds);
+      if (only < 0 && small_starved == 0)
+        bench_fail("flush_release: no round with a pool of 3 or 4 reached STARVED");
     end
     if (not_built != "")
       bench_fail({"flush_release: case not built:", not_built});
@@ -2635,7 +2697,7 @@ module quire_rlm_tb;
 
   // WATCHDOG
   initial begin
-    longint limit = 400000;
+    longint limit = 600000;
     void'($value$plusargs("max_cycles=%d", limit));
     wait (core_cycle >= limit);
     bench_fail($sformatf("watchdog: run %s exceeded %0d core cycles", test_name, limit));
